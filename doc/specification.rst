@@ -1,0 +1,466 @@
+Fordyce-EC specification
+========================
+
+Fordyce-EC is the hybrid echo canceller of a full-duplex broadband power-line
+modem (2 to 12 MHz band, 25 Msps, 1024-point FFT, 411 tones). It removes the
+modem's own transmit echo in three stages, each adapting on what the stage
+before it leaves:
+
+* the replica filter, an 8-tap sign-data LMS filter over the transmit words
+  whose 10-bit replica word the AFE subtracts ahead of its ADC;
+* the FIR, a FIR_TAPS-tap sign-data LMS filter over the 10-bit transmit
+  history whose estimate is subtracted from every 12-bit ADC word;
+* the tone canceller, one complex weight per tone after the baseband FFT,
+  adapted once per symbol.
+
+Echo changes over the mains half-cycle, so every stage keeps a coefficient
+set for each of six mains regions. The block is one flat level,
+``fordyce_ec``, in sky130hd with nine SRAMs and three mutually asynchronous
+clocks. Ports, registers and protocols are given in :doc:`interface`.
+Floorplan and power grid are derived in :doc:`floorplan`.
+
+Units and domains
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - Function
+   * - Replica filter
+     - ``ec_replica``
+     - clk_smp
+     - 8-tap filter over transmit words, adapted on the ADC word
+   * - FIR with tap bank
+     - ``ec_fir``, ``ec_tap_bank``
+     - clk_smp
+     - FIR_TAPS-tap filter, cancelled sample, tap swap and CLEAR of T
+   * - Tone canceller
+     - ``ec_tone``
+     - clk_bb
+     - per-tone complex weights in W0 to W5, transmit tones in X0 and X1
+   * - Crossing FIFO
+     - ``ec_sample_fifo``
+     - clk_smp to clk_bb
+     - 16-word Gray-pointer FIFO of cancelled samples
+   * - Mailboxes
+     - ``ec_mailbox``
+     - clk_aon to clk_smp, clk_bb
+     - register accesses and configuration loads
+   * - Register port
+     - ``ec_regs``
+     - clk_aon
+     - request and acknowledge port, configuration, status, windows
+   * - Sequencer and mains timer
+     - ``ec_seq``, ``ec_mains``
+     - clk_aon
+     - stop and restart of clk_smp and clk_bb, domain resets, region
+   * - Wrappers
+     - ``ec_sram_*``, ``ec_clock_gate``, ``ec_clock_mux``, ``ec_sync``,
+       ``ec_reset_sync``
+     - any
+     - the only places where a macro or special cell is instantiated
+
+Sizing parameter
+----------------
+
+FIR_TAPS is a parameter of ``fordyce_ec``, 36 to 60 in steps of 6, so that
+taps pack two to a T word and split evenly over FIR_TAPS/3 multipliers. It
+is chosen at the first synthesis as the value whose cell count comes nearest
+the planned 38,000; runs/ records the counts.
+
+Number formats and arithmetic
+-----------------------------
+
+All words are two's complement. ``sat(v, n)`` clamps v to
+[-2^(n-1), 2^(n-1)-1]. ``>>>`` is an arithmetic shift right, which rounds
+toward minus infinity. ``rnd(v, s)`` is ``(v + 2^(s-1)) >>> s``.
+``sgn(x)`` is +1 for x >= 0 and -1 for x < 0. Intermediate sums are wide
+enough never to wrap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Bits
+     - Notes
+   * - Transmit word t
+     - 10
+     - afe_tx_word
+   * - ADC word a
+     - 12
+     - afe_adc_word, the residue after the replica
+   * - Replica word r
+     - 10
+     - afe_rep_word
+   * - Replica coefficient c[k], k = 0..7
+     - 16
+     - reset 0 by power-on only
+   * - FIR tap w[k], k = 0..FIR_TAPS-1
+     - 16
+     - reset 0 by power-on only
+   * - Cancelled sample o
+     - 16
+     - bb_smp_data
+   * - Bin, output bin
+     - 2 x 16
+     - re, im
+   * - Tone X
+     - 2 x 4
+     - bb_tone_data = {I[3:0], Q[3:0]}
+   * - Tone weight W
+     - 2 x 16
+     - SRAM word {re[15:0], im[15:0]} with re in bits 31:16
+
+Sample events
+-------------
+
+The AFE ports are sampled on the rising edge of clk_smp. Each strobe is high
+for one cycle per word, and two strobes of one port are at least 3 cycles
+apart. The model sees the transmit and ADC words as one stream of events in
+the order of the edges that sampled them; where a transmit and an ADC word
+are sampled at the same edge, the transmit word comes first. The edge number
+of each event (a clk_smp edge count that runs on across stops) is part of
+the event, because a few rules below are stated in edges.
+
+Latency is counted in register stages from pin to pin, port registers
+included: a word sampled at edge e with latency L leaves its output register
+after edge e+L-1, so the receiving side samples it at edge e+L.
+
+Replica filter
+--------------
+
+The replica keeps a history x[0..7] of the newest transmit words (x[0]
+newest) and a sign history of the newest 23 transmit words. For each
+transmit word t sampled at edge e:
+
+#. x and the sign history shift, with t and sgn(t) entering at position 0.
+#. ``r = sat(rnd(sum_k c[k] * x[k], 15), 10)`` if REP_EN is set, else 0.
+#. r is driven on afe_rep_word with afe_rep_strobe, latency 6 (limit 7).
+
+The coefficients used are those standing after every update from an ADC
+word sampled at edge e-3 or earlier, and before any later one.
+
+For each ADC word a sampled at edge e, if REP_ADAPT is set and the CLEAR
+command has completed in the smp domain and no tap swap is running:
+
+#. ``g = (a * 16) >>> REP_MU``.
+#. With s[k] the sign history entry at position REP_DELAY + k, as it stands
+   once every transmit word sampled at edge e or earlier has entered it,
+   ``c[k] = sat(c[k] + s[k] * g, 16)`` for k = 0..7.
+#. The new coefficients are written at edge e+3.
+
+REP_DELAY (0 to 15 samples) is the loop delay from the replica word to the
+ADC word that contains its residue: the sign pattern used is that of the
+history which formed the replica seen in that ADC word. With a wrong
+REP_DELAY the loop can diverge, so an integrator sets it from the AFE's
+measured delay (see :doc:`integration`).
+
+FIR
+---
+
+FIR_TAPS = N taps w[0..N-1] over a history h[0..N-1] of transmit words (h[0]
+newest), computed by M = N/3 multiply-accumulate units in three-cycle sweeps.
+Every ADC word starts a sweep. Sweep j, started by ADC word j sampled at
+edge e_j:
+
+* uses the N newest transmit words sampled at edge e_j or earlier (the
+  history shifts only at a sweep boundary, so one sweep never sees two
+  histories, whatever the phase of the two strobes);
+* uses the taps standing after every update from ADC words up to j-1;
+* gives the estimate ``y = sat(rnd(sum_k w[k] * h[k], 10), 16)``, or 0 if
+  FIR_EN is clear.
+
+The estimate of sweep j is used by ADC word j+3. For ADC word n:
+
+#. ``o = sat(a * 16 - y(n-3), 16)`` is the cancelled sample.
+#. If FIR_ADAPT is set, CLEAR has completed and no swap runs:
+   ``g = o >>> FIR_MU`` and ``w[k] = sat(w[k] + sgn(h(n-3)[k]) * g, 16)``,
+   where h(n-3) is the history that sweep n-3 used.
+#. The taps are written at edge e_n+4, which is the last edge of sweep n, so
+   every sweep uses one tap set. ADC word to every tap updated is 5 cycles
+   (limit 6).
+
+So the estimate for sample n uses taps updated through the error of sample
+n-4: the delayed LMS delay D is 4. After a domain reset of smp the history
+and the estimates in flight are zero, so the first three ADC words after the
+reset see y = 0.
+
+The cancelled sample o is written to the sample FIFO. If the FIFO is full
+the sample is dropped and SMP_DROPS counts it. The cancelled-sample counter
+SMP_SAMPLES counts every o, written or dropped, so the baseband can match
+the n-th delivered word to its sample index with the two counters.
+
+Pipeline of the FIR
+~~~~~~~~~~~~~~~~~~~
+
+Edges after the ADC word is sampled at edge e (stage 1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - e
+     - ADC word and strobe into the port register; estimate queue advances
+   * - e+1
+     - error o registered, sweep signs of h(n-3) selected
+   * - e+2
+     - scaled error g registered, four copies, one per quarter of the bank;
+       sweep n: select registers load taps and history for phase 0
+   * - e+3
+     - select registers phase 1; multipliers phase 0
+   * - e+4
+     - select registers phase 2; taps written with the update of word n
+   * - e+5 to e+8
+     - multipliers, two-stage adder tree, three-cycle accumulator
+   * - e+9
+     - estimate of sweep n rounded and saturated into the estimate queue
+
+A transmit word sampled at edge t waits in a holding register and enters the
+history at the first edge after t that is not inside a sweep's select window
+(e_j+2 to e_j+4) or is the last edge of one. With both strobes every 3
+cycles this is always within 3 edges, so one holding register is enough.
+
+Tap storage in T
+~~~~~~~~~~~~~~~~
+
+T (256 x 32) holds the replica coefficients and FIR taps of the six regions,
+34 words a region from word 34 r, whatever N is. Word j < 4 holds
+{c[2j+1], c[2j]}; word 4 + p holds {w[2p+1], w[2p]} for p < N/2. The odd
+coefficient is in bits 31:16.
+
+The tap bank and the replica coefficients hold the active region in
+flip-flops. When the region delivered to smp differs from the region in the
+bank, CLEAR has completed and no CLEAR runs, a swap starts at the next
+sweep boundary: adaptation pauses, and for j = 0 .. 3 + N/2 word j of the old
+region is written and word j of the new one is read, one T access a cycle,
+2 (4 + N/2) cycles in all (56 at N = 48). Estimates and replicas during the
+swap use the bank as it stands, partly old and partly new.
+
+The bank, the replica coefficients, the bank's region and the swap and CLEAR
+sequencers are reset by power-on only. A stop of clk_smp holds them, and a
+swap or CLEAR that a stop interrupted resumes after the restart. A region
+change made while smp is stopped is delivered with the configuration after
+the restart and becomes an ordinary swap.
+
+Tone canceller
+--------------
+
+Bins and tones carry no index. Tone k of a symbol is its k-th transfer after
+a transfer with last set (or after a bb domain reset), counted from 0. The
+receive symbol counter s and the transmit symbol counter t count transfers
+with last set, modulo 4, and are cleared by a bb domain reset.
+
+Transmit tones. Tone k of transmit symbol t is written to slot t mod 4 of X
+at address k, for k <= 410 (slots 0 and 1 in X0, slots 2 and 3 in X1, X
+address {slot[0], k[8:0]}). Its first tone clears the slot's valid flag. At
+its last transfer the slot becomes valid if the symbol had exactly 411
+tones, and BB_TX_BAD counts it otherwise. Tones past the 411th are not
+written. The four valid flags are cleared by a bb domain reset.
+
+Receive bins. At the first bin of receive symbol s the canceller latches
+the region r delivered to bb and the slot q = (s - SYM_DELAY) mod 4 with its
+valid flag. Each bin k of the symbol is then handled as follows:
+
+* If TONE_EN is set, k <= 410 and slot q was valid, with X = X[q][k] and
+  W = W[r][k]:
+
+  - ``est_re = rnd(W_re*X_i - W_im*X_q, 3)``,
+    ``est_im = rnd(W_re*X_q + W_im*X_i, 3)``
+  - ``out_re = sat(bin_re - est_re, 16)``, ``out_im = sat(bin_im - est_im, 16)``
+  - if TONE_ADAPT is set and CLEAR has completed in bb:
+    ``u_re = out_re*X_i + out_im*X_q``, ``u_im = out_im*X_i - out_re*X_q``,
+    ``W_re = sat(W_re + (u_re >>> TONE_MU), 16)``,
+    ``W_im = sat(W_im + (u_im >>> TONE_MU), 16)``, written back to the
+    macro of region r.
+
+* Otherwise the bin passes unchanged and adapts nothing.
+
+The output bin keeps the input's last flag. A symbol that ends before 411
+transfers leaves its unreached tones unchanged and BB_SHORT counts it. A
+symbol longer than 411 transfers passes its extra transfers unchanged and
+BB_LONG counts it. Each tone thus adapts at most once a symbol.
+
+Every bin is handled as if the bins before it had been completed, so a read
+of tone k always sees the write-back of the previous symbol's tone k, even
+after a symbol of a few transfers. The canceller lowers bb_bin_in_ready
+while such a write-back is in flight.
+
+The transmit side must stay less than four symbols ahead of the receive
+symbol that reads its slot. A tone written into the slot that the current
+receive symbol reads gives undefined output bins and weights for that
+symbol; the weights of other regions and symbols are not affected.
+
+Slots. Each macro uses port 0 only, in a two-cycle rhythm. Slot A reads W
+and X for bin k. Slot B writes W back for an earlier bin and writes one
+transmit tone into X. One bin and one tone can be accepted every two cycles.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Instances
+     - Contents
+     - Clock
+   * - sky130_sram_2kbyte_1rw1r_32x512_8
+     - W0 to W5
+     - tone weights of region r, word k = tone k
+     - clk_bb, gated
+   * - sky130_sram_1kbyte_1rw1r_8x1024_8
+     - X0, X1
+     - transmitted tones, two symbol slots each
+     - clk_bb, gated
+   * - sky130_sram_1kbyte_1rw1r_32x256_8
+     - T
+     - replica and FIR coefficients of six regions
+     - clk_smp, gated
+
+Port 1 of every macro is tied off (csb1 high, clk1 and addr1 low) by tie
+cells. Each macro clock has its own gate and runs only while the macro is
+accessed. SRAM contents are undefined after power-up. CLEAR zeroes W0 to W5
+in bb, and T, the tap bank and the replica coefficients in smp; until CLEAR
+has completed in a domain, that domain adapts nothing and runs no swap. X
+needs no clearing because of the valid flags.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Uncertainty setup / hold
+     - Source
+     - Stops
+   * - clk_smp
+     - 13.333 ns
+     - 0.4 / 0.05 ns
+     - AFE PLL, west edge
+     - yes
+   * - clk_bb
+     - 20 ns
+     - 0.6 / 0.05 ns
+     - baseband PLL, east edge
+     - yes
+   * - clk_aon
+     - 40 ns
+     - 1.0 / 0.05 ns
+     - crystal, south edge
+     - never
+   * - clk_scan
+     - 40 ns
+     - 1.0 / 0.05 ns
+     - test pin, south edge
+     - shift mode only
+
+Each functional clock enters through ``ec_clock_mux`` (clk_scan when
+test_mode is 1). clk_smp and clk_bb then pass a root ``ec_clock_gate``
+(sky130_fd_sc_hd__sdlclkp, test enable on test_mode) whose enable comes from
+a two-flop synchronizer on the ungated root clock, reset by power-on only.
+
+rst_n is the power-on reset, asserted asynchronously. Each domain has two
+``ec_reset_sync`` chains on its own clock: a power-on reset and a domain
+reset (power-on or sequencer). Both release synchronously.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Keeps
+   * - Power-on (rst_n)
+     - everything but SRAM contents
+     - SRAM contents
+   * - smp domain reset
+     - replica and FIR pipelines, histories, estimate queue, the
+       configuration copy, port registers and strobes, the smp side of the
+       access mailbox response
+     - coefficients, tap bank and its region, swap and CLEAR sequencers,
+       FIFO write side, counters SMP_DROPS and SMP_SAMPLES, T contents
+   * - bb domain reset
+     - tone pipeline, symbol counters, slot valid flags, configuration copy,
+       bb_bin_in_ready, bb_tone_ready, bb_bin_out_valid, bb_smp_valid
+     - W and X contents, W CLEAR sequencer, FIFO read pointer and head
+       word, counters BB_SHORT, BB_LONG, BB_TX_BAD
+
+After a domain reset is released the domain loads its configuration from
+the aon registers through the mailbox; only then does STATUS show it ready,
+and only then do its ports accept transfers. No port shows a transfer
+(strobe, valid or ready) while its domain is in reset.
+
+The minimum length of rst_n is 8 cycles of the slowest clock, clk_aon
+(320 ns): long enough for every reset synchronizer (three stages) and for
+the smp and bb reset releases that the sequencer orders afterwards.
+
+Stop and restart
+----------------
+
+The sequencer handles clk_smp and clk_bb alike; the protocol and cycle
+budgets are in :doc:`interface`. A stop waits for the domain to go idle
+(pipelines and bin and replica port registers empty), clears the root gate
+enable, waits two clk_aon cycles for the gate to close, asserts the domain
+reset with the clock stopped and raises pwr_*_stopped. The domain reset
+never reaches the gate-enable path, so it cannot cause a runt pulse. A
+restart opens the gate, holds the domain in reset for three domain cycles
+and releases it, then loads the configuration and lowers pwr_*_stopped.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - From, to
+     - What
+     - Scheme
+   * - smp to bb
+     - cancelled samples
+     - 16-word FIFO, Gray pointers through two-flop synchronizers; storage
+       written in smp, read through a mux in bb; the head word is the
+       bb_smp_data port register
+   * - aon to smp, aon to bb
+     - register accesses, configuration and region, CLEAR
+     - mailbox: data held, toggle request and acknowledge through two-flop
+       synchronizers
+   * - smp, bb to aon
+     - access responses, counters and status
+     - the same mailboxes' response data, held until acknowledged
+   * - aon to smp, bb
+     - root gate enables, stop requests
+     - two-flop synchronizer
+   * - smp, bb to aon
+     - idle flags
+     - two-flop synchronizer
+   * - mains_zc to aon
+     - mains zero crossings
+     - two-flop synchronizer
+   * - rst_n to every domain
+     - power-on reset
+     - reset synchronizer
+
+While bb is stopped the FIFO fills and the smp side drops cancelled samples
+at its input, counting them. A word that entered the FIFO leaves it exactly
+once: the read pointer moves only on bb_smp_valid and bb_smp_ready together
+and is reset by power-on only, and a bb domain reset clears only the valid
+bit, which is rebuilt from the pointers after the release.
+
+Modes
+-----
+
+* func: test_mode = 0, scan_en = 0; clocks clk_smp, clk_bb, clk_aon.
+* shift: test_mode = 1, scan_en = 1; clk_scan reaches every register
+  through the three root muxes.
+
+Scan uses eight chains balanced to within one flip-flop, stitched by
+location after a first global placement, with a sky130_fd_sc_hd__dlxtn
+lockup latch where a chain passes from one root tree to another. The reset
+synchronizers are left out of the chains, no chain ends on a synchronizer's
+first stage and no lockup latch is fed from one. In test_mode the
+sequencer's requests are masked, so the resets follow rst_n alone.
