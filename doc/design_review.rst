@@ -1,0 +1,143 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone,
+by working concrete cases through it. A second pass on the plan added C1
+to C4. Each row gives the failing case, its severity, the fix that the
+specification now carries, and the testbench run or check that covers it.
+Bench runs are named by their ``+test`` plusarg.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A stop of clk_smp waited for 32 idle cycles and a 28-word tap
+       write-back: 25 to 29 clk_aon cycles against 16, about 45 during a
+       swap.
+     - serious
+     - Tap bank, replica coefficients and the swap and CLEAR sequencers
+       are reset by power-on only and hold while stopped. Idle means empty
+       pipelines. Budget 10 cycles.
+     - restart (stop right after the last ADC word, mid-swap and mid-CLEAR;
+       budgets asserted)
+   * - R2
+     - After power-up the bank was loaded from uncleared T and CLEAR never
+       reached the bank, so the first replica was -sum(tx).
+     - serious
+     - Bank resets to zero, no reload. CLEAR zeroes W, T and the bank. No
+       adaptation or swap before CLEAR done.
+     - regions (region boundary before CLEAR, CLEAR right after ready);
+       gate simulation from random and all-ones starts
+   * - R3
+     - A window access to the active W at full bin rate had no free
+       port-0 slot.
+     - serious
+     - Such an access is refused at once with reg_error. With adaptation
+       off it uses slot B. Other accesses have a stated bound.
+     - workload (window accesses in the measurement window,
+       FIGURE bin_cycles); windows
+   * - R4
+     - "A symbol of other than 411 transfers is not adapted" needs 411 x 32
+       bits of hold-back.
+     - serious
+     - Each tone adapts as its bin passes, at most once a symbol. Extra
+       transfers pass unchanged. Short and long symbols are counted. A
+       short transmit symbol leaves its slot not valid.
+     - symbols (300, 410, 412 and 600 transfers, weights read back)
+   * - R5
+     - A bb stop lost the sample held in the bb_smp output register.
+     - serious
+     - The output register is the FIFO head. The read pointer moves only
+       on a transfer and is reset by power-on only. A bb domain reset
+       clears only the valid bit.
+     - restart (ready dropped 0 to 3 cycles before the request, every
+       sample seen once by index)
+   * - R6
+     - Resetting the gate-enable synchronizer while the clock ran could
+       cut a clock pulse short.
+     - serious
+     - Gate-enable and stop synchronizers are reset by power-on only. Stop
+       order is enable off, wait 2 cycles, reset with the clock stopped.
+     - restart budgets; structural check of the root gate enables on the
+       netlist (not yet written)
+   * - R7
+     - In shift mode clk_scan reached aon and bb port registers about
+       2.1 ns apart.
+     - serious
+     - One common tree latency, roots placed at the centre of their sinks,
+       clk_scan's feed balanced.
+     - sign-off clocks and port skew in mode shift (not yet run)
+   * - R8
+     - T and the top W row flush with the core edge put used and tied pins
+       against the boundary.
+     - serious
+     - Macros keep 60 um from any core edge their signal pins face. Port 1
+       is tied by cells with a routable path.
+     - floorplan check in CI; sign-off routing
+   * - R9
+     - The delayed-LMS delay of the stated pipeline was 4, and the number
+       of updates varied with sweep phase.
+     - minor
+     - The sweep is aligned to the ADC strobe and taps are written at the
+       last edge of the sweep. D = 4 is stated. ADC to taps is 5 cycles.
+     - workload (bit-exact); latency check
+   * - R10
+     - A write-back across a region change could land in the new
+       region's macro.
+     - minor
+     - Every pipeline entry carries its region.
+     - regions (tones 409 and 410 in both regions)
+   * - R11
+     - Swap length was overstated, and odd tap counts do not pack two to
+       a word.
+     - minor
+     - 56 cycles at 48 taps. FIR_TAPS in steps of 6.
+     - regions (T read back after swaps)
+   * - R12
+     - The restart budget left out the reload, and the bb gate may still
+       be open 40 ns after its enable clears.
+     - minor
+     - No reload. A fixed 2-cycle wait before stopped.
+     - restart budgets
+   * - R13
+     - Counters read through bit-wise synchronizers were incoherent.
+     - minor
+     - Counters and multi-bit status cross in the mailbox.
+     - restart (SMP_DROPS read while bb stops)
+   * - C1
+     - The replica's update signs had no defined delay to the ADC word, so
+       with a real AFE delay a tap can ramp to saturation.
+     - serious
+     - REP_DELAY (0 to 15 samples) selects the sign history that formed
+       the replica seen in the ADC word.
+     - workload with the bench's AFE delay equal to REP_DELAY (bit-exact
+       and falling residue)
+   * - C2
+     - Restart on a clk_good level reopens the gate before the PLL stops;
+       on an edge it never restarts when a stop is cancelled.
+     - serious
+     - Restart when stop_req is low and clk_good high, also after
+       power-on. A peer that switches its clock off lowers clk_good before
+       stop_req. stopped falls when the domain is ready.
+     - restart (clock kept and clock switched off variants)
+   * - C3
+     - A bb stop duplicated a cancelled sample when bb_smp_ready stayed
+       high, or hung when all readies fell.
+     - serious
+     - On a stop request bb lowers bb_smp_valid and its ready outputs
+       before it reports idle. The baseband keeps bb_bin_out_ready high
+       until stopped.
+     - restart (ready high and ready dropped variants)
+   * - C4
+     - The transmit history could shift in mid-sweep, so taps 0 to 15 and
+       16 to 47 saw different histories.
+     - serious
+     - The FIR history shifts only at a sweep boundary. Sweep j uses the
+       transmit words sampled at or before ADC word j's edge.
+     - workload and restart with random strobe phases (bit-exact)
