@@ -257,15 +257,24 @@ The register port uses a four-phase handshake on clk_aon:
    sees reg_ack low.
 
 reg_error set means that the access had no effect; its reg_rdata is 0.
+reg_rdata and reg_error return to 0 when reg_ack falls.
+
+The aon side refuses an access itself when the domain is not ready, the
+address is unlisted, a read-only register is written, MACRO or WORD is out
+of range, or X is accessed with TONE_EN set. Refusals that depend on the
+state of a domain are decided in that domain and come back through its
+mailbox.
 
 .. list-table:: Access time, clk_aon cycles from the first edge that samples reg_req high to the first that samples reg_ack high
    :header-rows: 1
 
    * - Access
      - Cycles
-   * - aon register, or any refused access
+   * - aon register, or an access refused by the aon side
      - at most 4
-   * - smp or bb register or window, domain ready, macro free
+   * - smp or bb register or window with the domain ready, including a
+       refusal that depends on the domain's state (swap, CLEAR, the active
+       W)
      - at most 24, with clk_smp and clk_bb at their nominal frequency
 
 An access to an smp or bb register or window is refused at once while that

@@ -383,12 +383,13 @@ reset (power-on or sequencer). Both release synchronously.
        configuration copy, port registers and strobes, the smp side of the
        access mailbox response
      - coefficients, tap bank and its region, swap and CLEAR sequencers,
-       FIFO write side, counters SMP_DROPS and SMP_SAMPLES, T contents
+       FIFO write side, mailbox, counters SMP_DROPS and SMP_SAMPLES, T
+       contents
    * - bb domain reset
      - tone pipeline, symbol counters, slot valid flags, configuration copy,
        bb_bin_in_ready, bb_tone_ready, bb_bin_out_valid, bb_smp_valid
      - W and X contents, W CLEAR sequencer, FIFO read pointer and head
-       word, counters BB_SHORT, BB_LONG, BB_TX_BAD
+       word, mailbox, counters BB_SHORT, BB_LONG, BB_TX_BAD, BB_BINS
 
 After a domain reset is released the domain loads its configuration from
 the aon registers through the mailbox; only then does STATUS show it ready,
