@@ -1,0 +1,25 @@
+# SIMULATION
+# Every testbench run of design.json in the four-state simulator, with the kit's cell models.
+BUILD ?= build
+PDK_ROOT ?= /opt/pdk
+SIM_DIR ?= $(BUILD)/sim
+SIM_SEED ?= 1
+SIM_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+DESIGN_FIELD = python3 -c "import json; d = json.load(open('design.json')); print($(1))"
+
+.PHONY: sim
+sim:
+	mkdir -p $(SIM_DIR)
+	{ echo "+define+FUNCTIONAL"; echo "+define+UNIT_DELAY="; echo "--timescale 1ns/1ps"; \
+	  echo "$(SIM_CELLS)/primitives.v"; echo "$(SIM_CELLS)/sky130_fd_sc_hd.v"; \
+	  $(call DESIGN_FIELD,'\n'.join(d['files'] + d['bench']['files'])); } > $(SIM_DIR)/files.f
+	top=$$($(call DESIGN_FIELD,d['bench']['top'])); \
+	period=$$($(call DESIGN_FIELD,d['clocks'][0]['period_ns'])); \
+	failed=0; \
+	$(call DESIGN_FIELD,'\n'.join(d['bench']['plusargs'])) > $(SIM_DIR)/runs.txt; \
+	while read -r run; do \
+	  log=$(SIM_DIR)/$$(echo "$$run" | tr -d '+' | tr ' =' ',-').log; \
+	  poppy sim -f $(SIM_DIR)/files.f --top $$top --seed $(SIM_SEED) $$run +period_ns=$$period > $$log 2>&1; \
+	  if grep -qx "BENCH PASS" $$log; then echo "pass $$run"; else echo "FAIL $$run, see $$log"; failed=1; fi; \
+	done < $(SIM_DIR)/runs.txt; \
+	exit $$failed
