@@ -1,0 +1,236 @@
+source flow/config.tcl
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+foreach lef $::env(MACRO_LEFS) { read_lef $lef }
+read_def $::env(DEF_FILE)
+
+set block [ord::get_db_block]
+set unit [$block getDbUnitsPerMicron]
+set failures 0
+proc um {value} { expr {double($value) / $::unit} }
+proc verdict {ok item detail} {
+    puts [format "%s %-12s %s" [expr {$ok ? "PASS" : "FAIL"}] $item $detail]
+    if {!$ok} { incr ::failures }
+}
+
+# OUTLINE AND UTILIZATION
+set core [$block getCoreArea]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set used 0.0
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} { lappend macros $inst }
+    if {[$master isFiller]} continue
+    set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set utilization [expr {100.0 * $used / $core_area}]
+verdict [expr {abs($utilization - 100 * $core_utilization) <= 1.0}] utilization \
+    [format "%.2f%% against %.0f%% +- 1" $utilization [expr {100 * $core_utilization}]]
+set aspect [expr {double([$core dx]) / [$core dy]}]
+verdict [expr {abs($aspect - $core_aspect) <= 0.01}] aspect [format "%.3f against %.2f" $aspect $core_aspect]
+
+# MACRO EDGES WITH SIGNAL PINS
+proc pin_edges {inst} {
+    set box [$inst getBBox]
+    set edges {}
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set pin [$iterm getBBox]
+        set gaps [dict create W [expr {[$pin xMin] - [$box xMin]}] E [expr {[$box xMax] - [$pin xMax]}] \
+                              S [expr {[$pin yMin] - [$box yMin]}] N [expr {[$box yMax] - [$pin yMax]}]]
+        set edge [lindex [lsort -stride 2 -index 1 -integer $gaps] 0]
+        dict lappend edges $edge [[$iterm getMTerm] getName]
+    }
+    return $edges
+}
+
+proc pin_edge {inst name} {
+    dict for {edge pins} [pin_edges $inst] { if {$name in $pins} { return $edge } }
+    return ""
+}
+
+# KEEP-OUTS
+foreach inst $macros {
+    set box [$inst getBBox]
+    set room [dict create W [um [expr {[$box xMin] - [$core xMin]}]] E [um [expr {[$core xMax] - [$box xMax]}]] \
+                          S [um [expr {[$box yMin] - [$core yMin]}]] N [um [expr {[$core yMax] - [$box yMax]}]]]
+    foreach edge [dict keys [pin_edges $inst]] {
+        set gap [dict get $room $edge]
+        verdict [expr {$gap >= $macro_edge_clearance - 0.005}] edge [format "%s %s pins %.1f um from the core edge" [$inst getName] $edge $gap]
+    }
+    foreach other $macros {
+        if {[$other getName] <= [$inst getName]} continue
+        set far [$other getBBox]
+        set dx [expr {max([$far xMin] - [$box xMax], [$box xMin] - [$far xMax])}]
+        set dy [expr {max([$far yMin] - [$box yMax], [$box yMin] - [$far yMax])}]
+        set gap [um [expr {max($dx, $dy)}]]
+        verdict [expr {$gap >= $macro_spacing - 0.005}] spacing [format "%s to %s %.1f um" [$inst getName] [$other getName] $gap]
+    }
+}
+set intruders 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+    set cell [$inst getBBox]
+    foreach macro $macros {
+        set box [$macro getBBox]
+        set halo [expr {round($macro_halo * $unit)}]
+        if {[$cell xMax] > [$box xMin] - $halo && [$cell xMin] < [$box xMax] + $halo &&
+            [$cell yMax] > [$box yMin] - $halo && [$cell yMin] < [$box yMax] + $halo} { incr intruders }
+    }
+}
+verdict [expr {$intruders == 0}] halo "$intruders cells inside a macro halo of $macro_halo um"
+foreach macro $macros {
+    set box [$macro getBBox]
+    set halo [expr {round($macro_halo * $unit)}]
+    set covered 0
+    foreach blockage [$block getBlockages] {
+        set area [$blockage getBBox]
+        if {![$blockage isSoft] && [$area xMin] <= [$box xMin] - $halo && [$area yMin] <= [$box yMin] - $halo &&
+            [$area xMax] >= [$box xMax] + $halo && [$area yMax] >= [$box yMax] + $halo} { set covered 1 }
+    }
+    verdict $covered halo "[$macro getName] has a hard blockage over its halo"
+}
+
+# ORIENTATION AND PIN FACING
+set weights [lsort -integer -decreasing -index 0 [lmap inst $macros {
+    expr {[[$inst getMaster] getName] eq "sky130_sram_2kbyte_1rw1r_32x512_8" ? [list [[$inst getBBox] yMin] $inst] : [continue]}
+}]]
+foreach item $weights index {0 1 2 3 4 5} {
+    set inst [lindex $item 1]
+    set upper [expr {$index < 3}]
+    verdict [expr {[$inst getOrient] eq ($upper ? "R0" : "MX")}] orientation "[$inst getName] [$inst getOrient]"
+    verdict [expr {[pin_edge $inst din0\[0\]] eq ($upper ? "S" : "N")}] facing "[$inst getName] data pins [pin_edge $inst din0\[0\]]"
+}
+foreach inst $macros {
+    set master [[$inst getMaster] getName]
+    if {$master eq "sky130_sram_2kbyte_1rw1r_32x512_8"} continue
+    if {$master eq "sky130_sram_1kbyte_1rw1r_32x256_8"} {
+        verdict [expr {[pin_edge $inst csb0] eq "W"}] facing "[$inst getName] port 0 controls [pin_edge $inst csb0]"
+    }
+    verdict [expr {[$inst getOrient] eq "R0"}] orientation "[$inst getName] [$inst getOrient]"
+}
+
+# PIN SIDES
+set die [$block getDieArea]
+set sides {afe_* W clk_smp W bb_* E clk_bb E reg_* S pwr_* S scan_* S test_mode S clk_aon S clk_scan S rst_n S mains_zc S}
+set misplaced {}
+foreach port [$block getBTerms] {
+    if {[$port getSigType] in {POWER GROUND}} continue
+    set name [$port getName]
+    set want ""
+    foreach {pattern side} $sides { if {[string match $pattern $name]} { set want $side; break } }
+    set box [$port getBBox]
+    set gaps [dict create W [expr {[$box xMin] - [$die xMin]}] E [expr {[$die xMax] - [$box xMax]}] \
+                          S [expr {[$box yMin] - [$die yMin]}] N [expr {[$die yMax] - [$box yMax]}]]
+    set side [lindex [lsort -stride 2 -index 1 -integer $gaps] 0]
+    if {$want eq "" || $side ne $want} { lappend misplaced "$name:$side" }
+}
+verdict [expr {[llength $misplaced] == 0}] pins "[llength $misplaced] ports off their edge [lrange $misplaced 0 5]"
+
+# ROUTING LAYERS
+set top_layer [lindex [split $signal_layers -] 1]
+verdict [expr {$top_layer eq "met4" && [lindex [split $clock_layers -] 1] eq "met4"}] layers "signal $signal_layers, clock $clock_layers"
+set top_level [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]
+set high 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        foreach layer [lmap shape [$wire getShapes] { $shape getTechLayer }] {
+            if {[$layer getRoutingLevel] > $top_level} { incr high; break }
+        }
+    }
+    foreach port [$net getBTerms] {
+        foreach pin [$port getBPins] {
+            foreach box [$pin getBoxes] { if {[[$box getTechLayer] getRoutingLevel] > $top_level} { incr high } }
+        }
+    }
+}
+verdict [expr {$high == 0}] layers "$high signal nets or pins above $top_layer"
+
+# SCAN CHAINS
+proc clock_source {inst} {
+    foreach pin {CLK CLK_N GATE_N} { if {[set iterm [$inst findITerm $pin]] ne "NULL"} break }
+    for {set depth 0} {$depth < 64 && $iterm ne "NULL"} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { return "" }
+        set driver ""
+        foreach term [$net getITerms] { if {[$term isOutputSignal]} { set driver $term } }
+        if {[llength [$net getBTerms]] || $driver eq ""} { return [$net getName] }
+        set source [$driver getInst]
+        if {[string match "*mux2*" [[$source getMaster] getName]]} { return [$source getName] }
+        set iterm [$source findITerm CLK]
+        if {$iterm eq "NULL"} { set iterm [$source findITerm A] }
+    }
+    return ""
+}
+
+# Buffers that placement and repair put on a chain are passed through.
+proc chain_loads {net} {
+    set loads {}
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} continue
+        set inst [$term getInst]
+        if {[regexp {__(buf|clkbuf|dlygate|dlymetal)} [[$inst getMaster] getName]]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { set loads [concat $loads [chain_loads [$output getNet]]] }
+            }
+        } else {
+            lappend loads $term
+        }
+    }
+    return [concat $loads [$net getBTerms]]
+}
+
+set lengths {}
+set chained 0
+set chain_faults {}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
+    set length 0
+    set last ""
+    set root ""
+    set previous ""
+    set ended 0
+    while {$net ne "NULL" && $length < 100000} {
+        set loads [chain_loads $net]
+        if {[$block findBTerm "scan_out\[$chain\]"] in $loads} { set ended 1; break }
+        set next ""
+        foreach term $loads {
+            if {[string match "*dbBTerm" $term]} continue
+            set pin [[$term getMTerm] getName]
+            set master [[[$term getInst] getMaster] getName]
+            if {$pin eq "SCD" || ($pin eq "D" && [string match "*dlxtn*" $master])} { set next $term; break }
+        }
+        if {$next eq ""} break
+        set inst [$next getInst]
+        if {[string match "*dlxtn*" [[$inst getMaster] getName]]} {
+            if {$previous ne "" && [string match $sync_first_stage_pattern [$previous getName]]} { lappend chain_faults "lockup fed by [$previous getName]" }
+            set root "lockup"
+        } else {
+            set here [clock_source $inst]
+            if {$root ne "" && $root ne "lockup" && $here ne $root} { lappend chain_faults "no lockup before [$inst getName]" }
+            set root $here
+            set last $inst
+            incr length
+            if {[string match $scan_skip_pattern [$inst getName]]} { lappend chain_faults "[$inst getName] is a reset synchronizer" }
+        }
+        set previous $inst
+        set net [[$inst findITerm Q] getNet]
+    }
+    if {!$ended} { lappend chain_faults "chain $chain does not reach scan_out\[$chain\]" }
+    if {$last ne "" && [string match $sync_first_stage_pattern [$last getName]]} { lappend chain_faults "chain $chain ends on [$last getName]" }
+    lappend lengths $length
+    incr chained $length
+}
+set scan_flops 0
+foreach inst [$block getInsts] { if {[string match "sky130_fd_sc_hd__sdf*" [[$inst getMaster] getName]]} { incr scan_flops } }
+set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+verdict [expr {$chained == $scan_flops && $scan_flops > 0}] chains "$chained of $scan_flops scan flops on $scan_chain_count chains, lengths $lengths"
+verdict [expr {$spread <= 1}] balance "lengths differ by $spread"
+verdict [expr {[llength $chain_faults] == 0}] order "[llength $chain_faults] faults [lrange $chain_faults 0 3]"
+
+puts "FLOORPLAN CHECK [expr {$failures ? "FAIL" : "PASS"}]: $failures failed"
+exit [expr {$failures ? 1 : 0}]
