@@ -68,8 +68,12 @@ Sizing parameter
 
 FIR_TAPS is a parameter of ``fordyce_ec``, 36 to 60 in steps of 6, so that
 taps pack two to a T word and split evenly over FIR_TAPS/3 multipliers. It
-is chosen at the first synthesis as the value whose cell count comes nearest
-the planned 38,000; runs/ records the counts.
+was chosen at the first synthesis as the value whose cell count comes
+nearest the planned 38,000. At 48, 54 and 60 taps the synthesized netlist
+has 31,257, 33,053 and 35,840 cells (macros included, buffers and ties
+about 220 of them), so FIR_TAPS is 60. Since 60 taps still falls short, the
+planned size of the block is corrected to 35,800 cells, the count at 60
+taps before scan. The FIR then has 20 multipliers and 34 T words a region.
 
 Number formats and arithmetic
 -----------------------------

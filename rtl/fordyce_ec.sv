@@ -1,6 +1,6 @@
 // Three-stage echo canceller of a power-line modem with stoppable sample and baseband domains.
 module fordyce_ec #(
-  parameter int FIR_TAPS = 48
+  parameter int FIR_TAPS = 60
 ) (
   // AFE
   input  logic        clk_smp,
