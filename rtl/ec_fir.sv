@@ -117,7 +117,17 @@ module ec_fir #(
   // CANCELLED SAMPLE
   logic signed [16:0] error;
 
-  assign error = {adc_word[11], adc_word, 4'b0000} - {estimate_q[read_index_q][15], estimate_q[read_index_q]};
+  logic signed [15:0] estimate_read;
+
+  always_comb begin
+    case (read_index_q)
+      2'd1: estimate_read = estimate_q[1];
+      2'd2: estimate_read = estimate_q[2];
+      default: estimate_read = estimate_q[0];
+    endcase
+  end
+
+  assign error = {adc_word[11], adc_word, 4'b0000} - {estimate_read[15], estimate_read};
 
   always_ff @(posedge clk) begin
     if (adc_valid) begin

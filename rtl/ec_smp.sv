@@ -320,10 +320,11 @@ module ec_smp #(
   end
 
   // SWAP WRITE DATA
-  logic [WORDS*32-1:0] bank_words;
-  logic [31:0]         bank_word;
+  // Padded to the 64 words that swap_word can name, so that no index passes the end.
+  logic [64*32-1:0] bank_words;
+  logic [31:0]      bank_word;
 
-  assign bank_words = {taps, coefficients};
+  assign bank_words = {{((64 - WORDS) * 32){1'b0}}, taps, coefficients};
   assign bank_word = bank_words[swap_word * 32 +: 32];
 
   // CLEAR SEQUENCER
