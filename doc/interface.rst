@@ -500,8 +500,11 @@ Restart:
    domains start stopped with pwr_*_stopped high.
 #. The root gate opens, the domain is released from reset at most 32
    clk_aon cycles after the first edge that samples both conditions, loads
-   its configuration, and pwr_*_stopped falls. The domain's ports accept
-   transfers from then on.
+   its configuration, and pwr_*_stopped falls. The peer starts its
+   traffic once it sees pwr_*_stopped low. The bb handshakes open a few
+   clk_bb cycles after that edge, because the ready flag crosses into bb
+   through a synchronizer. The AFE ports take strobes from the
+   configuration load on, which precedes the fall of pwr_smp_stopped.
 
 A peer that cancels a stop before pwr_*_stopped rises has it completed
 first and then restarted. A ready domain ignores pwr_*_clk_good.

@@ -33,7 +33,8 @@ module ec_bb (
   input  logic        bb_tone_valid,
   output logic        bb_tone_ready,
 
-  output logic        fifo_read_enable
+  output logic        fifo_read_enable,
+  input  logic        ready               // sequencer ready, synchronized
 );
 
   localparam logic [7:0] ADDR_BB_CFG = 8'h02;
@@ -93,7 +94,12 @@ module ec_bb (
     end
   end
 
-  assign fifo_read_enable = configured && !stop_pending;
+  // Ports open only once the sequencer reports the domain ready, so no transfer is seen
+  // before pwr_bb_stopped falls.
+  logic ports_open;
+
+  assign ports_open = configured && ready && !stop_pending;
+  assign fifo_read_enable = ports_open;
 
   // W CLEAR
   // The sequencer and its done flag are cleared by power-on only, so a CLEAR cut by a stop resumes.
@@ -137,7 +143,7 @@ module ec_bb (
       tone_data <= '0;
       tone_last <= 1'b0;
     end else begin
-      tone_ready <= configured && !stop_pending && slot_b;
+      tone_ready <= ports_open && slot_b;
       tone_pending <= tone_transfer;
       if (tone_transfer) begin
         tone_data <= bb_tone_data;
@@ -222,7 +228,7 @@ module ec_bb (
       bin_ready <= 1'b0;
       bin_pending <= 1'b0;
     end else begin
-      bin_ready <= configured && !stop_pending && slot_a && (!bin_pending || issue);
+      bin_ready <= ports_open && slot_a && (!bin_pending || issue);
       if (bin_transfer)
         bin_pending <= 1'b1;
       else if (issue)

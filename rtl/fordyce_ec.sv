@@ -391,6 +391,17 @@ module fordyce_ec #(
   );
 
   // BASEBAND DOMAIN
+  // The sequencer's ready flag opens the bb ports, so that no handshake completes before
+  // pwr_bb_stopped falls. It is cleared by the domain reset and rises again after each restart.
+  logic bb_ready;
+
+  ec_sync u_bb_ready_sync (
+    .clk   (clk_bb_gated),
+    .rst_n (bb_rst_n),
+    .d     (domain_ready[1]),
+    .q     (bb_ready)
+  );
+
   ec_bb u_bb (
     .clk              (clk_bb_gated),
     .rst_n            (bb_rst_n),
@@ -420,7 +431,8 @@ module fordyce_ec #(
     .bb_tone_last     (bb_tone_last),
     .bb_tone_valid    (bb_tone_valid),
     .bb_tone_ready    (bb_tone_ready),
-    .fifo_read_enable (fifo_read_enable)
+    .fifo_read_enable (fifo_read_enable),
+    .ready            (bb_ready)
   );
 
   // SCAN
