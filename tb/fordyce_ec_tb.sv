@@ -1,0 +1,2219 @@
+// Self-checking top-level testbench of the echo canceller against its reference model.
+module fordyce_ec_tb;
+
+  import ec_model_pkg::*;
+
+  // REGISTER MAP
+  localparam bit [7:0] ADDR_ID          = 8'h00;
+  localparam bit [7:0] ADDR_SMP_CFG     = 8'h01;
+  localparam bit [7:0] ADDR_BB_CFG      = 8'h02;
+  localparam bit [7:0] ADDR_MAINS       = 8'h03;
+  localparam bit [7:0] ADDR_REGION      = 8'h04;
+  localparam bit [7:0] ADDR_CMD         = 8'h05;
+  localparam bit [7:0] ADDR_STATUS      = 8'h06;
+  localparam bit [7:0] ADDR_WIN_ADDR    = 8'h07;
+  localparam bit [7:0] ADDR_WIN_DATA    = 8'h08;
+  localparam bit [7:0] ADDR_SMP_SAMPLES = 8'h10;
+  localparam bit [7:0] ADDR_SMP_DROPS   = 8'h11;
+  localparam bit [7:0] ADDR_SMP_STATE   = 8'h12;
+  localparam bit [7:0] ADDR_BB_SHORT    = 8'h18;
+  localparam bit [7:0] ADDR_BB_LONG     = 8'h19;
+  localparam bit [7:0] ADDR_BB_TX_BAD   = 8'h1A;
+  localparam bit [7:0] ADDR_BB_STATE    = 8'h1B;
+  localparam bit [7:0] ADDR_BB_BINS     = 8'h1C;
+
+  localparam int MACRO_X0 = 6;
+  localparam int MACRO_T = 8;
+
+  // Replica delay of the echo path, in samples, and the matching REP_DELAY.
+  localparam int ECHO_DELAY = 4;
+  localparam int ECHO_LENGTH = 24;
+  localparam int FIFO_DEPTH = 16;
+
+  localparam bit [31:0] SMP_ADAPTING = 32'h1 | 32'h2 | (32'd6 << 2) | (ECHO_DELAY << 6) | (32'h1 << 10) | (32'h1 << 11) | (32'd7 << 12);
+  localparam bit [31:0] SMP_FILTERING = 32'h1 | (32'd6 << 2) | (ECHO_DELAY << 6) | (32'h1 << 10) | (32'd7 << 12);
+  localparam bit [31:0] BB_ADAPTING = 32'h1 | 32'h2 | (32'd4 << 2) | (32'd1 << 6);
+  localparam bit [31:0] BB_FILTERING = 32'h1 | (32'd4 << 2) | (32'd1 << 6);
+
+  typedef enum int {SERVED_AON, SERVED_DOMAIN, REFUSED, SERVED_OR_REFUSED, REFUSED_IN_DOMAIN,
+                    SERVED_OR_REFUSED_IN_DOMAIN} access_kind_t;
+
+  // PORTS
+  logic        clk_smp = 0;
+  logic        clk_bb = 0;
+  logic        clk_aon = 0;
+  logic        clk_scan = 0;
+  logic        rst_n = 1;
+  logic        mains_zc = 0;
+  logic [9:0]  afe_tx_word = 0;
+  logic        afe_tx_strobe = 0;
+  logic [11:0] afe_adc_word = 0;
+  logic        afe_adc_strobe = 0;
+  logic [9:0]  afe_rep_word;
+  logic        afe_rep_strobe;
+  logic [15:0] bb_smp_data;
+  logic        bb_smp_valid;
+  logic        bb_smp_ready = 0;
+  logic [15:0] bb_bin_in_re = 0;
+  logic [15:0] bb_bin_in_im = 0;
+  logic        bb_bin_in_last = 0;
+  logic        bb_bin_in_valid = 0;
+  logic        bb_bin_in_ready;
+  logic [15:0] bb_bin_out_re;
+  logic [15:0] bb_bin_out_im;
+  logic        bb_bin_out_last;
+  logic        bb_bin_out_valid;
+  logic        bb_bin_out_ready = 0;
+  logic [7:0]  bb_tone_data = 0;
+  logic        bb_tone_last = 0;
+  logic        bb_tone_valid = 0;
+  logic        bb_tone_ready;
+  logic        reg_req = 0;
+  logic        reg_write = 0;
+  logic [7:0]  reg_addr = 0;
+  logic [31:0] reg_wdata = 0;
+  logic        reg_ack;
+  logic        reg_error;
+  logic [31:0] reg_rdata;
+  logic        pwr_smp_stop_req = 0;
+  logic        pwr_bb_stop_req = 0;
+  logic        pwr_smp_clk_good = 1;
+  logic        pwr_bb_clk_good = 1;
+  logic        pwr_smp_stopped;
+  logic        pwr_bb_stopped;
+  logic        test_mode = 0;
+  logic        scan_en = 0;
+  logic [7:0]  scan_in = 0;
+  logic [7:0]  scan_out;
+
+  fordyce_ec dut (
+    .clk_smp          (clk_smp),
+    .afe_tx_word      (afe_tx_word),
+    .afe_tx_strobe    (afe_tx_strobe),
+    .afe_adc_word     (afe_adc_word),
+    .afe_adc_strobe   (afe_adc_strobe),
+    .afe_rep_word     (afe_rep_word),
+    .afe_rep_strobe   (afe_rep_strobe),
+    .clk_bb           (clk_bb),
+    .bb_smp_data      (bb_smp_data),
+    .bb_smp_valid     (bb_smp_valid),
+    .bb_smp_ready     (bb_smp_ready),
+    .bb_bin_in_re     (bb_bin_in_re),
+    .bb_bin_in_im     (bb_bin_in_im),
+    .bb_bin_in_last   (bb_bin_in_last),
+    .bb_bin_in_valid  (bb_bin_in_valid),
+    .bb_bin_in_ready  (bb_bin_in_ready),
+    .bb_bin_out_re    (bb_bin_out_re),
+    .bb_bin_out_im    (bb_bin_out_im),
+    .bb_bin_out_last  (bb_bin_out_last),
+    .bb_bin_out_valid (bb_bin_out_valid),
+    .bb_bin_out_ready (bb_bin_out_ready),
+    .bb_tone_data     (bb_tone_data),
+    .bb_tone_last     (bb_tone_last),
+    .bb_tone_valid    (bb_tone_valid),
+    .bb_tone_ready    (bb_tone_ready),
+    .clk_aon          (clk_aon),
+    .reg_req          (reg_req),
+    .reg_write        (reg_write),
+    .reg_addr         (reg_addr),
+    .reg_wdata        (reg_wdata),
+    .reg_ack          (reg_ack),
+    .reg_error        (reg_error),
+    .reg_rdata        (reg_rdata),
+    .pwr_smp_stop_req (pwr_smp_stop_req),
+    .pwr_bb_stop_req  (pwr_bb_stop_req),
+    .pwr_smp_clk_good (pwr_smp_clk_good),
+    .pwr_bb_clk_good  (pwr_bb_clk_good),
+    .pwr_smp_stopped  (pwr_smp_stopped),
+    .pwr_bb_stopped   (pwr_bb_stopped),
+    .rst_n            (rst_n),
+    .mains_zc         (mains_zc),
+    .clk_scan         (clk_scan),
+    .test_mode        (test_mode),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out)
+  );
+
+  // RUN STATE
+  string       test_name;
+  int unsigned seed = 1;
+  real         smp_period = 13.333;
+  real         bb_period = 20.0;
+  real         aon_period = 40.0;
+  real         smp_offset = 0;
+  real         bb_offset = 0;
+  real         aon_offset = 0;
+  bit          clocks_go = 0;
+  int          error_count = 0;
+  int          max_errors = 40;
+  int          fir_taps = 0;
+  bit          in_power_on = 1;  // rst_n low: ports are not judged by the monitors
+  bit          por_event = 0;  // aborts a register access that a power-on reset cut off
+  bit          access_now = 0;  // the next register access starts at the current negedge
+  string       window_label;
+
+  ec_smp_model smp_model;
+  ec_bb_model  bb_model;
+
+  // CHECK COUNTS
+  longint replicas_checked = 0;
+  longint samples_checked = 0;
+  longint bins_checked = 0;
+  longint tones_sent = 0;
+  longint accesses_checked = 0;
+  longint refusals_checked = 0;
+  longint windows_checked = 0;
+  int     smp_stops = 0;
+  int     bb_stops = 0;
+  int     power_on_resets = 0;
+  int     max_stop_cycles = 0;
+  int     max_restart_cycles = 0;
+  int     max_replica_latency = 0;
+  int     max_aon_access = 0;
+  int     max_domain_access = 0;
+  int     max_refusal = 0;
+  int     smp_stops_after_adc = 0;
+  longint drops_counted = 0;
+
+  // CLOCKS
+  bit     smp_clock_on = 1;
+  bit     bb_clock_on = 1;
+  longint smp_edge = 0;
+  longint bb_edge = 0;
+  longint aon_edge = 0;
+
+  initial begin
+    clk_smp = 0;
+    wait (clocks_go);
+    #(smp_offset);
+    forever begin
+      if (!smp_clock_on) wait (smp_clock_on);
+      #(smp_period / 2.0);
+      clk_smp = 1;
+      smp_edge++;
+      #(smp_period / 2.0);
+      clk_smp = 0;
+    end
+  end
+
+  initial begin
+    clk_bb = 0;
+    wait (clocks_go);
+    #(bb_offset);
+    forever begin
+      if (!bb_clock_on) wait (bb_clock_on);
+      #(bb_period / 2.0);
+      clk_bb = 1;
+      bb_edge++;
+      #(bb_period / 2.0);
+      clk_bb = 0;
+    end
+  end
+
+  initial begin
+    clk_aon = 0;
+    wait (clocks_go);
+    #(aon_offset);
+    forever begin
+      #(aon_period / 2.0);
+      clk_aon = 1;
+      aon_edge++;
+      #(aon_period / 2.0);
+      clk_aon = 0;
+    end
+  end
+
+  // REPORTING
+  function automatic void fail(string message);
+    error_count++;
+    if (error_count <= max_errors) $display("ERROR %0t: %s", $time, message);
+  endfunction
+
+  function automatic longint signed_word(longint value, int bits);
+    return signed_field(value, 0, bits);
+  endfunction
+
+  bit verbose = 0;
+
+  function automatic void note(string message);
+    if (verbose) $display("NOTE %0t: %s", $time, message);
+  endfunction
+
+  // SAMPLE DOMAIN STIMULUS
+  typedef struct {
+    longint edge_due;
+    longint word;
+    longint index;
+  } replica_item_t;
+
+  longint echo_taps[ECHO_LENGTH] = '{0, 0, 0, 0, 200, -150, 100, 80, -60, 40, 30, -20,
+                                     15, 10, -8, 6, 5, -4, 3, 2, 0, 0, 0, 0};
+
+  bit            smp_ready = 0;  // the smp domain is out of stop and accepts strobes
+  bit            smp_traffic = 0;  // strobes are wanted
+  int            smp_phase = 0;  // ADC strobe offset within a pair
+  int            smp_gap_max = 0;  // extra idle cycles between pairs
+  int            pair_cycle = -1;
+  int            pair_length = 0;
+  longint        tx_words[$];
+  longint        rep_by_tx[$];
+  longint        adc_count = 0;
+  longint        last_adc_edge = -10;
+  replica_item_t replica_queue[$];
+
+  longint expected_samples[$];  // by sample index since power-on
+  longint sample_next = 0;  // index of the next delivered sample
+  longint gap_start = -1;  // first index that may follow a run of drops
+  longint held_samples[$];
+  longint drops_known = 0;
+
+  bit     measuring_samples = 0;
+  longint measured_pairs = 0;
+  longint measure_first_sample = 0;
+  longint measure_first_edge = -1;
+  longint measured_adc = 0;
+  longint measure_last_edge = 0;
+  longint residual[$];
+
+  longint last_tx_edge = -10;
+
+  function automatic void send_transmit(longint at_edge);
+    longint word;
+    longint replica;
+    replica_item_t item;
+    if (at_edge - last_tx_edge < 3) fail("bench: transmit strobes closer than 3 cycles");
+    last_tx_edge = at_edge;
+    word = longint'($urandom_range(1023)) - 512;
+    afe_tx_word = word[9:0];
+    afe_tx_strobe = 1;
+    replica = smp_model.transmit(at_edge, word);
+    item.edge_due = at_edge + 6;
+    item.word = replica;
+    item.index = tx_words.size();
+    replica_queue.push_back(item);
+    tx_words.push_back(word);
+    rep_by_tx.push_back(0);
+  endfunction
+
+  function automatic void send_convert(longint at_edge);
+    longint n;
+    longint echo;
+    longint adc;
+    longint sample;
+    if (at_edge - last_adc_edge < 3) fail("bench: ADC strobes closer than 3 cycles");
+    n = tx_words.size() - 1;
+    echo = 0;
+    for (int d = 0; d < ECHO_LENGTH; d++)
+      if (n - d >= 0) echo += echo_taps[d] * tx_words[n-d];
+    adc = echo >>> 8;
+    if (n - ECHO_DELAY >= 0) adc -= 4 * rep_by_tx[n-ECHO_DELAY];
+    adc = sat(adc + longint'($urandom_range(6)) - 3, 12);
+    afe_adc_word = adc[11:0];
+    afe_adc_strobe = 1;
+    sample = smp_model.convert(at_edge, adc);
+    if (measuring_samples) begin
+      residual.push_back(sample * sample);
+      if (measure_first_edge < 0) measure_first_edge = at_edge;
+      measure_last_edge = at_edge;
+      measured_adc++;
+    end
+    expected_samples.push_back(sample);
+    adc_count++;
+    last_adc_edge = at_edge;
+  endfunction
+
+  function automatic void check_replica(longint at_edge);
+    replica_item_t item;
+    int latency;
+    if (afe_rep_strobe === 1'b1) begin
+      if (replica_queue.size() == 0) begin
+        fail("replica strobe with no transmit word in flight");
+      end else begin
+        item = replica_queue.pop_front();
+        latency = int'(at_edge - item.edge_due + 6);
+        if (latency > max_replica_latency) max_replica_latency = latency;
+        if (latency > 7)
+          fail($sformatf("replica latency %0d clk_smp cycles exceeds the limit of 7", latency));
+        else if (latency != 6)
+          fail($sformatf("replica latency %0d, the interface gives 6", latency));
+        if (signed_word(afe_rep_word, 10) != item.word)
+          fail($sformatf("replica word of transmit %0d: seen %0d, model %0d", item.index, signed_word(afe_rep_word, 10), item.word));
+        rep_by_tx[item.index] = signed_word(afe_rep_word, 10);
+        replicas_checked++;
+      end
+    end else if (afe_rep_strobe !== 1'b0) begin
+      fail("afe_rep_strobe unknown");
+    end
+    if (replica_queue.size() > 0 && at_edge > replica_queue[0].edge_due + 1) begin
+      item = replica_queue.pop_front();
+      fail($sformatf("no replica word for transmit %0d within 7 cycles", item.index));
+    end
+  endfunction
+
+  function automatic void smp_step();
+    longint at_edge;
+    at_edge = smp_edge + 1;
+    if (!in_power_on) check_replica(at_edge);
+    afe_tx_strobe = 0;
+    afe_adc_strobe = 0;
+    if (pair_cycle < 0 && smp_traffic && smp_ready && !in_power_on) begin
+      pair_cycle = 0;
+      pair_length = 3 + ((smp_gap_max > 0 && $urandom_range(3) == 0) ? int'($urandom_range(smp_gap_max)) : 0);
+      if (measuring_samples) measured_pairs++;
+    end
+    if (pair_cycle >= 0) begin
+      if (pair_cycle == 0) send_transmit(at_edge);
+      if (pair_cycle == smp_phase) send_convert(at_edge);
+      pair_cycle++;
+      if (pair_cycle >= pair_length) pair_cycle = -1;
+    end
+  endfunction
+
+  always @(negedge clk_smp) if (clocks_go) smp_step();
+
+  // SAMPLE DELIVERY
+  function automatic void compare_sample(longint value);
+    if (sample_next >= expected_samples.size()) begin
+      fail($sformatf("cancelled sample %0d delivered before its ADC word", sample_next));
+    end else if (value != expected_samples[sample_next]) begin
+      fail($sformatf("cancelled sample %0d: seen %0d, model %0d", sample_next, value, expected_samples[sample_next]));
+    end
+    samples_checked++;
+    sample_next++;
+  endfunction
+
+  function automatic void receive_sample(longint value);
+    if (gap_start >= 0 && sample_next >= gap_start) held_samples.push_back(value);
+    else compare_sample(value);
+  endfunction
+
+  // BASEBAND STIMULUS
+  typedef struct {
+    bit [7:0] data;
+    bit       last;
+    bit       first;
+    int       symbol;
+  } tone_item_t;
+
+  typedef struct {
+    longint re;
+    longint im;
+    bit     last;
+    bit     first;
+    int     symbol;
+  } bin_item_t;
+
+  typedef struct {
+    bit [31:0] value;
+    bit        last;
+    bit        cancelled;
+    int        symbol;
+  } output_item_t;
+
+  bit           bb_ready = 0;
+  bit           bb_traffic = 0;
+  bit           bins_paused = 0;
+  bit           hold_first_bin = 0;
+  bit           bb_continuous = 0;
+  int           tx_plan[$];
+  int           rx_plan[$];
+  int           out_ready_percent = 100;
+  int           smp_ready_percent = 100;
+  bit           smp_ready_forced_low = 0;
+  tone_item_t   tone_queue[$];
+  bin_item_t    bin_queue[$];
+  output_item_t output_queue[$];
+  bit           tone_offered = 0;
+  bit           bin_offered = 0;
+  bin_item_t    bin_current;
+  int           tx_generated = 0;
+  int           rx_generated = 0;
+  int           tx_accepted_symbols = 0;
+  int           rx_output_symbols = 0;
+  int           rx_bin_index = 0;
+  int           tx_length[int];
+  bit [7:0]     tx_store[int];
+  longint       echo_re[TONES] = '{default: 0};
+  longint       echo_im[TONES] = '{default: 0};
+
+  bit           measuring_bins = 0;
+  longint       bins_measured = 0;
+  longint       first_out_edge = 0;
+  longint       last_out_edge = 0;
+  longint       symbol_power[$];
+  longint       symbol_power_now = 0;
+  int           symbol_cancelled_now = 0;
+
+  function automatic bit [7:0] random_point();
+    bit [3:0] levels[4] = '{4'hA, 4'hE, 4'h2, 4'h6};
+    return {levels[$urandom_range(3)], levels[$urandom_range(3)]};
+  endfunction
+
+  function automatic int next_length(ref int plan[$]);
+    if (plan.size() > 0) return plan.pop_front();
+    return bb_continuous ? TONES : 0;
+  endfunction
+
+  function automatic void generate_tx_symbol();
+    int length;
+    tone_item_t item;
+    length = next_length(tx_plan);
+    if (length == 0) return;
+    for (int k = 0; k < length; k++) begin
+      item.data = random_point();
+      item.first = (k == 0);
+      item.last = (k == length - 1);
+      item.symbol = tx_generated;
+      if (k < 1024) tx_store[tx_generated * 1024 + k] = item.data;
+      tone_queue.push_back(item);
+    end
+    tx_length[tx_generated] = length;
+    tx_generated++;
+  endfunction
+
+  function automatic void generate_rx_symbol();
+    int length;
+    int source;
+    longint x_i;
+    longint x_q;
+    bin_item_t item;
+    length = next_length(rx_plan);
+    if (length == 0) return;
+    source = rx_generated - bb_model.sym_delay;
+    while (source >= tx_generated && (bb_continuous || tx_plan.size() > 0)) generate_tx_symbol();
+    for (int k = 0; k < length; k++) begin
+      if (source >= 0 && source < tx_generated && k < TONES && k < tx_length[source]) begin
+        x_i = signed_field(tx_store[source * 1024 + k], 4, 4);
+        x_q = signed_field(tx_store[source * 1024 + k], 0, 4);
+        item.re = rnd(echo_re[k] * x_i - echo_im[k] * x_q, 3);
+        item.im = rnd(echo_re[k] * x_q + echo_im[k] * x_i, 3);
+      end else begin
+        item.re = longint'($urandom_range(1000)) - 500;
+        item.im = longint'($urandom_range(1000)) - 500;
+      end
+      item.re = sat(item.re + longint'($urandom_range(32)) - 16, 16);
+      item.im = sat(item.im + longint'($urandom_range(32)) - 16, 16);
+      item.first = (k == 0);
+      item.last = (k == length - 1);
+      item.symbol = rx_generated;
+      bin_queue.push_back(item);
+    end
+    rx_generated++;
+  endfunction
+
+  function automatic bit tone_allowed(tone_item_t item);
+    if (!bb_traffic || !bb_ready || in_power_on) return 0;
+    if (item.first && item.symbol - 4 + bb_model.sym_delay >= 0 &&
+        rx_output_symbols < item.symbol - 3 + bb_model.sym_delay) return 0;
+    return 1;
+  endfunction
+
+  function automatic bit bin_allowed(bin_item_t item);
+    if (!bb_traffic || bins_paused || !bb_ready || in_power_on) return 0;
+    if (item.first && hold_first_bin) return 0;
+    if (item.first && item.symbol - bb_model.sym_delay >= 0 &&
+        tx_accepted_symbols < item.symbol - bb_model.sym_delay + 1) return 0;
+    return 1;
+  endfunction
+
+  function automatic void accept_tone();
+    tone_item_t item;
+    item = tone_queue.pop_front();
+    bb_model.tone(item.data, item.last);
+    if (item.last) tx_accepted_symbols++;
+    tones_sent++;
+  endfunction
+
+  function automatic void accept_bin();
+    bin_item_t item;
+    output_item_t expected;
+    item = bin_queue.pop_front();
+    expected.value = bb_model.receive(item.re, item.im, item.last);
+    expected.last = item.last;
+    expected.cancelled = bb_model.cancelled;
+    expected.symbol = item.symbol;
+    output_queue.push_back(expected);
+    rx_bin_index = item.last ? 0 : rx_bin_index + 1;
+  endfunction
+
+  function automatic void check_output_bin(longint at_edge);
+    output_item_t expected;
+    longint out_re;
+    longint out_im;
+    if (output_queue.size() == 0) begin
+      fail("output bin with no bin in flight");
+      return;
+    end
+    expected = output_queue.pop_front();
+    if ({bb_bin_out_re, bb_bin_out_im} !== expected.value || bb_bin_out_last !== expected.last)
+      fail($sformatf("output bin of symbol %0d: seen %h last %b, model %h last %b", expected.symbol,
+                     {bb_bin_out_re, bb_bin_out_im}, bb_bin_out_last, expected.value, expected.last));
+    bins_checked++;
+    if (measuring_bins) begin
+      if (bins_measured == 0) first_out_edge = at_edge;
+      last_out_edge = at_edge;
+      bins_measured++;
+    end
+    if (expected.cancelled) begin
+      out_re = signed_word(bb_bin_out_re, 16);
+      out_im = signed_word(bb_bin_out_im, 16);
+      symbol_power_now += out_re * out_re + out_im * out_im;
+      symbol_cancelled_now++;
+    end
+    if (expected.last) begin
+      if (symbol_cancelled_now == TONES) symbol_power.push_back(symbol_power_now);
+      symbol_power_now = 0;
+      symbol_cancelled_now = 0;
+      rx_output_symbols++;
+    end
+  endfunction
+
+  function automatic void bb_step();
+    longint at_edge;
+    at_edge = bb_edge + 1;
+    if (in_power_on) begin
+      bb_tone_valid = 0;
+      bb_bin_in_valid = 0;
+      return;
+    end
+
+    if (bb_ready && $isunknown({bb_smp_valid, bb_bin_in_ready, bb_bin_out_valid, bb_tone_ready}))
+      fail("a baseband valid or ready is unknown");
+    if (pwr_bb_stopped === 1'b1 && (bb_bin_in_ready === 1'b1 || bb_tone_ready === 1'b1))
+      fail($sformatf("bb_bin_in_ready %b, bb_tone_ready %b while pwr_bb_stopped is high", bb_bin_in_ready, bb_tone_ready));
+
+    // readies for the coming edge, then the output transfers
+    bb_bin_out_ready = bb_ready && ($urandom_range(99) < out_ready_percent || !bb_traffic);
+    if (!bb_ready) bb_bin_out_ready = 1;
+    bb_smp_ready = !smp_ready_forced_low && bb_ready && ($urandom_range(99) < smp_ready_percent);
+    if (bb_bin_out_valid === 1'b1 && bb_bin_out_ready) check_output_bin(at_edge);
+    if (bb_smp_valid === 1'b1 && bb_smp_ready) receive_sample(signed_word(bb_smp_data, 16));
+
+    // offers
+    while (tone_queue.size() < 2 && (bb_continuous || tx_plan.size() > 0)) generate_tx_symbol();
+    while (bin_queue.size() < 2 && (bb_continuous || rx_plan.size() > 0)) generate_rx_symbol();
+    if (!tone_offered) begin
+      bb_tone_valid = 0;
+      if (tone_queue.size() > 0 && tone_allowed(tone_queue[0])) begin
+        bb_tone_data = tone_queue[0].data;
+        bb_tone_last = tone_queue[0].last;
+        bb_tone_valid = 1;
+        tone_offered = 1;
+      end
+    end
+    if (!bin_offered) begin
+      bb_bin_in_valid = 0;
+      if (bin_queue.size() > 0 && bin_allowed(bin_queue[0])) begin
+        bin_current = bin_queue[0];
+        bb_bin_in_re = bin_current.re[15:0];
+        bb_bin_in_im = bin_current.im[15:0];
+        bb_bin_in_last = bin_current.last;
+        bb_bin_in_valid = 1;
+        bin_offered = 1;
+      end
+    end
+
+    // input transfers at the coming edge
+    if (tone_offered && bb_tone_ready === 1'b1) begin
+      accept_tone();
+      tone_offered = 0;
+    end
+    if (bin_offered && bb_bin_in_ready === 1'b1) begin
+      accept_bin();
+      bin_offered = 0;
+    end
+  endfunction
+
+  always @(negedge clk_bb) if (clocks_go) bb_step();
+
+  function automatic void new_bb_epoch();
+    tone_queue.delete();
+    bin_queue.delete();
+    tone_offered = 0;
+    bin_offered = 0;
+    tx_generated = 0;
+    rx_generated = 0;
+    tx_accepted_symbols = 0;
+    rx_output_symbols = 0;
+    rx_bin_index = 0;
+    tx_length.delete();
+    tx_store.delete();
+    symbol_power_now = 0;
+    symbol_cancelled_now = 0;
+  endfunction
+
+  // PORTS WHILE STOPPED
+  bit smp_held = 0;  // smp is stopped and no restart has been asked for
+  bit bb_held = 0;
+
+  function automatic void aon_step();
+    if (in_power_on) return;
+    if (pwr_smp_stopped === 1'b1 && afe_rep_strobe !== 1'b0)
+      fail("afe_rep_strobe high while smp is stopped");
+    if (pwr_bb_stopped === 1'b1 && (bb_bin_in_ready !== 1'b0 || bb_tone_ready !== 1'b0 || bb_bin_out_valid !== 1'b0))
+      fail($sformatf("bb_bin_in_ready %b, bb_tone_ready %b, bb_bin_out_valid %b while bb is stopped",
+                     bb_bin_in_ready, bb_tone_ready, bb_bin_out_valid));
+    if (bb_held && bb_smp_valid !== 1'b0)
+      fail("bb_smp_valid high while bb is in its domain reset");
+    if ($isunknown({reg_ack, pwr_smp_stopped, pwr_bb_stopped}))
+      fail("register port or stop outputs unknown after reset");
+  endfunction
+
+  always @(negedge clk_aon) if (clocks_go) aon_step();
+
+  // REGISTER PORT
+  // One agent process drives the port, so the access sequence exists once in the compiled bench.
+  bit           agent_pending = 0;
+  bit           agent_write = 0;
+  bit [7:0]     agent_address = 0;
+  bit [31:0]    agent_data = 0;
+  access_kind_t agent_kind = SERVED_AON;
+  bit [31:0]    agent_read_data = 0;
+  bit           agent_error = 0;
+
+  initial begin : register_agent
+    wait (clocks_go);
+    forever begin
+      wait (agent_pending);
+      perform_access(agent_write, agent_address, agent_data, agent_kind, agent_read_data, agent_error);
+      agent_pending = 0;
+    end
+  end
+
+  task automatic reg_access(input bit write, input bit [7:0] address, input bit [31:0] data,
+                            input access_kind_t kind, output bit [31:0] read_data, output bit error);
+    agent_write = write;
+    agent_address = address;
+    agent_data = data;
+    agent_kind = kind;
+    agent_pending = 1;
+    wait (!agent_pending);
+    read_data = agent_read_data;
+    error = agent_error;
+  endtask
+
+  task automatic perform_access(input bit write, input bit [7:0] address, input bit [31:0] data,
+                                input access_kind_t kind, output bit [31:0] read_data, output bit error);
+    longint first_edge;
+    int cycles;
+    int refusal_bound;
+    int guard;
+    if (access_now) access_now = 0;
+    else @(negedge clk_aon);
+    reg_req = 1;
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = data;
+    first_edge = aon_edge + 1;
+    guard = 0;
+    do begin
+      @(negedge clk_aon);
+      guard++;
+    end while (reg_ack !== 1'b1 && guard < 400 && !por_event);
+    if (por_event) begin
+      reg_req = 0;
+      read_data = 0;
+      error = 1;
+      return;
+    end
+    cycles = int'(aon_edge + 1 - first_edge);
+    read_data = reg_rdata;
+    error = reg_error;
+    if (guard >= 400) fail($sformatf("no acknowledge for address %h", address));
+
+    case (kind)
+      SERVED_AON: begin
+        if (error) fail($sformatf("access to %h refused", address));
+        if (cycles > 4) fail($sformatf("access to %h took %0d clk_aon cycles, bound 4", address, cycles));
+        if (cycles > max_aon_access) max_aon_access = cycles;
+      end
+      SERVED_DOMAIN: begin
+        if (error) fail($sformatf("access to %h refused", address));
+        if (cycles > 24) fail($sformatf("access to %h took %0d clk_aon cycles, bound 24", address, cycles));
+        if (cycles > max_domain_access) max_domain_access = cycles;
+      end
+      REFUSED, REFUSED_IN_DOMAIN: begin
+        if (!error) fail($sformatf("access to %h was served, it must be refused", address));
+        else refusals_checked++;
+      end
+      default: ;
+    endcase
+    // A refusal that rests on the state of a domain comes back through its mailbox.
+    refusal_bound = (kind == REFUSED_IN_DOMAIN || kind == SERVED_OR_REFUSED_IN_DOMAIN) ? 24 : 4;
+    if (error) begin
+      if (cycles > refusal_bound) fail($sformatf("refusal of %h%s took %0d clk_aon cycles, bound %0d", address,
+                                     address == ADDR_WIN_DATA ? window_label : "", cycles, refusal_bound));
+      if (read_data != 0) fail($sformatf("refused access to %h returned data %h", address, read_data));
+      if (cycles > max_refusal) max_refusal = cycles;
+    end else if ((kind == SERVED_OR_REFUSED || kind == SERVED_OR_REFUSED_IN_DOMAIN) && cycles > 24) begin
+      fail($sformatf("access to %h took %0d clk_aon cycles, bound 24", address, cycles));
+    end
+    accesses_checked++;
+
+    // the master reacts one edge after it samples the acknowledge
+    @(negedge clk_aon);
+    if (por_event) begin
+      reg_req = 0;
+      return;
+    end
+    if (reg_ack !== 1'b1 || reg_rdata !== read_data || reg_error !== error)
+      fail($sformatf("acknowledge of %h not held while reg_req is high", address));
+    reg_req = 0;
+    guard = 0;
+    do begin
+      @(negedge clk_aon);
+      guard++;
+    end while (reg_ack !== 1'b0 && guard < 400 && !por_event);
+    if (guard >= 400) fail("reg_ack did not fall after reg_req");
+  endtask
+
+  task automatic reg_read(input bit [7:0] address, input access_kind_t kind, output bit [31:0] value);
+    bit error;
+    reg_access(0, address, 0, kind, value, error);
+  endtask
+
+  task automatic reg_write_word(input bit [7:0] address, input bit [31:0] value, input access_kind_t kind);
+    bit [31:0] ignored;
+    bit error;
+    reg_access(1, address, value, kind, ignored, error);
+  endtask
+
+  task automatic expect_register(input bit [7:0] address, input access_kind_t kind, input bit [31:0] expected,
+                                 input bit [31:0] mask, input string what);
+    bit [31:0] value;
+    reg_read(address, kind, value);
+    if ((value & mask) !== (expected & mask))
+      fail($sformatf("%s: read %h, expected %h (mask %h)", what, value, expected, mask));
+  endtask
+
+  task automatic aon_cycles(input int count);
+    repeat (count) @(negedge clk_aon);
+  endtask
+
+  // The value written is in effect in the domain within 24 clk_aon cycles of the acknowledge.
+  task automatic configure(input bit [7:0] address, input bit [31:0] value);
+    bit smp_was_on;
+    bit bb_was_on;
+    smp_was_on = smp_traffic;
+    bb_was_on = bb_traffic;
+    if (address == ADDR_SMP_CFG) pause_smp();
+    if (address == ADDR_BB_CFG) pause_bb();
+    reg_write_word(address, value, SERVED_AON);
+    note($sformatf("configuration %h = %h", address, value));
+    aon_cycles(26);
+    if (address == ADDR_SMP_CFG) smp_model.set_config(value);
+    if (address == ADDR_BB_CFG) bb_model.set_config(value);
+    smp_traffic = smp_was_on;
+    bb_traffic = bb_was_on;
+  endtask
+
+  // TRAFFIC CONTROL
+  task automatic pause_smp();
+    int guard;
+    smp_traffic = 0;
+    guard = 0;
+    while (pair_cycle >= 0 && guard < 100) begin
+      @(negedge clk_smp);
+      guard++;
+    end
+  endtask
+
+  task automatic drain_smp();
+    int guard;
+    pause_smp();
+    guard = 0;
+    while (replica_queue.size() > 0 && guard < 100) begin
+      @(negedge clk_smp);
+      guard++;
+    end
+  endtask
+
+  task automatic pause_bb();
+    int guard;
+    bb_traffic = 0;
+    guard = 0;
+    while ((tone_offered || bin_offered) && guard < 2000) begin
+      @(negedge clk_bb);
+      guard++;
+    end
+    if (guard >= 2000) fail("baseband transfers did not complete");
+  endtask
+
+  task automatic drain_bb();
+    int guard;
+    pause_bb();
+    guard = 0;
+    while (output_queue.size() > 0 && guard < 2000) begin
+      @(negedge clk_bb);
+      guard++;
+    end
+    if (guard >= 2000) fail($sformatf("%0d output bins not delivered", output_queue.size()));
+  endtask
+
+  task automatic wait_samples_delivered();
+    int guard;
+    guard = 0;
+    while (sample_next < expected_samples.size() && gap_start < 0 && guard < 400) begin
+      @(negedge clk_aon);
+      guard++;
+    end
+  endtask
+
+  // CLOCK STOP AND RESTART
+  function automatic logic stopped_output(int domain);
+    return (domain == 0) ? pwr_smp_stopped : pwr_bb_stopped;
+  endfunction
+
+  function automatic void domain_entered_reset(int domain);
+    if (domain == 0) begin
+      if (replica_queue.size() > 0) fail($sformatf("%0d replica words lost at an smp stop", replica_queue.size()));
+      replica_queue.delete();
+      smp_model.domain_reset();
+      smp_held = 1;
+      smp_stops++;
+    end else begin
+      if (output_queue.size() > 0) fail($sformatf("%0d output bins lost at a bb stop", output_queue.size()));
+      output_queue.delete();
+      bb_model.domain_reset();
+      new_bb_epoch();
+      bb_held = 1;
+      bb_stops++;
+      if (gap_start < 0) gap_start = sample_next + FIFO_DEPTH;
+    end
+  endfunction
+
+  task automatic perform_stop(input int domain);
+    longint request_edge;
+    int cycles;
+    int guard;
+    @(negedge clk_aon);
+    if (domain == 0) begin
+      pwr_smp_stop_req = 1;
+      smp_ready = 0;
+    end else begin
+      pwr_bb_stop_req = 1;
+      bb_ready = 0;
+    end
+    request_edge = aon_edge + 1;
+    guard = 0;
+    do begin
+      @(negedge clk_aon);
+      guard++;
+    end while (stopped_output(domain) !== 1'b1 && guard < 200 && !por_event);
+    if (por_event) return;
+    cycles = int'(aon_edge - request_edge);
+    if (cycles > max_stop_cycles) max_stop_cycles = cycles;
+    if (cycles > 16)
+      fail($sformatf("%s stop took %0d clk_aon cycles from the request, limit 16", domain ? "bb" : "smp", cycles));
+    note($sformatf("%s stopped after %0d cycles", domain ? "bb" : "smp", cycles));
+    domain_entered_reset(domain);
+  endtask
+
+  task automatic perform_clock_off(input int domain);
+    @(negedge clk_aon);
+    if (domain == 0) pwr_smp_clk_good = 0;
+    else pwr_bb_clk_good = 0;
+    #($urandom_range(4000) / 100.0);
+    if (domain == 0) smp_clock_on = 0;
+    else bb_clock_on = 0;
+  endtask
+
+  task automatic perform_restart(input int domain);
+    longint condition_edge;
+    int cycles;
+    int guard;
+    bit good_first;
+    bit clock_was_off;
+    clock_was_off = (domain == 0) ? !smp_clock_on : !bb_clock_on;
+    if (clock_was_off) begin
+      #($urandom_range(4000) / 100.0);
+      if (domain == 0) smp_clock_on = 1;
+      else bb_clock_on = 1;
+      aon_cycles(1 + $urandom_range(3));
+    end
+    if (domain == 0) smp_held = 0;
+    else bb_held = 0;
+
+    good_first = $urandom_range(1);
+    @(negedge clk_aon);
+    if (clock_was_off && good_first) begin
+      if (domain == 0) pwr_smp_clk_good = 1;
+      else pwr_bb_clk_good = 1;
+      aon_cycles($urandom_range(2));
+    end
+    if (domain == 0) pwr_smp_stop_req = 0;
+    else pwr_bb_stop_req = 0;
+    if (clock_was_off && !good_first) begin
+      aon_cycles(1 + $urandom_range(2));
+      if (domain == 0) pwr_smp_clk_good = 1;
+      else pwr_bb_clk_good = 1;
+    end
+    condition_edge = aon_edge + 1;
+    guard = 0;
+    do begin
+      @(negedge clk_aon);
+      guard++;
+    end while (stopped_output(domain) !== 1'b0 && guard < 200 && !por_event);
+    if (por_event) return;
+    cycles = int'(aon_edge - condition_edge);
+    if (cycles > max_restart_cycles) max_restart_cycles = cycles;
+    if (cycles > 32)
+      fail($sformatf("%s restart took %0d clk_aon cycles to pwr_%s_stopped low, limit 32",
+                     domain ? "bb" : "smp", cycles, domain ? "bb" : "smp"));
+    note($sformatf("%s restarted after %0d cycles", domain ? "bb" : "smp", cycles));
+    if (domain == 0) smp_ready = 1;
+    else bb_ready = 1;
+  endtask
+
+  // STOP AND RESTART AGENT
+  typedef enum int {POWER_IDLE, POWER_STOP, POWER_CLOCK_OFF, POWER_RESTART} power_command_t;
+  power_command_t power_command = POWER_IDLE;
+  int             power_domain = 0;
+
+  initial begin : power_agent
+    wait (clocks_go);
+    forever begin
+      wait (power_command != POWER_IDLE);
+      case (power_command)
+        POWER_STOP:      perform_stop(power_domain);
+        POWER_CLOCK_OFF: perform_clock_off(power_domain);
+        default:         perform_restart(power_domain);
+      endcase
+      power_command = POWER_IDLE;
+    end
+  end
+
+  task automatic power_step(input power_command_t command, input int domain);
+    power_domain = domain;
+    power_command = command;
+    wait (power_command == POWER_IDLE);
+  endtask
+
+  task automatic request_stop(input int domain);
+    power_step(POWER_STOP, domain);
+  endtask
+
+  task automatic switch_clock_off(input int domain);
+    power_step(POWER_CLOCK_OFF, domain);
+  endtask
+
+  task automatic restart(input int domain);
+    power_step(POWER_RESTART, domain);
+  endtask
+
+  // Matches the words delivered after a bb stop to sample indices, using SMP_DROPS.
+  task automatic resolve_drops();
+    bit [31:0] drops;
+    longint fresh;
+    aon_cycles(12);
+    reg_read(ADDR_SMP_DROPS, SERVED_DOMAIN, drops);
+    fresh = longint'(drops) - drops_known;
+    if (fresh < 0) fail($sformatf("SMP_DROPS went back from %0d to %0d", drops_known, drops));
+    drops_known = drops;
+    drops_counted += fresh;
+    smp_model.count_drops(fresh);
+    if (gap_start >= 0) begin
+      if (fresh > 0 && sample_next < gap_start)
+        fail($sformatf("%0d samples dropped with fewer than %0d words held in the FIFO", fresh, FIFO_DEPTH));
+      if (sample_next >= gap_start) sample_next = gap_start + fresh;
+      gap_start = -1;
+      while (held_samples.size() > 0) compare_sample(held_samples.pop_front());
+    end else if (fresh != 0) begin
+      fail($sformatf("%0d samples dropped outside a bb stop", fresh));
+    end
+  endtask
+
+  task automatic stop_and_restart(input int domain, input bit clock_off, input int hold_cycles);
+    request_stop(domain);
+    if (clock_off) switch_clock_off(domain);
+    aon_cycles(hold_cycles);
+    restart(domain);
+  endtask
+
+  // POWER-ON RESET
+  task automatic check_reset_outputs(input string when);
+    if (afe_rep_strobe !== 1'b0 || afe_rep_word !== '0 || bb_smp_valid !== 1'b0 || bb_smp_data !== '0 ||
+        bb_bin_in_ready !== 1'b0 || bb_bin_out_valid !== 1'b0 || bb_bin_out_re !== '0 || bb_bin_out_im !== '0 ||
+        bb_bin_out_last !== 1'b0 || bb_tone_ready !== 1'b0 || reg_ack !== 1'b0 || reg_error !== 1'b0 ||
+        reg_rdata !== '0)
+      fail($sformatf("an output is not low %s: rep %b/%h smp %b/%h ready %b/%b bin out %b/%h/%h/%b reg %b/%b/%h", when,
+                     afe_rep_strobe, afe_rep_word, bb_smp_valid, bb_smp_data, bb_bin_in_ready, bb_tone_ready,
+                     bb_bin_out_valid, bb_bin_out_re, bb_bin_out_im, bb_bin_out_last, reg_ack, reg_error, reg_rdata));
+    if (pwr_smp_stopped !== 1'b1 || pwr_bb_stopped !== 1'b1)
+      fail($sformatf("pwr_*_stopped not high %s", when));
+  endtask
+
+  function automatic void enter_power_on();
+    in_power_on = 1;
+    por_event = 1;
+    smp_traffic = 0;
+    bb_traffic = 0;
+    smp_ready = 0;
+    bb_ready = 0;
+    smp_held = 0;
+    bb_held = 0;
+    pair_cycle = -1;
+    afe_tx_strobe = 0;
+    afe_adc_strobe = 0;
+    bb_tone_valid = 0;
+    bb_bin_in_valid = 0;
+    replica_queue.delete();
+    output_queue.delete();
+    expected_samples.delete();
+    held_samples.delete();
+    sample_next = 0;
+    gap_start = -1;
+    drops_known = 0;
+    new_bb_epoch();
+    smp_model.power_on();
+    bb_model.power_on();
+    reg_req = 0;
+  endfunction
+
+  // Holds rst_n low for exactly its minimum of 8 clk_aon cycles and returns at the
+  // negedge from which a register access is first sampled at release + 4 cycles.
+  task automatic power_on_reset();
+    longint release_edge;
+    note($sformatf("rst_n low, %0d samples produced", smp_model.samples));
+    rst_n = 0;
+    enter_power_on();
+    power_on_resets++;
+    #1;
+    check_reset_outputs("after rst_n falls");
+    #(8.0 * aon_period - 2.0);
+    check_reset_outputs("before rst_n rises");
+    #(1.0 + $urandom_range(99) / 100.0);
+    rst_n = 1;
+    @(posedge clk_aon);
+    release_edge = aon_edge;
+    por_event = 0;
+    in_power_on = 0;
+    while (aon_edge < release_edge + 2) @(negedge clk_aon);
+  endtask
+
+  // Both domains start stopped and restart once clk_good is high and stop_req low.
+  task automatic wait_domains_ready(input longint from_edge);
+    int guard;
+    guard = 0;
+    while ((pwr_smp_stopped !== 1'b0 || pwr_bb_stopped !== 1'b0) && guard < 200) begin
+      @(negedge clk_aon);
+      guard++;
+    end
+    if (guard >= 200) fail("domains not ready after power-on");
+    // The sequencer itself leaves reset three cycles after the release edge.
+    if (aon_edge - from_edge > 36)
+      fail($sformatf("domains ready %0d clk_aon cycles after reset release, limit 32 plus 4", aon_edge - from_edge));
+    smp_ready = 1;
+    bb_ready = 1;
+  endtask
+
+  task automatic read_identity();
+    bit [31:0] value;
+    reg_read(ADDR_ID, SERVED_AON, value);
+    if (value[31:16] !== 16'hEC01 || value[15:8] !== 8'h00)
+      fail($sformatf("ID reads %h", value));
+    fir_taps = value[7:0];
+    if (fir_taps < 36 || fir_taps > 60 || fir_taps % 6 != 0) begin
+      fail($sformatf("FIR_TAPS %0d outside 36 to 60 in steps of 6", fir_taps));
+      fir_taps = 48;
+    end
+  endtask
+
+  task automatic start_up(input bit with_clear);
+    longint release_edge;
+    power_on_reset();
+    release_edge = aon_edge - 2;
+    read_identity();
+    smp_model = new(fir_taps);
+    wait_domains_ready(release_edge);
+    if (with_clear) clear_memories(1);
+  endtask
+
+  // CLEAR
+  task automatic wait_clear_done();
+    bit [31:0] value;
+    int guard;
+    guard = 0;
+    do begin
+      reg_read(ADDR_STATUS, SERVED_AON, value);
+      guard++;
+    end while (value[5:4] != 0 && guard < 100);
+    guard = 0;
+    do begin
+      reg_read(ADDR_SMP_STATE, SERVED_DOMAIN, value);
+      guard++;
+    end while ((value[4] || !value[5]) && guard < 100);
+    if (guard >= 100) fail("smp CLEAR did not complete");
+    guard = 0;
+    do begin
+      reg_read(ADDR_BB_STATE, SERVED_DOMAIN, value);
+      guard++;
+    end while ((value[3] || !value[4]) && guard < 200);
+    if (guard >= 200) fail("bb CLEAR did not complete");
+  endtask
+
+  task automatic clear_memories(input bit wait_done);
+    reg_write_word(ADDR_CMD, 32'h1, SERVED_AON);
+    note("CLEAR written");
+    smp_model.clear();
+    bb_model.clear();
+    if (wait_done) wait_clear_done();
+  endtask
+
+  // REGIONS
+  int expected_swaps = 0;
+
+  task automatic wait_swap(input int region);
+    bit [31:0] value;
+    int guard;
+    guard = 0;
+    do begin
+      reg_read(ADDR_SMP_STATE, SERVED_DOMAIN, value);
+      guard++;
+    end while ((value[2:0] != region || value[3] || value[31:16] != expected_swaps[15:0]) && guard < 60);
+    if (guard >= 60)
+      fail($sformatf("swap to region %0d not seen in SMP_STATE (%h, %0d swaps expected)", region, value, expected_swaps));
+  endtask
+
+  // Returns once the smp domain holds the region in its bank. Sample traffic must be paused.
+  task automatic settle_swap(input int region);
+    if (smp_model.clear_done && region != smp_model.bank_region) begin
+      expected_swaps++;
+      wait_swap(region);
+      if (!smp_model.swap(region)) fail("bench: swap loads T words of unknown value");
+    end
+  endtask
+
+  task automatic force_region(input int region);
+    pause_smp();
+    hold_first_bin = 1;
+    while (bin_offered && bin_current.first) @(negedge clk_bb);
+    reg_write_word(ADDR_MAINS, (32'h1 << 21) | (region << 18) | 41667, SERVED_AON);
+    aon_cycles(26);
+    bb_model.set_region(region > 5 ? 5 : region);
+    hold_first_bin = 0;
+    settle_swap(region > 5 ? 5 : region);
+    smp_traffic = 1;
+  endtask
+
+  // WINDOWS
+  task automatic window_access(input bit write, input int macro, input int word, input bit [31:0] data,
+                               input access_kind_t kind, output bit [31:0] value, output bit error);
+    window_label = $sformatf(" (macro %0d word %0d)", macro, word);
+    reg_write_word(ADDR_WIN_ADDR, (macro << 10) | word, SERVED_AON);
+    reg_access(write, ADDR_WIN_DATA, data, kind, value, error);
+    window_label = "";
+    windows_checked++;
+  endtask
+
+  function automatic bit [31:0] model_word(int macro, int word, output bit known);
+    known = 1;
+    if (macro < MACRO_X0) begin
+      known = bb_model.w_known[macro][word];
+      return bb_model.w_image[macro][word];
+    end
+    if (macro < MACRO_T) return bb_model.x_image[macro - MACRO_X0][word];
+    known = smp_model.t_known[word];
+    return smp_model.t_image[word];
+  endfunction
+
+  task automatic window_check(input int macro, input int word, input access_kind_t kind, input string what);
+    bit [31:0] value;
+    bit [31:0] expected;
+    bit error;
+    bit known;
+    window_access(0, macro, word, 0, kind, value, error);
+    if (error) return;
+    expected = model_word(macro, word, known);
+    if (!known) fail($sformatf("bench: %s macro %0d word %0d has no known value", what, macro, word));
+    else if (value !== expected)
+      fail($sformatf("%s: macro %0d word %0d reads %h, model %h", what, macro, word, value, expected));
+  endtask
+
+  task automatic window_write(input int macro, input int word, input bit [31:0] data, input access_kind_t kind);
+    bit [31:0] value;
+    bit error;
+    window_access(1, macro, word, data, kind, value, error);
+    if (error) return;
+    if (macro < MACRO_X0) bb_model.w_write(macro, word, data);
+    else if (macro < MACRO_T) bb_model.x_write(macro - MACRO_X0, word, data[7:0]);
+    else smp_model.t_write(word, data);
+  endtask
+
+  // COUNTERS
+  task automatic check_smp_counters();
+    bit [31:0] value;
+    drain_smp();
+    aon_cycles(4);
+    expect_register(ADDR_SMP_SAMPLES, SERVED_DOMAIN, smp_model.samples, '1, "SMP_SAMPLES");
+    expect_register(ADDR_SMP_DROPS, SERVED_DOMAIN, drops_known, '1, "SMP_DROPS");
+  endtask
+
+  task automatic check_bb_counters();
+    drain_bb();
+    aon_cycles(4);
+    expect_register(ADDR_BB_BINS, SERVED_DOMAIN, bb_model.bin_count, '1, "BB_BINS");
+    expect_register(ADDR_BB_SHORT, SERVED_DOMAIN, bb_model.short_symbols, '1, "BB_SHORT");
+    expect_register(ADDR_BB_LONG, SERVED_DOMAIN, bb_model.long_symbols, '1, "BB_LONG");
+    expect_register(ADDR_BB_TX_BAD, SERVED_DOMAIN, bb_model.bad_tx_symbols, '1, "BB_TX_BAD");
+    expect_register(ADDR_BB_STATE, SERVED_DOMAIN, bb_model.state_fields() | bb_model.rx_region, 32'h0000_FF17,
+                    "BB_STATE flags, counters and region");
+  endtask
+
+  // A new ADC phase is drawn only between pairs, so strobes stay 3 cycles apart.
+  task automatic resume_smp();
+    pause_smp();
+    smp_phase = $urandom_range(2);
+    smp_traffic = 1;
+  endtask
+
+  task automatic start_traffic(input int phase);
+    pause_smp();
+    smp_phase = phase;
+    smp_traffic = 1;
+    bb_traffic = 1;
+  endtask
+
+  // Initial per-tone echo of the baseband stream.
+  function automatic void make_echo();
+    for (int k = 0; k < TONES; k++) begin
+      echo_re[k] = longint'($urandom_range(6000)) - 3000;
+      echo_im[k] = longint'($urandom_range(6000)) - 3000;
+    end
+  endfunction
+
+  // RESIDUAL POWER
+  function automatic void check_sample_residual(string what);
+    longint first_quarter;
+    longint last_quarter;
+    int quarter;
+    quarter = residual.size() / 4;
+    if (quarter < 50) begin
+      fail($sformatf("%s: too few samples (%0d) to judge the residual", what, residual.size()));
+      return;
+    end
+    first_quarter = 0;
+    last_quarter = 0;
+    for (int i = 0; i < quarter; i++) begin
+      first_quarter += residual[i] / quarter;
+      last_quarter += residual[residual.size() - 1 - i] / quarter;
+    end
+    $display("RESULT %s: mean square cancelled sample %0d in the first quarter, %0d in the last", what, first_quarter, last_quarter);
+    if (last_quarter * 4 > first_quarter) fail($sformatf("%s: residual power did not fall by 6 dB", what));
+  endfunction
+
+  function automatic void check_bin_residual(string what);
+    if (symbol_power.size() < 3) begin
+      fail($sformatf("%s: only %0d cancelled symbols to judge the residual", what, symbol_power.size()));
+      return;
+    end
+    $display("RESULT %s: output bin power %0d in the first cancelled symbol, %0d in the last (%0d symbols)",
+             what, symbol_power[0], symbol_power[symbol_power.size()-1], symbol_power.size());
+    if (symbol_power[symbol_power.size()-1] * 4 > symbol_power[0])
+      fail($sformatf("%s: output bin power did not fall by 6 dB", what));
+  endfunction
+
+  // WORKLOAD RUN
+  task automatic run_workload();
+    int pairs;
+    longint delivered;
+    bit [31:0] value;
+    if (!$value$plusargs("pairs=%d", pairs)) pairs = 3000;
+    start_up(1);
+    make_echo();
+    configure(ADDR_SMP_CFG, SMP_ADAPTING);
+    configure(ADDR_BB_CFG, BB_ADAPTING);
+    bb_continuous = 1;
+
+    // tones run half a symbol ahead of the bins, and the ADC strobe trails the transmit strobe
+    smp_phase = 1;
+    bb_traffic = 1;
+    bins_paused = 1;
+    while (tones_sent < 200) @(negedge clk_bb);
+    bins_paused = 0;
+
+    measuring_samples = 1;
+    measuring_bins = 1;
+    measure_first_sample = adc_count;
+    smp_traffic = 1;
+
+    // window accesses inside the measurement window
+    aon_cycles(40);
+    for (int round = 0; round < 4; round++) begin
+      for (int i = 0; i < 3; i++) window_check(1 + $urandom_range(4), $urandom_range(511), SERVED_DOMAIN, "W of an inactive region");
+      window_check(0, $urandom_range(TONES - 1), REFUSED_IN_DOMAIN, "W of the active region");
+      window_check(MACRO_X0 + $urandom_range(1), $urandom_range(1023), REFUSED, "X with TONE_EN set");
+      window_check(MACRO_T, 34 * (1 + $urandom_range(4)) + $urandom_range(27), SERVED_DOMAIN, "T of an inactive region");
+      value = $urandom;
+      window_write(MACRO_T, 34 * 5 + 30 + round, value, SERVED_DOMAIN);
+      window_check(MACRO_T, 34 * 5 + 30 + round, SERVED_DOMAIN, "T written during traffic");
+      value = $urandom;
+      window_write(3, 480 + round, value, SERVED_DOMAIN);
+      window_check(3, 480 + round, SERVED_DOMAIN, "W written during traffic");
+      aon_cycles(20);
+    end
+    while (measured_pairs < pairs) @(negedge clk_aon);
+    measuring_samples = 0;
+    pause_smp();
+    measuring_bins = 0;
+    pause_bb();
+
+    drain_smp();
+    drain_bb();
+    wait_samples_delivered();
+    delivered = sample_next - measure_first_sample;
+    if (delivered > measured_adc) delivered = measured_adc;
+    if (delivered != measured_adc)
+      fail($sformatf("%0d of the %0d samples of the measurement window delivered", delivered, measured_adc));
+
+    // the window spans every ADC edge it offered plus the period after the last one
+    $display("FIGURE sample_cycles %0.3f", real'(measure_last_edge - measure_first_edge + 3) / real'(delivered));
+    $display("FIGURE bin_cycles %0.3f", real'(last_out_edge - first_out_edge) / real'(bins_measured - 1));
+    check_sample_residual("workload smp");
+    check_bin_residual("workload bb");
+    check_smp_counters();
+    check_bb_counters();
+    $display("CHECKED workload: %0d pairs at full rate (ADC phase %0d), %0d replica words (latency max %0d), %0d samples, %0d bins, %0d window accesses",
+             pairs, smp_phase, replicas_checked, max_replica_latency, samples_checked, bins_checked, windows_checked);
+  endtask
+
+  // RESTART RUN
+  task automatic bb_stop_cycle(input bit clock_off, input int hold_cycles);
+    int ready_drop_cycles;
+    pause_bb();
+    ready_drop_cycles = $urandom_range(3);
+    if (ready_drop_cycles > 0) begin
+      @(negedge clk_bb);
+      smp_ready_forced_low = 1;
+      repeat (ready_drop_cycles - 1) @(negedge clk_bb);
+    end
+    request_stop(1);
+    if (clock_off) switch_clock_off(1);
+    aon_cycles(hold_cycles);
+    restart(1);
+    smp_ready_forced_low = 0;
+    if (smp_ready) resolve_drops();
+    bb_traffic = 1;
+  endtask
+
+  // With right_after_adc the request is sampled by the first clk_aon edge after the last ADC word.
+  task automatic smp_stop_cycle(input bit clock_off, input int hold_cycles, input bit right_after_adc);
+    if (right_after_adc) begin
+      smp_traffic = 0;
+      while (pair_cycle >= 0 && pair_cycle <= smp_phase) @(negedge clk_smp);
+      smp_stops_after_adc++;
+    end else begin
+      pause_smp();
+      aon_cycles($urandom_range(3));
+    end
+    request_stop(0);
+    pause_smp();
+    if (clock_off) switch_clock_off(0);
+    aon_cycles(hold_cycles);
+    restart(0);
+    resume_smp();
+  endtask
+
+  int stops_in_swap = 0;
+  int stops_in_smp_clear = 0;
+  int stops_in_bb_clear = 0;
+  int restart_region = 0;
+
+  task automatic poll_state(input bit [7:0] address, input int bit_index, output bit seen);
+    bit [31:0] value;
+    seen = 0;
+    for (int i = 0; i < 12 && !seen; i++) begin
+      reg_read(address, SERVED_DOMAIN, value);
+      seen = value[bit_index];
+    end
+  endtask
+
+  task automatic hold_for_region();
+    pause_smp();
+    hold_first_bin = 1;
+    while (bin_offered && bin_current.first) @(negedge clk_bb);
+  endtask
+
+  // The stop request follows SMP_STATE showing the swap running.
+  task automatic stop_during_swap();
+    bit seen;
+    hold_for_region();
+    restart_region = (restart_region + 1 + $urandom_range(3)) % 6;
+    reg_write_word(ADDR_MAINS, (32'h1 << 21) | (restart_region << 18) | 41667, SERVED_AON);
+    poll_state(ADDR_SMP_STATE, 3, seen);
+    request_stop(0);
+    if (seen) stops_in_swap++;
+    aon_cycles(26);
+    bb_model.set_region(restart_region);
+    hold_first_bin = 0;
+    if ($urandom_range(1)) switch_clock_off(0);
+    aon_cycles($urandom_range(10));
+    restart(0);
+    settle_swap(restart_region);
+    resume_smp();
+  endtask
+
+  // CLEAR with both domains quiet, each stopped while its clear runs.
+  task automatic stop_during_clear();
+    bit seen;
+    pause_smp();
+    drain_bb();
+    reg_write_word(ADDR_CMD, 32'h1, SERVED_AON);
+    smp_model.clear();
+    bb_model.clear();
+    poll_state(ADDR_SMP_STATE, 4, seen);
+    request_stop(0);
+    if (seen) stops_in_smp_clear++;
+    aon_cycles($urandom_range(10));
+    restart(0);
+    poll_state(ADDR_BB_STATE, 3, seen);
+    request_stop(1);
+    if (seen) stops_in_bb_clear++;
+    aon_cycles($urandom_range(10));
+    restart(1);
+    resolve_drops();
+    wait_clear_done();
+    resume_smp();
+    bb_traffic = 1;
+  endtask
+
+  // A CLEAR or a region change written while smp is stopped is taken after the restart.
+  task automatic change_while_stopped(input bit clear);
+    pause_smp();
+    if (clear) drain_bb();
+    else hold_for_region();
+    request_stop(0);
+    if (clear) begin
+      reg_write_word(ADDR_CMD, 32'h1, SERVED_AON);
+      expect_register(ADDR_STATUS, SERVED_AON, 32'h14, 32'h14, "STATUS with a CLEAR pending for stopped smp");
+      smp_model.clear();
+      bb_model.clear();
+    end else begin
+      restart_region = (restart_region + 1 + $urandom_range(3)) % 6;
+      reg_write_word(ADDR_MAINS, (32'h1 << 21) | (restart_region << 18) | 41667, SERVED_AON);
+      aon_cycles(26);
+      bb_model.set_region(restart_region);
+      hold_first_bin = 0;
+    end
+    if ($urandom_range(1)) switch_clock_off(0);
+    aon_cycles($urandom_range(10));
+    restart(0);
+    if (clear) wait_clear_done();
+    settle_swap(restart_region);
+    resume_smp();
+    bb_traffic = 1;
+  endtask
+
+  // The peer lowers the request before pwr_smp_stopped rises: the stop completes, then restarts.
+  task automatic cancelled_stop();
+    longint request_edge;
+    int guard;
+    pause_smp();
+    @(negedge clk_aon);
+    pwr_smp_stop_req = 1;
+    smp_ready = 0;
+    request_edge = aon_edge + 1;
+    aon_cycles(1 + $urandom_range(2));
+    if (pwr_smp_stopped === 1'b1) fail("smp stopped before the cancel, no cancelled stop tested");
+    pwr_smp_stop_req = 0;
+    guard = 0;
+    while (pwr_smp_stopped !== 1'b1 && guard < 100) begin
+      @(negedge clk_aon);
+      guard++;
+    end
+    if (aon_edge - request_edge > 16) fail($sformatf("cancelled smp stop took %0d clk_aon cycles", aon_edge - request_edge));
+    domain_entered_reset(0);
+    smp_held = 0;
+    guard = 0;
+    while (pwr_smp_stopped !== 1'b0 && guard < 100) begin
+      @(negedge clk_aon);
+      guard++;
+    end
+    if (aon_edge - request_edge > 48) fail($sformatf("cancelled smp stop restarted after %0d clk_aon cycles", aon_edge - request_edge));
+    smp_ready = 1;
+    resume_smp();
+  endtask
+
+  task automatic run_restart();
+    int stops;
+    int smp_done;
+    int bb_done;
+    if (!$value$plusargs("stops=%d", stops)) stops = 20;
+    start_up(1);
+    make_echo();
+    configure(ADDR_SMP_CFG, SMP_ADAPTING);
+    configure(ADDR_BB_CFG, BB_ADAPTING);
+    bb_continuous = 1;
+    start_traffic($urandom_range(2));
+    restart_region = 0;
+    smp_done = 0;
+    bb_done = 0;
+    while (smp_done < stops || bb_done < stops) begin
+      aon_cycles(10 + $urandom_range(50));
+      if (smp_done < stops && (bb_done >= stops || $urandom_range(1))) begin
+        case (smp_done % 10)
+          1: cancelled_stop();
+          3, 7: stop_during_swap();
+          5: change_while_stopped(0);
+          6: stop_during_clear();
+          9: change_while_stopped(1);
+          default: smp_stop_cycle($urandom_range(1), $urandom_range(20), smp_done % 4 == 0);
+        endcase
+        smp_done++;
+      end else begin
+        bb_stop_cycle($urandom_range(1), $urandom_range(20));
+        bb_done++;
+      end
+    end
+    if (stops_in_swap == 0) fail("no smp stop met a running swap");
+    if (stops_in_smp_clear == 0 || stops_in_bb_clear == 0) fail("no stop met a running CLEAR in each domain");
+    aon_cycles(100);
+    pause_smp();
+    pause_bb();
+    drain_bb();
+    wait_samples_delivered();
+    check_smp_counters();
+    check_bb_counters();
+    if (samples_checked + drops_known != smp_model.samples || sample_next != smp_model.samples)
+      fail($sformatf("%0d samples delivered and %0d dropped, %0d produced", samples_checked, drops_known, smp_model.samples));
+    $display("CHECKED restart: %0d smp stops (%0d right after an ADC word, %0d in a swap, %0d in a CLEAR) and %0d bb stops (%0d in a CLEAR), stop max %0d, restart max %0d clk_aon cycles",
+             smp_stops, smp_stops_after_adc, stops_in_swap, stops_in_smp_clear, bb_stops, stops_in_bb_clear, max_stop_cycles, max_restart_cycles);
+    $display("CHECKED restart: %0d samples bit-exact by index, %0d dropped and counted, %0d replica words, %0d bins, %0d tones",
+             samples_checked, drops_counted, replicas_checked, bins_checked, tones_sent);
+  endtask
+
+  // RESETS RUN
+  // Starts a register access that crosses into a domain and cuts it with rst_n after the given cycles.
+  task automatic reset_during_access(input int offset, input bit bb_side);
+    bit [31:0] value;
+    fork
+      begin
+        if (bb_side) reg_read(ADDR_BB_BINS, SERVED_OR_REFUSED, value);
+        else reg_read(ADDR_SMP_SAMPLES, SERVED_OR_REFUSED, value);
+      end
+      begin
+        @(negedge clk_aon);
+        aon_cycles(offset);
+        #($urandom_range(3900) / 100.0);
+        power_on_reset();
+      end
+    join
+  endtask
+
+  task automatic reset_during_stop(input int offset, input bit bb_side);
+    fork
+      begin
+        if (bb_side) pause_bb();
+        else pause_smp();
+        request_stop(bb_side);
+      end
+      begin
+        aon_cycles(offset + 2);
+        #($urandom_range(3900) / 100.0);
+        power_on_reset();
+      end
+    join
+    pwr_smp_stop_req = 0;
+    pwr_bb_stop_req = 0;
+  endtask
+
+  task automatic reset_during_configuration(input int offset);
+    fork
+      reg_write_word(ADDR_SMP_CFG, SMP_FILTERING, SERVED_AON);
+      begin
+        @(negedge clk_aon);
+        aon_cycles(offset);
+        #($urandom_range(3900) / 100.0);
+        power_on_reset();
+      end
+    join
+  endtask
+
+  // After each reset the first access is sampled 4 cycles after the release edge.
+  task automatic recover_from_reset(input int round);
+    longint release_edge;
+    bit [31:0] value;
+    release_edge = aon_edge - 2;
+    if (round % 2 == 0) begin
+      read_identity();
+    end else begin
+      reg_read(ADDR_SMP_SAMPLES, SERVED_OR_REFUSED, value);
+      if (value != 0) fail($sformatf("SMP_SAMPLES reads %0d at the first access after reset", value));
+    end
+    wait_domains_ready(release_edge);
+    expect_register(ADDR_SMP_CFG, SERVED_AON, 32'h0000_9030, 32'h0000_FFFF, "SMP_CFG after reset");
+    expect_register(ADDR_SMP_STATE, SERVED_DOMAIN, 0, 32'hFFFF_003F, "SMP_STATE after reset");
+    expect_register(ADDR_BB_STATE, SERVED_DOMAIN, 0, 32'h0000_FF1F, "BB_STATE after reset");
+    if (round % 3 == 2) clear_memories(1);
+    configure(ADDR_SMP_CFG, SMP_ADAPTING);
+    configure(ADDR_BB_CFG, BB_ADAPTING);
+    start_traffic($urandom_range(2));
+  endtask
+
+  task automatic run_resets();
+    int rounds;
+    int offset;
+    bit [31:0] value;
+    if (!$value$plusargs("resets=%d", rounds)) rounds = 24;
+    start_up(1);
+    make_echo();
+    configure(ADDR_SMP_CFG, SMP_ADAPTING);
+    configure(ADDR_BB_CFG, BB_ADAPTING);
+    bb_continuous = 1;
+    smp_gap_max = 4;
+    start_traffic($urandom_range(2));
+    for (int round = 0; round < rounds; round++) begin
+      aon_cycles(20 + $urandom_range(40));
+      offset = round / 2;
+      case (round % 4)
+        0: reset_during_access(offset, 0);
+        1: reset_during_access(offset, 1);
+        2: reset_during_stop(offset % 16, (round / 4) % 2);
+        default: begin
+          if (round % 8 == 3) reset_during_configuration(offset % 12);
+          else begin
+            #($urandom_range(39999) / 100.0);
+            power_on_reset();
+          end
+        end
+      endcase
+      recover_from_reset(round);
+    end
+
+    // domain resets alone, with the other domains in traffic
+    for (int round = 0; round < 8; round++) begin
+      aon_cycles(20 + $urandom_range(40));
+      if (round % 2 == 0) begin
+        pause_smp();
+        request_stop(0);
+        aon_cycles($urandom_range(4));
+        restart(0);
+        access_now = 1;
+        expect_register(ADDR_SMP_SAMPLES, SERVED_DOMAIN, smp_model.samples, '1, "SMP_SAMPLES at the first access after an smp restart");
+        resume_smp();
+      end else begin
+        pause_bb();
+        request_stop(1);
+        aon_cycles($urandom_range(4));
+        restart(1);
+        access_now = 1;
+        expect_register(ADDR_BB_BINS, SERVED_DOMAIN, bb_model.bin_count, '1, "BB_BINS at the first access after a bb restart");
+        resolve_drops();
+        bb_traffic = 1;
+      end
+    end
+    aon_cycles(60);
+    pause_smp();
+    pause_bb();
+    drain_bb();
+    wait_samples_delivered();
+    check_smp_counters();
+    check_bb_counters();
+    $display("CHECKED resets: %0d power-on resets of 8 clk_aon cycles (in register transfers, stops, configuration loads and traffic), %0d smp and %0d bb domain resets, %0d samples, %0d bins, %0d replica words, %0d accesses",
+             power_on_resets - 1, smp_stops, bb_stops, samples_checked, bins_checked, replicas_checked, accesses_checked);
+  endtask
+
+  // SYMBOLS RUN
+  task automatic check_weights(input int region, input int tones[$], input string what);
+    foreach (tones[i]) window_check(region, tones[i], SERVED_DOMAIN, what);
+  endtask
+
+  task automatic run_symbols();
+    int tones[$];
+    int guard;
+    int symbols;
+    int cancelled_symbols;
+    start_up(1);
+    make_echo();
+    configure(ADDR_SMP_CFG, SMP_ADAPTING);
+    configure(ADDR_BB_CFG, BB_ADAPTING);
+    bb_continuous = 0;
+    out_ready_percent = 80;
+    // receive symbol s reads transmit symbol s - 1
+    tx_plan = '{411, 411, 411, 411, 411, 411, 411, 200, 1, 420, 411, 411};
+    rx_plan = '{5, 300, 410, 412, 600, 1, 2, 5, 411, 411, 411, 411};
+    start_traffic($urandom_range(2));
+    guard = 0;
+    while ((rx_output_symbols < 12 || output_queue.size() > 0) && guard < 20000) begin
+      @(negedge clk_aon);
+      guard++;
+    end
+    if (guard >= 20000) fail("symbol plan did not complete");
+
+    // a bb stop in the middle of a receive symbol
+    tx_plan = '{411, 411};
+    rx_plan = '{411};
+    guard = 0;
+    while (rx_bin_index < 150 && guard < 20000) begin
+      @(negedge clk_bb);
+      guard++;
+    end
+    bb_stop_cycle($urandom_range(1), $urandom_range(10));
+    bb_traffic = 0;
+    tx_plan.delete();
+    rx_plan.delete();
+
+    // weights through the window with adaptation off, so the active macro is served
+    drain_bb();
+    check_bb_counters();
+    configure(ADDR_BB_CFG, BB_FILTERING);
+    tones = '{0, 1, 2, 4, 5, 6, 149, 150, 151, 298, 299, 300, 301, 408, 409, 410, 411, 511};
+    repeat (6) tones.push_back($urandom_range(410));
+    check_weights(0, tones, "weight after short and long symbols");
+
+    // SYM_DELAY 0, then 3, where receive symbol 4 reads transmit symbol 1 of this epoch
+    configure(ADDR_BB_CFG, BB_ADAPTING & ~32'hC0);
+    cancelled_symbols = symbol_power.size();
+    tx_plan = '{411};
+    rx_plan = '{411};
+    bb_traffic = 1;
+    symbols = rx_output_symbols;
+    guard = 0;
+    while (rx_output_symbols < symbols + 1 && guard < 4000) begin
+      @(negedge clk_aon);
+      guard++;
+    end
+    drain_bb();
+    if (symbol_power.size() != cancelled_symbols + 1) fail("the symbol with SYM_DELAY 0 was not cancelled");
+    configure(ADDR_BB_CFG, BB_ADAPTING | 32'hC0);
+    tx_plan = '{411};
+    rx_plan = '{1, 1, 1, 411};
+    bb_traffic = 1;
+    symbols = rx_output_symbols;
+    guard = 0;
+    while (rx_output_symbols < symbols + 4 && guard < 4000) begin
+      @(negedge clk_aon);
+      guard++;
+    end
+    if (guard >= 4000) fail("symbols with SYM_DELAY 3 did not complete");
+    drain_bb();
+    if (symbol_power.size() != cancelled_symbols + 2) fail("the symbol with SYM_DELAY 3 was not cancelled");
+    check_bb_counters();
+    configure(ADDR_BB_CFG, BB_FILTERING | 32'hC0);
+    check_weights(0, '{0, 1, 200, 409, 410}, "weight after SYM_DELAY 0 and 3");
+
+    drain_smp();
+    check_smp_counters();
+    $display("CHECKED symbols: receive symbols of 5, 300, 410, 412, 600, 1, 2, 5 and 411 transfers, transmit symbols of 200, 1 and 420 tones, a bb stop mid-symbol, SYM_DELAY 1, 0 and 3, %0d weights read back, %0d bins, %0d tones, BB_SHORT %0d, BB_LONG %0d, BB_TX_BAD %0d",
+             tones.size(), bins_checked, tones_sent, bb_model.short_symbols, bb_model.long_symbols, bb_model.bad_tx_symbols);
+  endtask
+
+  // REGIONS RUN
+  task automatic wait_region_register(input int region);
+    bit [31:0] value;
+    int guard;
+    guard = 0;
+    do begin
+      reg_read(ADDR_REGION, SERVED_AON, value);
+      guard++;
+    end while (value[2:0] != region && guard < 400);
+    if (guard >= 400) fail($sformatf("REGION did not reach %0d", region));
+  endtask
+
+  // Sample traffic stays paused and no symbol starts until both domains hold the new region.
+  task automatic settle_region(input int region);
+    wait_region_register(region);
+    aon_cycles(26);
+    bb_model.set_region(region);
+    hold_first_bin = 0;
+    settle_swap(region);
+    resume_smp();
+  endtask
+
+  task automatic hold_traffic();
+    pause_smp();
+    hold_first_bin = 1;
+    while (bin_offered && bin_current.first) @(negedge clk_bb);
+  endtask
+
+  task automatic check_t_region(input int region, input string what);
+    for (int j = 0; j < 4 + fir_taps / 2; j++) window_check(MACRO_T, 34 * region + j, SERVED_DOMAIN, what);
+  endtask
+
+  task automatic run_regions();
+    longint release_edge;
+    longint crossing_edge;
+    int region_length;
+    int symbols;
+    bit [31:0] value;
+    if (!$value$plusargs("region_len=%d", region_length)) region_length = 240;
+
+    // region boundary before CLEAR, CLEAR in the first cycle after ready
+    power_on_reset();
+    release_edge = aon_edge - 2;
+    read_identity();
+    smp_model = new(fir_taps);
+    reg_write_word(ADDR_MAINS, (32'h1 << 21) | (32'd3 << 18) | 41667, SERVED_AON);
+    reg_write_word(ADDR_SMP_CFG, SMP_FILTERING, SERVED_AON);
+    reg_write_word(ADDR_BB_CFG, BB_FILTERING, SERVED_AON);
+    smp_model.set_config(SMP_FILTERING);
+    bb_model.set_config(BB_FILTERING);
+    bb_model.set_region(3);
+    make_echo();
+    bb_continuous = 1;
+    smp_phase = $urandom_range(2);
+    resume_smp();
+    bb_traffic = 1;
+    wait_domains_ready(release_edge);
+    access_now = 1;
+    clear_memories(0);
+    wait_clear_done();
+    settle_swap(3);
+    check_t_region(0, "T after CLEAR");
+    check_t_region(3, "T after CLEAR");
+    configure(ADDR_SMP_CFG, SMP_ADAPTING);
+    configure(ADDR_BB_CFG, BB_ADAPTING);
+
+    // a weight write-back across a region change (tones 409 and 410)
+    symbols = rx_output_symbols;
+    while (rx_output_symbols < symbols + 3) @(negedge clk_aon);
+    while (rx_bin_index < 380) @(negedge clk_bb);
+    bins_paused = 1;
+    while (bin_offered) @(negedge clk_bb);
+    pause_smp();
+    reg_write_word(ADDR_MAINS, (32'h1 << 21) | (32'd1 << 18) | 41667, SERVED_AON);
+    aon_cycles(26);
+    bb_model.set_region(1);
+    settle_swap(1);
+    resume_smp();
+    symbols = rx_output_symbols;
+    bins_paused = 0;
+    while (rx_output_symbols < symbols + 2) @(negedge clk_aon);
+    check_weights(3, '{407, 408, 409, 410}, "region 3 weight after the region change");
+    window_check(1, 409, REFUSED_IN_DOMAIN, "W of the current region with adaptation on");
+    configure(ADDR_BB_CFG, BB_FILTERING);
+    check_weights(1, '{0, 1, 408, 409, 410}, "region 1 weight after the region change");
+    check_t_region(3, "T of region 3 after its swap out");
+    configure(ADDR_BB_CFG, BB_ADAPTING);
+
+    // forced regions, 7 reading as 5
+    aon_cycles(200);
+    hold_traffic();
+    reg_write_word(ADDR_MAINS, (32'h1 << 21) | (32'd7 << 18) | 41667, SERVED_AON);
+    settle_region(5);
+    aon_cycles(300);
+
+    // the REGION_LEN timer from a zero crossing
+    hold_traffic();
+    #($urandom_range(3999) / 100.0);
+    mains_zc = ~mains_zc;
+    @(negedge clk_aon);
+    crossing_edge = aon_edge;
+    reg_write_word(ADDR_MAINS, region_length, SERVED_AON);
+    settle_region(0);
+    for (int region = 1; region <= 2; region++) begin
+      while (aon_edge < crossing_edge + region * region_length - 30) @(negedge clk_aon);
+      hold_traffic();
+      settle_region(region);
+    end
+    aon_cycles(40);
+    hold_traffic();
+    #($urandom_range(3999) / 100.0);
+    mains_zc = ~mains_zc;
+    settle_region(0);
+    expect_register(ADDR_REGION, SERVED_AON, 0, 32'h7, "REGION after a zero crossing");
+    aon_cycles(60);
+    hold_traffic();
+    reg_write_word(ADDR_MAINS, (32'h1 << 21) | (32'd4 << 18) | 41667, SERVED_AON);
+    settle_region(4);
+    check_t_region(0, "T of region 0 after the timer");
+    check_t_region(2, "T of region 2 after the timer");
+    aon_cycles(100);
+
+    pause_smp();
+    pause_bb();
+    drain_bb();
+    wait_samples_delivered();
+    check_smp_counters();
+    check_bb_counters();
+    expect_register(ADDR_SMP_STATE, SERVED_DOMAIN, (expected_swaps << 16) | 32'h24, 32'hFFFF_003F, "SMP_STATE at the end");
+    $display("CHECKED regions: CLEAR in the first cycle after ready with region 3 forced, %0d swaps, REGION_LEN %0d timer, write-back across a region change, %0d windows, %0d samples, %0d bins, %0d replica words",
+             expected_swaps, region_length, windows_checked, samples_checked, bins_checked, replicas_checked);
+  endtask
+
+  // WINDOWS RUN
+  task automatic run_windows();
+    bit [31:0] value;
+    bit error;
+    bit [31:0] words[3];
+    int refusals;
+    int served;
+    int symbols;
+
+    start_up(0);
+    expect_register(ADDR_ID, SERVED_AON, 32'hEC01_0000 | fir_taps, '1, "ID");
+    expect_register(ADDR_SMP_CFG, SERVED_AON, 32'h0000_9030, 32'h0000_FFFF, "SMP_CFG reset value");
+    expect_register(ADDR_BB_CFG, SERVED_AON, 32'h0000_0058, 32'h0000_00FF, "BB_CFG reset value");
+    expect_register(ADDR_MAINS, SERVED_AON, 32'd41667, 32'h003F_FFFF, "MAINS reset value");
+    expect_register(ADDR_REGION, SERVED_AON, 0, 32'h7, "REGION reset value");
+    expect_register(ADDR_WIN_ADDR, SERVED_AON, 0, 32'h3FFF, "WIN_ADDR reset value");
+    expect_register(ADDR_STATUS, SERVED_AON, 32'h3, 32'h3F, "STATUS when both domains are ready");
+    expect_register(ADDR_SMP_SAMPLES, SERVED_DOMAIN, 0, '1, "SMP_SAMPLES reset value");
+    expect_register(ADDR_SMP_DROPS, SERVED_DOMAIN, 0, '1, "SMP_DROPS reset value");
+    expect_register(ADDR_SMP_STATE, SERVED_DOMAIN, 0, 32'hFFFF_003F, "SMP_STATE reset value");
+    expect_register(ADDR_BB_SHORT, SERVED_DOMAIN, 0, '1, "BB_SHORT reset value");
+    expect_register(ADDR_BB_LONG, SERVED_DOMAIN, 0, '1, "BB_LONG reset value");
+    expect_register(ADDR_BB_TX_BAD, SERVED_DOMAIN, 0, '1, "BB_TX_BAD reset value");
+    expect_register(ADDR_BB_STATE, SERVED_DOMAIN, 0, 32'h0000_FF1F, "BB_STATE reset value");
+    expect_register(ADDR_BB_BINS, SERVED_DOMAIN, 0, '1, "BB_BINS reset value");
+
+    // refused addresses and writes
+    for (int address = 9; address < 256; address += 1 + (address > 32 ? $urandom_range(40) : 0)) begin
+      if (address >= 8'h10 && address <= 8'h12) continue;
+      if (address >= 8'h18 && address <= 8'h1C) continue;
+      reg_access(0, address, 0, REFUSED, value, error);
+      reg_access(1, address, $urandom, REFUSED, value, error);
+    end
+    reg_access(1, ADDR_ID, 32'h1234_5678, REFUSED, value, error);
+    reg_access(1, ADDR_REGION, 32'h5, REFUSED, value, error);
+    reg_access(1, ADDR_STATUS, '1, REFUSED, value, error);
+    reg_access(1, ADDR_SMP_SAMPLES, 32'h55, REFUSED, value, error);
+    reg_access(1, ADDR_SMP_DROPS, 32'h55, REFUSED, value, error);
+    reg_access(1, ADDR_SMP_STATE, 32'h55, REFUSED, value, error);
+    reg_access(1, ADDR_BB_SHORT, 32'h55, REFUSED, value, error);
+    reg_access(1, ADDR_BB_LONG, 32'h55, REFUSED, value, error);
+    reg_access(1, ADDR_BB_TX_BAD, 32'h55, REFUSED, value, error);
+    reg_access(1, ADDR_BB_STATE, 32'h55, REFUSED, value, error);
+    reg_access(1, ADDR_BB_BINS, 32'h55, REFUSED, value, error);
+    reg_access(0, ADDR_CMD, 0, REFUSED, value, error);
+    expect_register(ADDR_ID, SERVED_AON, 32'hEC01_0000 | fir_taps, '1, "ID after a refused write");
+    expect_register(ADDR_SMP_SAMPLES, SERVED_DOMAIN, 0, '1, "SMP_SAMPLES after a refused write");
+    reg_write_word(ADDR_WIN_ADDR, '1, SERVED_AON);
+    expect_register(ADDR_WIN_ADDR, SERVED_AON, 32'h3FFF, 32'h3FFF, "WIN_ADDR fields");
+
+    // W: three words up to the end of the macro, then a refused word beyond it
+    foreach (words[i]) words[i] = $urandom;
+    reg_write_word(ADDR_WIN_ADDR, (2 << 10) | 509, SERVED_AON);
+    foreach (words[i]) reg_write_word(ADDR_WIN_DATA, words[i], SERVED_DOMAIN);
+    foreach (words[i]) bb_model.w_write(2, 509 + i, words[i]);
+    expect_register(ADDR_WIN_ADDR, SERVED_AON, (2 << 10) | 512, 32'h3FFF, "WIN_ADDR after three W writes");
+    reg_access(0, ADDR_WIN_DATA, 0, REFUSED, value, error);
+    expect_register(ADDR_WIN_ADDR, SERVED_AON, (2 << 10) | 512, 32'h3FFF, "WIN_ADDR after a refused word");
+    reg_write_word(ADDR_WIN_ADDR, (2 << 10) | 509, SERVED_AON);
+    foreach (words[i]) expect_register(ADDR_WIN_DATA, SERVED_DOMAIN, words[i], '1, "W read with auto-increment");
+
+    // X: the word address wraps at 1024
+    reg_write_word(ADDR_WIN_ADDR, (7 << 10) | 1022, SERVED_AON);
+    reg_write_word(ADDR_WIN_DATA, 32'hFFFF_FF5A, SERVED_DOMAIN);
+    reg_write_word(ADDR_WIN_DATA, 32'h0000_00A5, SERVED_DOMAIN);
+    bb_model.x_write(1, 1022, 8'h5A);
+    bb_model.x_write(1, 1023, 8'hA5);
+    expect_register(ADDR_WIN_ADDR, SERVED_AON, (7 << 10) | 0, 32'h3FFF, "WIN_ADDR wraps after X word 1023");
+    reg_write_word(ADDR_WIN_ADDR, (7 << 10) | 1022, SERVED_AON);
+    expect_register(ADDR_WIN_DATA, SERVED_DOMAIN, 32'h5A, 32'hFF, "X read");
+    expect_register(ADDR_WIN_DATA, SERVED_DOMAIN, 32'hA5, 32'hFF, "X read with auto-increment");
+
+    // T: word 255, then 256 is refused
+    value = $urandom;
+    reg_write_word(ADDR_WIN_ADDR, (MACRO_T << 10) | 255, SERVED_AON);
+    reg_write_word(ADDR_WIN_DATA, value, SERVED_DOMAIN);
+    reg_access(1, ADDR_WIN_DATA, 0, REFUSED, words[0], error);
+    reg_write_word(ADDR_WIN_ADDR, (MACRO_T << 10) | 255, SERVED_AON);
+    expect_register(ADDR_WIN_DATA, SERVED_DOMAIN, value, '1, "T word 255");
+    for (int macro = 9; macro < 16; macro++) begin
+      reg_write_word(ADDR_WIN_ADDR, (macro << 10) | $urandom_range(255), SERVED_AON);
+      reg_access(0, ADDR_WIN_DATA, 0, REFUSED, value, error);
+    end
+
+    // T and W refused while CLEAR runs
+    reg_write_word(ADDR_CMD, 32'h1, SERVED_AON);
+    refusals = 0;
+    served = 0;
+    for (int i = 0; i < 8; i++) begin
+      window_access(0, MACRO_T, 255, 0, SERVED_OR_REFUSED_IN_DOMAIN, value, error);
+      if (error) refusals++;
+      else if (refusals > 0 && value != 0) fail($sformatf("T word 255 reads %h after CLEAR", value));
+      window_access(0, 4, 509, 0, SERVED_OR_REFUSED_IN_DOMAIN, value, error);
+      if (error) refusals++;
+    end
+    if (refusals == 0) fail("no window access refused while CLEAR ran");
+    smp_model.clear();
+    bb_model.clear();
+    wait_clear_done();
+    window_check(MACRO_T, 255, SERVED_DOMAIN, "T after CLEAR");
+    window_check(2, 510, SERVED_DOMAIN, "W after CLEAR");
+
+    // stopped domains refuse, including from the edge that samples the request
+    pause_smp();
+    fork
+      request_stop(0);
+      begin
+        access_now = 1;
+        @(negedge clk_aon);
+        reg_access(0, ADDR_SMP_SAMPLES, 0, REFUSED, value, error);
+      end
+    join
+    window_check(MACRO_T, 3, REFUSED, "T while smp is stopped");
+    expect_register(ADDR_STATUS, SERVED_AON, 32'h6, 32'h3F, "STATUS while smp is stopped");
+    restart(0);
+    fork
+      request_stop(1);
+      begin
+        access_now = 1;
+        @(negedge clk_aon);
+        reg_access(0, ADDR_BB_BINS, 0, REFUSED, value, error);
+      end
+    join
+    window_check(1, 3, REFUSED, "W while bb is stopped");
+    window_check(MACRO_X0, 3, REFUSED, "X while bb is stopped");
+    expect_register(ADDR_STATUS, SERVED_AON, 32'h9, 32'h3F, "STATUS while bb is stopped");
+    restart(1);
+    resolve_drops();
+
+    // with the tone canceller enabled X is refused, and the active W is served in slot B while adaptation is off
+    make_echo();
+    configure(ADDR_SMP_CFG, SMP_ADAPTING);
+    configure(ADDR_BB_CFG, BB_FILTERING);
+    bb_continuous = 1;
+    start_traffic($urandom_range(2));
+    aon_cycles(100);
+
+    // full output rate is measured with every ready high, back-pressure follows
+
+    measuring_bins = 1;
+    for (int i = 0; i < 8; i++) begin
+      window_check(MACRO_X0 + (i % 2), $urandom_range(1023), REFUSED, "X with TONE_EN set");
+      window_check(0, $urandom_range(511), SERVED_DOMAIN, "active W with TONE_ADAPT clear");
+      window_check(1 + $urandom_range(4), $urandom_range(511), SERVED_DOMAIN, "inactive W");
+    end
+    measuring_bins = 0;
+    $display("RESULT windows: %0.3f clk_bb cycles per output bin during slot B window reads",
+             real'(last_out_edge - first_out_edge) / real'(bins_measured - 1));
+    if (real'(last_out_edge - first_out_edge) / real'(bins_measured - 1) > 2.0)
+      fail("slot B window reads lowered the bin rate");
+    configure(ADDR_BB_CFG, BB_ADAPTING);
+    out_ready_percent = 70;
+    smp_ready_percent = 70;
+    for (int i = 0; i < 6; i++) begin
+      window_check(0, $urandom_range(511), REFUSED_IN_DOMAIN, "active W with adaptation on");
+      window_check(2 + $urandom_range(3), $urandom_range(511), SERVED_DOMAIN, "inactive W with adaptation on");
+      window_write(5, 100 + i, $urandom, SERVED_DOMAIN);
+      window_check(5, 100 + i, SERVED_DOMAIN, "inactive W written during traffic");
+    end
+
+    // T refused during a swap
+    hold_traffic();
+    reg_write_word(ADDR_MAINS, (32'h1 << 21) | (32'd2 << 18) | 41667, SERVED_AON);
+    refusals = 0;
+    for (int i = 0; i < 10; i++) begin
+      window_access(0, MACRO_T, 34 * 4 + i, 0, SERVED_OR_REFUSED_IN_DOMAIN, value, error);
+      if (error) refusals++;
+    end
+    if (refusals == 0) fail("no T access refused during a swap");
+    aon_cycles(10);
+    bb_model.set_region(2);
+    hold_first_bin = 0;
+    settle_swap(2);
+    resume_smp();
+    // region 0 stays busy until the symbol that latched it has ended
+    symbols = rx_output_symbols;
+    while (rx_output_symbols < symbols + 1 || rx_bin_index < 2) @(negedge clk_bb);
+    window_check(MACRO_T, 0, SERVED_DOMAIN, "T of region 0 after its swap out");
+    window_check(MACRO_T, 27, SERVED_DOMAIN, "T of region 0 after its swap out");
+    window_check(2, 7, REFUSED_IN_DOMAIN, "W of the new region with adaptation on");
+    window_check(0, 7, SERVED_DOMAIN, "W of the old region with adaptation on");
+
+    aon_cycles(50);
+    pause_smp();
+    pause_bb();
+    drain_bb();
+    wait_samples_delivered();
+    check_smp_counters();
+    check_bb_counters();
+    $display("CHECKED windows: reset values, %0d refusals (unlisted, read-only, CMD read, words beyond depth, macros 9 to 15, busy macros, stopped domains), %0d window accesses, access time max %0d aon, %0d domain, refusal max %0d clk_aon cycles",
+             refusals_checked, windows_checked, max_aon_access, max_domain_access, max_refusal);
+  endtask
+
+  // Every sample and bin of the last power-on epoch has left the block by the end of a run.
+  task automatic final_delivery_check();
+    pause_smp();
+    drain_bb();
+    if (gap_start >= 0 && pwr_smp_stopped === 1'b0) resolve_drops();
+    wait_samples_delivered();
+    if (sample_next != expected_samples.size())
+      fail($sformatf("%0d cancelled samples not delivered by the end of the run", expected_samples.size() - sample_next));
+    if (replica_queue.size() > 0) fail($sformatf("%0d replica words not delivered by the end of the run", replica_queue.size()));
+  endtask
+
+  // MAIN
+  initial begin : main
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", smp_period)) smp_period = 13.333;
+    void'($urandom(seed));
+    void'($value$plusargs("max_errors=%d", max_errors));
+    verbose = $test$plusargs("verbose");
+    $timeformat(-9, 1, " ns", 12);
+    bb_period = 20.0;
+    aon_period = 40.0;
+    smp_offset = $urandom_range(1333) / 100.0;
+    bb_offset = $urandom_range(2000) / 100.0;
+    aon_offset = $urandom_range(4000) / 100.0;
+
+    // rst_n falls after time 0 so that every asynchronous reset sees an edge
+    #1;
+    rst_n = 0;
+    in_power_on = 1;
+    mains_zc = 0;
+    afe_tx_word = 0;
+    afe_tx_strobe = 0;
+    afe_adc_word = 0;
+    afe_adc_strobe = 0;
+    bb_smp_ready = 0;
+    bb_bin_in_re = 0;
+    bb_bin_in_im = 0;
+    bb_bin_in_last = 0;
+    bb_bin_in_valid = 0;
+    bb_bin_out_ready = 0;
+    bb_tone_data = 0;
+    bb_tone_last = 0;
+    bb_tone_valid = 0;
+    reg_req = 0;
+    reg_write = 0;
+    reg_addr = 0;
+    reg_wdata = 0;
+    pwr_smp_stop_req = 0;
+    pwr_bb_stop_req = 0;
+    pwr_smp_clk_good = 1;
+    pwr_bb_clk_good = 1;
+    clk_scan = 0;
+    test_mode = 0;
+    scan_en = 0;
+    scan_in = 0;
+    smp_clock_on = 1;
+    bb_clock_on = 1;
+    smp_model = new(48);
+    bb_model = new();
+    clocks_go = 1;
+    #(4.0 * aon_period);
+
+    case (test_name)
+      "workload": run_workload();
+      "restart":  run_restart();
+      "resets":   run_resets();
+      "symbols":  run_symbols();
+      "regions":  run_regions();
+      "windows":  run_windows();
+      default:    fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    final_delivery_check();
+    if (bb_model.unknown_reads > 0) fail($sformatf("bench: %0d weights used before they were known", bb_model.unknown_reads));
+    $display("RESULT %s seed %0d: %0d errors at %0t", test_name, seed, error_count, $time);
+    if (error_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  end
+
+  // WATCHDOG
+  initial begin
+    real limit_us;
+    if (!$value$plusargs("limit_us=%f", limit_us)) limit_us = 3000.0;
+    #(limit_us * 1000.0);
+    fail("watchdog: the run did not finish in time");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
