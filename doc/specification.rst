@@ -71,8 +71,10 @@ taps pack two to a T word and split evenly over FIR_TAPS/3 multipliers. It
 was chosen at the first synthesis as the value whose cell count comes
 nearest the planned 38,000. At 48, 54 and 60 taps the synthesized netlist
 has 31,257, 33,053 and 35,840 cells (macros included, buffers and ties
-about 220 of them), so FIR_TAPS is 60. Since 60 taps still falls short, the
-planned size of the block is corrected to 35,800 cells, the count at 60
+about 220 of them), so FIR_TAPS is 60. The clock gates of the tap bank and
+history then replaced the enable multiplexers of those registers, which
+brought the count at 60 taps to 33,900. Since 60 taps still falls short,
+the planned size of the block is corrected to 33,900 cells, the count at 60
 taps before scan. The FIR then has 20 multipliers and 34 T words a region.
 
 Number formats and arithmetic
@@ -368,6 +370,13 @@ Each functional clock enters through ``ec_clock_mux`` (clk_scan when
 test_mode is 1). clk_smp and clk_bb then pass a root ``ec_clock_gate``
 (sky130_fd_sc_hd__sdlclkp, test enable on test_mode) whose enable comes from
 a two-flop synchronizer on the ungated root clock, reset by power-on only.
+
+Functional clock gates use the same cell through ``ec_clock_gate``, with
+the test enable on scan_en: one for each pair of FIR taps, open for an
+update, a CLEAR or the load of that pair, and one for the FIR history,
+open when a transmit word enters. They are instantiated in the RTL because
+synthesis infers no gate for registers whose clock passes the root clock
+mux. Each SRAM clock has its own gate as well.
 
 rst_n is the power-on reset, asserted asynchronously. Each domain has two
 ``ec_reset_sync`` chains on its own clock: a power-on reset and a domain

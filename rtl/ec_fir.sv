@@ -4,6 +4,7 @@ module ec_fir #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
 
   // CONFIGURATION
   input  logic                    fir_enable,
@@ -73,12 +74,22 @@ module ec_fir #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The history has its own clock gate, open only when a word enters.
+  logic history_clk;
+
+  ec_clock_gate u_history_gate (
+    .clk         (clk),
+    .enable      (enter),
+    .test_enable (scan_en),
+    .clk_gated   (history_clk)
+  );
+
+  always_ff @(posedge history_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 0; k < TAPS; k++) begin
         history_q[k] <= '0;
       end
-    end else if (enter) begin
+    end else begin
       history_q[0] <= tx_word;
       for (int k = 1; k < TAPS; k++) begin
         history_q[k] <= history_q[k - 1];

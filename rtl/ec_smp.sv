@@ -6,6 +6,7 @@ module ec_smp #(
   input  logic        rst_n,
   input  logic        por_n,
   input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        stop_pending,
   output logic        idle,
 
@@ -172,6 +173,7 @@ module ec_smp #(
   ) u_fir (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .fir_enable     (fir_enable),
     .fir_mu         (fir_mu),
     .adapt_allowed  (fir_adapt && adapt_base),
@@ -200,6 +202,7 @@ module ec_smp #(
   ) u_tap_bank (
     .clk       (clk),
     .por_n     (por_n),
+    .scan_en   (scan_en),
     .update    (fir_update),
     .step      (fir_step),
     .signs     (fir_signs),

@@ -4,6 +4,7 @@ module ec_tap_bank #(
 ) (
   input  logic                    clk,
   input  logic                    por_n,
+  input  logic                    scan_en,
 
   // SIGN-DATA UPDATE
   input  logic                    update,
@@ -19,30 +20,49 @@ module ec_tap_bank #(
   output logic [TAPS*16-1:0]      taps
 );
 
-  for (genvar k = 0; k < TAPS; k++) begin : g_tap
-    localparam int QUARTER = k * 4 / TAPS;
+  // Each pair of taps has its own clock gate, open for an update, a CLEAR or the load of that pair.
+  for (genvar pair = 0; pair < TAPS / 2; pair++) begin : g_pair
+    logic pair_load;
+    logic pair_enable;
+    logic pair_clk;
 
-    logic signed [15:0] tap_q;
-    logic signed [16:0] sum;
-    logic signed [15:0] updated;
+    assign pair_load = load && load_pair == 5'(pair);
+    assign pair_enable = clear || pair_load || update;
 
-    // SATURATING STEP
-    assign sum = signs[k] ? tap_q - step[QUARTER] : tap_q + step[QUARTER];
-    assign updated = (sum[16] == sum[15]) ? sum[15:0] : {sum[16], {15{!sum[16]}}};
+    ec_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (pair_enable),
+      .test_enable (scan_en),
+      .clk_gated   (pair_clk)
+    );
 
-    always_ff @(posedge clk or negedge por_n) begin
-      if (!por_n) begin
-        tap_q <= '0;
-      end else if (clear) begin
-        tap_q <= '0;
-      end else if (load && load_pair == 5'(k / 2)) begin
-        tap_q <= load_data[(k % 2) * 16 +: 16];
-      end else if (update) begin
-        tap_q <= updated;
+    for (genvar half = 0; half < 2; half++) begin : g_tap
+      localparam int K = 2 * pair + half;
+      localparam int QUARTER = K * 4 / TAPS;
+
+      logic signed [15:0] tap_q;
+      logic signed [16:0] sum;
+      logic signed [15:0] updated;
+
+      // SATURATING STEP
+      assign sum = signs[K] ? tap_q - step[QUARTER] : tap_q + step[QUARTER];
+      assign updated = (sum[16] == sum[15]) ? sum[15:0] : {sum[16], {15{!sum[16]}}};
+
+      // The gate opens only for a CLEAR, this pair's load or an update, so the last arm needs no test.
+      always_ff @(posedge pair_clk or negedge por_n) begin
+        if (!por_n) begin
+          tap_q <= '0;
+        end else if (clear) begin
+          tap_q <= '0;
+        end else if (pair_load) begin
+          tap_q <= load_data[half * 16 +: 16];
+        end else begin
+          tap_q <= updated;
+        end
       end
-    end
 
-    assign taps[k * 16 +: 16] = tap_q;
+      assign taps[K * 16 +: 16] = tap_q;
+    end
   end
 
 endmodule

@@ -353,6 +353,7 @@ module fordyce_ec #(
     .rst_n          (smp_rst_n),
     .por_n          (smp_por_n),
     .test_mode      (test_mode),
+    .scan_en        (scan_en),
     .stop_pending   (smp_stop_pending),
     .idle           (smp_idle),
     .acc_req        (smp_acc_req),
