@@ -1,0 +1,93 @@
+# VERIFICATION CHECKS
+# Four-state, scan shift, latency and root gate checks, each with a bad input that must fail.
+VERIF_DIR := $(BUILD)/verif
+VERIF_NETLIST ?= $(NETLIST)
+SCAN_NETLIST ?= $(PLACE_DIR)/global.v
+SCAN_CHAINS ?= $(PLACE_DIR)/scan_chains.txt
+VERIF_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+VERIF_MODELS := $(wildcard tb/models/*.v)
+VERIF_LIBS = $(foreach lib,$(SLOW_LIB) $(MACRO_LIBS),--lib $(lib))
+GATE_CELL_FILES = +define+FUNCTIONAL +define+UNIT_DELAY= -nospecify $(VERIF_CELLS)/primitives.v $(VERIF_CELLS)/sky130_fd_sc_hd.v
+SIMULATE = poppy sim --timescale 1ns/1ps --threads 4 --seed 1
+
+.PHONY: check-verif check-x check-x-bad check-scan check-scan-bad check-latency check-latency-bad \
+        check-gate-enable check-gate-enable-bad
+
+check-verif: check-x check-x-bad check-scan check-scan-bad check-latency check-latency-bad \
+             check-gate-enable check-gate-enable-bad
+
+# FOUR-STATE
+# The RTL instantiates kit cells (clock gates, clock muxes), so both runs read the kit's cell models.
+check-x: $(RTL_FILES) $(VERIF_NETLIST) $(VERIF_MODELS) tb/x_check_tb.sv
+	@mkdir -p $(VERIF_DIR)/x
+	$(SIMULATE) --top x_check_tb $(GATE_CELL_FILES) $(RTL_FILES) $(VERIF_MODELS) tb/x_check_tb.sv \
+	    > $(VERIF_DIR)/x/rtl.log 2>&1; status=$$?; grep "X CHECK" $(VERIF_DIR)/x/rtl.log; \
+	    test $$status -eq 0 && grep -q "^X CHECK PASS" $(VERIF_DIR)/x/rtl.log
+	$(SIMULATE) --top x_check_tb $(GATE_CELL_FILES) $(VERIF_NETLIST) $(VERIF_MODELS) tb/x_check_tb.sv \
+	    > $(VERIF_DIR)/x/netlist.log 2>&1; status=$$?; grep "X CHECK" $(VERIF_DIR)/x/netlist.log; \
+	    test $$status -eq 0 && grep -q "^X CHECK PASS" $(VERIF_DIR)/x/netlist.log
+
+# The register port's acknowledge flop loses its reset in an RTL copy, and the netlist sees an
+# unknown stop request: both runs must fail.
+check-x-bad: $(RTL_FILES) $(VERIF_NETLIST) $(VERIF_MODELS) tb/x_check_tb.sv tests/cases/x_check_bad.py
+	@mkdir -p $(VERIF_DIR)/x
+	python3 tests/cases/x_check_bad.py rtl $(VERIF_DIR)/x/rtl_bad
+	! $(SIMULATE) --top x_check_tb $(GATE_CELL_FILES) $(patsubst rtl/%,$(VERIF_DIR)/x/rtl_bad/%,$(RTL_FILES)) \
+	    $(VERIF_MODELS) tb/x_check_tb.sv > $(VERIF_DIR)/x/rtl_bad.log 2>&1
+	grep "X CHECK FAIL" $(VERIF_DIR)/x/rtl_bad.log
+	! $(SIMULATE) --top x_check_tb $(GATE_CELL_FILES) $(VERIF_NETLIST) $(VERIF_MODELS) tb/x_check_tb.sv \
+	    +x_stop_request > $(VERIF_DIR)/x/netlist_bad.log 2>&1
+	grep "X CHECK FAIL" $(VERIF_DIR)/x/netlist_bad.log
+	@echo "four-state check fails on both bad inputs as expected"
+
+# SCAN SHIFT
+SCAN_LENGTHS = $(shell awk '{ printf "+length%s=%s ", $$1, $$2 }' $(SCAN_CHAINS))
+
+check-scan: $(SCAN_NETLIST) $(SCAN_CHAINS) $(VERIF_MODELS) tb/scan_shift_tb.sv
+	@mkdir -p $(VERIF_DIR)/scan
+	test $$(wc -l < $(SCAN_CHAINS)) -eq 8
+	$(SIMULATE) --top scan_shift_tb $(GATE_CELL_FILES) $(SCAN_NETLIST) $(VERIF_MODELS) tb/scan_shift_tb.sv \
+	    $(SCAN_LENGTHS) > $(VERIF_DIR)/scan/shift.log 2>&1; status=$$?; grep "SCAN" $(VERIF_DIR)/scan/shift.log | head -20; \
+	    test $$status -eq 0 && grep -q "^SCAN SHIFT PASS" $(VERIF_DIR)/scan/shift.log
+
+# One flip-flop in the middle of chain 3 has its scan input tied low.
+check-scan-bad: $(SCAN_NETLIST) $(SCAN_CHAINS) $(VERIF_MODELS) tb/scan_shift_tb.sv tests/cases/netlist_bad.py
+	@mkdir -p $(VERIF_DIR)/scan
+	python3 tests/cases/netlist_bad.py scan-cut $(SCAN_NETLIST) $(VERIF_DIR)/scan/cut.v $(SCAN_CHAINS)
+	! $(SIMULATE) --top scan_shift_tb $(GATE_CELL_FILES) $(VERIF_DIR)/scan/cut.v $(VERIF_MODELS) tb/scan_shift_tb.sv \
+	    $(SCAN_LENGTHS) > $(VERIF_DIR)/scan/cut.log 2>&1
+	grep -q "SCAN FAIL chain 3" $(VERIF_DIR)/scan/cut.log
+	! grep "SCAN FAIL chain [0-24-7]" $(VERIF_DIR)/scan/cut.log
+	@echo "scan shift check fails on chain 3 alone, as expected"
+
+# LATENCY
+LATENCY_TAPS := u_smp.u_tap_bank.*.tap_q[*]*
+
+check-latency: $(VERIF_NETLIST) $(MACRO_LIBS) scripts/check_latency.py scripts/netlist.py
+	python3 scripts/check_latency.py $(VERIF_NETLIST) $(VERIF_LIBS) --from afe_adc_word --to '$(LATENCY_TAPS)' --limit 6
+	python3 scripts/check_latency.py $(VERIF_NETLIST) $(VERIF_LIBS) --from afe_adc_strobe --to '$(LATENCY_TAPS)' --limit 6
+
+# Three extra register stages behind afe_adc_word must take every tap past the limit.
+check-latency-bad: $(VERIF_NETLIST) $(MACRO_LIBS) scripts/check_latency.py scripts/netlist.py tests/cases/netlist_bad.py
+	@mkdir -p $(VERIF_DIR)/latency
+	python3 tests/cases/netlist_bad.py adc-delay $(VERIF_NETLIST) $(VERIF_DIR)/latency/late.v
+	! python3 scripts/check_latency.py $(VERIF_DIR)/latency/late.v $(VERIF_LIBS) --from afe_adc_word \
+	    --to '$(LATENCY_TAPS)' --limit 6 > $(VERIF_DIR)/latency/late.log
+	tail -2 $(VERIF_DIR)/latency/late.log
+	grep -q "^LATENCY FAIL: 60 words" $(VERIF_DIR)/latency/late.log
+
+# ROOT GATE ENABLES
+ROOT_GATES := --gate 'u_smp_root_gate*' --gate 'u_bb_root_gate*'
+
+check-gate-enable: $(VERIF_NETLIST) $(MACRO_LIBS) scripts/check_gate_enable.py scripts/netlist.py
+	python3 scripts/check_gate_enable.py $(VERIF_NETLIST) $(VERIF_LIBS) $(ROOT_GATES)
+	if [ -f $(SCAN_NETLIST) ]; then python3 scripts/check_gate_enable.py $(SCAN_NETLIST) $(VERIF_LIBS) $(ROOT_GATES); fi
+
+# The smp gate synchronizer is reset by the smp domain reset instead of the power-on reset.
+check-gate-enable-bad: $(VERIF_NETLIST) $(MACRO_LIBS) scripts/check_gate_enable.py scripts/netlist.py tests/cases/netlist_bad.py
+	@mkdir -p $(VERIF_DIR)/gate_enable
+	python3 tests/cases/netlist_bad.py gate-reset $(VERIF_NETLIST) $(VERIF_DIR)/gate_enable/domain_reset.v
+	! python3 scripts/check_gate_enable.py $(VERIF_DIR)/gate_enable/domain_reset.v $(VERIF_LIBS) $(ROOT_GATES) \
+	    > $(VERIF_DIR)/gate_enable/domain_reset.log
+	grep "^FAIL u_smp_gate_sync.stage2_q.*not power-on only" $(VERIF_DIR)/gate_enable/domain_reset.log
+	! grep -q "^FAIL u_bb" $(VERIF_DIR)/gate_enable/domain_reset.log
