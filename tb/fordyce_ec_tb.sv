@@ -1831,6 +1831,31 @@ module fordyce_ec_tb;
     for (int j = 0; j < 4 + fir_taps / 2; j++) window_check(MACRO_T, 34 * region + j, SERVED_DOMAIN, what);
   endtask
 
+  // The read is sent as the last bin of the symbol is offered, so it reaches bb while the old
+  // region's last write-backs are in flight. It must wait for them and return the word it addressed.
+  task automatic window_behind_writeback(input int region);
+    bit [31:0] value;
+    bit [31:0] expected;
+    bit error;
+    bit known;
+    int word;
+    word = 100 + $urandom_range(200);
+    reg_write_word(ADDR_WIN_ADDR, (region << 10) | word, SERVED_AON);
+    while (rx_bin_index != TONES - 1) @(negedge clk_bb);
+    window_label = $sformatf(" (macro %0d word %0d behind the write-back)", region, word);
+    reg_access(0, ADDR_WIN_DATA, 0, SERVED_OR_REFUSED_IN_DOMAIN, value, error);
+    window_label = "";
+    windows_checked++;
+    if (error) begin
+      note("window read behind the write-back was refused");
+      return;
+    end
+    expected = model_word(region, word, known);
+    if (!known) fail($sformatf("bench: macro %0d word %0d has no known value", region, word));
+    else if (value !== expected)
+      fail($sformatf("window read behind the write-back: macro %0d word %0d reads %h, model %h", region, word, value, expected));
+  endtask
+
   task automatic run_regions();
     longint release_edge;
     longint crossing_edge;
@@ -1879,6 +1904,7 @@ module fordyce_ec_tb;
     resume_smp();
     symbols = rx_output_symbols;
     bins_paused = 0;
+    window_behind_writeback(3);
     while (rx_output_symbols < symbols + 2) @(negedge clk_aon);
     check_weights(3, '{407, 408, 409, 410}, "region 3 weight after the region change");
     window_check(1, 409, REFUSED_IN_DOMAIN, "W of the current region with adaptation on");
@@ -1921,13 +1947,33 @@ module fordyce_ec_tb;
     check_t_region(2, "T of region 2 after the timer");
     aon_cycles(100);
 
+    // a window read behind the last write-backs of region 0
+    hold_traffic();
+    reg_write_word(ADDR_MAINS, (32'h1 << 21) | (32'd0 << 18) | 41667, SERVED_AON);
+    settle_region(0);
+    symbols = rx_output_symbols;
+    while (rx_output_symbols < symbols + 2) @(negedge clk_aon);
+    while (rx_bin_index < 380) @(negedge clk_bb);
+    bins_paused = 1;
+    while (bin_offered) @(negedge clk_bb);
+    pause_smp();
+    reg_write_word(ADDR_MAINS, (32'h1 << 21) | (32'd2 << 18) | 41667, SERVED_AON);
+    aon_cycles(26);
+    bb_model.set_region(2);
+    settle_swap(2);
+    resume_smp();
+    symbols = rx_output_symbols;
+    bins_paused = 0;
+    window_behind_writeback(0);
+    while (rx_output_symbols < symbols + 2) @(negedge clk_aon);
+
     pause_smp();
     pause_bb();
     drain_bb();
     wait_samples_delivered();
     check_smp_counters();
     check_bb_counters();
-    expect_register(ADDR_SMP_STATE, SERVED_DOMAIN, (expected_swaps << 16) | 32'h24, 32'hFFFF_003F, "SMP_STATE at the end");
+    expect_register(ADDR_SMP_STATE, SERVED_DOMAIN, (expected_swaps << 16) | 32'h22, 32'hFFFF_003F, "SMP_STATE at the end");
     $display("CHECKED regions: CLEAR in the first cycle after ready with region 3 forced, %0d swaps, REGION_LEN %0d timer, write-back across a region change, %0d windows, %0d samples, %0d bins, %0d replica words",
              expected_swaps, region_length, windows_checked, samples_checked, bins_checked, replicas_checked);
   endtask
