@@ -192,6 +192,11 @@ module ec_smp #(
     .busy           (fir_busy)
   );
 
+  // ADC TO TAP LATENCY
+  // The taps take an update at the edge after fir_update, so an adapting ADC word in the port
+  // register raises fir_update three cycles later and reaches every tap five stages after its pin.
+  assert property (@(posedge clk) disable iff (!rst_n) fir_update == $past(adc_valid_q && fir_adapt && adapt_base, 3));
+
   // TAP BANK
   logic [4:0] bank_pair;
 
