@@ -18,6 +18,7 @@ module ec_seq (
 
   // REGISTER PORT
   output logic [1:0] ready,
+  output logic [1:0] ready_flag,      // registered, for the domain's own synchronizer
   output logic [1:0] load_request,
   input  logic [1:0] load_done,
   input  logic [1:0] mailbox_busy
@@ -143,6 +144,7 @@ module ec_seq (
     // OUTPUTS
     // Accesses are refused from the edge that samples the stop request.
     assign ready[domain] = ready_q && !stop_req_q;
+    assign ready_flag[domain] = ready_q;
     assign load_request[domain] = state_q == LOAD;
     assign stopped[domain] = stopped_q;
     assign gate_enable[domain] = gate_enable_q;

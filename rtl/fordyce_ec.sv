@@ -84,6 +84,7 @@ module fordyce_ec #(
   logic [1:0]                 domain_idle;
   logic [1:0]                 domain_running;
   logic [1:0]                 domain_ready;
+  logic [1:0]                 ready_flag;
   logic [1:0]                 domain_stopped;
   logic [1:0]                 load_request;
   logic [1:0]                 load_done;
@@ -257,6 +258,7 @@ module fordyce_ec #(
     .domain_idle    (domain_idle),
     .domain_running (domain_running),
     .ready          (domain_ready),
+    .ready_flag     (ready_flag),
     .load_request   (load_request),
     .load_done      (load_done),
     .mailbox_busy   (mailbox_busy)
@@ -393,13 +395,14 @@ module fordyce_ec #(
 
   // BASEBAND DOMAIN
   // The sequencer's ready flag opens the bb ports, so that no handshake completes before
-  // pwr_bb_stopped falls. It is cleared by the domain reset and rises again after each restart.
+  // pwr_bb_stopped falls. Its synchronizer is cleared by the domain reset, and the stop request
+  // closes the ports through the stop synchronizer.
   logic bb_ready;
 
   ec_sync u_bb_ready_sync (
     .clk   (clk_bb_gated),
     .rst_n (bb_rst_n),
-    .d     (domain_ready[1]),
+    .d     (ready_flag[1]),
     .q     (bb_ready)
   );
 
