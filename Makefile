@@ -23,11 +23,16 @@ DONT_USE_CELLS := sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_s
                   sky130_fd_sc_hd__edfxtp_* sky130_fd_sc_hd__edfxbp_* sky130_fd_sc_hd__sedf* \
                   sky130_fd_sc_hd__dlxtn_* sky130_fd_sc_hd__dlxbn_* sky130_fd_sc_hd__dlxtp_*
 
-export TOP THREADS FILE_LIST PLATFORM_DIR TECH_LEF CELL_LEF SLOW_LIB FAST_LIB MACRO_LEFS MACRO_LIBS DONT_USE_CELLS
+export PDK_ROOT TOP THREADS FILE_LIST PLATFORM_DIR TECH_LEF CELL_LEF SLOW_LIB FAST_LIB MACRO_LEFS MACRO_LIBS DONT_USE_CELLS
 
 SYNTH_DIR := $(BUILD)/synth
 FLOORPLAN_DIR := $(BUILD)/floorplan
 PLACE_DIR := $(BUILD)/place
+CTS_DIR := $(BUILD)/cts
+ROUTE_DIR := $(BUILD)/route
+ECO_DIR := $(BUILD)/eco
+FINAL_DIR := $(BUILD)/final
+VIEWS_DIR := $(BUILD)/views
 EQUIV_DIR := $(BUILD)/equiv
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 RTL_FILES = $(shell cat $(FILE_LIST))
@@ -39,8 +44,9 @@ export FLOW_SDC := $(FLOW_SDC)
 export SYNTH_SDC := $(FLOW_SDC)
 
 include tools/tools.mk
+include tools/verif.mk
 
-.PHONY: all synth floorplan place ci-flow check-floorplan check-floorplan-bad check-power-sources equiv kit clean FORCE
+.PHONY: all synth floorplan place cts route eco final gds picture views signoff clock-report ci-flow check-floorplan check-floorplan-bad check-power-sources equiv kit clean FORCE
 all: place
 
 # Stage stamps change date only when the content of the stage's inputs changes,
@@ -102,6 +108,103 @@ $(PLACE_DIR)/detailed.odb: $(PLACE_DIR)/detailed.sha256
 
 place: $(PLACE_DIR)/detailed.odb
 
+# CLOCK TREE
+LAYOUT_SCRIPTS := flow/corners.tcl flow/config.tcl
+
+$(CTS_DIR)/inputs.sha256: $(PLACE_DIR)/detailed.odb $(SDC_FILES) $(MACRO_LIBS) $(LAYOUT_SCRIPTS) flow/cts.tcl FORCE
+	$(call stamp,)
+
+$(CTS_DIR)/cts.odb: $(CTS_DIR)/inputs.sha256
+	DB_IN=$(PLACE_DIR)/detailed.odb STAGE_DIR=$(CTS_DIR) $(PNR) flow/cts.tcl > $(CTS_DIR)/cts.log 2>&1 \
+	    || { tail -30 $(CTS_DIR)/cts.log; exit 1; }
+
+cts: $(CTS_DIR)/cts.odb
+
+# ROUTING
+$(ROUTE_DIR)/inputs.sha256: $(CTS_DIR)/cts.odb $(SDC_FILES) $(MACRO_LIBS) $(LAYOUT_SCRIPTS) flow/route.tcl FORCE
+	$(call stamp,)
+
+$(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/inputs.sha256
+	DB_IN=$(CTS_DIR)/cts.odb STAGE_DIR=$(ROUTE_DIR) $(PNR) flow/route.tcl > $(ROUTE_DIR)/route.log 2>&1 \
+	    || { tail -30 $(ROUTE_DIR)/route.log; exit 1; }
+
+route: $(ROUTE_DIR)/route.odb
+
+# ECO ON THE ROUTED DATABASE
+# The last setup, hold and slew misses of both modes are repaired on extracted wires and routed again.
+$(ECO_DIR)/inputs.sha256: $(ROUTE_DIR)/route.odb $(SDC_FILES) $(MACRO_LIBS) $(LAYOUT_SCRIPTS) flow/eco.tcl FORCE
+	$(call stamp,)
+
+$(ECO_DIR)/eco.odb: $(ECO_DIR)/inputs.sha256
+	DB_IN=$(ROUTE_DIR)/route.odb STAGE_DIR=$(ECO_DIR) $(PNR) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 \
+	    || { tail -30 $(ECO_DIR)/eco.log; exit 1; }
+
+eco: $(ECO_DIR)/eco.odb
+
+# FILL, NETLIST AND PARASITICS
+$(FINAL_DIR)/inputs.sha256: $(ECO_DIR)/eco.odb $(SDC_FILES) $(MACRO_LIBS) $(LAYOUT_SCRIPTS) flow/final.tcl FORCE
+	$(call stamp,)
+
+$(FINAL_DIR)/$(TOP).odb: $(FINAL_DIR)/inputs.sha256
+	DB_IN=$(ECO_DIR)/eco.odb STAGE_DIR=$(FINAL_DIR) $(PNR) flow/final.tcl > $(FINAL_DIR)/final.log 2>&1 \
+	    || { tail -30 $(FINAL_DIR)/final.log; exit 1; }
+
+final: $(FINAL_DIR)/$(TOP).odb
+
+# STREAM OUT AND PICTURE
+PYTHON_EXE ?= python3
+CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+MACRO_GDS := $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+
+$(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).odb scripts/def_to_gds.py
+	CELL_GDS="$(CELL_GDS)" MACRO_GDS="$(MACRO_GDS)" $(PYTHON_EXE) scripts/def_to_gds.py $(TOP) $(FINAL_DIR)/$(TOP).def $@ \
+	    > $(FINAL_DIR)/gds.log 2>&1 || { tail -5 $(FINAL_DIR)/gds.log; exit 1; }
+
+gds: $(FINAL_DIR)/$(TOP).gds
+
+# HAND-OFF VIEWS
+TYPICAL_LIB := $(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+lib_of = $(if $(findstring ss_,$(1)),$(SLOW_LIB),$(if $(findstring ff_,$(1)),$(FAST_LIB),$(TYPICAL_LIB)))
+spef_of = $(FINAL_DIR)/$(TOP)_$(if $(findstring ss_,$(1)),slow,$(if $(findstring ff_,$(1)),fast,typical)).spef
+
+$(VIEWS_DIR)/$(TOP)_%.lib: $(FINAL_DIR)/$(TOP).odb flow/views.tcl $(SDC_FILES)
+	@mkdir -p $(@D)
+	DB_IN=$(FINAL_DIR)/$(TOP).odb STAGE_DIR=$(VIEWS_DIR) CORNER=$* CORNER_LIB=$(call lib_of,$*) SPEF=$(call spef_of,$*) \
+	    $(if $(findstring ss_,$*),WRITE_ABSTRACT=1) $(PNR) flow/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 \
+	    || { tail -20 $(VIEWS_DIR)/views_$*.log; exit 1; }
+
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib) $(FINAL_DIR)/$(TOP).gds
+	cp $(FINAL_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP)_*.spef $(FINAL_DIR)/$(TOP).gds $(VIEWS_DIR)/
+	cp constraints/*.sdc $(VIEWS_DIR)/
+
+runs/layout.png: $(FINAL_DIR)/$(TOP).gds scripts/layout_picture.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd gds=$< -rd image=$@ -rd width=1000 -r scripts/layout_picture.py
+
+picture: runs/layout.png
+
+# CLOCK TREE REPORT
+# Skew and insertion delay of every tree, and of clk_scan in shift mode, on the final extracted wires.
+CLOCK_MAX_SKEW := 0.6
+CLOCK_MAX_LATENCY := 3.5
+
+clock-report: $(FINAL_DIR)/$(TOP).odb scripts/clock_report.tcl
+	status=0; \
+	for corner in slow fast; do \
+	    DB_IN=$(FINAL_DIR)/$(TOP).odb SPEF=$(FINAL_DIR)/$(TOP)_$$corner.spef CORNER=$$corner \
+	        MAX_SKEW=$(CLOCK_MAX_SKEW) MAX_LATENCY=$(CLOCK_MAX_LATENCY) REPORT=$(FINAL_DIR)/clock_$$corner.rpt \
+	        $(PNR) scripts/clock_report.tcl > $(FINAL_DIR)/clock_$$corner.log 2>&1 || status=1; \
+	    cat $(FINAL_DIR)/clock_$$corner.rpt; \
+	done; exit $$status
+
+# SIGN-OFF
+# The clock report runs after the sign-off command, and either failing fails the target.
+signoff: gds views
+	status=0; \
+	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/full || status=1; \
+	$(MAKE) --no-print-directory clock-report || status=1; \
+	exit $$status
+
 # CHECKS
 # The floorplan check reads the legalized placement, since global placement still lets cells overlap halos.
 check-floorplan: $(PLACE_DIR)/detailed.odb
@@ -137,4 +240,5 @@ equiv: $(PLACE_DIR)/global.odb
 	$(call run_equivalence,$(PLACE_DIR)/global.odb)
 
 clean:
-	rm -rf $(BUILD)/kit $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(EQUIV_DIR)
+	rm -rf $(BUILD)/kit $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(EQUIV_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) \
+	    $(FINAL_DIR) $(VIEWS_DIR)

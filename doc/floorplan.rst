@@ -107,6 +107,50 @@ length (632 flops each at present). The flops of each root clock tree are ordere
 chain starts and ends on a clk_aon flop, so that the scan ports keep one clock in functional mode. No chain
 ends on the first stage of a synchronizer, and no lockup latch is fed from one.
 
+Clocking
+--------
+
+Each functional clock enters on its own pin and passes a root mux (``sky130_fd_sc_hd__mux2``), which
+selects ``clk_scan`` while ``test_mode`` is high. The smp and bb roots continue through a root gate
+(``sky130_fd_sc_hd__sdlclkp_4``) whose enable is synchronized on the ungated root. The aon tree has no
+gate. Behind the roots, every SRAM clock passes its own clock gate next to the macro.
+
+==========  ===========  =====================  =====  ==============================
+Tree        Pin edge     Root cells             Sinks  Root place (um)
+==========  ===========  =====================  =====  ==============================
+clk_smp     west         mux, gate              4,309  mean of the gated registers
+clk_bb      east         mux, gate              1,038  mean of the gated registers
+clk_aon     south        mux                    331    as placed
+==========  ===========  =====================  =====  ==============================
+
+``flow/cts.tcl`` builds the trees in these steps:
+
+- The smp and bb gates are moved to the mean position of the registers that they clock, and each mux
+  20 um west of its gate, before the tree is built. The pin wires then become part of one trunk.
+- The trees are built from ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16`` with 32 sinks to a cluster
+  within 120 um, a skew bound of 0.3 ns and a sink slew bound of 0.22 ns at ss, which keeps register
+  clock pins under 150 ps at the typical corner. Gate clones are not allowed, so that each tree keeps
+  one root mux.
+- The trees are padded to a common target latency right behind the root mux, with
+  ``clkdlybuf4s50_2`` and ``clkbuf_4`` cells, until the median register arrival is within 0.1 ns of the
+  latest tree. The target is capped at 3.2 ns (ss, with derates, on placement estimates), so that a late
+  tree does not push the others over the insertion limit.
+- In shift mode ``clk_scan`` reaches the three muxes from the south pin over 0.3 mm to 1.7 mm of wire.
+  Each branch is padded at the mux's ``clk_scan`` input until the median arrival of every tree is within
+  0.1 ns of the latest, so that the port registers of all three trees lie close to their mean.
+
+The limits are 0.6 ns of skew and 3.5 ns of insertion delay in every domain, and the same for
+``clk_scan`` in shift mode, over all registers and SRAM clock pins that a clock reaches.
+``scripts/clock_report.tcl`` measures both at ss and ff on the extracted parasitics of the final
+layout, without the OCV derates, and fails where one is over (``make clock-report``).
+
+The smp and bb trees cannot meet the insertion limit at ss. The clock pin of W0 lies about 3.2 mm of
+wire from the ``clk_bb`` pin, and the pin buffer, root mux and root gate take about 1.5 ns at ss before
+either tree starts. Their latencies also move by up to 0.5 ns between tree builds with the same settings,
+and no setting tried put both under 3.4 ns. In shift mode the ``clk_scan`` feed from the south pin to the
+three muxes adds 1 ns to 2 ns to the latest tree. At ff every tree and ``clk_scan`` are within both limits.
+The measured figures of each run are in ``runs/``.
+
 Checks
 ------
 

@@ -42,3 +42,41 @@ set scan_skip_pattern "*.stages_q*"          ;# ec_reset_sync flops
 set sync_first_stage_pattern "*.stage1_q*"   ;# first stage of ec_sync
 set scan_enable_port scan_en
 set lockup_cell sky130_fd_sc_hd__dlxtn_1
+
+# LEGALIZATION
+# From the clock tree on, these cells keep one free site on each side, because their npc shapes
+# break npc.2 beside some neighbours (and2_0 beside o21ai_0 or clkbuf_1).
+set padded_cells {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
+
+# CLOCK TREE
+set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
+set cts_cluster_size 32
+set cts_cluster_diameter 120
+set cts_max_skew 0.3
+set cts_max_sink_slew 0.22         ;# ns at ss, for 150 ps at the typical corner
+set latency_target_cap 3.2         ;# median at ss with derates, on placement estimates
+set latency_tolerance 0.1
+set latency_delay_cell sky130_fd_sc_hd__clkdlybuf4s50_2
+set latency_trim_cell sky130_fd_sc_hd__clkbuf_4
+
+# REPAIR
+set setup_margin 0.1
+set hold_margin 0.15
+set eco_hold_margin 0.05
+set slew_margin 30
+set cap_margin 20
+set eco_rounds 4
+
+# ROUTING STAGE
+set route_layer_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+set antenna_diode sky130_fd_sc_hd__diode_2
+set antenna_margin 30
+
+# FINISHING
+set filler_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+set rc_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set rc_rules_max $rc_rules_dir/rules.openrcx.sky130A.max.calibre
+set rc_rules_min $rc_rules_dir/rules.openrcx.sky130A.min.calibre
+set rc_rules_nom $rc_rules_dir/rules.openrcx.sky130A.nom.calibre
+

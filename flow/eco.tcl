@@ -1,0 +1,90 @@
+source flow/corners.tcl
+set out $::env(STAGE_DIR)
+set ::clock_tree_built 1
+
+proc read_parasitics {} {
+    foreach {corner rules} [list slow $::rc_rules_max fast $::rc_rules_min] {
+        extract_parasitics -ext_model_file $rules
+        write_spef $::out/$corner.spef
+        read_spef -corner $corner $::out/$corner.spef
+    }
+}
+
+proc load_mode {sdc} {
+    if {[llength [get_clocks -quiet clk_scan]]} { delete_clock [get_clocks clk_scan] }
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+}
+
+# Slew and load are judged with test_mode and scan enable free, because the timer carries no slew
+# through a pin under case analysis and would hide a slow edge on the nets that these ports drive.
+proc free_mode_ports {} {
+    unset_case_analysis [get_ports [list test_mode $::scan_enable_port]]
+}
+
+proc electrical_misses {} {
+    free_mode_ports
+    with_output_to_variable report { report_check_types -max_slew -max_capacitance -violators }
+    return [regexp -all {VIOLATED} $report]
+}
+
+proc worst_slack {kind} {
+    with_output_to_variable report { report_worst_slack -$kind -digits 3 }
+    regexp {(-?[0-9.]+)\s*$} $report -> slack
+    return $slack
+}
+
+proc report_modes {label} {
+    set faults 0
+    foreach sdc [list constraints/shift.sdc $::env(FLOW_SDC)] {
+        load_mode $sdc
+        set setup [worst_slack max]
+        set hold [worst_slack min]
+        set misses [electrical_misses]
+        puts "ECO $label [file rootname [file tail $sdc]] setup $setup ns, hold $hold ns, electrical misses $misses"
+        if {$misses || $setup < 0 || $hold < 0} { incr faults }
+    }
+    return $faults
+}
+
+# Each round repairs both modes on extracted wires and routes the changed nets again. Buffers on
+# long nets through the SRAM channels can detour on the way, so a later round may find new misses.
+proc eco_round {round} {
+    global_route -start_incremental
+    load_mode constraints/shift.sdc
+    free_mode_ports
+    repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin -case_ports
+    load_mode constraints/shift.sdc
+    repair_timing -hold -hold_margin $::eco_hold_margin -skip_buffer_removal
+
+    load_mode $::env(FLOW_SDC)
+    free_mode_ports
+    repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin -case_ports
+    load_mode $::env(FLOW_SDC)
+    repair_timing -setup -setup_margin $::setup_margin -skip_buffer_removal
+    repair_timing -hold -hold_margin $::eco_hold_margin -skip_buffer_removal
+
+    set_placement_padding -masters $::padded_cells -left 1 -right 1
+    detailed_placement
+    check_placement -verbose
+    global_connect
+    global_route -end_incremental -congestion_report_file $::out/congestion_$round.rpt
+
+    repair_antennas $::antenna_diode -ratio_margin $::antenna_margin
+    detailed_placement
+    global_connect
+    detailed_route -output_drc $::out/route_drc_$round.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+}
+
+# ROUNDS
+read_parasitics
+set round 0
+while {[report_modes round$round] && $round < $eco_rounds} {
+    incr round
+    eco_round $round
+    read_parasitics
+}
+check_antennas -report_file $out/antenna.rpt
+
+write_db $out/eco.odb
+write_def $out/eco.def

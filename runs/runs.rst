@@ -1,0 +1,27 @@
+Layout runs
+===========
+
+Each run starts from the same placement of the 60-tap netlist unless the record says otherwise. Slack
+figures are sign-off's where the stage column says so, and the flow's own on extracted wires otherwise.
+Setup is the worst over both modes at ss, hold the worst over both modes and all corners, and TNS is 0
+wherever setup is met. Overflow counts the tracks over the global router's adjusted capacity. No
+gcell edge was short of real tracks in any run. DRC counts the router's markers and, where the full
+sign-off ran, the markers of the kit's KLayout deck. Area is that of cells and macros together.
+
+===  ====================================  ==================  =======  ===  ===========  ========  ==========  ==========
+Run  Change                                Stage reached       Setup    TNS  Hold (ns)    Overflow  DRC         Area (um2)
+                                                               (ns)
+===  ====================================  ==================  =======  ===  ===========  ========  ==========  ==========
+R02  first tree and route                  sign-off timing     +1.471   0    -0.678       2,302     0           2,821,925
+R03  trees padded, root muxes cloned       sign-off timing     +1.435   0    -1.355       --        0           --
+R04  no clones, shift-mode hold repair     sign-off timing     +0.960   0    +0.142       --        0           --
+R05  ECO rounds on extracted wires         flow report         +0.764   0    +0.149       --        0           --
+R06  R05 with slew and load margins        flow report         +1.220   0    +0.153       --        0           --
+R07  incremental route after repair        full sign-off       +1.391   0    +0.144       1,846     0 / 6       2,810,119
+R08  sink slew bound, latency cap, npc     full sign-off       +1.189   0    +0.100       2,797     0 / 0       2,808,880
+R09  slew repair with mode ports free      full sign-off       +1.415   0    +0.047       2,399     0 / 0       2,807,196
+===  ====================================  ==================  =======  ===  ===========  ========  ==========  ==========
+
+A dash marks a figure that was not kept. Records: ``r02_first_route.rst``, ``r03_gate_clones.rst``,
+``r04_channel_detours.rst`` (R04 to R07), ``r07_full_signoff.rst``, ``r08_clock_slew.rst`` and
+``r09_case_analysis_slew.rst``.
