@@ -46,8 +46,8 @@ export SYNTH_SDC := $(FLOW_SDC)
 include tools/tools.mk
 include tools/verif.mk
 
-.PHONY: all synth floorplan place cts route eco final gds picture views signoff clock-report ci-flow check-floorplan check-floorplan-bad check-power-sources equiv kit clean FORCE
-all: place
+.PHONY: all ci synth floorplan place cts route eco final gds picture views signoff clock-report ci-flow check-floorplan check-floorplan-bad check-power-sources equiv kit clean FORCE
+all: views picture
 
 # Stage stamps change date only when the content of the stage's inputs changes,
 # so a stage is redone on new content and never on a new date alone.
@@ -198,12 +198,22 @@ clock-report: $(FINAL_DIR)/$(TOP).odb scripts/clock_report.tcl
 	done; exit $$status
 
 # SIGN-OFF
-# The clock report runs after the sign-off command, and either failing fails the target.
+# The project's own checks run after the sign-off command, and any failure fails the target.
 signoff: gds views
 	status=0; \
 	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
+	$(MAKE) --no-print-directory check-verif || status=1; \
 	exit $$status
+
+# CONTINUOUS INTEGRATION
+# Bench, coverage and mutants, the flow through global placement with its checks, the proof of that
+# netlist against the RTL, the early sign-off on the placed design and the project's own checks.
+ci: ci-flow
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
+	$(MAKE) --no-print-directory equiv
+	signoff run signoff/$(TOP).toml --early $(PLACE_DIR)/global.def --out $(BUILD)/signoff/early
+	$(MAKE) --no-print-directory check-verif
 
 # CHECKS
 # The floorplan check reads the legalized placement, since global placement still lets cells overlap halos.
