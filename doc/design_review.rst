@@ -64,15 +64,16 @@ Bench runs are named by their ``+test`` plusarg.
      - serious
      - Gate-enable and stop synchronizers are reset by power-on only. Stop
        order is enable off, wait 2 cycles, reset with the clock stopped.
-     - restart budgets; structural check of the root gate enables on the
-       netlist (not yet written)
+     - restart budgets; ``make check-gate-enable`` on the synthesized and
+       placed netlists, seen to fail on a copy with the old connection
    * - R7
      - In shift mode clk_scan reached aon and bb port registers about
        2.1 ns apart.
      - serious
      - One common tree latency, roots placed at the centre of their sinks,
        clk_scan's feed balanced.
-     - sign-off clocks and port skew in mode shift (not yet run)
+     - sign-off clocks and port skew in mode shift (R09: 0.084 ns against
+       0.8 ns); ``make clock-report`` for clk_scan
    * - R8
      - T and the top W row flush with the core edge put used and tied pins
        against the boundary.
@@ -86,7 +87,8 @@ Bench runs are named by their ``+test`` plusarg.
      - minor
      - The sweep is aligned to the ADC strobe and taps are written at the
        last edge of the sweep. D = 4 is stated. ADC to taps is 5 cycles.
-     - workload (bit-exact); latency check
+     - workload (bit-exact); the ADC-to-tap assertion in every run;
+       ``make check-latency``
    * - R10
      - A write-back across a region change could land in the new
        region's macro.

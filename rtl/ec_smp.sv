@@ -195,7 +195,10 @@ module ec_smp #(
   // ADC TO TAP LATENCY
   // The taps take an update at the edge after fir_update, so an adapting ADC word in the port
   // register raises fir_update three cycles later and reaches every tap five stages after its pin.
-  assert property (@(posedge clk) disable iff (!rst_n) fir_update == $past(adc_valid_q && fir_adapt && adapt_base, 3));
+  // The antecedent also asks for the reset to have been released three cycles before, since the
+  // domain clock only starts with the release and $past has no earlier sample.
+  assert property (@(posedge clk) disable iff (!rst_n)
+    $past(rst_n && adc_valid_q && fir_adapt && adapt_base, 3) |-> fir_update);
 
   // TAP BANK
   logic [4:0] bank_pair;
