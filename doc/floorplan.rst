@@ -19,18 +19,18 @@ rows that is known only once the macros cut them.
 =====================================  ===============
 Item                                   Area (um2)
 =====================================  ===============
-Standard cells after synthesis         319,644
-Scan flops over plain flops (5,056)    31,658
-Taps (42,027 at one per 14 um)         52,584
+Standard cells after synthesis         349,807
+Scan flops over plain flops (5,654)    35,399
+Taps                                   53,462
 Macros (6 W, 2 X, 1 T)                 2,304,490
-Total                                  2,708,376
+Total                                  2,743,158
 =====================================  ===============
 
-At 48% this gives a core of 5.64 mm2, and with the rows and sites rounded the core is 2810.60 um by
-2010.08 um (47.94%). The die adds 22 sites (10.12 um) on the west and east and four rows (10.88 um) at the north and south,
-2830.84 um by 2031.84 um.
-These figures come from the first synthesis of the RTL and are recomputed once at RTL freeze, after which
-``core_size`` in ``flow/config.tcl`` holds the outline fixed.
+At 48% this gives a core of 5.72 mm2. With the rows and sites rounded the core is 2829.00 um by
+2020.96 um (47.98%, aspect 1.400), and the die adds 10.12 um on the west and east and 10.88 um at the
+north and south, 2849.24 um by 2042.72 um. These are the figures of the frozen RTL (commit f4f9dad).
+``core_size`` in ``flow/config.tcl`` now holds this outline fixed; a placement made with it equals the one
+made by sizing the core from the netlist. After the clock tree and repair the utilization is 49.1%.
 
 Clearances
 ----------

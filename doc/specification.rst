@@ -63,6 +63,14 @@ Units and domains
      - any
      - the only places where a macro or special cell is instantiated
 
+RTL freeze
+----------
+
+The RTL is frozen at commit f4f9dad. A later change to rtl/ needs a reason from a report, a review or
+a failing test, named in its commit. At the freeze the synthesized netlist has 33,789 logic cells and
+349,807 um2 of standard cells, the nine macros take 2,304,490 um2, and the outline that 48% starting
+utilization and an aspect of 1.4 give is a core of 2829.00 um by 2020.96 um (:doc:`floorplan`).
+
 Sizing parameter
 ----------------
 

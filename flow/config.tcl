@@ -2,7 +2,7 @@
 set core_utilization 0.48
 set core_aspect 1.4                 ;# width over height
 set core_margin 10.0                ;# die edge to core edge, um
-set core_size {}                    ;# {width height} in um once the outline is frozen
+set core_size {2829.00 2020.96}     ;# frozen outline, um
 set macro_edge_clearance 60.0       ;# macro signal pins to a core edge
 set macro_spacing 60.0
 set weight_channel 140.0            ;# between the two rows of weight SRAMs
