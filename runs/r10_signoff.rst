@@ -1,5 +1,5 @@
-R10: the whole sign-off run
-===========================
+R10 and R12: the whole sign-off run
+===================================
 
 ``make signoff`` rebuilt the layout from the scripts of R09 and ran the whole sign-off, then the
 project's own checks. The run was made at commit ae03899. The only later RTL change (f4f9dad) narrows
@@ -30,3 +30,9 @@ scan shift, latency and root-gate checks passed and each failed on its bad input
 
 Timing of paths into and out of the SRAMs rests on their typical-only Liberty with a 10% derate, so
 those slacks are estimates.
+
+R12 repeated ``make signoff`` at commit 80700c0, after the RTL and the outline were frozen, with the
+same verdict and the same figures: SIGNOFF PASS, setup +1.415 ns, hold +0.047 ns, IR drop 0.28%, no
+DRC marker, and the same clock report (``runs/signoff/r12_signoff_verdicts.txt``,
+``runs/signoff/r12_clock_report.txt``). The fixed outline gave the same placement, as seen at
+placement before the run.
