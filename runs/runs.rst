@@ -21,7 +21,7 @@ R07  incremental route after repair        full sign-off       +1.391   0    +0.
 R08  sink slew bound, latency cap, npc     full sign-off       +1.189   0    +0.100       2,797     0 / 0       2,808,880
 R09  slew repair with mode ports free      full sign-off       +1.415   0    +0.047       2,399     0 / 0       2,807,196
 R10  make signoff from R09's scripts       full sign-off PASS  +1.415   0    +0.047       2,399     0 / 0       2,807,196
-R12  make signoff at the frozen RTL       full sign-off PASS  +1.415   0    +0.047       2,399     0 / 0       2,807,196
+R12  make signoff at the frozen RTL        full sign-off PASS  +1.415   0    +0.047       2,399     0 / 0       2,807,196
 ===  ====================================  ==================  =======  ===  ===========  ========  ==========  ==========
 
 A dash marks a figure that was not kept. Records: ``r02_first_route.rst``, ``r03_gate_clones.rst``,
