@@ -1,6 +1,6 @@
 kind = "block"
 kit = "sky130hd"
-cells = 76000
+cells = 67800
 
 [limits]
 ir_drop_pct = 3
@@ -87,3 +87,7 @@ max = 3.0
 [[goal]]
 figure = "bench_bin_cycles"
 max = 2.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 5820500
