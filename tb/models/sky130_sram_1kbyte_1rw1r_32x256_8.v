@@ -23,11 +23,14 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 (
   reg         select1;
   reg [7:0]   address1;
 
-  // Contents start random, as after power-up.
+  // Contents start random and never zero, as after power-up, so that a word that a CLEAR skips shows.
   integer word;
   initial begin
-    for (word = 0; word < 256; word = word + 1)
+    for (word = 0; word < 256; word = word + 1) begin
       memory[word] = $urandom;
+      if (memory[word] == 0)
+        memory[word] = 1;
+    end
   end
 
   // INPUT REGISTERS
