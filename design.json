@@ -70,7 +70,10 @@
       "+test=regions +seed=5",
       "+test=windows +seed=6",
       "+test=restart +seed=7",
-      "+test=resets +seed=8"
+      "+test=resets +seed=8",
+      "+test=clear_smp_stops +seed=9 +limit_us=5000",
+      "+test=swap_stops +seed=10",
+      "+test=clear_bb_stops +seed=11 +limit_us=5000"
     ]
   },
   "spec": "doc/specification.rst",

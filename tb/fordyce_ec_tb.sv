@@ -179,6 +179,8 @@ module fordyce_ec_tb;
   // CLOCKS
   bit     smp_clock_on = 1;
   bit     bb_clock_on = 1;
+  int     smp_slip = 0;  // whole periods added once to the next low phase
+  int     bb_slip = 0;
   longint smp_edge = 0;
   longint bb_edge = 0;
   longint aon_edge = 0;
@@ -194,6 +196,10 @@ module fordyce_ec_tb;
       smp_edge++;
       #(smp_period / 2.0);
       clk_smp = 0;
+      if (smp_slip > 0) begin
+        #(smp_period * smp_slip);
+        smp_slip = 0;
+      end
     end
   end
 
@@ -208,6 +214,10 @@ module fordyce_ec_tb;
       bb_edge++;
       #(bb_period / 2.0);
       clk_bb = 0;
+      if (bb_slip > 0) begin
+        #(bb_period * bb_slip);
+        bb_slip = 0;
+      end
     end
   end
 
@@ -2171,6 +2181,268 @@ module fordyce_ec_tb;
              refusals_checked, windows_checked, max_aon_access, max_domain_access, max_refusal);
   endtask
 
+  // MEMORY IMAGES THROUGH THE WINDOW
+  task automatic fill_words(input int macro, input int first, input int count);
+    bit [31:0] value;
+    bit [31:0] ignored;
+    bit error;
+    reg_write_word(ADDR_WIN_ADDR, (macro << 10) | first, SERVED_AON);
+    for (int i = 0; i < count; i++) begin
+      do value = $urandom; while (value == 0);
+      reg_access(1, ADDR_WIN_DATA, value, SERVED_DOMAIN, ignored, error);
+      if (error) return;
+      if (macro < MACRO_X0) bb_model.w_write(macro, first + i, value);
+      else smp_model.t_write(first + i, value);
+    end
+  endtask
+
+  // A zero word at power-up would hide a write that a CLEAR skips.
+  task automatic learn_words(input int macro, input int first, input int count);
+    bit [31:0] value;
+    bit error;
+    reg_write_word(ADDR_WIN_ADDR, (macro << 10) | first, SERVED_AON);
+    for (int i = 0; i < count; i++) begin
+      reg_access(0, ADDR_WIN_DATA, 0, SERVED_DOMAIN, value, error);
+      if (error) return;
+      if (value == 0) fail($sformatf("bench: macro %0d word %0d is zero at power-up", macro, first + i));
+      if (macro < MACRO_X0) bb_model.w_write(macro, first + i, value);
+      else smp_model.t_write(first + i, value);
+    end
+  endtask
+
+  task automatic verify_words(input int macro, input int first, input int count, input string what);
+    bit [31:0] value;
+    bit [31:0] expected;
+    bit error;
+    bit known;
+    int wrong;
+    string listed;
+    reg_write_word(ADDR_WIN_ADDR, (macro << 10) | first, SERVED_AON);
+    wrong = 0;
+    listed = "";
+    for (int i = 0; i < count; i++) begin
+      window_label = $sformatf(" (macro %0d word %0d)", macro, first + i);
+      reg_access(0, ADDR_WIN_DATA, 0, SERVED_DOMAIN, value, error);
+      window_label = "";
+      windows_checked++;
+      if (error) continue;
+      expected = model_word(macro, first + i, known);
+      if (!known) begin
+        fail($sformatf("bench: %s macro %0d word %0d has no known value", what, macro, first + i));
+      end else if (value !== expected) begin
+        wrong++;
+        if (wrong <= 6) listed = {listed, $sformatf(" %0d: %h, model %h;", first + i, value, expected)};
+      end
+    end
+    if (wrong > 0) fail($sformatf("%s: %0d words of macro %0d differ, word:%s", what, wrong, macro, listed));
+  endtask
+
+  // STOPS SWEPT OVER CLEAR AND SWAP
+  // Delays of the first stop request from the start of the register write that starts the sequence,
+  // and gaps from a restart to the next request, in clk_aon cycles. A first request one cycle earlier
+  // is sampled before the command leaves for the domain, which then takes it after the restart.
+  localparam int T_CLEAR_FIRST = 2;
+  localparam int T_CLEAR_BEHIND_SWAP = 15;
+  localparam int T_CLEAR_MIDDLE_GAP = 25;
+  localparam int T_CLEAR_END_GAP = 26;
+  localparam int T_CLEAR_FIRST_END_GAP = 20;
+  localparam int SWAP_EARLY = 4;
+  localparam int SWAP_MIDDLE = 10;
+  localparam int SWAP_LATE = 20;
+  localparam int W_CLEAR_FIRST = 2;
+  localparam int W_CLEAR_MIDDLE_GAP = 100;
+  localparam int W_CLEAR_END_GAP = 113;
+
+  // W words around the three stops of a CLEAR, {first, count}
+  localparam int W_SPANS[3][2] = '{'{6, 12}, '{242, 12}, '{500, 12}};
+
+  int stops_swept = 0;
+  int stops_clock_off = 0;
+  bit sweep_clock_off = 0;  // the peer switches its clock off while the domain is stopped
+
+  task automatic resume_after_stop(input int domain);
+    if (sweep_clock_off) begin
+      switch_clock_off(domain);
+      stops_clock_off++;
+    end
+    restart(domain);
+    stops_swept++;
+  endtask
+
+  // clk_smp and clk_bb run at exactly three and two times clk_aon, so moving the request alone moves
+  // the stop by three or two domain cycles. For sweep step k the request comes ceil(k/R) clk_aon
+  // cycles later and the domain clock slips (R - k mod R) whole cycles before the stop, R being the
+  // ratio, so the clock stops exactly k domain cycles later than at step 0.
+  task automatic swept_stop(input int domain, input int delay, input int step);
+    int ratio;
+    int slip;
+    ratio = (domain == 0) ? 3 : 2;
+    slip = (ratio - step % ratio) % ratio;
+    aon_cycles(delay + (step + ratio - 1) / ratio);
+    fork
+      request_stop(domain);
+      begin
+        aon_cycles(2);
+        if (domain == 0) smp_slip = slip;
+        else bb_slip = slip;
+      end
+    join
+    resume_after_stop(domain);
+  endtask
+
+  // The stop request follows the start of the register write by delay clk_aon cycles.
+  task automatic command_and_stop(input int domain, input bit [7:0] address, input bit [31:0] value,
+                                  input int delay, input int step);
+    fork
+      reg_write_word(address, value, SERVED_AON);
+      swept_stop(domain, delay, step);
+    join
+  endtask
+
+  task automatic later_stop(input int domain, input int gap);
+    aon_cycles(gap);
+    request_stop(domain);
+    resume_after_stop(domain);
+  endtask
+
+  // The mains timer would change the region 41667 clk_aon cycles into a run, so every long run forces it.
+  function automatic bit [31:0] forced_region(int region);
+    return (32'h1 << 21) | (region << 18) | 41667;
+  endfunction
+
+  // T CLEAR RUN
+  // The CLEAR is written while a swap runs, so the first stop lands where the swap ends and the CLEAR starts.
+  task automatic clear_behind_swap(input int step, inout int region);
+    region = (region + 1) % REGIONS;
+    fill_words(MACRO_T, 0, 256);
+    reg_write_word(ADDR_MAINS, forced_region(region), SERVED_AON);
+    command_and_stop(0, ADDR_CMD, 32'h1, T_CLEAR_BEHIND_SWAP, step);
+    later_stop(0, T_CLEAR_MIDDLE_GAP);
+    later_stop(0, T_CLEAR_END_GAP);
+    bb_model.set_region(region);
+    expected_swaps++;
+    wait_swap(region);
+    wait_clear_done();
+    if (!smp_model.swap(region)) fail("bench: swap loads T words of unknown value");
+    smp_model.clear();
+    bb_model.clear();
+    verify_words(MACRO_T, 0, 256, $sformatf("T after a CLEAR behind a swap, sweep step %0d%s", step,
+                                              sweep_clock_off ? " with clk_smp off" : ""));
+  endtask
+
+  task automatic run_clear_smp_stops();
+    int steps;
+    int region;
+    if (!$value$plusargs("steps=%d", steps)) steps = 9;
+    start_up(0);
+    reg_write_word(ADDR_MAINS, forced_region(0), SERVED_AON);
+    learn_words(MACRO_T, 0, 256);
+
+    // straight after the command, over the power-up contents
+    smp_model.clear();
+    bb_model.clear();
+    command_and_stop(0, ADDR_CMD, 32'h1, T_CLEAR_FIRST, 0);
+    later_stop(0, T_CLEAR_MIDDLE_GAP);
+    later_stop(0, T_CLEAR_FIRST_END_GAP);
+    wait_clear_done();
+    verify_words(MACRO_T, 0, 256, "T after a CLEAR stopped three times");
+
+    region = 0;
+    for (int step = 0; step < steps; step++) clear_behind_swap(step, region);
+    sweep_clock_off = 1;
+    clear_behind_swap(0, region);
+    sweep_clock_off = 0;
+
+    expect_register(ADDR_SMP_STATE, SERVED_DOMAIN, (expected_swaps << 16) | 32'h20 | region, 32'hFFFF_003F,
+                    "SMP_STATE at the end");
+    $display("CHECKED clear_smp_stops: %0d smp stops (%0d with the clock off) over %0d CLEARs, one over the power-up contents and %0d held behind a swap, T read back whole after each",
+             stops_swept, stops_clock_off, steps + 2, steps + 1);
+  endtask
+
+  // SWAP RUN
+  // T of the region leaving the bank and of the one entering it are refilled first, so that a lost
+  // write-back or read shows in the words read back.
+  // A negative delay leaves the swap unstopped.
+  task automatic stopped_swap(input int delay, input int step, inout int region);
+    int from;
+    int words;
+    words = 4 + fir_taps / 2;
+    from = region;
+    region = (region + 1) % REGIONS;
+    fill_words(MACRO_T, 34 * from, words);
+    fill_words(MACRO_T, 34 * region, words);
+    if (delay >= 0) command_and_stop(0, ADDR_MAINS, forced_region(region), delay, step);
+    else reg_write_word(ADDR_MAINS, forced_region(region), SERVED_AON);
+    bb_model.set_region(region);
+    settle_swap(region);
+    verify_words(MACRO_T, 34 * from, words, $sformatf("T of region %0d swapped out, sweep step %0d", from, step));
+    verify_words(MACRO_T, 34 * region, words, $sformatf("T of region %0d swapped in, sweep step %0d", region, step));
+  endtask
+
+  task automatic run_swap_stops();
+    int steps;
+    int region;
+    if (!$value$plusargs("steps=%d", steps)) steps = 6;
+    start_up(1);
+    reg_write_word(ADDR_MAINS, forced_region(0), SERVED_AON);
+    region = 0;
+    for (int step = 0; step < steps; step++) stopped_swap(SWAP_EARLY, step, region);
+    for (int step = 0; step < steps; step++) stopped_swap(SWAP_MIDDLE, step, region);
+    for (int step = 0; step < steps + 3; step++) stopped_swap(SWAP_LATE, step, region);
+    sweep_clock_off = 1;
+    stopped_swap(SWAP_MIDDLE, 0, region);
+    sweep_clock_off = 0;
+
+    // a last swap without a stop writes the bank that the last stopped swap loaded
+    stopped_swap(-1, 0, region);
+    verify_words(MACRO_T, 0, 256, "T after the swaps");
+    expect_register(ADDR_SMP_STATE, SERVED_DOMAIN, (expected_swaps << 16) | 32'h20 | region, 32'hFFFF_003F,
+                    "SMP_STATE at the end");
+    $display("CHECKED swap_stops: %0d swaps, %0d smp stops (%0d with the clock off) swept over them, T of both regions read back after each and whole at the end",
+             expected_swaps, stops_swept, stops_clock_off);
+  endtask
+
+  // W CLEAR RUN
+  task automatic stopped_w_clear(input int step);
+    smp_model.clear();
+    bb_model.clear();
+    command_and_stop(1, ADDR_CMD, 32'h1, W_CLEAR_FIRST, step);
+    later_stop(1, W_CLEAR_MIDDLE_GAP);
+    later_stop(1, W_CLEAR_END_GAP);
+    wait_clear_done();
+  endtask
+
+  task automatic refilled_w_clear(input int step);
+    for (int macro = 0; macro < REGIONS; macro++)
+      foreach (W_SPANS[span]) fill_words(macro, W_SPANS[span][0], W_SPANS[span][1]);
+    stopped_w_clear(step);
+    for (int macro = 0; macro < REGIONS; macro++)
+      foreach (W_SPANS[span])
+        verify_words(macro, W_SPANS[span][0], W_SPANS[span][1],
+                     $sformatf("W after sweep step %0d%s", step, sweep_clock_off ? " with clk_bb off" : ""));
+  endtask
+
+  task automatic run_clear_bb_stops();
+    int steps;
+    if (!$value$plusargs("steps=%d", steps)) steps = 4;
+    start_up(0);
+    reg_write_word(ADDR_MAINS, forced_region(0), SERVED_AON);
+    for (int macro = 0; macro < REGIONS; macro++)
+      foreach (W_SPANS[span]) learn_words(macro, W_SPANS[span][0], W_SPANS[span][1]);
+
+    // the first CLEAR meets the power-up contents everywhere, later ones only the refilled spans
+    stopped_w_clear(0);
+    for (int macro = 0; macro < REGIONS; macro++) verify_words(macro, 0, 512, "W after a CLEAR over the power-up contents");
+    verify_words(MACRO_T, 0, 256, "T after a CLEAR over the power-up contents");
+    for (int step = 1; step < steps; step++) refilled_w_clear(step);
+    sweep_clock_off = 1;
+    refilled_w_clear(0);
+    sweep_clock_off = 0;
+
+    $display("CHECKED clear_bb_stops: %0d bb stops (%0d with the clock off) over %0d CLEARs, all of W and T read back after the first, the refilled W spans after the others",
+             stops_swept, stops_clock_off, steps + 1);
+  endtask
+
   // Every sample and bin of the last power-on epoch has left the block by the end of a run.
   task automatic final_delivery_check();
     pause_smp();
@@ -2235,13 +2507,16 @@ module fordyce_ec_tb;
     #(4.0 * aon_period);
 
     case (test_name)
-      "workload": run_workload();
-      "restart":  run_restart();
-      "resets":   run_resets();
-      "symbols":  run_symbols();
-      "regions":  run_regions();
-      "windows":  run_windows();
-      default:    fail($sformatf("unknown test %s", test_name));
+      "workload":        run_workload();
+      "restart":         run_restart();
+      "resets":          run_resets();
+      "symbols":         run_symbols();
+      "regions":         run_regions();
+      "windows":         run_windows();
+      "clear_smp_stops": run_clear_smp_stops();
+      "clear_bb_stops":  run_clear_bb_stops();
+      "swap_stops":      run_swap_stops();
+      default:           fail($sformatf("unknown test %s", test_name));
     endcase
 
     final_delivery_check();
