@@ -73,7 +73,8 @@
       "+test=resets +seed=8",
       "+test=clear_smp_stops +seed=9 +limit_us=5000",
       "+test=swap_stops +seed=10",
-      "+test=clear_bb_stops +seed=11 +limit_us=5000"
+      "+test=clear_bb_stops +seed=11 +limit_us=5000",
+      "+test=short_symbols +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -412,6 +412,7 @@ module fordyce_ec_tb;
     bit     last;
     bit     first;
     int     symbol;
+    int     length;
   } bin_item_t;
 
   typedef struct {
@@ -425,6 +426,13 @@ module fordyce_ec_tb;
   bit           bb_traffic = 0;
   bit           bins_paused = 0;
   bit           hold_first_bin = 0;
+  bit           short_lead = 0;
+  longint       short_end_edge = -1;  // transfer of the last bin of a short symbol
+  bit           after_short = 0;
+  longint       follow_edge = -1;  // transfer of the first bin of the symbol after it
+  int           symbols_joined = 0;
+  int           symbols_apart = 0;
+  int           follow_gap_max = 0;
   bit           bb_continuous = 0;
   int           tx_plan[$];
   int           rx_plan[$];
@@ -507,6 +515,7 @@ module fordyce_ec_tb;
       item.first = (k == 0);
       item.last = (k == length - 1);
       item.symbol = rx_generated;
+      item.length = length;
       bin_queue.push_back(item);
     end
     rx_generated++;
@@ -524,6 +533,9 @@ module fordyce_ec_tb;
     if (item.first && hold_first_bin) return 0;
     if (item.first && item.symbol - bb_model.sym_delay >= 0 &&
         tx_accepted_symbols < item.symbol - bb_model.sym_delay + 1) return 0;
+    // a short symbol also waits for the transmit symbol of the next one, so that the two run back to back
+    if (item.first && short_lead && item.length < TONES &&
+        tx_accepted_symbols < item.symbol - bb_model.sym_delay + 2) return 0;
     return 1;
   endfunction
 
@@ -621,6 +633,11 @@ module fordyce_ec_tb;
         bb_bin_in_last = bin_current.last;
         bb_bin_in_valid = 1;
         bin_offered = 1;
+        if (bin_current.first && short_end_edge >= 0) begin
+          if (at_edge == short_end_edge + 1) symbols_joined++;
+          else symbols_apart++;
+          short_end_edge = -1;
+        end
       end
     end
 
@@ -632,6 +649,13 @@ module fordyce_ec_tb;
     if (bin_offered && bb_bin_in_ready === 1'b1) begin
       accept_bin();
       bin_offered = 0;
+      if (follow_edge >= 0) begin
+        if (at_edge - follow_edge > follow_gap_max) follow_gap_max = int'(at_edge - follow_edge);
+        follow_edge = -1;
+      end
+      if (bin_current.first && after_short) follow_edge = at_edge;
+      after_short = bin_current.last && bin_current.length < TONES;
+      if (after_short) short_end_edge = at_edge;
     end
   endfunction
 
@@ -651,6 +675,9 @@ module fordyce_ec_tb;
     tx_store.delete();
     symbol_power_now = 0;
     symbol_cancelled_now = 0;
+    short_end_edge = -1;
+    after_short = 0;
+    follow_edge = -1;
   endfunction
 
   // PORTS WHILE STOPPED
@@ -2443,6 +2470,49 @@ module fordyce_ec_tb;
              stops_swept, stops_clock_off, steps + 1);
   endtask
 
+  // SHORT SYMBOLS RUN
+  // Register stages of the tone pipeline, from the weight read to the write-back.
+  localparam int TONE_STAGES = 7;
+
+  task automatic run_short_symbols();
+    int longest;
+    int guard;
+    int tones[$];
+    start_up(1);
+    make_echo();
+    configure(ADDR_BB_CFG, BB_ADAPTING);
+    bb_continuous = 0;
+    short_lead = 1;
+
+    // symbols of 1 to TONE_STAGES + 1 bins, each followed at once by a full one
+    longest = TONE_STAGES + 1;
+    rx_plan = '{TONES};
+    for (int length = 1; length <= longest; length++) begin
+      rx_plan.push_back(length);
+      rx_plan.push_back(TONES);
+    end
+    repeat (rx_plan.size() - 1) tx_plan.push_back(TONES);
+    bb_traffic = 1;
+    guard = 0;
+    while ((rx_output_symbols < 2 * longest + 1 || output_queue.size() > 0) && guard < 100000) begin
+      @(negedge clk_bb);
+      guard++;
+    end
+    if (guard >= 100000) fail("symbol plan did not complete");
+    if (symbols_joined != longest || symbols_apart != 0)
+      fail($sformatf("bench: %0d of %0d short symbols followed at once by the next", symbols_joined, longest));
+
+    drain_bb();
+    check_bb_counters();
+    configure(ADDR_BB_CFG, BB_FILTERING);
+    for (int tone = 0; tone <= longest + 1; tone++) tones.push_back(tone);
+    tones.push_back(100 + $urandom_range(300));
+    tones.push_back(TONES - 1);
+    check_weights(0, tones, "weight after short symbols");
+    $display("CHECKED short_symbols: receive symbols of 1 to %0d bins, each followed at once by 411 bins (second bin up to %0d clk_bb cycles after the first), %0d bins bit-exact, %0d weights read back",
+             longest, follow_gap_max, bins_checked, tones.size());
+  endtask
+
   // Every sample and bin of the last power-on epoch has left the block by the end of a run.
   task automatic final_delivery_check();
     pause_smp();
@@ -2516,6 +2586,7 @@ module fordyce_ec_tb;
       "clear_smp_stops": run_clear_smp_stops();
       "clear_bb_stops":  run_clear_bb_stops();
       "swap_stops":      run_swap_stops();
+      "short_symbols":   run_short_symbols();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
 
