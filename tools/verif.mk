@@ -8,7 +8,8 @@ VERIF_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 VERIF_MODELS := $(wildcard tb/models/*.v)
 VERIF_LIBS = $(foreach lib,$(SLOW_LIB) $(MACRO_LIBS),--lib $(lib))
 GATE_CELL_FILES = +define+FUNCTIONAL +define+UNIT_DELAY= -nospecify $(VERIF_CELLS)/primitives.v $(VERIF_CELLS)/sky130_fd_sc_hd.v
-SIMULATE = poppy sim --timescale 1ns/1ps --threads 4 --seed 1
+SIM_THREADS ?= 4
+SIMULATE = poppy sim --timescale 1ns/1ps --threads $(SIM_THREADS) --seed 1
 
 .PHONY: check-verif check-x check-x-bad check-scan check-scan-bad check-latency check-latency-bad \
         check-gate-enable check-gate-enable-bad
@@ -17,15 +18,35 @@ check-verif: check-x check-x-bad check-scan check-scan-bad check-latency check-l
              check-gate-enable check-gate-enable-bad
 
 # FOUR-STATE
-# The RTL instantiates kit cells (clock gates, clock muxes), so both runs read the kit's cell models.
+# The RTL instantiates kit cells (clock gates, clock muxes), so both levels read the kit's cell models.
+# Each level runs with constant inputs, with random four-state inputs (+random_inputs, one run a seed),
+# and from random and all-ones start states of the block's registers and SRAM contents.
+X_SEEDS ?= 1 2
+X_STARTS ?= random:1 random:2 random:3 1
+X_RUNS = constant $(foreach seed,$(X_SEEDS),inputs-$(seed)) $(foreach start,$(X_STARTS),start-$(start))
+
 check-x: $(RTL_FILES) $(VERIF_NETLIST) $(VERIF_MODELS) tb/x_check_tb.sv
 	@mkdir -p $(VERIF_DIR)/x
-	$(SIMULATE) --top x_check_tb $(GATE_CELL_FILES) $(RTL_FILES) $(VERIF_MODELS) tb/x_check_tb.sv \
-	    > $(VERIF_DIR)/x/rtl.log 2>&1; status=$$?; grep "X CHECK" $(VERIF_DIR)/x/rtl.log; \
-	    test $$status -eq 0 && grep -q "^X CHECK PASS" $(VERIF_DIR)/x/rtl.log
-	$(SIMULATE) --top x_check_tb $(GATE_CELL_FILES) $(VERIF_NETLIST) $(VERIF_MODELS) tb/x_check_tb.sv \
-	    > $(VERIF_DIR)/x/netlist.log 2>&1; status=$$?; grep "X CHECK" $(VERIF_DIR)/x/netlist.log; \
-	    test $$status -eq 0 && grep -q "^X CHECK PASS" $(VERIF_DIR)/x/netlist.log
+	@status=0; \
+	for level in rtl netlist; do \
+	    if [ $$level = rtl ]; then design="$(RTL_FILES)"; else design="$(VERIF_NETLIST)"; fi; \
+	    for run in $(X_RUNS); do \
+	        case $$run in \
+	            inputs-*) options="+random_inputs +seed=$${run#inputs-}" ;; \
+	            start-*) options="--two-state=$${run#start-} --two-state-module $(TOP)" ;; \
+	            *) options="" ;; \
+	        esac; \
+	        log=$(VERIF_DIR)/x/$$level-$$(echo $$run | tr : -).log; \
+	        $(SIMULATE) --top x_check_tb $(GATE_CELL_FILES) $$design $(VERIF_MODELS) tb/x_check_tb.sv $$options \
+	            > $$log 2>&1; result=$$?; \
+	        if [ $$result -eq 0 ] && grep -q "^X CHECK PASS" $$log; then \
+	            echo "pass $$level $$run: $$(grep -o 'X CHECK PASS: [^(]*' $$log | sed 's/X CHECK PASS: //')"; \
+	        else \
+	            echo "FAIL $$level $$run, see $$log"; grep -m 4 -E "X FAIL|X CHECK FAIL" $$log; status=1; \
+	        fi; \
+	    done; \
+	done; \
+	exit $$status
 
 # The register port's acknowledge flop loses its reset in an RTL copy, and the netlist sees an
 # unknown stop request: both runs must fail.
