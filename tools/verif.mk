@@ -12,7 +12,7 @@ SIM_THREADS ?= 4
 SIMULATE = poppy sim --timescale 1ns/1ps --threads $(SIM_THREADS) --seed 1
 
 .PHONY: check-verif check-x check-x-bad check-scan check-scan-bad check-latency check-latency-bad \
-        check-gate-enable check-gate-enable-bad
+        check-gate-enable check-gate-enable-bad check-scan-final check-scan-final-bad
 
 check-verif: check-x check-x-bad check-scan check-scan-bad check-latency check-latency-bad \
              check-gate-enable check-gate-enable-bad
@@ -80,6 +80,36 @@ check-scan-bad: $(SCAN_NETLIST) $(SCAN_CHAINS) $(VERIF_MODELS) tb/scan_shift_tb.
 	grep -q "SCAN FAIL chain 3" $(VERIF_DIR)/scan/cut.log
 	! grep "SCAN FAIL chain [0-24-7]" $(VERIF_DIR)/scan/cut.log
 	@echo "scan shift check fails on chain 3 alone, as expected"
+
+# SCAN SHIFT ON THE ROUTED NETLIST
+# Hold repair and the ECO put buffers, inverter pairs and delay cells into the chains after the stitch,
+# so the chains of the routed netlist are traced from each scan_out back to its scan_in and compared
+# with the stitched ones before the shift runs with their lengths.
+FINAL_SCAN_NETLIST ?= $(FINAL_DIR)/$(TOP).v
+FINAL_SCAN_DIR := $(VERIF_DIR)/final
+FINAL_SCAN_CHAINS := $(FINAL_SCAN_DIR)/scan_chains.txt
+FINAL_SCAN = SCAN_NETLIST=$(FINAL_SCAN_NETLIST) SCAN_CHAINS=$(FINAL_SCAN_CHAINS) VERIF_DIR=$(FINAL_SCAN_DIR)
+
+$(FINAL_SCAN_CHAINS): $(FINAL_SCAN_NETLIST) $(SCAN_CHAINS) $(MACRO_LIBS) scripts/scan_chains.py scripts/netlist.py
+	@mkdir -p $(@D)
+	python3 scripts/scan_chains.py $< $(VERIF_LIBS) --placed $(SCAN_CHAINS) -o $@ > $(FINAL_SCAN_DIR)/chains.log; \
+	    status=$$?; cat $(FINAL_SCAN_DIR)/chains.log; exit $$status
+
+check-scan-final: $(FINAL_SCAN_CHAINS)
+	$(MAKE) --no-print-directory check-scan $(FINAL_SCAN)
+
+# The cut of chain 3 must fail the trace and the shift, and a length one flop too long must fail the shift.
+check-scan-final-bad: $(FINAL_SCAN_CHAINS)
+	$(MAKE) --no-print-directory check-scan-bad $(FINAL_SCAN)
+	! python3 scripts/scan_chains.py $(FINAL_SCAN_DIR)/scan/cut.v $(VERIF_LIBS) --placed $(SCAN_CHAINS) \
+	    -o $(FINAL_SCAN_DIR)/cut_chains.txt > $(FINAL_SCAN_DIR)/cut_chains.log
+	grep "^SCAN CHAINS FAIL: chain 3 is broken" $(FINAL_SCAN_DIR)/cut_chains.log
+	awk '$$1 == 5 { $$2 = $$2 + 1 } { print }' $(FINAL_SCAN_CHAINS) > $(FINAL_SCAN_DIR)/long_chains.txt
+	! $(SIMULATE) --top scan_shift_tb $(GATE_CELL_FILES) $(FINAL_SCAN_NETLIST) $(VERIF_MODELS) tb/scan_shift_tb.sv \
+	    $$(awk '{ printf "+length%s=%s ", $$1, $$2 }' $(FINAL_SCAN_DIR)/long_chains.txt) > $(FINAL_SCAN_DIR)/long.log 2>&1
+	grep -m 1 "SCAN FAIL chain 5" $(FINAL_SCAN_DIR)/long.log
+	! grep "SCAN FAIL chain [0-46-7]" $(FINAL_SCAN_DIR)/long.log
+	@echo "scan checks of the routed netlist fail on the cut chain and on the wrong length, as expected"
 
 # LATENCY
 LATENCY_TAPS := u_smp.u_tap_bank.*.tap_q[*]*
