@@ -198,12 +198,14 @@ clock-report: $(FINAL_DIR)/$(TOP).odb scripts/clock_report.tcl
 	done; exit $$status
 
 # SIGN-OFF
-# The project's own checks run after the sign-off command, and any failure fails the target.
+# The project's own checks, with the scan shift on the routed netlist, run after the sign-off command,
+# and any failure fails the target.
 signoff: gds views
 	status=0; \
 	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory check-verif || status=1; \
+	$(MAKE) --no-print-directory check-scan-final check-scan-final-bad || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION
