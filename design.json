@@ -70,7 +70,9 @@
       "+test=regions +seed=5",
       "+test=windows +seed=6",
       "+test=restart +seed=7",
-      "+test=resets +seed=8"
+      "+test=resets +seed=8",
+      "+test=reset_length +seed=9",
+      "+test=reset_crossing +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

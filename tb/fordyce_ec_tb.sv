@@ -1714,6 +1714,320 @@ module fordyce_ec_tb;
              power_on_resets - 1, smp_stops, bb_stops, samples_checked, bins_checked, replicas_checked, accesses_checked);
   endtask
 
+  // RESET LENGTH RUN
+  // Stops the domains of the mask with one request edge. With restart_now the requests fall at the
+  // edge that first sees every domain stopped, which gives each domain reset its minimum length.
+  task automatic minimum_domain_resets(input bit [1:0] domains, input bit restart_now);
+    longint request_edge;
+    longint condition_edge;
+    int cycles;
+    int guard;
+    @(negedge clk_aon);
+    if (domains[0]) begin
+      pwr_smp_stop_req = 1;
+      smp_ready = 0;
+    end
+    if (domains[1]) begin
+      pwr_bb_stop_req = 1;
+      bb_ready = 0;
+    end
+    request_edge = aon_edge + 1;
+    guard = 0;
+    do begin
+      @(negedge clk_aon);
+      guard++;
+    end while ((domains[0] && pwr_smp_stopped !== 1'b1 || domains[1] && pwr_bb_stopped !== 1'b1) && guard < 200);
+    cycles = int'(aon_edge - request_edge);
+    if (cycles > max_stop_cycles) max_stop_cycles = cycles;
+    if (cycles > 16) fail($sformatf("stop of domains %b took %0d clk_aon cycles from the request, limit 16", domains, cycles));
+    if (domains[0]) domain_entered_reset(0);
+    if (domains[1]) domain_entered_reset(1);
+    if (!restart_now) return;
+
+    smp_held = 0;
+    bb_held = 0;
+    pwr_smp_stop_req = 0;
+    pwr_bb_stop_req = 0;
+    condition_edge = aon_edge + 1;
+    guard = 0;
+    do begin
+      @(negedge clk_aon);
+      guard++;
+    end while ((domains[0] && pwr_smp_stopped !== 1'b0 || domains[1] && pwr_bb_stopped !== 1'b0) && guard < 200);
+    cycles = int'(aon_edge - condition_edge);
+    if (cycles > max_restart_cycles) max_restart_cycles = cycles;
+    if (cycles > 32) fail($sformatf("restart of domains %b took %0d clk_aon cycles, limit 32", domains, cycles));
+    if (domains[0]) smp_ready = 1;
+    if (domains[1]) bb_ready = 1;
+  endtask
+
+  // After a power-on reset the first access is sampled 4 cycles after the release edge, alternately
+  // to an aon register and to a domain register, which is refused or reads its reset value. Every
+  // fourth round clears the memories, so that later resets also meet adapting traffic.
+  task automatic resume_after_power_on(input int round);
+    longint release_edge;
+    bit [31:0] value;
+    release_edge = aon_edge - 2;
+    if (round % 2 == 0) begin
+      read_identity();
+    end else begin
+      reg_read(ADDR_BB_BINS, SERVED_OR_REFUSED, value);
+      if (value != 0) fail($sformatf("BB_BINS reads %0d at the first access after reset", value));
+    end
+    wait_domains_ready(release_edge);
+    expect_register(ADDR_SMP_STATE, SERVED_DOMAIN, 0, 32'hFFFF_003F, "SMP_STATE after reset");
+    if (round % 4 == 1) clear_memories(1);
+    configure(ADDR_SMP_CFG, SMP_ADAPTING);
+    configure(ADDR_BB_CFG, BB_ADAPTING);
+    start_traffic($urandom_range(2));
+  endtask
+
+  int first_accesses = 0;
+
+  task automatic run_reset_length();
+    int rounds;
+    int kinds[5];
+    if (!$value$plusargs("rounds=%d", rounds)) rounds = 15;
+    start_up(1);
+    make_echo();
+    configure(ADDR_SMP_CFG, SMP_ADAPTING);
+    configure(ADDR_BB_CFG, BB_ADAPTING);
+    bb_continuous = 1;
+    smp_gap_max = 4;
+    start_traffic($urandom_range(2));
+    kinds = '{default: 0};
+    for (int round = 0; round < rounds; round++) begin
+      aon_cycles(20 + $urandom_range(40));
+      kinds[round % 5]++;
+      case (round % 5)
+        // smp alone, with bins and tones running; strobes resume in the first cycle after ready
+        0: begin
+          pause_smp();
+          minimum_domain_resets(2'b01, 1);
+          access_now = 1;
+          resume_smp();
+          expect_register(ADDR_SMP_DROPS, SERVED_DOMAIN, drops_known, '1, "SMP_DROPS at the first access after an smp domain reset");
+          first_accesses++;
+        end
+        // bb alone, with strobes running; bins and tones are offered from the first cycle after ready
+        1: begin
+          pause_bb();
+          minimum_domain_resets(2'b10, 1);
+          access_now = 1;
+          bb_traffic = 1;
+          expect_register(ADDR_BB_SHORT, SERVED_DOMAIN, bb_model.short_symbols, '1, "BB_SHORT at the first access after a bb domain reset");
+          first_accesses++;
+          resolve_drops();
+        end
+        // smp and bb together
+        2: begin
+          pause_smp();
+          pause_bb();
+          minimum_domain_resets(2'b11, 1);
+          access_now = 1;
+          resume_smp();
+          bb_traffic = 1;
+          expect_register(ADDR_SMP_DROPS, SERVED_DOMAIN, drops_known, '1, "SMP_DROPS at the first access after both domain resets");
+          first_accesses++;
+          resolve_drops();
+        end
+        // rst_n while both domains are held in their domain resets
+        3: begin
+          pause_smp();
+          pause_bb();
+          minimum_domain_resets(2'b11, 0);
+          #($urandom_range(3900) / 100.0);
+          power_on_reset();
+          pwr_smp_stop_req = 0;
+          pwr_bb_stop_req = 0;
+          resume_after_power_on(round);
+          first_accesses++;
+        end
+        // rst_n alone, at a random phase of the traffic
+        default: begin
+          #($urandom_range(39999) / 100.0);
+          power_on_reset();
+          resume_after_power_on(round);
+          first_accesses++;
+        end
+      endcase
+    end
+    aon_cycles(60);
+    pause_smp();
+    pause_bb();
+    drain_bb();
+    wait_samples_delivered();
+    check_smp_counters();
+    check_bb_counters();
+    $display("CHECKED reset_length: rst_n of 8 clk_aon cycles %0d times alone and %0d times over both domain resets, minimum domain resets of smp %0d, bb %0d and both %0d times, %0d first-cycle accesses, stop max %0d, restart max %0d clk_aon cycles",
+             kinds[4], kinds[3], kinds[0], kinds[1], kinds[2], first_accesses, max_stop_cycles, max_restart_cycles);
+    $display("CHECKED reset_length: %0d samples, %0d dropped and counted, %0d bins, %0d replica words, %0d accesses",
+             samples_checked, drops_counted, bins_checked, replicas_checked, accesses_checked);
+  endtask
+
+  // RESET CROSSING RUN
+  // A domain stop requested in each cycle of a register access into that domain. The access is
+  // served with the right value or refused at once.
+  int served_in_stop = 0;
+  int refused_in_stop = 0;
+
+  task automatic stop_during_access(input int domain, input int offset);
+    bit [31:0] value;
+    bit error;
+    bit [31:0] expected;
+    if (domain == 0) drain_smp();
+    else drain_bb();
+    aon_cycles(4);
+    expected = (domain == 0) ? smp_model.samples : bb_model.bin_count;
+    fork
+      begin
+        reg_access(0, domain == 0 ? ADDR_SMP_SAMPLES : ADDR_BB_BINS, 0, SERVED_OR_REFUSED, value, error);
+        if (error) refused_in_stop++;
+        else served_in_stop++;
+        if (!error && value != expected)
+          fail($sformatf("%s counter reads %0d during a stop, model %0d", domain ? "BB_BINS" : "SMP_SAMPLES", value, expected));
+      end
+      begin
+        aon_cycles(offset);
+        request_stop(domain);
+      end
+    join
+    restart(domain);
+    if (domain == 0) begin
+      resume_smp();
+    end else begin
+      resolve_drops();
+      bb_traffic = 1;
+    end
+  endtask
+
+  // The configuration written is the one in force, so that the load crosses into smp while traffic
+  // runs and the model needs no edge for it, whichever cycle of the load the reset cuts.
+  task automatic reset_during_load(input int offset);
+    fork
+      reg_write_word(ADDR_SMP_CFG, SMP_ADAPTING, SERVED_AON);
+      begin
+        @(negedge clk_aon);
+        aon_cycles(offset);
+        #($urandom_range(3900) / 100.0);
+        power_on_reset();
+      end
+    join
+  endtask
+
+  // One transmit and ADC pair after a random number of idle smp cycles, then a stop of either domain
+  // from the given clk_aon cycle after the ADC word, so the stop meets the sample in each stage of
+  // its way through the FIFO and its pointer synchronizers.
+  task automatic stop_during_sample(input int domain, input int offset);
+    longint count;
+    pause_smp();
+    if (domain == 1) pause_bb();
+    aon_cycles(2);
+    repeat ($urandom_range(5)) @(negedge clk_smp);
+    count = adc_count;
+    smp_traffic = 1;
+    while (adc_count == count) @(negedge clk_smp);
+    smp_traffic = 0;
+    aon_cycles(offset);
+    request_stop(domain);
+    restart(domain);
+    if (domain == 0) begin
+      resume_smp();
+    end else begin
+      resolve_drops();
+      bb_traffic = 1;
+      resume_smp();
+    end
+  endtask
+
+  // SMP_DROPS read while bb is stopped and samples are being dropped, so the counter crosses into
+  // aon as it counts. Every read lies between the last resolved count and that plus the samples
+  // produced since the stop, and no read is below the one before.
+  task automatic drops_while_stopped();
+    bit [31:0] value;
+    longint previous;
+    longint produced_before;
+    int rising;
+    pause_bb();
+    request_stop(1);
+    produced_before = smp_model.samples;
+    previous = drops_known;
+    rising = 0;
+    for (int i = 0; i < 8; i++) begin
+      reg_read(ADDR_SMP_DROPS, SERVED_DOMAIN, value);
+      if (value < previous || value > drops_known + (smp_model.samples - produced_before))
+        fail($sformatf("SMP_DROPS reads %0d while bb is stopped, after %0d, with at most %0d possible", value, previous,
+                       drops_known + (smp_model.samples - produced_before)));
+      if (value > previous) rising++;
+      previous = value;
+    end
+    if (rising < 2) fail($sformatf("SMP_DROPS rose only %0d times in 8 reads while bb was stopped", rising));
+    restart(1);
+    resolve_drops();
+    if (drops_known < previous) fail($sformatf("SMP_DROPS fell from %0d to %0d after the restart", previous, drops_known));
+    bb_traffic = 1;
+  endtask
+
+  task automatic run_reset_crossing();
+    int round;
+    int access_cycles;
+    int load_cycles;
+    int sample_cycles;
+    if (!$value$plusargs("access_cycles=%d", access_cycles)) access_cycles = 10;
+    if (!$value$plusargs("load_cycles=%d", load_cycles)) load_cycles = 8;
+    if (!$value$plusargs("sample_cycles=%d", sample_cycles)) sample_cycles = 6;
+    start_up(1);
+    make_echo();
+    configure(ADDR_SMP_CFG, SMP_ADAPTING);
+    configure(ADDR_BB_CFG, BB_ADAPTING);
+    bb_continuous = 1;
+    start_traffic($urandom_range(2));
+
+    // rst_n in each cycle of a register access into each domain and of a configuration load
+    round = 0;
+    for (int offset = 0; offset < access_cycles; offset++) begin
+      for (int side = 0; side < 2; side++) begin
+        aon_cycles(10 + $urandom_range(20));
+        reset_during_access(offset, side);
+        resume_after_power_on(round++);
+      end
+    end
+    for (int offset = 0; offset < load_cycles; offset++) begin
+      aon_cycles(10 + $urandom_range(20));
+      reset_during_load(offset);
+      resume_after_power_on(round++);
+    end
+
+    // domain stops in each cycle of an access into the domain and of a sample's crossing
+    for (int offset = 0; offset < access_cycles; offset++) begin
+      stop_during_access(0, offset);
+      stop_during_access(1, offset);
+    end
+    if (served_in_stop == 0 || refused_in_stop == 0)
+      fail($sformatf("accesses met by a stop: %0d served and %0d refused, both outcomes expected", served_in_stop, refused_in_stop));
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int offset = 0; offset < sample_cycles; offset++) begin
+        stop_during_sample(0, offset);
+        stop_during_sample(1, offset);
+      end
+    end
+
+    aon_cycles(20);
+    drops_while_stopped();
+    aon_cycles(60);
+    pause_smp();
+    pause_bb();
+    drain_bb();
+    wait_samples_delivered();
+    check_smp_counters();
+    check_bb_counters();
+    $display("CHECKED reset_crossing: %0d power-on resets in each of %0d cycles of accesses into smp and bb and %0d of a configuration load, %0d smp and %0d bb domain resets in each of %0d cycles of an access (%0d served, %0d refused) and %0d of a sample crossing",
+             power_on_resets - 1, access_cycles, load_cycles, smp_stops, bb_stops, access_cycles, served_in_stop,
+             refused_in_stop, sample_cycles);
+    $display("CHECKED reset_crossing: %0d samples bit-exact by index, %0d dropped and counted, %0d bins, %0d replica words, %0d accesses",
+             samples_checked, drops_counted, bins_checked, replicas_checked, accesses_checked);
+  endtask
+
   // SYMBOLS RUN
   task automatic check_weights(input int region, input int tones[$], input string what);
     foreach (tones[i]) window_check(region, tones[i], SERVED_DOMAIN, what);
@@ -2238,6 +2552,8 @@ module fordyce_ec_tb;
       "workload": run_workload();
       "restart":  run_restart();
       "resets":   run_resets();
+      "reset_length": run_reset_length();
+      "reset_crossing": run_reset_crossing();
       "symbols":  run_symbols();
       "regions":  run_regions();
       "windows":  run_windows();
