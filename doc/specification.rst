@@ -486,3 +486,185 @@ lockup latch where a chain passes from one root tree to another. The reset
 synchronizers are left out of the chains, no chain ends on a synchronizer's
 first stage and no lockup latch is fed from one. In test_mode the
 sequencer's requests are masked, so the resets follow rst_n alone.
+
+Verification
+------------
+
+The testbench ``tb/fordyce_ec_tb.sv`` drives every port of ``fordyce_ec``
+and compares each replica word, cancelled sample, output bin, counter and
+window word with the reference model ``model/ec_model_pkg.sv``. A run is
+chosen with ``+test=NAME`` and its random draws with ``+seed=N``, and the
+runs listed in ``design.json`` are those that sign-off repeats, on the RTL
+and, from three random start states and from all ones, on the synthesized
+and final netlists. Whatever else it does, every run checks the following:
+
+* the value of every replica word and its latency of 6 clk_smp cycles;
+* the ADC-to-tap latency of 5 cycles, by an assertion in ``ec_smp``;
+* that no strobe, valid or ready shows while the domain behind the port is
+  stopped or in its domain reset, and that every output holds its reset
+  value at the start and at the end of each power-on reset;
+* the access time of every register access and the stop and restart
+  budgets of every stop;
+* that every cancelled sample of a power-on epoch is delivered once, in
+  order and bit-exact by its index, with dropped samples matched against
+  SMP_DROPS.
+
+The bench holds rst_n low for exactly its minimum of 8 clk_aon cycles in
+every power-on reset. The project's own checks are make targets, each with
+a bad input that must fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 24 50
+
+   * - Test
+     - Run or check
+     - What is checked
+   * - rst_n alone, in mid-traffic
+     - ``+test=resets +seed=3``, ``+test=resets +seed=8``,
+       ``+test=reset_length +seed=9``
+     - 24 power-on resets that cut register accesses into either domain,
+       stops, configuration loads and full traffic (resets), and rst_n at a
+       random phase of the traffic (reset_length)
+   * - smp domain reset alone, in mid-traffic
+     - ``+test=resets +seed=3``, ``+test=reset_length +seed=9``
+     - smp stopped and restarted while bins, tones and samples run in bb
+   * - bb domain reset alone, in mid-traffic
+     - ``+test=resets +seed=3``, ``+test=reset_length +seed=9``
+     - bb stopped and restarted while the AFE strobes run and the FIFO fills
+   * - Access in the first cycle after rst_n ends
+     - ``+test=resets +seed=3``, ``+test=reset_length +seed=9``,
+       ``+test=reset_crossing +seed=10``
+     - the first access sampled 4 clk_aon cycles after the release edge,
+       to ID or to a domain register, which is refused or reads 0
+   * - Access in the first cycle after a domain reset ends
+     - ``+test=resets +seed=3``, ``+test=reset_length +seed=9``
+     - a domain register read that starts at the edge that sees
+       pwr_*_stopped fall; in reset_length the AFE strobes and the bins and
+       tones also start in that cycle
+   * - Resets at their minimum length
+     - every run (rst_n), ``+test=reset_length +seed=9`` (domain resets)
+     - rst_n low for 320 ns; each stop request lowered at the edge that
+       first sees the domain stopped, so the domain reset lasts from the
+       gate closing to three domain cycles after the gate opens
+   * - Resets together
+     - ``+test=reset_length +seed=9``, ``+test=resets +seed=3``
+     - smp and bb stopped by one request edge and restarted at one edge;
+       rst_n over both domain resets (reset_length); rst_n during a stop
+       (resets)
+   * - Resets from a random start state
+     - sign-off gate simulation of every run, ``make check-x``
+     - every run on both netlists from three random starts and all ones;
+       check-x from random:1 to random:3 and all ones on the synthesized
+       netlist, with rst_n and both domain resets at their minimum length
+       and every register with a stated reset value read back
+   * - Resets in each cycle of a transfer between clocks
+     - ``+test=reset_crossing +seed=10``
+     - rst_n in each of the first 10 clk_aon cycles of a register access
+       into smp and into bb, and in each of 8 cycles of a configuration
+       load; a stop of smp or bb in each of 10 cycles of an access into it,
+       which must be served with the model's value or refused at once; a
+       stop of either domain in each of the 6 clk_aon cycles after a lone
+       ADC word, at a random smp phase, as its sample crosses the FIFO
+   * - 20 stops and restarts of each domain at random phase in sustained
+       traffic, no word lost, duplicated or corrupted
+     - ``+test=restart +seed=2``, ``+test=restart +seed=7``
+     - 20 smp and at least 20 bb stops 10 to 60 clk_aon cycles apart, many
+       with the clock switched off and restarted at a random phase; samples
+       bit-exact by index with drops counted, replica words, bins and
+       counters against the model
+   * - Transmit word to replica word, at most 7 clk_smp cycles
+     - every run with traffic
+     - latency of every replica word, which must be 6
+   * - ADC word to every tap updated, at most 6 cycles
+     - every run, ``make check-latency``
+     - assertion of 5 cycles in ``ec_smp``; register stages from
+       afe_adc_word and afe_adc_strobe to every tap of the synthesized
+       netlist
+   * - No port accepts a transfer while the logic behind it is in reset
+     - every run, ``make check-x``
+     - port outputs while stopped, in the domain reset and with rst_n low
+   * - Scan shift through every chain
+     - ``make check-scan``, ``make check-scan-final``
+     - 1,430 shift cycles through all eight chains of the placed netlist
+       and of the routed netlist, whose chains are traced and compared
+       with the stitched ones
+   * - No control output unknown after reset
+     - ``make check-x``
+     - four-state runs on the RTL and the synthesized netlist with constant
+       inputs, with random four-state inputs (seeds 1 and 2) and from four
+       start states
+   * - R1: stop of smp too slow
+     - ``+test=restart +seed=2``, ``+test=restart +seed=7``
+     - smp stops right after the last ADC word, during a swap and during a
+       CLEAR, with the budgets asserted
+   * - R2: bank loaded from uncleared T
+     - ``+test=regions +seed=5``, sign-off gate simulation, ``make check-x``
+     - region forced before CLEAR and CLEAR in the first cycle after ready,
+       T read back; starts from random states and all ones on the netlists
+   * - R3: window access to the active W at full bin rate
+     - ``+test=workload +seed=1``, ``+test=windows +seed=6``
+     - window accesses in the measurement window (refused for the active
+       W), slot B reads of the active W at 2 clk_bb cycles a bin
+   * - R4: symbols of other than 411 transfers
+     - ``+test=symbols +seed=4``
+     - symbols of 300, 410, 412 and 600 transfers and others, weights read
+       back, short, long and bad transmit symbols counted
+   * - R5: sample lost at a bb stop
+     - ``+test=restart +seed=2``, ``+test=reset_crossing +seed=10``
+     - bb_smp_ready dropped 0 to 3 cycles before the request, every sample
+       seen once by index; bb stops as a sample crosses the FIFO
+   * - R6: gate-enable synchronizer reset while the clock runs
+     - ``+test=restart +seed=2``, ``make check-gate-enable``
+     - stop and restart budgets; root gate enables reset by power-on only
+       in the synthesized and placed netlists
+   * - R7: clk_scan skew between trees
+     - sign-off clocks, ``make clock-report``
+     - port skew in mode shift, clk_scan insertion delay of every tree
+   * - R8: macros flush with the core edge
+     - ``make check-floorplan``, sign-off routing
+     - macro edges and keep-outs, orientation and pin sides
+   * - R9: delayed-LMS delay and update count
+     - ``+test=workload +seed=1``, every run, ``make check-latency``
+     - bit-exact cancelled samples; the ADC-to-tap assertion and check
+   * - R10: write-back across a region change
+     - ``+test=regions +seed=5``
+     - tones 409 and 410 read back in both regions
+   * - R11: swap length and tap packing
+     - ``+test=regions +seed=5``
+     - T read back after swaps
+   * - R12: restart budget without the reload
+     - ``+test=restart +seed=2``
+     - restart budget asserted at every restart
+   * - R13: counters incoherent across the crossing
+     - ``+test=reset_crossing +seed=10``
+     - SMP_DROPS read 8 times while bb is stopped and samples are being
+       dropped, each read bounded by the samples produced and none below
+       the one before
+   * - C1: replica signs without a delay to the ADC word
+     - ``+test=workload +seed=1``
+     - AFE delay equal to REP_DELAY, bit-exact, residue down by 6 dB
+   * - C2: restart on a clk_good level or edge
+     - ``+test=restart +seed=2``, ``+test=restart +seed=7``
+     - clock kept and clock switched off, clk_good raised before or after
+       stop_req falls, a cancelled stop
+   * - C3: duplicate or hang at a bb stop
+     - ``+test=restart +seed=2``, ``+test=restart +seed=7``
+     - bb_smp_ready kept high and dropped before the request
+   * - C4: history shift in mid-sweep
+     - ``+test=restart +seed=2``, ``+test=resets +seed=3``
+     - random ADC strobe phase at every resume (restart) and random gaps
+       between pairs (resets), bit-exact
+   * - C5: stop during CLEAR or swap
+     -
+     -
+   * - C6: short symbol before a full one
+     -
+     -
+
+The start-state runs of check-x fail on the RTL. The domain reset
+synchronizers, and the flops that they reset, take their asynchronous reset
+from a flop output (or from rst_n gated by the sequencer's hold flop) that
+can start low, and an always_ff then sees no falling edge and keeps its
+start value. The cell models of the netlist are level-sensitive, so the
+netlist runs stand for the random start state.
