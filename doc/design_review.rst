@@ -111,7 +111,8 @@ Bench runs are named by their ``+test`` plusarg.
      - Counters read through bit-wise synchronizers were incoherent.
      - minor
      - Counters and multi-bit status cross in the mailbox.
-     - restart (SMP_DROPS read while bb stops)
+     - reset_crossing (SMP_DROPS read while bb is stopped and samples are
+       dropped)
    * - C1
      - The replica's update signs had no defined delay to the ADC word, so
        with a real AFE delay a tap can ramp to saturation.
@@ -142,4 +143,5 @@ Bench runs are named by their ``+test`` plusarg.
      - serious
      - The FIR history shifts only at a sweep boundary. Sweep j uses the
        transmit words sampled at or before ADC word j's edge.
-     - workload and restart with random strobe phases (bit-exact)
+     - restart with random strobe phases and resets with random gaps
+       between pairs (bit-exact)
