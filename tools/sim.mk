@@ -1,9 +1,11 @@
 # SIMULATION
-# Every testbench run of design.json in the four-state simulator, with the kit's cell models.
+# Every testbench run of design.json in the four-state simulator, with the kit's cell models. A run
+# passes on BENCH PASS with exit status 0, since the simulator exits 1 on an error or a failed assertion.
 BUILD ?= build
 PDK_ROOT ?= /opt/pdk
 SIM_DIR ?= $(BUILD)/sim
 SIM_SEED ?= 1
+SIM_THREADS ?= 4
 SIM_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 DESIGN_FIELD = python3 -c "import json; d = json.load(open('design.json')); print($(1))"
 
@@ -19,7 +21,9 @@ sim:
 	$(call DESIGN_FIELD,'\n'.join(d['bench']['plusargs'])) > $(SIM_DIR)/runs.txt; \
 	while read -r run; do \
 	  log=$(SIM_DIR)/$$(echo "$$run" | tr -d '+' | tr ' =' ',-').log; \
-	  poppy sim -f $(SIM_DIR)/files.f --top $$top --seed $(SIM_SEED) $$run +period_ns=$$period > $$log 2>&1; \
-	  if grep -qx "BENCH PASS" $$log; then echo "pass $$run"; else echo "FAIL $$run, see $$log"; failed=1; fi; \
+	  poppy sim -f $(SIM_DIR)/files.f --top $$top --seed $(SIM_SEED) --threads $(SIM_THREADS) $$run +period_ns=$$period \
+	      > $$log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && grep -qx "BENCH PASS" $$log; then echo "pass $$run"; \
+	  else echo "FAIL $$run, see $$log"; grep -m 3 -E "^ERROR|ProcAssertFail" $$log; failed=1; fi; \
 	done < $(SIM_DIR)/runs.txt; \
 	exit $$failed
