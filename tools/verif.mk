@@ -8,24 +8,45 @@ VERIF_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 VERIF_MODELS := $(wildcard tb/models/*.v)
 VERIF_LIBS = $(foreach lib,$(SLOW_LIB) $(MACRO_LIBS),--lib $(lib))
 GATE_CELL_FILES = +define+FUNCTIONAL +define+UNIT_DELAY= -nospecify $(VERIF_CELLS)/primitives.v $(VERIF_CELLS)/sky130_fd_sc_hd.v
-SIMULATE = poppy sim --timescale 1ns/1ps --threads 4 --seed 1
+SIM_THREADS ?= 4
+SIMULATE = poppy sim --timescale 1ns/1ps --threads $(SIM_THREADS) --seed 1
 
 .PHONY: check-verif check-x check-x-bad check-scan check-scan-bad check-latency check-latency-bad \
-        check-gate-enable check-gate-enable-bad
+        check-gate-enable check-gate-enable-bad check-scan-final check-scan-final-bad
 
 check-verif: check-x check-x-bad check-scan check-scan-bad check-latency check-latency-bad \
              check-gate-enable check-gate-enable-bad
 
 # FOUR-STATE
-# The RTL instantiates kit cells (clock gates, clock muxes), so both runs read the kit's cell models.
+# The RTL instantiates kit cells (clock gates, clock muxes), so both levels read the kit's cell models.
+# Each level runs with constant inputs, with random four-state inputs (+random_inputs, one run a seed),
+# and from random and all-ones start states of the block's registers and SRAM contents.
+X_SEEDS ?= 1 2
+X_STARTS ?= random:1 random:2 random:3 1
+X_RUNS = constant $(foreach seed,$(X_SEEDS),inputs-$(seed)) $(foreach start,$(X_STARTS),start-$(start))
+
 check-x: $(RTL_FILES) $(VERIF_NETLIST) $(VERIF_MODELS) tb/x_check_tb.sv
 	@mkdir -p $(VERIF_DIR)/x
-	$(SIMULATE) --top x_check_tb $(GATE_CELL_FILES) $(RTL_FILES) $(VERIF_MODELS) tb/x_check_tb.sv \
-	    > $(VERIF_DIR)/x/rtl.log 2>&1; status=$$?; grep "X CHECK" $(VERIF_DIR)/x/rtl.log; \
-	    test $$status -eq 0 && grep -q "^X CHECK PASS" $(VERIF_DIR)/x/rtl.log
-	$(SIMULATE) --top x_check_tb $(GATE_CELL_FILES) $(VERIF_NETLIST) $(VERIF_MODELS) tb/x_check_tb.sv \
-	    > $(VERIF_DIR)/x/netlist.log 2>&1; status=$$?; grep "X CHECK" $(VERIF_DIR)/x/netlist.log; \
-	    test $$status -eq 0 && grep -q "^X CHECK PASS" $(VERIF_DIR)/x/netlist.log
+	@status=0; \
+	for level in rtl netlist; do \
+	    if [ $$level = rtl ]; then design="$(RTL_FILES)"; else design="$(VERIF_NETLIST)"; fi; \
+	    for run in $(X_RUNS); do \
+	        case $$run in \
+	            inputs-*) options="+random_inputs +seed=$${run#inputs-}" ;; \
+	            start-*) options="--two-state=$${run#start-} --two-state-module $(TOP)" ;; \
+	            *) options="" ;; \
+	        esac; \
+	        log=$(VERIF_DIR)/x/$$level-$$(echo $$run | tr : -).log; \
+	        $(SIMULATE) --top x_check_tb $(GATE_CELL_FILES) $$design $(VERIF_MODELS) tb/x_check_tb.sv $$options \
+	            > $$log 2>&1; result=$$?; \
+	        if [ $$result -eq 0 ] && grep -q "^X CHECK PASS" $$log; then \
+	            echo "pass $$level $$run: $$(grep -o 'X CHECK PASS: [^(]*' $$log | sed 's/X CHECK PASS: //')"; \
+	        else \
+	            echo "FAIL $$level $$run, see $$log"; grep -m 4 -E "X FAIL|X CHECK FAIL" $$log; status=1; \
+	        fi; \
+	    done; \
+	done; \
+	exit $$status
 
 # The register port's acknowledge flop loses its reset in an RTL copy, and the netlist sees an
 # unknown stop request: both runs must fail.
@@ -59,6 +80,36 @@ check-scan-bad: $(SCAN_NETLIST) $(SCAN_CHAINS) $(VERIF_MODELS) tb/scan_shift_tb.
 	grep -q "SCAN FAIL chain 3" $(VERIF_DIR)/scan/cut.log
 	! grep "SCAN FAIL chain [0-24-7]" $(VERIF_DIR)/scan/cut.log
 	@echo "scan shift check fails on chain 3 alone, as expected"
+
+# SCAN SHIFT ON THE ROUTED NETLIST
+# Hold repair and the ECO put buffers, inverter pairs and delay cells into the chains after the stitch,
+# so the chains of the routed netlist are traced from each scan_out back to its scan_in and compared
+# with the stitched ones before the shift runs with their lengths.
+FINAL_SCAN_NETLIST ?= $(FINAL_DIR)/$(TOP).v
+FINAL_SCAN_DIR := $(VERIF_DIR)/final
+FINAL_SCAN_CHAINS := $(FINAL_SCAN_DIR)/scan_chains.txt
+FINAL_SCAN = SCAN_NETLIST=$(FINAL_SCAN_NETLIST) SCAN_CHAINS=$(FINAL_SCAN_CHAINS) VERIF_DIR=$(FINAL_SCAN_DIR)
+
+$(FINAL_SCAN_CHAINS): $(FINAL_SCAN_NETLIST) $(SCAN_CHAINS) $(MACRO_LIBS) scripts/scan_chains.py scripts/netlist.py
+	@mkdir -p $(@D)
+	python3 scripts/scan_chains.py $< $(VERIF_LIBS) --placed $(SCAN_CHAINS) -o $@ > $(FINAL_SCAN_DIR)/chains.log; \
+	    status=$$?; cat $(FINAL_SCAN_DIR)/chains.log; exit $$status
+
+check-scan-final: $(FINAL_SCAN_CHAINS)
+	$(MAKE) --no-print-directory check-scan $(FINAL_SCAN)
+
+# The cut of chain 3 must fail the trace and the shift, and a length one flop too long must fail the shift.
+check-scan-final-bad: $(FINAL_SCAN_CHAINS)
+	$(MAKE) --no-print-directory check-scan-bad $(FINAL_SCAN)
+	! python3 scripts/scan_chains.py $(FINAL_SCAN_DIR)/scan/cut.v $(VERIF_LIBS) --placed $(SCAN_CHAINS) \
+	    -o $(FINAL_SCAN_DIR)/cut_chains.txt > $(FINAL_SCAN_DIR)/cut_chains.log
+	grep "^SCAN CHAINS FAIL: chain 3 is broken" $(FINAL_SCAN_DIR)/cut_chains.log
+	awk '$$1 == 5 { $$2 = $$2 + 1 } { print }' $(FINAL_SCAN_CHAINS) > $(FINAL_SCAN_DIR)/long_chains.txt
+	! $(SIMULATE) --top scan_shift_tb $(GATE_CELL_FILES) $(FINAL_SCAN_NETLIST) $(VERIF_MODELS) tb/scan_shift_tb.sv \
+	    $$(awk '{ printf "+length%s=%s ", $$1, $$2 }' $(FINAL_SCAN_DIR)/long_chains.txt) > $(FINAL_SCAN_DIR)/long.log 2>&1
+	grep -m 1 "SCAN FAIL chain 5" $(FINAL_SCAN_DIR)/long.log
+	! grep "SCAN FAIL chain [0-46-7]" $(FINAL_SCAN_DIR)/long.log
+	@echo "scan checks of the routed netlist fail on the cut chain and on the wrong length, as expected"
 
 # LATENCY
 LATENCY_TAPS := u_smp.u_tap_bank.*.tap_q[*]*
