@@ -195,10 +195,10 @@ module ec_smp #(
   // ADC TO TAP LATENCY
   // The taps take an update at the edge after fir_update, so an adapting ADC word in the port
   // register raises fir_update three cycles later and reaches every tap five stages after its pin.
-  // The antecedent also asks for the reset to have been released three cycles before, since the
-  // domain clock only starts with the release and $past has no earlier sample.
+  // The antecedent also asks for the reset to have stayed released over all three cycles, since a
+  // reset in between clears the update, and the domain clock only starts with the release.
   assert property (@(posedge clk) disable iff (!rst_n)
-    $past(rst_n && adc_valid_q && fir_adapt && adapt_base, 3) |-> fir_update);
+    $past(rst_n && adc_valid_q && fir_adapt && adapt_base, 3) && $past(rst_n, 2) && $past(rst_n, 1) |-> fir_update);
 
   // TAP BANK
   logic [4:0] bank_pair;
