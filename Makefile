@@ -163,20 +163,81 @@ $(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).odb scripts/def_to_gds.py
 gds: $(FINAL_DIR)/$(TOP).gds
 
 # HAND-OFF VIEWS
+# Corners go by short names here: ss with the max RC rules, tt with the nominal and ff with the min.
 TYPICAL_LIB := $(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
-VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-lib_of = $(if $(findstring ss_,$(1)),$(SLOW_LIB),$(if $(findstring ff_,$(1)),$(FAST_LIB),$(TYPICAL_LIB)))
-spef_of = $(FINAL_DIR)/$(TOP)_$(if $(findstring ss_,$(1)),slow,$(if $(findstring ff_,$(1)),fast,typical)).spef
+export TYPICAL_LIB
+VIEW_CORNERS := ss tt ff
+CORNER_ss := ss_100C_1v60
+CORNER_tt := tt_025C_1v80
+CORNER_ff := ff_n40C_1v95
+LIB_ss := $(SLOW_LIB)
+LIB_tt := $(TYPICAL_LIB)
+LIB_ff := $(FAST_LIB)
+RC_ss := slow
+RC_tt := typical
+RC_ff := fast
+short_corner = $(strip $(foreach corner,$(VIEW_CORNERS),$(if $(filter $(CORNER_$(corner)),$(1)),$(corner))))
+LAYOUT_RUN ?= R12
+VIEW_WORK := $(VIEWS_DIR)/work
+VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(CORNER_$(corner)).spef)
+VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(CORNER_$(corner)).lib)
+VIEW_SDCS := $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_shift.sdc
+CORNER_SPEFS = SLOW_SPEF=$(VIEWS_DIR)/$(TOP)_$(CORNER_ss).spef TYPICAL_SPEF=$(VIEWS_DIR)/$(TOP)_$(CORNER_tt).spef \
+               FAST_SPEF=$(VIEWS_DIR)/$(TOP)_$(CORNER_ff).spef
 
-$(VIEWS_DIR)/$(TOP)_%.lib: $(FINAL_DIR)/$(TOP).odb flow/views.tcl $(SDC_FILES)
+# Layout, netlists with and without supply pins, and parasitics under the corner's name
+$(VIEWS_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).gds
 	@mkdir -p $(@D)
-	DB_IN=$(FINAL_DIR)/$(TOP).odb STAGE_DIR=$(VIEWS_DIR) CORNER=$* CORNER_LIB=$(call lib_of,$*) SPEF=$(call spef_of,$*) \
-	    $(if $(findstring ss_,$*),WRITE_ABSTRACT=1) $(PNR) flow/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 \
-	    || { tail -20 $(VIEWS_DIR)/views_$*.log; exit 1; }
+	cp $< $@
 
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib) $(FINAL_DIR)/$(TOP).gds
-	cp $(FINAL_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP)_*.spef $(FINAL_DIR)/$(TOP).gds $(VIEWS_DIR)/
-	cp constraints/*.sdc $(VIEWS_DIR)/
+$(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_pg.v: $(VIEWS_DIR)/%.v: $(FINAL_DIR)/$(TOP).odb
+	@mkdir -p $(@D)
+	cp $(FINAL_DIR)/$*.v $@
+
+$(VIEWS_DIR)/$(TOP)_$(CORNER_ss).spef: $(FINAL_DIR)/$(TOP).odb
+	@mkdir -p $(@D)
+	cp $(FINAL_DIR)/$(TOP)_$(RC_ss).spef $@
+
+$(VIEWS_DIR)/$(TOP)_$(CORNER_tt).spef: $(FINAL_DIR)/$(TOP).odb
+	@mkdir -p $(@D)
+	cp $(FINAL_DIR)/$(TOP)_$(RC_tt).spef $@
+
+$(VIEWS_DIR)/$(TOP)_$(CORNER_ff).spef: $(FINAL_DIR)/$(TOP).odb
+	@mkdir -p $(@D)
+	cp $(FINAL_DIR)/$(TOP)_$(RC_ff).spef $@
+
+# Timing views and abstract
+# Each corner's view is written in a session of its own, from constraints without set_driving_cell.
+# The abstract comes with the ss view.
+$(VIEW_WORK)/model_sdc/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	sed '/^set_driving_cell/d' $< > $@
+
+$(VIEWS_DIR)/$(TOP)_%.lib: $(FINAL_DIR)/$(TOP).odb $(VIEW_SPEFS) flow/views.tcl $(patsubst constraints/%,$(VIEW_WORK)/model_sdc/%,$(SDC_FILES))
+	@mkdir -p $(VIEW_WORK)
+	DB_IN=$(FINAL_DIR)/$(TOP).odb STAGE_DIR=$(VIEWS_DIR) CORNER=$* CORNER_LIB=$(LIB_$(call short_corner,$*)) \
+	    SPEF=$(VIEWS_DIR)/$(TOP)_$*.spef VIEW_SDC=$(VIEW_WORK)/model_sdc/func.sdc \
+	    $(if $(findstring $(CORNER_ss),$*),WRITE_ABSTRACT=1) $(PNR) flow/views.tcl > $(VIEW_WORK)/views_$*.log 2>&1 \
+	    || { tail -20 $(VIEW_WORK)/views_$*.log; exit 1; }
+
+$(VIEWS_DIR)/$(TOP).lef: $(VIEWS_DIR)/$(TOP)_$(CORNER_ss).lib
+	test -s $@
+
+# Constraints of each mode, resolved to plain commands, then read again in a fresh session that refuses
+# to source any file and must find the same worst slacks at every corner.
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(FINAL_DIR)/$(TOP).odb $(SDC_FILES) $(VIEWS_DIR)/$(TOP).v $(VIEW_SPEFS) \
+                           flow/view_sdc.tcl scripts/check_view_sdc.tcl
+	@mkdir -p $(VIEW_WORK)
+	DB_IN=$(FINAL_DIR)/$(TOP).odb STAGE_DIR=$(VIEW_WORK) MODE=$* $(CORNER_SPEFS) \
+	    $(PNR) flow/view_sdc.tcl > $(VIEW_WORK)/sdc_$*.log 2>&1 || { tail -20 $(VIEW_WORK)/sdc_$*.log; exit 1; }
+	SDC=$(VIEW_WORK)/$*.sdc EXPECTED=$(VIEW_WORK)/$*.slack NETLIST=$(VIEWS_DIR)/$(TOP).v $(CORNER_SPEFS) \
+	    $(PNR) scripts/check_view_sdc.tcl > $(VIEW_WORK)/sdc_check_$*.log 2>&1; \
+	    status=$$?; grep "^SDC" $(VIEW_WORK)/sdc_check_$*.log; test $$status -eq 0
+	! grep -E "STA-[0-9]+\] .* not found" $(VIEW_WORK)/sdc_check_$*.log
+	cp $(VIEW_WORK)/$*.sdc $@
+
+views: $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_pg.v $(VIEW_SPEFS) $(VIEW_LIBS) \
+       $(VIEWS_DIR)/$(TOP).lef $(VIEW_SDCS)
 
 runs/layout.png: $(FINAL_DIR)/$(TOP).gds scripts/layout_picture.py
 	QT_QPA_PLATFORM=offscreen klayout -zz -rd gds=$< -rd image=$@ -rd width=1000 -r scripts/layout_picture.py
