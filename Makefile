@@ -236,8 +236,15 @@ $(VIEWS_DIR)/$(TOP)_%.sdc: $(FINAL_DIR)/$(TOP).odb $(SDC_FILES) $(VIEWS_DIR)/$(T
 	! grep -E "STA-[0-9]+\] .* not found" $(VIEW_WORK)/sdc_check_$*.log
 	cp $(VIEW_WORK)/$*.sdc $@
 
+# Scan chains as routed, checked against the stitch record
+$(VIEWS_DIR)/$(TOP)_scan.csv $(VIEWS_DIR)/$(TOP)_scan.rst &: $(FINAL_DIR)/$(TOP).odb $(PLACE_DIR)/scan_chains.txt \
+                                                          $(VIEW_SDCS) scripts/scan_description.tcl
+	DB_IN=$(FINAL_DIR)/$(TOP).odb OUT_DIR=$(VIEWS_DIR) LAYOUT_RUN=$(LAYOUT_RUN) SCAN_CHAINS=$(PLACE_DIR)/scan_chains.txt \
+	    $(PNR) scripts/scan_description.tcl > $(VIEW_WORK)/scan.log 2>&1 || { tail -5 $(VIEW_WORK)/scan.log; exit 1; }
+	tail -1 $(VIEW_WORK)/scan.log
+
 views: $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_pg.v $(VIEW_SPEFS) $(VIEW_LIBS) \
-       $(VIEWS_DIR)/$(TOP).lef $(VIEW_SDCS)
+       $(VIEWS_DIR)/$(TOP).lef $(VIEW_SDCS) $(VIEWS_DIR)/$(TOP)_scan.csv $(VIEWS_DIR)/$(TOP)_scan.rst
 
 runs/layout.png: $(FINAL_DIR)/$(TOP).gds scripts/layout_picture.py
 	QT_QPA_PLATFORM=offscreen klayout -zz -rd gds=$< -rd image=$@ -rd width=1000 -r scripts/layout_picture.py
