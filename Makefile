@@ -46,7 +46,7 @@ export SYNTH_SDC := $(FLOW_SDC)
 include tools/tools.mk
 include tools/verif.mk
 
-.PHONY: all ci synth floorplan place cts route eco final gds picture views signoff clock-report ci-flow check-floorplan check-floorplan-bad check-power-sources equiv kit clean FORCE
+.PHONY: all ci synth floorplan place cts route eco final gds picture views check-views check-views-bad signoff clock-report ci-flow check-floorplan check-floorplan-bad check-power-sources equiv kit clean FORCE
 all: views picture
 
 # Stage stamps change date only when the content of the stage's inputs changes,
@@ -246,6 +246,61 @@ $(VIEWS_DIR)/$(TOP)_scan.csv $(VIEWS_DIR)/$(TOP)_scan.rst &: $(FINAL_DIR)/$(TOP)
 views: $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_pg.v $(VIEW_SPEFS) $(VIEW_LIBS) \
        $(VIEWS_DIR)/$(TOP).lef $(VIEW_SDCS) $(VIEWS_DIR)/$(TOP)_scan.csv $(VIEWS_DIR)/$(TOP)_scan.rst
 
+# TIMING VIEWS AGAINST FLAT TIMING
+# Each Liberty view is read back at its corner and its port timing compared with that of the routed
+# netlist and parasitics. Both sides read a copy of the functional constraints with the drivers, the
+# inner reference pins, the port delays and the clock uncertainties taken out.
+VIEW_TOLERANCE := 0.010
+VIEW_BAD_PORT := afe_adc_word[3]
+
+$(VIEW_WORK)/compare/func.sdc: $(VIEWS_DIR)/$(TOP)_func.sdc
+	@mkdir -p $(@D)
+	sed -e '/^set_driving_cell/d' -e '/^set_clock_uncertainty/d' -e 's/ -reference_pin \[get_pins {[^}]*}\]//' \
+	    -e 's/^\(set_\(input\|output\)_delay\) [-0-9.]* /\1 0 /' $< > $@
+	! grep -q reference_pin $@
+
+$(VIEW_WORK)/compare/%/flat.tsv $(VIEW_WORK)/compare/%/model.tsv: $(VIEW_LIBS) $(VIEWS_DIR)/$(TOP).v $(VIEW_SPEFS) \
+                                                                 $(VIEW_WORK)/compare/func.sdc scripts/port_timing.tcl
+	@mkdir -p $(@D)
+	SIDE=flat LIBS="$(LIB_$*) $(MACRO_LIBS)" NETLIST=$(VIEWS_DIR)/$(TOP).v SPEF=$(VIEWS_DIR)/$(TOP)_$(CORNER_$*).spef \
+	    SDC=$(VIEW_WORK)/compare/func.sdc OUT_DIR=$(@D) $(PNR) scripts/port_timing.tcl > $(@D)/flat.log 2>&1 \
+	    || { tail -5 $(@D)/flat.log; exit 1; }
+	SIDE=model MODEL_LIB=$(VIEWS_DIR)/$(TOP)_$(CORNER_$*).lib SDC=$(VIEW_WORK)/compare/func.sdc OUT_DIR=$(@D) \
+	    $(PNR) scripts/port_timing.tcl > $(@D)/model.log 2>&1 || { tail -5 $(@D)/model.log; exit 1; }
+
+check-views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_WORK)/compare/$(corner)/model.tsv) scripts/compare_views.py
+	status=0; \
+	for corner in $(VIEW_CORNERS); do \
+	    python3 scripts/compare_views.py --corner $$corner --tolerance $(VIEW_TOLERANCE) \
+	        --flat $(VIEW_WORK)/compare/$$corner/flat.tsv --model $(VIEW_WORK)/compare/$$corner/model.tsv \
+	        --summary $(VIEW_WORK)/compare/$$corner/summary.tsv || status=1; \
+	done; \
+	{ head -1 $(VIEW_WORK)/compare/ss/summary.tsv; \
+	  for corner in $(VIEW_CORNERS); do tail -n +2 $(VIEW_WORK)/compare/$$corner/summary.tsv; done; } \
+	    > $(VIEW_WORK)/compare/summary.tsv; \
+	exit $$status
+
+# The typical view with the setup arc of one AFE input raised by 50 ps must fail on that port alone, and
+# the functional constraints as written, which source the sign-off helper, must fail the reload check.
+check-views-bad: $(VIEW_WORK)/compare/tt/flat.tsv $(VIEWS_DIR)/$(TOP)_func.sdc scripts/port_timing.tcl \
+                 scripts/compare_views.py scripts/check_view_sdc.tcl tests/cases/liberty_bad.py
+	@mkdir -p $(VIEW_WORK)/bad
+	python3 tests/cases/liberty_bad.py $(VIEWS_DIR)/$(TOP)_$(CORNER_tt).lib $(VIEW_WORK)/bad/$(TOP)_bad.lib \
+	    '$(VIEW_BAD_PORT)' 0.05
+	SIDE=model MODEL_LIB=$(VIEW_WORK)/bad/$(TOP)_bad.lib SDC=$(VIEW_WORK)/compare/func.sdc OUT_DIR=$(VIEW_WORK)/bad \
+	    $(PNR) scripts/port_timing.tcl > $(VIEW_WORK)/bad/model.log 2>&1 || { tail -5 $(VIEW_WORK)/bad/model.log; exit 1; }
+	! python3 scripts/compare_views.py --corner tt --tolerance $(VIEW_TOLERANCE) --flat $(VIEW_WORK)/compare/tt/flat.tsv \
+	    --model $(VIEW_WORK)/bad/model.tsv --summary $(VIEW_WORK)/bad/summary.tsv > $(VIEW_WORK)/bad/compare.log
+	grep "VIEW FAIL" $(VIEW_WORK)/bad/compare.log
+	test "$$(grep -c 'VIEW FAIL' $(VIEW_WORK)/bad/compare.log)" -eq 1
+	grep -qF 'VIEW FAIL tt $(VIEW_BAD_PORT) setup' $(VIEW_WORK)/bad/compare.log
+	! SDC=constraints/func.sdc EXPECTED=$(VIEW_WORK)/func.slack NETLIST=$(VIEWS_DIR)/$(TOP).v $(CORNER_SPEFS) \
+	    $(PNR) scripts/check_view_sdc.tcl > $(VIEW_WORK)/bad/sdc_check.log 2>&1
+	grep "^SDC FAIL" $(VIEW_WORK)/bad/sdc_check.log
+	grep -q "^SDC FAIL text" $(VIEW_WORK)/bad/sdc_check.log
+	grep -q "^SDC FAIL read .*the constraints source" $(VIEW_WORK)/bad/sdc_check.log
+	@echo "view check fails on the altered arc alone, and the reload check on the unresolved constraints, as expected"
+
 runs/layout.png: $(FINAL_DIR)/$(TOP).gds scripts/layout_picture.py
 	QT_QPA_PLATFORM=offscreen klayout -zz -rd gds=$< -rd image=$@ -rd width=1000 -r scripts/layout_picture.py
 
@@ -271,6 +326,7 @@ signoff: gds views
 	status=0; \
 	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
+	$(MAKE) --no-print-directory check-views check-views-bad || status=1; \
 	$(MAKE) --no-print-directory check-verif || status=1; \
 	exit $$status
 
