@@ -46,7 +46,7 @@ export SYNTH_SDC := $(FLOW_SDC)
 include tools/tools.mk
 include tools/verif.mk
 
-.PHONY: all ci synth floorplan place cts route eco final gds picture views check-views check-views-bad signoff clock-report ci-flow check-floorplan check-floorplan-bad check-power-sources equiv kit clean FORCE
+.PHONY: all ci synth floorplan place cts route eco final gds picture views check-views check-views-bad doc-tables signoff clock-report ci-flow check-floorplan check-floorplan-bad check-power-sources equiv kit clean FORCE
 all: views picture
 
 # Stage stamps change date only when the content of the stage's inputs changes,
@@ -300,6 +300,31 @@ check-views-bad: $(VIEW_WORK)/compare/tt/flat.tsv $(VIEWS_DIR)/$(TOP)_func.sdc s
 	grep -q "^SDC FAIL text" $(VIEW_WORK)/bad/sdc_check.log
 	grep -q "^SDC FAIL read .*the constraints source" $(VIEW_WORK)/bad/sdc_check.log
 	@echo "view check fails on the altered arc alone, and the reload check on the unresolved constraints, as expected"
+
+# INTEGRATION TABLES
+# Pin table and clock insertion delays for doc/integration.rst, from the final layout and its parasitics.
+# Each corner and mode is timed in a session of its own.
+TABLE_WORK := $(VIEW_WORK)/tables
+
+$(TABLE_WORK)/pins.tsv: $(FINAL_DIR)/$(TOP).odb scripts/pin_table.tcl
+	@mkdir -p $(@D)
+	DB_IN=$(FINAL_DIR)/$(TOP).odb OUT=$@ $(PNR) scripts/pin_table.tcl > $(TABLE_WORK)/pins.log 2>&1 \
+	    || { tail -5 $(TABLE_WORK)/pins.log; exit 1; }
+
+$(TABLE_WORK)/latency_%.tsv: $(FINAL_DIR)/$(TOP).odb $(VIEW_SPEFS) $(SDC_FILES) scripts/clock_latency.tcl
+	@mkdir -p $(@D)
+	DB_IN=$(FINAL_DIR)/$(TOP).odb MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) OUT=$@ \
+	    SDC=constraints/$(word 1,$(subst _, ,$*)).sdc CORNER_LIB=$(LIB_$(word 2,$(subst _, ,$*))) \
+	    SPEF=$(VIEWS_DIR)/$(TOP)_$(CORNER_$(word 2,$(subst _, ,$*))).spef \
+	    $(PNR) scripts/clock_latency.tcl > $(TABLE_WORK)/latency_$*.log 2>&1 || { tail -5 $(TABLE_WORK)/latency_$*.log; exit 1; }
+
+LATENCY_TABLES := $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(TABLE_WORK)/latency_$(mode)_$(corner).tsv))
+
+doc/pins.rst doc/clocks.rst &: $(TABLE_WORK)/pins.tsv $(LATENCY_TABLES) scripts/integration_tables.py
+	python3 scripts/integration_tables.py --run $(LAYOUT_RUN) --pins $(TABLE_WORK)/pins.tsv --latency $(LATENCY_TABLES) \
+	    --pin-table doc/pins.rst --clock-table doc/clocks.rst
+
+doc-tables: doc/pins.rst doc/clocks.rst
 
 runs/layout.png: $(FINAL_DIR)/$(TOP).gds scripts/layout_picture.py
 	QT_QPA_PLATFORM=offscreen klayout -zz -rd gds=$< -rd image=$@ -rd width=1000 -r scripts/layout_picture.py
