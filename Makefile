@@ -280,10 +280,12 @@ check-views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_WORK)/compare/$(corner)/mod
 	    > $(VIEW_WORK)/compare/summary.tsv; \
 	exit $$status
 
-# The typical view with the setup arc of one AFE input raised by 50 ps must fail on that port alone, and
-# the functional constraints as written, which source the sign-off helper, must fail the reload check.
-check-views-bad: $(VIEW_WORK)/compare/tt/flat.tsv $(VIEWS_DIR)/$(TOP)_func.sdc scripts/port_timing.tcl \
-                 scripts/compare_views.py scripts/check_view_sdc.tcl tests/cases/liberty_bad.py
+# The typical view with the setup arc of one AFE input raised by 50 ps must fail on that port alone, the
+# functional constraints as written, which source the sign-off helper, must fail the reload check, and a
+# stitch record with two flops swapped must stop the scan description.
+check-views-bad: $(VIEW_WORK)/compare/tt/flat.tsv $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_scan.csv \
+                 scripts/port_timing.tcl scripts/compare_views.py scripts/check_view_sdc.tcl scripts/scan_description.tcl \
+                 tests/cases/liberty_bad.py tests/cases/scan_record_bad.py
 	@mkdir -p $(VIEW_WORK)/bad
 	python3 tests/cases/liberty_bad.py $(VIEWS_DIR)/$(TOP)_$(CORNER_tt).lib $(VIEW_WORK)/bad/$(TOP)_bad.lib \
 	    '$(VIEW_BAD_PORT)' 0.05
@@ -299,7 +301,12 @@ check-views-bad: $(VIEW_WORK)/compare/tt/flat.tsv $(VIEWS_DIR)/$(TOP)_func.sdc s
 	grep "^SDC FAIL" $(VIEW_WORK)/bad/sdc_check.log
 	grep -q "^SDC FAIL text" $(VIEW_WORK)/bad/sdc_check.log
 	grep -q "^SDC FAIL read .*the constraints source" $(VIEW_WORK)/bad/sdc_check.log
-	@echo "view check fails on the altered arc alone, and the reload check on the unresolved constraints, as expected"
+	python3 tests/cases/scan_record_bad.py $(PLACE_DIR)/scan_chains.txt $(VIEW_WORK)/bad/scan_chains.txt 3 100
+	cp $(VIEW_SDCS) $(VIEW_WORK)/bad/
+	! DB_IN=$(FINAL_DIR)/$(TOP).odb OUT_DIR=$(VIEW_WORK)/bad LAYOUT_RUN=$(LAYOUT_RUN) SCAN_CHAINS=$(VIEW_WORK)/bad/scan_chains.txt \
+	    $(PNR) scripts/scan_description.tcl > $(VIEW_WORK)/bad/scan.log 2>&1
+	grep "chain 3 in the layout differs" $(VIEW_WORK)/bad/scan.log
+	@echo "view check, reload check and scan description fail on their bad inputs, as expected"
 
 # INTEGRATION TABLES
 # Pin table and clock insertion delays for doc/integration.rst, from the final layout and its parasitics.
