@@ -27,3 +27,5 @@ R12  make signoff at the frozen RTL        full sign-off PASS  +1.415   0    +0.
 A dash marks a figure that was not kept. Records: ``r02_first_route.rst``, ``r03_gate_clones.rst``,
 ``r04_channel_detours.rst`` (R04 to R07), ``r07_full_signoff.rst``, ``r08_clock_slew.rst``,
 ``r09_case_analysis_slew.rst``, ``r10_signoff.rst`` (R10 and R12) and ``r11_insertion_delay.rst``.
+
+The hand-off views of R12 and their comparison with flat timing are recorded in ``views.rst``.
