@@ -1,56 +1,186 @@
 Integration notes
 =================
 
-Fordyce-EC is one hard block, ``fordyce_ec``, with the AFE on its west
-edge, the baseband on its east edge and the always-on controller, the
-power handshakes and the test pins on its south edge. Supplies are vccd1
-and vssd1. Signals use met1 to met4; met5 carries the block's horizontal
-straps, which line up with the chip grid and are fed from it at the west
-and east edges.
+Fordyce-EC is one flat hard block, ``fordyce_ec``, of 2849.24 um by 2042.72 um in sky130hd. The AFE pins
+are on its west edge, the baseband pins on its east edge, and the register port, power handshakes,
+resets and test pins on its south edge. Signals use met1 to met4, and met5 carries the supply straps,
+which continue the chip grid across the block. The figures in these notes come from the R12 layout
+(commit 80700c0) and will change with a later layout. Figures that rest on the typical-only SRAM views
+are marked as estimates.
+
+Hand-off views
+--------------
+
+``make views`` writes the views below into ``build/views/``. The record of how they were built and
+checked is ``runs/views.rst``.
+
+===================================  ===========================================================
+File                                 Content
+===================================  ===========================================================
+``fordyce_ec.gds``                   layout, cells and SRAMs included, pins also on drawing layers
+``fordyce_ec.v``                     routed netlist
+``fordyce_ec_pg.v``                  routed netlist with supply pins, without filler cells
+``fordyce_ec.lef``                   abstract: pins, supply straps, obstructions
+``fordyce_ec_<corner>.lib``          timing view of func mode at ss_100C_1v60, tt_025C_1v80 and
+                                     ff_n40C_1v95
+``fordyce_ec_<corner>.spef``         parasitics, max RC rules at ss, nominal at tt, min at ff
+``fordyce_ec_func.sdc``,             constraints of both modes as plain commands, which need no
+``fordyce_ec_shift.sdc``             other file
+``fordyce_ec_scan.rst``,             scan chains: ports, lengths, lockup latches, mode settings,
+``fordyce_ec_scan.csv``              and the order of every element
+===================================  ===========================================================
+
+Each timing view was written in a session with only its corner loaded, from constraints without
+``set_driving_cell``. Compared with flat timing on the routed netlist and SPEF, every setup, hold and
+clock-to-output arc of the synchronous ports in the R12 views agrees within 8.8 ps (``make
+check-views``). We ask the chip's timing session to keep these rules:
+
+* Apply a cell derate of 1.05 late and 0.95 early to the fordyce_ec instance. The clock-to-output arcs
+  of the views carry no derate, and without it they are 0.37 ns optimistic at ss (R12). The setup and
+  hold arcs already include the block's derates.
+* Add 10 ps to every arc, the tolerance of the check.
+* Treat rst_n and mains_zc as asynchronous. Their arcs in the views subtract the capture clock's
+  insertion delay and are optimistic by up to 3.7 ns at ss (R12).
+
+Pins
+----
+
+.. include:: pins.rst
+
+On every edge a bus of ten bits or more lies in the order of its bit names, so that [10] and [11] sit
+between [0] and [1]. Each bit's place follows from the first position, the pitch and the rank of its
+name. The chip's wiring into these buses must allow for that order.
+
+Clocks
+------
+
+The four clocks are asynchronous to each other. clk_smp and clk_bb can be stopped by the handshake
+below, clk_aon never stops, and clk_scan runs in shift mode only. Each functional clock enters on its
+own pin and passes a root mux, and clk_smp and clk_bb a root gate, before their trees. clk_scan reaches
+the three muxes from its own pin on the south edge. The table gives the entry pin and the insertion
+delay, as rise arrival at every register clock pin, on the extracted parasitics and without OCV derates,
+each corner timed in a session of its own. SRAM clock pins are left out.
+
+.. include:: clocks.rst
+
+The chip's tree should balance against the mean. The timing views' own clock tree attributes read 0.08
+ns to 0.25 ns lower at ss than these figures (R12, ``runs/views.rst``), so the table is the one to use.
+The port budgets of the constraints refer to the register nearest the mean arrival of each clock.
+
+Supply
+------
+
+The block has one supply, VDD and VSS in its LEF and netlists, which the chip joins to its vccd1 and
+vssd1. The SRAMs' own vccd1 and vssd1 pins are tied to them inside the block. Both nets are the met5
+straps of the pin table, which run across the block from the west to the east edge. The chip's
+horizontal met5 straps must line up with them and join them at both edges.
+
+The sign-off run of R12 gives the block's current and its static IR drop. Power was taken at tt on the
+sign-off workload in func mode, and the drop with each net held ideal at all 148 strap ends. Both are
+estimates, because the SRAM power comes from their typical view and a set 4 mW each in the sign-off
+configuration.
+
+==================================  =================================
+Figure (R12, estimate)              Value
+==================================  =================================
+Power                               82.4 mW, SRAMs 38.5 mW of it
+Current from 1.8 V                  45.8 mA
+Worst static drop, VDD              5.05 mV (0.28%)
+Worst static drop, VSS              4.98 mV (0.28%)
+Share of the 3% (54 mV) budget      9.4%
+==================================  =================================
+
+This leaves 49 mV of the budget for the chip grid up to the block's edges.
+
+Obstructions and keep-outs
+--------------------------
+
+The abstract obstructs nwell, pwell, li1 and met1 to met5 over the whole die, so the chip places and
+routes nothing over the block. Signal pins sit at the die edge, 0.8 um deep on met3 on the west and east
+edges and 0.485 um deep on met2 on the south edge. The north edge has no pins. The block's rows stop
+10.12 um inside the west and east edges and 10.88 um inside the north and south edges. Each signal pin
+carries its antenna data in the abstract.
 
 Bring-up
 --------
 
-We expect this order after power-up:
+The block powers up with clk_aon running and rst_n low. The order and rules are given in
+*Fordyce-EC interface* (sections Resets, and Stop and restart) and *Fordyce-EC specification* (section
+Clocks and resets). In short:
 
-#. Hold rst_n low for at least 8 clk_aon cycles with clk_aon running.
-#. Start the AFE and baseband clocks and raise pwr_smp_clk_good and
-   pwr_bb_clk_good with both stop requests low. Each domain then leaves
-   reset, loads its configuration and lowers its pwr_*_stopped.
-#. Program SMP_CFG, BB_CFG and MAINS with the enables clear.
-#. Write CMD.CLEAR and wait for CLEAR done in SMP_STATE and BB_STATE.
-   SRAM contents are undefined until then, and no stage adapts before it.
-#. Set the enables, then the adapt bits, replica first.
+#. rst_n is held low for at least 8 clk_aon cycles. It resets asynchronously, and every clock releases
+   it through its own synchronizer. The register port may be used 4 clk_aon cycles after the first
+   edge that samples rst_n high.
+#. Both stoppable domains come out of reset stopped, with pwr_smp_stopped and pwr_bb_stopped high.
+   A domain starts once its pwr_*_stop_req is low and its pwr_*_clk_good is high, so the AFE and
+   baseband raise clk_good once their clocks run. The domain is out of reset within 32 clk_aon cycles,
+   loads its configuration and then lowers pwr_*_stopped. The peer starts its traffic only after that.
+#. Software programs the configuration, runs CLEAR and sets the enables and adapt bits, as in
+   *Fordyce-EC interface* (section Registers). REP_DELAY must equal the delay, in samples, of the
+   chip's loop from afe_rep_word through the AFE back to afe_adc_word.
 
-Loop settings
--------------
+Clock stop
+~~~~~~~~~~
 
-* REP_DELAY must equal the delay, in samples, from a replica word at
-  afe_rep_word to the ADC word that holds its residue, measured through
-  the AFE's DAC, subtractor and ADC. A wrong value can make the replica
-  loop diverge.
-* The step sizes are right shifts: a larger value adapts more slowly. The
-  reset values (REP_MU 12, FIR_MU 9, TONE_MU 6) make the replica the
-  slowest loop and the tones the fastest, so each stage settles on what the
-  stage before it leaves.
-* SYM_DELAY is the number of symbols between a transmit symbol's tones and
-  the receive symbol that carries its echo. The transmit side must stay
-  less than four symbols ahead of the receive symbol that reads its slot.
+Before it stops clk_smp or clk_bb, the peer (the AFE or the baseband) ends its traffic and raises
+pwr_*_stop_req, which it holds for as long as the clock is to stay off. The block drains the domain,
+gates its root clock, resets it and raises pwr_*_stopped within 16 clk_aon cycles. Only then may the
+clock be switched off. A peer that switches it off lowers pwr_*_clk_good before it releases the stop
+request. The restart follows the power-up rule above. The cases of a cancelled stop and of samples lost
+while bb is stopped are covered in *Fordyce-EC interface* (section Stop and restart).
 
-Stopping a clock
-----------------
+Resets
+~~~~~~
 
-The AFE and the baseband stop their clocks with the handshake of
-:doc:`interface`. The AFE must have sent its last strobe before it raises
-pwr_smp_stop_req; the baseband must keep bb_bin_out_ready high until
-pwr_bb_stopped. Cancelled samples produced while bb is stopped are held
-(16 words) or dropped and counted, so the baseband can recover the sample
-index of each word it receives from SMP_SAMPLES and SMP_DROPS.
+rst_n is the only reset input. The domain resets of smp and bb are made inside, by the sequencer and
+only during a stop, and never reach the root gate enables. During any reset no port shows a transfer,
+and pwr_*_stopped stay high. What each reset clears is listed in *Fordyce-EC specification* (section
+Clocks and resets).
 
-Scan
-----
+Test mode
+---------
 
-test_mode selects clk_scan on all three clock roots and opens every clock
-gate, and the resets then follow rst_n alone. There are eight chains from
-scan_in[i] to scan_out[i], with scan_en selecting shift. Shift runs at
-25 MHz.
+test_mode switches the three root muxes to clk_scan, opens the root and SRAM clock gates and masks the
+sequencer, so that the resets follow rst_n alone. scan_en selects shift and opens the functional clock
+gates. The settings of the two constrained modes are:
+
+=====  =========  =======  =======================================================
+Mode   test_mode  scan_en  Clocks
+=====  =========  =======  =======================================================
+func   0          0        clk_smp 13.333 ns, clk_bb 20 ns, clk_aon 40 ns
+shift  1          1        clk_scan 40 ns (25 MHz), on all three trees
+=====  =========  =======  =======================================================
+
+There are eight chains from scan_in[i] to scan_out[i], of 706 to 707 flops with 17 lockup latches in all
+(R12). Every chain starts and ends on a clk_aon flop. ``fordyce_ec_scan.rst`` gives the chains and
+``fordyce_ec_scan.csv`` the order of every element, traced from the routed layout. We expect this
+sequence for a shift test:
+
+#. Stop the functional clocks low and keep clk_scan low, then raise test_mode. The root muxes are plain
+   mux2 cells, so a change of test_mode while a clock is high can cut a pulse short on a whole tree.
+#. Keep rst_n high for the whole test. 4,019 of the 5,654 scan flops have an asynchronous reset or set,
+   which in test mode follows rst_n.
+#. Raise scan_en and shift on clk_scan. Loading a chain takes 707 cycles.
+#. To leave test mode, lower scan_en, stop clk_scan low, lower test_mode and then apply a power-on
+   reset, since scan leaves every register in an arbitrary state.
+
+In shift mode the scan ports and all other ports are budgeted at half the clk_scan period against the
+mean clock arrival, which is 4.64 ns at ss (R12). Capture with test_mode high and scan_en low is neither
+constrained nor simulated.
+
+Known limits
+------------
+
+* The SRAMs have a typical view (TT, 1.8 V, 25 C) only, which stands for every corner. The constraints
+  give SRAM cell delays a derate of 0.90 early and 1.10 late, twice that of the cells
+  (``constraints/common.sdc``). Timing of paths into and out of the SRAMs, the block's power and its
+  IR drop are estimates.
+* Density rules and metal fill were not run. The flow places filler cells but has no metal fill step,
+  and the density rules, which hold only after fill, are left out of the sign-off configuration. How the
+  block's area is filled, since its abstract obstructs every metal, is open with the chip team.
+* Open in ``signoff/pending``: the clock insertion delay at ss is over the 3.5 ns target for clk_smp
+  (3.674 ns), clk_bb (3.944 ns) and clk_scan in shift mode (4.800 ns), by the project's clock report
+  (R12).
+* The timing views cover func mode only. Shift-mode timing at the chip needs ``fordyce_ec_shift.sdc``
+  on the routed netlist.
+* Only scan shift has been simulated. No capture patterns or fault coverage exist.
