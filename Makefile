@@ -281,8 +281,8 @@ check-views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_WORK)/compare/$(corner)/mod
 	exit $$status
 
 # The typical view with the setup arc of one AFE input raised by 50 ps must fail on that port alone, the
-# functional constraints as written, which source the sign-off helper, must fail the reload check, and a
-# stitch record with two flops swapped must stop the scan description.
+# functional constraints as written, which source the sign-off port budgets, must fail the reload check,
+# and a stitch record with two flops swapped must stop the scan description.
 check-views-bad: $(VIEW_WORK)/compare/tt/flat.tsv $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_scan.csv \
                  scripts/port_timing.tcl scripts/compare_views.py scripts/check_view_sdc.tcl scripts/scan_description.tcl \
                  tests/cases/liberty_bad.py tests/cases/scan_record_bad.py

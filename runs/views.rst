@@ -11,8 +11,8 @@ What changed
 ------------
 
 The R12 views had been written from the functional constraints with their drivers, and the constraints
-were handed over as written, so that they sourced the sign-off installation's port budget helper. We
-changed three things:
+were handed over as written, so that they sourced the port budget procedures of the sign-off
+installation. We changed three things:
 
 * The Liberty views are written from a copy of the constraints without ``set_driving_cell``, one corner
   per session. The three views came out byte for byte equal to those of R12, so the layout tool's timing

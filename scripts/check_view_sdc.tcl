@@ -10,8 +10,8 @@ set file [open $sdc]
 set text [read $file]
 close $file
 set sourced [regexp -all -line {^\s*source\s} $text]
-set helper [regexp -all {signoff|mean_arrival} $text]
-verdict [expr {!$sourced && !$helper}] text "$sourced source lines, $helper mentions of the sign-off helper"
+set budget_calls [regexp -all {signoff|mean_arrival} $text]
+verdict [expr {!$sourced && !$budget_calls}] text "$sourced source lines, $budget_calls mentions of the sign-off port budgets"
 
 # LIBRARIES AND DESIGN
 set corners {ss tt ff}

@@ -13,7 +13,7 @@ proc plain {name} { string map {\\ {}} $name }
 proc is_buffer {inst} { regexp {__(buf|clkbuf|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\d+s)_} [master_of $inst] }
 proc is_inverter {inst} { regexp {__(inv|clkinv)_} [master_of $inst] }
 
-# Antenna repair leaves buffers with an open output on some nets, and these lead nowhere.
+# Antenna repair leaves buffers with an open output on some nets, and these end there.
 proc output_net {inst pin} {
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL"} { error "scan: [$inst getName] has no pin $pin" }
