@@ -46,7 +46,7 @@ export SYNTH_SDC := $(FLOW_SDC)
 include tools/tools.mk
 include tools/verif.mk
 
-.PHONY: all ci synth floorplan place cts route eco final gds picture views signoff clock-report ci-flow check-floorplan check-floorplan-bad check-power-sources equiv kit clean FORCE
+.PHONY: all ci synth floorplan place cts route eco final gds picture views check-views check-views-bad doc-tables signoff clock-report ci-flow check-floorplan check-floorplan-bad check-power-sources equiv kit clean FORCE
 all: views picture
 
 # Stage stamps change date only when the content of the stage's inputs changes,
@@ -163,20 +163,175 @@ $(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).odb scripts/def_to_gds.py
 gds: $(FINAL_DIR)/$(TOP).gds
 
 # HAND-OFF VIEWS
+# Corners go by short names here: ss with the max RC rules, tt with the nominal and ff with the min.
 TYPICAL_LIB := $(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
-VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-lib_of = $(if $(findstring ss_,$(1)),$(SLOW_LIB),$(if $(findstring ff_,$(1)),$(FAST_LIB),$(TYPICAL_LIB)))
-spef_of = $(FINAL_DIR)/$(TOP)_$(if $(findstring ss_,$(1)),slow,$(if $(findstring ff_,$(1)),fast,typical)).spef
+export TYPICAL_LIB
+VIEW_CORNERS := ss tt ff
+CORNER_ss := ss_100C_1v60
+CORNER_tt := tt_025C_1v80
+CORNER_ff := ff_n40C_1v95
+LIB_ss := $(SLOW_LIB)
+LIB_tt := $(TYPICAL_LIB)
+LIB_ff := $(FAST_LIB)
+RC_ss := slow
+RC_tt := typical
+RC_ff := fast
+short_corner = $(strip $(foreach corner,$(VIEW_CORNERS),$(if $(filter $(CORNER_$(corner)),$(1)),$(corner))))
+LAYOUT_RUN ?= R12
+VIEW_WORK := $(VIEWS_DIR)/work
+VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(CORNER_$(corner)).spef)
+VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(CORNER_$(corner)).lib)
+VIEW_SDCS := $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_shift.sdc
+CORNER_SPEFS = SLOW_SPEF=$(VIEWS_DIR)/$(TOP)_$(CORNER_ss).spef TYPICAL_SPEF=$(VIEWS_DIR)/$(TOP)_$(CORNER_tt).spef \
+               FAST_SPEF=$(VIEWS_DIR)/$(TOP)_$(CORNER_ff).spef
 
-$(VIEWS_DIR)/$(TOP)_%.lib: $(FINAL_DIR)/$(TOP).odb flow/views.tcl $(SDC_FILES)
+# Layout, netlists with and without supply pins, and parasitics under the corner's name
+$(VIEWS_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).gds
 	@mkdir -p $(@D)
-	DB_IN=$(FINAL_DIR)/$(TOP).odb STAGE_DIR=$(VIEWS_DIR) CORNER=$* CORNER_LIB=$(call lib_of,$*) SPEF=$(call spef_of,$*) \
-	    $(if $(findstring ss_,$*),WRITE_ABSTRACT=1) $(PNR) flow/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 \
-	    || { tail -20 $(VIEWS_DIR)/views_$*.log; exit 1; }
+	cp $< $@
 
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib) $(FINAL_DIR)/$(TOP).gds
-	cp $(FINAL_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP)_*.spef $(FINAL_DIR)/$(TOP).gds $(VIEWS_DIR)/
-	cp constraints/*.sdc $(VIEWS_DIR)/
+$(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_pg.v: $(VIEWS_DIR)/%.v: $(FINAL_DIR)/$(TOP).odb
+	@mkdir -p $(@D)
+	cp $(FINAL_DIR)/$*.v $@
+
+$(VIEWS_DIR)/$(TOP)_$(CORNER_ss).spef: $(FINAL_DIR)/$(TOP).odb
+	@mkdir -p $(@D)
+	cp $(FINAL_DIR)/$(TOP)_$(RC_ss).spef $@
+
+$(VIEWS_DIR)/$(TOP)_$(CORNER_tt).spef: $(FINAL_DIR)/$(TOP).odb
+	@mkdir -p $(@D)
+	cp $(FINAL_DIR)/$(TOP)_$(RC_tt).spef $@
+
+$(VIEWS_DIR)/$(TOP)_$(CORNER_ff).spef: $(FINAL_DIR)/$(TOP).odb
+	@mkdir -p $(@D)
+	cp $(FINAL_DIR)/$(TOP)_$(RC_ff).spef $@
+
+# Timing views and abstract
+# Each corner's view is written in a session of its own, from constraints without set_driving_cell.
+# The abstract comes with the ss view.
+$(VIEW_WORK)/model_sdc/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	sed '/^set_driving_cell/d' $< > $@
+
+$(VIEWS_DIR)/$(TOP)_%.lib: $(FINAL_DIR)/$(TOP).odb $(VIEW_SPEFS) flow/views.tcl $(patsubst constraints/%,$(VIEW_WORK)/model_sdc/%,$(SDC_FILES))
+	@mkdir -p $(VIEW_WORK)
+	DB_IN=$(FINAL_DIR)/$(TOP).odb STAGE_DIR=$(VIEWS_DIR) CORNER=$* CORNER_LIB=$(LIB_$(call short_corner,$*)) \
+	    SPEF=$(VIEWS_DIR)/$(TOP)_$*.spef VIEW_SDC=$(VIEW_WORK)/model_sdc/func.sdc \
+	    $(if $(findstring $(CORNER_ss),$*),WRITE_ABSTRACT=1) $(PNR) flow/views.tcl > $(VIEW_WORK)/views_$*.log 2>&1 \
+	    || { tail -20 $(VIEW_WORK)/views_$*.log; exit 1; }
+
+$(VIEWS_DIR)/$(TOP).lef: $(VIEWS_DIR)/$(TOP)_$(CORNER_ss).lib
+	test -s $@
+
+# Constraints of each mode, resolved to plain commands, then read again in a fresh session that refuses
+# to source any file and must find the same worst slacks at every corner.
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(FINAL_DIR)/$(TOP).odb $(SDC_FILES) $(VIEWS_DIR)/$(TOP).v $(VIEW_SPEFS) \
+                           flow/view_sdc.tcl scripts/check_view_sdc.tcl
+	@mkdir -p $(VIEW_WORK)
+	DB_IN=$(FINAL_DIR)/$(TOP).odb STAGE_DIR=$(VIEW_WORK) MODE=$* $(CORNER_SPEFS) \
+	    $(PNR) flow/view_sdc.tcl > $(VIEW_WORK)/sdc_$*.log 2>&1 || { tail -20 $(VIEW_WORK)/sdc_$*.log; exit 1; }
+	SDC=$(VIEW_WORK)/$*.sdc EXPECTED=$(VIEW_WORK)/$*.slack NETLIST=$(VIEWS_DIR)/$(TOP).v $(CORNER_SPEFS) \
+	    $(PNR) scripts/check_view_sdc.tcl > $(VIEW_WORK)/sdc_check_$*.log 2>&1; \
+	    status=$$?; grep "^SDC" $(VIEW_WORK)/sdc_check_$*.log; test $$status -eq 0
+	! grep -E "STA-[0-9]+\] .* not found" $(VIEW_WORK)/sdc_check_$*.log
+	cp $(VIEW_WORK)/$*.sdc $@
+
+# Scan chains as routed, checked against the stitch record
+$(VIEWS_DIR)/$(TOP)_scan.csv $(VIEWS_DIR)/$(TOP)_scan.rst &: $(FINAL_DIR)/$(TOP).odb $(PLACE_DIR)/scan_chains.txt \
+                                                          $(VIEW_SDCS) scripts/scan_description.tcl
+	DB_IN=$(FINAL_DIR)/$(TOP).odb OUT_DIR=$(VIEWS_DIR) LAYOUT_RUN=$(LAYOUT_RUN) SCAN_CHAINS=$(PLACE_DIR)/scan_chains.txt \
+	    $(PNR) scripts/scan_description.tcl > $(VIEW_WORK)/scan.log 2>&1 || { tail -5 $(VIEW_WORK)/scan.log; exit 1; }
+	tail -1 $(VIEW_WORK)/scan.log
+
+views: $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_pg.v $(VIEW_SPEFS) $(VIEW_LIBS) \
+       $(VIEWS_DIR)/$(TOP).lef $(VIEW_SDCS) $(VIEWS_DIR)/$(TOP)_scan.csv $(VIEWS_DIR)/$(TOP)_scan.rst
+
+# TIMING VIEWS AGAINST FLAT TIMING
+# Each Liberty view is read back at its corner and its port timing compared with that of the routed
+# netlist and parasitics. Both sides read a copy of the functional constraints with the drivers, the
+# inner reference pins, the port delays and the clock uncertainties taken out.
+VIEW_TOLERANCE := 0.010
+VIEW_BAD_PORT := afe_adc_word[3]
+
+$(VIEW_WORK)/compare/func.sdc: $(VIEWS_DIR)/$(TOP)_func.sdc
+	@mkdir -p $(@D)
+	sed -e '/^set_driving_cell/d' -e '/^set_clock_uncertainty/d' -e 's/ -reference_pin \[get_pins {[^}]*}\]//' \
+	    -e 's/^\(set_\(input\|output\)_delay\) [-0-9.]* /\1 0 /' $< > $@
+	! grep -q reference_pin $@
+
+$(VIEW_WORK)/compare/%/flat.tsv $(VIEW_WORK)/compare/%/model.tsv: $(VIEW_LIBS) $(VIEWS_DIR)/$(TOP).v $(VIEW_SPEFS) \
+                                                                 $(VIEW_WORK)/compare/func.sdc scripts/port_timing.tcl
+	@mkdir -p $(@D)
+	SIDE=flat LIBS="$(LIB_$*) $(MACRO_LIBS)" NETLIST=$(VIEWS_DIR)/$(TOP).v SPEF=$(VIEWS_DIR)/$(TOP)_$(CORNER_$*).spef \
+	    SDC=$(VIEW_WORK)/compare/func.sdc OUT_DIR=$(@D) $(PNR) scripts/port_timing.tcl > $(@D)/flat.log 2>&1 \
+	    || { tail -5 $(@D)/flat.log; exit 1; }
+	SIDE=model MODEL_LIB=$(VIEWS_DIR)/$(TOP)_$(CORNER_$*).lib SDC=$(VIEW_WORK)/compare/func.sdc OUT_DIR=$(@D) \
+	    $(PNR) scripts/port_timing.tcl > $(@D)/model.log 2>&1 || { tail -5 $(@D)/model.log; exit 1; }
+
+check-views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_WORK)/compare/$(corner)/model.tsv) scripts/compare_views.py
+	status=0; \
+	for corner in $(VIEW_CORNERS); do \
+	    python3 scripts/compare_views.py --corner $$corner --tolerance $(VIEW_TOLERANCE) \
+	        --flat $(VIEW_WORK)/compare/$$corner/flat.tsv --model $(VIEW_WORK)/compare/$$corner/model.tsv \
+	        --summary $(VIEW_WORK)/compare/$$corner/summary.tsv || status=1; \
+	done; \
+	{ head -1 $(VIEW_WORK)/compare/ss/summary.tsv; \
+	  for corner in $(VIEW_CORNERS); do tail -n +2 $(VIEW_WORK)/compare/$$corner/summary.tsv; done; } \
+	    > $(VIEW_WORK)/compare/summary.tsv; \
+	exit $$status
+
+# The typical view with the setup arc of one AFE input raised by 50 ps must fail on that port alone, the
+# functional constraints as written, which source the sign-off port budgets, must fail the reload check,
+# and a stitch record with two flops swapped must stop the scan description.
+check-views-bad: $(VIEW_WORK)/compare/tt/flat.tsv $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_scan.csv \
+                 scripts/port_timing.tcl scripts/compare_views.py scripts/check_view_sdc.tcl scripts/scan_description.tcl \
+                 tests/cases/liberty_bad.py tests/cases/scan_record_bad.py
+	@mkdir -p $(VIEW_WORK)/bad
+	python3 tests/cases/liberty_bad.py $(VIEWS_DIR)/$(TOP)_$(CORNER_tt).lib $(VIEW_WORK)/bad/$(TOP)_bad.lib \
+	    '$(VIEW_BAD_PORT)' 0.05
+	SIDE=model MODEL_LIB=$(VIEW_WORK)/bad/$(TOP)_bad.lib SDC=$(VIEW_WORK)/compare/func.sdc OUT_DIR=$(VIEW_WORK)/bad \
+	    $(PNR) scripts/port_timing.tcl > $(VIEW_WORK)/bad/model.log 2>&1 || { tail -5 $(VIEW_WORK)/bad/model.log; exit 1; }
+	! python3 scripts/compare_views.py --corner tt --tolerance $(VIEW_TOLERANCE) --flat $(VIEW_WORK)/compare/tt/flat.tsv \
+	    --model $(VIEW_WORK)/bad/model.tsv --summary $(VIEW_WORK)/bad/summary.tsv > $(VIEW_WORK)/bad/compare.log
+	grep "VIEW FAIL" $(VIEW_WORK)/bad/compare.log
+	test "$$(grep -c 'VIEW FAIL' $(VIEW_WORK)/bad/compare.log)" -eq 1
+	grep -qF 'VIEW FAIL tt $(VIEW_BAD_PORT) setup' $(VIEW_WORK)/bad/compare.log
+	! SDC=constraints/func.sdc EXPECTED=$(VIEW_WORK)/func.slack NETLIST=$(VIEWS_DIR)/$(TOP).v $(CORNER_SPEFS) \
+	    $(PNR) scripts/check_view_sdc.tcl > $(VIEW_WORK)/bad/sdc_check.log 2>&1
+	grep "^SDC FAIL" $(VIEW_WORK)/bad/sdc_check.log
+	grep -q "^SDC FAIL text" $(VIEW_WORK)/bad/sdc_check.log
+	grep -q "^SDC FAIL read .*the constraints source" $(VIEW_WORK)/bad/sdc_check.log
+	python3 tests/cases/scan_record_bad.py $(PLACE_DIR)/scan_chains.txt $(VIEW_WORK)/bad/scan_chains.txt 3 100
+	cp $(VIEW_SDCS) $(VIEW_WORK)/bad/
+	! DB_IN=$(FINAL_DIR)/$(TOP).odb OUT_DIR=$(VIEW_WORK)/bad LAYOUT_RUN=$(LAYOUT_RUN) SCAN_CHAINS=$(VIEW_WORK)/bad/scan_chains.txt \
+	    $(PNR) scripts/scan_description.tcl > $(VIEW_WORK)/bad/scan.log 2>&1
+	grep "chain 3 in the layout differs" $(VIEW_WORK)/bad/scan.log
+	@echo "view check, reload check and scan description fail on their bad inputs, as expected"
+
+# INTEGRATION TABLES
+# Pin table and clock insertion delays for doc/integration.rst, from the final layout and its parasitics.
+# Each corner and mode is timed in a session of its own.
+TABLE_WORK := $(VIEW_WORK)/tables
+
+$(TABLE_WORK)/pins.tsv: $(FINAL_DIR)/$(TOP).odb scripts/pin_table.tcl
+	@mkdir -p $(@D)
+	DB_IN=$(FINAL_DIR)/$(TOP).odb OUT=$@ $(PNR) scripts/pin_table.tcl > $(TABLE_WORK)/pins.log 2>&1 \
+	    || { tail -5 $(TABLE_WORK)/pins.log; exit 1; }
+
+$(TABLE_WORK)/latency_%.tsv: $(FINAL_DIR)/$(TOP).odb $(VIEW_SPEFS) $(SDC_FILES) scripts/clock_latency.tcl
+	@mkdir -p $(@D)
+	DB_IN=$(FINAL_DIR)/$(TOP).odb MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) OUT=$@ \
+	    SDC=constraints/$(word 1,$(subst _, ,$*)).sdc CORNER_LIB=$(LIB_$(word 2,$(subst _, ,$*))) \
+	    SPEF=$(VIEWS_DIR)/$(TOP)_$(CORNER_$(word 2,$(subst _, ,$*))).spef \
+	    $(PNR) scripts/clock_latency.tcl > $(TABLE_WORK)/latency_$*.log 2>&1 || { tail -5 $(TABLE_WORK)/latency_$*.log; exit 1; }
+
+LATENCY_TABLES := $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(TABLE_WORK)/latency_$(mode)_$(corner).tsv))
+
+doc/pins.rst doc/clocks.rst &: $(TABLE_WORK)/pins.tsv $(LATENCY_TABLES) scripts/integration_tables.py
+	python3 scripts/integration_tables.py --run $(LAYOUT_RUN) --pins $(TABLE_WORK)/pins.tsv --latency $(LATENCY_TABLES) \
+	    --pin-table doc/pins.rst --clock-table doc/clocks.rst
+
+doc-tables: doc/pins.rst doc/clocks.rst
 
 runs/layout.png: $(FINAL_DIR)/$(TOP).gds scripts/layout_picture.py
 	QT_QPA_PLATFORM=offscreen klayout -zz -rd gds=$< -rd image=$@ -rd width=1000 -r scripts/layout_picture.py
@@ -204,6 +359,7 @@ signoff: gds views
 	status=0; \
 	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
+	$(MAKE) --no-print-directory check-views check-views-bad || status=1; \
 	$(MAKE) --no-print-directory check-verif || status=1; \
 	$(MAKE) --no-print-directory check-scan-final check-scan-final-bad || status=1; \
 	exit $$status
