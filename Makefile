@@ -109,7 +109,7 @@ $(PLACE_DIR)/detailed.odb: $(PLACE_DIR)/detailed.sha256
 place: $(PLACE_DIR)/detailed.odb
 
 # CLOCK TREE
-LAYOUT_SCRIPTS := flow/corners.tcl flow/config.tcl
+LAYOUT_SCRIPTS := flow/corners.tcl flow/config.tcl flow/clock_trunk.tcl
 
 $(CTS_DIR)/inputs.sha256: $(PLACE_DIR)/detailed.odb $(SDC_FILES) $(MACRO_LIBS) $(LAYOUT_SCRIPTS) flow/cts.tcl FORCE
 	$(call stamp,)

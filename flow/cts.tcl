@@ -2,89 +2,195 @@ source flow/corners.tcl
 set out $::env(STAGE_DIR)
 set block [ord::get_db_block]
 
-# ROOT PLACEMENT
-# The smp and bb root muxes and gates go to the centre of the registers that they clock, so that
-# the ports' long wires become part of one trunk and the trees come out at similar depths.
-proc sink_centre {net} {
-    set count 0
-    set x 0
-    set y 0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        lassign [[$iterm getInst] getLocation] inst_x inst_y
-        incr x $inst_x
-        incr y $inst_y
-        incr count
-    }
-    return [list [expr {$x / $count}] [expr {$y / $count}]]
+source flow/clock_trunk.tcl
+set trunk_insts {}
+set trunk_nets {}
+set leaf_nets {}
+set root_nets {}
+set root_sinks {}
+set tree_nets {}
+set core [$block getCoreArea]
+
+# Buffer position just inside the core next to a port.
+proc inside_core {port} {
+    set core [[ord::get_db_block] getCoreArea]
+    set box [[lindex [[[ord::get_db_block] findBTerm $port] getBPins] 0] getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + 5000), [$core xMax] - 5000)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + 5000), [$core yMax] - 5000)}]
+    list [expr {$x / 1000.0}] [expr {$y / 1000.0}]
 }
 
-foreach domain {smp bb} {
-    set gate [$block findInst u_${domain}_root_gate.u_cell]
+unset_dont_touch [get_nets {clk_smp clk_bb clk_aon clk_scan}]
+
+# ROOTS AND TRUNKS
+# Every domain gets a strong buffer at its pin, which drives the wire to the root mux. The root
+# mux and, for smp and bb, the root gate sit at the free point nearest to all of the domain's sinks.
+# The bb root is held to the weight channel, the only free way between the weight SRAMs.
+set weights [lmap inst [$block getInsts] { expr {[string match *2kbyte* [[$inst getMaster] getName]] ? $inst : [continue]} }]
+set channel_bottom [tcl::mathfunc::min {*}[lmap inst $weights { expr {[[$inst getBBox] yMin] > [$core yMax] / 2 ? [to_um [[$inst getBBox] yMin]] : 1e9} }]]
+set channel_top [tcl::mathfunc::max {*}[lmap inst $weights { expr {[[$inst getBBox] yMax] < [$core yMax] * 3 / 4 ? [to_um [[$inst getBBox] yMax]] : 0} }]]
+set core_box [list [to_um [$core xMin]] [to_um [$core yMin]] [to_um [$core xMax]] [to_um [$core yMax]]]
+set regions [dict create smp $core_box aon $core_box \
+    bb [list [to_um [$core xMin]] [expr {$channel_top - 25.0}] [to_um [$core xMax]] [expr {$channel_bottom + 25.0}]]]
+
+foreach domain {smp bb aon} {
     set mux [$block findInst u_${domain}_clock_mux.u_cell]
-    lassign [sink_centre [[$gate findITerm GCLK] getNet]] x y
-    $gate setLocation $x $y
-    $mux setLocation [expr {$x - 20000}] $y
-    $gate setPlacementStatus PLACED
+    set mux_net [[$mux findITerm X] getNet]
+    set sinks [leaf_pins $mux_net]
+    lassign [minimax_point $sinks $root_search_step [dict get $regions $domain]] root_x root_y reach
+    puts [format "ROOT %s at %.1f %.1f um, farthest sink %.0f um, %d sinks" $domain $root_x $root_y $reach [llength $sinks]]
+    $mux setLocation [um [expr {$root_x - 12.0}]] [um $root_y]
     $mux setPlacementStatus PLACED
-    puts "ROOT $domain at [expr {$x / 1000.0}] [expr {$y / 1000.0}] um"
+    lappend trunk_insts $mux
+    replace_cell [$mux getName] $root_mux_cell
+
+    set port_net [[$mux findITerm A0] getNet]
+    buffer_loads $clock_pin_buffer [list [$mux findITerm A0]] [inside_core clk_$domain] ${domain}_clock_pin
+    lappend trunk_nets [$port_net getName]
+
+    if {$domain eq "aon"} {
+        lappend tree_nets [$mux_net getName]
+        continue
+    }
+
+    set gate [$block findInst u_${domain}_root_gate.u_cell]
+    $gate setLocation [um $root_x] [um $root_y]
+    $gate setPlacementStatus PLACED
+    lappend trunk_insts $gate
+    lappend trunk_nets [$mux_net getName]
+    # Registers on the ungated root (gate-enable, stop and reset synchronizers) lie spread out, so
+    # they get leaf buffers and a hub of their own, and the mux drives only the gate and that hub.
+    set ungated [lmap iterm [$mux_net getITerms] {
+        expr {[$iterm isInputSignal] && [$iterm getInst] ne $gate ? $iterm : [continue]}
+    }]
+    set sink_inputs {}
+    set index 0
+    foreach group [split_groups $ungated $leaf_sinks $leaf_diameter] {
+        set leaf [buffer_loads $root_sink_buffer $group [centre_of $group] ${domain}_root_sinks$index root]
+        lappend sink_inputs [$leaf findITerm A]
+        incr index
+    }
+    set buffer [buffer_loads $hub_buffer $sink_inputs [list [expr {$root_x - 24.0}] $root_y] ${domain}_root_sink_hub]
+    dict set root_sinks $domain [list [$buffer findITerm A] [lmap iterm $ungated { get_pins [pin_names [list $iterm]] }]]
+
+    # Loads of the gate: registers, SRAM gates, tap-bank gates and the history gate.
+    set gate_net [[$gate findITerm GCLK] getNet]
+    set registers {}
+    set sram_gates {}
+    set bank_gates {}
+    set large_gates {}
+    foreach iterm [$gate_net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![is_clock_gate $inst]} {
+            lappend registers $iterm
+        } elseif {[gate_fanout $inst] > $large_gate_fanout} {
+            lappend large_gates $inst
+        } elseif {[gate_fanout $inst] > 2} {
+            lappend bank_gates $iterm
+        } else {
+            lappend sram_gates $iterm
+            set clock_pin [lindex [lmap pin [[[$inst findITerm GCLK] getNet] getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }] 0]
+            lassign [pin_location $clock_pin] pin_x pin_y
+            $inst setLocation [um $pin_x] [um $pin_y]
+            $inst setPlacementStatus PLACED
+        }
+    }
+
+    # Leaves and the level above them, which the hubs drive. SRAM gates stand in for leaf buffers
+    # and tap-bank gates, each with one leaf buffer below it, for the level above.
+    set top [build_levels [leaf_level $registers $domain] [dict create 0 $sram_gates] $domain 1]
+    foreach iterm $bank_gates {
+        set inst [$iterm getInst]
+        set gated [lmap pin [[[$inst findITerm GCLK] getNet] getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }]
+        buffer_loads $leaf_buffer $gated [centre_of $gated] ${domain}_bank_leaf leaf
+        lappend top $iterm
+    }
+    set hubs [build_hubs $top $root_x $root_y 12.0 $domain]
+    set taps [llength $top]
+
+    # A large gate (the FIR history) stands in for the root buffer, at the root with hubs of its own.
+    foreach inst $large_gates {
+        set gated_net [[$inst findITerm GCLK] getNet]
+        set gated [lmap iterm [$gated_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        set name [lindex [split [$inst getName] .] end-1]
+        set top [build_levels [leaf_level $gated $name] {} $name 1]
+        $inst setLocation [um [expr {$root_x + 12.0}]] [um [expr {$root_y - 12.0}]]
+        $inst setPlacementStatus PLACED
+        lappend trunk_insts $inst
+        build_hubs $top $root_x [expr {$root_y - 24.0}] 24.0 $name
+        incr taps [llength $top]
+    }
+
+    # The gate drives a few hubs itself. More hubs get root buffers, because the gate is weak.
+    if {[llength $hubs] > $gate_hubs} {
+        set index 0
+        foreach group [split_groups $hubs $root_fanout] {
+            buffer_loads $hub_buffer $group [list [expr {$root_x + 6.0 * $index}] [expr {$root_y + 12.0}]] ${domain}_root$index
+            incr index
+        }
+    }
+    lappend trunk_nets [$gate_net getName]
+    puts [format "TRUNK %s: %d registers, %d SRAM gates, %d bank gates, %d large gates, %d taps on %d hubs" \
+        $domain [llength $registers] [llength $sram_gates] [llength $bank_gates] [llength $large_gates] $taps [llength $hubs]]
 }
+
+# SCAN CLOCK FEEDS
+# clk_scan reaches each root mux through a buffer of its own next to the test pin.
+set scan_location [inside_core clk_scan]
+foreach domain {smp bb aon} {
+    set mux [$block findInst u_${domain}_clock_mux.u_cell]
+    buffer_loads $scan_feed_buffer [list [$mux findITerm A1]] $scan_location scan_feed_$domain
+}
+lappend trunk_nets clk_scan
+
 set_placement_padding -masters $padded_cells -left 1 -right 1
 detailed_placement
+foreach inst $trunk_insts {
+    $inst setPlacementStatus FIRM
+    set_dont_touch [$inst getName]
+}
 
-# CLOCK TREES
+# Trunk wires run on met3 and met4 at twice the spacing. Twice the width as well added capacitance
+# that the drivers pay for, so the width stays single (doc/floorplan.rst, Clocking).
+create_ndr -name clock_trunk -spacing *2
+foreach name [lsort -unique $trunk_nets] {
+    assign_ndr -ndr clock_trunk -net $name
+    set_dont_touch [get_nets $name]
+}
+set_net_routing -layers $clock_layers [get_nets [lsort -unique $trunk_nets]]
+
+# AON TREE
+# The aon tree is small and has no gates, so the tree builder builds it below the root mux.
 set_cts_config -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter
-# Gate clones are kept out, so that each tree keeps one root mux and the padding below covers all of it.
-clock_tree_synthesis -max_skew $cts_max_skew -max_sink_slew $cts_max_sink_slew -apply_ndr root_only -no_gate_clones
+clock_tree_synthesis -clk_nets [lsort -unique $tree_nets] -max_skew $cts_max_skew -max_sink_slew $cts_max_sink_slew \
+    -apply_ndr none -no_gate_clones
 set_propagated_clock [all_clocks]
-
-# COMMON TARGET LATENCY
-proc median_arrival {pins} {
-    set values {}
-    foreach pin $pins {
-        set arrival [get_property $pin arrival_max_rise]
-        if {[string is double -strict $arrival] && abs($arrival) < 1e20} { lappend values $arrival }
-    }
-    set values [lsort -real $values]
-    return [lindex $values [expr {[llength $values] / 2}]]
-}
-
-# Delay cells go in front of the load pins, next to the root mux, until the registers reach the target.
-proc pad_branch {name load_pins mux registers target} {
-    set block [ord::get_db_block]
-    lassign [[$block findInst $mux] getLocation] x y
-    set location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
-    estimate_parasitics -placement
-    set arrival [median_arrival $registers]
-    set added 0
-    while {$arrival < $target - $::latency_tolerance && $added < 12} {
-        set cell [expr {$target - $arrival > 0.7 ? $::latency_delay_cell : $::latency_trim_cell}]
-        set buffer [insert_buffer -buffer_cell $cell -load_pins $load_pins -location $location \
-            -buffer_name ${name}_latency -net_name ${name}_latency]
-        set_dont_touch $buffer
-        incr added
-        estimate_parasitics -placement
-        set arrival [median_arrival $registers]
-    }
-    puts [format "LATENCY %s %d cells, median arrival %.3f ns, target %.3f ns" $name $added $arrival $target]
-}
-
-# The common target is the latest tree, but no later than the cap, which keeps the insertion delay
-# of the trees that can meet it under the limit. A tree later than the cap is left as built.
 estimate_parasitics -placement
 set domain_registers {}
-set target 0.0
 foreach domain {smp bb aon} {
     set registers [get_pins -quiet [all_registers -clock clk_$domain -edge_triggered -clock_pins]]
     dict set domain_registers $domain $registers
-    set target [expr {max($target, [median_arrival $registers])}]
+    lassign [arrival_range $registers] low high
+    puts [format "TREE clk_%s %d sinks, latency %.3f to %.3f ns" $domain [llength $registers] $low $high]
 }
-set target [expr {min($target, $latency_target_cap)}]
-foreach domain {smp bb aon} {
-    set mux u_${domain}_clock_mux.u_cell
-    set loads [lmap pin [get_pins -of_objects [get_nets -of_objects [get_pins $mux/X]] -filter "direction == input"] { get_full_name $pin }]
-    pad_branch $domain $loads $mux [dict get $domain_registers $domain] $target
+
+# LEAF BALANCE
+# Leaves whose registers see the clock early are made smaller, one size a round, until they come
+# within the balance window of the latest register of their domain.
+foreach domain {smp bb} {
+    set leaves [lmap name $leaf_nets { expr {[string match ${domain}_* $name] || ($domain eq "smp" && [string match u_history_gate_* $name]) ? $name : [continue]} }]
+    balance_leaves $leaves [dict get $domain_registers $domain] $leaf_balance_window
+}
+
+# ROOT SINKS
+# The synchronizers on the ungated root are padded at their buffer to the median of their tree.
+foreach domain {smp bb} {
+    lassign [dict get $root_sinks $domain] input sinks
+    estimate_parasitics -placement
+    set target [median_arrival [dict get $domain_registers $domain]]
+    pad_branch ${domain}_root_sinks [list [pin_names [list $input]]] u_${domain}_clock_mux.u_cell $sinks $target
 }
 
 # POST-TREE CONSTRAINTS
@@ -101,18 +207,21 @@ report_clock_skew > $out/skew_before_repair.rpt
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
 
 # SHIFT-MODE BALANCE
-# In shift mode clk_scan reaches the three muxes over wires of different length, so each branch
-# is padded at its mux input until every tree's registers see clk_scan at the latest tree's time.
+# The trees differ in latency, and in shift mode one clock times the paths between them, so the
+# clk_scan feeds are balanced until every tree's latest register sees clk_scan with the latest tree.
 read_sdc constraints/shift.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set target 0.0
 foreach domain {smp bb aon} {
-    set target [expr {max($target, [median_arrival [dict get $domain_registers $domain]])}]
+    set target [expr {max($target, [latest_arrival [dict get $domain_registers $domain]])}]
 }
 foreach domain {smp bb aon} {
-    set mux u_${domain}_clock_mux.u_cell
-    pad_branch scan_$domain [list $mux/A1] $mux [dict get $domain_registers $domain] $target
+    balance_feed $domain [dict get $domain_registers $domain] $target
+}
+foreach domain {smp bb aon} {
+    lassign [arrival_range [dict get $domain_registers $domain]] low high
+    puts [format "SHIFT via clk_%s latency %.3f to %.3f ns" $domain $low $high]
 }
 # Paths between the trees are crossings in func mode, but one clock times them in shift mode.
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports

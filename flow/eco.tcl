@@ -1,4 +1,5 @@
 source flow/corners.tcl
+source flow/clock_trunk.tcl
 set out $::env(STAGE_DIR)
 set ::clock_tree_built 1
 
@@ -74,6 +75,67 @@ proc eco_round {round} {
     detailed_placement
     global_connect
     detailed_route -output_drc $::out/route_drc_$round.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+}
+
+# SHIFT FEEDS
+# The clk_scan feeds were balanced on placement estimates. On extracted wires each feed buffer is
+# sized again: the target is the latest register of the slowest tree with its feed at full size,
+# and every feed takes the size that brings its tree's latest register closest to it from below.
+proc feed_latest {domain size} {
+    set feed [lindex [get_cells scan_feed_${domain}*] 0]
+    replace_cell $feed $size
+    lindex [known_arrivals [dict get $::feed_registers $domain]] end
+}
+
+proc balance_feeds {} {
+    load_mode constraints/shift.sdc
+    set ::feed_registers {}
+    set changed 0
+    set before {}
+    set target 0.0
+    foreach domain {smp bb aon} {
+        set feed [lindex [get_cells scan_feed_${domain}*] 0]
+        dict set before $domain [get_property $feed ref_name]
+        unset_dont_touch $feed
+        set registers [lmap pin [tree_registers $domain] { get_pins $pin }]
+        dict set ::feed_registers $domain $registers
+        set target [expr {max($target, [feed_latest $domain [lindex $::feed_sizes 0]])}]
+    }
+    foreach domain {smp bb aon} {
+        set feed [lindex [get_cells scan_feed_${domain}*] 0]
+        set best [lindex $::feed_sizes 0]
+        foreach size $::feed_sizes {
+            if {[feed_latest $domain $size] <= $target + $::latency_tolerance} { set best $size }
+        }
+        replace_cell $feed $best
+        if {$best ne [dict get $before $domain]} { incr changed }
+        set_dont_touch $feed
+        puts [format "FEED %s %s, latest %.3f ns, target %.3f ns" $domain $best \
+            [lindex [known_arrivals [dict get $::feed_registers $domain]] end] $target]
+    }
+    return $changed
+}
+
+# Register clock pins of one functional tree, found from the tree's own clock in func mode.
+proc tree_registers {domain} {
+    return [dict get $::domain_pins $domain]
+}
+
+read_parasitics
+load_mode $::env(FLOW_SDC)
+set domain_pins {}
+foreach domain {smp bb aon} {
+    dict set domain_pins $domain [lmap pin [get_pins [all_registers -clock clk_$domain -edge_triggered -clock_pins]] { get_full_name $pin }]
+}
+global_route -start_incremental
+if {[balance_feeds]} {
+    set_placement_padding -masters $padded_cells -left 1 -right 1
+    detailed_placement
+    global_connect
+    global_route -end_incremental -congestion_report_file $out/congestion_feeds.rpt
+    detailed_route -output_drc $out/route_drc_feeds.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+} else {
+    global_route -end_incremental
 }
 
 # ROUNDS

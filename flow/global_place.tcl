@@ -3,6 +3,8 @@ source flow/scan.tcl
 set out $::env(STAGE_DIR)
 
 # GLOBAL PLACEMENT
+# The clock tree script builds the trunks from the clock pins, so repair leaves these nets alone.
+set_dont_touch [get_nets {clk_smp clk_bb clk_aon clk_scan}]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_placement -timing_driven -density $place_density
 
