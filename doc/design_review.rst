@@ -111,8 +111,8 @@ Bench runs are named by their ``+test`` plusarg.
      - Counters read through bit-wise synchronizers were incoherent.
      - minor
      - Counters and multi-bit status cross in the mailbox.
-     - reset_crossing (SMP_DROPS read while bb is stopped and samples are
-       dropped)
+     - restart, reset crossing part (SMP_DROPS read while bb is stopped
+       and samples are dropped)
    * - C1
      - The replica's update signs had no defined delay to the ADC word, so
        with a real AFE delay a tap can ramp to saturation.
@@ -145,3 +145,29 @@ Bench runs are named by their ``+test`` plusarg.
        transmit words sampled at or before ADC word j's edge.
      - restart with random strobe phases and resets with random gaps
        between pairs (bit-exact)
+   * - C5
+     - A stop of clk_smp or clk_bb during CLEAR or a tap swap could lose
+       the word held in the SRAM access registers (CLEAR at W2 address 300
+       with its sequencer at 301), or a write-back or returning read of a
+       swap.
+     - serious
+     - None needed. The access registers, the swap read pipeline and the
+       CLEAR and swap sequencers are reset by power-on only, so a stopped
+       clock holds them and the sequence resumes where it stopped. The
+       directed runs below pass on the design as it stood; with any of
+       those registers moved to the domain reset in a scratch copy of the
+       RTL they fail.
+     - clear_smp_stops, clear_bb_stops and swap_stops (a stop on every
+       cycle offset of the access pipeline at the start, middle and end
+       of each sequence, then all of W and T read back against the model)
+   * - C6
+     - A receive symbol shorter than the tone pipeline, followed at once by
+       a full symbol in the same region, could let bin 0 of the second
+       symbol read W[0] before the first symbol's write-back.
+     - serious
+     - None needed. The write-back hazard stall holds the second symbol's
+       bins (up to 8 clk_bb cycles) until the write-back has landed. The
+       run passes on the design as it stood, and fails with the hazard
+       terms removed in a scratch copy of the RTL.
+     - short_symbols (symbols of 1 to 8 bins, each followed at full rate by
+       411 bins; outputs bit-exact and weights read back)

@@ -110,46 +110,151 @@ ends on the first stage of a synchronizer, and no lockup latch is fed from one.
 Clocking
 --------
 
-Each functional clock enters on its own pin and passes a root mux (``sky130_fd_sc_hd__mux2``), which
-selects ``clk_scan`` while ``test_mode`` is high. The smp and bb roots continue through a root gate
-(``sky130_fd_sc_hd__sdlclkp_4``) whose enable is synchronized on the ungated root. The aon tree has no
-gate. Behind the roots, every SRAM clock passes its own clock gate next to the macro.
+Each functional clock enters on its own pin and passes a root mux, which selects ``clk_scan`` while
+``test_mode`` is high. The smp and bb roots continue through a root gate (``sky130_fd_sc_hd__sdlclkp_4``)
+whose enable is synchronized on the ungated root. The aon tree has no gate. Every SRAM clock passes its
+own clock gate at the macro's clock pin.
 
-==========  ===========  =====================  =====  ==============================
-Tree        Pin edge     Root cells             Sinks  Root place (um)
-==========  ===========  =====================  =====  ==============================
-clk_smp     west         mux, gate              4,309  mean of the gated registers
-clk_bb      east         mux, gate              1,038  mean of the gated registers
-clk_aon     south        mux                    331    as placed
-==========  ===========  =====================  =====  ==============================
+We build the smp and bb distributions by script, from the pin down to the leaf buffers, and leave only
+the small aon tree to the tree builder. ``flow/cts.tcl`` finds every object by query, with the helpers
+in ``flow/clock_trunk.tcl``, and prints each root, trunk and tree as it goes.
 
-``flow/cts.tcl`` builds the trees in these steps:
+Delay model
+~~~~~~~~~~~
 
-- The smp and bb gates are moved to the mean position of the registers that they clock, and each mux
-  20 um west of its gate, before the tree is built. The pin wires then become part of one trunk.
-- The trees are built from ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16`` with 32 sinks to a cluster
-  within 120 um, a skew bound of 0.3 ns and a sink slew bound of 0.22 ns at ss, which keeps register
-  clock pins under 150 ps at the typical corner. Gate clones are not allowed, so that each tree keeps
-  one root mux.
-- The trees are padded to a common target latency right behind the root mux, with
-  ``clkdlybuf4s50_2`` and ``clkbuf_4`` cells, until the median register arrival is within 0.1 ns of the
-  latest tree. The target is capped at 3.2 ns (ss, with derates, on placement estimates), so that a late
-  tree does not push the others over the insertion limit.
-- In shift mode ``clk_scan`` reaches the three muxes from the south pin over 0.3 mm to 1.7 mm of wire.
-  Each branch is padded at the mux's ``clk_scan`` input until the median arrival of every tree is within
-  0.1 ns of the latest, so that the port registers of all three trees lie close to their mean.
+At ss (1.60 V, 100 C) a ``clkbuf_16`` takes about 0.26 ns plus 1.1 ns per pF of load, with a 0.2 ns
+input edge, and the clock gate ``sdlclkp_4`` takes about 0.30 ns plus 3.3 ns per pF. A met3 or met4
+clock wire adds about 0.2 fF per um, and its resistance is small next to the drivers' at these lengths.
+Two rules follow. A stage costs at least 0.26 ns whatever it drives, so the number of stages sets the
+latency. A gate is three times as slow per pF as a buffer, so a gate must drive only cells beside it.
 
-The limits are 0.6 ns of skew and 3.5 ns of insertion delay in every domain, and the same for
-``clk_scan`` in shift mode, over all registers and SRAM clock pins that a clock reaches.
-``scripts/clock_report.tcl`` measures both at ss and ff on the extracted parasitics of the final
-layout, without the OCV derates, and fails where one is over (``make clock-report``).
+The previous trees were 8 or 9 stages deep at about 0.45 ns each (runs/r11_insertion_delay.rst). The
+target here is 7 stages from pin to register, each with at most 0.3 pF, which gives 2.6 ns to 3.1 ns.
 
-The smp and bb trees cannot meet the insertion limit at ss. The clock pin of W0 lies about 3.2 mm of
-wire from the ``clk_bb`` pin, and the pin buffer, root mux and root gate take about 1.5 ns at ss before
-either tree starts. Their latencies also move by up to 0.5 ns between tree builds with the same settings,
-and no setting tried put both under 3.4 ns. In shift mode the ``clk_scan`` feed from the south pin to the
-three muxes adds 1 ns to 2 ns to the latest tree. At ff every tree and ``clk_scan`` are within both limits.
-The measured figures of each run are in ``runs/``.
+Pins and roots
+~~~~~~~~~~~~~~
+
+The pins are placed with the floorplan, before any cell is placed, so ``flow/pins.tcl`` estimates the
+roots from the macros and puts each clock pin where its edge is nearest to that estimate. The roots are
+found again after placement from the sinks themselves: ``minimax_point`` takes the free point (outside
+every SRAM and its halo) whose longest Manhattan way to any register or SRAM clock pin is shortest.
+
+=========  ==========================  =========================  ==========================  ==========
+Clock      Pin                         Root (R13)                 Farthest sink from root     Sinks
+=========  ==========================  =========================  ==========================  ==========
+clk_smp    west edge, y = 501.4 um     860, 501 um                791 um                      4,316
+clk_bb     east edge, y = 1479.6 um    1700, 1433 um              1,377 um                    1,040
+clk_aon    south edge, x = 1239.5 um   1240, 971 um               565 um                      339
+clk_scan   south edge, x = 1764.3 um   feeds to the three muxes   1,500 um (to the bb mux)    all
+=========  ==========================  =========================  ==========================  ==========
+
+- clk_smp sits at the middle of the region under the weight rows and west of the transmit SRAMs, just
+  below T. Its trunk to the root is 839 um.
+- The bb sinks are the weight SRAMs, whose clock pins face the weight channel, the access registers in
+  the channel and the tone logic between the lower weight row and the transmit SRAMs. Their centre lies
+  inside W4, so the bb root is held to the channel, the only free way between the weight SRAMs, and
+  clk_bb enters at the channel's mouth on the east edge (1,189 um of trunk).
+- clk_scan must reach all three muxes. The point of the south edge whose longest way to the estimated
+  smp and bb roots is shortest lies under X0, so the pin moves to the gap between X0 and X1, which gives
+  the feed to the bb mux a straight way north.
+- The roots (mux, gate, root buffers, hubs) are fixed after legalization and held with ``dont_touch``,
+  so that repair and later steps cannot move or resize them.
+
+Tree structure
+~~~~~~~~~~~~~~
+
+The stages from pin to register are the same in both gated trees:
+
+===  =====================  ======================  ================================================
+#    Stage                  Cell                    Loads and wire
+===  =====================  ======================  ================================================
+1    pin buffer             ``clkbuf_16``           trunk to the root mux: 839 um (smp), 1,189 um (bb)
+2    root mux               ``mux2_8``              root gate and the root-sink hub, beside it
+3    root gate              ``sdlclkp_4``           root buffers (and the history gate), beside it
+4    root buffer            ``clkbuf_16``           at most 12 hubs, beside it
+5    hub                    ``clkbuf_16``           at most 4 taps and 900 um of wire in total
+6    tap (first level)      ``clkbuf_16``           at most 8 leaves within 500 um (half perimeter)
+7    leaf                   ``clkbuf_16``/``_8``    at most 24 registers within 100 um
+===  =====================  ======================  ================================================
+
+The taps and leaves come from recursive halving of the register positions along the longer side, with
+the cut where two means settle, so that no group straddles a row of SRAMs. Each buffer sits at the centre
+of its group. The gates take the place of a stage, so that none adds a level:
+
+- A tap-bank gate (30 of them, 32 or 33 registers each) takes the place of a tap. A hub drives it, and it
+  drives one leaf buffer for its registers, since the gate alone would give a 0.6 ns edge at ss.
+- The FIR history gate (600 registers) takes the place of a root buffer. It sits beside the root gate and
+  drives hubs of its own, with taps and leaves below them as above.
+- An SRAM gate takes the place of a leaf buffer. It is placed at its macro's clock pin and driven by a tap.
+- The gate-enable, stop and reset synchronizers on the ungated root lie spread out. They get leaf
+  buffers and a hub of their own on the mux output, padded with delay cells at the hub to the median
+  latency of their tree.
+
+Trunk nets (pin, mux, gate, root buffer, hub and tap outputs, and the clk_scan feeds) route on met3 and
+met4 with twice the spacing. Twice the width as well was tried in R13: the extra capacitance raised the
+bb latency from 2.907 ns to 3.115 ns and clk_scan in shift mode from 3.387 ns to 3.525 ns, so the width
+stays single. The tree builder was also tried below 4 to 16 taps (R13, first attempt). It built 3 to 5
+levels below each tap and left clk_smp at 3.94 ns and clk_bb at 4.21 ns on placement estimates, so it
+builds only the aon tree, whose 339 sinks need no gates.
+
+After the build, leaves whose registers see the clock more than 0.25 ns before the latest register of
+their tree are made one size smaller (``clkbuf_8``).
+
+The clk_aon tree is not padded in functional mode: the three functional clocks are asynchronous, and
+only shift mode times paths between the trees.
+
+Scan clock feeds
+~~~~~~~~~~~~~~~~
+
+In shift mode ``clk_scan`` drives three feed buffers (``clkbuf_16``) beside its pin, one for each root
+mux, so that its insertion delay is the feed plus the common tree below the mux. The feeds are about
+1,500 um (bb and aon) and 1,410 um (smp) long. Paths between the trees are timed in shift mode, so the
+feeds are balanced: on placement estimates, delay cells go in front of a mux whose tree's latest register
+is more than 0.4 ns early, and in the ECO stage, on extracted wires, each feed buffer is sized again
+(``clkbuf_16`` down to ``clkbuf_2``) so that the latest register of every tree comes within 0.05 ns
+under that of the slowest tree with a full-size feed.
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+Every SRAM keeps its clock gate, because each saves more power than it costs. The SRAM views give 13.8 pJ
+(W), 9.4 pJ (X) and 9.6 pJ (T) on each clock edge, whether or not the macro is selected, and a gate itself
+takes a few hundredths of a milliwatt. These figures rest on the typical-only SRAM views and are estimates.
+
+======  =============================  =====================================  =================
+SRAM    Clock power while clocked      Accessed                               Saved by the gate
+======  =============================  =====================================  =================
+W0-W5   1.38 mW each at 50 MHz         the active region's macro only         6.9 mW
+X0, X1  0.94 mW each at 50 MHz         one or both, while tones or bins run   0 to 1.9 mW
+T       1.44 mW at 75 MHz              swaps, CLEAR and window accesses       1.4 mW
+======  =============================  =====================================  =================
+
+The block draws 82 mW in the sustained workload (R12), so the gates save about a tenth of it.
+
+Results
+~~~~~~~
+
+``scripts/clock_report.tcl`` measures skew and insertion delay over all registers and SRAM clock pins
+that a clock reaches, at ss and ff on the extracted parasitics of the final layout, without the OCV
+derates, and fails where one is over 0.6 ns of skew or 3.5 ns of insertion delay (``make clock-report``).
+The figures of each run are in ``runs/``. The latest path of each tree at ss in R13:
+
+==============================  ====================================================  =========
+Sink                            Stages (output arrival in ns)                         Latency
+==============================  ====================================================  =========
+FIR history register            pin 0.41, mux 0.79, gate 1.25, history gate 1.80,     3.07 ns
+                                hub 2.30, tap 2.74, leaf 3.07
+tap-bank register               pin 0.41, mux 0.79, gate 1.25, root buffer 1.64,      2.98 ns
+                                hub 2.07, bank gate 2.54, leaf 2.96
+other smp register              pin 0.41, mux 0.79, gate 1.25, root buffer 1.64,      2.87 ns
+                                hub 2.05, tap 2.50, leaf 2.87
+bb register                     pin 0.45, mux 0.86, gate 1.17, root buffer 1.51,      2.90 ns
+                                hub 2.04, tap 2.55, leaf 2.89
+==============================  ====================================================  =========
+
+The history path is the latest, because the history gate is a slower driver than a root buffer. In shift
+mode the latest registers see clk_scan 0.16 ns (smp), 0.42 ns (bb) and 0.64 ns (aon, padded to balance)
+later than their own clocks in functional mode.
 
 Checks
 ------

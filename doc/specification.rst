@@ -510,7 +510,11 @@ and final netlists. Whatever else it does, every run checks the following:
   SMP_DROPS.
 
 The bench holds rst_n low for exactly its minimum of 8 clk_aon cycles in
-every power-on reset. The project's own checks are make targets, each with
+every power-on reset. The sign-off takes twelve runs at most, so the reset
+length and reset crossing tests run as the second part of the resets and
+restart runs: ``+test=resets`` runs resets and then reset_length, and
+``+test=restart`` runs restart and then reset_crossing, each at both of its
+seeds. The project's own checks are make targets, each with
 a bad input that must fail.
 
 .. list-table::
@@ -522,33 +526,33 @@ a bad input that must fail.
      - What is checked
    * - rst_n alone, in mid-traffic
      - ``+test=resets +seed=3``, ``+test=resets +seed=8``,
-       ``+test=reset_length +seed=9``
+       ``+test=resets +seed=8``
      - 24 power-on resets that cut register accesses into either domain,
        stops, configuration loads and full traffic (resets), and rst_n at a
        random phase of the traffic (reset_length)
    * - smp domain reset alone, in mid-traffic
-     - ``+test=resets +seed=3``, ``+test=reset_length +seed=9``
+     - ``+test=resets +seed=3``, ``+test=resets +seed=8``
      - smp stopped and restarted while bins, tones and samples run in bb
    * - bb domain reset alone, in mid-traffic
-     - ``+test=resets +seed=3``, ``+test=reset_length +seed=9``
+     - ``+test=resets +seed=3``, ``+test=resets +seed=8``
      - bb stopped and restarted while the AFE strobes run and the FIFO fills
    * - Access in the first cycle after rst_n ends
-     - ``+test=resets +seed=3``, ``+test=reset_length +seed=9``,
-       ``+test=reset_crossing +seed=10``
+     - ``+test=resets +seed=3``, ``+test=resets +seed=8``,
+       ``+test=restart +seed=7``
      - the first access sampled 4 clk_aon cycles after the release edge,
        to ID or to a domain register, which is refused or reads 0
    * - Access in the first cycle after a domain reset ends
-     - ``+test=resets +seed=3``, ``+test=reset_length +seed=9``
+     - ``+test=resets +seed=3``, ``+test=resets +seed=8``
      - a domain register read that starts at the edge that sees
        pwr_*_stopped fall; in reset_length the AFE strobes and the bins and
        tones also start in that cycle
    * - Resets at their minimum length
-     - every run (rst_n), ``+test=reset_length +seed=9`` (domain resets)
+     - every run (rst_n), ``+test=resets +seed=8`` (domain resets)
      - rst_n low for 320 ns; each stop request lowered at the edge that
        first sees the domain stopped, so the domain reset lasts from the
        gate closing to three domain cycles after the gate opens
    * - Resets together
-     - ``+test=reset_length +seed=9``, ``+test=resets +seed=3``
+     - ``+test=resets +seed=8``, ``+test=resets +seed=3``
      - smp and bb stopped by one request edge and restarted at one edge;
        rst_n over both domain resets (reset_length); rst_n during a stop
        (resets)
@@ -559,7 +563,7 @@ a bad input that must fail.
        netlist, with rst_n and both domain resets at their minimum length
        and every register with a stated reset value read back
    * - Resets in each cycle of a transfer between clocks
-     - ``+test=reset_crossing +seed=10``
+     - ``+test=restart +seed=7``
      - rst_n in each of the first 10 clk_aon cycles of a register access
        into smp and into bb, and in each of 8 cycles of a configuration
        load; a stop of smp or bb in each of 10 cycles of an access into it,
@@ -611,7 +615,7 @@ a bad input that must fail.
      - symbols of 300, 410, 412 and 600 transfers and others, weights read
        back, short, long and bad transmit symbols counted
    * - R5: sample lost at a bb stop
-     - ``+test=restart +seed=2``, ``+test=reset_crossing +seed=10``
+     - ``+test=restart +seed=2``, ``+test=restart +seed=7``
      - bb_smp_ready dropped 0 to 3 cycles before the request, every sample
        seen once by index; bb stops as a sample crosses the FIFO
    * - R6: gate-enable synchronizer reset while the clock runs
@@ -637,7 +641,7 @@ a bad input that must fail.
      - ``+test=restart +seed=2``
      - restart budget asserted at every restart
    * - R13: counters incoherent across the crossing
-     - ``+test=reset_crossing +seed=10``
+     - ``+test=restart +seed=7``
      - SMP_DROPS read 8 times while bb is stopped and samples are being
        dropped, each read bounded by the samples produced and none below
        the one before
@@ -656,15 +660,21 @@ a bad input that must fail.
      - random ADC strobe phase at every resume (restart) and random gaps
        between pairs (resets), bit-exact
    * - C5: stop during CLEAR or swap
-     -
-     -
+     - ``+test=clear_smp_stops +seed=9``, ``+test=clear_bb_stops +seed=11``,
+       ``+test=swap_stops +seed=10``
+     - a stop on every cycle offset of the access pipeline at the start,
+       middle and end of T and W CLEAR and of a swap, then all of W and T
+       read back against the model
    * - C6: short symbol before a full one
-     -
-     -
+     - ``+test=short_symbols +seed=12``
+     - symbols of 1 to 8 bins, each followed at full rate by 411 bins in
+       the same region, outputs bit-exact and weights read back
 
 The start-state runs of check-x fail on the RTL. The domain reset
 synchronizers, and the flops that they reset, take their asynchronous reset
 from a flop output (or from rst_n gated by the sequencer's hold flop) that
 can start low, and an always_ff then sees no falling edge and keeps its
 start value. The cell models of the netlist are level-sensitive, so the
-netlist runs stand for the random start state.
+netlist runs stand for the random start state, and ``make check-x`` runs the
+start states on the netlist only. ``make check-x-rtl-starts`` keeps the RTL
+start-state runs, which fail for this reason; they are listed as a miss.
