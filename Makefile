@@ -46,7 +46,7 @@ export SYNTH_SDC := $(FLOW_SDC)
 include tools/tools.mk
 include tools/verif.mk
 
-.PHONY: all ci synth floorplan place cts route eco final gds picture views signoff clock-report ci-flow check-floorplan check-floorplan-bad check-power-sources equiv kit clean FORCE
+.PHONY: all ci synth floorplan place cts route eco final gds picture views signoff clock-report ci-flow check-floorplan check-floorplan-bad check-power-sources check-exceptions equiv kit clean FORCE
 all: views picture
 
 # Stage stamps change date only when the content of the stage's inputs changes,
@@ -231,6 +231,30 @@ check-floorplan-bad: $(PLACE_DIR)/detailed.odb
 	grep -q "^FAIL orientation" $(PLACE_DIR)/check_floorplan_bad.log
 	grep -q "^FAIL pins .*afe_" $(PLACE_DIR)/check_floorplan_bad.log
 	@echo "floorplan check fails on the bad case as expected"
+
+# Every endpoint that an exception reaches, in each mode on the final netlist and slow parasitics, must be
+# a synchronizer's first stage, the FIFO storage read or a mailbox word loaded under its handshake, and no
+# exception may reach a path that starts and ends on one clock.
+EXCEPTIONS_DIR := $(BUILD)/exceptions
+EXCEPTION_MODES := func shift
+check_exceptions = MODE=$(1) SDC=$(2) REPORT=$(EXCEPTIONS_DIR)/$(3).tsv CELL_LIB=$(SLOW_LIB) \
+	ROUTED_NETLIST=$(FINAL_DIR)/$(TOP).v SPEF=$(FINAL_DIR)/$(TOP)_slow.spef \
+	$(PNR) scripts/check_exceptions.tcl > $(EXCEPTIONS_DIR)/$(3).log 2>&1
+
+check-exceptions: $(FINAL_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP)_slow.spef scripts/check_exceptions.tcl $(SDC_FILES)
+	@mkdir -p $(EXCEPTIONS_DIR)
+	status=0; \
+	for mode in $(EXCEPTION_MODES); do \
+	    $(call check_exceptions,$$mode,constraints/$$mode.sdc,$$mode) || status=1; \
+	    if grep -qE "^EXCEPTIONS (PASS|FAIL) $$mode" $(EXCEPTIONS_DIR)/$$mode.log; then \
+	        grep -v "^\[" $(EXCEPTIONS_DIR)/$$mode.log | sed -n '/^command /,$$p'; \
+	    else \
+	        tail -20 $(EXCEPTIONS_DIR)/$$mode.log; status=1; \
+	    fi; \
+	done; \
+	cat $(foreach mode,$(EXCEPTION_MODES),$(EXCEPTIONS_DIR)/$(mode).tsv) | grep -vc "^mode" \
+	    | xargs printf "EXCEPTIONS all modes: %s excepted endpoints counted once for each command\n"; \
+	exit $$status
 
 # Synthesis, floorplan and placement, failing on an unconstrained endpoint, an SDC name that matches
 # nothing, an illegal macro or an open supply, then the floorplan check and its bad case.
