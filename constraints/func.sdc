@@ -58,24 +58,53 @@ set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 20.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 
+# RESET
+# rst_n asserts at any time and releases through each domain's reset synchronizers, so its delay to them
+# is bounded and removal is not checked. Behind the synchronizers every reset pin is timed on its clock.
+set reset_synchronizers [get_pins {*_sync.stages_q*/RESET_B}]
+set_max_delay 13.333 -ignore_clock_latency -from [get_ports rst_n] -to $reset_synchronizers
+set_false_path -hold -from [get_ports rst_n] -to $reset_synchronizers
+
 # CROSSINGS
-# Samples cross from clk_smp to clk_bb through a Gray-pointer FIFO, so only the path delay is bounded.
-set_max_delay 13.333 -ignore_clock_latency -from [get_clocks clk_smp] -to [get_clocks clk_bb]
-set_false_path -hold -from [get_clocks clk_smp] -to [get_clocks clk_bb]
-# The clk_bb side returns FIFO pointers and flags through synchronizers.
-set_max_delay 13.333 -ignore_clock_latency -from [get_clocks clk_bb] -to [get_clocks clk_smp]
-set_false_path -hold -from [get_clocks clk_bb] -to [get_clocks clk_smp]
-# Mailboxes and synchronizers carry register accesses, configuration and gate enables out of clk_aon.
-set_max_delay 13.333 -ignore_clock_latency -from [get_clocks clk_aon] -to [get_clocks clk_smp]
-set_false_path -hold -from [get_clocks clk_aon] -to [get_clocks clk_smp]
-# Mailboxes and synchronizers carry register accesses, configuration and gate enables out of clk_aon.
-set_max_delay 13.333 -ignore_clock_latency -from [get_clocks clk_aon] -to [get_clocks clk_bb]
-set_false_path -hold -from [get_clocks clk_aon] -to [get_clocks clk_bb]
-# Status, idle flags and mailbox acknowledges return to clk_aon through synchronizers.
-set_max_delay 13.333 -ignore_clock_latency -from [get_clocks clk_smp] -to [get_clocks clk_aon]
-set_false_path -hold -from [get_clocks clk_smp] -to [get_clocks clk_aon]
-# Status, idle flags and mailbox acknowledges return to clk_aon through synchronizers.
-set_max_delay 13.333 -ignore_clock_latency -from [get_clocks clk_bb] -to [get_clocks clk_aon]
-set_false_path -hold -from [get_clocks clk_bb] -to [get_clocks clk_aon]
+# Exceptions between the clocks reach only synchronizer first stages, the FIFO head register and what loads
+# a mailbox word. Scan paths through lockup latches and every other path between the clocks are timed.
+
+# INTO CLK_SMP
+set smp_synchronizers [get_pins {u_smp_gate_sync.stage1_q*/D u_smp_stop_sync.stage1_q*/D
+                                 u_smp_mailbox.u_request_sync.stage1_q*/D u_fifo.u_read_pointer_sync.stage1_q*/D
+                                 u_smp_reset_sync.stages_q*/RESET_B}]
+# Gate enable, stop request, request toggle, Gray read pointer and sequencer reset enter synchronizers.
+set_max_delay 13.333 -ignore_clock_latency -from [get_clocks {clk_bb clk_aon}] -to $smp_synchronizers
+set_false_path -hold -from [get_clocks {clk_bb clk_aon}] -to $smp_synchronizers
+# Request words are held from before the request toggle until the acknowledge, and smp uses them only in between.
+set_max_delay 13.333 -ignore_clock_latency -from [get_cells {u_smp_mailbox.request_q*}] -to [get_clocks clk_smp]
+set_false_path -hold -from [get_cells {u_smp_mailbox.request_q*}] -to [get_clocks clk_smp]
+
+# INTO CLK_BB
+set bb_synchronizers [get_pins {u_bb_gate_sync.stage1_q*/D u_bb_stop_sync.stage1_q*/D u_bb_ready_sync.stage1_q*/D
+                                u_bb_mailbox.u_request_sync.stage1_q*/D u_fifo.u_write_pointer_sync.stage1_q*/D
+                                u_bb_reset_sync.stages_q*/RESET_B}]
+# Gate enable, stop request, ready flag, request toggle, Gray write pointer and sequencer reset enter synchronizers.
+set_max_delay 13.333 -ignore_clock_latency -from [get_clocks {clk_smp clk_aon}] -to $bb_synchronizers
+set_false_path -hold -from [get_clocks {clk_smp clk_aon}] -to $bb_synchronizers
+# Request words are held in the same way, and bb loads them into its registers and the window ports of W and X.
+set_max_delay 13.333 -ignore_clock_latency -from [get_cells {u_bb_mailbox.request_q*}] -to [get_clocks clk_bb]
+set_false_path -hold -from [get_cells {u_bb_mailbox.request_q*}] -to [get_clocks clk_bb]
+# The head register reads a storage word only behind the synchronized write pointer.
+set fifo_storage [get_cells {u_fifo.storage_q*}]
+set fifo_head [get_pins {u_fifo.read_data_q*/D}]
+set_max_delay 13.333 -ignore_clock_latency -from $fifo_storage -to $fifo_head
+set_false_path -hold -from $fifo_storage -to $fifo_head
+
+# INTO CLK_AON
+set aon_synchronizers [get_pins {u_idle_sync.stage1_q*/D u_running_sync.stage1_q*/D
+                                 u_smp_mailbox.u_acknowledge_sync.stage1_q*/D u_bb_mailbox.u_acknowledge_sync.stage1_q*/D}]
+# Idle flags, domain reset states and acknowledge toggles enter synchronizers.
+set_max_delay 13.333 -ignore_clock_latency -from [get_clocks {clk_smp clk_bb}] -to $aon_synchronizers
+set_false_path -hold -from [get_clocks {clk_smp clk_bb}] -to $aon_synchronizers
+# Response words are held from before the acknowledge toggle until the next request, and aon loads them on done.
+set responses [get_cells {u_smp_mailbox.response_q* u_bb_mailbox.response_q*}]
+set_max_delay 13.333 -ignore_clock_latency -from $responses -to [get_clocks clk_aon]
+set_false_path -hold -from $responses -to [get_clocks clk_aon]
 
 source [file join [file dirname [info script]] async.sdc]

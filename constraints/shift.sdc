@@ -11,7 +11,9 @@ set_case_analysis 1 [get_ports scan_en]
 source [file join [file dirname [info script]] common.sdc]
 
 # PORTS
-set timed_inputs [get_ports -filter "direction == input" {afe_* bb_* reg_* pwr_* scan_in[*]}]
+# In shift mode rst_n reaches every reset pin around the synchronizers and is driven by the tester on
+# clk_scan, so it is timed like the other inputs.
+set timed_inputs [get_ports -filter "direction == input" {afe_* bb_* reg_* pwr_* rst_n scan_in[*]}]
 set timed_outputs [all_outputs]
 set_load 0.020 $timed_outputs
 
