@@ -46,7 +46,7 @@ export SYNTH_SDC := $(FLOW_SDC)
 include tools/tools.mk
 include tools/verif.mk
 
-.PHONY: all ci synth floorplan place cts route eco final gds picture views signoff clock-report ci-flow check-floorplan check-floorplan-bad check-power-sources check-exceptions equiv kit clean FORCE
+.PHONY: all ci synth floorplan place cts route eco final gds picture views signoff clock-report ci-flow check-floorplan check-floorplan-bad check-power-sources check-exceptions check-exceptions-bad equiv kit clean FORCE
 all: views picture
 
 # Stage stamps change date only when the content of the stage's inputs changes,
@@ -255,6 +255,17 @@ check-exceptions: $(FINAL_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP)_slow.spef scripts/ch
 	cat $(foreach mode,$(EXCEPTION_MODES),$(EXCEPTIONS_DIR)/$(mode).tsv) | grep -vc "^mode" \
 	    | xargs printf "EXCEPTIONS all modes: %s excepted endpoints counted once for each command\n"; \
 	exit $$status
+
+# The functional SDC with the aon-to-smp crossings widened back to the whole clock pair and a hold
+# false path into the FIFO head register that also reaches its own clock's paths must fail.
+check-exceptions-bad: $(FINAL_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP)_slow.spef scripts/check_exceptions.tcl $(SDC_FILES) \
+                      tests/cases/exceptions_bad.sdc
+	@mkdir -p $(EXCEPTIONS_DIR)
+	! $(call check_exceptions,func,tests/cases/exceptions_bad.sdc,func_bad)
+	grep -m3 "^FAIL other func exceptions_bad.sdc:.* clk_aon to clk_smp: .*/SCD from scan_lockup" $(EXCEPTIONS_DIR)/func_bad.log
+	grep -m3 "^FAIL same clock func exceptions_bad.sdc:.* clk_bb: u_fifo.read_data_q" $(EXCEPTIONS_DIR)/func_bad.log
+	! grep "^FAIL .* func.sdc:" $(EXCEPTIONS_DIR)/func_bad.log
+	@echo "exception check fails on the widened and the same-clock exceptions, as expected"
 
 # Synthesis, floorplan and placement, failing on an unconstrained endpoint, an SDC name that matches
 # nothing, an illegal macro or an open supply, then the floorplan check and its bad case.

@@ -157,7 +157,12 @@ foreach exception $exceptions {
             break
         }
         set launch {}
-        foreach source $sources { lappend launch {*}[launch_of $source $endpoint] }
+        set same {}
+        foreach source $sources {
+            set clocks [launch_of $source $endpoint]
+            lappend launch {*}$clocks
+            foreach clock $clocks { if {$clock in $capture} { dict set same $clock [instance_name $source] } }
+        }
         set launch [lsort -unique $launch]
         set class [classify $name $sources]
         if {![llength $capture]} { set class OTHER }
@@ -170,9 +175,8 @@ foreach exception $exceptions {
         if {$class eq "OTHER" && [incr others] <= 20} {
             lappend faults "FAIL other $mode $site $command [join $launch ,] to [join $capture ,]: $name from [lindex $source_names 0]"
         }
-        set common [lmap clock $launch { expr {$clock in $capture ? $clock : [continue]} }]
-        if {[llength $common]} {
-            lappend faults "FAIL same clock $mode $site $command [join $common ,]: $name from [lindex $source_names 0]"
+        dict for {clock source} $same {
+            lappend faults "FAIL same clock $mode $site $command $clock: $name from $source"
         }
     }
     if {$others > 20} { lappend faults "FAIL other $mode $site $command: [expr {$others - 20}] more endpoints of class OTHER" }
