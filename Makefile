@@ -203,6 +203,7 @@ signoff: gds views
 	status=0; \
 	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
+	$(MAKE) --no-print-directory check-exceptions check-exceptions-bad || status=1; \
 	$(MAKE) --no-print-directory check-verif || status=1; \
 	exit $$status
 
