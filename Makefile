@@ -354,10 +354,12 @@ clock-report: $(FINAL_DIR)/$(TOP).odb scripts/clock_report.tcl
 
 # SIGN-OFF
 # The project's own checks, with the scan shift on the routed netlist, run after the sign-off command,
-# and any failure fails the target.
+# and any failure fails the target. SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that
+# moves the main figures.
+SIGNOFF_FLAGS ?=
 signoff: gds views
 	status=0; \
-	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/full || status=1; \
+	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory check-views check-views-bad || status=1; \
 	$(MAKE) --no-print-directory check-exceptions check-exceptions-bad || status=1; \

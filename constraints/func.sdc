@@ -67,7 +67,7 @@ set_false_path -hold -from [get_ports rst_n] -to $reset_synchronizers
 
 # CROSSINGS
 # Exceptions between the clocks reach only synchronizer first stages, the FIFO head register and what loads
-# a mailbox word. Scan paths through lockup latches and every other path between the clocks are timed.
+# a mailbox word. Every other path between the clocks is timed, apart from the scan paths below.
 
 # INTO CLK_SMP
 set smp_synchronizers [get_pins {u_smp_gate_sync.stage1_q*/D u_smp_stop_sync.stage1_q*/D
@@ -106,5 +106,14 @@ set_false_path -hold -from [get_clocks {clk_smp clk_bb}] -to $aon_synchronizers
 set responses [get_cells {u_smp_mailbox.response_q* u_bb_mailbox.response_q*}]
 set_max_delay 13.333 -ignore_clock_latency -from $responses -to [get_clocks clk_aon]
 set_false_path -hold -from $responses -to [get_clocks clk_aon]
+
+# SCAN PATHS
+# With scan_en held low no flop takes its scan input, so the lockup latches that hand scan data from
+# one tree to the next reach nothing that is used in this mode. Shift mode times these paths on
+# clk_scan. The latches appear only once the chains are stitched after global placement.
+set lockup_latches [get_cells -quiet {scan_lockup_*}]
+if {[llength $lockup_latches]} {
+    set_false_path -from $lockup_latches
+}
 
 source [file join [file dirname [info script]] async.sdc]

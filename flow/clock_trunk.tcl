@@ -144,7 +144,12 @@ proc buffer_loads {cell iterms location name {kind trunk}} {
     set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell $cell -load_pins [pin_names $iterms] \
         -location $location -buffer_name $name -net_name $name]]
     lappend ::trunk_insts $inst
-    lappend ::${kind}_nets [[[$inst findITerm X] getNet] getName]
+    set net [[[$inst findITerm X] getNet] getName]
+    if {$kind in {leaf level hub}} {
+        dict lappend ::${kind}_nets $::current_domain $net
+    } else {
+        lappend ::${kind}_nets $net
+    }
     return $inst
 }
 
@@ -173,7 +178,7 @@ proc build_levels {inputs extra name levels} {
         set next {}
         set index 0
         foreach group [split_groups $inputs $::tree_fanout $::tree_diameter] {
-            set buffer [buffer_loads $::tree_buffer $group [centre_of $group] ${name}_level[expr {$level + 1}]_$index]
+            set buffer [buffer_loads $::tree_buffer $group [centre_of $group] ${name}_level[expr {$level + 1}]_$index level]
             lappend next [$buffer findITerm A]
             incr index
         }
@@ -183,12 +188,13 @@ proc build_levels {inputs extra name levels} {
 }
 
 # Hubs sit side by side at the root and drive the top level over the long wires.
-proc build_hubs {inputs root_x root_y column name} {
+proc build_hubs {inputs root_x root_y column name {cell ""}} {
+    if {$cell eq ""} { set cell $::hub_buffer }
     set hubs {}
     set index 0
     foreach group [hub_groups $inputs $root_x $root_y $::hub_fanout $::hub_reach] {
         set location [list [expr {$root_x + $column}] [expr {$root_y + 6.0 * $index}]]
-        lappend hubs [[buffer_loads $::hub_buffer $group $location ${name}_hub$index] findITerm A]
+        lappend hubs [[buffer_loads $cell $group $location ${name}_hub$index hub] findITerm A]
         incr index
     }
     return $hubs
@@ -263,7 +269,8 @@ proc pad_branch {name load_pins mux registers target {measure median_arrival}} {
         set_dont_touch $buffer
         set_dont_touch [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
     }
-    puts [format "LATENCY %s %d cells, median arrival %.3f ns, target %.3f ns" $name [llength $added] $arrival $target]
+    puts [format "LATENCY %s %d cells, arrival %.3f ns, target %.3f ns" $name [llength $added] $arrival $target]
+    if {$arrival < $target - $::latency_tolerance} { error "$name stays early after [llength $added] delay cells" }
 }
 
 # HUBS
@@ -299,28 +306,45 @@ proc hub_groups {inputs root_x root_y fanout reach} {
 }
 
 # LEAF BALANCE
-proc balance_leaves {net_names registers window} {
+proc balance_leaves {net_names registers window max_slew} {
     set sizes $::leaf_sizes
+    set block [ord::get_db_block]
+    set below {}
+    foreach name $net_names {
+        dict set below $name [lmap iterm [leaf_pins [$block findNet $name]] { get_pins [pin_names [list $iterm]] }]
+    }
     for {set round 0} {$round < [llength $sizes] - 1} {incr round} {
         estimate_parasitics -placement
         set latest [lindex [arrival_range $registers] 1]
-        set changed 0
+        set changed {}
         foreach name $net_names {
-            set net [get_nets $name]
-            set loads [get_pins -of_objects $net -filter "direction == input"]
-            set arrival [lindex [arrival_range $loads] 1]
+            set arrival [lindex [arrival_range [dict get $below $name]] 1]
             if {$arrival eq "" || $arrival >= $latest - $window} continue
+            set net [get_nets $name]
             set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
             set master [get_property $driver ref_name]
             set index [lsearch $sizes $master]
             if {$index < 0 || $index == [llength $sizes] - 1} continue
             unset_dont_touch $driver
             replace_cell $driver [lindex $sizes [expr {$index + 1}]]
-            set_dont_touch $driver
-            incr changed
+            lappend changed [list $driver $master [get_pins -of_objects $net -filter "direction == input"]]
         }
-        puts [format "BALANCE round %d: %d leaves made smaller, latest %.3f ns" $round $changed $latest]
-        if {$changed == 0} break
+
+        # A smaller buffer that gives its loads too slow an edge goes back to its size.
+        estimate_parasitics -placement
+        set kept 0
+        foreach item $changed {
+            lassign $item driver master loads
+            set slews [lmap pin $loads { get_property $pin slew_max_rise }]
+            if {[tcl::mathfunc::max {*}$slews] > $max_slew} {
+                replace_cell $driver $master
+            } else {
+                incr kept
+            }
+            set_dont_touch $driver
+        }
+        puts [format "BALANCE round %d: %d of %d buffers made smaller, latest %.3f ns" $round $kept [llength $net_names] $latest]
+        if {$kept == 0} break
     }
 }
 
@@ -330,6 +354,7 @@ proc balance_leaves {net_names registers window} {
 # target.
 proc balance_feed {domain registers target} {
     set mux u_${domain}_clock_mux.u_cell
+    set ::root_mux_pins($domain) $mux/A1
     pad_branch scan_$domain [list $mux/A1] $mux $registers [expr {$target - $::feed_trim_range}] latest_arrival
     set feed [lindex [get_cells scan_feed_${domain}*] 0]
     set sizes $::feed_sizes
@@ -342,7 +367,8 @@ proc balance_feed {domain registers target} {
         replace_cell $feed [lindex $sizes [incr index]]
         estimate_parasitics -placement
         set trimmed [latest_arrival $registers]
-        if {$trimmed > $target + $::latency_tolerance} {
+        set slew [get_property [get_pins $::root_mux_pins($domain)] slew_max_rise]
+        if {$trimmed > $target + $::latency_tolerance || $slew > $::feed_max_slew} {
             replace_cell $feed $master
             break
         }

@@ -57,17 +57,20 @@ set root_sink_buffer sky130_fd_sc_hd__clkbuf_16
 set hub_buffer sky130_fd_sc_hd__clkbuf_16
 set tree_buffer sky130_fd_sc_hd__clkbuf_16
 set leaf_buffer sky130_fd_sc_hd__clkbuf_16
-set leaf_sinks 24                  ;# registers on one leaf buffer
+set leaf_sinks 20                  ;# registers on one leaf buffer
+set leaf_max_slew 0.2              ;# ns at ss on placement estimates, for 150 ps at the typical corner
+set level_max_slew 0.4             ;# ns at ss at the leaf buffer inputs
 set leaf_diameter 100.0             ;# um, half-perimeter of a leaf group
 set tree_fanout 8                  ;# inputs on one buffer above the leaves
 set tree_diameter 500.0            ;# um, half-perimeter of a group above the leaves
 set gate_hubs 4                    ;# hubs that a root gate drives without a root buffer
 set root_fanout 12                 ;# hubs on one root buffer
 set leaf_balance_window 0.25       ;# ns below the latest register that a leaf may arrive
-set leaf_sizes {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8}
+set leaf_sizes {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4}
 set hub_fanout 4                   ;# taps on one hub
 set hub_reach 900.0                ;# um of wire from one hub to its taps, summed
 set large_gate_fanout 100          ;# a gate with more registers gets a subtree of its own
+set large_gate_hub_buffer sky130_fd_sc_hd__clkbuf_16
 
 # CLOCK TREE
 set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
@@ -78,6 +81,8 @@ set cts_max_skew 0.3
 set cts_max_sink_slew 0.22         ;# ns at ss, for 150 ps at the typical corner
 set latency_tolerance 0.05
 set feed_trim_range 0.4            ;# ns that sizing the feed buffer can add
+set feed_tolerance 0.1             ;# ns that a feed may pass the reference tree, for a narrower window
+set feed_max_slew 0.6              ;# ns at ss at the mux input, with the extracted wires
 set feed_sizes {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2}
 set latency_delay_cell sky130_fd_sc_hd__clkdlybuf4s50_2
 set latency_trim_cell sky130_fd_sc_hd__clkbuf_4

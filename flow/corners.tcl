@@ -24,3 +24,13 @@ set ::env(MIN_CLK_ROUTING_LAYER) [lindex [split $clock_layers -] 0]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $::env(DONT_USE_CELLS)
+
+# MODE CHANGE
+# read_sdc adds to the constraints in force, so the functional mode's exceptions are dropped before the
+# shift constraints are read. Shift mode times all of these paths on clk_scan.
+proc drop_func_exceptions {} {
+    set sources [concat [get_ports {rst_n mains_zc}] [get_cells -quiet {scan_lockup_* u_smp_mailbox.request_q*
+        u_bb_mailbox.request_q* u_smp_mailbox.response_q* u_bb_mailbox.response_q* u_fifo.storage_q*}]]
+    unset_path_exceptions -from $sources
+    unset_path_exceptions -hold -from $sources
+}

@@ -6,6 +6,8 @@ source flow/clock_trunk.tcl
 set trunk_insts {}
 set trunk_nets {}
 set leaf_nets {}
+set level_nets {}
+set hub_nets {}
 set root_nets {}
 set root_sinks {}
 set tree_nets {}
@@ -34,6 +36,7 @@ set regions [dict create smp $core_box aon $core_box \
     bb [list [to_um [$core xMin]] [expr {$channel_top - 25.0}] [to_um [$core xMax]] [expr {$channel_bottom + 25.0}]]]
 
 foreach domain {smp bb aon} {
+    set current_domain $domain
     set mux [$block findInst u_${domain}_clock_mux.u_cell]
     set mux_net [[$mux findITerm X] getNet]
     set sinks [leaf_pins $mux_net]
@@ -98,12 +101,17 @@ foreach domain {smp bb aon} {
     }
 
     # Leaves and the level above them, which the hubs drive. SRAM gates stand in for leaf buffers
-    # and tap-bank gates, each with one leaf buffer below it, for the level above.
+    # and tap-bank gates, each with its own leaf buffers below it, for the level above.
     set top [build_levels [leaf_level $registers $domain] [dict create 0 $sram_gates] $domain 1]
     foreach iterm $bank_gates {
         set inst [$iterm getInst]
         set gated [lmap pin [[[$inst findITerm GCLK] getNet] getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }]
-        buffer_loads $leaf_buffer $gated [centre_of $gated] ${domain}_bank_leaf leaf
+        lassign [centre_of $gated] gate_x gate_y
+        $inst setLocation [um $gate_x] [um $gate_y]
+        $inst setPlacementStatus PLACED
+        foreach group [split_groups $gated $leaf_sinks $leaf_diameter] {
+            buffer_loads $leaf_buffer $group [centre_of $group] ${domain}_bank_leaf leaf
+        }
         lappend top $iterm
     }
     set hubs [build_hubs $top $root_x $root_y 12.0 $domain]
@@ -118,7 +126,8 @@ foreach domain {smp bb aon} {
         $inst setLocation [um [expr {$root_x + 12.0}]] [um [expr {$root_y - 12.0}]]
         $inst setPlacementStatus PLACED
         lappend trunk_insts $inst
-        build_hubs $top $root_x [expr {$root_y - 24.0}] 24.0 $name
+        lappend trunk_nets [$gated_net getName]
+        build_hubs $top $root_x [expr {$root_y - 24.0}] 24.0 $name $large_gate_hub_buffer
         incr taps [llength $top]
     }
 
@@ -151,6 +160,9 @@ foreach inst $trunk_insts {
     set_dont_touch [$inst getName]
 }
 
+dict for {domain names} $level_nets { lappend trunk_nets {*}$names }
+dict for {domain names} $hub_nets { lappend trunk_nets {*}$names }
+
 # Trunk wires run on met3 and met4 at twice the spacing. Twice the width as well added capacitance
 # that the drivers pay for, so the width stays single (doc/floorplan.rst, Clocking).
 create_ndr -name clock_trunk -spacing *2
@@ -176,12 +188,16 @@ foreach domain {smp bb aon} {
     puts [format "TREE clk_%s %d sinks, latency %.3f to %.3f ns" $domain [llength $registers] $low $high]
 }
 
-# LEAF BALANCE
-# Leaves whose registers see the clock early are made smaller, one size a round, until they come
-# within the balance window of the latest register of their domain.
+# BALANCE
+# Hubs, then first level buffers, then leaves, whose registers all see the clock early are made
+# smaller, one size a round, until they come within the balance window of the latest register of
+# their domain.
 foreach domain {smp bb} {
-    set leaves [lmap name $leaf_nets { expr {[string match ${domain}_* $name] || ($domain eq "smp" && [string match u_history_gate_* $name]) ? $name : [continue]} }]
-    balance_leaves $leaves [dict get $domain_registers $domain] $leaf_balance_window
+    set leaves [dict get $leaf_nets $domain]
+    if {[llength $leaves] == 0} { error "no leaf buffers recorded for $domain" }
+    balance_leaves [dict get $hub_nets $domain] [dict get $domain_registers $domain] $leaf_balance_window $level_max_slew
+    balance_leaves [dict get $level_nets $domain] [dict get $domain_registers $domain] $leaf_balance_window $level_max_slew
+    balance_leaves $leaves [dict get $domain_registers $domain] $leaf_balance_window $leaf_max_slew
 }
 
 # ROOT SINKS
@@ -209,6 +225,7 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
 # SHIFT-MODE BALANCE
 # The trees differ in latency, and in shift mode one clock times the paths between them, so the
 # clk_scan feeds are balanced until every tree's latest register sees clk_scan with the latest tree.
+drop_func_exceptions
 read_sdc constraints/shift.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -13,6 +13,7 @@ proc read_parasitics {} {
 
 proc load_mode {sdc} {
     if {[llength [get_clocks -quiet clk_scan]]} { delete_clock [get_clocks clk_scan] }
+    if {[string match *shift* $sdc]} { drop_func_exceptions }
     read_sdc $sdc
     set_propagated_clock [all_clocks]
 }
@@ -79,39 +80,52 @@ proc eco_round {round} {
 
 # SHIFT FEEDS
 # The clk_scan feeds were balanced on placement estimates. On extracted wires each feed buffer is
-# sized again: the target is the latest register of the slowest tree with its feed at full size,
-# and every feed takes the size that brings its tree's latest register closest to it from below.
-proc feed_latest {domain size} {
+# sized again. The reference is the tree whose latest register is latest with its feed at full size,
+# and every other feed takes the size that gives the narrowest window of arrivals together with the
+# reference, without passing the reference's latest register by more than the feed tolerance.
+proc feed_window {domain size} {
     set feed [lindex [get_cells scan_feed_${domain}*] 0]
     replace_cell $feed $size
-    lindex [known_arrivals [dict get $::feed_registers $domain]] end
+    set arrivals [known_arrivals [dict get $::feed_registers $domain]]
+    set slew [get_property [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $feed -filter "direction == output"]] \
+        -filter "direction == input"] slew_max_rise]
+    list [lindex $arrivals 0] [lindex $arrivals end] $slew
 }
 
 proc balance_feeds {} {
     load_mode constraints/shift.sdc
     set ::feed_registers {}
-    set changed 0
     set before {}
-    set target 0.0
+    set full {}
     foreach domain {smp bb aon} {
         set feed [lindex [get_cells scan_feed_${domain}*] 0]
         dict set before $domain [get_property $feed ref_name]
         unset_dont_touch $feed
-        set registers [lmap pin [tree_registers $domain] { get_pins $pin }]
-        dict set ::feed_registers $domain $registers
-        set target [expr {max($target, [feed_latest $domain [lindex $::feed_sizes 0]])}]
+        dict set ::feed_registers $domain [lmap pin [tree_registers $domain] { get_pins $pin }]
+        dict set full $domain [feed_window $domain [lindex $::feed_sizes 0]]
     }
+    set reference [lindex [lsort -real -decreasing -index 1 [lmap domain {smp bb aon} { list $domain [lindex [dict get $full $domain] 1] }]] 0 0]
+    lassign [dict get $full $reference] low high
+    set changed 0
     foreach domain {smp bb aon} {
         set feed [lindex [get_cells scan_feed_${domain}*] 0]
         set best [lindex $::feed_sizes 0]
-        foreach size $::feed_sizes {
-            if {[feed_latest $domain $size] <= $target + $::latency_tolerance} { set best $size }
+        set best_width 1e9
+        if {$domain ne $reference} {
+            foreach size $::feed_sizes {
+                lassign [feed_window $domain $size] first last slew
+                set width [expr {max($high, $last) - min($low, $first)}]
+                if {$slew <= $::feed_max_slew && $last <= $high + $::feed_tolerance && $width < $best_width - 0.001} {
+                    set best $size
+                    set best_width $width
+                }
+            }
         }
-        replace_cell $feed $best
+        lassign [feed_window $domain $best] first last slew
         if {$best ne [dict get $before $domain]} { incr changed }
         set_dont_touch $feed
-        puts [format "FEED %s %s, latest %.3f ns, target %.3f ns" $domain $best \
-            [lindex [known_arrivals [dict get $::feed_registers $domain]] end] $target]
+        puts [format "FEED %s %s, arrivals %.3f to %.3f ns, edge at the mux %.3f ns, reference %s %.3f to %.3f ns" \
+            $domain $best $first $last $slew $reference $low $high]
     }
     return $changed
 }
@@ -132,6 +146,7 @@ if {[balance_feeds]} {
     set_placement_padding -masters $padded_cells -left 1 -right 1
     detailed_placement
     global_connect
+    check_placement -verbose
     global_route -end_incremental -congestion_report_file $out/congestion_feeds.rpt
     detailed_route -output_drc $out/route_drc_feeds.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
 } else {

@@ -48,6 +48,7 @@ proc classify {endpoint sources} {
     if {[string match {*_sync.stages_q*/RESET_B} $endpoint]} { return synchronizer }
     set names [lmap source $sources { instance_name $source }]
     if {![llength $names]} { return OTHER }
+    if {[string match {*/SCD} $endpoint] && [llength [lsearch -all -inline -not $names {scan_lockup_*}]] == 0} { return scan }
     if {[string match {u_fifo.read_data_q*/D} $endpoint]
         && [llength [lsearch -all -inline -not $names {u_fifo.storage_q*}]] == 0} { return fifo }
     if {![regexp {/(SCD|SCE|RESET_B|SET_B)$} $endpoint]
