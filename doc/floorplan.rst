@@ -30,7 +30,8 @@ At 48% this gives a core of 5.72 mm2. With the rows and sites rounded the core i
 2020.96 um (47.98%, aspect 1.400), and the die adds 10.12 um on the west and east and 10.88 um at the
 north and south, 2849.24 um by 2042.72 um. These are the figures of the frozen RTL (commit f4f9dad).
 ``core_size`` in ``flow/config.tcl`` now holds this outline fixed; a placement made with it equals the one
-made by sizing the core from the netlist. After the clock tree and repair the utilization is 49.1%.
+made by sizing the core from the netlist. The clock tree and repair add about one point of utilization
+(the figure of each run is in ``runs/``).
 
 Clearances
 ----------
@@ -51,8 +52,8 @@ Macro arrangement
 -----------------
 
 The plan puts T at the north-west corner in the same row as W0 to W2. That row needs
-479.78 + 3 x 683.10 + 2 x 60 + 3 x 60 = 2829.08 um, and the core is 2810.60 um wide, so it does not fit by
-18.5 um. Rotating T saves 82 um, but its met4 supply pins then run east to west, parallel to the met5 straps,
+479.78 + 3 x 683.10 + 2 x 60 + 3 x 60 = 2829.08 um. The first core was 2810.60 um wide, so it did not
+fit by 18.5 um, and the frozen core of 2829.00 um still misses by 0.08 um. Rotating T saves 82 um, but its met4 supply pins then run east to west, parallel to the met5 straps,
 and the grid cannot reach them. We therefore keep T in R0 and move it out of the top row, to the west side
 below the weight rows, where its port 0 controls still face west towards the AFE pins and the smp logic.
 
@@ -68,7 +69,7 @@ X0, X1     R0           100 um below the lower weight row, centred at 62% of the
 The two weight rows face each other, with the port 0 pins of both rows on the channel between them. The
 channel is 140 um (51 rows) and holds the access registers and read multiplexers of the six weight SRAMs.
 The weight rows take 2169.3 um of the width against the east clearance, which leaves a west column of
-580 um beside them. T sits in its lower part, and the strip under X0 and X1 is about 430 um high. In the
+about 600 um beside them. T sits in its lower part, and the strip under X0 and X1 is about 430 um high. In the
 first placement the smp logic gathers east and south of T, between T and X0, and the west column above T
 stays nearly empty. The bb logic lies along the south side of the lower weight row and east of X1.
 
@@ -80,11 +81,12 @@ Pins are on met3 on the west and east edges and on met2 on the south edge, with 
 ==========================================================  ======  ================================
 Ports                                                       Edge    Span
 ==========================================================  ======  ================================
-``afe_*``, ``clk_smp``                                      west    30% to 75% of the height
-``bb_*``, ``clk_bb``                                        east    10% of the height up to 40 um
+``afe_*``                                                   west    30% to 75% of the height
+``bb_*``                                                    east    10% of the height up to 40 um
                                                                     below the lower weight row
 ``reg_*``, ``pwr_*``, ``scan_*``, ``test_mode``,            south   25% to 75% of the width
-``clk_aon``, ``clk_scan``, ``rst_n``, ``mains_zc``
+``clk_aon``, ``rst_n``, ``mains_zc``
+``clk_smp``, ``clk_bb``, ``clk_scan``                        own     placed one by one (Clocking)
 ==========================================================  ======  ================================
 
 Power grid
@@ -102,7 +104,7 @@ Scan
 
 After the floorplan every flop except those of the reset synchronizers becomes its scan twin, with its scan
 enable on ``scan_en``. After global placement the flops are stitched by location into eight chains of equal
-length (632 flops each at present). The flops of each root clock tree are ordered along rows of 50 um, and a
+length (706 or 707 flops each at present). The flops of each root clock tree are ordered along rows of 50 um, and a
 ``sky130_fd_sc_hd__dlxtn_1`` lockup latch is inserted where a chain passes from one tree to another. Every
 chain starts and ends on a clk_aon flop, so that the scan ports keep one clock in functional mode. No chain
 ends on the first stage of a synchronizer, and no lockup latch is fed from one.
@@ -129,7 +131,10 @@ Two rules follow. A stage costs at least 0.26 ns whatever it drives, so the numb
 latency. A gate is three times as slow per pF as a buffer, so a gate must drive only cells beside it.
 
 The previous trees were 8 or 9 stages deep at about 0.45 ns each (runs/r11_insertion_delay.rst). The
-target here is 7 stages from pin to register, each with at most 0.3 pF, which gives 2.6 ns to 3.1 ns.
+target here is 7 stages from pin to register and 3.0 ns in all, about 0.43 ns a stage. A buffer stage may
+then drive about 0.15 pF (some 750 um of wire with its loads), and a gate about 0.04 pF. The stages that
+cross the block (pin trunk, hubs, clk_scan feeds) drive more than that and take about 0.5 ns each, so the
+short stages at the root and the leaves must stay under it.
 
 Pins and roots
 ~~~~~~~~~~~~~~
@@ -140,23 +145,28 @@ found again after placement from the sinks themselves: ``minimax_point`` takes t
 every SRAM and its halo) whose longest Manhattan way to any register or SRAM clock pin is shortest.
 
 =========  ==========================  =========================  ==========================  ==========
-Clock      Pin                         Root (R13)                 Farthest sink from root     Sinks
+Clock      Pin                         Root (R13)                 Farthest sink from root     Clock pins
 =========  ==========================  =========================  ==========================  ==========
-clk_smp    west edge, y = 501.4 um     860, 501 um                791 um                      4,316
-clk_bb     east edge, y = 1479.6 um    1700, 1433 um              1,377 um                    1,040
-clk_aon    south edge, x = 1239.5 um   1240, 971 um               565 um                      339
-clk_scan   south edge, x = 1764.3 um   feeds to the three muxes   1,500 um (to the bb mux)    all
+clk_smp    west edge, y = 501.4 um     890, 551 um                820 um                      4,316
+clk_bb     east edge, y = 1479.6 um    1630, 1433 um              1,305 um                    1,040
+clk_aon    south edge, x = 1239.5 um   1190, 741 um               315 um                      339
+clk_scan   south edge, x = 1764.3 um   feeds to the three muxes   2,100 um (to the bb mux)    all
 =========  ==========================  =========================  ==========================  ==========
 
 - clk_smp sits at the middle of the region under the weight rows and west of the transmit SRAMs, just
-  below T. Its trunk to the root is 839 um.
+  below T. Its trunk to the root is 914 um.
 - The bb sinks are the weight SRAMs, whose clock pins face the weight channel, the access registers in
   the channel and the tone logic between the lower weight row and the transmit SRAMs. Their centre lies
   inside W4, so the bb root is held to the channel, the only free way between the weight SRAMs, and
-  clk_bb enters at the channel's mouth on the east edge (1,189 um of trunk).
+  clk_bb enters at the channel's mouth on the east edge (1,257 um of trunk).
+- clk_aon is placed with the other south pins, in their ordered group. It lands 49 um from the x of
+  its root.
 - clk_scan must reach all three muxes. The point of the south edge whose longest way to the estimated
-  smp and bb roots is shortest lies under X0, so the pin moves to the gap between X0 and X1, which gives
-  the feed to the bb mux a straight way north.
+  smp and bb roots is shortest lies under X0, so the pin moves to the gap between X0 and X1. The feed to
+  the bb mux then runs north through that gap, east to the gap between W4 and W5 and back west along the
+  channel, about 2,100 um in all.
+- The clock pin counts include the SRAM clock pins and the lockup latches, which the clock report leaves
+  out of its register counts.
 - The roots (mux, gate, root buffers, hubs) are fixed after legalization and held with ``dont_touch``,
   so that repair and later steps cannot move or resize them.
 
@@ -168,21 +178,23 @@ The stages from pin to register are the same in both gated trees:
 ===  =====================  ======================  ================================================
 #    Stage                  Cell                    Loads and wire
 ===  =====================  ======================  ================================================
-1    pin buffer             ``clkbuf_16``           trunk to the root mux: 839 um (smp), 1,189 um (bb)
+1    pin buffer             ``clkbuf_16``           trunk to the root mux: 914 um (smp), 1,257 um (bb)
 2    root mux               ``mux2_8``              root gate and the root-sink hub, beside it
 3    root gate              ``sdlclkp_4``           root buffers (and the history gate), beside it
 4    root buffer            ``clkbuf_16``           at most 12 hubs, beside it
 5    hub                    ``clkbuf_16``           at most 4 taps and 900 um of wire in total
 6    tap (first level)      ``clkbuf_16``           at most 8 leaves within 500 um (half perimeter)
-7    leaf                   ``clkbuf_16``/``_8``    at most 24 registers within 100 um
+7    leaf                   ``clkbuf_16`` to ``_4``  at most 20 registers within 100 um
 ===  =====================  ======================  ================================================
 
 The taps and leaves come from recursive halving of the register positions along the longer side, with
-the cut where two means settle, so that no group straddles a row of SRAMs. Each buffer sits at the centre
+the cut where two means settle. The cut then falls in the widest gap between clusters of registers,
+which is usually a row of SRAMs. Each buffer sits at the centre
 of its group. The gates take the place of a stage, so that none adds a level:
 
-- A tap-bank gate (30 of them, 32 or 33 registers each) takes the place of a tap. A hub drives it, and it
-  drives one leaf buffer for its registers, since the gate alone would give a 0.6 ns edge at ss.
+- A tap-bank gate (30 of them, 32 or 33 registers each) takes the place of a tap. A hub drives it. It is
+  placed at the centre of its registers and drives two leaf buffers, since the gate alone would give a
+  0.6 ns edge at ss.
 - The FIR history gate (600 registers) takes the place of a root buffer. It sits beside the root gate and
   drives hubs of its own, with taps and leaves below them as above.
 - An SRAM gate takes the place of a leaf buffer. It is placed at its macro's clock pin and driven by a tap.
@@ -190,15 +202,19 @@ of its group. The gates take the place of a stage, so that none adds a level:
   buffers and a hub of their own on the mux output, padded with delay cells at the hub to the median
   latency of their tree.
 
-Trunk nets (pin, mux, gate, root buffer, hub and tap outputs, and the clk_scan feeds) route on met3 and
-met4 with twice the spacing. Twice the width as well was tried in R13: the extra capacitance raised the
-bb latency from 2.907 ns to 3.115 ns and clk_scan in shift mode from 3.387 ns to 3.525 ns, so the width
-stays single. The tree builder was also tried below 4 to 16 taps (R13, first attempt). It built 3 to 5
-levels below each tap and left clk_smp at 3.94 ns and clk_bb at 4.21 ns on placement estimates, so it
-builds only the aon tree, whose 339 sinks need no gates.
+Trunk nets (pin, mux, gate, history gate, root buffer, hub and tap outputs, and the clk_scan feeds) get
+a rule of twice the spacing, are held to met3 and met4, and are held against repair with ``dont_touch``.
+Twice the width as well was tried while R13 was prepared (runs/r13_clock_distribution.rst): the extra
+capacitance raised the bb latency from 2.907 ns to 3.115 ns, and clk_scan in shift mode, before the feeds
+were sized on extracted wires, from 3.387 ns to 3.525 ns, so the width stays single. The tree builder was
+also tried below 4 to 16 taps. It built 3 to 5 levels below each tap and left clk_smp at 3.94 ns and
+clk_bb at 4.21 ns on placement estimates, so it builds only the aon tree, whose 339 sinks need no gates.
 
-After the build, leaves whose registers see the clock more than 0.25 ns before the latest register of
-their tree are made one size smaller (``clkbuf_8``).
+After the build the tree is balanced from the top down. Hubs, then first-level buffers, then leaves
+whose registers all see the clock more than 0.25 ns before the latest register of their tree are made
+one size smaller (down to ``clkbuf_8`` for hubs and ``clkbuf_4`` below them), one size a round. A size
+that gives a leaf buffer's input an edge over 0.4 ns, or a register clock pin an edge over 0.2 ns at ss
+on placement estimates (150 ps at the typical corner, the sign-off's limit), is taken back.
 
 The clk_aon tree is not padded in functional mode: the three functional clocks are asynchronous, and
 only shift mode times paths between the trees.
@@ -208,11 +224,15 @@ Scan clock feeds
 
 In shift mode ``clk_scan`` drives three feed buffers (``clkbuf_16``) beside its pin, one for each root
 mux, so that its insertion delay is the feed plus the common tree below the mux. The feeds are about
-1,500 um (bb and aon) and 1,410 um (smp) long. Paths between the trees are timed in shift mode, so the
-feeds are balanced: on placement estimates, delay cells go in front of a mux whose tree's latest register
-is more than 0.4 ns early, and in the ECO stage, on extracted wires, each feed buffer is sized again
-(``clkbuf_16`` down to ``clkbuf_2``) so that the latest register of every tree comes within 0.05 ns
-under that of the slowest tree with a full-size feed.
+2,100 um (bb), 1,500 um (aon) and 1,410 um (smp) long. Paths between the trees are timed in shift mode, so the
+feeds are balanced in two steps:
+
+- on placement estimates, delay cells go in front of a mux whose tree's latest register is more than
+  0.45 ns before the latest tree's, and the feed buffer is then made smaller while that stays under it;
+- in the ECO stage, on extracted wires, the tree whose latest register is latest with a full-size feed is
+  the reference. Every other feed buffer takes the size (``clkbuf_16`` down to ``clkbuf_2``) that gives
+  the narrowest window of arrivals together with the reference, without passing the reference's latest
+  register by more than 0.1 ns and with an edge of at most 0.6 ns at the mux.
 
 SRAM clock gates
 ~~~~~~~~~~~~~~~~
@@ -237,24 +257,30 @@ Results
 ``scripts/clock_report.tcl`` measures skew and insertion delay over all registers and SRAM clock pins
 that a clock reaches, at ss and ff on the extracted parasitics of the final layout, without the OCV
 derates, and fails where one is over 0.6 ns of skew or 3.5 ns of insertion delay (``make clock-report``).
-The figures of each run are in ``runs/``. The latest path of each tree at ss in R13:
+The figures of each run are in ``runs/``. The latest path of each kind at ss in R13:
 
 ==============================  ====================================================  =========
 Sink                            Stages (output arrival in ns)                         Latency
 ==============================  ====================================================  =========
-FIR history register            pin 0.41, mux 0.79, gate 1.25, history gate 1.80,     3.07 ns
-                                hub 2.30, tap 2.74, leaf 3.07
-tap-bank register               pin 0.41, mux 0.79, gate 1.25, root buffer 1.64,      2.98 ns
-                                hub 2.07, bank gate 2.54, leaf 2.96
-other smp register              pin 0.41, mux 0.79, gate 1.25, root buffer 1.64,      2.87 ns
-                                hub 2.05, tap 2.50, leaf 2.87
-bb register                     pin 0.45, mux 0.86, gate 1.17, root buffer 1.51,      2.90 ns
-                                hub 2.04, tap 2.55, leaf 2.89
+FIR history register            pin 0.41, mux 0.80, gate 1.27, history gate 1.92,     3.25 ns
+                                hub 2.48, tap 2.93, leaf 3.25
+tap-bank register               pin 0.41, mux 0.80, gate 1.27, root buffer 1.67,      3.24 ns
+                                hub 2.11, bank gate 2.79, leaf 3.24
+other smp register              pin 0.41, mux 0.80, gate 1.27, root buffer 1.67,      3.20 ns
+                                hub 2.14, tap 2.75, leaf 3.20
+bb register                     pin 0.46, mux 0.88, gate 1.21, root buffer 1.55,      2.87 ns
+                                hub 2.02, tap 2.51, leaf 2.87
+T clock pin                     pin 0.41, mux 0.80, gate 1.27, root buffer 1.64,      2.69 ns
+                                hub 2.05, tap 2.38, T gate 2.69
+W0 clock pin                    pin 0.46, mux 0.88, gate 1.21, root buffer 1.55,      2.71 ns
+                                hub 2.01, tap 2.39, W0 gate 2.71
 ==============================  ====================================================  =========
 
-The history path is the latest, because the history gate is a slower driver than a root buffer. In shift
-mode the latest registers see clk_scan 0.16 ns (smp), 0.42 ns (bb) and 0.64 ns (aon, padded to balance)
-later than their own clocks in functional mode.
+The history and tap-bank paths are the latest, because the history gate and the tap-bank gates are
+slower drivers than the buffers whose place they take. The SRAM clock pins come about 0.5 ns before the
+registers of their tree. In shift mode the latest registers see clk_scan 0.22 ns (smp) and 0.34 ns (bb)
+later than their own clocks in functional mode, and the aon registers 1.35 ns later, since its feed is
+padded to the other trees.
 
 Checks
 ------
