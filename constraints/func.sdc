@@ -109,11 +109,13 @@ set_false_path -hold -from $responses -to [get_clocks clk_aon]
 
 # SCAN PATHS
 # With scan_en held low no flop takes its scan input, so the lockup latches that hand scan data from
-# one tree to the next reach nothing that is used in this mode. Shift mode times these paths on
-# clk_scan. The latches appear only once the chains are stitched after global placement.
+# one tree to the next reach nothing that is used in this mode. Their paths are bounded like the
+# other crossings, and shift mode times them on clk_scan. The latches appear only once the chains are
+# stitched after global placement.
 set lockup_latches [get_cells -quiet {scan_lockup_*}]
 if {[llength $lockup_latches]} {
-    set_false_path -from $lockup_latches
+    set_max_delay 13.333 -ignore_clock_latency -from $lockup_latches
+    set_false_path -hold -from $lockup_latches
 }
 
 source [file join [file dirname [info script]] async.sdc]
