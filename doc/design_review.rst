@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work against the requirements alone,
 by working concrete cases through it. A second pass on the plan added C1
-to C4. Each row gives the failing case, its severity, the fix that the
+to C6. Each row gives the failing case, its severity, the fix that the
 specification now carries, and the testbench run or check that covers it.
 Bench runs are named by their ``+test`` plusarg.
 
@@ -171,3 +171,90 @@ Bench runs are named by their ``+test`` plusarg.
        terms removed in a scratch copy of the RTL.
      - short_symbols (symbols of 1 to 8 bins, each followed at full rate by
        411 bins; outputs bit-exact and weights read back)
+
+Clock distribution
+------------------
+
+The scripted clock distribution (doc/floorplan.rst, Clocking, and the clock
+scripts in ``flow/``) was reviewed before its first whole sign-off run by a
+reviewer who had no part in it, against the requirements, the plan and the
+measured tree figures. The root gate's enable behind the padded synchronizer
+hub, the stage count of every path kind, and the reach of clk_scan to every
+register were worked through and found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - The clk_scan feed to the bb mux was taken as 1,500 um straight
+       north, but W4 lies across it. The way round through the W4/W5 gap
+       is about 2,100 um, which makes bb the latest tree in shift mode.
+     - serious
+     - Feed lengths are measured around the macros in the document. The
+       feeds are sized on extracted wires, where the detour is seen.
+     - ``make clock-report`` (shift, ss and ff)
+   * - K2
+     - The shift balance lined up the latest registers only. With the smp
+       tree 0.47 ns wide, smp 0.13 ns early against bb breaks the 0.6 ns
+       skew, and one size step of the feed moved it by more.
+     - serious
+     - The ECO stage picks each feed size for the narrowest window of
+       arrivals together with the slowest tree, within 0.1 ns of its
+       latest register. The tree is balanced top-down, which narrowed the
+       smp window.
+     - ``make clock-report`` (shift skew)
+   * - K3
+     - The scripted clock cells are all held against repair, and nothing
+       checked their edges. A small feed buffer on 1,490 um missed the
+       slew target (RSZ-9430), and the ECO could pick clkbuf_2 on it.
+     - serious
+     - Feed sizes and balance sizes are taken back where the edge at the
+       mux passes 0.6 ns, at a buffer input 0.4 ns, or at a register clock
+       pin 0.2 ns at ss on estimates.
+     - sign-off electrical and clocks (clock pin slew at tt)
+   * - K4
+     - The delay model's budget of 0.3 pF a stage did not add up to the
+       stated 2.6 ns to 3.1 ns.
+     - minor
+     - The document gives 0.43 ns a stage (about 0.15 pF for a buffer,
+       0.04 pF for a gate) and names the stages that exceed it.
+     - doc/floorplan.rst, Clocking
+   * - K5
+     - Tap-bank leaves drove 33 registers against the stated 24, and the
+       tap-bank gates were left where the placer put them.
+     - minor
+     - Each tap-bank gate sits at the centre of its registers and drives
+       leaves of at most 20 registers.
+     - ``make clock-report``, sign-off clocks
+   * - K6
+     - The history gate's output net was not a trunk net, so repair could
+       buffer it and add a level to the latest path.
+     - minor
+     - It is held and gets the trunk rule.
+     - ``make clock-report``
+   * - K7
+     - Leaf balance picked the history leaves by a name pattern and would
+       miss them silently after a rename.
+     - minor
+     - Leaf, level and hub nets are recorded by domain when they are
+       made, and an empty list stops the stage.
+     - the clock tree stage
+   * - K8
+     - A padding loop that stopped at its cap reported nothing, and the
+       feed branch of the ECO ran no placement check.
+     - minor
+     - The stage fails when a branch stays early, and the feed branch
+       runs check_placement.
+     - the clock tree and ECO stages
+   * - K9
+     - Figures in doc/floorplan.rst disagreed: core width, chain length,
+       utilization after the tree, pin spans of the clock pins.
+     - minor
+     - Corrected, and the clock pins are listed as placed one by one.
+     - doc/floorplan.rst
