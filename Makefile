@@ -423,7 +423,7 @@ check-exceptions-bad: $(FINAL_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP)_slow.spef script
                       tests/cases/exceptions_bad.sdc
 	@mkdir -p $(EXCEPTIONS_DIR)
 	! $(call check_exceptions,func,tests/cases/exceptions_bad.sdc,func_bad)
-	grep -m3 "^FAIL other func exceptions_bad.sdc:.* clk_aon to clk_smp: .*/SCD from scan_lockup" $(EXCEPTIONS_DIR)/func_bad.log
+	grep -m3 "^FAIL other func exceptions_bad.sdc:.* from afe_adc_word" $(EXCEPTIONS_DIR)/func_bad.log
 	grep -m3 "^FAIL same clock func exceptions_bad.sdc:.* clk_bb: u_fifo.read_data_q" $(EXCEPTIONS_DIR)/func_bad.log
 	! grep "^FAIL .* func.sdc:" $(EXCEPTIONS_DIR)/func_bad.log
 	@echo "exception check fails on the widened and the same-clock exceptions, as expected"

@@ -48,6 +48,8 @@ proc classify {endpoint sources} {
     if {[string match {*_sync.stages_q*/RESET_B} $endpoint]} { return synchronizer }
     set names [lmap source $sources { instance_name $source }]
     if {![llength $names]} { return OTHER }
+    # An antenna diode on an excepted net has no timing check of its own.
+    if {[string match {*/DIODE} $endpoint]} { return diode }
     if {[string match {*/SCD} $endpoint] && [llength [lsearch -all -inline -not $names {scan_lockup_*}]] == 0} { return scan }
     if {[string match {u_fifo.read_data_q*/D} $endpoint]
         && [llength [lsearch -all -inline -not $names {u_fifo.storage_q*}]] == 0} { return fifo }
@@ -166,7 +168,7 @@ foreach exception $exceptions {
         }
         set launch [lsort -unique $launch]
         set class [classify $name $sources]
-        if {![llength $capture]} { set class OTHER }
+        if {![llength $capture] && $class ne "diode"} { set class OTHER }
         set source_names [lsort -unique [lmap source $sources { instance_name $source }]]
         puts $report [join [list $mode $command $site [join $launch ,] [join $capture ,] $class $name \
             [join [lrange $source_names 0 3] " "]] \t]
