@@ -80,6 +80,11 @@ def main():
             problems.append(f"{port} belongs to no port group")
             continue
         same_clock = left["clock"] == right["clock"] or left["kind"] == "max_delay"
+        # The asynchronous inputs are bounded only to their synchronizers' first stages, which a view
+        # cannot show, so a bound in flat timing with none in the view is reported and not judged.
+        if group == "async in" and left["kind"] == "max_delay" and right["kind"] == "none":
+            notes.append(f"{port} {check}: flat bounds it at {left['value']:.4f} ns, the view carries no arc")
+            continue
         if left["kind"] != right["kind"] or not same_clock:
             failures.append(f"{port} {check}: flat has {left['kind']} on {left['clock']}, "
                             f"the view {right['kind']} on {right['clock']}")
