@@ -52,6 +52,7 @@
   "bench": {
     "top": "fordyce_ec_tb",
     "files": [
+      "tb/models/sram_activity_pkg.sv",
       "tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v",
       "tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.v",
       "tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v",

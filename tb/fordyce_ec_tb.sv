@@ -2592,6 +2592,9 @@ module fordyce_ec_tb;
 
     final_delivery_check();
     if (bb_model.unknown_reads > 0) fail($sformatf("bench: %0d weights used before they were known", bb_model.unknown_reads));
+    if (sram_activity_pkg::idle_edges > 0)
+      fail($sformatf("%0d macro clock edges without an access, the first at %0t in %s", sram_activity_pkg::idle_edges,
+                     sram_activity_pkg::first_idle_time, sram_activity_pkg::first_idle_macro));
     $display("RESULT %s seed %0d: %0d errors at %0t", test_name, seed, error_count, $time);
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");

@@ -44,6 +44,12 @@ module sky130_sram_1kbyte_1rw1r_8x1024_8 (
     address1 <= addr1;
   end
 
+  // CLOCK ACTIVITY
+  // The wrappers gate clk0 with the chip select, so an edge with csb0 high means a gate left open.
+  always @(posedge clk0)
+    if (csb0 === 1'b1)
+      sram_activity_pkg::idle_edge($sformatf("%m"));
+
   // ACCESS ON THE FALLING EDGE
   integer byte_index;
   always @(negedge clk0) begin
