@@ -5,7 +5,7 @@ VERIF_NETLIST ?= $(NETLIST)
 SCAN_NETLIST ?= $(PLACE_DIR)/global.v
 SCAN_CHAINS ?= $(PLACE_DIR)/scan_chains.txt
 VERIF_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
-VERIF_MODELS := $(wildcard tb/models/*.v)
+VERIF_MODELS := tb/models/sram_activity_pkg.sv $(wildcard tb/models/*.v)
 VERIF_LIBS = $(foreach lib,$(SLOW_LIB) $(MACRO_LIBS),--lib $(lib))
 GATE_CELL_FILES = +define+FUNCTIONAL +define+UNIT_DELAY= -nospecify $(VERIF_CELLS)/primitives.v $(VERIF_CELLS)/sky130_fd_sc_hd.v
 SIMULATE = poppy sim --timescale 1ns/1ps --threads 4 --seed 1
