@@ -5,8 +5,9 @@ Each run starts from the same placement of the 60-tap netlist unless the record 
 figures are sign-off's where the stage column says so, and the flow's own on extracted wires otherwise.
 Setup is the worst over both modes at ss, hold the worst over both modes and all corners, and TNS is 0
 wherever setup is met. Overflow counts the tracks over the global router's adjusted capacity. No
-gcell edge was short of real tracks in any run. DRC counts the router's markers and, where the full
-sign-off ran, the markers of the kit's KLayout deck. Area is that of cells and macros together.
+gcell edge was short of real tracks up to R12. From R13 on about 60 edges are, and the detailed router
+clears them. DRC counts the router's markers and, where the full sign-off ran, the markers of the kit's
+KLayout deck. Area is that of cells and macros together.
 
 ===  ====================================  ==================  =======  ===  ===========  ========  ==========  ==========
 Run  Change                                Stage reached       Setup    TNS  Hold (ns)    Overflow  DRC         Area (um2)
@@ -22,10 +23,13 @@ R08  sink slew bound, latency cap, npc     full sign-off       +1.189   0    +0.
 R09  slew repair with mode ports free      full sign-off       +1.415   0    +0.047       2,399     0 / 0       2,807,196
 R10  make signoff from R09's scripts       full sign-off PASS  +1.415   0    +0.047       2,399     0 / 0       2,807,196
 R12  make signoff at the frozen RTL        full sign-off PASS  +1.415   0    +0.047       2,399     0 / 0       2,807,196
+R13  scripted clock distribution           full sign-off FAIL  +1.210   0    +0.050       2,312     0 / 0       2,812,953
 ===  ====================================  ==================  =======  ===  ===========  ========  ==========  ==========
 
 A dash marks a figure that was not kept. Records: ``r02_first_route.rst``, ``r03_gate_clones.rst``,
 ``r04_channel_detours.rst`` (R04 to R07), ``r07_full_signoff.rst``, ``r08_clock_slew.rst``,
-``r09_case_analysis_slew.rst``, ``r10_signoff.rst`` (R10 and R12) and ``r11_insertion_delay.rst``.
+``r09_case_analysis_slew.rst``, ``r10_signoff.rst`` (R10 and R12), ``r11_insertion_delay.rst`` and
+``r13_clock_distribution.rst`` (R13 and R14). R13 failed only sign-off's ``constrained`` check, on the
+lockup-latch scan paths that a false path left unbounded (fixed in ``func.sdc`` before R14).
 
 The hand-off views of R12 and their comparison with flat timing are recorded in ``views.rst``.
