@@ -132,12 +132,28 @@ route: $(ROUTE_DIR)/route.odb
 
 # ECO ON THE ROUTED DATABASE
 # The last setup, hold and slew misses of both modes are repaired on extracted wires and routed again.
-$(ECO_DIR)/inputs.sha256: $(ROUTE_DIR)/route.odb $(SDC_FILES) $(MACRO_LIBS) $(LAYOUT_SCRIPTS) flow/eco.tcl FORCE
+$(ECO_DIR)/inputs.sha256: $(ROUTE_DIR)/route.odb $(SDC_FILES) $(MACRO_LIBS) $(LAYOUT_SCRIPTS) flow/eco.tcl \
+                          flow/antenna_check.tcl flow/antenna_reroute.tcl FORCE
 	$(call stamp,)
+
+# The open router's antenna check, which the sign-off runs, then lists the nets that break a rule in
+# its reading, and these are routed again below met4 and checked once more.
+OPENROAD ?= openroad
+antenna_check = DEF_IN=$(ECO_DIR)/eco.def REPORT=$(ECO_DIR)/antenna_$(1).rpt NETS_OUT=$(ECO_DIR)/antenna_$(1).txt \
+	$(OPENROAD) -exit -no_splash flow/antenna_check.tcl > $(ECO_DIR)/antenna_$(1).log 2>&1 \
+	|| { tail -10 $(ECO_DIR)/antenna_$(1).log; exit 1; }; grep "^ANTENNA" $(ECO_DIR)/antenna_$(1).log
 
 $(ECO_DIR)/eco.odb: $(ECO_DIR)/inputs.sha256
 	DB_IN=$(ROUTE_DIR)/route.odb STAGE_DIR=$(ECO_DIR) $(PNR) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 \
 	    || { tail -30 $(ECO_DIR)/eco.log; exit 1; }
+	$(call antenna_check,before)
+	if [ -s $(ECO_DIR)/antenna_before.txt ]; then \
+	    DB_IN=$(ECO_DIR)/eco.odb STAGE_DIR=$(ECO_DIR) NETS_IN=$(ECO_DIR)/antenna_before.txt \
+	        $(PNR) flow/antenna_reroute.tcl > $(ECO_DIR)/antenna_reroute.log 2>&1 \
+	        || { tail -30 $(ECO_DIR)/antenna_reroute.log; exit 1; }; \
+	fi
+	$(call antenna_check,after)
+	test ! -s $(ECO_DIR)/antenna_after.txt
 
 eco: $(ECO_DIR)/eco.odb
 
