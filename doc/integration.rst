@@ -4,8 +4,8 @@ Integration notes
 Fordyce-EC is one flat hard block, ``fordyce_ec``, of 2849.24 um by 2042.72 um in sky130hd. The AFE pins
 are on its west edge, the baseband pins on its east edge, and the register port, power handshakes,
 resets and test pins on its south edge. Signals use met1 to met4, and met5 carries the supply straps,
-which continue the chip grid across the block. The figures in these notes come from the R12 layout
-(commit 80700c0) and will change with a later layout. Figures that rest on the typical-only SRAM views
+which continue the chip grid across the block. The figures in these notes come from the R14 layout
+(release 1.0, commit f490790) unless a figure names another run. Figures that rest on the typical-only SRAM views
 are marked as estimates.
 
 Hand-off views
@@ -32,15 +32,15 @@ File                                 Content
 
 Each timing view was written in a session with only its corner loaded, from constraints without
 ``set_driving_cell``. Compared with flat timing on the routed netlist and SPEF, every setup, hold and
-clock-to-output arc of the synchronous ports in the R12 views agrees within 8.8 ps (``make
+clock-to-output arc of the synchronous ports in the R14 views agrees within 9.3 ps (``make
 check-views``). We ask the chip's timing session to keep these rules:
 
 * Apply a cell derate of 1.05 late and 0.95 early to the fordyce_ec instance. The clock-to-output arcs
   of the views carry no derate, and without it they are 0.37 ns optimistic at ss (R12). The setup and
   hold arcs already include the block's derates.
 * Add 10 ps to every arc, the tolerance of the check.
-* Treat rst_n and mains_zc as asynchronous. Their arcs in the views subtract the capture clock's
-  insertion delay and are optimistic by up to 3.7 ns at ss (R12).
+* Treat rst_n and mains_zc as asynchronous. The block bounds them only to the first stages of their
+  synchronizers, which a timing view cannot show, so the views carry no arc for them.
 
 Pins
 ----
@@ -75,18 +75,18 @@ vssd1. The SRAMs' own vccd1 and vssd1 pins are tied to them inside the block. Bo
 straps of the pin table, which run across the block from the west to the east edge. The chip's
 horizontal met5 straps must line up with them and join them at both edges.
 
-The sign-off run of R12 gives the block's current and its static IR drop. Power was taken at tt on the
+The sign-off run of R14 gives the block's current and its static IR drop. Power was taken at tt on the
 sign-off workload in func mode, and the drop with each net held ideal at all 148 strap ends. Both are
 estimates, because the SRAM power comes from their typical view and a set 4 mW each in the sign-off
 configuration.
 
 ==================================  =================================
-Figure (R12, estimate)              Value
+Figure (R14, estimate)              Value
 ==================================  =================================
-Power                               82.4 mW, SRAMs 38.5 mW of it
-Current from 1.8 V                  45.8 mA
-Worst static drop, VDD              5.05 mV (0.28%)
-Worst static drop, VSS              4.98 mV (0.28%)
+Power                               84.2 mW, SRAMs 38.5 mW of it
+Current from 1.8 V                  46.8 mA
+Worst static drop, VDD              5.10 mV (0.28%)
+Worst static drop, VSS              5.02 mV (0.28%)
 Share of the 3% (54 mV) budget      9.4%
 ==================================  =================================
 
@@ -152,7 +152,7 @@ shift  1          1        clk_scan 40 ns (25 MHz), on all three trees
 =====  =========  =======  =======================================================
 
 There are eight chains from scan_in[i] to scan_out[i], of 706 to 707 flops with 17 lockup latches in all
-(R12). Every chain starts and ends on a clk_aon flop. ``fordyce_ec_scan.rst`` gives the chains and
+(R14). Every chain starts and ends on a clk_aon flop. ``fordyce_ec_scan.rst`` gives the chains and
 ``fordyce_ec_scan.csv`` the order of every element, traced from the routed layout. We expect this
 sequence for a shift test:
 
@@ -165,7 +165,7 @@ sequence for a shift test:
    reset, since scan leaves every register in an arbitrary state.
 
 In shift mode the scan ports and all other ports are budgeted at half the clk_scan period against the
-mean clock arrival, which is 4.64 ns at ss (R12). Capture with test_mode high and scan_en low is neither
+mean clock arrival, which is 3.27 ns at ss (R14). Capture with test_mode high and scan_en low is neither
 constrained nor simulated.
 
 Known limits
@@ -178,9 +178,9 @@ Known limits
 * Density rules and metal fill were not run. The flow places filler cells but has no metal fill step,
   and the density rules, which hold only after fill, are left out of the sign-off configuration. How the
   block's area is filled, since its abstract obstructs every metal, is open with the chip team.
-* Open in ``signoff/pending``: the clock insertion delay at ss is over the 3.5 ns target for clk_smp
-  (3.674 ns), clk_bb (3.944 ns) and clk_scan in shift mode (4.800 ns), by the project's clock report
-  (R12).
+* ``signoff/pending`` is empty. The margins of the clock targets are small: 0.568 ns of skew against
+  0.6 ns on clk_smp and on clk_scan in shift mode, and 3.479 ns of insertion delay against 3.5 ns on
+  clk_scan in shift mode (R14).
 * The timing views cover func mode only. Shift-mode timing at the chip needs ``fordyce_ec_shift.sdc``
   on the routed netlist.
 * Only scan shift has been simulated. No capture patterns or fault coverage exist.

@@ -156,7 +156,8 @@ diodes on the latches' nets, which have no check of their own, as ``diode``. In 
 are timed on clk_scan with everything else.
 
 On the R13 layout with the present constraints the check counts 1,162 excepted endpoints in func mode
-and 2 in shift. In R13 itself, with the false path, sign-off counted 1,143 under 23 commands. No exception reaches a path within one clock, and no endpoint is of class OTHER:
+and 2 in shift. In R13 itself, with the false path, sign-off counted 1,143 under 23 commands, and in
+R14, with the bound, 1,166 under 24 against 31,721 timed endpoints. No exception reaches a path within one clock, and no endpoint is of class OTHER:
 
 =====================  =====  ==========  ==========  ============  ====  =======  ====  =====
 Exception (R13)        Mode   Launch      Capture     Synchronizer  FIFO  Mailbox  Scan  Diode

@@ -1,5 +1,5 @@
-R13: clock distribution built by script
-=======================================
+R13 and R14: clock distribution built by script
+===============================================
 
 R12 missed the 3.5 ns insertion delay at ss on clk_smp, clk_bb and clk_scan in shift mode, and
 runs/r11_insertion_delay.rst traced the cause to 8 or 9 stages of about 0.45 ns, 1.4 ns to 1.7 ns of pin
@@ -90,3 +90,64 @@ tree, with its feed at full size, sets the latest clk_scan registers.
 
 Before the whole sign-off run, ``signoff run --only slack,electrical,clocks,exceptions`` on this layout
 passed: setup +1.210 ns, hold +0.050 ns, clocks 16 of 16, 1,143 excepted endpoints under 23 commands.
+
+R14, the release run
+--------------------
+
+R13 failed one sign-off check, ``constrained``: ``func.sdc`` made the scan paths from the lockup latches
+false, and sign-off wants every crossing bounded. They now get ``set_max_delay -ignore_clock_latency``
+with the hold check dropped, as the other crossings do (runs/exceptions.rst).
+
+The first run from a clean checkout after that (commit 661f5c8) then failed sign-off's antenna check on
+one net, which our own check had passed::
+
+    fail nets: 1 nets break an antenna rule: net1779 on met4 at u_smp.u_taps.u_macro/din0[28]
+        (ratio 783.07, at most 400.00)
+
+The net runs from an inverter to a T data pin, and its route climbs to a 28 um met4 island that joins the
+pin side of the net to the driver side. The layout tool's check credits the driver's diffusion to that
+island and asks for a side-area ratio of 2956. The open router's check, which the sign-off runs, does not,
+and asks for 400. A diode beside the pin did not change its verdict. The ECO stage now runs the open
+router's check on its own DEF, routes every net that it lists again on met1 to met3 (met4 only at the
+pin), and checks again. On the rebuilt layout it found this one net and none after the reroute. The
+clock report was unchanged.
+
+R14 is ``make signoff`` from a clean checkout with an empty build folder at commit f490790 (with
+``SIGNOFF_FLAGS=--record``). It took 34 minutes on 15 cores: 5 to the GDS and views, 27 in the sign-off
+command and 2 in the project's own checks::
+
+    SIGNOFF PASS fordyce_ec: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The project's own checks that ``make signoff`` runs after it all passed: the clock report (same figures as
+R13 above), the view check at three corners (464 arcs within 10 ps), the exception check in both modes,
+the four-state, scan shift (placed and routed netlists), latency and root-gate checks, each with its bad
+input failing as expected. Excerpts are in ``runs/signoff/r14_signoff_verdicts.txt`` and
+``r14_clock_report.txt``.
+
+Hold
+----
+
+The worst hold slack of each mode and corner in R14, from sign-off's reports:
+
+=====  ============  =========  ==================================================================
+Mode   Corner        Slack      Path
+=====  ============  =========  ==================================================================
+func   ss            +0.495 ns  bb_bin_in_re[9] to u_bb.bin_re[9]
+func   tt            +0.211 ns  bb_bin_in_re[9] to u_bb.bin_re[9]
+func   ff            +0.108 ns  bb_bin_in_re[9] to u_bb.bin_re[9]
+shift  ss            +0.335 ns  rst_n to u_smp_por_sync.stages_q[1] (removal)
+shift  tt            +0.114 ns  u_seq.g_domain[1].gate_enable_q to u_bb_gate_sync.stage1_q
+shift  ff            +0.036 ns  u_seq.g_domain[1].gate_enable_q to u_bb_gate_sync.stage1_q
+=====  ============  =========  ==================================================================
+
+In functional mode the closest paths are the baseband inputs, whose minimum input delay of 0 ns is taken
+from the mean bb arrival while their port registers sit on leaves later than the mean. In shift mode the
+closest are the sequencer's gate enables into the gate-enable synchronizers of smp and bb. In functional
+mode these cross from clk_aon and carry no hold check. In shift mode clk_scan times them, and the
+synchronizers sit on the root-sink branch, which is padded with delay cells to the median latency of its
+tree while the sequencer's registers are on the short aon tree, so the capture clock comes late. The
+ECO's hold repair saw these paths with both corners loaded in one session and put them at +0.060 ns;
+sign-off, one corner at a time, reads +0.036 ns. R12's worst, a register-port input at +0.047 ns, is now
++0.063 ns. We left the margin as it is. A fix at the cause would pad the root-sink branch less than the
+median where only synchronizers hang on it, or repair hold with the fast corner loaded alone; neither is
+in this run.

@@ -24,12 +24,15 @@ R09  slew repair with mode ports free      full sign-off       +1.415   0    +0.
 R10  make signoff from R09's scripts       full sign-off PASS  +1.415   0    +0.047       2,399     0 / 0       2,807,196
 R12  make signoff at the frozen RTL        full sign-off PASS  +1.415   0    +0.047       2,399     0 / 0       2,807,196
 R13  scripted clock distribution           full sign-off FAIL  +1.210   0    +0.050       2,312     0 / 0       2,812,953
+R14  release, clean checkout at f490790    full sign-off PASS  +1.241   0    +0.036       2,312     0 / 0       2,812,953
 ===  ====================================  ==================  =======  ===  ===========  ========  ==========  ==========
 
 A dash marks a figure that was not kept. Records: ``r02_first_route.rst``, ``r03_gate_clones.rst``,
 ``r04_channel_detours.rst`` (R04 to R07), ``r07_full_signoff.rst``, ``r08_clock_slew.rst``,
 ``r09_case_analysis_slew.rst``, ``r10_signoff.rst`` (R10 and R12), ``r11_insertion_delay.rst`` and
 ``r13_clock_distribution.rst`` (R13 and R14). R13 failed only sign-off's ``constrained`` check, on the
-lockup-latch scan paths that a false path left unbounded (fixed in ``func.sdc`` before R14).
+lockup-latch scan paths that a false path left unbounded (fixed in ``func.sdc`` before R14). A first
+release run at commit 661f5c8 failed sign-off's antenna check on one net and was stopped; the ECO stage
+now reroutes such nets (``r13_clock_distribution.rst``), and R14 is the run after that fix.
 
 The hand-off views of R12 and their comparison with flat timing are recorded in ``views.rst``.

@@ -150,3 +150,19 @@ Unchecked
 * The LEF abstract was compared with R12's and found equal, but not checked against the GDS.
 * The rebuilt GDS differs from R12's in the date fields of its library and cell records alone
   (1 and 719 records).
+
+The views of R14
+----------------
+
+``make signoff`` at the release commit built the views of R14 from its own layout and ran the checks.
+All 464 synchronous arcs agree with flat timing within 10 ps at every corner; the largest difference is
++9.3 ps (clock-to-output of bb_smp_data[13] at ss)::
+
+    VIEW CHECK PASS ss: 464 arcs within 0.010 ns of flat timing
+    VIEW CHECK PASS tt: 464 arcs within 0.010 ns of flat timing
+    VIEW CHECK PASS ff: 464 arcs within 0.010 ns of flat timing
+
+Since the timing exceptions were narrowed (``runs/exceptions.rst``), rst_n and mains_zc are bounded
+only to their synchronizers' first stages. Flat timing has these bounds, and a view cannot carry them,
+so the check reports them and does not judge them (``VIEW NOTE ... the view carries no arc``). Before
+that change the check had failed on them in R13.
