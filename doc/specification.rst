@@ -71,6 +71,11 @@ a failing test, named in its commit. At the freeze the synthesized netlist has 3
 349,807 um2 of standard cells, the nine macros take 2,304,490 um2, and the outline that 48% starting
 utilization and an aspect of 1.4 give is a core of 2829.00 um by 2020.96 um (:doc:`floorplan`).
 
+One change has been made since, to an assertion only (commit 7e7aae0): the ADC-to-tap assertion of
+``ec_smp`` failed the resets and reset crossing runs where a domain reset cleared an update, and now
+asks for the reset to stay released over its three cycles. With the narrowed timing exceptions the
+synthesized netlist has 33,937 logic cells (R14).
+
 Sizing parameter
 ----------------
 
