@@ -166,13 +166,14 @@ proc clock_source {inst} {
     return ""
 }
 
-# Buffers that placement and repair put on a chain are passed through.
+# Buffers and inverter pairs that placement and repair put on a chain are passed through. The scan
+# shift simulation checks that the data arrives uninverted.
 proc chain_loads {net} {
     set loads {}
     foreach term [$net getITerms] {
         if {[$term isOutputSignal]} continue
         set inst [$term getInst]
-        if {[regexp {__(buf|clkbuf|dlygate|dlymetal)} [[$inst getMaster] getName]]} {
+        if {[regexp {__(buf|clkbuf|dlygate|dlymetal|inv|clkinv)_} [[$inst getMaster] getName]]} {
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { set loads [concat $loads [chain_loads [$output getNet]]] }
             }
