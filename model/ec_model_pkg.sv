@@ -69,10 +69,18 @@ package ec_model_pkg;
     longint sweep_history[ESTIMATE_DELAY][];
 
     bit clear_done;
-    bit swap_running;
     int bank_region;
     bit [31:0] t_image[256];
     bit t_known[256];
+
+    int swap_target;                    // region delivered and not yet in the bank, or -1
+    longint swap_delivered;             // edge from which the swap runs
+    longint swap_checked;               // last edge tried as the swap's first access
+    longint swap_begin;                 // edge of the swap's first T access, or -1
+    bit [31:0] swap_words[];            // the new region's words as read from T
+    bit swap_unknown;                   // a word of unknown value entered the bank
+    longint adc_edges[$];               // recent ADC words
+    bit adc_updates[$];                 // the word has a coefficient update in flight
 
     longint samples;
     longint drops;
@@ -95,8 +103,14 @@ package ec_model_pkg;
       pending_edge.delete();
       pending_coef.delete();
       clear_done = 0;
-      swap_running = 0;
       bank_region = 0;
+      swap_target = -1;
+      swap_delivered = -1;
+      swap_checked = -1;
+      swap_begin = -1;
+      swap_unknown = 0;
+      adc_edges.delete();
+      adc_updates.delete();
       samples = 0;
       drops = 0;
       domain_reset();
@@ -136,6 +150,7 @@ package ec_model_pkg;
     function longint transmit(longint at_edge, longint word);
       longint sum;
       while (pending_edge.size() > 0 && pending_edge[0] <= at_edge - 3) retire_oldest();
+      advance(at_edge);
 
       for (int k = REPLICA_TAPS - 1; k > 0; k--) rep_history[k] = rep_history[k-1];
       rep_history[0] = word;
@@ -146,7 +161,7 @@ package ec_model_pkg;
 
       if (!rep_en) return 0;
       sum = 0;
-      for (int k = 0; k < REPLICA_TAPS; k++) sum += coef_seen[k] * rep_history[k];
+      for (int k = 0; k < REPLICA_TAPS; k++) sum += replica_coefficient(k, at_edge) * rep_history[k];
       return sat(rnd(sum, 15), 10);
     endfunction
 
@@ -158,12 +173,13 @@ package ec_model_pkg;
       longint sweep_estimate;
       bit adapting;
 
-      adapting = clear_done && !swap_running;
+      advance(at_edge);
+      adapting = clear_done && !swap_running_at(at_edge);
       sample = sat(word * 16 - estimate[0], 16);
 
       // sweep of this word, with the taps before its own update
       sum = 0;
-      for (int k = 0; k < taps; k++) sum += tap[k] * fir_history[k];
+      for (int k = 0; k < taps; k++) sum += sweep_tap(k, at_edge) * fir_history[k];
       sweep_estimate = fir_en ? sat(rnd(sum, 10), 16) : 0;
 
       if (fir_adapt && adapting) begin
@@ -185,6 +201,13 @@ package ec_model_pkg;
           coef[k] = sat(coef[k] + sign_history[rep_delay + k] * step, 16);
         pending_edge.push_back(at_edge);
         for (int k = 0; k < REPLICA_TAPS; k++) pending_coef.push_back(coef[k]);
+      end
+
+      adc_edges.push_back(at_edge);
+      adc_updates.push_back(adapting && (fir_adapt || rep_adapt));
+      while (adc_edges[0] < at_edge - 8) begin
+        void'(adc_edges.pop_front());
+        void'(adc_updates.pop_front());
       end
 
       samples++;
@@ -246,6 +269,108 @@ package ec_model_pkg;
     function void t_write(int address, bit [31:0] value);
       t_image[address] = value;
       t_known[address] = 1;
+    endfunction
+
+    // SWAP UNDER TRAFFIC
+    // The region reaches the domain at an edge of its own. From that edge no ADC word adapts. The swap
+    // begins at the first later edge outside the second and third edge of every sweep and after the
+    // last update in flight. Its access 2j writes word j of the old region and access 2j+1 reads word j
+    // of the new one, which enters the bank two edges later. Unit m of the FIR selects taps m, m+M and
+    // m+2M at the sweep's edges e+2, e+3 and e+4, so a sweep can see a pair either side of its load.
+    function int region_words();
+      return REPLICA_TAPS / 2 + taps / 2;
+    endfunction
+
+    function void deliver_region(longint at_edge, int region);
+      if (!clear_done || region == bank_region) return;
+      swap_target = region;
+      swap_delivered = at_edge;
+      swap_checked = at_edge;
+      swap_begin = -1;
+    endfunction
+
+    function bit swap_running_at(longint at_edge);
+      if (swap_target < 0 || at_edge < swap_delivered) return 0;
+      return swap_begin < 0 || at_edge < swap_begin + 2 * region_words() + 1;
+    endfunction
+
+    function bit swap_may_begin(longint at_edge);
+      foreach (adc_edges[i]) begin
+        if (at_edge == adc_edges[i] + 2 || at_edge == adc_edges[i] + 3) return 0;
+        if (adc_updates[i] && at_edge == adc_edges[i] + 4) return 0;
+      end
+      return 1;
+    endfunction
+
+    // Called before each word: every ADC word that can hold back an edge up to at_edge + 1 is known.
+    function void advance(longint at_edge);
+      if (swap_target < 0 || at_edge < swap_delivered) return;
+      while (swap_begin < 0 && swap_checked < at_edge + 1) begin
+        swap_checked++;
+        if (swap_may_begin(swap_checked)) begin_swap(swap_checked);
+      end
+      if (swap_begin >= 0 && at_edge >= swap_begin + 2 * region_words() + 1) end_swap();
+    endfunction
+
+    function void begin_swap(longint at_edge);
+      int words;
+      words = region_words();
+      swap_begin = at_edge;
+      swap_words = new[words];
+      for (int j = 0; j < words; j++) begin
+        if (!t_known[REGION_WORDS * swap_target + j]) swap_unknown = 1;
+        swap_words[j] = t_image[REGION_WORDS * swap_target + j];
+      end
+      for (int j = 0; j < words; j++) t_write(REGION_WORDS * bank_region + j, bank_word(j));
+    endfunction
+
+    function void end_swap();
+      for (int j = 0; j < region_words(); j++) load_bank_word(j, swap_words[j]);
+      flush_pending();
+      foreach (coef[k]) coef_seen[k] = coef[k];
+      bank_region = swap_target;
+      swap_target = -1;
+      swap_delivered = -1;
+      swap_checked = -1;
+      swap_begin = -1;
+    endfunction
+
+    // A select edge sees a load only from an earlier edge.
+    function longint sweep_tap(int k, longint at_edge);
+      int word;
+      word = REPLICA_TAPS / 2 + k / 2;
+      if (swap_begin >= 0 && swap_begin + 2 * word + 3 < at_edge + 2 + k / (taps / 3))
+        return signed_field(swap_words[word], 16 * (k % 2), 16);
+      return tap[k];
+    endfunction
+
+    // The replica's products are taken at the edge after the transmit word.
+    function longint replica_coefficient(int k, longint at_edge);
+      if (swap_begin >= 0 && swap_begin + 2 * (k / 2) + 3 <= at_edge)
+        return signed_field(swap_words[k / 2], 16 * (k % 2), 16);
+      return coef_seen[k];
+    endfunction
+
+    // ALTERNATIVES
+    function ec_smp_model copy();
+      ec_smp_model other;
+      other = new this;
+      return other;
+    endfunction
+
+    function bit same_state(ec_smp_model other);
+      return rep_en == other.rep_en && rep_adapt == other.rep_adapt && rep_mu == other.rep_mu
+          && rep_delay == other.rep_delay && fir_en == other.fir_en && fir_adapt == other.fir_adapt
+          && fir_mu == other.fir_mu && coef == other.coef && coef_seen == other.coef_seen
+          && pending_edge == other.pending_edge && pending_coef == other.pending_coef && tap == other.tap
+          && rep_history == other.rep_history && sign_history == other.sign_history
+          && fir_history == other.fir_history && estimate == other.estimate
+          && sweep_history == other.sweep_history && clear_done == other.clear_done
+          && bank_region == other.bank_region && t_image == other.t_image && t_known == other.t_known
+          && swap_target == other.swap_target && swap_delivered == other.swap_delivered
+          && swap_checked == other.swap_checked && swap_begin == other.swap_begin
+          && adc_edges == other.adc_edges && adc_updates == other.adc_updates
+          && samples == other.samples && drops == other.drops;
     endfunction
 
   endclass
@@ -409,6 +534,24 @@ package ec_model_pkg;
 
     function void x_write(int macro, int word, bit [7:0] value);
       x_image[macro][word] = value;
+    endfunction
+
+    // ALTERNATIVES
+    function ec_bb_model copy();
+      ec_bb_model other;
+      other = new this;
+      return other;
+    endfunction
+
+    function bit same_state(ec_bb_model other);
+      return tone_en == other.tone_en && tone_adapt == other.tone_adapt && tone_mu == other.tone_mu
+          && sym_delay == other.sym_delay && w_image == other.w_image && w_known == other.w_known
+          && x_image == other.x_image && slot_valid == other.slot_valid && rx_symbol == other.rx_symbol
+          && rx_index == other.rx_index && rx_region == other.rx_region && rx_slot == other.rx_slot
+          && rx_slot_valid == other.rx_slot_valid && tx_symbol == other.tx_symbol
+          && tx_index == other.tx_index && region == other.region && clear_done == other.clear_done
+          && short_symbols == other.short_symbols && long_symbols == other.long_symbols
+          && bad_tx_symbols == other.bad_tx_symbols && bin_count == other.bin_count;
     endfunction
 
     // BB_STATE fields that the model predicts: flags and counters
