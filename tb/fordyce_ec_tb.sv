@@ -151,10 +151,49 @@ module fordyce_ec_tb;
   bit          in_power_on = 1;  // rst_n low: ports are not judged by the monitors
   bit          por_event = 0;  // aborts a register access that a power-on reset cut off
   bit          access_now = 0;  // the next register access starts at the current negedge
+  longint      acknowledge_edge = 0;  // clk_aon edge that raised reg_ack for the last access
   string       window_label;
 
   ec_smp_model smp_model;
   ec_bb_model  bb_model;
+
+  // ALTERNATIVE MODELS
+  // A configuration or region change takes effect in its domain at an edge that the bench cannot see,
+  // within 24 clk_aon cycles of the acknowledge. While one is open, each word or bin may be the first
+  // to see it, so every such place gives a copy of the model. The outputs then keep only the copies
+  // with the fewest misses, and a miss shared by all of them is an error.
+  class smp_alternative;
+    ec_smp_model model;
+    longint      replica[longint];  // by transmit index
+    longint      sample[longint];   // by sample index
+    bit          waiting;           // has not taken the open change
+    int          misses;
+    string       label;
+  endclass
+
+  class bb_alternative;
+    ec_bb_model  model;
+    bit [31:0]   bin[longint];      // by bin index
+    bit          waiting;
+    int          misses;
+    string       label;
+  endclass
+
+  smp_alternative smp_alternatives[$];
+  bb_alternative  bb_alternatives[$];
+  bit             smp_change_open = 0;
+  bit             smp_change_region = 0;  // a region, else a configuration
+  bit [31:0]      smp_change_value = 0;
+  longint         smp_change_edge = 0;    // last delivery edge that has its own copy
+  longint         smp_base_transmit = 0;  // the copies predict from these indices on
+  longint         smp_base_sample = 0;
+  int             smp_least_misses = 0;
+  bit             bb_change_open = 0;
+  bit             bb_change_region = 0;
+  bit [31:0]      bb_change_value = 0;
+  longint         bb_base_bin = 0;
+  int             bb_least_misses = 0;
+  int             most_alternatives = 0;
 
   // CHECK COUNTS
   longint replicas_checked = 0;
@@ -297,7 +336,7 @@ module fordyce_ec_tb;
     word = longint'($urandom_range(1023)) - 512;
     afe_tx_word = word[9:0];
     afe_tx_strobe = 1;
-    replica = smp_model.transmit(at_edge, word);
+    replica = model_transmit(at_edge, word, tx_words.size());
     item.edge_due = at_edge + 6;
     item.word = replica;
     item.index = tx_words.size();
@@ -321,7 +360,7 @@ module fordyce_ec_tb;
     adc = sat(adc + longint'($urandom_range(6)) - 3, 12);
     afe_adc_word = adc[11:0];
     afe_adc_strobe = 1;
-    sample = smp_model.convert(at_edge, adc);
+    sample = model_convert(at_edge, adc, expected_samples.size());
     if (measuring_samples) begin
       residual.push_back(sample * sample);
       if (measure_first_edge < 0) measure_first_edge = at_edge;
@@ -347,7 +386,9 @@ module fordyce_ec_tb;
           fail($sformatf("replica latency %0d clk_smp cycles exceeds the limit of 7", latency));
         else if (latency != 6)
           fail($sformatf("replica latency %0d, the interface gives 6", latency));
-        if (signed_word(afe_rep_word, 10) != item.word)
+        if (item.index >= smp_base_transmit && smp_alternatives.size() > 0)
+          judge_smp(1, item.index, signed_word(afe_rep_word, 10));
+        else if (signed_word(afe_rep_word, 10) != item.word)
           fail($sformatf("replica word of transmit %0d: seen %0d, model %0d", item.index, signed_word(afe_rep_word, 10), item.word));
         rep_by_tx[item.index] = signed_word(afe_rep_word, 10);
         replicas_checked++;
@@ -386,6 +427,8 @@ module fordyce_ec_tb;
   function automatic void compare_sample(longint value);
     if (sample_next >= expected_samples.size()) begin
       fail($sformatf("cancelled sample %0d delivered before its ADC word", sample_next));
+    end else if (sample_next >= smp_base_sample && smp_alternatives.size() > 0) begin
+      judge_smp(0, sample_next, value);
     end else if (value != expected_samples[sample_next]) begin
       fail($sformatf("cancelled sample %0d: seen %0d, model %0d", sample_next, value, expected_samples[sample_next]));
     end
@@ -420,6 +463,7 @@ module fordyce_ec_tb;
     bit        last;
     bit        cancelled;
     int        symbol;
+    longint    index;
   } output_item_t;
 
   bit           bb_ready = 0;
@@ -542,7 +586,7 @@ module fordyce_ec_tb;
   function automatic void accept_tone();
     tone_item_t item;
     item = tone_queue.pop_front();
-    bb_model.tone(item.data, item.last);
+    model_tone(item.data, item.last);
     if (item.last) tx_accepted_symbols++;
     tones_sent++;
   endfunction
@@ -551,7 +595,8 @@ module fordyce_ec_tb;
     bin_item_t item;
     output_item_t expected;
     item = bin_queue.pop_front();
-    expected.value = bb_model.receive(item.re, item.im, item.last);
+    expected.index = bb_model.bin_count;
+    expected.value = model_receive(item.re, item.im, item.last, item.first);
     expected.last = item.last;
     expected.cancelled = bb_model.cancelled;
     expected.symbol = item.symbol;
@@ -568,6 +613,10 @@ module fordyce_ec_tb;
       return;
     end
     expected = output_queue.pop_front();
+    if (expected.index >= bb_base_bin && bb_alternatives.size() > 0) begin
+      judge_bb(expected.index, {bb_bin_out_re, bb_bin_out_im});
+      expected.value = {bb_bin_out_re, bb_bin_out_im};
+    end
     if ({bb_bin_out_re, bb_bin_out_im} !== expected.value || bb_bin_out_last !== expected.last)
       fail($sformatf("output bin of symbol %0d: seen %h last %b, model %h last %b", expected.symbol,
                      {bb_bin_out_re, bb_bin_out_im}, bb_bin_out_last, expected.value, expected.last));
@@ -755,6 +804,7 @@ module fordyce_ec_tb;
       return;
     end
     cycles = int'(aon_edge + 1 - first_edge);
+    acknowledge_edge = aon_edge;
     read_data = reg_rdata;
     error = reg_error;
     if (guard >= 400) fail($sformatf("no acknowledge for address %h", address));
@@ -2013,6 +2063,394 @@ module fordyce_ec_tb;
     expect_register(ADDR_SMP_STATE, SERVED_DOMAIN, (expected_swaps << 16) | 32'h22, 32'hFFFF_003F, "SMP_STATE at the end");
     $display("CHECKED regions: CLEAR in the first cycle after ready with region 3 forced, %0d swaps, REGION_LEN %0d timer, write-back across a region change, %0d windows, %0d samples, %0d bins, %0d replica words",
              expected_swaps, region_length, windows_checked, samples_checked, bins_checked, replicas_checked);
+    run_changes_in_traffic();
+  endtask
+
+  // SAMPLE DOMAIN COPIES
+  function automatic void spawn_smp(longint at_edge, string word);
+    smp_alternative parent;
+    smp_alternative child;
+    int count;
+    count = smp_alternatives.size();
+    for (int i = 0; i < count; i++) begin
+      if (!smp_alternatives[i].waiting) continue;
+      if (!smp_change_region) begin
+        parent = smp_alternatives[i];
+        child = new parent;
+        child.model = parent.model.copy();
+        child.waiting = 0;
+        child.model.set_config(smp_change_value);
+        child.label = {smp_alternatives[i].label, $sformatf(" SMP_CFG %h before %s", smp_change_value, word)};
+        smp_alternatives.push_back(child);
+      end else begin
+        for (longint delivery = smp_change_edge + 1; delivery <= at_edge; delivery++) begin
+          parent = smp_alternatives[i];
+          child = new parent;
+          child.model = parent.model.copy();
+          child.waiting = 0;
+          child.model.deliver_region(delivery, smp_change_value);
+          child.label = {smp_alternatives[i].label, $sformatf(" region %0d at edge %0d", smp_change_value, delivery)};
+          smp_alternatives.push_back(child);
+        end
+      end
+    end
+    if (smp_change_region) smp_change_edge = at_edge;
+    if (smp_alternatives.size() > most_alternatives) most_alternatives = smp_alternatives.size();
+  endfunction
+
+  function automatic longint model_transmit(longint at_edge, longint word, longint index);
+    if (smp_alternatives.size() == 0) return smp_model.transmit(at_edge, word);
+    if (smp_change_open) spawn_smp(at_edge, $sformatf("transmit %0d", index));
+    foreach (smp_alternatives[i]) smp_alternatives[i].replica[index] = smp_alternatives[i].model.transmit(at_edge, word);
+    smp_model = smp_alternatives[0].model;
+    return smp_alternatives[0].replica[index];
+  endfunction
+
+  function automatic longint model_convert(longint at_edge, longint word, longint index);
+    if (smp_alternatives.size() == 0) return smp_model.convert(at_edge, word);
+    if (smp_change_open) spawn_smp(at_edge, $sformatf("sample %0d", index));
+    foreach (smp_alternatives[i]) smp_alternatives[i].sample[index] = smp_alternatives[i].model.convert(at_edge, word);
+    smp_model = smp_alternatives[0].model;
+    return smp_alternatives[0].sample[index];
+  endfunction
+
+  function automatic void judge_smp(bit replica, longint index, longint value);
+    smp_alternative kept[$];
+    longint predicted;
+    int least;
+    string listed;
+    least = -1;
+    listed = "";
+    foreach (smp_alternatives[i]) begin
+      predicted = replica ? smp_alternatives[i].replica[index] : smp_alternatives[i].sample[index];
+      if (predicted != value) begin
+        smp_alternatives[i].misses++;
+        if (i < 4) listed = {listed, $sformatf(" %0d (%s)", predicted, smp_alternatives[i].label)};
+      end
+      if (least < 0 || smp_alternatives[i].misses < least) least = smp_alternatives[i].misses;
+      if (replica) smp_alternatives[i].replica.delete(index);
+      else smp_alternatives[i].sample.delete(index);
+    end
+    if (least > smp_least_misses)
+      fail($sformatf("%s %0d: seen %0d, no model of the change window agrees; of %0d:%s", replica ? "replica word of transmit"
+                     : "cancelled sample", index, value, smp_alternatives.size(), listed));
+    smp_least_misses = least;
+    foreach (smp_alternatives[i]) if (smp_alternatives[i].misses == least) kept.push_back(smp_alternatives[i]);
+    smp_alternatives = kept;
+  endfunction
+
+  // Copies that agree in state and in every prediction still open are one.
+  function automatic void merge_smp();
+    smp_alternative kept[$];
+    bit same;
+    foreach (smp_alternatives[i]) begin
+      same = 0;
+      foreach (kept[j])
+        if (!same && kept[j].waiting == smp_alternatives[i].waiting && kept[j].model.same_state(smp_alternatives[i].model)
+            && kept[j].replica == smp_alternatives[i].replica && kept[j].sample == smp_alternatives[i].sample)
+          same = 1;
+      if (!same) kept.push_back(smp_alternatives[i]);
+    end
+    smp_alternatives = kept;
+  endfunction
+
+  function automatic void collapse_smp();
+    smp_alternative only;
+    only = smp_alternatives[0];
+    smp_model = only.model;
+    for (longint index = sample_next; index < expected_samples.size(); index++)
+      if (only.sample.exists(index)) expected_samples[index] = only.sample[index];
+    foreach (replica_queue[i])
+      if (only.replica.exists(replica_queue[i].index)) replica_queue[i].word = only.replica[replica_queue[i].index];
+    smp_alternatives.delete();
+  endfunction
+
+  function automatic void open_smp_change(bit region, bit [31:0] value);
+    smp_alternative first;
+    if (smp_alternatives.size() == 0) begin
+      first = new;
+      first.model = smp_model;
+      first.label = "";
+      smp_alternatives.push_back(first);
+      smp_base_transmit = tx_words.size();
+      smp_base_sample = expected_samples.size();
+      smp_least_misses = 0;
+    end
+    foreach (smp_alternatives[i]) smp_alternatives[i].waiting = 1;
+    smp_change_open = 1;
+    smp_change_region = region;
+    smp_change_value = value;
+    smp_change_edge = smp_edge;
+  endfunction
+
+  // A configuration not yet taken is taken after the window's last word. A region is delivered at
+  // an edge of the window, and copies that still wait for it are dropped.
+  function automatic void close_smp_change();
+    smp_alternative kept[$];
+    if (smp_change_region) spawn_smp(smp_edge, "");
+    foreach (smp_alternatives[i]) begin
+      if (smp_alternatives[i].waiting && smp_change_region) continue;
+      if (smp_alternatives[i].waiting) begin
+        smp_alternatives[i].model.set_config(smp_change_value);
+        smp_alternatives[i].label = {smp_alternatives[i].label, $sformatf(" SMP_CFG %h after the window", smp_change_value)};
+        smp_alternatives[i].waiting = 0;
+      end
+      kept.push_back(smp_alternatives[i]);
+    end
+    smp_alternatives = kept;
+    smp_change_open = 0;
+    if (smp_alternatives.size() == 0) fail("bench: no model of the sample domain is left for the change");
+    else smp_model = smp_alternatives[0].model;
+  endfunction
+
+  // BASEBAND COPIES
+  // A region only matters at the first bin of a symbol, and tones do not depend on the configuration.
+  function automatic void spawn_bb(bit first, longint index);
+    bb_alternative parent;
+    bb_alternative child;
+    int count;
+    if (bb_change_region && !first) return;
+    count = bb_alternatives.size();
+    for (int i = 0; i < count; i++) begin
+      if (!bb_alternatives[i].waiting) continue;
+      parent = bb_alternatives[i];
+      child = new parent;
+      child.model = parent.model.copy();
+      child.waiting = 0;
+      if (bb_change_region) child.model.set_region(bb_change_value);
+      else child.model.set_config(bb_change_value);
+      child.label = {bb_alternatives[i].label, $sformatf(" %s %h before bin %0d", bb_change_region ? "region" : "BB_CFG",
+                                                          bb_change_value, index)};
+      bb_alternatives.push_back(child);
+    end
+    if (bb_alternatives.size() > most_alternatives) most_alternatives = bb_alternatives.size();
+  endfunction
+
+  function automatic void model_tone(bit [7:0] data, bit last);
+    if (bb_alternatives.size() == 0) bb_model.tone(data, last);
+    foreach (bb_alternatives[i]) bb_alternatives[i].model.tone(data, last);
+  endfunction
+
+  function automatic bit [31:0] model_receive(longint re, longint im, bit last, bit first);
+    longint index;
+    if (bb_alternatives.size() == 0) return bb_model.receive(re, im, last);
+    index = bb_alternatives[0].model.bin_count;
+    if (bb_change_open) spawn_bb(first, index);
+    foreach (bb_alternatives[i]) bb_alternatives[i].bin[index] = bb_alternatives[i].model.receive(re, im, last);
+    bb_model = bb_alternatives[0].model;
+    return bb_alternatives[0].bin[index];
+  endfunction
+
+  function automatic void judge_bb(longint index, bit [31:0] value);
+    bb_alternative kept[$];
+    int least;
+    string listed;
+    least = -1;
+    listed = "";
+    foreach (bb_alternatives[i]) begin
+      if (bb_alternatives[i].bin[index] != value) begin
+        bb_alternatives[i].misses++;
+        if (i < 4) listed = {listed, $sformatf(" %h (%s)", bb_alternatives[i].bin[index], bb_alternatives[i].label)};
+      end
+      if (least < 0 || bb_alternatives[i].misses < least) least = bb_alternatives[i].misses;
+      bb_alternatives[i].bin.delete(index);
+    end
+    if (least > bb_least_misses)
+      fail($sformatf("output bin %0d: seen %h, no model of the change window agrees; of %0d:%s", index, value,
+                     bb_alternatives.size(), listed));
+    bb_least_misses = least;
+    foreach (bb_alternatives[i]) if (bb_alternatives[i].misses == least) kept.push_back(bb_alternatives[i]);
+    bb_alternatives = kept;
+  endfunction
+
+  function automatic void merge_bb();
+    bb_alternative kept[$];
+    bit same;
+    foreach (bb_alternatives[i]) begin
+      same = 0;
+      foreach (kept[j])
+        if (!same && kept[j].waiting == bb_alternatives[i].waiting && kept[j].model.same_state(bb_alternatives[i].model)
+            && kept[j].bin == bb_alternatives[i].bin)
+          same = 1;
+      if (!same) kept.push_back(bb_alternatives[i]);
+    end
+    bb_alternatives = kept;
+  endfunction
+
+  function automatic void collapse_bb();
+    bb_model = bb_alternatives[0].model;
+    foreach (output_queue[i])
+      if (bb_alternatives[0].bin.exists(output_queue[i].index)) output_queue[i].value = bb_alternatives[0].bin[output_queue[i].index];
+    bb_alternatives.delete();
+  endfunction
+
+  function automatic void open_bb_change(bit region, bit [31:0] value);
+    bb_alternative first;
+    if (bb_alternatives.size() == 0) begin
+      first = new;
+      first.model = bb_model;
+      first.label = "";
+      bb_alternatives.push_back(first);
+      bb_base_bin = bb_model.bin_count;
+      bb_least_misses = 0;
+    end
+    foreach (bb_alternatives[i]) bb_alternatives[i].waiting = 1;
+    bb_change_open = 1;
+    bb_change_region = region;
+    bb_change_value = value;
+  endfunction
+
+  function automatic void close_bb_change();
+    foreach (bb_alternatives[i]) begin
+      if (!bb_alternatives[i].waiting) continue;
+      if (bb_change_region) bb_alternatives[i].model.set_region(bb_change_value);
+      else bb_alternatives[i].model.set_config(bb_change_value);
+      bb_alternatives[i].label = {bb_alternatives[i].label, $sformatf(" %s %h after the window",
+                                  bb_change_region ? "region" : "BB_CFG", bb_change_value)};
+      bb_alternatives[i].waiting = 0;
+    end
+    bb_change_open = 0;
+  endfunction
+
+  // WRITES UNDER TRAFFIC
+  int changes_in_traffic = 0;
+  int changes_left_open = 0;
+
+  task automatic change_in_traffic(input bit [7:0] address, input bit [31:0] value);
+    int region;
+    region = (value[20:18] > 5) ? 5 : value[20:18];
+    if (address == ADDR_SMP_CFG || address == ADDR_MAINS)
+      open_smp_change(address == ADDR_MAINS, address == ADDR_MAINS ? region : value);
+    if (address == ADDR_BB_CFG || address == ADDR_MAINS)
+      open_bb_change(address == ADDR_MAINS, address == ADDR_MAINS ? region : value);
+    reg_write_word(address, value, SERVED_AON);
+    while (aon_edge < acknowledge_edge + 24) @(negedge clk_aon);
+    if (smp_change_open) close_smp_change();
+    if (bb_change_open) close_bb_change();
+    changes_in_traffic++;
+    note($sformatf("write %h = %h in traffic, %0d and %0d models", address, value, smp_alternatives.size(), bb_alternatives.size()));
+  endtask
+
+  // Traffic runs on until every output of the window has been judged and one model is left. A weight
+  // shows again only in the next symbol, so the baseband waits for a symbol more. Models that no
+  // output has told apart by then are carried into the next change, and with last set are an error.
+  task automatic settle_alternatives(input bit last);
+    longint samples_due;
+    longint transmits_due;
+    longint bins_due;
+    bit smp_done;
+    bit bb_done;
+    int guard;
+    merge_smp();
+    merge_bb();
+    samples_due = expected_samples.size() + 40;
+    transmits_due = tx_words.size();
+    bins_due = bb_model.bin_count + TONES + 8;
+    for (guard = 0; guard < 60; guard++) begin
+      smp_done = smp_alternatives.size() <= 1
+              || (sample_next >= samples_due && (replica_queue.size() == 0 || replica_queue[0].index >= transmits_due));
+      bb_done = bb_alternatives.size() <= 1
+             || (bb_model.bin_count >= bins_due && (output_queue.size() == 0 || output_queue[0].index >= bins_due));
+      if (smp_done && bb_done) break;
+      aon_cycles(20);
+    end
+    merge_smp();
+    merge_bb();
+    if (smp_alternatives.size() > 1 || bb_alternatives.size() > 1) begin
+      if (last || smp_alternatives.size() > 64 || bb_alternatives.size() > 64)
+        fail($sformatf("bench: %0d sample and %0d baseband models of the changes still differ", smp_alternatives.size(),
+                       bb_alternatives.size()));
+      else changes_left_open++;
+    end
+
+    // After a miss that no model explains, or with too many left, the first goes on alone.
+    if (smp_alternatives.size() > 1 && (last || smp_least_misses > 0 || smp_alternatives.size() > 64))
+      smp_alternatives = smp_alternatives[0:0];
+    if (bb_alternatives.size() > 1 && (last || bb_least_misses > 0 || bb_alternatives.size() > 64))
+      bb_alternatives = bb_alternatives[0:0];
+    if (smp_alternatives.size() == 1 && !smp_change_open) begin
+      if (smp_alternatives[0].model.swap_unknown) fail("bench: a swap under traffic loads T words of unknown value");
+      note($sformatf("sample domain %s:%s", smp_least_misses > 0 ? "goes on with" : "explained by", smp_alternatives[0].label));
+      collapse_smp();
+    end
+    if (bb_alternatives.size() == 1 && !bb_change_open) begin
+      note($sformatf("baseband %s:%s", bb_least_misses > 0 ? "goes on with" : "explained by", bb_alternatives[0].label));
+      collapse_bb();
+    end
+  endtask
+
+  // Region, SMP_CFG and BB_CFG writes while both domains run at full rate. The first writes change
+  // one field, the later ones several at once.
+  task automatic run_changes_in_traffic();
+    int region;
+    bit [31:0] smp_writes[$];
+    bit [31:0] bb_writes[$];
+    bit [31:0] value;
+    int tones[$];
+    int swapped[$];
+
+    resume_smp();
+    bb_traffic = 1;
+    aon_cycles(200);
+
+    // regions, every other one written as a receive symbol nears its end, then T of the regions
+    // swapped out, read during traffic
+    region = smp_model.bank_region;
+    for (int i = 0; i < 4; i++) begin
+      if (i % 2 == 0) while (rx_bin_index < TONES - 16 + $urandom_range(8)) @(negedge clk_bb);
+      swapped.push_back(region);
+      region = (region + 1 + $urandom_range(3)) % REGIONS;
+      change_in_traffic(ADDR_MAINS, forced_region(region));
+      settle_alternatives(0);
+      expected_swaps++;
+      wait_swap(region);
+      aon_cycles(40);
+    end
+    foreach (swapped[i]) if (swapped[i] != region) check_t_region(swapped[i], "T written by a swap in traffic");
+
+    // one field at a time: FIR_MU, REP_MU, REP_DELAY, REP_EN, FIR_EN and FIR_ADAPT, then TONE_MU,
+    // TONE_ADAPT and TONE_EN, each changed and restored
+    value = SMP_ADAPTING;
+    smp_writes = '{value ^ (32'h3 << 12), value, value ^ (32'h3 << 2), value, value ^ (32'h1 << 6), value,
+                   value & ~32'h1, value, value & ~32'h400, value, value & ~32'h800, value};
+    foreach (smp_writes[i]) begin
+      change_in_traffic(ADDR_SMP_CFG, smp_writes[i]);
+      settle_alternatives(0);
+    end
+    value = BB_ADAPTING;
+    bb_writes = '{value ^ (32'h3 << 2), value, value & ~32'h2, value, value & ~32'h1, value};
+    foreach (bb_writes[i]) begin
+      change_in_traffic(ADDR_BB_CFG, bb_writes[i]);
+      settle_alternatives(0);
+    end
+
+    // several fields at once: TONE_ADAPT off with a new TONE_MU, then both adapt bits, FIR_EN with
+    // FIR_ADAPT, and both step sizes
+    bb_writes = '{(value & ~32'h2) ^ (32'h3 << 2), value};
+    foreach (bb_writes[i]) begin
+      change_in_traffic(ADDR_BB_CFG, bb_writes[i]);
+      settle_alternatives(0);
+    end
+    value = SMP_ADAPTING;
+    smp_writes = '{value & ~32'h802, value, value & ~32'hC00, value, value ^ 32'h3_00C, value};
+    foreach (smp_writes[i]) begin
+      change_in_traffic(ADDR_SMP_CFG, smp_writes[i]);
+      settle_alternatives(0);
+    end
+    settle_alternatives(1);
+
+    pause_smp();
+    pause_bb();
+    drain_bb();
+    wait_samples_delivered();
+    check_smp_counters();
+    check_bb_counters();
+    expect_register(ADDR_SMP_STATE, SERVED_DOMAIN, (expected_swaps << 16) | 32'h20 | region, 32'hFFFF_003F,
+                    "SMP_STATE after the changes in traffic");
+    repeat (6) tones.push_back($urandom_range(TONES - 1));
+    for (int r = 0; r < REGIONS; r++) if (r != region) check_weights(r, tones, "weight after changes in traffic");
+    $display("CHECKED regions: %0d region, SMP_CFG and BB_CFG writes in full traffic, every output compared against up to %0d models of the change window (%0d carried on to the next write)",
+             changes_in_traffic, most_alternatives, changes_left_open);
   endtask
 
   // WINDOWS RUN
