@@ -486,3 +486,74 @@ lockup latch where a chain passes from one root tree to another. The reset
 synchronizers are left out of the chains, no chain ends on a synchronizer's
 first stage and no lockup latch is fed from one. In test_mode the
 sequencer's requests are masked, so the resets follow rst_n alone.
+
+Verification notes
+------------------
+
+The testbench compares every output with the transaction-level model in
+``model/ec_model_pkg.sv``. The SRAM models count macro clock edges without
+an access, and every run fails if there is one.
+
+A configuration or region write takes effect in its domain at an edge that
+the register port cannot see. While its window is open, from the write to
+24 clk_aon cycles after the acknowledge, the bench keeps one model for each
+word or bin that could be the first to see the change. Each output drops
+the models that disagree with it, and an output that no model explains is
+an error. The regions run makes region, SMP_CFG and BB_CFG writes in this
+way with both domains at full rate, and so also compares every estimate and
+replica during a swap. For the swap the bench takes three details from the
+design's pipeline, because this specification does not state them:
+
+* the first T access also waits until no coefficient update is in flight;
+* word j of the new region enters the bank two edges after its read is
+  issued;
+* multiplier m selects taps m, m + M and m + 2M at edges e+2, e+3 and e+4
+  of a sweep.
+
+SYM_DELAY is not written during traffic. The bench pairs receive and
+transmit symbols by SYM_DELAY as it generates them, and a change in the
+stream can leave the transmit side four symbols ahead of the slot being
+read, where the output bins are undefined.
+
+Open finding. A write that changes fields taken at different pipeline
+stages cannot be explained by one switch point, and the regions run fails
+on two such writes:
+
+* SMP_CFG with FIR_EN and FIR_ADAPT changed together. FIR_EN is taken when
+  the sweep's estimate is written (edge e+9), while REP_ADAPT, FIR_ADAPT,
+  REP_MU and REP_DELAY are taken at edge e+1, FIR_MU at e+2 and REP_EN at
+  edge t+5 of a transmit word.
+* BB_CFG with TONE_ADAPT and TONE_MU changed together. TONE_EN and
+  TONE_ADAPT are taken as the bin issues, TONE_MU at the step stage five
+  cycles later.
+
+A model that takes each field at its own stage explains every output of
+the run. Either each word and bin must carry the configuration it started
+with, or this specification must state the stage of each field.
+
+The mutants below survive every run. No test can catch them within the
+stated clocks and run time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no run catches it
+   * - ``adc_valid`` left out of the FIR busy flag (``ec_fir``)
+     - The flag then misses a word in the ADC port register, and is wrong
+       in one cycle only. The sequencer trusts only idle samples taken from
+       the third clk_aon edge after stop_pending rises, at least 6 clk_smp
+       cycles after the last word that can still be accepted, so the stop
+       waits for the pipeline all the same. Only a clk_smp of about 33 MHz
+       or less would show it.
+   * - csb0 of T or X1 held low (``ec_sram_taps``, ``ec_sram_tones``)
+     - The clock gate still passes an edge only with the access enable, so
+       every macro edge is an access either way. In test_mode the gate is
+       open and the extra accesses are reads whose data no stage takes.
+   * - ``cancel_adapt`` held high in the W busy mask (``ec_tone``)
+     - Bins issue in slot A and reach the cancel stage in slot A, while a
+       W window is granted only in slot B. The term differs only where it
+       is not read.
+   * - bit 25 of SMP_DROPS stuck at 0 (``ec_smp``)
+     - The counter reaches bit 25 after 2^25 drops, which at one sample
+       every three clk_smp cycles is 1.34 s of simulated time.
