@@ -358,6 +358,12 @@ package ec_model_pkg;
       return other;
     endfunction
 
+    // A loop, since a comparison of whole arrays is expanded word by word.
+    function bit same_t(ec_smp_model other);
+      foreach (t_image[i]) if (t_image[i] != other.t_image[i] || t_known[i] != other.t_known[i]) return 0;
+      return 1;
+    endfunction
+
     function bit same_state(ec_smp_model other);
       return rep_en == other.rep_en && rep_adapt == other.rep_adapt && rep_mu == other.rep_mu
           && rep_delay == other.rep_delay && fir_en == other.fir_en && fir_adapt == other.fir_adapt
@@ -366,7 +372,7 @@ package ec_model_pkg;
           && rep_history == other.rep_history && sign_history == other.sign_history
           && fir_history == other.fir_history && estimate == other.estimate
           && sweep_history == other.sweep_history && clear_done == other.clear_done
-          && bank_region == other.bank_region && t_image == other.t_image && t_known == other.t_known
+          && bank_region == other.bank_region && same_t(other)
           && swap_target == other.swap_target && swap_delivered == other.swap_delivered
           && swap_checked == other.swap_checked && swap_begin == other.swap_begin
           && adc_edges == other.adc_edges && adc_updates == other.adc_updates
@@ -543,10 +549,17 @@ package ec_model_pkg;
       return other;
     endfunction
 
+    // Loops, since a comparison of whole arrays is expanded word by word.
+    function bit same_memories(ec_bb_model other);
+      foreach (w_image[r, k]) if (w_image[r][k] != other.w_image[r][k] || w_known[r][k] != other.w_known[r][k]) return 0;
+      foreach (x_image[m, a]) if (x_image[m][a] != other.x_image[m][a]) return 0;
+      return 1;
+    endfunction
+
     function bit same_state(ec_bb_model other);
       return tone_en == other.tone_en && tone_adapt == other.tone_adapt && tone_mu == other.tone_mu
-          && sym_delay == other.sym_delay && w_image == other.w_image && w_known == other.w_known
-          && x_image == other.x_image && slot_valid == other.slot_valid && rx_symbol == other.rx_symbol
+          && sym_delay == other.sym_delay && same_memories(other) && slot_valid == other.slot_valid
+          && rx_symbol == other.rx_symbol
           && rx_index == other.rx_index && rx_region == other.rx_region && rx_slot == other.rx_slot
           && rx_slot_valid == other.rx_slot_valid && tx_symbol == other.tx_symbol
           && tx_index == other.tx_index && region == other.region && clear_done == other.clear_done
@@ -565,6 +578,26 @@ package ec_model_pkg;
       return value;
     endfunction
 
+  endclass
+
+  // CHANGE WINDOWS
+  // One copy of a domain's model and what it predicts, while a change may take effect at any of
+  // several places.
+  class smp_alternative;
+    ec_smp_model model;
+    longint      replica[longint];  // by transmit index
+    longint      sample[longint];   // by sample index
+    bit          waiting;           // has not taken the open change
+    int          misses;
+    string       label;
+  endclass
+
+  class bb_alternative;
+    ec_bb_model  model;
+    bit [31:0]   bin[longint];      // by bin index
+    bit          waiting;
+    int          misses;
+    string       label;
   endclass
 
 endpackage

@@ -162,23 +162,6 @@ module fordyce_ec_tb;
   // within 24 clk_aon cycles of the acknowledge. While one is open, each word or bin may be the first
   // to see it, so every such place gives a copy of the model. The outputs then keep only the copies
   // with the fewest misses, and a miss shared by all of them is an error.
-  class smp_alternative;
-    ec_smp_model model;
-    longint      replica[longint];  // by transmit index
-    longint      sample[longint];   // by sample index
-    bit          waiting;           // has not taken the open change
-    int          misses;
-    string       label;
-  endclass
-
-  class bb_alternative;
-    ec_bb_model  model;
-    bit [31:0]   bin[longint];      // by bin index
-    bit          waiting;
-    int          misses;
-    string       label;
-  endclass
-
   smp_alternative smp_alternatives[$];
   bb_alternative  bb_alternatives[$];
   bit             smp_change_open = 0;
