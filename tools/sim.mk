@@ -9,12 +9,14 @@ SIM_THREADS ?= 4
 SIM_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 DESIGN_FIELD = python3 -c "import json; d = json.load(open('design.json')); print($(1))"
 
-.PHONY: sim
-sim:
+.PHONY: sim sim-files
+sim-files:
 	mkdir -p $(SIM_DIR)
 	{ echo "+define+FUNCTIONAL"; echo "+define+UNIT_DELAY="; echo "--timescale 1ns/1ps"; \
 	  echo "$(SIM_CELLS)/primitives.v"; echo "$(SIM_CELLS)/sky130_fd_sc_hd.v"; \
 	  $(call DESIGN_FIELD,'\n'.join(d['files'] + d['bench']['files'])); } > $(SIM_DIR)/files.f
+
+sim: sim-files
 	top=$$($(call DESIGN_FIELD,d['bench']['top'])); \
 	period=$$($(call DESIGN_FIELD,d['clocks'][0]['period_ns'])); \
 	failed=0; \
@@ -27,3 +29,13 @@ sim:
 	  else echo "FAIL $$run, see $$log"; grep -m 3 -E "^ERROR|ProcAssertFail" $$log; failed=1; fi; \
 	done < $(SIM_DIR)/runs.txt; \
 	exit $$failed
+
+# CONFIGURATION WRITES OF SEVERAL FIELDS
+# The regions run with writes that change fields taken at different pipeline stages. It fails on
+# the design as it stands and is kept as a listed miss (signoff/pending, config_windows).
+.PHONY: check-config-windows
+check-config-windows: sim-files
+	poppy sim -f $(SIM_DIR)/files.f --top fordyce_ec_tb --seed $(SIM_SEED) --threads 4 \
+	    +test=regions +seed=5 +multi_field_writes > $(SIM_DIR)/config_windows.log 2>&1; \
+	    status=$$?; grep -m 3 -E "^ERROR" $(SIM_DIR)/config_windows.log; \
+	    test $$status -eq 0 && grep -qx "BENCH PASS" $(SIM_DIR)/config_windows.log
