@@ -28,3 +28,7 @@ The figures of the release run::
 Not part of the release checks: scan capture (no patterns or fault coverage exist), density rules and
 metal fill (not run), and the four-state start-state runs on the RTL (``make check-x-rtl-starts``, a
 listed miss). The bench gained later commits that do not touch the layout; they were not part of this run.
+
+After the release, the change-window comparisons of the bench (commit 915ecd0) found writes of several
+configuration fields that no single switch point explains. That item is open in ``signoff/pending``
+(``config_windows``), so a release run at a later commit would stop on it.
