@@ -31,4 +31,4 @@ listed miss). The bench gained later commits that do not touch the layout; they 
 
 After the release, the change-window comparisons of the bench (commit 915ecd0) found writes of several
 configuration fields that no single switch point explains. That item is open in ``signoff/pending``
-(``config_windows``), so a release run at a later commit would stop on it.
+(``config_windows``). It was found after the release runs and was not part of them.
