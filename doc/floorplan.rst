@@ -118,7 +118,7 @@ whose enable is synchronized on the ungated root. The aon tree has no gate. Ever
 own clock gate at the macro's clock pin.
 
 We build the smp and bb distributions by script, from the pin down to the leaf buffers, and leave only
-the small aon tree to the tree builder. ``flow/cts.tcl`` finds every object by query, with the helpers
+the small aon tree to the tree builder. ``flow/cts.tcl`` finds every object by query, with the procedures
 in ``flow/clock_trunk.tcl``, and prints each root, trunk and tree as it goes.
 
 Delay model
