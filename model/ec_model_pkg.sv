@@ -583,6 +583,7 @@ package ec_model_pkg;
   // CHANGE WINDOWS
   // One copy of a domain's model and what it predicts, while a change may take effect at any of
   // several places.
+  // The change reached the domain between two switch points, after landing_low and by landing_high.
   class smp_alternative;
     ec_smp_model model;
     longint      replica[longint];  // by transmit index
@@ -590,6 +591,8 @@ package ec_model_pkg;
     bit          waiting;           // has not taken the open change
     int          misses;
     string       label;
+    longint      landing_low;
+    longint      landing_high;
   endclass
 
   class bb_alternative;
@@ -598,6 +601,8 @@ package ec_model_pkg;
     bit          waiting;
     int          misses;
     string       label;
+    longint      landing_low;
+    longint      landing_high;
   endclass
 
 endpackage

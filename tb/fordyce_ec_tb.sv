@@ -153,6 +153,7 @@ module fordyce_ec_tb;
   bit          access_now = 0;  // the next register access starts at the current negedge
   longint      acknowledge_edge = 0;  // clk_aon edge that raised reg_ack for the last access
   string       window_label;
+  bit          multi_field_writes = 0;  // writes in traffic that change several fields at once
 
   ec_smp_model smp_model;
   ec_bb_model  bb_model;
@@ -177,6 +178,15 @@ module fordyce_ec_tb;
   longint         bb_base_bin = 0;
   int             bb_least_misses = 0;
   int             most_alternatives = 0;
+  longint         smp_last_switch = 0;    // switch point of the last word given to the model
+  longint         bb_last_switch = 0;
+  longint         smp_landing_low = 0;    // the change last settled reached the domain after low, by high
+  longint         smp_landing_high = 0;
+  bit             smp_landing_known = 0;
+  longint         bb_landing_low = 0;
+  longint         bb_landing_high = 0;
+  bit             bb_landing_known = 0;
+  localparam longint LANDING_LATE = longint'(1) << 60;
 
   // CHECK COUNTS
   longint replicas_checked = 0;
@@ -206,6 +216,8 @@ module fordyce_ec_tb;
   longint smp_edge = 0;
   longint bb_edge = 0;
   longint aon_edge = 0;
+  realtime smp_rise = 0;  // times of the last two clk_smp edges
+  realtime smp_rise_before = 0;
 
   initial begin
     clk_smp = 0;
@@ -216,6 +228,8 @@ module fordyce_ec_tb;
       #(smp_period / 2.0);
       clk_smp = 1;
       smp_edge++;
+      smp_rise_before = smp_rise;
+      smp_rise = $realtime;
       #(smp_period / 2.0);
       clk_smp = 0;
       if (smp_slip > 0) begin
@@ -277,6 +291,7 @@ module fordyce_ec_tb;
     longint edge_due;
     longint word;
     longint index;
+    bit     late;  // sent after the stop request, so it may not be taken
   } replica_item_t;
 
   longint echo_taps[ECHO_LENGTH] = '{0, 0, 0, 0, 200, -150, 100, 80, -60, 40, 30, -20,
@@ -288,6 +303,8 @@ module fordyce_ec_tb;
   int            smp_gap_max = 0;  // extra idle cycles between pairs
   int            pair_cycle = -1;
   int            pair_length = 0;
+  int            smp_shift = 0;  // idle cycles added once after the next pair
+  longint        last_adc_due = -1;  // edge planned for the last ADC word, or -1
   longint        tx_words[$];
   longint        rep_by_tx[$];
   longint        adc_count = 0;
@@ -310,6 +327,40 @@ module fordyce_ec_tb;
 
   longint last_tx_edge = -10;
 
+  // WORDS PAST A STOP REQUEST
+  // An AFE that strobes after raising pwr_smp_stop_req breaks the stop order, and the domain may take
+  // such a word or not. The model takes each one as it is sent, behind a copy of itself from before the
+  // first. After the restart it keeps the words that the domain took, which must be a prefix of them.
+  typedef struct {
+    bit     convert;
+    longint at_edge;
+    longint word;
+    longint index;  // transmit or sample index
+    bit     taken;
+  } late_word_t;
+
+  bit          watching_late_words = 0;
+  late_word_t  late_words[$];
+  ec_smp_model model_before_late;
+  longint      samples_before_late = 0;
+  bit          late_replicas[longint];  // transmit indices whose replica word came out
+
+  function automatic bit late_word(bit convert, longint at_edge, longint word, longint index);
+    late_word_t entry;
+    if (!watching_late_words || pwr_smp_stop_req !== 1'b1) return 0;
+    if (late_words.size() == 0) begin
+      model_before_late = smp_model.copy();
+      samples_before_late = expected_samples.size();
+    end
+    entry.convert = convert;
+    entry.at_edge = at_edge;
+    entry.word = word;
+    entry.index = index;
+    entry.taken = 0;
+    late_words.push_back(entry);
+    return 1;
+  endfunction
+
   function automatic void send_transmit(longint at_edge);
     longint word;
     longint replica;
@@ -319,6 +370,7 @@ module fordyce_ec_tb;
     word = longint'($urandom_range(1023)) - 512;
     afe_tx_word = word[9:0];
     afe_tx_strobe = 1;
+    item.late = late_word(0, at_edge, word, tx_words.size());
     replica = model_transmit(at_edge, word, tx_words.size());
     item.edge_due = at_edge + 6;
     item.word = replica;
@@ -343,6 +395,7 @@ module fordyce_ec_tb;
     adc = sat(adc + longint'($urandom_range(6)) - 3, 12);
     afe_adc_word = adc[11:0];
     afe_adc_strobe = 1;
+    void'(late_word(1, at_edge, adc, expected_samples.size()));
     sample = model_convert(at_edge, adc, expected_samples.size());
     if (measuring_samples) begin
       residual.push_back(sample * sample);
@@ -374,6 +427,7 @@ module fordyce_ec_tb;
         else if (signed_word(afe_rep_word, 10) != item.word)
           fail($sformatf("replica word of transmit %0d: seen %0d, model %0d", item.index, signed_word(afe_rep_word, 10), item.word));
         rep_by_tx[item.index] = signed_word(afe_rep_word, 10);
+        if (item.late) late_replicas[item.index] = 1;
         replicas_checked++;
       end
     end else if (afe_rep_strobe !== 1'b0) begin
@@ -381,8 +435,16 @@ module fordyce_ec_tb;
     end
     if (replica_queue.size() > 0 && at_edge > replica_queue[0].edge_due + 1) begin
       item = replica_queue.pop_front();
-      fail($sformatf("no replica word for transmit %0d within 7 cycles", item.index));
+      if (!item.late) fail($sformatf("no replica word for transmit %0d within 7 cycles", item.index));
     end
+  endfunction
+
+  // With a last ADC edge planned, a pair starts only on the 3-cycle grid that ends there.
+  function automatic bit pair_may_start(longint at_edge);
+    longint remaining;
+    if (last_adc_due < 0) return 1;
+    remaining = last_adc_due - at_edge - smp_phase;
+    return remaining >= 0 && remaining % 3 == 0;
   endfunction
 
   function automatic void smp_step();
@@ -391,10 +453,15 @@ module fordyce_ec_tb;
     if (!in_power_on) check_replica(at_edge);
     afe_tx_strobe = 0;
     afe_adc_strobe = 0;
-    if (pair_cycle < 0 && smp_traffic && smp_ready && !in_power_on) begin
+    if (pair_cycle < 0 && smp_traffic && (smp_ready || last_adc_due >= 0) && !in_power_on && pair_may_start(at_edge)) begin
       pair_cycle = 0;
-      pair_length = 3 + ((smp_gap_max > 0 && $urandom_range(3) == 0) ? int'($urandom_range(smp_gap_max)) : 0);
+      pair_length = 3 + smp_shift + ((smp_gap_max > 0 && $urandom_range(3) == 0) ? int'($urandom_range(smp_gap_max)) : 0);
+      smp_shift = 0;
       if (measuring_samples) measured_pairs++;
+      if (at_edge + smp_phase == last_adc_due) begin
+        smp_traffic = 0;
+        last_adc_due = -1;
+      end
     end
     if (pair_cycle >= 0) begin
       if (pair_cycle == 0) send_transmit(at_edge);
@@ -482,6 +549,8 @@ module fordyce_ec_tb;
   longint       echo_re[TONES] = '{default: 0};
   longint       echo_im[TONES] = '{default: 0};
 
+  bit           recording_bins = 0;
+  longint       window_bins[$];  // transfer edges of the bins while recording
   bit           measuring_bins = 0;
   longint       bins_measured = 0;
   longint       first_out_edge = 0;
@@ -574,12 +643,13 @@ module fordyce_ec_tb;
     tones_sent++;
   endfunction
 
-  function automatic void accept_bin();
+  function automatic void accept_bin(longint at_edge);
     bin_item_t item;
     output_item_t expected;
     item = bin_queue.pop_front();
+    if (recording_bins) window_bins.push_back(at_edge);
     expected.index = bb_model.bin_count;
-    expected.value = model_receive(item.re, item.im, item.last, item.first);
+    expected.value = model_receive(item.re, item.im, item.last, item.first, at_edge);
     expected.last = item.last;
     expected.cancelled = bb_model.cancelled;
     expected.symbol = item.symbol;
@@ -679,7 +749,7 @@ module fordyce_ec_tb;
       tone_offered = 0;
     end
     if (bin_offered && bb_bin_in_ready === 1'b1) begin
-      accept_bin();
+      accept_bin(at_edge);
       bin_offered = 0;
       if (follow_edge >= 0) begin
         if (at_edge - follow_edge > follow_gap_max) follow_gap_max = int'(at_edge - follow_edge);
@@ -861,6 +931,27 @@ module fordyce_ec_tb;
     repeat (count) @(negedge clk_aon);
   endtask
 
+  // EDGES AT THE REQUESTS
+  // Counts of clk_smp and clk_bb edges at each clk_aon edge, and at the clk_aon edge that first samples
+  // reg_req or pwr_smp_stop_req. The next domain edge is the first that can follow the request.
+  longint aon_smp_edge = 0;
+  longint request_smp_edge = 0;
+  longint request_bb_edge = 0;
+  longint stop_smp_edge = 0;
+  logic   request_level = 0;
+  logic   stop_level = 0;
+
+  always @(posedge clk_aon) begin
+    aon_smp_edge = smp_edge;
+    if (reg_req === 1'b1 && request_level !== 1'b1) begin
+      request_smp_edge = smp_edge;
+      request_bb_edge = bb_edge;
+    end
+    if (pwr_smp_stop_req === 1'b1 && stop_level !== 1'b1) stop_smp_edge = smp_edge;
+    request_level = reg_req;
+    stop_level = pwr_smp_stop_req;
+  end
+
   // The value written is in effect in the domain within 24 clk_aon cycles of the acknowledge.
   task automatic configure(input bit [7:0] address, input bit [31:0] value);
     bit smp_was_on;
@@ -936,8 +1027,11 @@ module fordyce_ec_tb;
   endfunction
 
   function automatic void domain_entered_reset(int domain);
+    int lost;
     if (domain == 0) begin
-      if (replica_queue.size() > 0) fail($sformatf("%0d replica words lost at an smp stop", replica_queue.size()));
+      lost = 0;
+      foreach (replica_queue[i]) if (!replica_queue[i].late) lost++;
+      if (lost > 0) fail($sformatf("%0d replica words lost at an smp stop", lost));
       replica_queue.delete();
       smp_model.domain_reset();
       smp_held = 1;
@@ -1136,6 +1230,12 @@ module fordyce_ec_tb;
     gap_start = -1;
     drops_known = 0;
     new_bb_epoch();
+
+    // change windows cut off by the reset
+    smp_alternatives.delete();
+    bb_alternatives.delete();
+    smp_change_open = 0;
+    bb_change_open = 0;
     smp_model.power_on();
     bb_model.power_on();
     reg_req = 0;
@@ -1605,6 +1705,111 @@ module fordyce_ec_tb;
     resume_smp();
   endtask
 
+  // STOPS AROUND THE LAST ADC WORD
+  // A clk_smp stop requested at each clk_smp offset from 12 edges before to 12 after the last ADC word.
+  // The word is planned against the first clk_smp edge after the clk_aon edge that will sample the
+  // request, predicted from the edge counts; the offset reached is measured and the next plan corrected.
+  localparam int LAST_WORD_SPAN = 12;
+  localparam int LAST_WORD_LEAD = 6;  // clk_aon cycles from the plan to the request
+
+  bit [2*LAST_WORD_SPAN:0] last_word_offsets = 0;
+  int late_taken = 0;
+  int late_refused = 0;
+
+  // After the restart SMP_SAMPLES tells how many late ADC words were taken, and the replica words how
+  // many transmit words. The model is set back and given only those, in order.
+  task automatic settle_late_words();
+    bit [31:0] produced;
+    longint taken_adc;
+    int adc_words;
+    int counted;
+    bit refused;
+    watching_late_words = 0;
+    if (late_words.size() == 0) return;
+    reg_read(ADDR_SMP_SAMPLES, SERVED_DOMAIN, produced);
+    taken_adc = longint'(produced) - samples_before_late;
+    adc_words = 0;
+    foreach (late_words[i]) if (late_words[i].convert) adc_words++;
+    if (taken_adc < 0 || taken_adc > adc_words) begin
+      fail($sformatf("SMP_SAMPLES reads %0d after a stop, %0d to %0d expected", produced, samples_before_late,
+                     samples_before_late + adc_words));
+      taken_adc = (taken_adc < 0) ? 0 : adc_words;
+    end
+
+    counted = 0;
+    foreach (late_words[i]) begin
+      if (late_words[i].convert) late_words[i].taken = counted++ < taken_adc;
+      else late_words[i].taken = late_replicas.exists(late_words[i].index);
+    end
+    refused = 0;
+    foreach (late_words[i]) begin
+      if (!late_words[i].taken) refused = 1;
+      else if (refused) fail($sformatf("%s word of clk_smp edge %0d taken after a word before it was left out",
+                                       late_words[i].convert ? "ADC" : "transmit", late_words[i].at_edge));
+      if (late_words[i].taken) late_taken++;
+      else late_refused++;
+    end
+
+    if (refused) begin
+      smp_model = model_before_late;
+      foreach (late_words[i]) begin
+        if (!late_words[i].taken) continue;
+        if (late_words[i].convert) void'(smp_model.convert(late_words[i].at_edge, late_words[i].word));
+        else void'(smp_model.transmit(late_words[i].at_edge, late_words[i].word));
+      end
+      smp_model.domain_reset();
+      while (expected_samples.size() > samples_before_late + taken_adc) void'(expected_samples.pop_back());
+    end
+    if (smp_model.samples != produced)
+      fail($sformatf("SMP_SAMPLES reads %0d after a stop, model %0d", produced, smp_model.samples));
+    late_words.delete();
+    late_replicas.delete();
+  endtask
+
+  task automatic stop_at_last_word(input int offset, inout int correction);
+    longint request_edge;
+    longint last_edge;
+    int reached;
+    pause_smp();
+    repeat (3) @(negedge clk_smp);
+    smp_phase = (offset + LAST_WORD_SPAN) % 3;
+    @(negedge clk_aon);
+    request_edge = aon_smp_edge + 3 * (LAST_WORD_LEAD + 1) + 1;
+    last_edge = request_edge + offset + correction;
+    last_adc_due = last_edge;
+    watching_late_words = 1;
+    smp_traffic = 1;
+    aon_cycles(LAST_WORD_LEAD - 1);
+    request_stop(0);
+    smp_traffic = 0;
+    last_adc_due = -1;
+    if (last_adc_edge != last_edge) fail($sformatf("bench: last ADC word at clk_smp edge %0d, planned %0d", last_adc_edge, last_edge));
+    reached = int'(last_adc_edge - (stop_smp_edge + 1));
+    correction += offset - reached;
+    if (reached >= -LAST_WORD_SPAN && reached <= LAST_WORD_SPAN) last_word_offsets[reached + LAST_WORD_SPAN] = 1;
+    aon_cycles($urandom_range(4));
+    restart(0);
+    settle_late_words();
+    wait_samples_delivered();
+    if (sample_next != expected_samples.size())
+      fail($sformatf("%0d cancelled samples not delivered after a stop at offset %0d", expected_samples.size() - sample_next, reached));
+    resume_smp();
+  endtask
+
+  // Requests before the last word break the stop order on purpose, so the words after them are
+  // judged by what the domain took.
+  task automatic stops_around_last_word();
+    int correction;
+    correction = 0;
+    for (int pass = 0; pass < 2; pass++)
+      for (int offset = -LAST_WORD_SPAN; offset <= LAST_WORD_SPAN; offset++) begin
+        if (last_word_offsets[offset + LAST_WORD_SPAN]) continue;
+        aon_cycles(10 + $urandom_range(10));
+        stop_at_last_word(offset, correction);
+      end
+    if (last_word_offsets != '1) fail($sformatf("bench: stop requests reached only offsets %b around the last ADC word", last_word_offsets));
+  endtask
+
   task automatic run_restart();
     int stops;
     int smp_done;
@@ -1638,6 +1843,7 @@ module fordyce_ec_tb;
     end
     if (stops_in_swap == 0) fail("no smp stop met a running swap");
     if (stops_in_smp_clear == 0 || stops_in_bb_clear == 0) fail("no stop met a running CLEAR in each domain");
+    stops_around_last_word();
     aon_cycles(100);
     pause_smp();
     pause_bb();
@@ -1651,6 +1857,8 @@ module fordyce_ec_tb;
              smp_stops, smp_stops_after_adc, stops_in_swap, stops_in_smp_clear, bb_stops, stops_in_bb_clear, max_stop_cycles, max_restart_cycles);
     $display("CHECKED restart: %0d samples bit-exact by index, %0d dropped and counted, %0d replica words, %0d bins, %0d tones",
              samples_checked, drops_counted, replicas_checked, bins_checked, tones_sent);
+    $display("CHECKED restart: smp stop requests at %0d of %0d clk_smp offsets from %0d edges before to %0d after the last ADC word, %0d words strobed after the request taken and %0d left out, each taken word in full",
+             $countones(last_word_offsets), 2 * LAST_WORD_SPAN + 1, LAST_WORD_SPAN, LAST_WORD_SPAN, late_taken, late_refused);
   endtask
 
   // RESETS RUN
@@ -1688,7 +1896,9 @@ module fordyce_ec_tb;
     pwr_bb_stop_req = 0;
   endtask
 
+  // The write opens a change window as in traffic, and the reset ends it by dropping every copy.
   task automatic reset_during_configuration(input int offset);
+    open_smp_change(0, SMP_FILTERING);
     fork
       reg_write_word(ADDR_SMP_CFG, SMP_FILTERING, SERVED_AON);
       begin
@@ -1715,7 +1925,8 @@ module fordyce_ec_tb;
     expect_register(ADDR_SMP_CFG, SERVED_AON, 32'h0000_9030, 32'h0000_FFFF, "SMP_CFG after reset");
     expect_register(ADDR_SMP_STATE, SERVED_DOMAIN, 0, 32'hFFFF_003F, "SMP_STATE after reset");
     expect_register(ADDR_BB_STATE, SERVED_DOMAIN, 0, 32'h0000_FF1F, "BB_STATE after reset");
-    if (round % 3 == 2) clear_memories(1);
+    // the rounds that cut a configuration write also adapt, so the write shows in the outputs
+    if (round % 3 == 2 || round % 8 == 2) clear_memories(1);
     configure(ADDR_SMP_CFG, SMP_ADAPTING);
     configure(ADDR_BB_CFG, BB_ADAPTING);
     start_traffic($urandom_range(2));
@@ -2364,10 +2575,14 @@ module fordyce_ec_tb;
   endtask
 
   // SAMPLE DOMAIN COPIES
-  function automatic void spawn_smp(longint at_edge, string word);
+  // A configuration is taken by each word at its switch point: edge e+1 for an ADC word sampled at
+  // edge e, edge t for a transmit word sampled at t. A transmit word sampled one edge after an ADC word
+  // shares its switch point, so it takes the change together with that word and has no copy of its own.
+  function automatic void spawn_smp(longint at_edge, longint switch_edge, string word);
     smp_alternative parent;
     smp_alternative child;
     int count;
+    if (!smp_change_region && switch_edge == smp_last_switch) return;
     count = smp_alternatives.size();
     for (int i = 0; i < count; i++) begin
       if (!smp_alternatives[i].waiting) continue;
@@ -2378,6 +2593,8 @@ module fordyce_ec_tb;
         child.waiting = 0;
         child.model.set_config(smp_change_value);
         child.label = {smp_alternatives[i].label, $sformatf(" SMP_CFG %h before %s", smp_change_value, word)};
+        child.landing_low = smp_last_switch;
+        child.landing_high = switch_edge;
         smp_alternatives.push_back(child);
       end else begin
         for (longint delivery = smp_change_edge + 1; delivery <= at_edge; delivery++) begin
@@ -2396,19 +2613,31 @@ module fordyce_ec_tb;
   endfunction
 
   function automatic longint model_transmit(longint at_edge, longint word, longint index);
-    if (smp_alternatives.size() == 0) return smp_model.transmit(at_edge, word);
-    if (smp_change_open) spawn_smp(at_edge, $sformatf("transmit %0d", index));
-    foreach (smp_alternatives[i]) smp_alternatives[i].replica[index] = smp_alternatives[i].model.transmit(at_edge, word);
-    smp_model = smp_alternatives[0].model;
-    return smp_alternatives[0].replica[index];
+    longint replica;
+    if (smp_alternatives.size() == 0) begin
+      replica = smp_model.transmit(at_edge, word);
+    end else begin
+      if (smp_change_open) spawn_smp(at_edge, at_edge, $sformatf("transmit %0d", index));
+      foreach (smp_alternatives[i]) smp_alternatives[i].replica[index] = smp_alternatives[i].model.transmit(at_edge, word);
+      smp_model = smp_alternatives[0].model;
+      replica = smp_alternatives[0].replica[index];
+    end
+    smp_last_switch = at_edge;
+    return replica;
   endfunction
 
   function automatic longint model_convert(longint at_edge, longint word, longint index);
-    if (smp_alternatives.size() == 0) return smp_model.convert(at_edge, word);
-    if (smp_change_open) spawn_smp(at_edge, $sformatf("sample %0d", index));
-    foreach (smp_alternatives[i]) smp_alternatives[i].sample[index] = smp_alternatives[i].model.convert(at_edge, word);
-    smp_model = smp_alternatives[0].model;
-    return smp_alternatives[0].sample[index];
+    longint sample;
+    if (smp_alternatives.size() == 0) begin
+      sample = smp_model.convert(at_edge, word);
+    end else begin
+      if (smp_change_open) spawn_smp(at_edge, at_edge + 1, $sformatf("sample %0d", index));
+      foreach (smp_alternatives[i]) smp_alternatives[i].sample[index] = smp_alternatives[i].model.convert(at_edge, word);
+      smp_model = smp_alternatives[0].model;
+      sample = smp_alternatives[0].sample[index];
+    end
+    smp_last_switch = at_edge + 1;
+    return sample;
   endfunction
 
   function automatic void judge_smp(bit replica, longint index, longint value);
@@ -2444,8 +2673,11 @@ module fordyce_ec_tb;
       same = 0;
       foreach (kept[j])
         if (!same && kept[j].waiting == smp_alternatives[i].waiting && kept[j].model.same_state(smp_alternatives[i].model)
-            && kept[j].replica == smp_alternatives[i].replica && kept[j].sample == smp_alternatives[i].sample)
+            && kept[j].replica == smp_alternatives[i].replica && kept[j].sample == smp_alternatives[i].sample) begin
           same = 1;
+          if (smp_alternatives[i].landing_low < kept[j].landing_low) kept[j].landing_low = smp_alternatives[i].landing_low;
+          if (smp_alternatives[i].landing_high > kept[j].landing_high) kept[j].landing_high = smp_alternatives[i].landing_high;
+        end
       if (!same) kept.push_back(smp_alternatives[i]);
     end
     smp_alternatives = kept;
@@ -2455,6 +2687,9 @@ module fordyce_ec_tb;
     smp_alternative only;
     only = smp_alternatives[0];
     smp_model = only.model;
+    smp_landing_low = only.landing_low;
+    smp_landing_high = only.landing_high;
+    smp_landing_known = 1;
     for (longint index = sample_next; index < expected_samples.size(); index++)
       if (only.sample.exists(index)) expected_samples[index] = only.sample[index];
     foreach (replica_queue[i])
@@ -2484,13 +2719,15 @@ module fordyce_ec_tb;
   // an edge of the window, and copies that still wait for it are dropped.
   function automatic void close_smp_change();
     smp_alternative kept[$];
-    if (smp_change_region) spawn_smp(smp_edge, "");
+    if (smp_change_region) spawn_smp(smp_edge, smp_edge, "");
     foreach (smp_alternatives[i]) begin
       if (smp_alternatives[i].waiting && smp_change_region) continue;
       if (smp_alternatives[i].waiting) begin
         smp_alternatives[i].model.set_config(smp_change_value);
         smp_alternatives[i].label = {smp_alternatives[i].label, $sformatf(" SMP_CFG %h after the window", smp_change_value)};
         smp_alternatives[i].waiting = 0;
+        smp_alternatives[i].landing_low = smp_last_switch;
+        smp_alternatives[i].landing_high = LANDING_LATE;
       end
       kept.push_back(smp_alternatives[i]);
     end
@@ -2502,7 +2739,7 @@ module fordyce_ec_tb;
 
   // BASEBAND COPIES
   // A region only matters at the first bin of a symbol, and tones do not depend on the configuration.
-  function automatic void spawn_bb(bit first, longint index);
+  function automatic void spawn_bb(bit first, longint index, longint switch_edge);
     bb_alternative parent;
     bb_alternative child;
     int count;
@@ -2516,6 +2753,8 @@ module fordyce_ec_tb;
       child.waiting = 0;
       if (bb_change_region) child.model.set_region(bb_change_value);
       else child.model.set_config(bb_change_value);
+      child.landing_low = bb_last_switch;
+      child.landing_high = switch_edge;
       child.label = {bb_alternatives[i].label, $sformatf(" %s %h before bin %0d", bb_change_region ? "region" : "BB_CFG",
                                                           bb_change_value, index)};
       bb_alternatives.push_back(child);
@@ -2528,14 +2767,21 @@ module fordyce_ec_tb;
     foreach (bb_alternatives[i]) bb_alternatives[i].model.tone(data, last);
   endfunction
 
-  function automatic bit [31:0] model_receive(longint re, longint im, bit last, bit first);
+  // A bin's switch point is counted at its transfer edge, since bins issue in the order of their transfers.
+  function automatic bit [31:0] model_receive(longint re, longint im, bit last, bit first, longint at_edge);
     longint index;
-    if (bb_alternatives.size() == 0) return bb_model.receive(re, im, last);
-    index = bb_alternatives[0].model.bin_count;
-    if (bb_change_open) spawn_bb(first, index);
-    foreach (bb_alternatives[i]) bb_alternatives[i].bin[index] = bb_alternatives[i].model.receive(re, im, last);
-    bb_model = bb_alternatives[0].model;
-    return bb_alternatives[0].bin[index];
+    bit [31:0] value;
+    if (bb_alternatives.size() == 0) begin
+      value = bb_model.receive(re, im, last);
+    end else begin
+      index = bb_alternatives[0].model.bin_count;
+      if (bb_change_open) spawn_bb(first, index, at_edge);
+      foreach (bb_alternatives[i]) bb_alternatives[i].bin[index] = bb_alternatives[i].model.receive(re, im, last);
+      bb_model = bb_alternatives[0].model;
+      value = bb_alternatives[0].bin[index];
+    end
+    bb_last_switch = at_edge;
+    return value;
   endfunction
 
   function automatic void judge_bb(longint index, bit [31:0] value);
@@ -2567,8 +2813,11 @@ module fordyce_ec_tb;
       same = 0;
       foreach (kept[j])
         if (!same && kept[j].waiting == bb_alternatives[i].waiting && kept[j].model.same_state(bb_alternatives[i].model)
-            && kept[j].bin == bb_alternatives[i].bin)
+            && kept[j].bin == bb_alternatives[i].bin) begin
           same = 1;
+          if (bb_alternatives[i].landing_low < kept[j].landing_low) kept[j].landing_low = bb_alternatives[i].landing_low;
+          if (bb_alternatives[i].landing_high > kept[j].landing_high) kept[j].landing_high = bb_alternatives[i].landing_high;
+        end
       if (!same) kept.push_back(bb_alternatives[i]);
     end
     bb_alternatives = kept;
@@ -2576,6 +2825,9 @@ module fordyce_ec_tb;
 
   function automatic void collapse_bb();
     bb_model = bb_alternatives[0].model;
+    bb_landing_low = bb_alternatives[0].landing_low;
+    bb_landing_high = bb_alternatives[0].landing_high;
+    bb_landing_known = 1;
     foreach (output_queue[i])
       if (bb_alternatives[0].bin.exists(output_queue[i].index)) output_queue[i].value = bb_alternatives[0].bin[output_queue[i].index];
     bb_alternatives.delete();
@@ -2605,6 +2857,8 @@ module fordyce_ec_tb;
       bb_alternatives[i].label = {bb_alternatives[i].label, $sformatf(" %s %h after the window",
                                   bb_change_region ? "region" : "BB_CFG", bb_change_value)};
       bb_alternatives[i].waiting = 0;
+      bb_alternatives[i].landing_low = bb_last_switch;
+      bb_alternatives[i].landing_high = LANDING_LATE;
     end
     bb_change_open = 0;
   endfunction
@@ -2676,6 +2930,185 @@ module fordyce_ec_tb;
     end
   endtask
 
+  // SWEPT MULTI-FIELD WRITES
+  // Writes of several fields made at each phase of the word or bin stream against the request. The
+  // phase is counted from the first domain edge after the clk_aon edge that samples reg_req, and the
+  // switch points that the surviving copies leave must fit one delay from that edge for every write.
+  localparam real EDGE_GUARD_NS = 0.3;
+  localparam int  FIR_GROUP = 0;
+  localparam int  REP_GROUP = 1;
+  localparam int  TONE_GROUP = 2;
+
+  bit [8:0] adc_phases_seen[2][2];  // smp group, change or restore: bit 3 * smp_phase + ADC word phase
+  bit [2:0] tx_phases_seen[2][2];
+  bit [1:0] bin_phases_seen[2];
+  int       swept_writes[3];
+  int       bins_apart = 0;         // BB_CFG writes whose window had a gap in the bins
+  longint   smp_delay_low = -LANDING_LATE;  // the change takes effect a delay after the request,
+  longint   smp_delay_high = LANDING_LATE;  // with low < delay <= high
+  longint   bb_delay_low = -LANDING_LATE;
+  longint   bb_delay_high = LANDING_LATE;
+
+  // clk_smp drifts against clk_aon by a few picoseconds a cycle, so a clk_aon edge that nearly meets a
+  // clk_smp edge can pass the request on one clk_smp edge early or late. The write waits until the
+  // clk_aon edge that will sample it is clear of clk_smp edges.
+  task automatic clear_of_smp_edge();
+    real period;
+    real since;
+    @(negedge clk_aon);
+    for (int guard = 0; guard < 2000; guard++) begin
+      period = smp_rise - smp_rise_before;
+      if (period <= 0) break;
+      since = $realtime + 1.5 * aon_period - smp_rise;
+      while (since >= period) since -= period;
+      if (since > EDGE_GUARD_NS && since < period - EDGE_GUARD_NS) break;
+      @(negedge clk_aon);
+    end
+  endtask
+
+  // One idle cycle after the next pair moves both AFE streams one clk_smp edge later.
+  task automatic shift_smp_stream();
+    int guard;
+    smp_shift = 1;
+    for (guard = 0; smp_shift != 0 && guard < 20; guard++) @(negedge clk_smp);
+    if (guard >= 20) fail("bench: the AFE streams did not take their shift");
+    repeat (6) @(negedge clk_smp);
+  endtask
+
+  task automatic swept_smp_write(input int group, input int direction, input bit [31:0] value);
+    longint first;
+    int adc_phase;
+    int tx_phase;
+    clear_of_smp_edge();
+    smp_landing_known = 0;
+    change_in_traffic(ADDR_SMP_CFG, value);
+    first = request_smp_edge + 1;
+    adc_phase = int'(((last_adc_edge - first) % 3 + 3) % 3);
+    tx_phase = int'(((last_tx_edge - first) % 3 + 3) % 3);
+    adc_phases_seen[group][direction][3 * smp_phase + adc_phase] = 1;
+    tx_phases_seen[group][direction][tx_phase] = 1;
+    swept_writes[group]++;
+    settle_alternatives(0);
+    if (smp_landing_known) begin
+      if (smp_landing_low - first > smp_delay_low) smp_delay_low = smp_landing_low - first;
+      if (smp_landing_high - first < smp_delay_high) smp_delay_high = smp_landing_high - first;
+    end
+  endtask
+
+  function automatic bit smp_phases_complete(int phase);
+    for (int group = 0; group < 2; group++)
+      for (int direction = 0; direction < 2; direction++)
+        if (adc_phases_seen[group][direction][3 * phase +: 3] != 3'b111) return 0;
+    return 1;
+  endfunction
+
+  // Each ADC strobe phase, then one shift of the streams per step until the writes have met the ADC
+  // words at all three phases.
+  task automatic sweep_smp_writes();
+    bit [31:0] writes[2][2];
+    writes = '{'{SMP_ADAPTING & ~32'hC00, SMP_ADAPTING}, '{(SMP_ADAPTING & ~32'h3F) | (32'd9 << 2), SMP_ADAPTING}};
+    for (int phase = 0; phase < 3; phase++) begin
+      pause_smp();
+      repeat (3) @(negedge clk_smp);
+      smp_phase = phase;
+      smp_traffic = 1;
+      for (int step = 0; step < 6 && (step < 3 || !smp_phases_complete(phase)); step++) begin
+        shift_smp_stream();
+        for (int group = 0; group < 2; group++)
+          for (int direction = 0; direction < 2; direction++) swept_smp_write(group, direction, writes[group][direction]);
+      end
+    end
+  endtask
+
+  // The window is kept inside one receive symbol, where bins arrive every second clk_bb edge.
+  task automatic swept_bb_write(input int direction, input bit [31:0] value);
+    longint first;
+    longint transfers[$];
+    bit apart;
+    while (rx_bin_index < 16 || rx_bin_index > TONES - 120) @(negedge clk_bb);
+    window_bins.delete();
+    recording_bins = 1;
+    bb_landing_known = 0;
+    change_in_traffic(ADDR_BB_CFG, value);
+    recording_bins = 0;
+    first = request_bb_edge + 1;
+    foreach (window_bins[i]) if (window_bins[i] >= first) transfers.push_back(window_bins[i]);
+    apart = transfers.size() < 20;
+    for (int i = 1; i < transfers.size(); i++) if (transfers[i] - transfers[i-1] != 2) apart = 1;
+    if (apart) bins_apart++;
+    else bin_phases_seen[direction][(transfers[0] - first) % 2] = 1;
+    swept_writes[TONE_GROUP]++;
+    settle_alternatives(0);
+    if (bb_landing_known) begin
+      if (bb_landing_low - first > bb_delay_low) bb_delay_low = bb_landing_low - first;
+      if (bb_landing_high - first < bb_delay_high) bb_delay_high = bb_landing_high - first;
+    end
+  endtask
+
+  // Bins issue only in slot A, which keeps one phase against clk_aon. A slip of one clk_bb period
+  // moves the bins to the other phase of the request.
+  task automatic sweep_bb_writes();
+    bit [31:0] writes[2];
+    writes = '{(BB_ADAPTING & ~32'h2) ^ (32'h3 << 2), BB_ADAPTING};
+    for (int round = 0; round < 4 && (round < 2 || bin_phases_seen[0] != 2'b11 || bin_phases_seen[1] != 2'b11); round++) begin
+      if (round > 0) begin
+        bb_slip = 1;
+        repeat (4) @(negedge clk_bb);
+      end
+      for (int direction = 0; direction < 2; direction++) swept_bb_write(direction, writes[direction]);
+    end
+  endtask
+
+  // Offsets from first to last that the writes reached for any delay: a write whose stream phase
+  // against its request is p lands on offset k of a word where k = delay - p modulo the period.
+  function automatic int offsets_reached(bit [2:0] phases, int period, int first, int last);
+    int least;
+    int count;
+    least = last - first + 1;
+    for (int delay = 0; delay < period; delay++) begin
+      count = 0;
+      for (int k = first; k <= last; k++) if (phases[((delay - k) % period + period) % period]) count++;
+      if (count < least) least = count;
+    end
+    return least;
+  endfunction
+
+  task automatic report_swept_writes();
+    bit [2:0] adc[2];
+    bit [8:0] pairs;
+    bit [2:0] tx;
+    bit [1:0] bin_phases;
+    int fir_offsets;
+    int rep_offsets;
+    int tx_offsets;
+    int pair_count;
+    int bin_offsets;
+    for (int group = 0; group < 2; group++) begin
+      adc[group] = '1;
+      for (int direction = 0; direction < 2; direction++)
+        adc[group] &= adc_phases_seen[group][direction][2:0] | adc_phases_seen[group][direction][5:3]
+                      | adc_phases_seen[group][direction][8:6];
+    end
+    pairs = adc_phases_seen[REP_GROUP][0] & adc_phases_seen[REP_GROUP][1];
+    tx = tx_phases_seen[REP_GROUP][0] & tx_phases_seen[REP_GROUP][1];
+    bin_phases = bin_phases_seen[0] & bin_phases_seen[1];
+    fir_offsets = offsets_reached(adc[FIR_GROUP], 3, -1, 10);
+    rep_offsets = offsets_reached(adc[REP_GROUP], 3, -1, 10);
+    tx_offsets = offsets_reached(tx, 3, -1, 10);
+    pair_count = $countones(pairs);
+    bin_offsets = offsets_reached({1'b0, bin_phases}, 2, -1, 6);
+    if (fir_offsets < 12 || rep_offsets < 12 || tx_offsets < 12 || pair_count < 9 || bin_offsets < 8)
+      fail("bench: the swept writes did not reach every offset");
+    if (smp_delay_low >= smp_delay_high || bb_delay_low >= bb_delay_high)
+      fail($sformatf("bench: no one delay after the request explains every swept write (SMP_CFG %0d..%0d, BB_CFG %0d..%0d)",
+                     smp_delay_low + 1, smp_delay_high, bb_delay_low + 1, bb_delay_high));
+    $display("CHECKED regions: swept writes of FIR_EN with FIR_ADAPT %0d (ADC word offsets e-1..e+10: %0d of 12), REP_EN with REP_ADAPT and REP_MU %0d (e-1..e+10: %0d of 12, transmit word offsets t-1..t+10: %0d of 12, %0d of 9 phase pairs), TONE_ADAPT with TONE_MU %0d (bin offsets issue-1..issue+6: %0d of 8)",
+             swept_writes[FIR_GROUP], fir_offsets, swept_writes[REP_GROUP], rep_offsets, tx_offsets, pair_count,
+             swept_writes[TONE_GROUP], bin_offsets);
+    $display("CHECKED regions: one switch point per word and bin, SMP_CFG in effect %0d..%0d clk_smp edges and BB_CFG %0d..%0d clk_bb edges after the first edge past the request (%0d BB_CFG windows with a gap in the bin stream)",
+             smp_delay_low + 1, smp_delay_high, bb_delay_low + 1, bb_delay_high, bins_apart);
+  endtask
+
   // Region, SMP_CFG and BB_CFG writes while both domains run at full rate. The first writes change
   // one field, the later ones several at once.
   task automatic run_changes_in_traffic();
@@ -2722,9 +3155,9 @@ module fordyce_ec_tb;
     end
 
     // several fields at once: TONE_ADAPT off with a new TONE_MU, then both adapt bits, FIR_EN with
-    // FIR_ADAPT, and both step sizes. The design takes these fields at different stages, which one
-    // switch point cannot explain, so these writes fail and run only with +multi_field_writes.
-    if ($test$plusargs("multi_field_writes")) begin
+    // FIR_ADAPT, and both step sizes, then the same kinds swept over the stream phases. Release 1.0
+    // takes these fields at different stages, which one switch point cannot explain.
+    if (multi_field_writes) begin
       bb_writes = '{(value & ~32'h2) ^ (32'h3 << 2), value};
       foreach (bb_writes[i]) begin
         change_in_traffic(ADDR_BB_CFG, bb_writes[i]);
@@ -2736,6 +3169,8 @@ module fordyce_ec_tb;
         change_in_traffic(ADDR_SMP_CFG, smp_writes[i]);
         settle_alternatives(0);
       end
+      sweep_smp_writes();
+      sweep_bb_writes();
     end
     settle_alternatives(1);
 
@@ -2751,6 +3186,7 @@ module fordyce_ec_tb;
     for (int r = 0; r < REGIONS; r++) if (r != region) check_weights(r, tones, "weight after changes in traffic");
     $display("CHECKED regions: %0d region, SMP_CFG and BB_CFG writes in full traffic, every output compared against up to %0d models of the change window (%0d carried on to the next write)",
              changes_in_traffic, most_alternatives, changes_left_open);
+    if (multi_field_writes) report_swept_writes();
   endtask
 
   // WINDOWS RUN
@@ -3270,6 +3706,7 @@ module fordyce_ec_tb;
     void'($urandom(seed));
     void'($value$plusargs("max_errors=%d", max_errors));
     verbose = $test$plusargs("verbose");
+    multi_field_writes = $test$plusargs("multi_field_writes");
     $timeformat(-9, 1, " ns", 12);
     bb_period = 20.0;
     aon_period = 40.0;
