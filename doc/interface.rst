@@ -398,9 +398,39 @@ SMP_CFG, BB_CFG and the mains region are held in aon and copied into each
 domain through its mailbox: after every write, after every region change
 and after every domain reset release. A write is in effect in the domain
 within 24 clk_aon cycles of its acknowledge, at an edge that the register
-port cannot see; the order of a configuration change against a word or bin
-arriving in that window is free. Adaptation in a domain also needs that
-domain's CLEAR done.
+port cannot see. Adaptation in a domain also needs that domain's CLEAR done.
+
+Each word or bin takes every field that acts on it at one edge, its switch
+point, and keeps those values until it has left the pipeline. A write that
+reaches the domain before the switch point applies to the word or bin in
+full, and one that reaches it later does not apply at all. Whether a word
+or bin arriving within the 24-cycle window is before or after the write is
+free. The switch points are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stream
+     - Fields
+     - Switch point
+   * - ADC word sampled at edge e
+     - FIR_EN, FIR_ADAPT, FIR_MU, REP_ADAPT, REP_MU, REP_DELAY
+     - clk_smp edge e+1
+   * - transmit word sampled at edge t
+     - REP_EN
+     - clk_smp edge t
+   * - receive bin
+     - TONE_EN, TONE_ADAPT, TONE_MU
+     - clk_bb edge at which the bin issues
+   * - receive symbol
+     - SYM_DELAY, region
+     - clk_bb edge at which its first bin issues
+
+FIR_EN of ADC word n decides whether the estimate of sweep n, which ADC
+word n+3 uses, is zero (see the FIR section of the specification). The
+region delivered to smp has no switch point of its own: it starts a swap
+at the next sweep boundary, and words during the swap use a bank that is
+partly old and partly new.
 
 Mains region
 ~~~~~~~~~~~~

@@ -712,25 +712,23 @@ transmit symbols by SYM_DELAY as it generates them, and a change in the
 stream can leave the transmit side four symbols ahead of the slot being
 read, where the output bins are undefined.
 
-Open finding. A write that changes fields taken at different pipeline
-stages cannot be explained by one switch point, and the regions run fails
-on two such writes:
-
-* SMP_CFG with FIR_EN and FIR_ADAPT changed together. FIR_EN is taken when
-  the sweep's estimate is written (edge e+9), while REP_ADAPT, FIR_ADAPT,
-  REP_MU and REP_DELAY are taken at edge e+1, FIR_MU at e+2 and REP_EN at
-  edge t+5 of a transmit word.
-* BB_CFG with TONE_ADAPT and TONE_MU changed together. TONE_EN and
-  TONE_ADAPT are taken as the bin issues, TONE_MU at the step stage five
-  cycles later.
-
-A model that takes each field at its own stage explains every output of
-the run. Either each word and bin must carry the configuration it started
-with, or this specification must state the stage of each field. Until one
-of them is done, the writes of several fields run only with
-``+multi_field_writes`` (``make -f tools/sim.mk check-config-windows``),
-which fails and stands in ``signoff/pending``; the regions run of the
-sign-off makes the single-field writes alone.
+Configuration switch points. Release 1.0 takes each field at its own
+pipeline stage: FIR_EN when the sweep's estimate is written (edge e+9),
+REP_ADAPT, FIR_ADAPT, REP_MU and REP_DELAY at edge e+1, FIR_MU at e+2,
+REP_EN at edge t+5 of a transmit word, TONE_EN and TONE_ADAPT as the bin
+issues and TONE_MU five cycles later. A write that changes several fields
+can therefore reach one word or bin in part, and the regions run with
+``+multi_field_writes`` fails there (``make -f tools/sim.mk
+check-config-windows``). Release 1.1 keeps the switch points of the
+Configuration section of :doc:`interface`, and its regions run makes these
+writes always: random ones in traffic, and swept ones that change FIR_EN
+with FIR_ADAPT, REP_EN with REP_ADAPT and REP_MU, and TONE_ADAPT with
+TONE_MU, landing at every clk_smp offset from e-1 to e+10 of an ADC word and
+t-1 to t+10 of a transmit word, and at every clk_bb offset from one edge
+before a bin's issue to six after. The bench derives these offsets from the
+stream phases that it drives and from one delay between the register
+request and the switch point, which it checks against every swept write,
+because it cannot see inside the design.
 
 The mutants below survive every run. No test can catch them within the
 stated clocks and run time.
