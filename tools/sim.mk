@@ -31,8 +31,9 @@ sim: sim-files
 	exit $$failed
 
 # CONFIGURATION WRITES OF SEVERAL FIELDS
-# The regions run with writes that change fields taken at different pipeline stages. It fails on
-# the design as it stands and is kept as a listed miss (signoff/pending, config_windows).
+# The regions run of release 1.0 with writes that change several fields at once. It fails, since
+# release 1.0 takes each field at its own pipeline stage, and stays as the record of that defect.
+# Release 1.1 makes these writes in every regions run of its own configuration.
 .PHONY: check-config-windows
 check-config-windows: sim-files
 	poppy sim -f $(SIM_DIR)/files.f --top fordyce_ec_tb --seed $(SIM_SEED) --threads 4 \

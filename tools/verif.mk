@@ -30,15 +30,16 @@ X_RUNS = constant $(foreach seed,$(X_SEEDS),inputs-$(seed)) $(foreach start,$(X_
 X_LEVEL_RUNS = $(if $(filter rtl,$(1)),$(filter-out start-%,$(X_RUNS)),$(X_RUNS))
 
 X_LEVELS ?= rtl netlist
+X_RTL_FILES ?= $(RTL_FILES)
 
 check-x-rtl-starts:
 	$(MAKE) --no-print-directory check-x X_LEVELS=rtl X_RTL_STARTS=1
 
-check-x: $(RTL_FILES) $(VERIF_NETLIST) $(VERIF_MODELS) tb/x_check_tb.sv
+check-x: $(X_RTL_FILES) $(VERIF_NETLIST) $(VERIF_MODELS) tb/x_check_tb.sv
 	@mkdir -p $(VERIF_DIR)/x
 	@status=0; \
 	for level in $(X_LEVELS); do \
-	    if [ $$level = rtl ]; then design="$(RTL_FILES)"; runs="$(if $(X_RTL_STARTS),$(filter start-%,$(X_RUNS)),$(call X_LEVEL_RUNS,rtl))"; \
+	    if [ $$level = rtl ]; then design="$(X_RTL_FILES)"; runs="$(if $(X_RTL_STARTS),$(filter start-%,$(X_RUNS)),$(call X_LEVEL_RUNS,rtl))"; \
 	    else design="$(VERIF_NETLIST)"; runs="$(X_RUNS)"; fi; \
 	    for run in $$runs; do \
 	        case $$run in \
@@ -95,7 +96,7 @@ check-scan-bad: $(SCAN_NETLIST) $(SCAN_CHAINS) $(VERIF_MODELS) tb/scan_shift_tb.
 # Hold repair and the ECO put buffers, inverter pairs and delay cells into the chains after the stitch,
 # so the chains of the routed netlist are traced from each scan_out back to its scan_in and compared
 # with the stitched ones before the shift runs with their lengths.
-FINAL_SCAN_NETLIST ?= $(FINAL_DIR)/$(TOP).v
+FINAL_SCAN_NETLIST ?= $(LAYOUT_DIR)/$(TOP).v
 FINAL_SCAN_DIR := $(VERIF_DIR)/final
 FINAL_SCAN_CHAINS := $(FINAL_SCAN_DIR)/scan_chains.txt
 FINAL_SCAN = SCAN_NETLIST=$(FINAL_SCAN_NETLIST) SCAN_CHAINS=$(FINAL_SCAN_CHAINS) VERIF_DIR=$(FINAL_SCAN_DIR)
