@@ -30,7 +30,7 @@ FLOORPLAN_DIR := $(BUILD)/floorplan
 PLACE_DIR := $(BUILD)/place
 CTS_DIR := $(BUILD)/cts
 ROUTE_DIR := $(BUILD)/route
-ECO_DIR := $(BUILD)/eco
+REPAIR_DIR := $(BUILD)/repair
 FINAL_DIR := $(BUILD)/final
 VIEWS_DIR := $(BUILD)/views
 EQUIV_DIR := $(BUILD)/equiv
@@ -46,7 +46,7 @@ export SYNTH_SDC := $(FLOW_SDC)
 include tools/tools.mk
 include tools/verif.mk
 
-.PHONY: all ci synth floorplan place cts route eco final gds picture views check-views check-views-bad doc-tables signoff clock-report ci-flow check-floorplan check-floorplan-bad check-power-sources check-exceptions check-exceptions-bad equiv kit clean FORCE
+.PHONY: all ci synth floorplan place cts route repair eco eco-synth eco-sources eco-checks frozen-table views-layout views-release-1.0 final gds picture views check-views check-views-bad doc-tables signoff clock-report ci-flow check-floorplan check-floorplan-bad check-power-sources check-exceptions check-exceptions-bad equiv kit clean FORCE
 all: views picture
 
 # Stage stamps change date only when the content of the stage's inputs changes,
@@ -130,39 +130,43 @@ $(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/inputs.sha256
 
 route: $(ROUTE_DIR)/route.odb
 
-# ECO ON THE ROUTED DATABASE
+# REPAIR ON THE ROUTED DATABASE
 # The last setup, hold and slew misses of both modes are repaired on extracted wires and routed again.
-$(ECO_DIR)/inputs.sha256: $(ROUTE_DIR)/route.odb $(SDC_FILES) $(MACRO_LIBS) $(LAYOUT_SCRIPTS) flow/eco.tcl \
+$(REPAIR_DIR)/inputs.sha256: $(ROUTE_DIR)/route.odb $(SDC_FILES) $(MACRO_LIBS) $(LAYOUT_SCRIPTS) flow/eco.tcl \
                           flow/antenna_check.tcl flow/antenna_reroute.tcl FORCE
 	$(call stamp,)
 
 # The open router's antenna check, which the sign-off runs, then lists the nets that break a rule in
 # its reading, and these are routed again below met4 and checked once more.
 OPENROAD ?= openroad
-antenna_check = DEF_IN=$(ECO_DIR)/eco.def REPORT=$(ECO_DIR)/antenna_$(1).rpt NETS_OUT=$(ECO_DIR)/antenna_$(1).txt \
-	$(OPENROAD) -exit -no_splash flow/antenna_check.tcl > $(ECO_DIR)/antenna_$(1).log 2>&1 \
-	|| { tail -10 $(ECO_DIR)/antenna_$(1).log; exit 1; }; grep "^ANTENNA" $(ECO_DIR)/antenna_$(1).log
+antenna_check = DEF_IN=$(2)/eco.def REPORT=$(2)/antenna_$(1).rpt NETS_OUT=$(2)/antenna_$(1).txt \
+	$(OPENROAD) -exit -no_splash flow/antenna_check.tcl > $(2)/antenna_$(1).log 2>&1 \
+	|| { tail -10 $(2)/antenna_$(1).log; exit 1; }; grep "^ANTENNA" $(2)/antenna_$(1).log
 
-$(ECO_DIR)/eco.odb: $(ECO_DIR)/inputs.sha256
-	DB_IN=$(ROUTE_DIR)/route.odb STAGE_DIR=$(ECO_DIR) $(PNR) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 \
-	    || { tail -30 $(ECO_DIR)/eco.log; exit 1; }
-	$(call antenna_check,before)
-	if [ -s $(ECO_DIR)/antenna_before.txt ]; then \
-	    DB_IN=$(ECO_DIR)/eco.odb STAGE_DIR=$(ECO_DIR) NETS_IN=$(ECO_DIR)/antenna_before.txt \
-	        $(PNR) flow/antenna_reroute.tcl > $(ECO_DIR)/antenna_reroute.log 2>&1 \
-	        || { tail -30 $(ECO_DIR)/antenna_reroute.log; exit 1; }; \
+define antenna_repair
+	$(call antenna_check,before,$(1))
+	if [ -s $(1)/antenna_before.txt ]; then \
+	    DB_IN=$(1)/eco.odb STAGE_DIR=$(1) NETS_IN=$(1)/antenna_before.txt \
+	        $(PNR) flow/antenna_reroute.tcl > $(1)/antenna_reroute.log 2>&1 \
+	        || { tail -30 $(1)/antenna_reroute.log; exit 1; }; \
 	fi
-	$(call antenna_check,after)
-	test ! -s $(ECO_DIR)/antenna_after.txt
+	$(call antenna_check,after,$(1))
+	test ! -s $(1)/antenna_after.txt
+endef
 
-eco: $(ECO_DIR)/eco.odb
+$(REPAIR_DIR)/eco.odb: $(REPAIR_DIR)/inputs.sha256
+	DB_IN=$(ROUTE_DIR)/route.odb STAGE_DIR=$(REPAIR_DIR) $(PNR) flow/eco.tcl > $(REPAIR_DIR)/eco.log 2>&1 \
+	    || { tail -30 $(REPAIR_DIR)/eco.log; exit 1; }
+	$(call antenna_repair,$(REPAIR_DIR))
+
+repair: $(REPAIR_DIR)/eco.odb
 
 # FILL, NETLIST AND PARASITICS
-$(FINAL_DIR)/inputs.sha256: $(ECO_DIR)/eco.odb $(SDC_FILES) $(MACRO_LIBS) $(LAYOUT_SCRIPTS) flow/final.tcl FORCE
+$(FINAL_DIR)/inputs.sha256: $(REPAIR_DIR)/eco.odb $(SDC_FILES) $(MACRO_LIBS) $(LAYOUT_SCRIPTS) flow/final.tcl FORCE
 	$(call stamp,)
 
 $(FINAL_DIR)/$(TOP).odb: $(FINAL_DIR)/inputs.sha256
-	DB_IN=$(ECO_DIR)/eco.odb STAGE_DIR=$(FINAL_DIR) $(PNR) flow/final.tcl > $(FINAL_DIR)/final.log 2>&1 \
+	DB_IN=$(REPAIR_DIR)/eco.odb STAGE_DIR=$(FINAL_DIR) $(PNR) flow/final.tcl > $(FINAL_DIR)/final.log 2>&1 \
 	    || { tail -30 $(FINAL_DIR)/final.log; exit 1; }
 
 final: $(FINAL_DIR)/$(TOP).odb
@@ -178,7 +182,104 @@ $(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).odb scripts/def_to_gds.py
 
 gds: $(FINAL_DIR)/$(TOP).gds
 
+# FUNCTIONAL ECO, RELEASE 1.1
+# Release 1.0's RTL and layout scripts stay as they are. The patches in eco/ are applied to a copy of the
+# RTL and bench, the copy is synthesized, and the registers that it adds or changes are built into the
+# released final layout with their fan-in cones, placed, stitched, repaired and routed again.
+ECO_DIR := $(BUILD)/v1.1
+ECO_SRC_DIR := $(ECO_DIR)/src
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_LAYOUT_DIR := $(ECO_DIR)/layout
+ECO_FINAL_DIR := $(ECO_DIR)/final
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
+SOURCE_FILES = $(RTL_FILES) $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+
+$(ECO_SRC_DIR)/inputs.sha256: design.json $(FILE_LIST) $(SOURCE_FILES) $(ECO_PATCHES) FORCE
+	$(call stamp,$(ECO_SRC_DIR))
+
+$(ECO_SRC_DIR)/design.json: $(ECO_SRC_DIR)/inputs.sha256
+	rm -rf $(ECO_SRC_DIR)/rtl $(ECO_SRC_DIR)/tb $(ECO_SRC_DIR)/model
+	cp -r rtl tb model $(ECO_SRC_DIR)/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC_DIR) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	sed 's#^rtl/#$(ECO_SRC_DIR)/rtl/#' rtl/files.f > $(ECO_SRC_DIR)/files.f
+	sed -E 's#"(rtl|tb|model)/#"$(ECO_SRC_DIR)/\1/#' design.json > $@
+
+eco-sources: $(ECO_SRC_DIR)/design.json
+
+ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_SRC_DIR)/rtl/%,$(RTL_FILES))
+
+$(ECO_SRC_DIR)/files.f $(ECO_RTL_FILES): $(ECO_SRC_DIR)/design.json ;
+
+$(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_SRC_DIR)/files.f $(ECO_RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk $(MACRO_LIBS) \
+                                $(MACRO_LEFS) FORCE
+	$(call stamp,$(DONT_USE_CELLS))
+
+$(ECO_NETLIST): private SYNTH_DIR = $(ECO_SYNTH_DIR)
+$(ECO_NETLIST): private FILE_LIST = $(ECO_SRC_DIR)/files.f
+$(ECO_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha256
+	$(run_synthesis)
+
+eco-synth: $(ECO_NETLIST)
+
+# Registers added and changed, with the cones to copy, from the released and the changed netlist
+ECO_LIBS := $(SLOW_LIB) $(MACRO_LIBS)
+
+$(ECO_LAYOUT_DIR)/cones.tcl: $(NETLIST) $(ECO_NETLIST) scripts/eco_cones.py scripts/netlist.py
+	@mkdir -p $(@D)
+	python3 scripts/eco_cones.py --released $(NETLIST) --changed $(ECO_NETLIST) $(foreach lib,$(ECO_LIBS),--lib $(lib)) \
+	    --tcl $@ --report $(ECO_LAYOUT_DIR)/cones.txt
+
+$(ECO_LAYOUT_DIR)/inputs.sha256: $(FINAL_DIR)/$(TOP).odb $(ECO_LAYOUT_DIR)/cones.tcl $(PLACE_DIR)/scan_chains.txt $(SDC_FILES) \
+                                 $(MACRO_LIBS) $(LAYOUT_SCRIPTS) flow/scan.tcl flow/functional_eco.tcl \
+                                 flow/antenna_check.tcl flow/antenna_reroute.tcl FORCE
+	$(call stamp,)
+
+$(ECO_LAYOUT_DIR)/eco.odb: $(ECO_LAYOUT_DIR)/inputs.sha256
+	DB_IN=$(FINAL_DIR)/$(TOP).odb STAGE_DIR=$(ECO_LAYOUT_DIR) ECO_CONES=$(ECO_LAYOUT_DIR)/cones.tcl \
+	    SCAN_CHAINS=$(PLACE_DIR)/scan_chains.txt $(PNR) flow/functional_eco.tcl > $(ECO_LAYOUT_DIR)/eco.log 2>&1 \
+	    || { tail -30 $(ECO_LAYOUT_DIR)/eco.log; exit 1; }
+	grep "^ECO" $(ECO_LAYOUT_DIR)/eco.log
+	$(call antenna_repair,$(ECO_LAYOUT_DIR))
+	python3 scripts/frozen_table.py $(ECO_LAYOUT_DIR)/changes.txt --start $(FINAL_DIR)/$(TOP).def -o $(ECO_LAYOUT_DIR)/frozen.toml
+	cmp -s $(ECO_LAYOUT_DIR)/frozen.toml signoff/$(TOP)_1v1.frozen.toml \
+	    || echo "NOTE: the ECO changed other cells than signoff/$(TOP)_1v1.frozen.toml lists; make frozen-table renews it"
+
+# The frozen table of the ECO configuration, renewed from the stage's record after a change to the ECO
+frozen-table: $(ECO_LAYOUT_DIR)/eco.odb
+	cp $(ECO_LAYOUT_DIR)/frozen.toml signoff/$(TOP)_1v1.frozen.toml
+
+$(ECO_FINAL_DIR)/inputs.sha256: $(ECO_LAYOUT_DIR)/eco.odb $(SDC_FILES) $(MACRO_LIBS) $(LAYOUT_SCRIPTS) flow/final.tcl FORCE
+	$(call stamp,)
+
+$(ECO_FINAL_DIR)/$(TOP).odb: $(ECO_FINAL_DIR)/inputs.sha256
+	DB_IN=$(ECO_LAYOUT_DIR)/eco.odb STAGE_DIR=$(ECO_FINAL_DIR) $(PNR) flow/final.tcl > $(ECO_FINAL_DIR)/final.log 2>&1 \
+	    || { tail -30 $(ECO_FINAL_DIR)/final.log; exit 1; }
+
+$(ECO_FINAL_DIR)/$(TOP).gds: $(ECO_FINAL_DIR)/$(TOP).odb scripts/def_to_gds.py
+	CELL_GDS="$(CELL_GDS)" MACRO_GDS="$(MACRO_GDS)" $(PYTHON_EXE) scripts/def_to_gds.py $(TOP) $(ECO_FINAL_DIR)/$(TOP).def $@ \
+	    > $(ECO_FINAL_DIR)/gds.log 2>&1 || { tail -5 $(ECO_FINAL_DIR)/gds.log; exit 1; }
+
+eco: $(ECO_FINAL_DIR)/$(TOP).gds
+
+# Release 1.1 is the hand-off. Its views, tables, picture and checks run the rules of release 1.0 on the
+# ECO layout, with these settings. None of them may reach a stage's inputs, or the stamps of the two
+# releases would mix.
+ECO_LAYOUT_RUN ?= R15
+ECO_VARS = LAYOUT_DIR=$(ECO_FINAL_DIR) VIEWS_DIR=$(ECO_DIR)/views SCAN_RECORD=$(ECO_LAYOUT_DIR)/scan_chains.txt \
+           SCAN_CHAINS=$(ECO_LAYOUT_DIR)/scan_chains.txt VERIF_DIR=$(ECO_DIR)/verif EXCEPTIONS_DIR=$(ECO_DIR)/exceptions \
+           LAYOUT_RUN=$(ECO_LAYOUT_RUN) X_RTL_FILES="$(ECO_RTL_FILES)" VERIF_NETLIST=$(ECO_FINAL_DIR)/$(TOP).v
+
+views: eco
+	$(MAKE) --no-print-directory $(ECO_VARS) views-layout
+
+views-release-1.0: gds
+	$(MAKE) --no-print-directory views-layout
+
 # HAND-OFF VIEWS
+# Views, tables, the picture and the layout checks read the layout in LAYOUT_DIR, release 1.0's final
+# layout unless the release 1.1 settings below name the ECO layout.
+LAYOUT_DIR ?= $(FINAL_DIR)
 # Corners go by short names here: ss with the max RC rules, tt with the nominal and ff with the min.
 TYPICAL_LIB := $(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
 export TYPICAL_LIB
@@ -194,6 +295,7 @@ RC_tt := typical
 RC_ff := fast
 short_corner = $(strip $(foreach corner,$(VIEW_CORNERS),$(if $(filter $(CORNER_$(corner)),$(1)),$(corner))))
 LAYOUT_RUN ?= R14
+SCAN_RECORD ?= $(PLACE_DIR)/scan_chains.txt
 VIEW_WORK := $(VIEWS_DIR)/work
 VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(CORNER_$(corner)).spef)
 VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(CORNER_$(corner)).lib)
@@ -202,25 +304,25 @@ CORNER_SPEFS = SLOW_SPEF=$(VIEWS_DIR)/$(TOP)_$(CORNER_ss).spef TYPICAL_SPEF=$(VI
                FAST_SPEF=$(VIEWS_DIR)/$(TOP)_$(CORNER_ff).spef
 
 # Layout, netlists with and without supply pins, and parasitics under the corner's name
-$(VIEWS_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).gds
+$(VIEWS_DIR)/$(TOP).gds: $(LAYOUT_DIR)/$(TOP).gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_pg.v: $(VIEWS_DIR)/%.v: $(FINAL_DIR)/$(TOP).odb
+$(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_pg.v: $(VIEWS_DIR)/%.v: $(LAYOUT_DIR)/$(TOP).odb
 	@mkdir -p $(@D)
-	cp $(FINAL_DIR)/$*.v $@
+	cp $(LAYOUT_DIR)/$*.v $@
 
-$(VIEWS_DIR)/$(TOP)_$(CORNER_ss).spef: $(FINAL_DIR)/$(TOP).odb
+$(VIEWS_DIR)/$(TOP)_$(CORNER_ss).spef: $(LAYOUT_DIR)/$(TOP).odb
 	@mkdir -p $(@D)
-	cp $(FINAL_DIR)/$(TOP)_$(RC_ss).spef $@
+	cp $(LAYOUT_DIR)/$(TOP)_$(RC_ss).spef $@
 
-$(VIEWS_DIR)/$(TOP)_$(CORNER_tt).spef: $(FINAL_DIR)/$(TOP).odb
+$(VIEWS_DIR)/$(TOP)_$(CORNER_tt).spef: $(LAYOUT_DIR)/$(TOP).odb
 	@mkdir -p $(@D)
-	cp $(FINAL_DIR)/$(TOP)_$(RC_tt).spef $@
+	cp $(LAYOUT_DIR)/$(TOP)_$(RC_tt).spef $@
 
-$(VIEWS_DIR)/$(TOP)_$(CORNER_ff).spef: $(FINAL_DIR)/$(TOP).odb
+$(VIEWS_DIR)/$(TOP)_$(CORNER_ff).spef: $(LAYOUT_DIR)/$(TOP).odb
 	@mkdir -p $(@D)
-	cp $(FINAL_DIR)/$(TOP)_$(RC_ff).spef $@
+	cp $(LAYOUT_DIR)/$(TOP)_$(RC_ff).spef $@
 
 # Timing views and abstract
 # Each corner's view is written in a session of its own, from constraints without set_driving_cell.
@@ -229,9 +331,9 @@ $(VIEW_WORK)/model_sdc/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	sed '/^set_driving_cell/d' $< > $@
 
-$(VIEWS_DIR)/$(TOP)_%.lib: $(FINAL_DIR)/$(TOP).odb $(VIEW_SPEFS) flow/views.tcl $(patsubst constraints/%,$(VIEW_WORK)/model_sdc/%,$(SDC_FILES))
+$(VIEWS_DIR)/$(TOP)_%.lib: $(LAYOUT_DIR)/$(TOP).odb $(VIEW_SPEFS) flow/views.tcl $(patsubst constraints/%,$(VIEW_WORK)/model_sdc/%,$(SDC_FILES))
 	@mkdir -p $(VIEW_WORK)
-	DB_IN=$(FINAL_DIR)/$(TOP).odb STAGE_DIR=$(VIEWS_DIR) CORNER=$* CORNER_LIB=$(LIB_$(call short_corner,$*)) \
+	DB_IN=$(LAYOUT_DIR)/$(TOP).odb STAGE_DIR=$(VIEWS_DIR) CORNER=$* CORNER_LIB=$(LIB_$(call short_corner,$*)) \
 	    SPEF=$(VIEWS_DIR)/$(TOP)_$*.spef VIEW_SDC=$(VIEW_WORK)/model_sdc/func.sdc \
 	    $(if $(findstring $(CORNER_ss),$*),WRITE_ABSTRACT=1) $(PNR) flow/views.tcl > $(VIEW_WORK)/views_$*.log 2>&1 \
 	    || { tail -20 $(VIEW_WORK)/views_$*.log; exit 1; }
@@ -241,10 +343,10 @@ $(VIEWS_DIR)/$(TOP).lef: $(VIEWS_DIR)/$(TOP)_$(CORNER_ss).lib
 
 # Constraints of each mode, resolved to plain commands, then read again in a fresh session that refuses
 # to source any file and must find the same worst slacks at every corner.
-$(VIEWS_DIR)/$(TOP)_%.sdc: $(FINAL_DIR)/$(TOP).odb $(SDC_FILES) $(VIEWS_DIR)/$(TOP).v $(VIEW_SPEFS) \
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(LAYOUT_DIR)/$(TOP).odb $(SDC_FILES) $(VIEWS_DIR)/$(TOP).v $(VIEW_SPEFS) \
                            flow/view_sdc.tcl scripts/check_view_sdc.tcl
 	@mkdir -p $(VIEW_WORK)
-	DB_IN=$(FINAL_DIR)/$(TOP).odb STAGE_DIR=$(VIEW_WORK) MODE=$* $(CORNER_SPEFS) \
+	DB_IN=$(LAYOUT_DIR)/$(TOP).odb STAGE_DIR=$(VIEW_WORK) MODE=$* $(CORNER_SPEFS) \
 	    $(PNR) flow/view_sdc.tcl > $(VIEW_WORK)/sdc_$*.log 2>&1 || { tail -20 $(VIEW_WORK)/sdc_$*.log; exit 1; }
 	SDC=$(VIEW_WORK)/$*.sdc EXPECTED=$(VIEW_WORK)/$*.slack NETLIST=$(VIEWS_DIR)/$(TOP).v $(CORNER_SPEFS) \
 	    $(PNR) scripts/check_view_sdc.tcl > $(VIEW_WORK)/sdc_check_$*.log 2>&1; \
@@ -253,13 +355,13 @@ $(VIEWS_DIR)/$(TOP)_%.sdc: $(FINAL_DIR)/$(TOP).odb $(SDC_FILES) $(VIEWS_DIR)/$(T
 	cp $(VIEW_WORK)/$*.sdc $@
 
 # Scan chains as routed, checked against the stitch record
-$(VIEWS_DIR)/$(TOP)_scan.csv $(VIEWS_DIR)/$(TOP)_scan.rst &: $(FINAL_DIR)/$(TOP).odb $(PLACE_DIR)/scan_chains.txt \
+$(VIEWS_DIR)/$(TOP)_scan.csv $(VIEWS_DIR)/$(TOP)_scan.rst &: $(LAYOUT_DIR)/$(TOP).odb $(SCAN_RECORD) \
                                                           $(VIEW_SDCS) scripts/scan_description.tcl
-	DB_IN=$(FINAL_DIR)/$(TOP).odb OUT_DIR=$(VIEWS_DIR) LAYOUT_RUN=$(LAYOUT_RUN) SCAN_CHAINS=$(PLACE_DIR)/scan_chains.txt \
+	DB_IN=$(LAYOUT_DIR)/$(TOP).odb OUT_DIR=$(VIEWS_DIR) LAYOUT_RUN=$(LAYOUT_RUN) SCAN_CHAINS=$(SCAN_RECORD) \
 	    $(PNR) scripts/scan_description.tcl > $(VIEW_WORK)/scan.log 2>&1 || { tail -5 $(VIEW_WORK)/scan.log; exit 1; }
 	tail -1 $(VIEW_WORK)/scan.log
 
-views: $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_pg.v $(VIEW_SPEFS) $(VIEW_LIBS) \
+views-layout: $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_pg.v $(VIEW_SPEFS) $(VIEW_LIBS) \
        $(VIEWS_DIR)/$(TOP).lef $(VIEW_SDCS) $(VIEWS_DIR)/$(TOP)_scan.csv $(VIEWS_DIR)/$(TOP)_scan.rst
 
 # TIMING VIEWS AGAINST FLAT TIMING
@@ -317,9 +419,9 @@ check-views-bad: $(VIEW_WORK)/compare/tt/flat.tsv $(VIEWS_DIR)/$(TOP)_func.sdc $
 	grep "^SDC FAIL" $(VIEW_WORK)/bad/sdc_check.log
 	grep -q "^SDC FAIL text" $(VIEW_WORK)/bad/sdc_check.log
 	grep -q "^SDC FAIL read .*the constraints source" $(VIEW_WORK)/bad/sdc_check.log
-	python3 tests/cases/scan_record_bad.py $(PLACE_DIR)/scan_chains.txt $(VIEW_WORK)/bad/scan_chains.txt 3 100
+	python3 tests/cases/scan_record_bad.py $(SCAN_RECORD) $(VIEW_WORK)/bad/scan_chains.txt 3 100
 	cp $(VIEW_SDCS) $(VIEW_WORK)/bad/
-	! DB_IN=$(FINAL_DIR)/$(TOP).odb OUT_DIR=$(VIEW_WORK)/bad LAYOUT_RUN=$(LAYOUT_RUN) SCAN_CHAINS=$(VIEW_WORK)/bad/scan_chains.txt \
+	! DB_IN=$(LAYOUT_DIR)/$(TOP).odb OUT_DIR=$(VIEW_WORK)/bad LAYOUT_RUN=$(LAYOUT_RUN) SCAN_CHAINS=$(VIEW_WORK)/bad/scan_chains.txt \
 	    $(PNR) scripts/scan_description.tcl > $(VIEW_WORK)/bad/scan.log 2>&1
 	grep "chain 3 in the layout differs" $(VIEW_WORK)/bad/scan.log
 	@echo "view check, reload check and scan description fail on their bad inputs, as expected"
@@ -329,14 +431,14 @@ check-views-bad: $(VIEW_WORK)/compare/tt/flat.tsv $(VIEWS_DIR)/$(TOP)_func.sdc $
 # Each corner and mode is timed in a session of its own.
 TABLE_WORK := $(VIEW_WORK)/tables
 
-$(TABLE_WORK)/pins.tsv: $(FINAL_DIR)/$(TOP).odb scripts/pin_table.tcl
+$(TABLE_WORK)/pins.tsv: $(LAYOUT_DIR)/$(TOP).odb scripts/pin_table.tcl
 	@mkdir -p $(@D)
-	DB_IN=$(FINAL_DIR)/$(TOP).odb OUT=$@ $(PNR) scripts/pin_table.tcl > $(TABLE_WORK)/pins.log 2>&1 \
+	DB_IN=$(LAYOUT_DIR)/$(TOP).odb OUT=$@ $(PNR) scripts/pin_table.tcl > $(TABLE_WORK)/pins.log 2>&1 \
 	    || { tail -5 $(TABLE_WORK)/pins.log; exit 1; }
 
-$(TABLE_WORK)/latency_%.tsv: $(FINAL_DIR)/$(TOP).odb $(VIEW_SPEFS) $(SDC_FILES) scripts/clock_latency.tcl
+$(TABLE_WORK)/latency_%.tsv: $(LAYOUT_DIR)/$(TOP).odb $(VIEW_SPEFS) $(SDC_FILES) scripts/clock_latency.tcl
 	@mkdir -p $(@D)
-	DB_IN=$(FINAL_DIR)/$(TOP).odb MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) OUT=$@ \
+	DB_IN=$(LAYOUT_DIR)/$(TOP).odb MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) OUT=$@ \
 	    SDC=constraints/$(word 1,$(subst _, ,$*)).sdc CORNER_LIB=$(LIB_$(word 2,$(subst _, ,$*))) \
 	    SPEF=$(VIEWS_DIR)/$(TOP)_$(CORNER_$(word 2,$(subst _, ,$*))).spef \
 	    $(PNR) scripts/clock_latency.tcl > $(TABLE_WORK)/latency_$*.log 2>&1 || { tail -5 $(TABLE_WORK)/latency_$*.log; exit 1; }
@@ -347,47 +449,59 @@ doc/pins.rst doc/clocks.rst &: $(TABLE_WORK)/pins.tsv $(LATENCY_TABLES) scripts/
 	python3 scripts/integration_tables.py --run $(LAYOUT_RUN) --pins $(TABLE_WORK)/pins.tsv --latency $(LATENCY_TABLES) \
 	    --pin-table doc/pins.rst --clock-table doc/clocks.rst
 
-doc-tables: doc/pins.rst doc/clocks.rst
+doc-tables: eco
+	$(MAKE) --no-print-directory $(ECO_VARS) doc/pins.rst doc/clocks.rst
 
-runs/layout.png: $(FINAL_DIR)/$(TOP).gds scripts/layout_picture.py
+runs/layout.png: $(LAYOUT_DIR)/$(TOP).gds scripts/layout_picture.py
 	QT_QPA_PLATFORM=offscreen klayout -zz -rd gds=$< -rd image=$@ -rd width=1000 -r scripts/layout_picture.py
 
-picture: runs/layout.png
+picture: eco
+	$(MAKE) --no-print-directory $(ECO_VARS) runs/layout.png
 
 # CLOCK TREE REPORT
 # Skew and insertion delay of every tree, and of clk_scan in shift mode, on the final extracted wires.
 CLOCK_MAX_SKEW := 0.6
 CLOCK_MAX_LATENCY := 3.5
 
-clock-report: $(FINAL_DIR)/$(TOP).odb scripts/clock_report.tcl
+clock-report: $(LAYOUT_DIR)/$(TOP).odb scripts/clock_report.tcl
 	status=0; \
 	for corner in slow fast; do \
-	    DB_IN=$(FINAL_DIR)/$(TOP).odb SPEF=$(FINAL_DIR)/$(TOP)_$$corner.spef CORNER=$$corner \
-	        MAX_SKEW=$(CLOCK_MAX_SKEW) MAX_LATENCY=$(CLOCK_MAX_LATENCY) REPORT=$(FINAL_DIR)/clock_$$corner.rpt \
-	        $(PNR) scripts/clock_report.tcl > $(FINAL_DIR)/clock_$$corner.log 2>&1 || status=1; \
-	    cat $(FINAL_DIR)/clock_$$corner.rpt; \
+	    DB_IN=$(LAYOUT_DIR)/$(TOP).odb SPEF=$(LAYOUT_DIR)/$(TOP)_$$corner.spef CORNER=$$corner \
+	        MAX_SKEW=$(CLOCK_MAX_SKEW) MAX_LATENCY=$(CLOCK_MAX_LATENCY) REPORT=$(LAYOUT_DIR)/clock_$$corner.rpt \
+	        $(PNR) scripts/clock_report.tcl > $(LAYOUT_DIR)/clock_$$corner.log 2>&1 || status=1; \
+	    cat $(LAYOUT_DIR)/clock_$$corner.rpt; \
 	done; exit $$status
 
 # SIGN-OFF
-# The project's own checks, with the scan shift on the routed netlist, run after the sign-off command,
-# and any failure fails the target. SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that
-# moves the main figures.
+# Both releases are built and signed off from the same checkout: release 1.0 with signoff/$(TOP).toml
+# and its own checks, then the ECO layout of release 1.1 with signoff/$(TOP)_1v1.toml and the same
+# checks on it, its hand-off views included. Any failure fails the target. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_FLAGS ?=
-signoff: gds views
+RELEASE_1V0_CHECKS := clock-report check-exceptions check-exceptions-bad check-verif check-scan-final check-scan-final-bad
+RELEASE_1V1_CHECKS := clock-report check-views check-views-bad check-exceptions check-exceptions-bad check-x check-latency \
+                      check-gate-enable check-scan-final check-scan-final-bad
+
+signoff: gds eco
 	status=0; \
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \
-	$(MAKE) --no-print-directory clock-report || status=1; \
-	$(MAKE) --no-print-directory check-views check-views-bad || status=1; \
-	$(MAKE) --no-print-directory check-exceptions check-exceptions-bad || status=1; \
-	$(MAKE) --no-print-directory check-verif || status=1; \
-	$(MAKE) --no-print-directory check-scan-final check-scan-final-bad || status=1; \
+	for check in $(RELEASE_1V0_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	signoff run signoff/$(TOP)_1v1.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/v1.1 || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	exit $$status
+
+eco-checks: views
+	status=0; \
+	for check in $(RELEASE_1V1_CHECKS); do $(MAKE) --no-print-directory $(ECO_VARS) $$check || status=1; done; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION
-# Bench, coverage and mutants, the flow through global placement with its checks, the proof of that
-# netlist against the RTL, the early sign-off on the placed design and the project's own checks.
-ci: ci-flow
+# Bench, coverage and mutants of both releases, the flow through global placement with its checks, the
+# proof of that netlist against the RTL, the early sign-off on the placed design and the project's own
+# checks.
+ci: ci-flow eco-sources
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
+	signoff run signoff/$(TOP)_1v1.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-1v1
 	$(MAKE) --no-print-directory equiv
 	signoff run signoff/$(TOP).toml --early $(PLACE_DIR)/global.def --out $(BUILD)/signoff/early
 	$(MAKE) --no-print-directory check-verif
@@ -415,10 +529,10 @@ check-floorplan-bad: $(PLACE_DIR)/detailed.odb
 EXCEPTIONS_DIR := $(BUILD)/exceptions
 EXCEPTION_MODES := func shift
 check_exceptions = MODE=$(1) SDC=$(2) REPORT=$(EXCEPTIONS_DIR)/$(3).tsv CELL_LIB=$(SLOW_LIB) \
-	ROUTED_NETLIST=$(FINAL_DIR)/$(TOP).v SPEF=$(FINAL_DIR)/$(TOP)_slow.spef \
+	ROUTED_NETLIST=$(LAYOUT_DIR)/$(TOP).v SPEF=$(LAYOUT_DIR)/$(TOP)_slow.spef \
 	$(PNR) scripts/check_exceptions.tcl > $(EXCEPTIONS_DIR)/$(3).log 2>&1
 
-check-exceptions: $(FINAL_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP)_slow.spef scripts/check_exceptions.tcl $(SDC_FILES)
+check-exceptions: $(LAYOUT_DIR)/$(TOP).v $(LAYOUT_DIR)/$(TOP)_slow.spef scripts/check_exceptions.tcl $(SDC_FILES)
 	@mkdir -p $(EXCEPTIONS_DIR)
 	status=0; \
 	for mode in $(EXCEPTION_MODES); do \
@@ -435,7 +549,7 @@ check-exceptions: $(FINAL_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP)_slow.spef scripts/ch
 
 # The functional SDC with the aon-to-smp crossings widened back to the whole clock pair and a hold
 # false path into the FIFO head register that also reaches its own clock's paths must fail.
-check-exceptions-bad: $(FINAL_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP)_slow.spef scripts/check_exceptions.tcl $(SDC_FILES) \
+check-exceptions-bad: $(LAYOUT_DIR)/$(TOP).v $(LAYOUT_DIR)/$(TOP)_slow.spef scripts/check_exceptions.tcl $(SDC_FILES) \
                       tests/cases/exceptions_bad.sdc
 	@mkdir -p $(EXCEPTIONS_DIR)
 	! $(call check_exceptions,func,tests/cases/exceptions_bad.sdc,func_bad)
@@ -455,12 +569,12 @@ $(FLOORPLAN_DIR)/power_sources.toml: $(FLOORPLAN_DIR)/$(TOP).odb scripts/power_s
 	DEF_FILE=$(FLOORPLAN_DIR)/$(TOP).def SOURCES_OUT=$@ $(PNR) scripts/power_sources.tcl > $(FLOORPLAN_DIR)/power_sources.log 2>&1
 
 check-power-sources: $(FLOORPLAN_DIR)/power_sources.toml
-	sed -n '/^\[power\]/,$$p' signoff/$(TOP).toml | diff -q - $< > /dev/null \
-	    || { echo "signoff/$(TOP).toml lists other power sources than $<"; exit 1; }
+	sed -n '/^\[power\]/,$$p' signoff/$(TOP).common.toml | diff -q - $< > /dev/null \
+	    || { echo "signoff/$(TOP).common.toml lists other power sources than $<"; exit 1; }
 
 equiv: $(PLACE_DIR)/global.odb
 	$(call run_equivalence,$(PLACE_DIR)/global.odb)
 
 clean:
-	rm -rf $(BUILD)/kit $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(EQUIV_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) \
+	rm -rf $(BUILD)/kit $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(EQUIV_DIR) $(CTS_DIR) $(ROUTE_DIR) $(REPAIR_DIR) \
 	    $(FINAL_DIR) $(VIEWS_DIR)
