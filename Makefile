@@ -265,7 +265,7 @@ eco: $(ECO_FINAL_DIR)/$(TOP).gds
 # Release 1.1 is the hand-off. Its views, tables, picture and checks run the rules of release 1.0 on the
 # ECO layout, with these settings. None of them may reach a stage's inputs, or the stamps of the two
 # releases would mix.
-ECO_LAYOUT_RUN ?= R15
+ECO_LAYOUT_RUN ?= R16
 ECO_VARS = LAYOUT_DIR=$(ECO_FINAL_DIR) VIEWS_DIR=$(ECO_DIR)/views SCAN_RECORD=$(ECO_LAYOUT_DIR)/scan_chains.txt \
            SCAN_CHAINS=$(ECO_LAYOUT_DIR)/scan_chains.txt VERIF_DIR=$(ECO_DIR)/verif EXCEPTIONS_DIR=$(ECO_DIR)/exceptions \
            LAYOUT_RUN=$(ECO_LAYOUT_RUN) X_RTL_FILES="$(ECO_RTL_FILES)" VERIF_NETLIST=$(ECO_FINAL_DIR)/$(TOP).v
@@ -480,7 +480,7 @@ clock-report: $(LAYOUT_DIR)/$(TOP).odb scripts/clock_report.tcl
 SIGNOFF_FLAGS ?=
 RELEASE_1V0_CHECKS := clock-report check-exceptions check-exceptions-bad check-verif check-scan-final check-scan-final-bad
 RELEASE_1V1_CHECKS := clock-report check-views check-views-bad check-exceptions check-exceptions-bad check-x check-latency \
-                      check-gate-enable check-scan-final check-scan-final-bad
+                      check-scan-final check-scan-final-bad
 
 signoff: gds eco
 	status=0; \
@@ -490,9 +490,11 @@ signoff: gds eco
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
+# The root-gate check traces clocks before the tree is built, so it reads the ECO's synthesized netlist.
 eco-checks: views
 	status=0; \
 	for check in $(RELEASE_1V1_CHECKS); do $(MAKE) --no-print-directory $(ECO_VARS) $$check || status=1; done; \
+	$(MAKE) --no-print-directory VERIF_NETLIST=$(ECO_NETLIST) SCAN_NETLIST=$(ECO_DIR)/unplaced check-gate-enable || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION
