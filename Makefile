@@ -39,6 +39,10 @@ RTL_FILES = $(shell cat $(FILE_LIST))
 FLOW_SDC := constraints/func.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
 
+# Views, tables, the picture and the layout checks read the layout in LAYOUT_DIR, release 1.0's final
+# layout unless release 1.1's settings (ECO_VARS) name the ECO layout.
+LAYOUT_DIR ?= $(FINAL_DIR)
+
 export SYNTH_DIR NETLIST
 export FLOW_SDC := $(FLOW_SDC)
 export SYNTH_SDC := $(FLOW_SDC)
@@ -277,9 +281,6 @@ views-release-1.0: gds
 	$(MAKE) --no-print-directory views-layout
 
 # HAND-OFF VIEWS
-# Views, tables, the picture and the layout checks read the layout in LAYOUT_DIR, release 1.0's final
-# layout unless the release 1.1 settings below name the ECO layout.
-LAYOUT_DIR ?= $(FINAL_DIR)
 # Corners go by short names here: ss with the max RC rules, tt with the nominal and ff with the min.
 TYPICAL_LIB := $(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
 export TYPICAL_LIB

@@ -14,3 +14,18 @@ fordyce_ec,setup_slack_ns,1.2408
 fordyce_ec,synth_cells,33956
 fordyce_ec,timed_endpoints,31721
 fordyce_ec,wire_length_um,2.66828e+06
+fordyce_ec_1v1,bench_bin_cycles,2
+fordyce_ec_1v1,bench_sample_cycles,3
+fordyce_ec_1v1,cell_area_um2,459421
+fordyce_ec_1v1,core_area_um2,5.7173e+06
+fordyce_ec_1v1,die_area_um2,5.8202e+06
+fordyce_ec_1v1,excepted_endpoints,1166
+fordyce_ec_1v1,exceptions,24
+fordyce_ec_1v1,hold_slack_ns,0.130086
+fordyce_ec_1v1,max_delays_ns,13.333
+fordyce_ec_1v1,period_ns,13.333
+fordyce_ec_1v1,power_mw,84.9634
+fordyce_ec_1v1,setup_slack_ns,1.24829
+fordyce_ec_1v1,synth_cells,33737
+fordyce_ec_1v1,timed_endpoints,31935
+fordyce_ec_1v1,wire_length_um,2.76118e+06
