@@ -456,7 +456,13 @@ doc-tables: eco
 runs/layout.png: $(LAYOUT_DIR)/$(TOP).gds scripts/layout_picture.py
 	QT_QPA_PLATFORM=offscreen klayout -zz -rd gds=$< -rd image=$@ -rd width=1000 -r scripts/layout_picture.py
 
-picture: eco
+# Release 1.1's edit: the cells that the ECO added in red, and the released gates that it swept in blue
+runs/eco_1v1.png: $(ECO_FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).odb $(ECO_LAYOUT_DIR)/eco.odb scripts/eco_picture.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd gds=$< -rd eco_def=$(ECO_FINAL_DIR)/$(TOP).def \
+	    -rd released_def=$(FINAL_DIR)/$(TOP).def -rd changes=$(ECO_LAYOUT_DIR)/changes.txt -rd image=$@ -rd width=1000 \
+	    -r scripts/eco_picture.py
+
+picture: eco runs/eco_1v1.png
 	$(MAKE) --no-print-directory $(ECO_VARS) runs/layout.png
 
 # CLOCK TREE REPORT
