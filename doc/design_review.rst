@@ -258,3 +258,55 @@ register were worked through and found sound.
      - minor
      - Corrected, and the clock pins are listed as placed one by one.
      - doc/floorplan.rst
+
+Configuration switch points (release 1.1)
+-----------------------------------------
+
+The functional ECO of release 1.1 (eco/, doc/interface.rst, Configuration)
+was reviewed against the requirements, the patch and the specification
+change. The review worked multi-field writes through the patched RTL at
+every landing edge from e-1 to e+10 of an ADC word and around transmit words
+and bins, with irregular strobe spacing, domain resets and stops in flight,
+and found no functional fault. Moving either switch point by one edge made
+its unit runs fail, so the stated edges are exact. It found three faults in
+the documents around the patch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - After the ECO the specification's verification notes, the README,
+       signoff/pending and the comment on check-config-windows still
+       described the partial writes as open, although the regions run on
+       the patched sources passes with them (0 errors against 7,213 on
+       release 1.0).
+     - minor
+     - The notes state what release 1.0 does and what 1.1 does; the
+       config_windows row leaves signoff/pending once the 1.1 sign-off
+       passes; check-config-windows stays as the record of 1.0's defect.
+     - regions in the 1.1 sign-off configuration, which makes the writes
+       without a plusarg
+   * - E2
+     - The Configuration section said that behaviour depends on the
+       release, but ID reads the same in both, so firmware cannot tell
+       whether a multi-field write is taken whole.
+     - minor
+     - doc/interface.rst states the switch points of the design as built
+       and names no release; README and runs/release.rst keep what 1.0
+       does. ID is not changed, to keep the ECO to the configuration
+       path, and an integrator tells the releases apart by the netlist
+       delivered.
+     - windows (ID check, unchanged)
+   * - E3
+     - The section opened with the mains region among the fields, but the
+       region delivered to smp starts a swap during which words see a
+       bank that is partly old and partly new, so it has no switch point.
+     - minor
+     - One sentence says so and points to the swap.
+     - regions (every estimate compared during swaps)

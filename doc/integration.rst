@@ -4,14 +4,14 @@ Integration notes
 Fordyce-EC is one flat hard block, ``fordyce_ec``, of 2849.24 um by 2042.72 um in sky130hd. The AFE pins
 are on its west edge, the baseband pins on its east edge, and the register port, power handshakes,
 resets and test pins on its south edge. Signals use met1 to met4, and met5 carries the supply straps,
-which continue the chip grid across the block. The figures in these notes come from the R14 layout
-(release 1.0, commit f490790) unless a figure names another run. Figures that rest on the typical-only SRAM views
+which continue the chip grid across the block. The figures in these notes come from the R16 layout
+(release 1.1, the ECO of release 1.0) unless a figure names another run. Figures that rest on the typical-only SRAM views
 are marked as estimates.
 
 Hand-off views
 --------------
 
-``make views`` writes the views below into ``build/views/``. The record of how they were built and
+``make views`` writes the views of release 1.1 below into ``build/v1.1/views/``. The record of how they were built and
 checked is ``runs/views.rst``.
 
 ===================================  ===========================================================
@@ -32,7 +32,7 @@ File                                 Content
 
 Each timing view was written in a session with only its corner loaded, from constraints without
 ``set_driving_cell``. Compared with flat timing on the routed netlist and SPEF, every setup, hold and
-clock-to-output arc of the synchronous ports in the R14 views agrees within 9.3 ps (``make
+clock-to-output arc of the synchronous ports in the R16 views agrees within 9.3 ps (``make
 check-views``). We ask the chip's timing session to keep these rules:
 
 * Apply a cell derate of 1.05 late and 0.95 early to the fordyce_ec instance. The clock-to-output arcs
@@ -75,19 +75,19 @@ vssd1. The SRAMs' own vccd1 and vssd1 pins are tied to them inside the block. Bo
 straps of the pin table, which run across the block from the west to the east edge. The chip's
 horizontal met5 straps must line up with them and join them at both edges.
 
-The sign-off run of R14 gives the block's current and its static IR drop. Power was taken at tt on the
+The sign-off run of R16 gives the block's current and its static IR drop. Power was taken at tt on the
 sign-off workload in func mode, and the drop with each net held ideal at all 148 strap ends. Both are
 estimates, because the SRAM power comes from their typical view and a set 4 mW each in the sign-off
 configuration.
 
 ==================================  =================================
-Figure (R14, estimate)              Value
+Figure (R16, estimate)              Value
 ==================================  =================================
-Power                               84.2 mW, SRAMs 38.5 mW of it
-Current from 1.8 V                  46.8 mA
-Worst static drop, VDD              5.10 mV (0.28%)
-Worst static drop, VSS              5.02 mV (0.28%)
-Share of the 3% (54 mV) budget      9.4%
+Power                               85.0 mW, SRAMs 38.5 mW of it
+Current from 1.8 V                  47.2 mA
+Worst static drop, VDD              5.13 mV (0.29%)
+Worst static drop, VSS              5.06 mV (0.28%)
+Share of the 3% (54 mV) budget      9.5%
 ==================================  =================================
 
 This leaves 49 mV of the budget for the chip grid up to the block's edges.
@@ -118,6 +118,12 @@ Clocks and resets). In short:
 #. Software programs the configuration, runs CLEAR and sets the enables and adapt bits, as in
    *Fordyce-EC interface* (section Registers). REP_DELAY must equal the delay, in samples, of the
    chip's loop from afe_rep_word through the AFE back to afe_adc_word.
+
+A single SMP_CFG or BB_CFG write may enable a stage and start its adaptation. Each ADC word, transmit
+word and bin takes every field at one switch point (*Fordyce-EC interface*, section Configuration),
+so it sees the whole write or none of it. This holds from release 1.1 on. Release 1.0 takes the fields
+at different pipeline stages, and software for it must change one field a write, or write with the
+domain's traffic stopped.
 
 Clock stop
 ~~~~~~~~~~
@@ -151,21 +157,21 @@ func   0          0        clk_smp 13.333 ns, clk_bb 20 ns, clk_aon 40 ns
 shift  1          1        clk_scan 40 ns (25 MHz), on all three trees
 =====  =========  =======  =======================================================
 
-There are eight chains from scan_in[i] to scan_out[i], of 706 to 707 flops with 17 lockup latches in all
-(R14). Every chain starts and ends on a clk_aon flop. ``fordyce_ec_scan.rst`` gives the chains and
+There are eight chains from scan_in[i] to scan_out[i], of 711 to 712 flops with 17 lockup latches in all
+(R16). Every chain starts and ends on a clk_aon flop. ``fordyce_ec_scan.rst`` gives the chains and
 ``fordyce_ec_scan.csv`` the order of every element, traced from the routed layout. We expect this
 sequence for a shift test:
 
 #. Stop the functional clocks low and keep clk_scan low, then raise test_mode. The root muxes are plain
    mux2 cells, so a change of test_mode while a clock is high can cut a pulse short on a whole tree.
-#. Keep rst_n high for the whole test. 4,019 of the 5,654 scan flops have an asynchronous reset or set,
+#. Keep rst_n high for the whole test. 4,052 of the 5,691 scan flops have an asynchronous reset or set,
    which in test mode follows rst_n.
-#. Raise scan_en and shift on clk_scan. Loading a chain takes 707 cycles.
+#. Raise scan_en and shift on clk_scan. Loading a chain takes 712 cycles.
 #. To leave test mode, lower scan_en, stop clk_scan low, lower test_mode and then apply a power-on
    reset, since scan leaves every register in an arbitrary state.
 
 In shift mode the scan ports and all other ports are budgeted at half the clk_scan period against the
-mean clock arrival, which is 3.27 ns at ss (R14). Capture with test_mode high and scan_en low is neither
+mean clock arrival, which is 3.28 ns at ss (R16). Capture with test_mode high and scan_en low is neither
 constrained nor simulated.
 
 Known limits
@@ -178,9 +184,11 @@ Known limits
 * Density rules and metal fill were not run. The flow places filler cells but has no metal fill step,
   and the density rules, which hold only after fill, are left out of the sign-off configuration. How the
   block's area is filled, since its abstract obstructs every metal, is open with the chip team.
-* ``signoff/pending`` is empty. The margins of the clock targets are small: 0.568 ns of skew against
-  0.6 ns on clk_smp and on clk_scan in shift mode, and 3.479 ns of insertion delay against 3.5 ns on
-  clk_scan in shift mode (R14).
+* ``signoff/pending`` is empty. The margins of the clock targets are small: 0.574 ns of skew against
+  0.6 ns on clk_smp and on clk_scan in shift mode, and 3.487 ns of insertion delay against 3.5 ns on
+  clk_scan in shift mode (R16).
+* Release 1.0 takes the configuration fields at different pipeline stages (see Bring-up). Its layout
+  differs from release 1.1's only inside the ECO's edit.
 * The timing views cover func mode only. Shift-mode timing at the chip needs ``fordyce_ec_shift.sdc``
   on the routed netlist.
 * Only scan shift has been simulated. No capture patterns or fault coverage exist.

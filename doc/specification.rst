@@ -744,7 +744,10 @@ stated clocks and run time.
        the third clk_aon edge after stop_pending rises, at least 6 clk_smp
        cycles after the last word that can still be accepted, so the stop
        waits for the pipeline all the same. Only a clk_smp of about 33 MHz
-       or less would show it.
+       or less would show it. The restart run requests a stop at each of
+       25 clk_smp offsets from 12 edges before to 12 after the last ADC
+       word and checks that every word taken comes out whole; it passes
+       with the mutant, which confirms the order of the handshake.
    * - csb0 of T or X1 held low (``ec_sram_taps``, ``ec_sram_tones``)
      - The clock gate still passes an edge only with the access enable, so
        every macro edge is an access either way. In test_mode the gate is

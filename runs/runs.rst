@@ -25,6 +25,8 @@ R10  make signoff from R09's scripts       full sign-off PASS  +1.415   0    +0.
 R12  make signoff at the frozen RTL        full sign-off PASS  +1.415   0    +0.047       2,399     0 / 0       2,807,196
 R13  scripted clock distribution           full sign-off FAIL  +1.210   0    +0.050       2,312     0 / 0       2,812,953
 R14  release, clean checkout at f490790    full sign-off PASS  +1.241   0    +0.036       2,312     0 / 0       2,812,953
+R15  functional ECO of release 1.1         full sign-off FAIL  +1.248   0    +0.130       --        0 / 0       2,817,461
+R16  both releases, clean checkout         full sign-off PASS  +1.248   0    +0.130       --        0 / 0       2,817,461
 ===  ====================================  ==================  =======  ===  ===========  ========  ==========  ==========
 
 A dash marks a figure that was not kept. Records: ``r02_first_route.rst``, ``r03_gate_clones.rst``,
@@ -34,5 +36,11 @@ A dash marks a figure that was not kept. Records: ``r02_first_route.rst``, ``r03
 lockup-latch scan paths that a false path left unbounded (fixed in ``func.sdc`` before R14). A first
 release run at commit 661f5c8 failed sign-off's antenna check on one net and was stopped; the ECO stage
 now reroutes such nets (``r13_clock_distribution.rst``), and R14 is the run after that fix.
+
+R15 and R16 are layouts of release 1.1, built by ``flow/functional_eco.tcl`` on R14's final database
+(``r15_eco_1v1.rst``), and their figures are those of the ECO configuration. The ECO routes only the
+edit incrementally, so no overflow of a whole global route is reported. R15 failed only sign-off's
+``record`` check, since ``runs/signoff.csv`` had no row for the new configuration yet. R16 also
+rebuilt release 1.0, which gave R14's figures again.
 
 The hand-off views of R12 and their comparison with flat timing are recorded in ``views.rst``.
