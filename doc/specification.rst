@@ -76,6 +76,11 @@ One change has been made since, to an assertion only (commit 7e7aae0): the ADC-t
 asks for the reset to stay released over its three cycles. With the narrowed timing exceptions the
 synthesized netlist has 33,937 logic cells (R14).
 
+Release 1.1 leaves rtl/ as it is. Its one change, the switch points of the configuration (Configuration
+section of :doc:`interface`), is the patch ``eco/1_config_switch_points.patch``, which the build applies
+to a copy; the failing ``check-config-windows`` run is its reason. The patched copy synthesizes to 33,718
+logic cells with 5,706 registers, 37 more than release 1.0.
+
 Sizing parameter
 ----------------
 

@@ -76,7 +76,7 @@ the estimate. Cell counts are sign-off's ``frozen`` figures; the rest comes
 from the stage's log and record (``build/v1.1/layout/changes.txt``).
 
 =====================================  ========  ======
-Item                                   Estimate  R16
+Item                                   Estimate  R17
 =====================================  ========  ======
 registers added                        37        37
 registers rewired                      158       158
@@ -135,12 +135,12 @@ synchronizer in shift mode at ff, +0.036 ns), which is why hold improved.
 Before and after
 ----------------
 
-Sign-off figures, R14 (release 1.0) against R16 (release 1.1), ss unless
-noted. IR drop and power rest on the SRAMs' typical views and are
+Sign-off figures, R14 (release 1.0) against R17 (release 1.1, equal to R15
+and R16), ss unless noted. IR drop and power rest on the SRAMs' typical views and are
 estimates.
 
 =================================  ===============  ===============
-Figure                             R14              R16
+Figure                             R14              R17
 =================================  ===============  ===============
 setup, func                        +1.241 ns        +1.248 ns
 hold, worst (shift, ff)            +0.036 ns        +0.130 ns
@@ -195,3 +195,11 @@ Tests
   flat timing (464 arcs within 10 ps at each corner), with their bad cases.
 * Not run: scan capture, and a second, independent layout of the patched
   RTL to compare against the ECO.
+
+Verdicts
+--------
+
+The verdict lines of R17 are in ``signoff/r17_signoff_verdicts.txt``, the
+clock reports of both releases in ``signoff/r17_clock_report.txt`` and the
+result lines of release 1.1's own checks in ``signoff/r17_eco_checks.txt``.
+The release run of release 1.1 is recorded in ``release.rst``.

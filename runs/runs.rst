@@ -27,6 +27,7 @@ R13  scripted clock distribution           full sign-off FAIL  +1.210   0    +0.
 R14  release, clean checkout at f490790    full sign-off PASS  +1.241   0    +0.036       2,312     0 / 0       2,812,953
 R15  functional ECO of release 1.1         full sign-off FAIL  +1.248   0    +0.130       --        0 / 0       2,817,461
 R16  both releases, clean checkout         full sign-off PASS  +1.248   0    +0.130       --        0 / 0       2,817,461
+R17  release 1.1, clean checkout           full sign-off PASS  +1.248   0    +0.130       --        0 / 0       2,817,461
 ===  ====================================  ==================  =======  ===  ===========  ========  ==========  ==========
 
 A dash marks a figure that was not kept. Records: ``r02_first_route.rst``, ``r03_gate_clones.rst``,
@@ -37,10 +38,13 @@ lockup-latch scan paths that a false path left unbounded (fixed in ``func.sdc`` 
 release run at commit 661f5c8 failed sign-off's antenna check on one net and was stopped; the ECO stage
 now reroutes such nets (``r13_clock_distribution.rst``), and R14 is the run after that fix.
 
-R15 and R16 are layouts of release 1.1, built by ``flow/functional_eco.tcl`` on R14's final database
+R15 to R17 are layouts of release 1.1, built by ``flow/functional_eco.tcl`` on R14's final database
 (``r15_eco_1v1.rst``), and their figures are those of the ECO configuration. The ECO routes only the
 edit incrementally, so no overflow of a whole global route is reported. R15 failed only sign-off's
-``record`` check, since ``runs/signoff.csv`` had no row for the new configuration yet. R16 also
-rebuilt release 1.0, which gave R14's figures again.
+``record`` check, since ``runs/signoff.csv`` had no row for the new configuration yet. R16 and R17
+are ``make signoff`` from a clean checkout, which also rebuilt release 1.0 and gave R14's figures
+again. In R16 (at af60a66, with ``--record``) both sign-off runs passed, but ``make signoff`` failed
+on release 1.0's routed scan checks, whose netlist path the Makefile set too late; R17 (at 9f2f8e7)
+passed as a whole, with the record check on both configurations.
 
 The hand-off views of R12 and their comparison with flat timing are recorded in ``views.rst``.
