@@ -25,17 +25,27 @@ DONT_USE_CELLS := sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_s
 
 export PDK_ROOT TOP THREADS FILE_LIST PLATFORM_DIR TECH_LEF CELL_LEF SLOW_LIB FAST_LIB MACRO_LEFS MACRO_LIBS DONT_USE_CELLS
 
+# A derivative runs the layout stages with its own netlist, settings and folder (COMPACT_VARS below).
+LAYOUT_BUILD ?= $(BUILD)
 SYNTH_DIR := $(BUILD)/synth
-FLOORPLAN_DIR := $(BUILD)/floorplan
-PLACE_DIR := $(BUILD)/place
-CTS_DIR := $(BUILD)/cts
-ROUTE_DIR := $(BUILD)/route
-REPAIR_DIR := $(BUILD)/repair
-FINAL_DIR := $(BUILD)/final
+FLOORPLAN_DIR := $(LAYOUT_BUILD)/floorplan
+PLACE_DIR := $(LAYOUT_BUILD)/place
+CTS_DIR := $(LAYOUT_BUILD)/cts
+ROUTE_DIR := $(LAYOUT_BUILD)/route
+REPAIR_DIR := $(LAYOUT_BUILD)/repair
+FINAL_DIR := $(LAYOUT_BUILD)/final
 VIEWS_DIR := $(BUILD)/views
-EQUIV_DIR := $(BUILD)/equiv
+EQUIV_DIR := $(LAYOUT_BUILD)/equiv
 NETLIST := $(SYNTH_DIR)/$(TOP).v
+LAYOUT_NETLIST ?= $(NETLIST)
+LAYOUT_SETTINGS ?=
+SETTINGS_FILES ?=
+ifneq ($(LAYOUT_SETTINGS),)
+export LAYOUT_SETTINGS
+endif
 RTL_FILES = $(shell cat $(FILE_LIST))
+EQUIV_RTL_FILES ?= $(RTL_FILES)
+EQUIV_HINTS ?= $(SYNTH_DIR)/hints
 FLOW_SDC := constraints/func.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
 
@@ -50,7 +60,7 @@ export SYNTH_SDC := $(FLOW_SDC)
 include tools/tools.mk
 include tools/verif.mk
 
-.PHONY: all ci synth floorplan place cts route repair eco eco-synth eco-sources eco-checks frozen-table views-layout views-release-1.0 final gds picture views check-views check-views-bad doc-tables signoff clock-report ci-flow check-floorplan check-floorplan-bad check-power-sources check-exceptions check-exceptions-bad equiv kit clean FORCE
+.PHONY: all ci compact compact-checks views-compact check-floorplan-compact-bad synth floorplan place cts route repair eco eco-synth eco-sources eco-checks frozen-table views-layout views-release-1.0 final gds picture views check-views check-views-bad doc-tables signoff clock-report ci-flow check-floorplan check-floorplan-bad check-power-sources check-exceptions check-exceptions-bad equiv kit clean FORCE
 all: views picture
 
 # Stage stamps change date only when the content of the stage's inputs changes,
@@ -84,26 +94,29 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha256
 synth: $(NETLIST)
 
 # FLOORPLAN, POWER GRID AND SCAN FLOPS
-FLOORPLAN_SCRIPTS := flow/setup.tcl flow/config.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl
+FLOORPLAN_SCRIPTS := flow/setup.tcl flow/config.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl \
+                     $(SETTINGS_FILES)
 
-$(FLOORPLAN_DIR)/inputs.sha256: $(NETLIST) $(SDC_FILES) $(FLOORPLAN_SCRIPTS) $(MACRO_LEFS) $(MACRO_LIBS) FORCE
+$(FLOORPLAN_DIR)/inputs.sha256: $(LAYOUT_NETLIST) $(SDC_FILES) $(FLOORPLAN_SCRIPTS) $(MACRO_LEFS) $(MACRO_LIBS) FORCE
 	$(call stamp,)
 
 $(FLOORPLAN_DIR)/$(TOP).odb: $(FLOORPLAN_DIR)/inputs.sha256
-	STAGE_DIR=$(FLOORPLAN_DIR) $(PNR) flow/floorplan.tcl > $(FLOORPLAN_DIR)/floorplan.log 2>&1 \
+	NETLIST=$(LAYOUT_NETLIST) STAGE_DIR=$(FLOORPLAN_DIR) $(PNR) flow/floorplan.tcl > $(FLOORPLAN_DIR)/floorplan.log 2>&1 \
 	    || { tail -30 $(FLOORPLAN_DIR)/floorplan.log; exit 1; }
 
 floorplan: $(FLOORPLAN_DIR)/$(TOP).odb
 
 # PLACEMENT
-$(PLACE_DIR)/global.sha256: $(FLOORPLAN_DIR)/$(TOP).odb $(SDC_FILES) $(MACRO_LIBS) flow/setup.tcl flow/config.tcl flow/global_place.tcl flow/scan.tcl FORCE
+$(PLACE_DIR)/global.sha256: $(FLOORPLAN_DIR)/$(TOP).odb $(SDC_FILES) $(MACRO_LIBS) flow/setup.tcl flow/config.tcl flow/global_place.tcl flow/scan.tcl \
+                            $(SETTINGS_FILES) FORCE
 	$(call stamp,)
 
 $(PLACE_DIR)/global.odb: $(PLACE_DIR)/global.sha256
 	DB_IN=$(FLOORPLAN_DIR)/$(TOP).odb STAGE_DIR=$(PLACE_DIR) $(PNR) flow/global_place.tcl > $(PLACE_DIR)/global_place.log 2>&1 \
 	    || { tail -30 $(PLACE_DIR)/global_place.log; exit 1; }
 
-$(PLACE_DIR)/detailed.sha256: $(PLACE_DIR)/global.odb $(SDC_FILES) $(MACRO_LIBS) flow/setup.tcl flow/config.tcl flow/detailed_place.tcl FORCE
+$(PLACE_DIR)/detailed.sha256: $(PLACE_DIR)/global.odb $(SDC_FILES) $(MACRO_LIBS) flow/setup.tcl flow/config.tcl flow/detailed_place.tcl \
+                              $(SETTINGS_FILES) FORCE
 	$(call stamp,)
 
 $(PLACE_DIR)/detailed.odb: $(PLACE_DIR)/detailed.sha256
@@ -113,7 +126,7 @@ $(PLACE_DIR)/detailed.odb: $(PLACE_DIR)/detailed.sha256
 place: $(PLACE_DIR)/detailed.odb
 
 # CLOCK TREE
-LAYOUT_SCRIPTS := flow/corners.tcl flow/config.tcl flow/clock_trunk.tcl
+LAYOUT_SCRIPTS := flow/corners.tcl flow/config.tcl flow/clock_trunk.tcl $(SETTINGS_FILES)
 
 $(CTS_DIR)/inputs.sha256: $(PLACE_DIR)/detailed.odb $(SDC_FILES) $(MACRO_LIBS) $(LAYOUT_SCRIPTS) flow/cts.tcl FORCE
 	$(call stamp,)
@@ -265,6 +278,47 @@ $(ECO_FINAL_DIR)/$(TOP).gds: $(ECO_FINAL_DIR)/$(TOP).odb scripts/def_to_gds.py
 	    > $(ECO_FINAL_DIR)/gds.log 2>&1 || { tail -5 $(ECO_FINAL_DIR)/gds.log; exit 1; }
 
 eco: $(ECO_FINAL_DIR)/$(TOP).gds
+
+# COMPACT DERIVATIVE
+# Release 1.1's netlist in the compact outline (doc/floorplan.rst, Compact derivative). A second make runs
+# the layout stages of release 1.0 with the derivative's folder and settings, and its views, tables and
+# checks the same way, with the tighter clock bounds of the derivative.
+COMPACT_DIR := $(BUILD)/compact
+COMPACT_LAYOUT_RUN ?= R18
+COMPACT_VARS = LAYOUT_BUILD=$(COMPACT_DIR) LAYOUT_NETLIST=$(ECO_NETLIST) LAYOUT_SETTINGS=flow/compact/settings.tcl \
+               SETTINGS_FILES="flow/compact/settings.tcl flow/compact/arrangement.tcl" VIEWS_DIR=$(COMPACT_DIR)/views \
+               VERIF_DIR=$(COMPACT_DIR)/verif EXCEPTIONS_DIR=$(COMPACT_DIR)/exceptions LAYOUT_RUN=$(COMPACT_LAYOUT_RUN) \
+               X_RTL_FILES="$(ECO_RTL_FILES)" VERIF_NETLIST=$(COMPACT_DIR)/final/$(TOP).v \
+               EQUIV_RTL_FILES="$(ECO_RTL_FILES)" EQUIV_HINTS=$(ECO_SYNTH_DIR)/hints \
+               CLOCK_MAX_SKEW=0.55 CLOCK_MAX_LATENCY=3.25 POWER_TOML=signoff/$(TOP)_compact.power.toml
+
+compact: eco-synth
+	$(MAKE) --no-print-directory $(COMPACT_VARS) gds
+
+compact-%: eco-synth
+	$(MAKE) --no-print-directory $(COMPACT_VARS) $*
+
+views-compact: compact
+	$(MAKE) --no-print-directory $(COMPACT_VARS) views-layout
+
+# The root-gate check traces the clocks of the placed scan netlist, before the tree.
+COMPACT_CHECKS := clock-report check-floorplan check-floorplan-bad check-views check-views-bad check-exceptions \
+                  check-exceptions-bad check-x check-latency check-scan-final check-scan-final-bad
+compact-checks: views-compact
+	status=0; \
+	for check in $(COMPACT_CHECKS); do $(MAKE) --no-print-directory $(COMPACT_VARS) $$check || status=1; done; \
+	$(MAKE) --no-print-directory $(COMPACT_VARS) VERIF_NETLIST=$(ECO_NETLIST) check-gate-enable || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-compact-bad || status=1; \
+	exit $$status
+
+# Release 1.0's placement, with its 48% outline and unmirrored T and transmit pair, must fail the
+# floorplan check under the derivative's settings.
+check-floorplan-compact-bad: $(PLACE_DIR)/detailed.odb
+	! LAYOUT_SETTINGS=flow/compact/settings.tcl DEF_FILE=$(PLACE_DIR)/detailed.def $(PNR) scripts/check_floorplan.tcl \
+	    > $(PLACE_DIR)/check_floorplan_compact.log 2>&1
+	grep -E "^FAIL (utilization|orientation)" $(PLACE_DIR)/check_floorplan_compact.log
+	grep -q "^FAIL utilization" $(PLACE_DIR)/check_floorplan_compact.log
+	@echo "floorplan check fails on release 1.0's outline under the derivative's settings, as expected"
 
 # Release 1.1 is the hand-off. Its views, tables, picture and checks run the rules of release 1.0 on the
 # ECO layout, with these settings. None of them may reach a stage's inputs, or the stamps of the two
@@ -467,8 +521,8 @@ picture: eco runs/eco_1v1.png
 
 # CLOCK TREE REPORT
 # Skew and insertion delay of every tree, and of clk_scan in shift mode, on the final extracted wires.
-CLOCK_MAX_SKEW := 0.6
-CLOCK_MAX_LATENCY := 3.5
+CLOCK_MAX_SKEW ?= 0.6
+CLOCK_MAX_LATENCY ?= 3.5
 
 clock-report: $(LAYOUT_DIR)/$(TOP).odb scripts/clock_report.tcl
 	status=0; \
@@ -489,12 +543,14 @@ RELEASE_1V0_CHECKS := clock-report check-exceptions check-exceptions-bad check-v
 RELEASE_1V1_CHECKS := clock-report check-views check-views-bad check-exceptions check-exceptions-bad check-x check-latency \
                       check-scan-final check-scan-final-bad
 
-signoff: gds eco
+signoff: gds eco compact
 	status=0; \
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \
 	for check in $(RELEASE_1V0_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	signoff run signoff/$(TOP)_1v1.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/v1.1 || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
+	signoff run signoff/$(TOP)_compact.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/compact || status=1; \
+	$(MAKE) --no-print-directory compact-checks || status=1; \
 	exit $$status
 
 # The root-gate check traces clocks before the tree is built, so it reads the ECO's synthesized netlist.
@@ -514,6 +570,8 @@ ci: ci-flow eco-sources
 	$(MAKE) --no-print-directory equiv
 	signoff run signoff/$(TOP).toml --early $(PLACE_DIR)/global.def --out $(BUILD)/signoff/early
 	$(MAKE) --no-print-directory check-verif
+	$(MAKE) --no-print-directory compact-ci-flow compact-equiv check-floorplan-compact-bad
+	signoff run signoff/$(TOP)_compact.toml --early $(COMPACT_DIR)/place/global.def --out $(BUILD)/signoff/early-compact
 
 # CHECKS
 # The floorplan check reads the legalized placement, since global placement still lets cells overlap halos.
@@ -577,9 +635,11 @@ ci-flow: $(PLACE_DIR)/global.odb check-floorplan check-floorplan-bad check-power
 $(FLOORPLAN_DIR)/power_sources.toml: $(FLOORPLAN_DIR)/$(TOP).odb scripts/power_sources.tcl
 	DEF_FILE=$(FLOORPLAN_DIR)/$(TOP).def SOURCES_OUT=$@ $(PNR) scripts/power_sources.tcl > $(FLOORPLAN_DIR)/power_sources.log 2>&1
 
+POWER_TOML ?= signoff/$(TOP).power.toml
+
 check-power-sources: $(FLOORPLAN_DIR)/power_sources.toml
-	sed -n '/^\[power\]/,$$p' signoff/$(TOP).common.toml | diff -q - $< > /dev/null \
-	    || { echo "signoff/$(TOP).common.toml lists other power sources than $<"; exit 1; }
+	sed -n '/^\[power\]/,$$p' $(POWER_TOML) | diff -q - $< > /dev/null \
+	    || { echo "$(POWER_TOML) lists other power sources than $<"; exit 1; }
 
 equiv: $(PLACE_DIR)/global.odb
 	$(call run_equivalence,$(PLACE_DIR)/global.odb)

@@ -11,6 +11,9 @@ set transmit_centre 0.62            ;# share of the core width
 set macro_halo 10.0
 set macro_track_pitch 6.9           ;# top edge of every SRAM sits 0.8 um above a multiple
 set macro_track_offset 0.8
+set transmit_orient R0
+set tap_orient R0
+set arrangement_script ""          ;# a derivative's macro, blockage and pin procs
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14
 set site unithd
@@ -50,6 +53,7 @@ set padded_cells {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 
 # CLOCK TRUNKS
 set root_search_step 10.0
+set bb_root_region weight_channel  ;# or core
 set root_mux_cell sky130_fd_sc_hd__mux2_8
 set clock_pin_buffer sky130_fd_sc_hd__clkbuf_16
 set scan_feed_buffer sky130_fd_sc_hd__clkbuf_16
@@ -107,3 +111,6 @@ set rc_rules_max $rc_rules_dir/rules.openrcx.sky130A.max.calibre
 set rc_rules_min $rc_rules_dir/rules.openrcx.sky130A.min.calibre
 set rc_rules_nom $rc_rules_dir/rules.openrcx.sky130A.nom.calibre
 
+# DERIVATIVE
+# A derivative's settings file, named by its make target, overrides the values above.
+if {[info exists ::env(LAYOUT_SETTINGS)]} { source $::env(LAYOUT_SETTINGS) }

@@ -34,6 +34,7 @@ set channel_top [tcl::mathfunc::max {*}[lmap inst $weights { expr {[[$inst getBB
 set core_box [list [to_um [$core xMin]] [to_um [$core yMin]] [to_um [$core xMax]] [to_um [$core yMax]]]
 set regions [dict create smp $core_box aon $core_box \
     bb [list [to_um [$core xMin]] [expr {$channel_top - 25.0}] [to_um [$core xMax]] [expr {$channel_bottom + 25.0}]]]
+if {$bb_root_region eq "core"} { dict set regions bb $core_box }
 
 foreach domain {smp bb aon} {
     set current_domain $domain

@@ -1,6 +1,7 @@
 source flow/setup.tcl
 source flow/macros.tcl
 source flow/pins.tcl
+if {$arrangement_script ne ""} { source $arrangement_script }
 source flow/scan.tcl
 set out $::env(STAGE_DIR)
 file mkdir $out

@@ -105,10 +105,13 @@ foreach item $weights index {0 1 2 3 4 5} {
 foreach inst $macros {
     set master [[$inst getMaster] getName]
     if {$master eq "sky130_sram_2kbyte_1rw1r_32x512_8"} continue
+    set orient $transmit_orient
     if {$master eq "sky130_sram_1kbyte_1rw1r_32x256_8"} {
+        set orient $tap_orient
         verdict [expr {[pin_edge $inst csb0] eq "W"}] facing "[$inst getName] port 0 controls [pin_edge $inst csb0]"
     }
-    verdict [expr {[$inst getOrient] eq "R0"}] orientation "[$inst getName] [$inst getOrient]"
+    verdict [expr {[$inst getOrient] eq $orient}] orientation "[$inst getName] [$inst getOrient] against $orient"
+    verdict [expr {[pin_edge $inst din0\[0\]] eq ($orient eq "MX" ? "N" : "S")}] facing "[$inst getName] data pins [pin_edge $inst din0\[0\]]"
 }
 
 # PIN SIDES

@@ -1,4 +1,4 @@
-include = ["signoff/fordyce_ec.limits.toml", "signoff/fordyce_ec.common.toml"]
+include = ["signoff/fordyce_ec.limits.toml", "signoff/fordyce_ec.common.toml", "signoff/fordyce_ec.power.toml"]
 design = "design.json"
 
 [files]

@@ -1,4 +1,4 @@
-include = ["signoff/fordyce_ec.limits.toml", "signoff/fordyce_ec.common.toml", "signoff/fordyce_ec_1v1.frozen.toml"]
+include = ["signoff/fordyce_ec.limits.toml", "signoff/fordyce_ec.common.toml", "signoff/fordyce_ec.power.toml", "signoff/fordyce_ec_1v1.frozen.toml"]
 design = "build/v1.1/src/design.json"
 
 [files]
