@@ -576,7 +576,8 @@ ci: ci-flow eco-sources
 # CHECKS
 # The floorplan check reads the legalized placement, since global placement still lets cells overlap halos.
 check-floorplan: $(PLACE_DIR)/detailed.odb
-	DEF_FILE=$(PLACE_DIR)/detailed.def $(PNR) scripts/check_floorplan.tcl > $(PLACE_DIR)/check_floorplan.log 2>&1; \
+	DEF_FILE=$(PLACE_DIR)/detailed.def UTILIZATION_DEF=$(PLACE_DIR)/global.def $(PNR) scripts/check_floorplan.tcl \
+	    > $(PLACE_DIR)/check_floorplan.log 2>&1; \
 	    status=$$?; grep -E "^(FAIL|FLOORPLAN)" $(PLACE_DIR)/check_floorplan.log; exit $$status
 
 # A copy of the placement with a macro pushed against the core edge, a mirrored row and a pin
@@ -647,3 +648,10 @@ equiv: $(PLACE_DIR)/global.odb
 clean:
 	rm -rf $(BUILD)/kit $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(EQUIV_DIR) $(CTS_DIR) $(ROUTE_DIR) $(REPAIR_DIR) \
 	    $(FINAL_DIR) $(VIEWS_DIR)
+
+# Nets that must cross the lower weight row, the weight channel and the south area, for the channel
+# sizes in the floorplan documents.
+channel-demand: $(PLACE_DIR)/detailed.odb scripts/channel_demand.tcl
+	DEF_FILE=$(PLACE_DIR)/detailed.def $(PNR) scripts/channel_demand.tcl > $(PLACE_DIR)/channel_demand.log 2>&1 \
+	    || { tail -5 $(PLACE_DIR)/channel_demand.log; exit 1; }
+	grep "^DEMAND" $(PLACE_DIR)/channel_demand.log

@@ -11,6 +11,8 @@ set transmit_centre 0.62            ;# share of the core width
 set macro_halo 10.0
 set macro_track_pitch 6.9           ;# top edge of every SRAM sits 0.8 um above a multiple
 set macro_track_offset 0.8
+set upper_weight_orient R0
+set lower_weight_orient MX
 set transmit_orient R0
 set tap_orient R0
 set arrangement_script ""          ;# a derivative's macro, blockage and pin procs
@@ -62,9 +64,11 @@ set hub_buffer sky130_fd_sc_hd__clkbuf_16
 set tree_buffer sky130_fd_sc_hd__clkbuf_16
 set leaf_buffer sky130_fd_sc_hd__clkbuf_16
 set leaf_sinks 20                  ;# registers on one leaf buffer
+set bank_leaf_sinks $leaf_sinks     ;# registers on one leaf buffer below a tap-bank gate
 set leaf_max_slew 0.2              ;# ns at ss on placement estimates, for 150 ps at the typical corner
 set level_max_slew 0.4             ;# ns at ss at the leaf buffer inputs
 set leaf_diameter 100.0             ;# um, half-perimeter of a leaf group
+set bank_leaf_diameter $leaf_diameter ;# um, half-perimeter of a leaf group below a tap-bank gate
 set tree_fanout 8                  ;# inputs on one buffer above the leaves
 set tree_diameter 500.0            ;# um, half-perimeter of a group above the leaves
 set gate_hubs 4                    ;# hubs that a root gate drives without a root buffer
@@ -75,6 +79,8 @@ set hub_fanout 4                   ;# taps on one hub
 set hub_reach 900.0                ;# um of wire from one hub to its taps, summed
 set large_gate_fanout 100          ;# a gate with more registers gets a subtree of its own
 set large_gate_hub_buffer sky130_fd_sc_hd__clkbuf_16
+set large_gate_levels 1              ;# buffer levels between a large gate's hubs and its leaves
+set bank_gate_level tap            ;# or hub, where the root buffers drive the tap-bank gates
 
 # CLOCK TREE
 set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}

@@ -110,12 +110,19 @@ foreach domain {smp bb aon} {
         lassign [centre_of $gated] gate_x gate_y
         $inst setLocation [um $gate_x] [um $gate_y]
         $inst setPlacementStatus PLACED
-        foreach group [split_groups $gated $leaf_sinks $leaf_diameter] {
+        foreach group [split_groups $gated $bank_leaf_sinks $bank_leaf_diameter] {
             buffer_loads $leaf_buffer $group [centre_of $group] ${domain}_bank_leaf leaf
         }
         lappend top $iterm
     }
-    set hubs [build_hubs $top $root_x $root_y 12.0 $domain]
+    # A bank gate is slower than the tap buffer whose place it takes. Where the settings move the bank
+    # gates up to the hub level, the root buffers drive them and their registers come a stage earlier.
+    set bank_inputs {}
+    if {$bank_gate_level eq "hub"} {
+        set bank_inputs [lrange $top end-[expr {[llength $bank_gates] - 1}] end]
+        set top [lrange $top 0 end-[llength $bank_gates]]
+    }
+    set hubs [concat [build_hubs $top $root_x $root_y 12.0 $domain] $bank_inputs]
     set taps [llength $top]
 
     # A large gate (the FIR history) stands in for the root buffer, at the root with hubs of its own.
@@ -123,7 +130,7 @@ foreach domain {smp bb aon} {
         set gated_net [[$inst findITerm GCLK] getNet]
         set gated [lmap iterm [$gated_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
         set name [lindex [split [$inst getName] .] end-1]
-        set top [build_levels [leaf_level $gated $name] {} $name 1]
+        set top [build_levels [leaf_level $gated $name] {} $name $large_gate_levels]
         $inst setLocation [um [expr {$root_x + 12.0}]] [um [expr {$root_y - 12.0}]]
         $inst setPlacementStatus PLACED
         lappend trunk_insts $inst

@@ -16,14 +16,29 @@ proc verdict {ok item detail} {
 # OUTLINE AND UTILIZATION
 set core [$block getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-set used 0.0
 set macros {}
 foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock]} { lappend macros $inst }
+    if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+}
+
+# Utilization is counted at global placement, before the port buffers and repair of the legalization
+# step, from the components of UTILIZATION_DEF where the flow names it.
+set used 0.0
+set counted 0
+set source [open [expr {[info exists ::env(UTILIZATION_DEF)] ? $::env(UTILIZATION_DEF) : $::env(DEF_FILE)}]]
+set inside 0
+while {[gets $source line] >= 0} {
+    if {[string match "COMPONENTS *" $line]} { set inside 1; continue }
+    if {[string match "END COMPONENTS*" $line]} break
+    if {!$inside || ![regexp {^\s*- \S+ (\S+)} $line -> name]} continue
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL"} { error "utilization: no master $name" }
     if {[$master isFiller]} continue
     set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+    incr counted
 }
+close $source
+if {$counted == 0} { error "utilization: no components read" }
 set utilization [expr {100.0 * $used / $core_area}]
 verdict [expr {abs($utilization - 100 * $core_utilization) <= 1.0}] utilization \
     [format "%.2f%% against %.0f%% +- 1" $utilization [expr {100 * $core_utilization}]]
@@ -99,8 +114,9 @@ set weights [lsort -integer -decreasing -index 0 [lmap inst $macros {
 foreach item $weights index {0 1 2 3 4 5} {
     set inst [lindex $item 1]
     set upper [expr {$index < 3}]
-    verdict [expr {[$inst getOrient] eq ($upper ? "R0" : "MX")}] orientation "[$inst getName] [$inst getOrient]"
-    verdict [expr {[pin_edge $inst din0\[0\]] eq ($upper ? "S" : "N")}] facing "[$inst getName] data pins [pin_edge $inst din0\[0\]]"
+    set orient [expr {$upper ? $upper_weight_orient : $lower_weight_orient}]
+    verdict [expr {[$inst getOrient] eq $orient}] orientation "[$inst getName] [$inst getOrient] against $orient"
+    verdict [expr {[pin_edge $inst din0\[0\]] eq ($orient in {MX R180} ? "N" : "S")}] facing "[$inst getName] data pins [pin_edge $inst din0\[0\]]"
 }
 foreach inst $macros {
     set master [[$inst getMaster] getName]
@@ -111,7 +127,7 @@ foreach inst $macros {
         verdict [expr {[pin_edge $inst csb0] eq "W"}] facing "[$inst getName] port 0 controls [pin_edge $inst csb0]"
     }
     verdict [expr {[$inst getOrient] eq $orient}] orientation "[$inst getName] [$inst getOrient] against $orient"
-    verdict [expr {[pin_edge $inst din0\[0\]] eq ($orient eq "MX" ? "N" : "S")}] facing "[$inst getName] data pins [pin_edge $inst din0\[0\]]"
+    verdict [expr {[pin_edge $inst din0\[0\]] eq ($orient in {MX R180} ? "N" : "S")}] facing "[$inst getName] data pins [pin_edge $inst din0\[0\]]"
 }
 
 # PIN SIDES
@@ -176,7 +192,7 @@ proc chain_loads {net} {
     foreach term [$net getITerms] {
         if {[$term isOutputSignal]} continue
         set inst [$term getInst]
-        if {[regexp {__(buf|clkbuf|dlygate|dlymetal|inv|clkinv)_} [[$inst getMaster] getName]]} {
+        if {[regexp {__(buf|bufbuf|clkbuf|dlygate|dlymetal|inv|clkinv)_} [[$inst getMaster] getName]]} {
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { set loads [concat $loads [chain_loads [$output getNet]]] }
             }

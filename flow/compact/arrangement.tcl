@@ -27,19 +27,19 @@ proc place_macros {} {
     set edge $::macro_edge_clearance
     set gap $::macro_spacing
 
-    # Weight columns spread evenly between the clearances, so that the two gaps share what is left.
-    set room [expr {$x1 - $x0 - 2 * $edge - 3 * $weight_width}]
-    if {$room < 2 * $gap} { error [format "weight columns leave %.1f um for two gaps of %.1f um" $room $gap] }
-    set columns {}
-    for {set column 0} {$column < 3} {incr column} {
-        lappend columns [on_grid [expr {$x0 + $edge + $column * ($weight_width + $room / 2)}] 0.46]
-    }
+    # Outer weight columns against the west and east clearances and the middle one halfway between,
+    # so that the two gaps share what is left.
+    set west [on_grid [expr {$x0 + $edge}] 0.46]
+    set east [expr {floor(($x1 - $edge - $weight_width) / 0.46) * 0.46}]
+    set columns [list $west [on_grid [expr {($west + $east) / 2}] 0.46] $east]
+    set narrow [expr {min([lindex $columns 1] - $west, $east - [lindex $columns 1]) - $weight_width}]
+    if {$narrow < $gap} { error [format "weight columns leave a gap of %.1f um, less than %.1f" $narrow $gap] }
     set top [top_on_track [expr {$y1 - $edge}]]
     set lower_top [top_on_track [expr {$top - $weight_height - $::weight_channel}]]
     set lower_y [expr {$lower_top - $weight_height}]
     for {set column 0} {$column < 3} {incr column} {
-        place_macro_at [lindex $weights $column] [lindex $columns $column] [expr {$top - $weight_height}] R0
-        place_macro_at [lindex $weights [expr {$column + 3}]] [lindex $columns $column] $lower_y MX
+        place_macro_at [lindex $weights $column] [lindex $columns $column] [expr {$top - $weight_height}] $::upper_weight_orient
+        place_macro_at [lindex $weights [expr {$column + 3}]] [lindex $columns $column] $lower_y $::lower_weight_orient
     }
 
     # Transmit pair against the east clearance and T in the south-west corner, mirrored, so that their
@@ -47,10 +47,10 @@ proc place_macros {} {
     set transmit_y [expr {[top_above_track [expr {$y0 + $edge + $transmit_height}]] - $transmit_height}]
     set tap_height [to_um [[$tap getMaster] getHeight]]
     set tap_y [expr {[top_above_track [expr {$y0 + $edge + $tap_height}]] - $tap_height}]
-    set x [expr {floor(($x1 - $edge - 2 * $transmit_width - $gap) / 0.46) * 0.46}]
-    foreach inst $transmit {
+    set x [expr {floor(($x1 - $edge - $transmit_width) / 0.46) * 0.46}]
+    foreach inst [lreverse $transmit] {
         place_macro_at $inst $x $transmit_y $::transmit_orient
-        set x [on_grid [expr {$x + $transmit_width + $gap}] 0.46]
+        set x [expr {floor(($x - $gap - $transmit_width) / 0.46) * 0.46}]
     }
     place_macro_at $tap [on_grid [expr {$x0 + $edge}] 0.46] $tap_y $::tap_orient
 
@@ -119,33 +119,31 @@ proc pin_regions {} {
 
 # CLOCK PINS
 # clk_smp enters the band above T, and clk_bb the band above the transmit pair, each in the middle of
-# its band. clk_scan takes the point of the south edge whose longest way to the smp and bb roots is
-# shortest, with the smp root estimated in the middle of the area west of the transmit pair and below
-# the weight rows, and the bb root in the middle of the band under the east weight columns.
+# its band. clk_scan enters the south edge below the estimated smp root, the centre of the area west of
+# the transmit pair and below the weight rows, less T and its clearance. Its feed to the smp root is then
+# shorter than the trunk from clk_smp, and shift mode is no later than functional mode in the largest tree.
 proc place_clock_pins {} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]
     set x0 [to_um [$core xMin]]
-    set x1 [to_um [$core xMax]]
     set y0 [to_um [$core yMin]]
     set die_width [to_um [[$block getDieArea] xMax]]
     set lower_bottom [to_um [[[lindex [macros_of sky130_sram_2kbyte_1rw1r_32x512_8] 3] getBBox] yMin]]
-    set tap_top [to_um [[[lindex [macros_of sky130_sram_1kbyte_1rw1r_32x256_8] 0] getBBox] yMax]]
+    set tap_box [[lindex [macros_of sky130_sram_1kbyte_1rw1r_32x256_8] 0] getBBox]
+    set tap_east [expr {[to_um [$tap_box xMax]] + $::macro_spacing}]
+    set tap_top [to_um [$tap_box yMax]]
     set transmit_box [[lindex [macros_of sky130_sram_1kbyte_1rw1r_8x1024_8] 0] getBBox]
     set transmit_top [to_um [$transmit_box yMax]]
     set transmit_west [to_um [$transmit_box xMin]]
 
+    set area [expr {($transmit_west - $x0) * ($lower_bottom - $y0)}]
+    set tap_area [expr {($tap_east - $x0) * ($tap_top + $::macro_spacing - $y0)}]
+    set smp_x [expr {($area * ($x0 + $transmit_west) / 2 - $tap_area * ($x0 + $tap_east) / 2) / ($area - $tap_area)}]
     set smp_pin_y [expr {($tap_top + $lower_bottom) / 2}]
     set bb_pin_y [expr {($transmit_top + $lower_bottom) / 2}]
-    set smp_x [expr {($x0 + $transmit_west) / 2}]
-    set smp_y [expr {($y0 + $lower_bottom) / 2}]
-    set bb_x [expr {($transmit_west + $x1) / 2}]
-    set bb_y $bb_pin_y
-    set scan_x [expr {($bb_x + $bb_y + $smp_x - $smp_y) / 2}]
-    set scan_x [expr {min($scan_x, $transmit_west - 40)}]
 
     place_pin -pin_name clk_smp -layer $::pin_layer_horizontal -location [list 0 $smp_pin_y] -force_to_die_boundary
     place_pin -pin_name clk_bb -layer $::pin_layer_horizontal -location [list $die_width $bb_pin_y] -force_to_die_boundary
-    place_pin -pin_name clk_scan -layer $::pin_layer_vertical -location [list $scan_x 0] -force_to_die_boundary
-    puts [format "CLOCK PINS clk_smp at y %.1f, clk_bb at y %.1f, clk_scan at x %.1f um" $smp_pin_y $bb_pin_y $scan_x]
+    place_pin -pin_name clk_scan -layer $::pin_layer_vertical -location [list $smp_x 0] -force_to_die_boundary
+    puts [format "CLOCK PINS clk_smp at y %.1f, clk_bb at y %.1f, clk_scan at x %.1f um" $smp_pin_y $bb_pin_y $smp_x]
 }
