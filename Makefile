@@ -580,8 +580,8 @@ check-floorplan: $(PLACE_DIR)/detailed.odb
 	    > $(PLACE_DIR)/check_floorplan.log 2>&1; \
 	    status=$$?; grep -E "^(FAIL|FLOORPLAN)" $(PLACE_DIR)/check_floorplan.log; exit $$status
 
-# A copy of the placement with a macro pushed against the core edge, a mirrored row and a pin
-# on the wrong edge must fail the check for exactly those faults.
+# A copy of the placement with a macro pushed against the core edge, a mirrored row, a pin on the
+# wrong edge and a pin beside clk_scan must fail the check for exactly those faults.
 check-floorplan-bad: $(PLACE_DIR)/detailed.odb
 	DB_IN=$(PLACE_DIR)/detailed.odb DEF_FILE=$(PLACE_DIR)/floorplan_bad.def $(PNR) tests/cases/floorplan_bad.tcl \
 	    > $(PLACE_DIR)/floorplan_bad.log 2>&1
@@ -589,6 +589,7 @@ check-floorplan-bad: $(PLACE_DIR)/detailed.odb
 	grep -q "^FAIL edge .* N pins" $(PLACE_DIR)/check_floorplan_bad.log
 	grep -q "^FAIL orientation" $(PLACE_DIR)/check_floorplan_bad.log
 	grep -q "^FAIL pins .*afe_" $(PLACE_DIR)/check_floorplan_bad.log
+	grep -q "^FAIL clock_pins .*scan_en:clk_scan" $(PLACE_DIR)/check_floorplan_bad.log
 	@echo "floorplan check fails on the bad case as expected"
 
 # Every endpoint that an exception reaches, in each mode on the final netlist and slow parasitics, must be

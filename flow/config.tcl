@@ -16,6 +16,7 @@ set lower_weight_orient MX
 set transmit_orient R0
 set tap_orient R0
 set arrangement_script ""          ;# a derivative's macro, blockage and pin procs
+set weight_access_depth 0.0
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14
 set site unithd
@@ -69,6 +70,7 @@ set leaf_max_slew 0.2              ;# ns at ss on placement estimates, for 150 p
 set level_max_slew 0.4             ;# ns at ss at the leaf buffer inputs
 set leaf_diameter 100.0             ;# um, half-perimeter of a leaf group
 set bank_leaf_diameter $leaf_diameter ;# um, half-perimeter of a leaf group below a tap-bank gate
+set bank_leaf_at_gate 0               ;# 1 puts a tap-bank gate's leaf buffers beside the gate
 set tree_fanout 8                  ;# inputs on one buffer above the leaves
 set tree_diameter 500.0            ;# um, half-perimeter of a group above the leaves
 set gate_hubs 4                    ;# hubs that a root gate drives without a root buffer

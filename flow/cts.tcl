@@ -111,7 +111,8 @@ foreach domain {smp bb aon} {
         $inst setLocation [um $gate_x] [um $gate_y]
         $inst setPlacementStatus PLACED
         foreach group [split_groups $gated $bank_leaf_sinks $bank_leaf_diameter] {
-            buffer_loads $leaf_buffer $group [centre_of $group] ${domain}_bank_leaf leaf
+            set location [expr {$bank_leaf_at_gate ? [list $gate_x $gate_y] : [centre_of $group]}]
+            buffer_loads $leaf_buffer $group $location ${domain}_bank_leaf leaf
         }
         lappend top $iterm
     }

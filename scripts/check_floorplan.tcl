@@ -124,7 +124,8 @@ foreach inst $macros {
     set orient $transmit_orient
     if {$master eq "sky130_sram_1kbyte_1rw1r_32x256_8"} {
         set orient $tap_orient
-        verdict [expr {[pin_edge $inst csb0] eq "W"}] facing "[$inst getName] port 0 controls [pin_edge $inst csb0]"
+        set controls [expr {$orient in {R180 MY} ? "E" : "W"}]
+        verdict [expr {[pin_edge $inst csb0] eq $controls}] facing "[$inst getName] port 0 controls [pin_edge $inst csb0] against $controls"
     }
     verdict [expr {[$inst getOrient] eq $orient}] orientation "[$inst getName] [$inst getOrient] against $orient"
     verdict [expr {[pin_edge $inst din0\[0\]] eq ($orient in {MX R180} ? "N" : "S")}] facing "[$inst getName] data pins [pin_edge $inst din0\[0\]]"
@@ -146,6 +147,28 @@ foreach port [$block getBTerms] {
     if {$want eq "" || $side ne $want} { lappend misplaced "$name:$side" }
 }
 verdict [expr {[llength $misplaced] == 0}] pins "[llength $misplaced] ports off their edge [lrange $misplaced 0 5]"
+
+# Pins take every second track, so no signal pin may lie within two tracks of a clock pin on its layer.
+set crowded {}
+foreach clock {clk_smp clk_bb clk_aon clk_scan} {
+    set port [$block findBTerm $clock]
+    if {$port eq "NULL"} { lappend crowded "$clock:missing"; continue }
+    set box [$port getBBox]
+    set layer [[[lindex [[lindex [$port getBPins] 0] getBoxes] 0] getTechLayer] getName]
+    set pitch [[[ord::get_db_tech] findLayer $layer] getPitch]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach other [$block getBTerms] {
+        if {$other eq $port || [$other getSigType] in {POWER GROUND}} continue
+        set pin [lindex [$other getBPins] 0]
+        if {[[[lindex [$pin getBoxes] 0] getTechLayer] getName] ne $layer} continue
+        set far [$other getBBox]
+        set dx [expr {abs(([$far xMin] + [$far xMax]) / 2 - $x)}]
+        set dy [expr {abs(([$far yMin] + [$far yMax]) / 2 - $y)}]
+        if {max($dx, $dy) < 2 * $pitch && min($dx, $dy) < 2 * $pitch} { lappend crowded "[$other getName]:$clock" }
+    }
+}
+verdict [expr {[llength $crowded] == 0}] clock_pins "[llength $crowded] signal pins within two tracks of a clock pin [lrange $crowded 0 5]"
 
 # ROUTING LAYERS
 set top_layer [lindex [split $signal_layers -] 1]

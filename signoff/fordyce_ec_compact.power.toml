@@ -64,69 +64,69 @@ sources.VDD = [
     ["met5", 1.00, 1670.08],
     ["met5", 1.00, 1697.28],
     ["met5", 1.00, 1724.48],
-    ["met5", 2439.30, 38.08],
-    ["met5", 2439.30, 65.28],
-    ["met5", 2439.30, 92.48],
-    ["met5", 2439.30, 119.68],
-    ["met5", 2439.30, 146.88],
-    ["met5", 2439.30, 174.08],
-    ["met5", 2439.30, 201.28],
-    ["met5", 2439.30, 228.48],
-    ["met5", 2439.30, 255.68],
-    ["met5", 2439.30, 282.88],
-    ["met5", 2439.30, 310.08],
-    ["met5", 2439.30, 337.28],
-    ["met5", 2439.30, 364.48],
-    ["met5", 2439.30, 391.68],
-    ["met5", 2439.30, 418.88],
-    ["met5", 2439.30, 446.08],
-    ["met5", 2439.30, 473.28],
-    ["met5", 2439.30, 500.48],
-    ["met5", 2439.30, 527.68],
-    ["met5", 2439.30, 554.88],
-    ["met5", 2439.30, 582.08],
-    ["met5", 2439.30, 609.28],
-    ["met5", 2439.30, 636.48],
-    ["met5", 2439.30, 663.68],
-    ["met5", 2439.30, 690.88],
-    ["met5", 2439.30, 718.08],
-    ["met5", 2439.30, 745.28],
-    ["met5", 2439.30, 772.48],
-    ["met5", 2439.30, 799.68],
-    ["met5", 2439.30, 826.88],
-    ["met5", 2439.30, 854.08],
-    ["met5", 2439.30, 881.28],
-    ["met5", 2439.30, 908.48],
-    ["met5", 2439.30, 935.68],
-    ["met5", 2439.30, 962.88],
-    ["met5", 2439.30, 990.08],
-    ["met5", 2439.30, 1017.28],
-    ["met5", 2439.30, 1044.48],
-    ["met5", 2439.30, 1071.68],
-    ["met5", 2439.30, 1098.88],
-    ["met5", 2439.30, 1126.08],
-    ["met5", 2439.30, 1153.28],
-    ["met5", 2439.30, 1180.48],
-    ["met5", 2439.30, 1207.68],
-    ["met5", 2439.30, 1234.88],
-    ["met5", 2439.30, 1262.08],
-    ["met5", 2439.30, 1289.28],
-    ["met5", 2439.30, 1316.48],
-    ["met5", 2439.30, 1343.68],
-    ["met5", 2439.30, 1370.88],
-    ["met5", 2439.30, 1398.08],
-    ["met5", 2439.30, 1425.28],
-    ["met5", 2439.30, 1452.48],
-    ["met5", 2439.30, 1479.68],
-    ["met5", 2439.30, 1506.88],
-    ["met5", 2439.30, 1534.08],
-    ["met5", 2439.30, 1561.28],
-    ["met5", 2439.30, 1588.48],
-    ["met5", 2439.30, 1615.68],
-    ["met5", 2439.30, 1642.88],
-    ["met5", 2439.30, 1670.08],
-    ["met5", 2439.30, 1697.28],
-    ["met5", 2439.30, 1724.48],
+    ["met5", 2453.56, 38.08],
+    ["met5", 2453.56, 65.28],
+    ["met5", 2453.56, 92.48],
+    ["met5", 2453.56, 119.68],
+    ["met5", 2453.56, 146.88],
+    ["met5", 2453.56, 174.08],
+    ["met5", 2453.56, 201.28],
+    ["met5", 2453.56, 228.48],
+    ["met5", 2453.56, 255.68],
+    ["met5", 2453.56, 282.88],
+    ["met5", 2453.56, 310.08],
+    ["met5", 2453.56, 337.28],
+    ["met5", 2453.56, 364.48],
+    ["met5", 2453.56, 391.68],
+    ["met5", 2453.56, 418.88],
+    ["met5", 2453.56, 446.08],
+    ["met5", 2453.56, 473.28],
+    ["met5", 2453.56, 500.48],
+    ["met5", 2453.56, 527.68],
+    ["met5", 2453.56, 554.88],
+    ["met5", 2453.56, 582.08],
+    ["met5", 2453.56, 609.28],
+    ["met5", 2453.56, 636.48],
+    ["met5", 2453.56, 663.68],
+    ["met5", 2453.56, 690.88],
+    ["met5", 2453.56, 718.08],
+    ["met5", 2453.56, 745.28],
+    ["met5", 2453.56, 772.48],
+    ["met5", 2453.56, 799.68],
+    ["met5", 2453.56, 826.88],
+    ["met5", 2453.56, 854.08],
+    ["met5", 2453.56, 881.28],
+    ["met5", 2453.56, 908.48],
+    ["met5", 2453.56, 935.68],
+    ["met5", 2453.56, 962.88],
+    ["met5", 2453.56, 990.08],
+    ["met5", 2453.56, 1017.28],
+    ["met5", 2453.56, 1044.48],
+    ["met5", 2453.56, 1071.68],
+    ["met5", 2453.56, 1098.88],
+    ["met5", 2453.56, 1126.08],
+    ["met5", 2453.56, 1153.28],
+    ["met5", 2453.56, 1180.48],
+    ["met5", 2453.56, 1207.68],
+    ["met5", 2453.56, 1234.88],
+    ["met5", 2453.56, 1262.08],
+    ["met5", 2453.56, 1289.28],
+    ["met5", 2453.56, 1316.48],
+    ["met5", 2453.56, 1343.68],
+    ["met5", 2453.56, 1370.88],
+    ["met5", 2453.56, 1398.08],
+    ["met5", 2453.56, 1425.28],
+    ["met5", 2453.56, 1452.48],
+    ["met5", 2453.56, 1479.68],
+    ["met5", 2453.56, 1506.88],
+    ["met5", 2453.56, 1534.08],
+    ["met5", 2453.56, 1561.28],
+    ["met5", 2453.56, 1588.48],
+    ["met5", 2453.56, 1615.68],
+    ["met5", 2453.56, 1642.88],
+    ["met5", 2453.56, 1670.08],
+    ["met5", 2453.56, 1697.28],
+    ["met5", 2453.56, 1724.48],
 ]
 sources.VSS = [
     ["met5", 1.00, 24.48],
@@ -193,68 +193,68 @@ sources.VSS = [
     ["met5", 1.00, 1683.68],
     ["met5", 1.00, 1710.88],
     ["met5", 1.00, 1738.08],
-    ["met5", 2439.30, 24.48],
-    ["met5", 2439.30, 51.68],
-    ["met5", 2439.30, 78.88],
-    ["met5", 2439.30, 106.08],
-    ["met5", 2439.30, 133.28],
-    ["met5", 2439.30, 160.48],
-    ["met5", 2439.30, 187.68],
-    ["met5", 2439.30, 214.88],
-    ["met5", 2439.30, 242.08],
-    ["met5", 2439.30, 269.28],
-    ["met5", 2439.30, 296.48],
-    ["met5", 2439.30, 323.68],
-    ["met5", 2439.30, 350.88],
-    ["met5", 2439.30, 378.08],
-    ["met5", 2439.30, 405.28],
-    ["met5", 2439.30, 432.48],
-    ["met5", 2439.30, 459.68],
-    ["met5", 2439.30, 486.88],
-    ["met5", 2439.30, 514.08],
-    ["met5", 2439.30, 541.28],
-    ["met5", 2439.30, 568.48],
-    ["met5", 2439.30, 595.68],
-    ["met5", 2439.30, 622.88],
-    ["met5", 2439.30, 650.08],
-    ["met5", 2439.30, 677.28],
-    ["met5", 2439.30, 704.48],
-    ["met5", 2439.30, 731.68],
-    ["met5", 2439.30, 758.88],
-    ["met5", 2439.30, 786.08],
-    ["met5", 2439.30, 813.28],
-    ["met5", 2439.30, 840.48],
-    ["met5", 2439.30, 867.68],
-    ["met5", 2439.30, 894.88],
-    ["met5", 2439.30, 922.08],
-    ["met5", 2439.30, 949.28],
-    ["met5", 2439.30, 976.48],
-    ["met5", 2439.30, 1003.68],
-    ["met5", 2439.30, 1030.88],
-    ["met5", 2439.30, 1058.08],
-    ["met5", 2439.30, 1085.28],
-    ["met5", 2439.30, 1112.48],
-    ["met5", 2439.30, 1139.68],
-    ["met5", 2439.30, 1166.88],
-    ["met5", 2439.30, 1194.08],
-    ["met5", 2439.30, 1221.28],
-    ["met5", 2439.30, 1248.48],
-    ["met5", 2439.30, 1275.68],
-    ["met5", 2439.30, 1302.88],
-    ["met5", 2439.30, 1330.08],
-    ["met5", 2439.30, 1357.28],
-    ["met5", 2439.30, 1384.48],
-    ["met5", 2439.30, 1411.68],
-    ["met5", 2439.30, 1438.88],
-    ["met5", 2439.30, 1466.08],
-    ["met5", 2439.30, 1493.28],
-    ["met5", 2439.30, 1520.48],
-    ["met5", 2439.30, 1547.68],
-    ["met5", 2439.30, 1574.88],
-    ["met5", 2439.30, 1602.08],
-    ["met5", 2439.30, 1629.28],
-    ["met5", 2439.30, 1656.48],
-    ["met5", 2439.30, 1683.68],
-    ["met5", 2439.30, 1710.88],
-    ["met5", 2439.30, 1738.08],
+    ["met5", 2453.56, 24.48],
+    ["met5", 2453.56, 51.68],
+    ["met5", 2453.56, 78.88],
+    ["met5", 2453.56, 106.08],
+    ["met5", 2453.56, 133.28],
+    ["met5", 2453.56, 160.48],
+    ["met5", 2453.56, 187.68],
+    ["met5", 2453.56, 214.88],
+    ["met5", 2453.56, 242.08],
+    ["met5", 2453.56, 269.28],
+    ["met5", 2453.56, 296.48],
+    ["met5", 2453.56, 323.68],
+    ["met5", 2453.56, 350.88],
+    ["met5", 2453.56, 378.08],
+    ["met5", 2453.56, 405.28],
+    ["met5", 2453.56, 432.48],
+    ["met5", 2453.56, 459.68],
+    ["met5", 2453.56, 486.88],
+    ["met5", 2453.56, 514.08],
+    ["met5", 2453.56, 541.28],
+    ["met5", 2453.56, 568.48],
+    ["met5", 2453.56, 595.68],
+    ["met5", 2453.56, 622.88],
+    ["met5", 2453.56, 650.08],
+    ["met5", 2453.56, 677.28],
+    ["met5", 2453.56, 704.48],
+    ["met5", 2453.56, 731.68],
+    ["met5", 2453.56, 758.88],
+    ["met5", 2453.56, 786.08],
+    ["met5", 2453.56, 813.28],
+    ["met5", 2453.56, 840.48],
+    ["met5", 2453.56, 867.68],
+    ["met5", 2453.56, 894.88],
+    ["met5", 2453.56, 922.08],
+    ["met5", 2453.56, 949.28],
+    ["met5", 2453.56, 976.48],
+    ["met5", 2453.56, 1003.68],
+    ["met5", 2453.56, 1030.88],
+    ["met5", 2453.56, 1058.08],
+    ["met5", 2453.56, 1085.28],
+    ["met5", 2453.56, 1112.48],
+    ["met5", 2453.56, 1139.68],
+    ["met5", 2453.56, 1166.88],
+    ["met5", 2453.56, 1194.08],
+    ["met5", 2453.56, 1221.28],
+    ["met5", 2453.56, 1248.48],
+    ["met5", 2453.56, 1275.68],
+    ["met5", 2453.56, 1302.88],
+    ["met5", 2453.56, 1330.08],
+    ["met5", 2453.56, 1357.28],
+    ["met5", 2453.56, 1384.48],
+    ["met5", 2453.56, 1411.68],
+    ["met5", 2453.56, 1438.88],
+    ["met5", 2453.56, 1466.08],
+    ["met5", 2453.56, 1493.28],
+    ["met5", 2453.56, 1520.48],
+    ["met5", 2453.56, 1547.68],
+    ["met5", 2453.56, 1574.88],
+    ["met5", 2453.56, 1602.08],
+    ["met5", 2453.56, 1629.28],
+    ["met5", 2453.56, 1656.48],
+    ["met5", 2453.56, 1683.68],
+    ["met5", 2453.56, 1710.88],
+    ["met5", 2453.56, 1738.08],
 ]

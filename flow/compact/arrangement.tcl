@@ -99,6 +99,46 @@ proc macro_blockages {} {
     blockage [to_um [[[lindex $transmit 0] getBBox] xMax]] $y0 [to_um [[[lindex $transmit 1] getBBox] xMin]] $pair_top 1
     set tap_box [[lindex $taps 0] getBBox]
     blockage [to_um [$tap_box xMin]] $y0 [to_um [$tap_box xMax]] [to_um [$tap_box yMin]] 1
+    access_regions
+}
+
+# ACCESS REGIONS
+# Where the settings give a depth, the cells that drive the port 0 inputs of a lower-row weight SRAM,
+# and the first cells on its read data, are held to a strip of that depth under its port 0 pins. Left
+# free, the placer gathers the input drivers with the upper row's in the channel. The strip keeps other
+# cells out, so it spans the pins only.
+proc access_regions {} {
+    if {$::weight_access_depth <= 0} return
+    set block [ord::get_db_block]
+    set weights [macros_of sky130_sram_2kbyte_1rw1r_32x512_8]
+    set grouped {}
+    foreach inst [lrange $weights 3 5] index {3 4 5} {
+        set box [$inst getBBox]
+        set xs {}
+        set members {}
+        foreach iterm [$inst getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            if {![regexp {^(din0|dout0|addr0|wmask0|csb0|web0)} $pin]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            lappend xs [[$iterm getBBox] xMin]
+            foreach other [$net getITerms] {
+                set cell [$other getInst]
+                if {$cell eq $inst || [[$cell getMaster] isBlock] || [dict exists $grouped [$cell getName]]} continue
+                if {[string match dout0* $pin] ? ![$other isInputSignal] : ![$other isOutputSignal]} continue
+                dict set grouped [$cell getName] 1
+                lappend members $cell
+            }
+        }
+        set top [expr {[$box yMin] - [um $::macro_halo]}]
+        set region [odb::dbRegion_create $block weight_access_$index]
+        $region setRegionType INCLUSIVE
+        odb::dbBox_create $region [tcl::mathfunc::min {*}$xs] [expr {$top - [um $::weight_access_depth]}] \
+            [tcl::mathfunc::max {*}$xs] $top
+        set group [odb::dbGroup_create $region weight_access_$index]
+        foreach cell $members { $group addInst $cell }
+        puts [format "ACCESS W%d strip %.1f um deep under its pins, %d cells" $index $::weight_access_depth [llength $members]]
+    }
 }
 
 # PIN REGIONS
@@ -112,14 +152,14 @@ proc pin_regions {} {
     set tap_box [[lindex [macros_of sky130_sram_1kbyte_1rw1r_32x256_8] 0] getBBox]
     set transmit_box [[lindex [macros_of sky130_sram_1kbyte_1rw1r_8x1024_8] 0] getBBox]
     dict create \
-        afe [format "left:%.1f-%.1f" [expr {[to_um [$tap_box yMax]] + 10}] [expr {$lower_bottom - 10}]] \
-        bb [format "right:%.1f-%.1f" [expr {[to_um [$transmit_box yMax]] + 10}] [expr {$lower_bottom - 10}]] \
+        afe [format "left:%.1f-%.1f" [expr {[to_um [$tap_box yMax]] + 10}] [expr {$lower_bottom - 20}]] \
+        bb [format "right:%.1f-%.1f" [expr {[to_um [$transmit_box yMax]] + 10}] [expr {$lower_bottom - 20}]] \
         south [format "bottom:%.1f-%.1f" [expr {[to_um [$tap_box xMax]] + 80}] [expr {[to_um [$transmit_box xMin]] - 80}]]
 }
 
 # CLOCK PINS
-# clk_smp enters the band above T, and clk_bb the band above the transmit pair, each in the middle of
-# its band. clk_scan enters the south edge below the estimated smp root, the centre of the area west of
+# clk_smp and clk_bb enter the band at its top, above the AFE and baseband pin groups, so that no data
+# pin lies next to a clock pin and the groups keep the rest of the band. clk_scan enters the south edge below the estimated smp root, the centre of the area west of
 # the transmit pair and below the weight rows, less T and its clearance. Its feed to the smp root is then
 # shorter than the trunk from clk_smp, and shift mode is no later than functional mode in the largest tree.
 proc place_clock_pins {} {
@@ -139,8 +179,8 @@ proc place_clock_pins {} {
     set area [expr {($transmit_west - $x0) * ($lower_bottom - $y0)}]
     set tap_area [expr {($tap_east - $x0) * ($tap_top + $::macro_spacing - $y0)}]
     set smp_x [expr {($area * ($x0 + $transmit_west) / 2 - $tap_area * ($x0 + $tap_east) / 2) / ($area - $tap_area)}]
-    set smp_pin_y [expr {($tap_top + $lower_bottom) / 2}]
-    set bb_pin_y [expr {($transmit_top + $lower_bottom) / 2}]
+    set smp_pin_y [expr {$lower_bottom - 10}]
+    set bb_pin_y [expr {$lower_bottom - 10}]
 
     place_pin -pin_name clk_smp -layer $::pin_layer_horizontal -location [list 0 $smp_pin_y] -force_to_die_boundary
     place_pin -pin_name clk_bb -layer $::pin_layer_horizontal -location [list $die_width $bb_pin_y] -force_to_die_boundary

@@ -32,4 +32,18 @@ set east [[$block getDieArea] xMax]
 odb::dbBox_create $pin $layer [expr {$east - ($x2 - $x1)}] $y1 $east $y2
 $pin setPlacementStatus PLACED
 
+# A test pin moves to the track next to clk_scan.
+set clock [lindex [[$block findBTerm clk_scan] getBPins] 0]
+set clock_box [lindex [$clock getBoxes] 0]
+set port [$block findBTerm scan_en]
+set pin [lindex [$port getBPins] 0]
+set box [lindex [$pin getBoxes] 0]
+set layer [$box getTechLayer]
+set shift [expr {[$clock_box xMin] + [$layer getPitch] - [$box xMin]}]
+lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+odb::dbBPin_destroy $pin
+set pin [odb::dbBPin_create $port]
+odb::dbBox_create $pin $layer [expr {$x1 + $shift}] $y1 [expr {$x2 + $shift}] $y2
+$pin setPlacementStatus PLACED
+
 write_def $::env(DEF_FILE)
