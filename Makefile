@@ -60,7 +60,7 @@ export SYNTH_SDC := $(FLOW_SDC)
 include tools/tools.mk
 include tools/verif.mk
 
-.PHONY: all ci compact compact-checks views-compact check-floorplan-compact-bad synth floorplan place cts route repair eco eco-synth eco-sources eco-checks frozen-table views-layout views-release-1.0 final gds picture views check-views check-views-bad doc-tables signoff clock-report ci-flow check-floorplan check-floorplan-bad check-power-sources check-exceptions check-exceptions-bad equiv kit clean FORCE
+.PHONY: all ci compact compact-checks views-compact doc-tables-compact check-floorplan-compact-bad synth floorplan place cts route repair eco eco-synth eco-sources eco-checks frozen-table views-layout views-release-1.0 final gds picture views check-views check-views-bad doc-tables signoff clock-report ci-flow check-floorplan check-floorplan-bad check-power-sources check-exceptions check-exceptions-bad equiv kit clean FORCE
 all: views picture
 
 # Stage stamps change date only when the content of the stage's inputs changes,
@@ -280,11 +280,11 @@ $(ECO_FINAL_DIR)/$(TOP).gds: $(ECO_FINAL_DIR)/$(TOP).odb scripts/def_to_gds.py
 eco: $(ECO_FINAL_DIR)/$(TOP).gds
 
 # COMPACT DERIVATIVE
-# Release 1.1's netlist in the compact outline (doc/floorplan.rst, Compact derivative). A second make runs
+# Release 1.1's netlist in the compact outline (doc/compact.rst). A second make runs
 # the layout stages of release 1.0 with the derivative's folder and settings, and its views, tables and
 # checks the same way, with the tighter clock bounds of the derivative.
 COMPACT_DIR := $(BUILD)/compact
-COMPACT_LAYOUT_RUN ?= R18
+COMPACT_LAYOUT_RUN ?= R21
 COMPACT_VARS = LAYOUT_BUILD=$(COMPACT_DIR) LAYOUT_NETLIST=$(ECO_NETLIST) LAYOUT_SETTINGS=flow/compact/settings.tcl \
                SETTINGS_FILES="flow/compact/settings.tcl flow/compact/arrangement.tcl" VIEWS_DIR=$(COMPACT_DIR)/views \
                VERIF_DIR=$(COMPACT_DIR)/verif EXCEPTIONS_DIR=$(COMPACT_DIR)/exceptions LAYOUT_RUN=$(COMPACT_LAYOUT_RUN) \
@@ -500,12 +500,19 @@ $(TABLE_WORK)/latency_%.tsv: $(LAYOUT_DIR)/$(TOP).odb $(VIEW_SPEFS) $(SDC_FILES)
 
 LATENCY_TABLES := $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(TABLE_WORK)/latency_$(mode)_$(corner).tsv))
 
-doc/pins.rst doc/clocks.rst &: $(TABLE_WORK)/pins.tsv $(LATENCY_TABLES) scripts/integration_tables.py
+PIN_TABLE ?= doc/pins.rst
+CLOCK_TABLE ?= doc/clocks.rst
+
+$(PIN_TABLE) $(CLOCK_TABLE) &: $(TABLE_WORK)/pins.tsv $(LATENCY_TABLES) scripts/integration_tables.py
 	python3 scripts/integration_tables.py --run $(LAYOUT_RUN) --pins $(TABLE_WORK)/pins.tsv --latency $(LATENCY_TABLES) \
-	    --pin-table doc/pins.rst --clock-table doc/clocks.rst
+	    --pin-table $(PIN_TABLE) --clock-table $(CLOCK_TABLE)
 
 doc-tables: eco
 	$(MAKE) --no-print-directory $(ECO_VARS) doc/pins.rst doc/clocks.rst
+
+doc-tables-compact: views-compact
+	$(MAKE) --no-print-directory $(COMPACT_VARS) PIN_TABLE=doc/compact_pins.rst CLOCK_TABLE=doc/compact_clocks.rst \
+	    doc/compact_pins.rst doc/compact_clocks.rst
 
 runs/layout.png: $(LAYOUT_DIR)/$(TOP).gds scripts/layout_picture.py
 	QT_QPA_PLATFORM=offscreen klayout -zz -rd gds=$< -rd image=$@ -rd width=1000 -r scripts/layout_picture.py
@@ -516,7 +523,16 @@ runs/eco_1v1.png: $(ECO_FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).odb $(ECO_LAYO
 	    -rd released_def=$(FINAL_DIR)/$(TOP).def -rd changes=$(ECO_LAYOUT_DIR)/changes.txt -rd image=$@ -rd width=1000 \
 	    -r scripts/eco_picture.py
 
-picture: eco runs/eco_1v1.png
+# The compact derivative's layout, and its placement with the gcells that its global route left over
+# the adjusted capacity in red, registers coloured by domain
+runs/compact.png: $(COMPACT_DIR)/final/$(TOP).gds scripts/layout_picture.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd gds=$< -rd image=$@ -rd width=1000 -r scripts/layout_picture.py
+
+runs/compact_placement.png: $(COMPACT_DIR)/route/route.odb scripts/placement_picture.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd def_file=$(COMPACT_DIR)/cts/cts.def -rd lefs="$(CELL_LEF) $(MACRO_LEFS)" \
+	    -rd congestion=$(COMPACT_DIR)/route/congestion_repair.rpt -rd image=$@ -rd width=1000 -r scripts/placement_picture.py
+
+picture: eco runs/eco_1v1.png compact runs/compact.png runs/compact_placement.png
 	$(MAKE) --no-print-directory $(ECO_VARS) runs/layout.png
 
 # CLOCK TREE REPORT
