@@ -5,7 +5,10 @@ The plan was reviewed before design work against the requirements alone,
 by working concrete cases through it. A second pass on the plan added C1
 to C6. Each row gives the failing case, its severity, the fix that the
 specification now carries, and the testbench run or check that covers it.
-Bench runs are named by their ``+test`` plusarg.
+Bench runs are named by their ``+test`` plusarg. The plan of the compact
+derivative (doc/compact.rst) had a review of its own, by a reviewer who had
+no part in it, against the requirements, after R19; its findings are D1 to
+D9, and the layout runs that cover them are in runs/r18_compact.rst.
 
 .. list-table::
    :header-rows: 1
@@ -310,3 +313,76 @@ the documents around the patch.
      - minor
      - One sentence says so and points to the swap.
      - regions (every estimate compared during swaps)
+   * - D1
+     - Compact derivative: the 99 baseband pins need 133 um at every second
+       met3 track, and clk_bb stood in the middle of their 205 um span. The
+       group fitted only by straddling it, with two pins one track from
+       clk_bb, and the 80 um channel trial stopped on the same split.
+     - serious
+     - clk_smp and clk_bb enter at the top of their bands, 10 um above the
+       AFE and baseband groups. The floorplan check fails on a signal pin
+       within two tracks of a clock pin.
+     - compact-check-floorplan (R21) and its bad case (scan_en moved beside
+       clk_scan)
+   * - D2
+     - The plan said the lower weight row's access logic lies in the band,
+       but the drivers of W3's inputs sat in the channel, 1,228 um from
+       its pins on average, and 292 nets crossed the lower row (R19).
+     - serious
+     - The plan now states where the drivers lie and why: their inputs come
+       from the address and data logic that the six SRAMs share. Regions
+       over the band stopped global route (R20), and strips under the pins
+       raised the crossings from 245 to 265, so they stay off. The 245 nets
+       use under a third of the openings' tracks.
+     - compact-channel-demand and global route of R21 (no edge short)
+   * - D3
+     - Utilization at global placement, where the requirements count it,
+       was 65.70%, 0.3 points under the 66% bound, since timing-driven
+       placement adds 32,000 um2, and the outline was not frozen.
+     - minor
+     - Core frozen at 2434.32 x 1738.08 um (64.97% at global placement,
+       die 4,319,634 um2). The floorplan check counts utilization from the
+       global placement.
+     - compact-check-floorplan (R21); sign-off's die-area goal
+   * - D4
+     - T's port 0 controls faced the west core edge in MX, 1.0 to 1.2 mm
+       from the logic that drives them.
+     - minor
+     - T is turned by 180 degrees: data pins north, controls east, supply
+       pins still vertical under the met5 straps.
+     - compact-check-floorplan (T controls against the orientation)
+   * - D5
+     - The remaining global-route overflow lies around the two roots and
+       the tap bank, where no cut of the plan looked.
+     - minor
+     - The plan and the run record name the area. It routes with no
+       violation. No change.
+     - R21 global route and sign-off's routing check
+   * - D6
+     - The plan's clock figures came from a trial built from the wrong
+       netlist, which also missed the shift-mode skew bound by 1 ps, and
+       the bb trunk (1,590 um) is longer than the main block's.
+     - minor
+     - Figures, trunk and feed lengths now come from R21, and the plan says
+       that the bb trunk grew, as the root follows the W clock pins west.
+     - compact-clock-report (R21)
+   * - D7
+     - The plan argued that the IR drop falls on the smaller die, but the
+       current per strap grows as the strap shortens.
+     - minor
+     - The plan gives the reasoning corrected and the sign-off figure.
+     - sign-off's ir check (R21)
+   * - D8
+     - Text errors: widths, strap counts, the side of the tied pins, a
+       missing run record, a make target and a Makefile reference.
+     - minor
+     - Corrected.
+     - -
+   * - D9
+     - Buses are placed in the order of their bit names ([0], [10], [11],
+       [1]), inherited from the main block.
+     - minor
+     - Kept, as in the main block, where doc/integration.rst states the
+       order for the chip's wiring. Changing it would move release 1.0's
+       pins.
+     - compact pin table in doc/integration.rst

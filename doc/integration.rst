@@ -174,6 +174,37 @@ In shift mode the scan ports and all other ports are budgeted at half the clk_sc
 mean clock arrival, which is 3.28 ns at ss (R16). Capture with test_mode high and scan_en low is neither
 constrained nor simulated.
 
+Compact derivative
+------------------
+
+The compact derivative is release 1.1 in a smaller outline (``doc/compact.rst``): the same ports,
+registers, constraints, modes and bring-up, on a die of 2454.56 um by 1759.84 um (4,319,634 um2, 26% less
+than the main block). The AFE pins stay on the west edge, the baseband pins on the east edge and the
+register port, handshakes, resets and test pins on the south edge, but at other positions, and the
+north edge again has no pins. ``make views-compact`` writes the same set of views into
+``build/compact/views/``, and ``make compact-checks`` compares its timing views with flat timing by the
+rules above (every arc within 10 ps at ss, tt and ff in R21). The figures below come from R21.
+
+.. include:: compact_pins.rst
+
+.. include:: compact_clocks.rst
+
+The derivative's trees were built to the tighter bounds of its own clock report, 3.25 ns of insertion
+delay and 0.55 ns of skew at ss in both modes, so they leave 77 ps or more of insertion delay and 90 ps
+or more of skew for a later ECO.
+
+Its sign-off run gives the power and static IR drop with the same assumptions as above, each net held
+ideal at all 126 (VDD) and 128 (VSS) strap ends. Both are estimates.
+
+==================================  =================================
+Figure (R21, estimate)              Value
+==================================  =================================
+Power                               85.3 mW
+Worst static drop, VDD              5.37 mV (0.30%)
+Worst static drop, VSS              5.15 mV (0.29%)
+Share of the 3% (54 mV) budget      9.9%
+==================================  =================================
+
 Known limits
 ------------
 

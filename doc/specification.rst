@@ -17,7 +17,8 @@ Echo changes over the mains half-cycle, so every stage keeps a coefficient
 set for each of six mains regions. The block is one flat level,
 ``fordyce_ec``, in sky130hd with nine SRAMs and three mutually asynchronous
 clocks. Ports, registers and protocols are given in :doc:`interface`.
-Floorplan and power grid are derived in :doc:`floorplan`.
+Floorplan and power grid are derived in :doc:`floorplan`, and the compact
+derivative, release 1.1 in a 65% outline, in :doc:`compact`.
 
 Units and domains
 -----------------

@@ -28,6 +28,10 @@ R14  release, clean checkout at f490790    full sign-off PASS  +1.241   0    +0.
 R15  functional ECO of release 1.1         full sign-off FAIL  +1.248   0    +0.130       --        0 / 0       2,817,461
 R16  both releases, clean checkout         full sign-off PASS  +1.248   0    +0.130       --        0 / 0       2,817,461
 R17  release 1.1, clean checkout           full sign-off PASS  +1.248   0    +0.130       --        0 / 0       2,817,461
+R18  compact: facing weight rows           clock report FAIL   --       --   --           8,908     0           --
+R19  compact: both weight rows south       full sign-off FAIL  +1.765   0    +0.067       983       0 / 0       2,768,878
+R20  compact: access regions over band     global route FAIL   --       --   --           --        --          --
+R21  compact: after the plan review        full sign-off PASS  +1.493   0    +0.133       1,148     0 / 0       2,755,063
 ===  ====================================  ==================  =======  ===  ===========  ========  ==========  ==========
 
 A dash marks a figure that was not kept. Records: ``r02_first_route.rst``, ``r03_gate_clones.rst``,
@@ -46,5 +50,10 @@ are ``make signoff`` from a clean checkout, which also rebuilt release 1.0 and g
 again. In R16 (at af60a66, with ``--record``) both sign-off runs passed, but ``make signoff`` failed
 on release 1.0's routed scan checks, whose netlist path the Makefile set too late; R17 (at 9f2f8e7)
 passed as a whole, with the record check on both configurations.
+
+R18 to R21 are layouts of the compact derivative, release 1.1's netlist in a 65% outline
+(``r18_compact.rst``), at the core of the run's own outline. R18 failed the derivative's clock report
+(3.25 ns and 0.55 ns at ss), with 304 gcell edges short of tracks at global route. R19 failed sign-off's
+clock-pin slew at tt on the tap-bank registers. R20's placement regions stopped global route.
 
 The hand-off views of R12 and their comparison with flat timing are recorded in ``views.rst``.

@@ -29,3 +29,18 @@ fordyce_ec_1v1,setup_slack_ns,1.24829
 fordyce_ec_1v1,synth_cells,33737
 fordyce_ec_1v1,timed_endpoints,31935
 fordyce_ec_1v1,wire_length_um,2.76118e+06
+fordyce_ec_compact,bench_bin_cycles,2
+fordyce_ec_compact,bench_sample_cycles,3
+fordyce_ec_compact,cell_area_um2,450573
+fordyce_ec_compact,core_area_um2,4.23104e+06
+fordyce_ec_compact,die_area_um2,4.31963e+06
+fordyce_ec_compact,excepted_endpoints,1166
+fordyce_ec_compact,exceptions,24
+fordyce_ec_compact,hold_slack_ns,0.133235
+fordyce_ec_compact,max_delays_ns,13.333
+fordyce_ec_compact,period_ns,13.333
+fordyce_ec_compact,power_mw,85.328
+fordyce_ec_compact,setup_slack_ns,1.4934
+fordyce_ec_compact,synth_cells,33737
+fordyce_ec_compact,timed_endpoints,31935
+fordyce_ec_compact,wire_length_um,2.749e+06
