@@ -139,7 +139,7 @@ Power grid
 
 The grid is the main block's: met1 rails, met4 straps of 1.6 um at a 27.6 um pitch between the macros,
 and met5 straps of 1.6 um at the chip grid's 27.2 um pitch over the whole block, out to the west and east
-die edges. The smaller die has 64 met5 straps for each of VDD and VSS, against 74 in the main block. The
+die edges. The smaller die has 63 met5 straps for VDD and 64 for VSS, against 74 each in the main block. The
 IR-drop sources are both ends of every met5 strap, listed by ``scripts/power_sources.tcl`` in
 ``signoff/fordyce_ec_compact.power.toml`` and compared by ``make compact-check-power-sources``. Each
 strap carries the current of a 27.2 um slice of a die that is 14% shorter, with the same power, so the
@@ -186,13 +186,13 @@ clk_scan   south edge, x = 883.9 um           feeds to the muxes     -          
 Tree
 ~~~~
 
-The tree is the main block's seven-stage tree with three settings of the derivative. At R19 the latest
-registers were the tap-bank registers: each bank gate drove two leaf buffers at the centres of the
-halves of its bank, and the gate, three times as slow per pF as a buffer, took 0.70 ns.
+The tree is the main block's seven-stage tree with three settings of the derivative. In R18 the latest
+registers were the tap-bank registers (3.285 ns): each bank gate drove two leaf buffers at the centres
+of the halves of its bank, and the gate, three times as slow per pF as a buffer, took 0.70 ns.
 
 - The two leaf buffers of each bank gate stand beside the gate (``bank_leaf_at_gate``), so that the gate
-  drives a short wire only. One leaf for the whole bank was faster still, but its 32 registers over 130
-  to 270 um of bank saw 169 ps edges at tt against the 150 ps limit (R19).
+  drives a short wire only. With one leaf for the whole bank (R19) the 32 registers, spread over 130 to
+  270 um of half-perimeter, saw 169 ps edges at tt against the 150 ps limit.
 - The balance window is 0.35 ns instead of 0.25 ns, since the skew bound is 0.55 ns, so that fewer
   leaves are made smaller on placement estimates and end late after routing.
 - Trials that skipped the level between the history gate's hubs and its leaves, moved the bank gates up

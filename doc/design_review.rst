@@ -6,9 +6,9 @@ by working concrete cases through it. A second pass on the plan added C1
 to C6. Each row gives the failing case, its severity, the fix that the
 specification now carries, and the testbench run or check that covers it.
 Bench runs are named by their ``+test`` plusarg. The plan of the compact
-derivative (doc/compact.rst) had a review of its own, by a reviewer who had
-no part in it, against the requirements, after R19; its findings are D1 to
-D9, and the layout runs that cover them are in runs/r18_compact.rst.
+derivative (doc/compact.rst) was reviewed the same way, against the
+requirements alone, after R19. Its findings are D1 to D9, and the layout
+runs that cover them are in runs/r18_compact.rst.
 
 .. list-table::
    :header-rows: 1

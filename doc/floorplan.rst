@@ -285,18 +285,19 @@ padded to the other trees.
 Checks
 ------
 
-``scripts/check_floorplan.tcl`` reads the legalized placement and the flow settings and fails on any of
-these:
+``scripts/check_floorplan.tcl`` reads the legalized placement, the global placement for utilization,
+and the flow settings (the compact derivative's with its own targets), and fails on any of these:
 
-- utilization outside 47% to 49%, or an aspect ratio off 1.4 by more than 0.01;
+- utilization at global placement outside 47% to 49%, or an aspect ratio off 1.4 by more than 0.01;
 - an SRAM edge with signal pins closer than 60 um to the core edge, two SRAMs closer than 60 um, a cell
   inside a halo, or a halo without its blockage;
 - a weight SRAM in the wrong orientation or with its data pins turned away from the channel, T with its
   port 0 controls off the west, or any other SRAM not in R0;
-- a port off its edge;
+- a port off its edge, or a signal pin within two tracks of a clock pin;
 - a routing layer above met4 in the settings, or a signal wire or pin above it;
 - a scan flop outside the chains, chains that differ by more than one flop, a missing lockup latch between
   trees, a reset synchronizer in a chain, or a chain that ends on a synchronizer's first stage.
 
 ``make check-floorplan-bad`` moves the top weight SRAM against the north edge, drops the mirror of a lower
-weight SRAM and moves an AFE pin to the east edge, and expects the check to fail on exactly these faults.
+weight SRAM, moves an AFE pin to the east edge and scan_en beside clk_scan, and expects the check to fail
+on exactly these faults.

@@ -53,18 +53,17 @@ brought the bb root east, but made the smp tree later and was dropped.
 Clock tree trials
 -----------------
 
-On the V2 arrangement the latest smp registers were the tap-bank registers (up to 3.45 ns): each bank
-gate drove two leaf buffers at the centres of the halves of its bank, with a 0.43 ns edge at their
-inputs, and took 0.70 ns. We tried, each against T4:
+In R18 the latest smp registers were the tap-bank registers (3.285 ns at ss). Each bank gate drove
+two leaf buffers at the centres of the halves of its bank, and the gate took 0.70 ns with their wires.
+We tried these trees on the V2 arrangement, each against T4 on placement estimates:
 
-- the history gate's hubs driving its leaves directly, with no level between (``large_gate_levels``
-  0): 4.3 to 4.5 ns on placement estimates, dropped;
-- the bank gates driven from the root buffers (``bank_gate_level hub``): 3.53 ns on estimates,
-  dropped;
-- halved tap and hub reach (300 um and 600 um): 3.56 ns on estimates, dropped;
-- one leaf buffer for the whole bank (``bank_leaf_sinks`` 40 with a wide diameter), beside the gate,
-  and a 0.35 ns balance window: 3.24 ns on estimates, kept for R19;
-- two leaf buffers beside the gate (``bank_leaf_at_gate``), after R19.
+- The history gate's hubs drove its leaves directly, with no level between (``large_gate_levels`` 0).
+  The smp tree reached 4.3 to 4.5 ns, and the idea was dropped.
+- The root buffers drove the bank gates (``bank_gate_level hub``). It reached 3.53 ns and was dropped.
+- Halved tap and hub reach (300 um and 600 um) reached 3.56 ns and was dropped.
+- One leaf buffer for the whole bank (``bank_leaf_sinks`` 40 with a wide diameter), beside the gate,
+  with a 0.35 ns balance window, reached 3.24 ns and went into R19.
+- Two leaf buffers beside the gate (``bank_leaf_at_gate``) followed R19.
 
 The trials' own clock reports came from a second make call that lacked the netlist setting, so the
 flow rebuilt those trial layouts from release 1.0's netlist (37 registers fewer) before measuring.
@@ -93,12 +92,14 @@ drives a short wire and each leaf half the bank.
 Plan review
 -----------
 
-A reviewer who had no part in the plan found two serious and seven minor faults
-(``doc/design_review.rst``, D1 to D9). The fixes that changed the layout: clk_smp and clk_bb moved to the
-top of their bands, above the pin groups, after the baseband group had straddled clk_bb with two pins
-one track from it; the outline was frozen at 2434.32 x 1738.08 um for 65% at global placement, since
-the timing-driven placement adds 32,000 um2 and R19 stood at 65.70%; T was turned by 180 degrees, so
-that its port 0 controls face the smp logic.
+The plan's review found two serious and seven minor faults (``doc/design_review.rst``, D1 to D9).
+These fixes changed the layout:
+
+- clk_smp and clk_bb moved to the top of their bands, above the pin groups, since the baseband group
+  had straddled clk_bb with two pins one track from it.
+- The outline was frozen at 2434.32 x 1738.08 um for 65% at global placement. The timing-driven
+  placement adds 32,000 um2, and R19 stood at 65.70%.
+- T was turned by 180 degrees, so that its port 0 controls face the smp logic.
 
 R20: access regions
 -------------------
