@@ -1,4 +1,4 @@
-R18 to R21: the compact derivative
+R18 to R22: the compact derivative
 ==================================
 
 The compact derivative puts release 1.1's netlist in a 65% outline (``doc/compact.rst``). It is built
@@ -154,6 +154,45 @@ its bad cases (the main block's bad case, and release 1.0's placement under the 
 which fails on utilization and orientation), the views against flat timing (464 arcs within 10 ps at
 each corner), the exception check, four-state, latency, root-gate and scan shift through all eight
 routed chains, each with its bad input.
+
+R22: sign-off from a clean checkout
+-----------------------------------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` in a clean checkout at a8b74a4, with an empty build
+folder, rebuilt release 1.0, the ECO of release 1.1 and the derivative, and ran the three sign-off
+configurations and the project's own checks in 68 minutes (``runs/signoff/r22_signoff_verdicts.txt``,
+``runs/signoff/r22_checks.txt``). The derivative's final DEF was byte-identical to R21's.
+
+.. code-block:: text
+
+   SIGNOFF PASS fordyce_ec: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS fordyce_ec_1v1: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS fordyce_ec_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+With ``--release`` no item may be open, and the record check compared each configuration's figures
+with ``runs/signoff.csv``. CI (``.ci/run`` in a fresh clone at a8b74a4 with an empty HOME) passed in
+449 s beside this run.
+
+Release 1.0 unchanged
+---------------------
+
+The derivative changed shared scripts: the stage folders, netlist and settings file became make
+variables, the pin regions a procedure, and ``flow/config.tcl``, ``flow/floorplan.tcl`` and
+``flow/cts.tcl`` took new settings whose defaults are release 1.0's behaviour. Release 1.0's final
+database was rebuilt before the first change (at 78e96ad, the R17 build), again after it, and from the
+clean checkout of the final scripts (R22, at a8b74a4, 8 threads), and the final DEF's sections were
+compared with ``sed -n '/^SECTION /,/^END SECTION/p' fordyce_ec.def | sha256sum``:
+
+=============  ==================  ==================  ==================
+Section        Before (78e96ad)    After the change    R22 (a8b74a4)
+=============  ==================  ==================  ==================
+PINS           1e6c26278e819c4b    1e6c26278e819c4b    1e6c26278e819c4b
+COMPONENTS     d9fb809906585524    d9fb809906585524    d9fb809906585524
+NETS           b1bd4bdcde7c4293    b1bd4bdcde7c4293    b1bd4bdcde7c4293
+=============  ==================  ==================  ==================
+
+The whole DEF was byte-identical each time, and so was release 1.1's after its ECO on the rebuilt
+database (checked after the first change and in R22). The figures are the first 16 hex digits of the SHA-256 sums.
 
 Against release 1.1
 -------------------

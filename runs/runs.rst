@@ -32,6 +32,7 @@ R18  compact: facing weight rows           clock report FAIL   --       --   -- 
 R19  compact: both weight rows south       full sign-off FAIL  +1.765   0    +0.067       983       0 / 0       2,768,878
 R20  compact: access regions over band     global route FAIL   --       --   --           --        --          --
 R21  compact: after the plan review        full sign-off PASS  +1.493   0    +0.133       1,148     0 / 0       2,755,063
+R22  all three, clean checkout, release    full sign-off PASS  +1.493   0    +0.133       1,148     0 / 0       2,755,063
 ===  ====================================  ==================  =======  ===  ===========  ========  ==========  ==========
 
 A dash marks a figure that was not kept. Records: ``r02_first_route.rst``, ``r03_gate_clones.rst``,
@@ -51,9 +52,13 @@ again. In R16 (at af60a66, with ``--record``) both sign-off runs passed, but ``m
 on release 1.0's routed scan checks, whose netlist path the Makefile set too late; R17 (at 9f2f8e7)
 passed as a whole, with the record check on both configurations.
 
-R18 to R21 are layouts of the compact derivative, release 1.1's netlist in a 65% outline
+R18 to R22 are layouts of the compact derivative, release 1.1's netlist in a 65% outline
 (``r18_compact.rst``), at the core of the run's own outline. R18 failed the derivative's clock report
 (3.25 ns and 0.55 ns at ss), with 304 gcell edges short of tracks at global route. R19 failed sign-off's
-clock-pin slew at tt on the tap-bank registers. R20's placement regions stopped global route.
+clock-pin slew at tt on the tap-bank registers. R20's placement regions stopped global route. R22 is
+``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` from a clean checkout at a8b74a4 with an empty build
+folder (68 minutes). It rebuilt release 1.0, release 1.1 and the derivative, with final DEFs byte-identical
+to R14's, R17's and R21's, and gave ``SIGNOFF PASS`` on all three configurations; its row gives the
+derivative's figures.
 
 The hand-off views of R12 and their comparison with flat timing are recorded in ``views.rst``.
