@@ -170,8 +170,8 @@ configurations and the project's own checks in 68 minutes (``runs/signoff/r22_si
    SIGNOFF PASS fordyce_ec_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 With ``--release`` no item may be open, and the record check compared each configuration's figures
-with ``runs/signoff.csv``. CI (``.ci/run`` in a fresh clone at a8b74a4 with an empty HOME) passed in
-449 s beside this run.
+with ``runs/signoff.csv``. CI (``.ci/run`` in a fresh clone with an empty HOME) passed at a8b74a4 in
+449 s beside this run, and at a0db7fb, alone, in 447 s.
 
 Release 1.0 unchanged
 ---------------------
