@@ -61,7 +61,7 @@ include tools/tools.mk
 include tools/verif.mk
 
 .PHONY: all ci compact compact-checks views-compact doc-tables-compact check-floorplan-compact-bad synth floorplan place cts route repair eco eco-synth eco-sources eco-checks frozen-table views-layout views-release-1.0 final gds picture views check-views check-views-bad doc-tables signoff clock-report ci-flow check-floorplan check-floorplan-bad check-power-sources check-exceptions check-exceptions-bad equiv kit clean FORCE
-all: views picture
+all: views views-compact picture
 
 # Stage stamps change date only when the content of the stage's inputs changes,
 # so a stage is redone on new content and never on a new date alone.
@@ -532,7 +532,8 @@ runs/compact_placement.png: $(COMPACT_DIR)/route/route.odb scripts/placement_pic
 	QT_QPA_PLATFORM=offscreen klayout -zz -rd def_file=$(COMPACT_DIR)/cts/cts.def -rd lefs="$(CELL_LEF) $(MACRO_LEFS)" \
 	    -rd congestion=$(COMPACT_DIR)/route/congestion_repair.rpt -rd image=$@ -rd width=1000 -r scripts/placement_picture.py
 
-picture: eco runs/eco_1v1.png compact runs/compact.png runs/compact_placement.png
+picture: eco runs/eco_1v1.png compact
+	$(MAKE) --no-print-directory runs/compact.png runs/compact_placement.png
 	$(MAKE) --no-print-directory $(ECO_VARS) runs/layout.png
 
 # CLOCK TREE REPORT
