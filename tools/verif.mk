@@ -12,7 +12,7 @@ SIM_THREADS ?= 4
 SIMULATE = poppy sim --timescale 1ns/1ps --threads $(SIM_THREADS) --seed 1
 
 .PHONY: check-verif check-x check-x-rtl-starts check-x-bad check-scan check-scan-bad check-latency check-latency-bad \
-        check-gate-enable check-gate-enable-bad check-scan-final check-scan-final-bad
+        check-gate-enable check-gate-enable-bad check-scan-final check-scan-final-bad check-metal-rev-bench
 
 check-verif: check-x check-x-bad check-scan check-scan-bad check-latency check-latency-bad \
              check-gate-enable check-gate-enable-bad
@@ -153,3 +153,26 @@ check-gate-enable-bad: $(VERIF_NETLIST) $(MACRO_LIBS) scripts/check_gate_enable.
 	    > $(VERIF_DIR)/gate_enable/domain_reset.log
 	grep "^FAIL u_smp_gate_sync.stage2_q.*not power-on only" $(VERIF_DIR)/gate_enable/domain_reset.log
 	! grep -q "^FAIL u_bb" $(VERIF_DIR)/gate_enable/domain_reset.log
+
+# METAL REVISION
+# A copy of the netlist with METAL_REV bit 0 moved from its tie cell's LO pin to HI, as the first metal-only
+# revision makes it. The windows run reads ID first within a microsecond of reset. At the default the bench
+# must fail on the ID checks alone, reading METAL_REV 1, and with +metal_rev=1 it must pass.
+BENCH_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+METAL_REV_DIR = $(VERIF_DIR)/metal_rev
+METAL_REV_RUN := +test=windows +seed=6
+
+check-metal-rev-bench: $(VERIF_NETLIST) $(BENCH_FILES) tests/cases/metal_revision.py
+	@mkdir -p $(METAL_REV_DIR)
+	python3 tests/cases/metal_revision.py $(VERIF_NETLIST) $(METAL_REV_DIR)/revision_1.v 0
+	$(SIMULATE) --top fordyce_ec_tb $(GATE_CELL_FILES) $(METAL_REV_DIR)/revision_1.v $(BENCH_FILES) $(METAL_REV_RUN) \
+	    > $(METAL_REV_DIR)/default.log 2>&1; status=$$?; \
+	    grep -m 4 -E "^ERROR|ProcAssertFail|^BENCH" $(METAL_REV_DIR)/default.log; \
+	    test $$status -eq 0 && grep -qx "BENCH FAIL" $(METAL_REV_DIR)/default.log
+	grep -q "^ERROR [^:]*: ID reads ec0101" $(METAL_REV_DIR)/default.log
+	! grep "^ERROR" $(METAL_REV_DIR)/default.log | grep -vE "^ERROR [^:]*: ID( reads|:| after)"
+	$(SIMULATE) --top fordyce_ec_tb $(GATE_CELL_FILES) $(METAL_REV_DIR)/revision_1.v $(BENCH_FILES) $(METAL_REV_RUN) \
+	    +metal_rev=1 > $(METAL_REV_DIR)/revision_1.log 2>&1; status=$$?; \
+	    grep -m 4 -E "^ERROR|ProcAssertFail|^BENCH" $(METAL_REV_DIR)/revision_1.log; \
+	    test $$status -eq 0 && grep -qx "BENCH PASS" $(METAL_REV_DIR)/revision_1.log
+	@echo "bench fails on ID with METAL_REV 1 at the default and passes with +metal_rev=1, as expected"
