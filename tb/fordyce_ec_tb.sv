@@ -148,6 +148,7 @@ module fordyce_ec_tb;
   int          error_count = 0;
   int          max_errors = 40;
   int          fir_taps = 0;
+  bit [7:0]    metal_rev = 0;  // expected METAL_REV, ID[15:8]
   bit          in_power_on = 1;  // rst_n low: ports are not judged by the monitors
   bit          por_event = 0;  // aborts a register access that a power-on reset cut off
   bit          access_now = 0;  // the next register access starts at the current negedge
@@ -1281,7 +1282,7 @@ module fordyce_ec_tb;
   task automatic read_identity();
     bit [31:0] value;
     reg_read(ADDR_ID, SERVED_AON, value);
-    if (value[31:16] !== 16'hEC01 || value[15:8] !== 8'h00)
+    if (value[31:16] !== 16'hEC01 || value[15:8] !== metal_rev)
       fail($sformatf("ID reads %h", value));
     fir_taps = value[7:0];
     if (fir_taps < 36 || fir_taps > 60 || fir_taps % 6 != 0) begin
@@ -3199,7 +3200,7 @@ module fordyce_ec_tb;
     int symbols;
 
     start_up(0);
-    expect_register(ADDR_ID, SERVED_AON, 32'hEC01_0000 | fir_taps, '1, "ID");
+    expect_register(ADDR_ID, SERVED_AON, {16'hEC01, metal_rev, 8'(fir_taps)}, '1, "ID");
     expect_register(ADDR_SMP_CFG, SERVED_AON, 32'h0000_9030, 32'h0000_FFFF, "SMP_CFG reset value");
     expect_register(ADDR_BB_CFG, SERVED_AON, 32'h0000_0058, 32'h0000_00FF, "BB_CFG reset value");
     expect_register(ADDR_MAINS, SERVED_AON, 32'd41667, 32'h003F_FFFF, "MAINS reset value");
@@ -3234,7 +3235,7 @@ module fordyce_ec_tb;
     reg_access(1, ADDR_BB_STATE, 32'h55, REFUSED, value, error);
     reg_access(1, ADDR_BB_BINS, 32'h55, REFUSED, value, error);
     reg_access(0, ADDR_CMD, 0, REFUSED, value, error);
-    expect_register(ADDR_ID, SERVED_AON, 32'hEC01_0000 | fir_taps, '1, "ID after a refused write");
+    expect_register(ADDR_ID, SERVED_AON, {16'hEC01, metal_rev, 8'(fir_taps)}, '1, "ID after a refused write");
     expect_register(ADDR_SMP_SAMPLES, SERVED_DOMAIN, 0, '1, "SMP_SAMPLES after a refused write");
     reg_write_word(ADDR_WIN_ADDR, '1, SERVED_AON);
     expect_register(ADDR_WIN_ADDR, SERVED_AON, 32'h3FFF, 32'h3FFF, "WIN_ADDR fields");
@@ -3703,6 +3704,7 @@ module fordyce_ec_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", smp_period)) smp_period = 13.333;
+    void'($value$plusargs("metal_rev=%d", metal_rev));
     void'($urandom(seed));
     void'($value$plusargs("max_errors=%d", max_errors));
     verbose = $test$plusargs("verbose");

@@ -81,6 +81,7 @@ module x_check_tb;
   // in four states during reset, and afterwards wherever no strobe, valid or request qualifies it.
   bit random_inputs = 0;
   int unsigned seed = 1;
+  bit [7:0] metal_rev = 0;  // expected METAL_REV, ID[15:8]
   int traffic_cycles = 60;
 
   // MONITOR
@@ -424,6 +425,7 @@ module x_check_tb;
     $timeformat(-9, 1, " ns", 0);
     random_inputs = $test$plusargs("random_inputs");
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("metal_rev=%d", metal_rev));
     void'($urandom(seed));
     if (random_inputs) traffic_cycles = 400;
 
@@ -455,7 +457,7 @@ module x_check_tb;
     if ($test$plusargs("x_stop_request")) pwr_smp_stop_req = 1'bx;
 
     // REGISTER RESET VALUES
-    expect_register(ADDR_ID, 32'hEC01_0000, 32'hFFFF_FF00, "ID");
+    expect_register(ADDR_ID, {16'hEC01, metal_rev, 8'h00}, 32'hFFFF_FF00, "ID");
     expect_register(ADDR_SMP_CFG, 32'h0000_9030, 32'h0000_FFFF, "SMP_CFG");
     expect_register(ADDR_BB_CFG, 32'h0000_0058, 32'h0000_00FF, "BB_CFG");
     expect_register(ADDR_MAINS, 32'd41667, 32'h003F_FFFF, "MAINS");
