@@ -299,7 +299,7 @@ read-only registers are refused. Reset values apply at power-on.
      - ID
      - R
      - aon
-     - [31:16] 0xEC01, [15:8] 0, [7:0] FIR_TAPS
+     - [31:16] 0xEC01, [15:8] METAL_REV, [7:0] FIR_TAPS
    * - 0x01
      - SMP_CFG
      - RW
@@ -390,6 +390,20 @@ read-only registers are refused. Reset values apply at power-on.
 The smp registers (0x10 to 0x12) are reset by power-on only; the bb
 counters (0x18 to 0x1A, 0x1C) too. BB_STATE's counters and valid flags are
 cleared by a bb domain reset.
+
+Metal revision
+~~~~~~~~~~~~~~
+
+METAL_REV reads 0x00 in every full-layer release and 1, 2 and 3 in the
+metal-only revisions of that release. Each bit comes from its own tie cell,
+placed fixed beside the register port's read path. A revision changes a bit
+by moving the bit's net from the LO pin of its cell to the HI pin, or back,
+so it changes one connection for each bit that differs (see the Metal
+revision section of the specification). ID[31:16] and FIR_TAPS do not change
+with the revision.
+
+Releases 1.0 and 1.1 read ID[15:8] as a reserved 0, the same value as a
+full-layer release.
 
 Configuration
 ~~~~~~~~~~~~~

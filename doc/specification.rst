@@ -17,8 +17,10 @@ Echo changes over the mains half-cycle, so every stage keeps a coefficient
 set for each of six mains regions. The block is one flat level,
 ``fordyce_ec``, in sky130hd with nine SRAMs and three mutually asynchronous
 clocks. Ports, registers and protocols are given in :doc:`interface`.
-Floorplan and power grid are derived in :doc:`floorplan`, and the compact
-derivative, release 1.1 in a 65% outline, in :doc:`compact`.
+Floorplan and power grid are derived in :doc:`floorplan`, the compact
+derivative, release 1.1 in a 65% outline, in :doc:`compact`, and release 1.2,
+the production layout with spare cells and the revision field, in
+:doc:`release_1v2`.
 
 Units and domains
 -----------------
@@ -60,7 +62,7 @@ Units and domains
      - stop and restart of clk_smp and clk_bb, domain resets, region
    * - Wrappers
      - ``ec_sram_*``, ``ec_clock_gate``, ``ec_clock_mux``, ``ec_sync``,
-       ``ec_reset_sync``
+       ``ec_reset_sync``, ``ec_metal_rev``
      - any
      - the only places where a macro or special cell is instantiated
 
@@ -81,6 +83,11 @@ Release 1.1 leaves rtl/ as it is. Its one change, the switch points of the confi
 section of :doc:`interface`), is the patch ``eco/1_config_switch_points.patch``, which the build applies
 to a copy; the failing ``check-config-windows`` run is its reason. The patched copy synthesizes to 33,718
 logic cells with 5,706 registers, 37 more than release 1.0.
+
+Release 1.2 keeps release 1.1's function and adds METAL_REV (Metal revision section) in the same way, as
+the patch ``release_1v2/metal_rev.patch``, applied after those of ``eco/``. It adds ``rtl/ec_metal_rev.sv``
+and changes only the ID read of ``ec_regs``. The patched copy synthesizes to 33,816 cells, macros and ties
+included, 70 more than release 1.1's copy on the same count, with the same 5,706 registers.
 
 Sizing parameter
 ----------------
@@ -497,6 +504,31 @@ lockup latch where a chain passes from one root tree to another. The reset
 synchronizers are left out of the chains, no chain ends on a synchronizer's
 first stage and no lockup latch is fed from one. In test_mode the
 sequencer's requests are masked, so the resets follow rst_n alone.
+
+Metal revision
+--------------
+
+ID[15:8] is METAL_REV, the number of the metal-only revision of a release.
+It reads 0x00 in every full-layer release and 1, 2 and 3 in the metal-only
+revisions that follow it. Firmware can then tell a metal fix from the
+release it was made on.
+
+``ec_metal_rev`` holds one sky130_fd_sc_hd__conb_1 tie cell for each bit,
+``u_tie_0`` to ``u_tie_7``, and the LO output of each cell drives its bit
+into the ID read of ``ec_regs``. The HI output is left open. A revision sets
+a bit by moving the bit's net from the LO pin of its cell to the HI pin, and
+clears it by moving the net back. Each bit that changes therefore costs one
+connection in the metal layers, and no cell is added or moved. The cells are
+placed fixed beside the register port's read register of their bit
+(``rdata_q[8]`` to ``rdata_q[15]``) and keep that place in every later
+stage and revision.
+
+The cells carry ``(* keep *)``. In the synthesized netlist every LO net must
+still reach its read register through logic, because a LO that synthesis
+folds to a constant leaves no net for a revision to move.
+
+Releases 1.0 and 1.1 have no such cells and read ID[15:8] as a reserved 0,
+which is the value of a full-layer release.
 
 Verification
 ------------
