@@ -17,7 +17,8 @@ define run_equivalence
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	gatesyn ref --top $(TOP) $(foreach lib,$(SLOW_LIB) $(MACRO_LIBS),--lib $(lib)) --remove-port scan_out \
 	    --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/reference.v $(EQUIV_RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1
-	DB_IN=$(1) NETLIST_OUT=$(EQUIV_DIR)/in/netlist.v $(PNR) flow/equiv_netlist.tcl > $(EQUIV_DIR)/netlist.log 2>&1
+	$(if $(1),DB_IN=$(1),NETLIST=$(LAYOUT_NETLIST)) NETLIST_OUT=$(EQUIV_DIR)/in/netlist.v $(PNR) flow/equiv_netlist.tcl \
+	    > $(EQUIV_DIR)/netlist.log 2>&1
 	cp -r $(EQUIV_HINTS) $(EQUIV_DIR)/in/hints
 	{ echo "input_paths:"; \
 	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
