@@ -60,7 +60,9 @@ export SYNTH_SDC := $(FLOW_SDC)
 include tools/tools.mk
 include tools/verif.mk
 
-.PHONY: all ci compact compact-checks views-compact doc-tables-compact check-floorplan-compact-bad synth floorplan place cts route repair eco eco-synth eco-sources eco-checks frozen-table views-layout views-release-1.0 final gds picture views check-views check-views-bad doc-tables signoff clock-report ci-flow check-floorplan check-floorplan-bad check-power-sources check-exceptions check-exceptions-bad equiv kit clean FORCE
+PHONY_1V2 := v1.2-sources v1.2-synth release-1.2 views-1.2 views-release-1.1 spare-list v1.2-checks check-build-guard \
+             doc-tables-1v2 check-floorplan-bad-1v2 check-metal-rev equiv-synth equiv-final v1.2-ci-flow
+.PHONY: $(PHONY_1V2) all ci compact compact-checks views-compact doc-tables-compact check-floorplan-compact-bad synth floorplan place cts route repair eco eco-synth eco-sources eco-checks frozen-table views-layout views-release-1.0 final gds picture views check-views check-views-bad doc-tables signoff clock-report ci-flow check-floorplan check-floorplan-bad check-power-sources check-exceptions check-exceptions-bad equiv kit clean FORCE
 all: views views-compact picture
 
 # Stage stamps change date only when the content of the stage's inputs changes,
@@ -69,6 +71,14 @@ define stamp
 	@mkdir -p $(@D)
 	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+# Each layout folder records the netlist and settings that its floorplan was built from, by name and
+# content, and every later stage stops on a call that names others, so that no folder mixes two builds.
+define guard
+	@mkdir -p $(LAYOUT_BUILD)
+	@python3 scripts/build_guard.py $(LAYOUT_BUILD)/built_from.txt $(1) --netlist $(LAYOUT_NETLIST) \
+	    --settings "$(LAYOUT_SETTINGS)" --files "$(SETTINGS_FILES)"
 endef
 
 # RUN-TIME COPIES OF THE SRAM VIEWS
@@ -98,6 +108,7 @@ FLOORPLAN_SCRIPTS := flow/setup.tcl flow/config.tcl flow/floorplan.tcl flow/macr
                      $(SETTINGS_FILES)
 
 $(FLOORPLAN_DIR)/inputs.sha256: $(LAYOUT_NETLIST) $(SDC_FILES) $(FLOORPLAN_SCRIPTS) $(MACRO_LEFS) $(MACRO_LIBS) FORCE
+	$(call guard,floorplan)
 	$(call stamp,)
 
 $(FLOORPLAN_DIR)/$(TOP).odb: $(FLOORPLAN_DIR)/inputs.sha256
@@ -108,7 +119,8 @@ floorplan: $(FLOORPLAN_DIR)/$(TOP).odb
 
 # PLACEMENT
 $(PLACE_DIR)/global.sha256: $(FLOORPLAN_DIR)/$(TOP).odb $(SDC_FILES) $(MACRO_LIBS) flow/setup.tcl flow/config.tcl flow/global_place.tcl flow/scan.tcl \
-                            $(SETTINGS_FILES) FORCE
+                            flow/spares.tcl flow/clock_trunk.tcl $(SETTINGS_FILES) FORCE
+	$(call guard,global_place)
 	$(call stamp,)
 
 $(PLACE_DIR)/global.odb: $(PLACE_DIR)/global.sha256
@@ -117,6 +129,7 @@ $(PLACE_DIR)/global.odb: $(PLACE_DIR)/global.sha256
 
 $(PLACE_DIR)/detailed.sha256: $(PLACE_DIR)/global.odb $(SDC_FILES) $(MACRO_LIBS) flow/setup.tcl flow/config.tcl flow/detailed_place.tcl \
                               $(SETTINGS_FILES) FORCE
+	$(call guard,detailed_place)
 	$(call stamp,)
 
 $(PLACE_DIR)/detailed.odb: $(PLACE_DIR)/detailed.sha256
@@ -129,6 +142,7 @@ place: $(PLACE_DIR)/detailed.odb
 LAYOUT_SCRIPTS := flow/corners.tcl flow/config.tcl flow/clock_trunk.tcl $(SETTINGS_FILES)
 
 $(CTS_DIR)/inputs.sha256: $(PLACE_DIR)/detailed.odb $(SDC_FILES) $(MACRO_LIBS) $(LAYOUT_SCRIPTS) flow/cts.tcl FORCE
+	$(call guard,cts)
 	$(call stamp,)
 
 $(CTS_DIR)/cts.odb: $(CTS_DIR)/inputs.sha256
@@ -139,6 +153,7 @@ cts: $(CTS_DIR)/cts.odb
 
 # ROUTING
 $(ROUTE_DIR)/inputs.sha256: $(CTS_DIR)/cts.odb $(SDC_FILES) $(MACRO_LIBS) $(LAYOUT_SCRIPTS) flow/route.tcl FORCE
+	$(call guard,route)
 	$(call stamp,)
 
 $(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/inputs.sha256
@@ -151,6 +166,7 @@ route: $(ROUTE_DIR)/route.odb
 # The last setup, hold and slew misses of both modes are repaired on extracted wires and routed again.
 $(REPAIR_DIR)/inputs.sha256: $(ROUTE_DIR)/route.odb $(SDC_FILES) $(MACRO_LIBS) $(LAYOUT_SCRIPTS) flow/eco.tcl \
                           flow/antenna_check.tcl flow/antenna_reroute.tcl FORCE
+	$(call guard,repair)
 	$(call stamp,)
 
 # The open router's antenna check, which the sign-off runs, then lists the nets that break a rule in
@@ -180,6 +196,7 @@ repair: $(REPAIR_DIR)/eco.odb
 
 # FILL, NETLIST AND PARASITICS
 $(FINAL_DIR)/inputs.sha256: $(REPAIR_DIR)/eco.odb $(SDC_FILES) $(MACRO_LIBS) $(LAYOUT_SCRIPTS) flow/final.tcl FORCE
+	$(call guard,final)
 	$(call stamp,)
 
 $(FINAL_DIR)/$(TOP).odb: $(FINAL_DIR)/inputs.sha256
@@ -320,6 +337,98 @@ check-floorplan-compact-bad: $(PLACE_DIR)/detailed.odb
 	grep -q "^FAIL utilization" $(PLACE_DIR)/check_floorplan_compact.log
 	@echo "floorplan check fails on release 1.0's outline under the derivative's settings, as expected"
 
+# RELEASE 1.2
+# Release 1.1's function with the metal revision field, laid out again in the main outline with spare
+# cells, buses in bit order and the clock trees of doc/release_1v2.rst. Its sources are release 1.1's
+# copy with the patches in release_1v2/ applied on top, and a second make runs the layout stages of
+# release 1.0 in its own folder with its netlist and settings.
+V12_DIR := $(BUILD)/v1.2
+V12_SRC_DIR := $(V12_DIR)/src
+V12_SYNTH_DIR := $(V12_DIR)/synth
+V12_PATCHES := $(sort $(wildcard release_1v2/*.patch))
+V12_NETLIST := $(V12_SYNTH_DIR)/$(TOP).v
+V12_LAYOUT_RUN ?= R23
+V12_NEW_FILES = $(shell sed -n 's|^+++ b/\(rtl/[a-z_0-9]*\.sv\).*|\1|p' $(V12_PATCHES))
+V12_RTL_FILES = $(patsubst rtl/%,$(V12_SRC_DIR)/rtl/%,$(sort $(RTL_FILES) $(V12_NEW_FILES)))
+
+$(V12_SRC_DIR)/inputs.sha256: design.json $(FILE_LIST) $(SOURCE_FILES) $(ECO_PATCHES) $(V12_PATCHES) FORCE
+	$(call stamp,$(V12_SRC_DIR))
+
+$(V12_SRC_DIR)/design.json: $(V12_SRC_DIR)/inputs.sha256
+	rm -rf $(V12_SRC_DIR)/rtl $(V12_SRC_DIR)/tb $(V12_SRC_DIR)/model
+	cp -r rtl tb model $(V12_SRC_DIR)/
+	cp design.json $@
+	for patch in $(ECO_PATCHES) $(V12_PATCHES); do \
+	    patch -d $(V12_SRC_DIR) -p1 --no-backup-if-mismatch < $$patch || { rm -f $@; exit 1; }; \
+	done
+	sed 's#^rtl/#$(V12_SRC_DIR)/rtl/#' $(V12_SRC_DIR)/rtl/files.f > $(V12_SRC_DIR)/files.f
+	sed -i -E 's#"(rtl|tb|model)/#"$(V12_SRC_DIR)/\1/#' $@
+
+v1.2-sources: $(V12_SRC_DIR)/design.json
+
+$(V12_SRC_DIR)/files.f $(V12_RTL_FILES): $(V12_SRC_DIR)/design.json ;
+
+$(V12_SYNTH_DIR)/inputs.sha256: $(V12_SRC_DIR)/files.f $(V12_RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk $(MACRO_LIBS) \
+                                $(MACRO_LEFS) FORCE
+	$(call stamp,$(DONT_USE_CELLS))
+
+$(V12_NETLIST): private SYNTH_DIR = $(V12_SYNTH_DIR)
+$(V12_NETLIST): private FILE_LIST = $(V12_SRC_DIR)/files.f
+$(V12_NETLIST): $(V12_SYNTH_DIR)/inputs.sha256
+	$(run_synthesis)
+
+v1.2-synth: $(V12_NETLIST)
+
+V12_SETTINGS := flow/release_1v2/settings.tcl
+V12_VARS = LAYOUT_BUILD=$(V12_DIR) LAYOUT_NETLIST=$(V12_NETLIST) LAYOUT_SETTINGS=$(V12_SETTINGS) \
+           SETTINGS_FILES="$(V12_SETTINGS)" VIEWS_DIR=$(V12_DIR)/views VERIF_DIR=$(V12_DIR)/verif \
+           EXCEPTIONS_DIR=$(V12_DIR)/exceptions LAYOUT_RUN=$(V12_LAYOUT_RUN) X_RTL_FILES="$(V12_RTL_FILES)" \
+           VERIF_NETLIST=$(V12_DIR)/final/$(TOP).v EQUIV_RTL_FILES="$(ECO_RTL_FILES)" EQUIV_HINTS=$(V12_SYNTH_DIR)/hints \
+           CLOCK_MAX_SKEW=0.55 CLOCK_MAX_LATENCY=3.40 BENCH_FILES="$(V12_BENCH_FILES)" \
+           PIN_TABLE=doc/release_1v2_pins.rst CLOCK_TABLE=doc/release_1v2_clocks.rst
+V12_BENCH_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(V12_SRC_DIR)/design.json'))['bench']['files']))")
+
+release-1.2: v1.2-synth eco-synth
+	$(MAKE) --no-print-directory $(V12_VARS) gds
+
+v1.2-%: v1.2-synth eco-synth
+	$(MAKE) --no-print-directory $(V12_VARS) $*
+
+views-1.2: release-1.2
+	$(MAKE) --no-print-directory $(V12_VARS) views-layout spare-list
+
+# The spare cells and the revision ties with their places, for the revisions to come
+spare-list: $(VIEWS_DIR)/$(TOP)_spares.csv
+
+$(VIEWS_DIR)/$(TOP)_spares.csv: $(LAYOUT_DIR)/$(TOP).odb scripts/spare_list.py
+	@mkdir -p $(@D)
+	python3 scripts/spare_list.py $(LAYOUT_DIR)/$(TOP).def -o $@
+
+# The root-gate check traces the clocks of the placed scan netlist, before the tree.
+V12_CHECKS := clock-report check-floorplan check-floorplan-bad check-floorplan-bad-1v2 check-views check-views-bad \
+              check-exceptions check-exceptions-bad check-x check-latency check-scan-final check-scan-final-bad \
+              check-metal-rev check-metal-rev-bench equiv-synth equiv-final
+v1.2-checks: views-1.2
+	status=0; \
+	for check in $(V12_CHECKS); do $(MAKE) --no-print-directory $(V12_VARS) $$check || status=1; done; \
+	$(MAKE) --no-print-directory $(V12_VARS) VERIF_NETLIST=$(V12_NETLIST) check-gate-enable || status=1; \
+	$(MAKE) --no-print-directory check-build-guard || status=1; \
+	exit $$status
+
+# A call on release 1.2's folder without its netlist and settings must stop before any stage runs. It
+# runs on a folder that holds only a copy of the record, so that a guard that let it through would
+# build a stray floorplan there and not rebuild release 1.2.
+check-build-guard: $(V12_DIR)/final/$(TOP).odb
+	rm -rf $(BUILD)/guard_case && mkdir -p $(BUILD)/guard_case
+	cp $(V12_DIR)/built_from.txt $(BUILD)/guard_case/
+	! $(MAKE) --no-print-directory LAYOUT_BUILD=$(BUILD)/guard_case floorplan > $(BUILD)/guard_case/make.log 2>&1
+	grep -A8 "BUILD GUARD STOP" $(BUILD)/guard_case/make.log
+	test ! -e $(BUILD)/guard_case/floorplan/$(TOP).odb
+	@echo "build guard stops the mismatched call, as expected"
+
+doc-tables-1v2: views-1.2
+	$(MAKE) --no-print-directory $(V12_VARS) doc/release_1v2_pins.rst doc/release_1v2_clocks.rst
+
 # Release 1.1 is the hand-off. Its views, tables, picture and checks run the rules of release 1.0 on the
 # ECO layout, with these settings. None of them may reach a stage's inputs, or the stamps of the two
 # releases would mix.
@@ -328,7 +437,9 @@ ECO_VARS = LAYOUT_DIR=$(ECO_FINAL_DIR) VIEWS_DIR=$(ECO_DIR)/views SCAN_RECORD=$(
            SCAN_CHAINS=$(ECO_LAYOUT_DIR)/scan_chains.txt VERIF_DIR=$(ECO_DIR)/verif EXCEPTIONS_DIR=$(ECO_DIR)/exceptions \
            LAYOUT_RUN=$(ECO_LAYOUT_RUN) X_RTL_FILES="$(ECO_RTL_FILES)" VERIF_NETLIST=$(ECO_FINAL_DIR)/$(TOP).v
 
-views: eco
+views: views-1.2
+
+views-release-1.1: eco
 	$(MAKE) --no-print-directory $(ECO_VARS) views-layout
 
 views-release-1.0: gds
@@ -532,9 +643,19 @@ runs/compact_placement.png: $(COMPACT_DIR)/route/route.odb scripts/placement_pic
 	QT_QPA_PLATFORM=offscreen klayout -zz -rd def_file=$(COMPACT_DIR)/cts/cts.def -rd lefs="$(CELL_LEF) $(MACRO_LEFS)" \
 	    -rd congestion=$(COMPACT_DIR)/route/congestion_repair.rpt -rd image=$@ -rd width=1000 -r scripts/placement_picture.py
 
-picture: eco runs/eco_1v1.png compact
-	$(MAKE) --no-print-directory runs/compact.png runs/compact_placement.png
-	$(MAKE) --no-print-directory $(ECO_VARS) runs/layout.png
+# Release 1.2's layout with the spare groups and revision ties framed, and its placement with the
+# gcells that its global route left over the adjusted capacity
+runs/release_1v2.png: $(V12_DIR)/final/$(TOP).gds $(V12_DIR)/views/$(TOP)_spares.csv scripts/layout_picture.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd gds=$< -rd marks=$(V12_DIR)/views/$(TOP)_spares.csv -rd image=$@ \
+	    -rd width=1000 -r scripts/layout_picture.py
+
+runs/release_1v2_placement.png: $(V12_DIR)/route/route.odb scripts/placement_picture.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd def_file=$(V12_DIR)/cts/cts.def -rd lefs="$(CELL_LEF) $(MACRO_LEFS)" \
+	    -rd congestion=$(V12_DIR)/route/congestion_repair.rpt -rd image=$@ -rd width=1000 -r scripts/placement_picture.py
+
+picture: eco runs/eco_1v1.png compact views-1.2
+	$(MAKE) --no-print-directory runs/compact.png runs/compact_placement.png runs/release_1v2.png runs/release_1v2_placement.png
+	$(MAKE) --no-print-directory $(V12_VARS) runs/layout.png
 
 # CLOCK TREE REPORT
 # Skew and insertion delay of every tree, and of clk_scan in shift mode, on the final extracted wires.
@@ -560,7 +681,7 @@ RELEASE_1V0_CHECKS := clock-report check-exceptions check-exceptions-bad check-v
 RELEASE_1V1_CHECKS := clock-report check-views check-views-bad check-exceptions check-exceptions-bad check-x check-latency \
                       check-scan-final check-scan-final-bad
 
-signoff: gds eco compact
+signoff: gds eco compact release-1.2
 	status=0; \
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \
 	for check in $(RELEASE_1V0_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
@@ -568,10 +689,12 @@ signoff: gds eco compact
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	signoff run signoff/$(TOP)_compact.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/compact || status=1; \
 	$(MAKE) --no-print-directory compact-checks || status=1; \
+	signoff run signoff/$(TOP)_1v2.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/v1.2 || status=1; \
+	$(MAKE) --no-print-directory v1.2-checks || status=1; \
 	exit $$status
 
 # The root-gate check traces clocks before the tree is built, so it reads the ECO's synthesized netlist.
-eco-checks: views
+eco-checks: views-release-1.1
 	status=0; \
 	for check in $(RELEASE_1V1_CHECKS); do $(MAKE) --no-print-directory $(ECO_VARS) $$check || status=1; done; \
 	$(MAKE) --no-print-directory VERIF_NETLIST=$(ECO_NETLIST) SCAN_NETLIST=$(ECO_DIR)/unplaced check-gate-enable || status=1; \
@@ -589,6 +712,14 @@ ci: ci-flow eco-sources
 	$(MAKE) --no-print-directory check-verif
 	$(MAKE) --no-print-directory compact-ci-flow compact-equiv check-floorplan-compact-bad
 	signoff run signoff/$(TOP)_compact.toml --early $(COMPACT_DIR)/place/global.def --out $(BUILD)/signoff/early-compact
+	$(MAKE) --no-print-directory v1.2-ci-flow
+	signoff run signoff/$(TOP)_1v2.toml --only design,bench,coverage,mutants --out $(BUILD)/signoff/ci-1v2
+	signoff run signoff/$(TOP)_1v2.toml --early $(V12_DIR)/place/global.def --out $(BUILD)/signoff/early-1v2
+
+# Release 1.2 through global placement with its floorplan checks and bad cases, and the proof of its
+# placed netlist against release 1.1's RTL.
+v1.2-ci-flow: v1.2-synth eco-synth
+	$(MAKE) --no-print-directory $(V12_VARS) ci-flow check-floorplan-bad-1v2 equiv
 
 # CHECKS
 # The floorplan check reads the legalized placement, since global placement still lets cells overlap halos.
@@ -608,6 +739,22 @@ check-floorplan-bad: $(PLACE_DIR)/detailed.odb
 	grep -q "^FAIL pins .*afe_" $(PLACE_DIR)/check_floorplan_bad.log
 	grep -q "^FAIL clock_pins .*scan_en:clk_scan" $(PLACE_DIR)/check_floorplan_bad.log
 	@echo "floorplan check fails on the bad case as expected"
+
+# The bad case fails the items below on top of whatever the unchanged placement fails.
+floorplan_failures = awk '/^FAIL/ { print $$2, ($$2 ~ /^(spares|spread|metal_rev)$$/ ? $$3 : "-") }' $(1) | sort -u
+
+# A copy of release 1.2's placement with afe_adc_word[1] and [10] in name order, without the aon spare
+# cells and with one revision tie set back to PLACED must fail the check for exactly those faults.
+check-floorplan-bad-1v2: $(PLACE_DIR)/detailed.odb
+	DB_IN=$(PLACE_DIR)/detailed.odb DEF_FILE=$(PLACE_DIR)/floorplan_bad_1v2.def $(PNR) tests/cases/floorplan_bad_1v2.tcl \
+	    > $(PLACE_DIR)/floorplan_bad_1v2.log 2>&1
+	DEF_FILE=$(PLACE_DIR)/detailed.def $(PNR) scripts/check_floorplan.tcl > $(PLACE_DIR)/check_floorplan_1v2.log 2>&1 || true
+	! DEF_FILE=$(PLACE_DIR)/floorplan_bad_1v2.def $(PNR) scripts/check_floorplan.tcl > $(PLACE_DIR)/check_floorplan_bad_1v2.log 2>&1
+	{ $(call floorplan_failures,$(PLACE_DIR)/check_floorplan_1v2.log); \
+	  printf '%s\n' "bit_order -" "spares aon" "spread aon" "metal_rev u_regs.u_metal_rev.u_tie_3"; } | sort -u \
+	    > $(PLACE_DIR)/check_floorplan_bad_1v2.expected
+	$(call floorplan_failures,$(PLACE_DIR)/check_floorplan_bad_1v2.log) | diff $(PLACE_DIR)/check_floorplan_bad_1v2.expected -
+	@echo "floorplan check fails on release 1.2's bad case as expected"
 
 # Every endpoint that an exception reaches, in each mode on the final netlist and slow parasitics, must be
 # a synchronizer's first stage, the FIFO storage read or a mailbox word loaded under its handshake, and no
@@ -662,6 +809,27 @@ check-power-sources: $(FLOORPLAN_DIR)/power_sources.toml
 
 equiv: $(PLACE_DIR)/global.odb
 	$(call run_equivalence,$(PLACE_DIR)/global.odb)
+
+# The synthesized netlist and the final layout's netlist, each in a folder of its own
+equiv-synth: private EQUIV_DIR = $(LAYOUT_BUILD)/equiv_synth
+equiv-synth: $(LAYOUT_NETLIST)
+	$(call run_equivalence,)
+
+equiv-final: private EQUIV_DIR = $(LAYOUT_BUILD)/equiv_final
+equiv-final: $(FINAL_DIR)/$(TOP).odb
+	$(call run_equivalence,$(FINAL_DIR)/$(TOP).odb)
+
+# METAL REVISION FIELD
+# Each revision tie's LO net must reach the read register of its ID bit in the routed netlist, and a
+# copy with every load of those nets tied low, as if the field had been folded, must fail on all eight.
+check-metal-rev: $(VERIF_NETLIST) $(MACRO_LIBS) scripts/check_metal_rev.py scripts/netlist.py tests/cases/netlist_bad.py
+	python3 scripts/check_metal_rev.py $(VERIF_NETLIST) $(VERIF_LIBS)
+	@mkdir -p $(VERIF_DIR)/metal_rev
+	python3 tests/cases/netlist_bad.py metal-rev-fold $(VERIF_NETLIST) $(VERIF_DIR)/metal_rev/folded.v
+	! python3 scripts/check_metal_rev.py $(VERIF_DIR)/metal_rev/folded.v $(VERIF_LIBS) > $(VERIF_DIR)/metal_rev/folded.log
+	tail -1 $(VERIF_DIR)/metal_rev/folded.log
+	test "$$(grep -c '^METAL REV FAIL bit' $(VERIF_DIR)/metal_rev/folded.log)" -eq 8
+	@echo "revision check fails on the folded field, as expected"
 
 clean:
 	rm -rf $(BUILD)/kit $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(EQUIV_DIR) $(CTS_DIR) $(ROUTE_DIR) $(REPAIR_DIR) \

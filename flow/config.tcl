@@ -24,6 +24,7 @@ set site unithd
 # PINS
 set pin_layer_horizontal met3
 set pin_layer_vertical met2
+set pin_bit_order name              ;# or number, bus pins in the order of their bit numbers
 
 # POWER GRID
 set rail_width 0.48
@@ -41,6 +42,17 @@ set clock_layers met3-met4
 
 # PLACEMENT
 set place_density 0.55
+set place_routability 0            ;# 1 lets global placement spread cells where its route estimate crowds
+
+# SPARE CELLS
+# Release 1.0 and 1.1 have none. A release with spares lists the least spare flops per domain.
+set spare_flops {}
+set spare_cluster 4                 ;# flops in one group
+set spare_reach {}                  ;# um, Manhattan, from a logic cell to its domain's nearest group
+set spare_margin 25.0               ;# um kept below the reach for legalization
+set spare_flop_cell sky130_fd_sc_hd__sdfrtp_1
+set spare_logic {}
+set metal_rev_pattern ""
 
 # SCAN
 set scan_chain_count 8

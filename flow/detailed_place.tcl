@@ -14,6 +14,11 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# The revision ties stay where legalization put them, for every later stage and revision.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {$metal_rev_pattern ne "" && [string match $metal_rev_pattern [$inst getName]]} { $inst setPlacementStatus FIRM }
+}
+
 write_db $out/detailed.odb
 write_def $out/detailed.def
 

@@ -6,10 +6,18 @@ set out $::env(STAGE_DIR)
 # The clock tree script builds the trunks from the clock pins, so repair leaves these nets alone.
 set_dont_touch [get_nets {clk_smp clk_bb clk_aon clk_scan}]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven {*}[expr {$place_routability ? "-routability_driven" : ""}] -density $place_density
+
+# SPARE CELLS AND REVISION TIES
+# Spares go in before the stitch and the clock tree, so that their flops are chain members and clock
+# sinks from the start and a metal-only revision changes no chain and no clock net.
+source flow/spares.tcl
+if {[llength $spare_flops]} { insert_spares $out/spares.txt }
+place_metal_rev
 
 # SCAN STITCH
 scan_stitch $out/scan_chains.txt
+hold_spare_flops 1
 global_connect
 
 write_db $out/global.odb

@@ -49,6 +49,25 @@ proc pin_regions {} {
         south [format "bottom:%.1f-%.1f" [expr {0.25 * $width}] [expr {0.75 * $width}]]
 }
 
+# BUS ORDER
+# A bus pattern expands to its ports in bit order where the settings ask for it, since the ports of a
+# pattern otherwise come in the order of their names ([0], [10], [11], [1]).
+proc ordered_pins {patterns} {
+    if {$::pin_bit_order ne "number"} { return $patterns }
+    set names {}
+    foreach pattern $patterns {
+        if {![string match {*\[\*\]} $pattern]} { lappend names $pattern; continue }
+        set ports {}
+        foreach port [get_ports $pattern] {
+            set name [get_full_name $port]
+            regexp {\[([0-9]+)\]$} $name -> bit
+            lappend ports [list $bit $name]
+        }
+        lappend names {*}[lmap item [lsort -integer -index 0 $ports] { lindex $item 1 }]
+    }
+    return $names
+}
+
 # PIN PLACEMENT
 proc place_ports {} {
     set regions [pin_regions]
@@ -56,19 +75,19 @@ proc place_ports {} {
 
     set afe {afe_tx_word[*] afe_tx_strobe afe_adc_word[*] afe_adc_strobe afe_rep_word[*] afe_rep_strobe}
     set_io_pin_constraint -region [dict get $regions afe] -pin_names $afe
-    set_io_pin_constraint -group -order -pin_names $afe
+    set_io_pin_constraint -group -order -pin_names [ordered_pins $afe]
 
     set bb {bb_smp_data[*] bb_smp_valid bb_smp_ready bb_bin_in_re[*] bb_bin_in_im[*] bb_bin_in_last bb_bin_in_valid bb_bin_in_ready
             bb_bin_out_re[*] bb_bin_out_im[*] bb_bin_out_last bb_bin_out_valid bb_bin_out_ready
             bb_tone_data[*] bb_tone_last bb_tone_valid bb_tone_ready}
     set_io_pin_constraint -region [dict get $regions bb] -pin_names $bb
-    set_io_pin_constraint -group -order -pin_names $bb
+    set_io_pin_constraint -group -order -pin_names [ordered_pins $bb]
 
     set south {reg_req reg_write reg_addr[*] reg_wdata[*] reg_ack reg_error reg_rdata[*] clk_aon
                pwr_smp_stop_req pwr_smp_clk_good pwr_smp_stopped pwr_bb_stop_req pwr_bb_clk_good pwr_bb_stopped
                rst_n mains_zc test_mode scan_en scan_in[*] scan_out[*]}
     set_io_pin_constraint -region [dict get $regions south] -pin_names $south
-    set_io_pin_constraint -group -order -pin_names $south
+    set_io_pin_constraint -group -order -pin_names [ordered_pins $south]
 
     place_pins -hor_layers $::pin_layer_horizontal -ver_layers $::pin_layer_vertical -corner_avoidance 20 -min_distance 2 -min_distance_in_tracks
 }

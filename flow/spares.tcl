@@ -1,0 +1,280 @@
+source flow/clock_trunk.tcl
+
+# DOMAINS
+# A register belongs to the root clock mux that its clock traces back to, an SRAM to the unit that
+# holds it, and a logic cell to the registers and SRAMs that it feeds, first found first.
+proc domain_of_root {root} {
+    foreach domain {smp bb aon} {
+        if {[string match "u_${domain}_clock_mux*" $root]} { return $domain }
+    }
+    return ""
+}
+
+proc is_sequential {master} {
+    regexp {__(s?df|s?dl|edf|sedf|dlx|dlclkp|sdlclkp)} [$master getName]
+}
+
+proc is_logic {master} {
+    if {[$master isBlock] || [is_sequential $master]} { return 0 }
+    expr {![regexp {__(conb|tap|fill|decap|diode)} [$master getName]]}
+}
+
+proc cell_domains {} {
+    set block [ord::get_db_block]
+    set domains [dict create]
+    set queue {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            set domain [expr {[string match "u_bb.*" [$inst getName]] ? "bb" : "smp"}]
+        } elseif {[is_sequential $master]} {
+            set domain [domain_of_root [clock_root $inst]]
+        } else {
+            continue
+        }
+        if {$domain eq ""} continue
+        dict set domains [$inst getName] $domain
+        lappend queue $inst $domain
+    }
+    while {[llength $queue]} {
+        set next {}
+        foreach {inst domain} $queue {
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+                foreach driver [$net getITerms] {
+                    if {![$driver isOutputSignal]} continue
+                    set source [$driver getInst]
+                    if {![is_logic [$source getMaster]] || [dict exists $domains [$source getName]]} continue
+                    dict set domains [$source getName] $domain
+                    lappend next $source $domain
+                }
+            }
+        }
+        set queue $next
+    }
+    return $domains
+}
+
+# Locations in um of a domain's logic cells, or of its registers, clock gates and SRAM clock pins. The logic cells are
+# the gates that synthesis made, which a fix would change, and not the buffers and inverters that
+# placement and repair put on long wires.
+proc is_design_logic {inst} {
+    expr {[is_logic [$inst getMaster]] && [regexp {^_[0-9]+_$} [$inst getName]]}
+}
+
+proc domain_points {domains domain {kind logic}} {
+    set block [ord::get_db_block]
+    set points {}
+    dict for {name cell_domain} $domains {
+        if {$cell_domain ne $domain} continue
+        set inst [$block findInst $name]
+        set master [$inst getMaster]
+        if {$kind eq "logic" ? ![is_design_logic $inst] : ![$master isBlock] && ![is_sequential $master]} continue
+        if {[$master isBlock]} {
+            if {$kind eq "logic"} continue
+            lassign [pin_location [$inst findITerm clk0]] x y
+            lappend points [list $x $y]
+            continue
+        }
+        lassign [$inst getLocation] x y
+        lappend points [list [to_um $x] [to_um $y]]
+    }
+    return $points
+}
+
+# Farthest distance from any point to its nearest centre, Manhattan.
+proc nearest_distances {points centres} {
+    set distances {}
+    foreach point $points {
+        lassign $point x y
+        set best 1e12
+        foreach centre $centres {
+            lassign $centre cx cy
+            set best [expr {min($best, abs($x - $cx) + abs($y - $cy))}]
+        }
+        lappend distances $best
+    }
+    return $distances
+}
+
+proc nearest_site {sites point} {
+    lindex $sites [lindex [lsort -real -indices [nearest_distances $sites [list $point]]] 0]
+}
+
+# GROUP CENTRES
+# Groups sit at registers, clock gates or SRAM clock pins of their domain, among the pipelines that a fix would extend,
+# so that their flops never widen the spread of the domain's clock sinks. Starting at the register nearest the
+# domain's centre, the register nearest the logic cell farthest from every group so far is added,
+# until every logic cell is within reach and the domain has its least number of groups.
+proc group_centres {points sites least reach} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach point $points { lassign $point x y; set sum_x [expr {$sum_x + $x}]; set sum_y [expr {$sum_y + $y}] }
+    set centres [list [nearest_site $sites [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]]]
+    while {1} {
+        set distances [nearest_distances $points $centres]
+        set farthest [lindex [lsort -real -decreasing -indices $distances] 0]
+        if {[llength $centres] >= $least && [lindex $distances $farthest] <= $reach} break
+        # The register nearest the farthest cell that no group has yet. Where every cell beyond reach
+        # already has a group at its nearest register, no register can bring it closer.
+        set site ""
+        foreach index [lrange [lsort -real -decreasing -indices $distances] 0 199] {
+            if {[lindex $distances $index] <= $reach} break
+            set candidate [nearest_site $sites [lindex $points $index]]
+            if {$candidate ni $centres} { set site $candidate; break }
+        }
+        if {$site eq ""} {
+            if {[llength $centres] >= $least} break
+            set site [lindex $sites [lindex [lsort -real -decreasing -indices [nearest_distances $sites $centres]] 0]]
+        }
+        lappend centres $site
+    }
+
+    # A later centre can make an earlier one unneeded: drop such centres, newest first, while every
+    # cell stays within reach and the least number remains.
+    set limit [expr {max($reach, [tcl::mathfunc::max {*}[nearest_distances $points $centres]])}]
+    for {set index [expr {[llength $centres] - 1}]} {$index >= 0 && [llength $centres] > $least} {incr index -1} {
+        set fewer [lreplace $centres $index $index]
+        if {[tcl::mathfunc::max {*}[nearest_distances $points $fewer]] <= $limit} { set centres $fewer }
+    }
+    return $centres
+}
+
+# INSERTION
+proc spare_net {name} {
+    set block [ord::get_db_block]
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { set net [odb::dbNet_create $block $name] }
+    return $net
+}
+
+proc add_spare {name master_name x y} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} { error "spares: no master $master_name" }
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setLocation [um $x] [um $y]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+# Ties every open signal input of the cell to the given net. A diode keeps its pin open for the net
+# that a revision gives it.
+proc tie_inputs {inst net} {
+    if {[string match "*__diode_*" [[$inst getMaster] getName]]} return
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} { $iterm connect $net }
+    }
+}
+
+# The clock net that a domain's registers hang on before the tree: the root gate's output for smp
+# and bb, the root mux output for aon.
+proc domain_clock_net {domain} {
+    set block [ord::get_db_block]
+    set gate [$block findInst u_${domain}_root_gate.u_cell]
+    if {$gate ne "NULL"} { return [[$gate findITerm GCLK] getNet] }
+    return [[[$block findInst u_${domain}_clock_mux.u_cell] findITerm X] getNet]
+}
+
+# Spare flops sit on their domain's clock and scan enable, with D tied low and the reset tied off, so
+# the scan stitch and the clock tree take them as they take every register. The logic cells beside
+# them have their inputs tied low and their outputs open.
+proc insert_spares {report_file} {
+    set domains [cell_domains]
+    set enable [port_net $::scan_enable_port]
+    set report [open $report_file w]
+    puts $report "domain group x_um y_um flops cells"
+    dict for {domain least} $::spare_flops {
+        set groups [expr {($least + $::spare_cluster - 1) / $::spare_cluster}]
+        set points [domain_points $domains $domain]
+        set sites [domain_points $domains $domain registers]
+        set reach [dict get $::spare_reach $domain]
+        set centres [group_centres $points $sites $groups [expr {$reach - $::spare_margin}]]
+        set clock [domain_clock_net $domain]
+        set farthest [tcl::mathfunc::max {*}[nearest_distances $points $centres]]
+        set group 0
+        foreach centre $centres {
+            lassign $centre x y
+            set prefix [format "spare_%s_%02d" $domain $group]
+            set flop_tie [add_spare ${prefix}_flop_tie sky130_fd_sc_hd__conb_1 $x $y]
+            set logic_tie [add_spare ${prefix}_logic_tie sky130_fd_sc_hd__conb_1 $x $y]
+            set low [spare_net ${prefix}_flop_low]
+            set high [spare_net ${prefix}_flop_high]
+            [$flop_tie findITerm LO] connect $low
+            [$flop_tie findITerm HI] connect $high
+            set logic_low [spare_net ${prefix}_logic_low]
+            [$logic_tie findITerm LO] connect $logic_low
+            set cells 2
+            for {set index 0} {$index < $::spare_cluster} {incr index} {
+                set flop [add_spare ${prefix}_flop$index $::spare_flop_cell $x $y]
+                [$flop findITerm CLK] connect $clock
+                [$flop findITerm SCE] connect $enable
+                [$flop findITerm RESET_B] connect $high
+                [$flop findITerm D] connect $low
+                incr cells
+            }
+            foreach {master_name count} $::spare_logic {
+                regexp {__([a-z0-9]+)_[0-9]+$} $master_name -> kind
+                for {set index 0} {$index < $count} {incr index} {
+                    tie_inputs [add_spare ${prefix}_${kind}_$index $master_name $x $y] $logic_low
+                    incr cells
+                }
+            }
+            # Ties and gates are held against repair once connected. The flops stay open to the stitch
+            # and the tree, which connect their scan input and clock.
+            foreach inst [[ord::get_db_block] getInsts] {
+                set name [$inst getName]
+                if {[string match ${prefix}_* $name] && ![string match ${prefix}_flop\[0-9\]* $name]} { $inst setDoNotTouch 1 }
+            }
+            foreach net [list $low $high $logic_low] { $net setDoNotTouch 1 }
+            puts $report [format "%s %d %.1f %.1f %d %d" $domain $group $x $y $::spare_cluster $cells]
+            incr group
+        }
+        puts [format "SPARES %s: %d groups, %d flops, farthest logic cell %.0f um from a group (reach %.0f um), %d logic cells" \
+            $domain $group [expr {$group * $::spare_cluster}] $farthest $reach [llength $points]]
+    }
+    close $report
+}
+
+# METAL REVISION TIES
+# The tie cells of the revision field are placed beside the register port's read register of their
+# bit and held there, so that a metal-only revision finds each one where the plan says.
+proc place_metal_rev {} {
+    if {$::metal_rev_pattern eq ""} return
+    set block [ord::get_db_block]
+    set ties [lsort -dictionary [lmap inst [$block getInsts] {
+        expr {[string match $::metal_rev_pattern [$inst getName]] ? [$inst getName] : [continue]}
+    }]]
+    if {[llength $ties] != 8} { error "metal revision: [llength $ties] tie cells match $::metal_rev_pattern, 8 expected" }
+    # Names from the netlist keep their escaped brackets in the database.
+    set read_registers [dict create]
+    foreach other [$block getInsts] {
+        if {[regexp {^u_regs\.rdata_q\[([0-9]+)\]} [string map {\\ ""} [$other getName]] -> index]} {
+            dict set read_registers $index [$other getName]
+        }
+    }
+    foreach name $ties {
+        set inst [$block findInst $name]
+        regexp {([0-9]+)$} $name -> bit
+        if {![dict exists $read_registers [expr {$bit + 8}]]} { error "metal revision: no read register for bit $bit" }
+        set register [dict get $read_registers [expr {$bit + 8}]]
+        lassign [[$block findInst $register] getLocation] x y
+        $inst setLocation $x [expr {$y + [um 5.44]}]
+        $inst setPlacementStatus PLACED
+        $inst setDoNotTouch 1
+        set lo [[$inst findITerm LO] getNet]
+        if {$lo eq "NULL" || [llength [$lo getITerms]] < 2} { error "metal revision: $name drives nothing" }
+        $lo setDoNotTouch 1
+        puts [format "METAL REV %s at %.1f %.1f um beside %s" $name [to_um $x] [to_um [expr {$y + [um 5.44]}]] $register]
+    }
+}
+
+# The spare flops are held against repair like the rest of the spares, but the scan stitch and the
+# clock tree must connect them, so the hold is lifted around those steps.
+proc hold_spare_flops {hold} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match "spare_*_flop\[0-9\]*" [$inst getName]]} { $inst setDoNotTouch $hold }
+    }
+}
