@@ -22,7 +22,9 @@ foreach inst [$block getInsts] {
 }
 
 # Utilization is counted at global placement, before the port buffers and repair of the legalization
-# step, from the components of UTILIZATION_DEF where the flow names it.
+# step, from the components of UTILIZATION_DEF where the flow names it. The outline was sized without
+# spare cells, so a release with spares leaves them out.
+set with_spares [expr {[llength $spare_flops] > 0}]
 set used 0.0
 set counted 0
 set source [open [expr {[info exists ::env(UTILIZATION_DEF)] ? $::env(UTILIZATION_DEF) : $::env(DEF_FILE)}]]
@@ -30,7 +32,8 @@ set inside 0
 while {[gets $source line] >= 0} {
     if {[string match "COMPONENTS *" $line]} { set inside 1; continue }
     if {[string match "END COMPONENTS*" $line]} break
-    if {!$inside || ![regexp {^\s*- \S+ (\S+)} $line -> name]} continue
+    if {!$inside || ![regexp {^\s*- (\S+) (\S+)} $line -> instance name]} continue
+    if {$with_spares && [string match "spare_*" $instance]} continue
     set master [[ord::get_db] findMaster $name]
     if {$master eq "NULL"} { error "utilization: no master $name" }
     if {[$master isFiller]} continue
@@ -41,7 +44,7 @@ close $source
 if {$counted == 0} { error "utilization: no components read" }
 set utilization [expr {100.0 * $used / $core_area}]
 verdict [expr {abs($utilization - 100 * $core_utilization) <= 1.0}] utilization \
-    [format "%.2f%% against %.0f%% +- 1" $utilization [expr {100 * $core_utilization}]]
+    [format "%.2f%% against %.0f%% +- 1%s" $utilization [expr {100 * $core_utilization}] [expr {$with_spares ? ", spares left out" : ""}]]
 set aspect [expr {double([$core dx]) / [$core dy]}]
 verdict [expr {abs($aspect - $core_aspect) <= 0.01}] aspect [format "%.3f against %.2f" $aspect $core_aspect]
 
@@ -135,6 +138,7 @@ foreach inst $macros {
 set die [$block getDieArea]
 set sides {afe_* W clk_smp W bb_* E clk_bb E reg_* S pwr_* S scan_* S test_mode S clk_aon S clk_scan S rst_n S mains_zc S}
 set misplaced {}
+set port_sides [dict create]
 foreach port [$block getBTerms] {
     if {[$port getSigType] in {POWER GROUND}} continue
     set name [$port getName]
@@ -144,6 +148,7 @@ foreach port [$block getBTerms] {
     set gaps [dict create W [expr {[$box xMin] - [$die xMin]}] E [expr {[$die xMax] - [$box xMax]}] \
                           S [expr {[$box yMin] - [$die yMin]}] N [expr {[$die yMax] - [$box yMax]}]]
     set side [lindex [lsort -stride 2 -index 1 -integer $gaps] 0]
+    dict set port_sides $name $side
     if {$want eq "" || $side ne $want} { lappend misplaced "$name:$side" }
 }
 verdict [expr {[llength $misplaced] == 0}] pins "[llength $misplaced] ports off their edge [lrange $misplaced 0 5]"
@@ -169,6 +174,33 @@ foreach clock {clk_smp clk_bb clk_aon clk_scan} {
     }
 }
 verdict [expr {[llength $crowded] == 0}] clock_pins "[llength $crowded] signal pins within two tracks of a clock pin [lrange $crowded 0 5]"
+
+# BUS ORDER
+# A bus may run either way along its edge, but one way from its first bit to its last.
+if {$pin_bit_order eq "number"} {
+    set buses [dict create]
+    foreach port [$block getBTerms] {
+        if {[regexp {^(.+)\[([0-9]+)\]$} [$port getName] -> bus bit]} { dict lappend buses $bus [list $bit $port] }
+    }
+    set unordered {}
+    dict for {bus ports} $buses {
+        set edges {}
+        set places {}
+        foreach item [lsort -integer -index 0 $ports] {
+            set port [lindex $item 1]
+            set edge [dict get $port_sides [$port getName]]
+            set box [$port getBBox]
+            lappend edges $edge
+            lappend places [expr {$edge in {W E} ? [$box yMin] + [$box yMax] : [$box xMin] + [$box xMax]}]
+        }
+        set steps [lsort -unique [lmap here [lrange $places 1 end] before [lrange $places 0 end-1] {
+            expr {$here > $before ? 1 : ($here < $before ? -1 : 0)}
+        }]]
+        if {[llength [lsort -unique $edges]] > 1 || [llength $steps] > 1 || 0 in $steps} { lappend unordered $bus }
+    }
+    verdict [expr {[llength $unordered] == 0}] bit_order \
+        "[dict size $buses] buses, [llength $unordered] out of bit order [lrange $unordered 0 5]"
+}
 
 # ROUTING LAYERS
 set top_layer [lindex [split $signal_layers -] 1]
@@ -274,6 +306,149 @@ set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$len
 verdict [expr {$chained == $scan_flops && $scan_flops > 0}] chains "$chained of $scan_flops scan flops on $scan_chain_count chains, lengths $lengths"
 verdict [expr {$spread <= 1}] balance "lengths differ by $spread"
 verdict [expr {[llength $chain_faults] == 0}] order "[llength $chain_faults] faults [lrange $chain_faults 0 3]"
+
+# SPARE CELLS
+# The net ahead of any buffers that repair put on the way, such as those behind tie cells.
+proc unbuffered {net} {
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+        set driver ""
+        foreach term [$net getITerms] { if {[$term isOutputSignal]} { set driver $term } }
+        if {$driver eq "" || ![regexp {__(buf|clkbuf)_} [[[$driver getInst] getMaster] getName]]} break
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return $net
+}
+
+proc tie_output {net} {
+    set net [unbuffered $net]
+    if {$net eq "NULL"} { return "" }
+    foreach term [$net getITerms] {
+        if {![$term isOutputSignal]} continue
+        if {[[[$term getInst] getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} { return [[$term getMTerm] getName] }
+    }
+    return ""
+}
+
+proc load_count {net} {
+    if {$net eq "NULL"} { return 0 }
+    set loads [llength [$net getBTerms]]
+    foreach term [$net getITerms] { if {![$term isOutputSignal]} { incr loads } }
+    return $loads
+}
+
+if {$with_spares} {
+    # The flow's procs go into a namespace of their own, because the flow's um turns microns into
+    # database units, the other way from this script's.
+    namespace eval flow { source flow/scan.tcl; source flow/spares.tcl }
+    set enable [[$block findBTerm $scan_enable_port] getNet]
+    set groups [dict create]
+    foreach inst [$block getInsts] {
+        if {[regexp {^spare_([a-z]+)_([0-9]+)_} [$inst getName] -> domain group]} { dict lappend groups $domain $group $inst }
+    }
+    set want_mix [lsort -stride 2 $spare_logic]
+    set centres [dict create]
+
+    dict for {domain least} $spare_flops {
+        set members [expr {[dict exists $groups $domain] ? [dict get $groups $domain] : {}}]
+        set faults {}
+        set flops 0
+        set resized 0
+        set cells 0
+        set by_group [dict create]
+        foreach {group inst} $members { dict lappend by_group $group $inst }
+        dict for {group insts} $by_group {
+            set name [format "spare_%s_%s" $domain $group]
+            set mix [dict create]
+            set places {}
+            foreach inst $insts {
+                set master [[$inst getMaster] getName]
+                set role [string range [$inst getName] [string length $name] end]
+                incr cells
+                if {[regexp {^_flop[0-9]+$} $role]} {
+                    incr flops
+                    lappend places [$inst getLocation]
+                    if {$master ne $spare_flop_cell} { incr resized }
+                    if {[regsub {_[0-9]+$} $master ""] ne [regsub {_[0-9]+$} $spare_flop_cell ""]} { lappend faults "[$inst getName]:$master" }
+                    if {[flow::domain_of_root [clock_source $inst]] ne $domain} { lappend faults "[$inst getName]:clock" }
+                    if {[tie_output [[$inst findITerm D] getNet]] ne "LO"} { lappend faults "[$inst getName]:D" }
+                    if {[tie_output [[$inst findITerm RESET_B] getNet]] ne "HI"} { lappend faults "[$inst getName]:RESET_B" }
+                    if {$enable eq "NULL" || [unbuffered [[$inst findITerm SCE] getNet]] ne $enable} { lappend faults "[$inst getName]:SCE" }
+                } elseif {[regexp {^_(flop|logic)_tie$} $role]} {
+                    if {$master ne "sky130_fd_sc_hd__conb_1"} { lappend faults "[$inst getName]:$master" }
+                } else {
+                    dict incr mix $master
+                    foreach iterm [$inst getITerms] {
+                        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+                        set net [$iterm getNet]
+                        set pin [[$iterm getMTerm] getName]
+                        if {[string match "*__diode_*" $master]} {
+                            if {$net ne "NULL"} { lappend faults "[$inst getName]/$pin:connected" }
+                        } elseif {[$iterm isOutputSignal]} {
+                            if {[load_count $net]} { lappend faults "[$inst getName]/$pin:loaded" }
+                        } elseif {[$iterm isInputSignal] && ($net eq "NULL" || [tie_output $net] ne "LO")} {
+                            lappend faults "[$inst getName]/$pin:untied"
+                        }
+                    }
+                }
+            }
+            if {[llength $places] != $spare_cluster} { lappend faults "$name:[llength $places] flops" }
+            if {[lsort -stride 2 $mix] ne $want_mix} { lappend faults "$name:mix" }
+            if {[llength $places]} {
+                set x [expr {[tcl::mathop::+ {*}[lmap place $places { lindex $place 0 }]] / double([llength $places])}]
+                set y [expr {[tcl::mathop::+ {*}[lmap place $places { lindex $place 1 }]] / double([llength $places])}]
+                dict lappend centres $domain [list [um $x] [um $y]]
+            }
+        }
+        verdict [expr {$flops >= $least && [llength $faults] == 0}] spares \
+            [format "%s %d groups, %d flops (at least %d, %d resized), %d cells, %d faults %s" \
+                $domain [dict size $by_group] $flops $least $resized $cells [llength $faults] [lrange $faults 0 3]]
+    }
+
+    # SPARE REACH
+    # A group is taken at the mean place of its flops, which legalization has spread from the register
+    # that the flow put them on.
+    set cell_domains [flow::cell_domains]
+    dict for {domain least} $spare_flops {
+        set reach [dict get $spare_reach $domain]
+        set points [flow::domain_points $cell_domains $domain]
+        if {![dict exists $centres $domain]} {
+            verdict 0 spread [format "%s no spare group for %d logic cells, reach %.0f um" $domain [llength $points] $reach]
+            continue
+        }
+        set farthest [tcl::mathfunc::max 0 {*}[flow::nearest_distances $points [dict get $centres $domain]]]
+        verdict [expr {$farthest <= $reach}] spread [format "%s farthest of %d logic cells %.0f um from a group, reach %.0f um" \
+            $domain [llength $points] $farthest $reach]
+    }
+}
+
+# METAL REVISION TIES
+if {$metal_rev_pattern ne ""} {
+    set read_registers [dict create]
+    set ties {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^u_regs\.rdata_q\[([0-9]+)\]} [string map {\\ ""} [$inst getName]] -> index]} { dict set read_registers $index $inst }
+        if {[string match $metal_rev_pattern [$inst getName]]} { lappend ties [$inst getName] }
+    }
+    verdict [expr {[llength $ties] == 8}] metal_rev "[llength $ties] cells match $metal_rev_pattern, 8 expected"
+    foreach name [lsort -dictionary $ties] {
+        set inst [$block findInst $name]
+        set master [[$inst getMaster] getName]
+        set status [$inst getPlacementStatus]
+        regexp {([0-9]+)$} $name -> bit
+        set register [expr {[dict exists $read_registers [expr {$bit + 8}]] ? [dict get $read_registers [expr {$bit + 8}]] : "NULL"}]
+        set gap 1e9
+        if {$register ne "NULL"} {
+            lassign [$inst getLocation] x y
+            lassign [$register getLocation] register_x register_y
+            set gap [um [expr {abs($x - $register_x) + abs($y - $register_y)}]]
+        }
+        set lo [$inst findITerm LO]
+        set loads [expr {$lo eq "NULL" ? 0 : [load_count [$lo getNet]]}]
+        verdict [expr {$master eq "sky130_fd_sc_hd__conb_1" && [$inst isFixed] && $gap <= 50.0 && $loads > 0}] metal_rev \
+            [format "%s %s %s, %.1f um from %s, LO drives %d pins" $name [string map {sky130_fd_sc_hd__ ""} $master] $status $gap \
+                [expr {$register eq "NULL" ? "no rdata_q\[[expr {$bit + 8}]\]" : [$register getName]}] $loads]
+    }
+}
 
 puts "FLOORPLAN CHECK [expr {$failures ? "FAIL" : "PASS"}]: $failures failed"
 exit [expr {$failures ? 1 : 0}]

@@ -62,6 +62,27 @@ def scan_cut(text, chains_path):
     return text[:start] + block + text[end:]
 
 
+def metal_rev_fold(text):
+    # Every load of each revision tie's LO net reads a constant low instead, as if synthesis had folded
+    # the field, and the tie drives nothing.
+    folded = 0
+    for bit in range(8):
+        start, end = instance_span(text, f"u_regs.u_metal_rev.u_tie_{bit}")
+        match = re.search(r"\.LO\(\s*(\\\S+ |[\w\[\]]+)\s*\)", text[start:end])
+        if not match:
+            raise SystemExit(f"metal-rev-fold: tie {bit} has no LO connection")
+        net = match.group(1).strip()
+        pattern = re.compile(r"(\.\w+\(\s*)" + re.escape(net) + r"(\s*\))")
+        head, head_count = pattern.subn(r"\g<1>1'b0\g<2>", text[:start])
+        tail, tail_count = pattern.subn(r"\g<1>1'b0\g<2>", text[end:])
+        if head_count + tail_count == 0:
+            raise SystemExit(f"metal-rev-fold: the LO net of tie {bit} has no load")
+        text = head + text[start:end] + tail
+        folded += head_count + tail_count
+    print(f"metal-rev-fold: {folded} loads of the 8 LO nets tied low")
+    return text
+
+
 def main():
     fault, source, target = sys.argv[1:4]
     text = open(source).read()
@@ -69,6 +90,8 @@ def main():
         text = gate_reset(text)
     elif fault == "adc-delay":
         text = adc_delay(text)
+    elif fault == "metal-rev-fold":
+        text = metal_rev_fold(text)
     elif fault == "scan-cut":
         text = scan_cut(text, sys.argv[4])
     else:
