@@ -188,11 +188,13 @@ proc build_levels {inputs extra name levels} {
 }
 
 # Hubs sit side by side at the root and drive the top level over the long wires.
-proc build_hubs {inputs root_x root_y column name {cell ""}} {
+proc build_hubs {inputs root_x root_y column name {cell ""} {fanout ""} {reach ""}} {
     if {$cell eq ""} { set cell $::hub_buffer }
+    if {$fanout eq ""} { set fanout $::hub_fanout }
+    if {$reach eq ""} { set reach $::hub_reach }
     set hubs {}
     set index 0
-    foreach group [hub_groups $inputs $root_x $root_y $::hub_fanout $::hub_reach] {
+    foreach group [hub_groups $inputs $root_x $root_y $fanout $reach] {
         set location [list [expr {$root_x + $column}] [expr {$root_y + 6.0 * $index}]]
         lappend hubs [[buffer_loads $cell $group $location ${name}_hub$index hub] findITerm A]
         incr index

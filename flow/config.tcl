@@ -25,6 +25,7 @@ set site unithd
 set pin_layer_horizontal met3
 set pin_layer_vertical met2
 set pin_bit_order name              ;# or number, bus pins in the order of their bit numbers
+set scan_pin_place gap              ;# or west, clk_scan beside the transmit pair when they cover its point
 
 # POWER GRID
 set rail_width 0.48
@@ -94,6 +95,8 @@ set hub_reach 900.0                ;# um of wire from one hub to its taps, summe
 set large_gate_fanout 100          ;# a gate with more registers gets a subtree of its own
 set large_gate_hub_buffer sky130_fd_sc_hd__clkbuf_16
 set large_gate_levels 1              ;# buffer levels between a large gate's hubs and its leaves
+set large_gate_hub_fanout $hub_fanout ;# taps on one hub of a large gate
+set large_gate_hub_reach $hub_reach   ;# um of wire from one hub of a large gate to its taps, summed
 set bank_gate_level tap            ;# or hub, where the root buffers drive the tap-bank gates
 
 # CLOCK TREE

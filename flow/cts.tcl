@@ -138,7 +138,8 @@ foreach domain {smp bb aon} {
         $inst setPlacementStatus PLACED
         lappend trunk_insts $inst
         lappend trunk_nets [$gated_net getName]
-        build_hubs $top $root_x [expr {$root_y - 24.0}] 24.0 $name $large_gate_hub_buffer
+        build_hubs $top $root_x [expr {$root_y - 24.0}] 24.0 $name $large_gate_hub_buffer $large_gate_hub_fanout \
+            $large_gate_hub_reach
         incr taps [llength $top]
     }
 

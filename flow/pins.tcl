@@ -4,7 +4,8 @@
 # middle of the region below the weight rows and west of the transmit SRAMs, bb in the middle of the
 # weight channel. clk_scan takes the point of the south edge whose longest way to the smp and bb
 # roots is shortest. That point lies under the transmit pair, so the pin moves to the gap between
-# the two transmit SRAMs, which gives the feed to the bb root a straight way north.
+# the two transmit SRAMs, which gives the feed to the bb root a straight way north, or, where the
+# settings ask for it, just west of the pair, which shortens the feed to the smp root instead.
 proc place_clock_pins {} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]
@@ -27,6 +28,7 @@ proc place_clock_pins {} {
     set transmit_boxes [lmap inst $transmit { $inst getBBox }]
     if {$scan_x > [to_um [[lindex $transmit_boxes 0] xMin]] && $scan_x < [to_um [[lindex $transmit_boxes end] xMax]]} {
         set scan_x [expr {([to_um [[lindex $transmit_boxes 0] xMax]] + [to_um [[lindex $transmit_boxes end] xMin]]) / 2}]
+        if {$::scan_pin_place eq "west"} { set scan_x [expr {[to_um [[lindex $transmit_boxes 0] xMin]] - 30.0}] }
     }
 
     place_pin -pin_name clk_smp -layer $::pin_layer_horizontal -location [list 0 $smp_y] -force_to_die_boundary

@@ -1,5 +1,8 @@
 # PINS
+# With the logic spread, clk_scan's feed to the bb root is short enough to take clk_scan west of the
+# transmit pair, which shortens its feed to the smp root, the latest tree in shift mode.
 set pin_bit_order number
+set scan_pin_place west
 
 # PLACEMENT
 # At release 1.0's 0.55 the placer packed the smp logic and the tone canceller's access logic into the
@@ -29,3 +32,7 @@ set metal_rev_pattern u_regs.u_metal_rev.u_tie_*
 # The two leaf buffers of a tap-bank gate sit beside the gate, which then drives a short wire only.
 set bank_leaf_at_gate 1
 set bank_leaf_diameter 1000.0
+
+# The history gate is as slow per pF as three buffers, and with hubs of two taps each it drove eight of
+# them (0.63 ns). Hubs of up to four taps over twice the wire take that load off the gate.
+set large_gate_hub_reach 1800.0
