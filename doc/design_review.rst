@@ -8,7 +8,10 @@ specification now carries, and the testbench run or check that covers it.
 Bench runs are named by their ``+test`` plusarg. The plan of the compact
 derivative (doc/compact.rst) was reviewed the same way, against the
 requirements alone, after R19. Its findings are D1 to D9, and the layout
-runs that cover them are in runs/r18_compact.rst.
+runs that cover them are in runs/r18_compact.rst. The plan of release 1.2
+(doc/release_1v2.rst) was reviewed before its layout, P1 to P4, and then by
+one more reviewer against the requirements, P5 on. Their runs are in
+runs/r23_release_1v2.rst.
 
 .. list-table::
    :header-rows: 1
@@ -386,3 +389,47 @@ the documents around the patch.
        order for the chip's wiring. Changing it would move release 1.0's
        pins.
      - compact pin table in doc/integration.rst
+   * - P1
+     - Release 1.2: the revision field can fold away unseen. The tie
+       cell's LO is a constant in its Liberty, so synthesis may fold
+       ID[15:8] back to 0, and the scan stage then deletes the unloaded
+       tie. ID still reads 0x00, so the bench, the four-state check and
+       both equivalence proofs pass, and a revision has no net to move.
+     - serious
+     - The ties are kept instances. From global placement on, the cells and
+       their LO nets are held against repair and fixed beside their read
+       registers. A check on the routed netlist traces each LO to the D
+       input of its read register, and fails on a copy with the field
+       folded.
+     - check-metal-rev and its bad case (R24)
+   * - P2
+     - Release 1.2: the compact derivative's 3.25 ns bound does not close in
+       this outline in shift mode. R17 gave clk_scan 3.487 ns (3.253 ns of
+       smp tree and 0.234 ns of extra feed over 1,410 um) with 0.574 ns of
+       skew, and the best routed tree so far 3.32 ns and 0.57 ns.
+     - serious
+     - Release 1.2's bound is 3.40 ns and 0.55 ns at ss in both modes, from
+       what a metal-only revision and a later fix of release 1.1's size
+       need. The stage budget is derived on placement estimates.
+     - v1.2-clock-report at ss and ff (R24)
+   * - P3
+     - Release 1.2: the bench rejects any METAL_REV but 0. The first
+       revision reads ID 0xEC01_013C, and the bench's and the four-state
+       check's identity reads then fail.
+     - serious
+     - The bench and the four-state check take the expected field from
+       ``+metal_rev``, default 0.
+     - the 1.2 bench runs at 0, and check-metal-rev-bench on a routed
+       netlist with bit 0 moved to HI, which fails at the default and
+       passes at 1 (R24)
+   * - P4
+     - Release 1.2: too few spare flops for the fixes on record. Release
+       1.1's ECO added 37 registers, 20 in the bb tone pipeline and 17 in
+       smp, and 1% to 2% of the cells as single spare flops spread by logic
+       gives bb 7 to 14 flops.
+     - serious
+     - At least 24 spare flops in smp and in bb and 8 in aon, in groups of
+       four among the pipelines, each with the gates of a typical fix.
+     - the floorplan check's spares and spread items and its 1.2 bad case
+       (R24)
+
