@@ -60,7 +60,7 @@ export SYNTH_SDC := $(FLOW_SDC)
 include tools/tools.mk
 include tools/verif.mk
 
-PHONY_1V2 := v1.2-sources v1.2-synth release-1.2 views-1.2 views-release-1.1 spare-list v1.2-checks check-build-guard \
+PHONY_1V2 := layout-guard v1.2-sources v1.2-synth release-1.2 views-1.2 views-release-1.1 spare-list v1.2-checks check-build-guard \
              doc-tables-1v2 check-floorplan-bad-1v2 check-metal-rev equiv-synth equiv-final v1.2-ci-flow
 .PHONY: $(PHONY_1V2) all ci compact compact-checks views-compact doc-tables-compact check-floorplan-compact-bad synth floorplan place cts route repair eco eco-synth eco-sources eco-checks frozen-table views-layout views-release-1.0 final gds picture views check-views check-views-bad doc-tables signoff clock-report ci-flow check-floorplan check-floorplan-bad check-power-sources check-exceptions check-exceptions-bad equiv kit clean FORCE
 all: views views-compact picture
@@ -69,7 +69,7 @@ all: views views-compact picture
 # so a stage is redone on new content and never on a new date alone.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
+	@{ sha256sum $(filter-out FORCE layout-guard,$^); echo '$(1)'; } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 
@@ -107,7 +107,11 @@ synth: $(NETLIST)
 FLOORPLAN_SCRIPTS := flow/setup.tcl flow/config.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl \
                      $(SETTINGS_FILES)
 
-$(FLOORPLAN_DIR)/inputs.sha256: $(LAYOUT_NETLIST) $(SDC_FILES) $(FLOORPLAN_SCRIPTS) $(MACRO_LEFS) $(MACRO_LIBS) FORCE
+# The names are checked first of all, ahead of the netlist's own rule.
+layout-guard:
+	$(call guard,names)
+
+$(FLOORPLAN_DIR)/inputs.sha256: layout-guard $(LAYOUT_NETLIST) $(SDC_FILES) $(FLOORPLAN_SCRIPTS) $(MACRO_LEFS) $(MACRO_LIBS) FORCE
 	$(call guard,floorplan)
 	$(call stamp,)
 

@@ -433,3 +433,66 @@ the documents around the patch.
      - the floorplan check's spares and spread items and its 1.2 bad case
        (R24)
 
+   * - P5
+     - Release 1.2: the bb spares were spread, not grouped. A repeat of
+       release 1.1's TONE_MU fix needs 20 flops in the tone pipeline, but
+       only 4 spare flops lay within the 600 um reach of its registers,
+       the 20th nearest 966 um away, and the floorplan check passed.
+     - serious
+     - The pipelines of the fix on record get groups of their own first, at
+       their own registers: 20 flops in the tone pipeline, 12 in the FIR
+       sweep and 8 at the replica port. The check counts the spare flops
+       within reach of each pipeline.
+     - floorplan check, anchors items (R27)
+   * - P6
+     - Release 1.2: one hold mux per four spare flops. Every register of
+       that fix holds through a mux on the ungated clock, a group could make
+       hold muxes for at most three of its flops, and the clock-gate route
+       instead edits two clock nets and scan enable in each group.
+     - serious
+     - Each group has a ``mux2_2`` for every flop. The plan states what a
+       revision rewires (D, Q, RESET_B) and what using the clock gate
+       costs.
+     - floorplan check, spares mix item (R27)
+   * - P7
+     - Release 1.2: the reach exceeded what the cells drive. At the 1.0 ns
+       slew limit a ``sdfrtp_1`` or a ``_1`` driver covers about 300 to
+       360 um (200 um at repair's 0.7 ns), the bb reach was 600 um and the
+       aon reach 1,200 um, the wire cost was 3.9 ps per um rather than 2.4,
+       and bb's budget of 1.5 ns exceeded the tone pipeline's slack of
+       0.99 ns.
+     - serious
+     - Reach of 200 um in every domain from the slew limit with the repair
+       margin, costing about 0.78 ns over two wires at ss, under the
+       pipelines' slack. Cells with no site of their domain within reach
+       may lie up to twice the reach from a group, which its ``buf_4``
+       drives.
+     - floorplan check, spread items (R27)
+   * - P8
+     - Release 1.2: a held spare flop ended scan chain 4 and drove
+       scan_out[4] over 868 um with a 2.27 ns edge and 0.18 pF, which
+       repair could not mend and sign-off's electrical check fails.
+     - serious
+     - Spare flops never start or end a chain or a segment before a lockup
+       latch, and they are no longer held against repair, so that repair
+       can buffer a long chain hop.
+     - sign-off's electrical check and the stitch record (R27)
+   * - P9
+     - Release 1.2: the trial clock figures did not carry over (3.420 and
+       3.407 ns in shift mode), and the build that passed moved clk_scan to
+       0.92 um from scan_out[7], where release 1.1 kept 504 um.
+     - minor
+     - The plan gives release 1.2's own figures. The south pins keep 20 um
+       free each side of clk_scan, and the floorplan check measures the
+       clearance in um.
+     - floorplan check, clearance items, and the clock report (R27)
+   * - P10
+     - Release 1.2: the build guard rebuilt a folder silently when only the
+       content of its inputs changed, missed settings files that other
+       settings files source, and its bad case could start release 1.0's
+       synthesis before the guard ran.
+     - minor
+     - A changed content is still a rebuild, now announced. A settings file
+       that sources a file not among the stage inputs stops the call, and the
+       names are checked before any prerequisite is built.
+     - check-build-guard (R27)

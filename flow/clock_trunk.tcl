@@ -247,6 +247,19 @@ proc centre_arrival {pins} {
     expr {([lindex $values 0] + [lindex $values end]) / 2}
 }
 
+# Takes a padding buffer out again and joins its loads to its input net.
+proc remove_padding {inst} {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+
 # Delay cells go in front of the load pins, next to the root mux, until the registers reach the target.
 proc pad_branch {name load_pins mux registers target {measure median_arrival}} {
     set block [ord::get_db_block]
@@ -259,10 +272,23 @@ proc pad_branch {name load_pins mux registers target {measure median_arrival}} {
     set held [concat [get_cells -of_objects [get_pins $load_pins]] [get_nets -of_objects [get_pins $load_pins]]]
     unset_dont_touch $held
     set added {}
+    set before $arrival
     while {$arrival < $target - $::latency_tolerance && [llength $added] < 12} {
         set cell [expr {$target - $arrival > 0.7 ? $::latency_delay_cell : $::latency_trim_cell}]
         lappend added [insert_buffer -buffer_cell $cell -load_pins $load_pins -location $location \
             -buffer_name ${name}_latency -net_name ${name}_latency]
+        estimate_parasitics -placement
+        set before $arrival
+        set arrival [$measure $registers]
+    }
+
+    # Where the settings ask for the nearest arrival, the last cell comes out again when it passes the
+    # target by more than the branch fell short without it.
+    set removed 0
+    if {$::latency_nearest && [llength $added] && $arrival - $target > $target - $before} {
+        remove_padding [sta::sta_to_db_inst [lindex $added end]]
+        set added [lrange $added 0 end-1]
+        set removed 1
         estimate_parasitics -placement
         set arrival [$measure $registers]
     }
@@ -272,7 +298,7 @@ proc pad_branch {name load_pins mux registers target {measure median_arrival}} {
         set_dont_touch [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
     }
     puts [format "LATENCY %s %d cells, arrival %.3f ns, target %.3f ns" $name [llength $added] $arrival $target]
-    if {$arrival < $target - $::latency_tolerance} { error "$name stays early after [llength $added] delay cells" }
+    if {$arrival < $target - $::latency_tolerance && !$removed} { error "$name stays early after [llength $added] delay cells" }
 }
 
 # HUBS

@@ -26,6 +26,7 @@ set pin_layer_horizontal met3
 set pin_layer_vertical met2
 set pin_bit_order name              ;# or number, bus pins in the order of their bit numbers
 set scan_pin_place gap              ;# or west, clk_scan beside the transmit pair when they cover its point
+set clock_pin_clearance 0.0         ;# um kept free of signal pins each side of clk_smp, clk_bb and clk_scan
 
 # POWER GRID
 set rail_width 0.48
@@ -50,7 +51,8 @@ set place_routability 0            ;# 1 lets global placement spread cells where
 set spare_flops {}
 set spare_cluster 4                 ;# flops in one group
 set spare_reach {}                  ;# um, Manhattan, from a logic cell to its domain's nearest group
-set spare_margin 25.0               ;# um kept below the reach for legalization
+set spare_margin 25.0               ;# um kept below the reach for legalization and repair
+set spare_anchors {}                ;# per domain, register patterns and the spare flops each must have
 set spare_flop_cell sky130_fd_sc_hd__sdfrtp_1
 set spare_logic {}
 set metal_rev_pattern ""
@@ -107,9 +109,11 @@ set cts_cluster_diameter 120
 set cts_max_skew 0.3
 set cts_max_sink_slew 0.22         ;# ns at ss, for 150 ps at the typical corner
 set latency_tolerance 0.05
+set latency_nearest 0              ;# 1 takes the last padding cell out when it overshoots by more
 set feed_trim_range 0.4            ;# ns that sizing the feed buffer can add
 set feed_tolerance 0.1             ;# ns that a feed may pass the reference tree, for a narrower window
 set feed_max_slew 0.6              ;# ns at ss at the mux input, with the extracted wires
+set feed_padding 0                 ;# 1 lets the repair round pad an early feed on extracted wires
 set feed_sizes {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2}
 set latency_delay_cell sky130_fd_sc_hd__clkdlybuf4s50_2
 set latency_trim_cell sky130_fd_sc_hd__clkbuf_4

@@ -3,8 +3,6 @@ set out $::env(STAGE_DIR)
 set block [ord::get_db_block]
 
 source flow/clock_trunk.tcl
-source flow/spares.tcl
-hold_spare_flops 0
 set trunk_insts {}
 set trunk_nets {}
 set leaf_nets {}
@@ -220,8 +218,6 @@ foreach domain {smp bb} {
     set target [median_arrival [dict get $domain_registers $domain]]
     pad_branch ${domain}_root_sinks [list [pin_names [list $input]]] u_${domain}_clock_mux.u_cell $sinks $target
 }
-
-hold_spare_flops 1
 
 # POST-TREE CONSTRAINTS
 # The port budgets follow the built tree, so the SDC is read again now that clock_tree_built is set.

@@ -123,6 +123,36 @@ proc balance_feeds {} {
         }
         lassign [feed_window $domain $best] first last slew
         if {$best ne [dict get $before $domain]} { incr changed }
+
+        # Where the settings allow it, a tree that stays early at every size gets trim buffers at its mux,
+        # one at a time, while each narrows the window and keeps within the reference's latest register.
+        if {$::feed_padding && $domain ne $reference} {
+            set mux u_${domain}_clock_mux.u_cell
+            lassign [[[ord::get_db_block] findInst $mux] getLocation] mux_x mux_y
+            for {set pads 0} {$pads < 3} {incr pads} {
+                set width [expr {max($high, $last) - min($low, $first)}]
+                set held [concat [get_cells $mux] [get_nets -of_objects [get_pins $mux/A1]]]
+                unset_dont_touch $held
+                set trim [insert_buffer -buffer_cell $::latency_trim_cell -load_pins [list $mux/A1] \
+                    -location [list [expr {$mux_x / 1000.0}] [expr {$mux_y / 1000.0}]] \
+                    -buffer_name scan_${domain}_trim -net_name scan_${domain}_trim]
+                set arrivals [known_arrivals [dict get $::feed_registers $domain]]
+                set padded_first [lindex $arrivals 0]
+                set padded_last [lindex $arrivals end]
+                if {$padded_last > $high + $::feed_tolerance
+                    || max($high, $padded_last) - min($low, $padded_first) >= $width - 0.001} {
+                    remove_padding [sta::sta_to_db_inst $trim]
+                    set_dont_touch $held
+                    break
+                }
+                set_dont_touch $held
+                set_dont_touch $trim
+                set_dont_touch [get_nets -of_objects [get_pins $mux/A1]]
+                set first $padded_first
+                set last $padded_last
+                incr changed
+            }
+        }
         set_dont_touch $feed
         puts [format "FEED %s %s, arrivals %.3f to %.3f ns, edge at the mux %.3f ns, reference %s %.3f to %.3f ns" \
             $domain $best $first $last $slew $reference $low $high]

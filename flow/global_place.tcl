@@ -17,7 +17,6 @@ place_metal_rev
 
 # SCAN STITCH
 scan_stitch $out/scan_chains.txt
-hold_spare_flops 1
 global_connect
 
 write_db $out/global.odb

@@ -91,5 +91,16 @@ proc place_ports {} {
     set_io_pin_constraint -region [dict get $regions south] -pin_names $south
     set_io_pin_constraint -group -order -pin_names [ordered_pins $south]
 
-    place_pins -hor_layers $::pin_layer_horizontal -ver_layers $::pin_layer_vertical -corner_avoidance 20 -min_distance 2 -min_distance_in_tracks
+    # Where the settings give a clearance, the edge beside each clock pin that stands alone stays free.
+    set exclude {}
+    if {$::clock_pin_clearance > 0} {
+        foreach {clock edge} {clk_smp left clk_bb right clk_scan bottom} {
+            set box [[lindex [[[ord::get_db_block] findBTerm $clock] getBPins] 0] getBBox]
+            set centre [to_um [expr {$edge eq "bottom" ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]]
+            lappend exclude -exclude [format "%s:%.2f-%.2f" $edge [expr {$centre - $::clock_pin_clearance}] \
+                [expr {$centre + $::clock_pin_clearance}]]
+        }
+    }
+    place_pins -hor_layers $::pin_layer_horizontal -ver_layers $::pin_layer_vertical -corner_avoidance 20 -min_distance 2 -min_distance_in_tracks \
+        {*}$exclude
 }

@@ -175,9 +175,12 @@ proc spread_pick {insts test count} {
     return $picked
 }
 
-proc can_feed_lockup {inst} { expr {![is_first_stage $inst]} }
+# A spare flop never starts or ends a chain or a segment, since its wire to a port or a lockup latch
+# could be long and a revision may give its output a load.
+proc is_spare {inst} { string match "spare_*" [$inst getName] }
+proc can_feed_lockup {inst} { expr {![is_first_stage $inst] && ![is_spare $inst]} }
 proc can_end_chain {inst} {
-    expr {![is_first_stage $inst] && [llength [[output_net $inst] getBTerms]] == 0}
+    expr {![is_first_stage $inst] && ![is_spare $inst] && [llength [[output_net $inst] getBTerms]] == 0}
 }
 
 proc scan_stitch {chain_file} {

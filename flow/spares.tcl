@@ -108,22 +108,28 @@ proc nearest_site {sites point} {
 # so that their flops never widen the spread of the domain's clock sinks. Starting at the register nearest the
 # domain's centre, the register nearest the logic cell farthest from every group so far is added,
 # until every logic cell is within reach and the domain has its least number of groups.
-proc group_centres {points sites least reach} {
+proc mean_point {points} {
     set sum_x 0.0
     set sum_y 0.0
     foreach point $points { lassign $point x y; set sum_x [expr {$sum_x + $x}]; set sum_y [expr {$sum_y + $y}] }
-    set centres [list [nearest_site $sites [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]]]
+    list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]
+}
+
+proc group_centres {points sites least reach {centres {}}} {
+    if {![llength $centres]} { set centres [list [nearest_site $sites [mean_point $points]]] }
+    set kept [llength $centres]
+    # A cell whose nearest site already has a group lies beyond the reach of every site: it is left
+    # to the far reach, which the group's strongest buffer covers.
+    set far [dict create]
     while {1} {
         set distances [nearest_distances $points $centres]
-        set farthest [lindex [lsort -real -decreasing -indices $distances] 0]
-        if {[llength $centres] >= $least && [lindex $distances $farthest] <= $reach} break
-        # The register nearest the farthest cell that no group has yet. Where every cell beyond reach
-        # already has a group at its nearest register, no register can bring it closer.
         set site ""
-        foreach index [lrange [lsort -real -decreasing -indices $distances] 0 199] {
+        foreach index [lsort -real -decreasing -indices $distances] {
             if {[lindex $distances $index] <= $reach} break
+            if {[dict exists $far $index]} continue
             set candidate [nearest_site $sites [lindex $points $index]]
             if {$candidate ni $centres} { set site $candidate; break }
+            dict set far $index 1
         }
         if {$site eq ""} {
             if {[llength $centres] >= $least} break
@@ -134,10 +140,51 @@ proc group_centres {points sites least reach} {
 
     # A later centre can make an earlier one unneeded: drop such centres, newest first, while every
     # cell stays within reach and the least number remains.
-    set limit [expr {max($reach, [tcl::mathfunc::max {*}[nearest_distances $points $centres]])}]
-    for {set index [expr {[llength $centres] - 1}]} {$index >= 0 && [llength $centres] > $least} {incr index -1} {
+    set covered {}
+    set beyond {}
+    set index 0
+    foreach point $points {
+        if {[dict exists $far $index]} { lappend beyond $point } else { lappend covered $point }
+        incr index
+    }
+    set limit [expr {max($reach, [tcl::mathfunc::max 0 {*}[nearest_distances $covered $centres]])}]
+    set far_limit [tcl::mathfunc::max 0 {*}[nearest_distances $beyond $centres]]
+    for {set index [expr {[llength $centres] - 1}]} {$index >= $kept && [llength $centres] > $least} {incr index -1} {
         set fewer [lreplace $centres $index $index]
-        if {[tcl::mathfunc::max {*}[nearest_distances $points $fewer]] <= $limit} { set centres $fewer }
+        if {[tcl::mathfunc::max 0 {*}[nearest_distances $covered $fewer]] > $limit} continue
+        if {[tcl::mathfunc::max 0 {*}[nearest_distances $beyond $fewer]] > $far_limit} continue
+        set centres $fewer
+    }
+    return [list $centres $beyond]
+}
+
+# ANCHORS
+# The pipelines that the largest fix on record extended get groups of their own first, at their own
+# registers, spread by the same farthest-point rule, so that a fix of that size finds its flops there.
+proc anchor_sites {pattern} {
+    set sites {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || ![is_sequential $master]} continue
+        if {![string match $pattern [string map {\\ ""} [$inst getName]]]} continue
+        lassign [$inst getLocation] x y
+        lappend sites [list [to_um $x] [to_um $y]]
+    }
+    if {![llength $sites]} { error "spares: no register matches the anchor $pattern" }
+    return $sites
+}
+
+proc anchor_centres {domain} {
+    set centres {}
+    if {![dict exists $::spare_anchors $domain]} { return $centres }
+    foreach {pattern flops} [dict get $::spare_anchors $domain] {
+        set sites [anchor_sites $pattern]
+        set mine [list [nearest_site $sites [mean_point $sites]]]
+        while {[llength $mine] * $::spare_cluster < $flops} {
+            set distances [nearest_distances $sites $mine]
+            lappend mine [lindex $sites [lindex [lsort -real -decreasing -indices $distances] 0]]
+        }
+        lappend centres {*}$mine
     }
     return $centres
 }
@@ -191,9 +238,11 @@ proc insert_spares {report_file} {
         set points [domain_points $domains $domain]
         set sites [domain_points $domains $domain registers]
         set reach [dict get $::spare_reach $domain]
-        set centres [group_centres $points $sites $groups [expr {$reach - $::spare_margin}]]
+        lassign [group_centres $points $sites $groups [expr {$reach - $::spare_margin}] [anchor_centres $domain]] centres beyond
         set clock [domain_clock_net $domain]
-        set farthest [tcl::mathfunc::max {*}[nearest_distances $points $centres]]
+        set far_points [lmap point $points { expr {$point in $beyond ? [continue] : $point} }]
+        set farthest [tcl::mathfunc::max 0 {*}[nearest_distances $far_points $centres]]
+        set far_farthest [tcl::mathfunc::max 0 {*}[nearest_distances $beyond $centres]]
         set group 0
         foreach centre $centres {
             lassign $centre x y
@@ -232,8 +281,8 @@ proc insert_spares {report_file} {
             puts $report [format "%s %d %.1f %.1f %d %d" $domain $group $x $y $::spare_cluster $cells]
             incr group
         }
-        puts [format "SPARES %s: %d groups, %d flops, farthest logic cell %.0f um from a group (reach %.0f um), %d logic cells" \
-            $domain $group [expr {$group * $::spare_cluster}] $farthest $reach [llength $points]]
+        puts [format "SPARES %s: %d groups, %d flops, farthest logic cell %.0f um from a group (reach %.0f um), %d logic cells, %d with no site within reach, farthest of them %.0f um" \
+            $domain $group [expr {$group * $::spare_cluster}] $farthest $reach [llength $points] [llength $beyond] $far_farthest]
     }
     close $report
 }
@@ -271,10 +320,3 @@ proc place_metal_rev {} {
     }
 }
 
-# The spare flops are held against repair like the rest of the spares, but the scan stitch and the
-# clock tree must connect them, so the hold is lifted around those steps.
-proc hold_spare_flops {hold} {
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match "spare_*_flop\[0-9\]*" [$inst getName]]} { $inst setDoNotTouch $hold }
-    }
-}

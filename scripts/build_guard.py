@@ -33,6 +33,11 @@ def main():
     files = args.files.split()
     if args.settings and args.settings not in files:
         sys.exit(f"BUILD GUARD STOP: settings {args.settings} are read but not among the stage inputs ({args.files or 'none'})")
+    for path in files:
+        for line in open(path):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "source" and words[1] not in files:
+                sys.exit(f"BUILD GUARD STOP: {path} sources {words[1]}, which is not among the stage inputs")
     current = identity(args.netlist, args.settings, files)
     recorded = open(args.record).read().splitlines() if os.path.exists(args.record) else None
 
@@ -46,7 +51,11 @@ def main():
         print("  Give the same netlist and settings, or remove the folder to build it anew.", file=sys.stderr)
         sys.exit(1)
 
+    if args.stage == "names":
+        return
     if args.stage == "floorplan":
+        if recorded is not None and recorded != current:
+            print(f"BUILD GUARD: {os.path.dirname(args.record)} is built again from changed netlist or settings content")
         if recorded != current:
             with open(args.record, "w") as handle:
                 handle.write("\n".join(current) + "\n")

@@ -175,6 +175,25 @@ foreach clock {clk_smp clk_bb clk_aon clk_scan} {
 }
 verdict [expr {[llength $crowded] == 0}] clock_pins "[llength $crowded] signal pins within two tracks of a clock pin [lrange $crowded 0 5]"
 
+# Where the settings give a clearance, the clock pins that stand alone keep that much free edge.
+if {$clock_pin_clearance > 0} {
+    foreach clock {clk_smp clk_bb clk_scan} {
+        set box [[$block findBTerm $clock] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set nearest 1e9
+        foreach other [$block getBTerms] {
+            if {[$other getName] eq $clock || [$other getSigType] in {POWER GROUND}} continue
+            set far [$other getBBox]
+            set dx [expr {abs(([$far xMin] + [$far xMax]) / 2 - $x)}]
+            set dy [expr {abs(([$far yMin] + [$far yMax]) / 2 - $y)}]
+            set nearest [expr {min($nearest, [um [expr {max($dx, $dy)}]])}]
+        }
+        verdict [expr {$nearest >= $clock_pin_clearance}] clearance [format "%s nearest signal pin %.1f um, at least %.1f um" \
+            $clock $nearest $clock_pin_clearance]
+    }
+}
+
 # BUS ORDER
 # A bus may run either way along its edge, but one way from its first bit to its last.
 if {$pin_bit_order eq "number"} {
@@ -415,9 +434,41 @@ if {$with_spares} {
             verdict 0 spread [format "%s no spare group for %d logic cells, reach %.0f um" $domain [llength $points] $reach]
             continue
         }
-        set farthest [tcl::mathfunc::max 0 {*}[flow::nearest_distances $points [dict get $centres $domain]]]
-        verdict [expr {$farthest <= $reach}] spread [format "%s farthest of %d logic cells %.0f um from a group, reach %.0f um" \
-            $domain [llength $points] $farthest $reach]
+        # A cell with no register, clock gate or SRAM clock pin of its domain within the reach that the
+        # flow placed groups by may lie up to twice the reach from a group, which the group's buffer drives.
+        set sites [flow::domain_points $cell_domains $domain registers]
+        set farthest 0.0
+        set beyond 0
+        set far_farthest 0.0
+        set faults 0
+        foreach point $points distance [flow::nearest_distances $points [dict get $centres $domain]] {
+            if {$distance <= $reach} { set farthest [expr {max($farthest, $distance)}]; continue }
+            incr beyond
+            set far_farthest [expr {max($far_farthest, $distance)}]
+            set site [lindex [flow::nearest_distances [list $point] $sites] 0]
+            if {$site <= $reach - $spare_margin || $distance > 2 * $reach} { incr faults }
+        }
+        verdict [expr {$faults == 0}] spread [format "%s farthest of %d logic cells %.0f um from a group, reach %.0f um;\
+ %d with no site within reach, farthest %.0f um, %d faults" $domain [llength $points] $farthest $reach $beyond $far_farthest $faults]
+    }
+
+    # The pipelines of the largest fix on record must each have their spare flops within reach.
+    dict for {domain anchors} $spare_anchors {
+        set reach [dict get $spare_reach $domain]
+        set places {}
+        foreach inst [$block getInsts] {
+            if {![regexp "^spare_${domain}_\[0-9\]+_flop\[0-9\]+\$" [$inst getName]]} continue
+            lassign [$inst getLocation] x y
+            lappend places [list [um $x] [um $y]]
+        }
+        foreach {pattern flops} $anchors {
+            set near 0
+            foreach distance [flow::nearest_distances $places [flow::anchor_sites $pattern]] {
+                if {$distance <= $reach} { incr near }
+            }
+            verdict [expr {$near >= $flops}] anchors [format "%s %s: %d spare flops within %.0f um, at least %d" \
+                $domain $pattern $near $reach $flops]
+        }
     }
 }
 
