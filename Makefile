@@ -351,7 +351,7 @@ V12_SRC_DIR := $(V12_DIR)/src
 V12_SYNTH_DIR := $(V12_DIR)/synth
 V12_PATCHES := $(sort $(wildcard release_1v2/*.patch))
 V12_NETLIST := $(V12_SYNTH_DIR)/$(TOP).v
-V12_LAYOUT_RUN ?= R23
+V12_LAYOUT_RUN ?= R28
 V12_NEW_FILES = $(shell sed -n 's|^+++ b/\(rtl/[a-z_0-9]*\.sv\).*|\1|p' $(V12_PATCHES))
 V12_RTL_FILES = $(patsubst rtl/%,$(V12_SRC_DIR)/rtl/%,$(sort $(RTL_FILES) $(V12_NEW_FILES)))
 
