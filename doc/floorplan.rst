@@ -301,3 +301,10 @@ and the flow settings (the compact derivative's with its own targets), and fails
 ``make check-floorplan-bad`` moves the top weight SRAM against the north edge, drops the mirror of a lower
 weight SRAM, moves an AFE pin to the east edge and scan_en beside clk_scan, and expects the check to fail
 on exactly these faults.
+
+Release 1.2's settings add items (``doc/release_1v2.rst``): utilization without the spare cells, every bus
+in the order of its bit numbers, 20 um of free edge beside clk_smp, clk_bb and clk_scan, the spare groups'
+count, cells, ties and clocks per domain, each logic cell within reach of a group of its domain, the
+spare flops near each pipeline of the fix on record, and the eight revision ties fixed beside their read
+registers. ``make v1.2-check-floorplan-bad-1v2`` puts two AFE bus pins back in bit-name order, removes the
+aon spares and unfixes one revision tie, and expects exactly those items to fail.

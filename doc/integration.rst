@@ -11,8 +11,10 @@ are marked as estimates.
 Hand-off views
 --------------
 
-``make views`` writes the views of release 1.1 below into ``build/v1.1/views/``. The record of how they were built and
-checked is ``runs/views.rst``.
+``make views`` writes the views of the newest release, 1.2, into ``build/v1.2/views/``, and ``make
+views-release-1.1`` writes release 1.1's below into ``build/v1.1/views/``. Release 1.2 adds a list of its
+spare cells and revision ties (section Release 1.2). The record of how the views were built and checked
+is ``runs/views.rst``.
 
 ===================================  ===========================================================
 File                                 Content
@@ -173,6 +175,55 @@ sequence for a shift test:
 In shift mode the scan ports and all other ports are budgeted at half the clk_scan period against the
 mean clock arrival, which is 3.28 ns at ss (R16). Capture with test_mode high and scan_en low is neither
 constrained nor simulated.
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's function in the same outline, ports, registers, constraints and modes,
+laid out again for production (``doc/release_1v2.rst``). ``make views-1.2`` writes its views into
+``build/v1.2/views/``, the set above and ``fordyce_ec_spares.csv``. The figures below come from R28.
+
+What the chip team sees change against release 1.1:
+
+* Every bus leaves the block in the order of its bit numbers, so the pins of a bus move within their
+  span, and no bit name sits out of sequence as [10] and [11] did. The edges and spans are release 1.1's.
+* clk_scan enters the south edge at x = 1,248.7 um instead of 1,764.3 um, with 20 um of free edge on
+  each side. The other clock pins are where they were.
+* ID[15:8] is METAL_REV (*Fordyce-EC interface*, ID register). It reads 0x00 in this release and counts
+  1, 2, 3 in the metal-only revisions that follow, so software and the chip's tests must read the
+  revision from it rather than expect 0.
+* The block has spare cells. ``fordyce_ec_spares.csv`` lists each spare and revision tie with its group,
+  cell and place. A metal-only revision of the block changes only metal and via masks, from met1 up, and
+  leaves the block's abstract and pins as they are.
+
+.. include:: release_1v2_pins.rst
+
+.. include:: release_1v2_clocks.rst
+
+Release 1.2's trees were built to the tighter bounds of its own clock report, 3.40 ns of insertion delay
+and 0.55 ns of skew at ss in both modes, so that a revision's rerouted wires and a later fix have room.
+
+==================================  =================================
+Spares (R28)                        Count
+==================================  =================================
+Groups (smp, bb, aon)               46, 27, 6
+Spare flops                         316 (``sdfrtp``, on the clock trees and in the chains)
+Spare cells in all                  1,975, 22,000 um2
+Revision ties                       8, fixed beside the ID read registers
+==================================  =================================
+
+Its sign-off run gives the power and static IR drop with the same assumptions as above, each net held
+ideal at all 148 strap ends. Both are estimates.
+
+==================================  =================================
+Figure (R28, estimate)              Value
+==================================  =================================
+Power                               88.1 mW, SRAMs 38.5 mW of it
+Current from 1.8 V                  48.9 mA
+Worst static drop, VDD              5.59 mV (0.31%)
+Worst static drop, VSS              5.46 mV (0.30%)
+Share of the 3% (54 mV) budget      10.4%
+==================================  =================================
 
 Compact derivative
 ------------------

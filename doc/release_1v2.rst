@@ -101,8 +101,9 @@ above W4, in the 60 um gap between W3 and W4, which carries the tone canceller's
 channel and the band below the weight rows, and in the middle of the smp logic. B and C differ by about
 130 edges with no change in between that touches those areas, so single counts move that much from run
 to run. Spreading the logic at 0.45 cleared every short edge with the feeds' spacing kept, and cost
-0.17 ns of setup at global route. Release 1.2 places at 0.45, and each of its layouts since has ended
-global route with every edge holding free tracks and every trunk rule kept.
+0.17 ns of setup at global route. Release 1.2 places at 0.45, and its layouts whose route logs were read
+(R24, R26, R27 and R28) ended global route with every edge holding free tracks and every trunk rule
+kept.
 
 Spare cells
 -----------
@@ -185,7 +186,7 @@ sink 1,068 um away. After the pipeline groups, the script adds the register near
 farthest from every group, until every cell is within the reach less 50 um and the domain has its least
 number of groups. The 50 um leave room for legalization, which moved spare flops in the weight channel by
 up to 58 um, and for repair, which moves some logic. It then drops any group that the later ones made
-unneeded. The number of groups is what the spread asks for, well above the least number: in R26, 46
+unneeded. The number of groups is what the spread asks for, well above the least number: in R26 to R28, 46
 groups in smp, 27 in bb and 6 in aon (316 flops, 1,975 cells, 22,000 um2, 0.4% of the core).
 
 Clock trees
@@ -243,11 +244,15 @@ R24   history hubs              3.158, 0.486     2.860, 0.252     3.407, 0.486  
 R25   clk_scan west of X0       3.095, 0.427     2.851, 0.263     3.389, 0.427     pass
 R26   review fixes (spares)     3.148, 0.449     2.959, 0.271     3.445, 0.449     fail
 R27   bb root over the core     3.155, 0.457     3.190, 0.341     3.314, 0.578     fail
+R28   feed trim on extracted    3.155, 0.458     3.194, 0.349     3.386, 0.529     pass
 ====  ========================  ===============  ===============  ===============  ======
 
 R26 added the review's spare groups (316 flops against 84) and the clearance round clk_scan, and the
 history registers became the latest again. R27 met the insertion bound with 86 ps to spare but missed
-the skew bound, with the bb registers early in shift mode.
+the skew bound, with the bb registers early in shift mode. R28, with one trim buffer in front of the bb
+mux, passed with 14 ps of insertion delay and 21 ps of skew to spare in shift mode, 245 ps and 92 ps in
+func mode, and at ff every tree lies under 1.23 ns. The shift-mode margins are thin and stand as a
+known limit of the release.
 
 Build guard
 -----------

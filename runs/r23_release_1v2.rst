@@ -49,3 +49,105 @@ clk_scan, shift        3.487, 0.574          3.430, 0.594          3.264, 0.420
 
 In B the router took the clk_scan feed to the bb root over 2,650 um round the congested gap (2,390 um in
 R14), and bb set the shift-mode latency. E's settings went into release 1.2.
+
+R23 to R28: release 1.2's layouts
+---------------------------------
+
+Each layout is ``make release-1.2`` in ``build/v1.2`` with 8 threads, on release 1.2's own netlist, the
+settings of the commit named. The clock report is the project's own at ss, against 3.40 ns and 0.55 ns.
+
+====  ==========================================  ===============  ===============  ===============  ======
+Run   Change                                      clk_smp          clk_bb           clk_scan, shift  Result
+====  ==========================================  ===============  ===============  ===============  ======
+R23   first 1.2 layout, E's settings               3.184, 0.508     2.870, 0.259     3.420, 0.508     fail
+R24   history hubs of four taps                   3.158, 0.486     2.860, 0.252     3.407, 0.486     fail
+R25   clk_scan west of X0                         3.095, 0.427     2.851, 0.263     3.389, 0.427     pass
+R26   review fixes: 316 spare flops, clearance    3.148, 0.449     2.959, 0.271     3.445, 0.449     fail
+R27   bb root searched over the core              3.155, 0.457     3.190, 0.341     3.314, 0.578     fail
+R28   feed trim on extracted wires                3.155, 0.458     3.194, 0.349     3.386, 0.529     pass
+====  ==========================================  ===============  ===============  ===============  ======
+
+R23 missed the shift-mode bound by 20 ps. Its latest smp registers were the FIR history again
+(3.184 ns), behind a history gate that drove eight hubs of two taps each with 0.63 ns:
+
+.. code-block:: text
+
+   5  0.050  0.256  0.462  14.592 ^ u_smp_root_gate.u_cell/GCLK (sky130_fd_sc_hd__sdlclkp_4)
+   8  0.082  0.393  0.627  15.220 ^ u_smp.u_fir.u_history_gate.u_cell/GCLK (sky130_fd_sc_hd__sdlclkp_4)
+   2  0.138  0.232  0.493  15.713 ^ u_history_gate_hub611435/X (sky130_fd_sc_hd__clkbuf_16)
+
+R24 let those hubs take up to four taps over 1,800 um, which took the gate to 0.489 ns but gave 0.06 ns
+back in the hubs and 0.05 ns in the first level through their slower edges, 26 ps in all. R25 moved
+clk_scan west of X0 and took the smp feed from 1,408 um to 863 um. It passed, but its latest registers
+in both modes were the synchronizers on the ungated smp root, which the last trim buffer had padded
+0.14 ns past their target (3.193 against 3.050 ns on estimates). The padding now takes that buffer out
+again where it overshoots by more than it made up.
+
+The review after R25 (``doc/design_review.rst``, P5 to P10) found the spares unusable for a fix of release
+1.1's size and a spare flop at the end of chain 4, so R26 placed them again with pipeline groups, a hold
+mux for each flop and a 200 um reach: 79 groups and 316 flops against 16 and 84. With those sinks and
+20 um of free edge round clk_scan, the history registers set the shift-mode latency at 3.445 ns. R27
+searched the bb root over the whole core, which took it from (1690, 1433) to (1330, 1041) um, between the
+tone canceller and the weight SRAMs' clock pins. Insertion passed with 86 ps to spare, but clk_scan then
+reached the bb registers from 2.736 ns, and skew in shift mode was 0.578 ns. No feed size corrects that
+within the mux's 0.6 ns slew limit, so the repair round, which sizes the feeds on extracted wires, may
+now pad an early tree with trim buffers at its mux while that narrows the window. In R28 it put one
+``clkbuf_4`` in front of the bb mux:
+
+.. code-block:: text
+
+   FEED bb sky130_fd_sc_hd__clkbuf_16, arrivals 3.107 to 3.473 ns, edge at the mux 0.371 ns,
+        reference smp 2.960 to 3.440 ns
+
+R28 passed with 14 ps of insertion delay and 21 ps of skew to spare in shift mode, and 245 ps and
+92 ps in func mode. The route logs of R24, R26, R27 and R28 were read: each ended global route with
+every gcell edge holding free tracks and every trunk rule kept (the others were overwritten unread).
+
+Sign-off of R28
+---------------
+
+``signoff run signoff/fordyce_ec_1v2.toml`` on R28 passed every check but ``record``, which had no row
+for the new configuration yet (29 passed; frozen, rebuilt, levels and faults not applicable). A run
+with ``--record`` wrote the row (``runs/signoff.csv``). The project's own checks (``make v1.2-checks``)
+passed on R28: the clock report at ss and ff, the floorplan check and both bad cases, the views against
+flat timing, the exceptions, the four-state check, latency, the root-gate check, scan shift through the
+eight routed chains of 750 and 751 flops with the spare flops in them, the revision field's trace and
+bench, the build guard, and the equivalence of the synthesized and the final netlists with release
+1.1's RTL. The worst hold figure is a removal check in shift mode at ff, rst_n to the smp power-on
+synchronizer, with 13 ps to spare.
+
+Before and after
+----------------
+
+==========================================  ===========================  ===========================
+Figure                                      Release 1.1 (R17)            Release 1.2 (R28)
+==========================================  ===========================  ===========================
+Die area, core area                         5,820,200 um2, 5.717 mm2     the same
+Utilization at global placement             48% (R14's placement)        48.67%, spares left out
+Synthesized cells                           33,737                       33,807
+Cells in the layout, without fill and taps  41,902                       43,640 (41,665 without the
+                                                                         1,975 spare cells)
+Repair cells (buffers, hold and slew)       6,786                        6,942
+Wire length                                 2.761 m                      2.868 m
+Power, sustained workload (estimate)        85.0 mW                      88.1 mW
+clk_smp at ss: latency, skew                3.253, 0.574 ns              3.155, 0.458 ns
+clk_bb at ss                                2.976, 0.294 ns              3.194, 0.349 ns
+clk_aon at ss                               1.970, 0.034 ns              2.072, 0.030 ns
+clk_scan in shift mode at ss                3.487, 0.574 ns              3.386, 0.529 ns
+clk_scan in shift mode at ff                1.248, 0.226 ns              1.221, 0.219 ns
+Setup at ss (sign-off)                      +1.248 ns                    +1.259 ns
+Hold and removal, all modes and corners     +0.130 ns                    +0.013 ns (removal, shift, ff)
+Global route overflow, edges short          R14: 2,374 tracks, 61 short  2,688 tracks, 0 short, trunk
+                                            until the feeds' spacing     rules kept
+                                            was given up
+Static IR drop, worst rail (estimate)       0.29% (5.13 mV)              0.31% (5.59 mV)
+==========================================  ===========================  ===========================
+
+Release 1.1's layout is an ECO on R14's route, so its global route is R14's.
+
+Not run or left open
+--------------------
+
+- The trials' settings files sourced one another, which the build guard now stops; their folders were
+  built before that rule.
+- Scan capture and fault coverage are still not simulated, as in release 1.1.

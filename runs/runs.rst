@@ -5,9 +5,10 @@ Each run starts from the same placement of the 60-tap netlist unless the record 
 figures are sign-off's where the stage column says so, and the flow's own on extracted wires otherwise.
 Setup is the worst over both modes at ss, hold the worst over both modes and all corners, and TNS is 0
 wherever setup is met. Overflow counts the tracks over the global router's adjusted capacity. No
-gcell edge was short of real tracks up to R12. From R13 on about 60 edges are, and the detailed router
-clears them. DRC counts the router's markers and, where the full sign-off ran, the markers of the kit's
-KLayout deck. Area is that of cells and macros together.
+gcell edge was short of real tracks up to R12. From R13 to R17 the router's last passes left about 60
+edges short of tracks, which it cleared by giving up the double spacing of two clk_scan feeds; the
+router's final summary then had every edge with free tracks. Release 1.2's layouts keep every rule. DRC
+counts the router's markers and, where the full sign-off ran, the markers of the kit's KLayout deck. Area is that of cells and macros together.
 
 ===  ====================================  ==================  =======  ===  ===========  ========  ==========  ==========
 Run  Change                                Stage reached       Setup    TNS  Hold (ns)    Overflow  DRC         Area (um2)
@@ -33,6 +34,12 @@ R19  compact: both weight rows south       full sign-off FAIL  +1.765   0    +0.
 R20  compact: access regions over band     global route FAIL   --       --   --           --        --          --
 R21  compact: after the plan review        full sign-off PASS  +1.493   0    +0.133       1,148     0 / 0       2,755,063
 R22  all three, clean checkout, release    full sign-off PASS  +1.493   0    +0.133       1,148     0 / 0       2,755,063
+R23  release 1.2: first layout             clock report FAIL   --       --   --           --        --          --
+R24  1.2: history hubs of four taps        clock report FAIL   +1.13    0    --           2,522     --          --
+R25  1.2: clk_scan west of X0              clock report pass   +0.99    0    --           2,650     --          --
+R26  1.2: review fixes, 316 spare flops    clock report FAIL   +1.26    0    +0.13        2,349     --          --
+R27  1.2: bb root searched over the core   clock report FAIL   +1.16    0    +0.11        2,688     --          --
+R28  1.2: feed trim on extracted wires     full sign-off       +1.259   0    +0.013       2,688     0 / 0       2,841,305
 ===  ====================================  ==================  =======  ===  ===========  ========  ==========  ==========
 
 A dash marks a figure that was not kept. Records: ``r02_first_route.rst``, ``r03_gate_clones.rst``,
@@ -60,5 +67,10 @@ clock-pin slew at tt on the tap-bank registers. R20's placement regions stopped 
 folder (68 minutes). It rebuilt release 1.0, release 1.1 and the derivative, with final DEFs byte-identical
 to R14's, R17's and R21's, and gave ``SIGNOFF PASS`` on all three configurations; its row gives the
 derivative's figures.
+
+R23 to R28 are layouts of release 1.2 (``r23_release_1v2.rst``), built in ``build/v1.2`` on its own
+netlist. R23 to R27 were judged by the project's clock report, with 3.40 ns and 0.55 ns at ss, and the
+flow's own slack figures; R28's row is sign-off's, whose only failure was the missing record row
+before ``--record`` wrote it.
 
 The hand-off views of R12 and their comparison with flat timing are recorded in ``views.rst``.
