@@ -29,6 +29,21 @@ fordyce_ec_1v1,setup_slack_ns,1.24829
 fordyce_ec_1v1,synth_cells,33737
 fordyce_ec_1v1,timed_endpoints,31935
 fordyce_ec_1v1,wire_length_um,2.76118e+06
+fordyce_ec_1v2,bench_bin_cycles,2
+fordyce_ec_1v2,bench_sample_cycles,3
+fordyce_ec_1v2,cell_area_um2,483265
+fordyce_ec_1v2,core_area_um2,5.7173e+06
+fordyce_ec_1v2,die_area_um2,5.8202e+06
+fordyce_ec_1v2,excepted_endpoints,1170
+fordyce_ec_1v2,exceptions,24
+fordyce_ec_1v2,hold_slack_ns,0.013018
+fordyce_ec_1v2,max_delays_ns,13.333
+fordyce_ec_1v2,period_ns,13.333
+fordyce_ec_1v2,power_mw,88.09
+fordyce_ec_1v2,setup_slack_ns,1.25883
+fordyce_ec_1v2,synth_cells,33807
+fordyce_ec_1v2,timed_endpoints,32569
+fordyce_ec_1v2,wire_length_um,2.86768e+06
 fordyce_ec_compact,bench_bin_cycles,2
 fordyce_ec_compact,bench_sample_cycles,3
 fordyce_ec_compact,cell_area_um2,450573
