@@ -49,9 +49,10 @@ Pins
 
 .. include:: pins.rst
 
-On every edge a bus of ten bits or more lies in the order of its bit names, so that [10] and [11] sit
-between [0] and [1]. Each bit's place follows from the first position, the pitch and the rank of its
-name. The chip's wiring into these buses must allow for that order.
+In release 1.1, whose pins the table gives, a bus of ten bits or more lies in the order of its bit names
+on every edge, so that [10] and [11] sit between [0] and [1]. Each bit's place follows from the first
+position, the pitch and the rank of its name. The chip's wiring into these buses must allow for that
+order. Release 1.2 puts every bus in the order of its bit numbers (section Release 1.2).
 
 Clocks
 ------
@@ -232,7 +233,8 @@ The compact derivative is release 1.1 in a smaller outline (``doc/compact.rst``)
 registers, constraints, modes and bring-up, on a die of 2454.56 um by 1759.84 um (4,319,634 um2, 26% less
 than the main block). The AFE pins stay on the west edge, the baseband pins on the east edge and the
 register port, handshakes, resets and test pins on the south edge, but at other positions, and the
-north edge again has no pins. ``make views-compact`` writes the same set of views into
+north edge again has no pins. Its buses keep release 1.1's order of bit names; only release 1.2 puts
+them in the order of their bit numbers. ``make views-compact`` writes the same set of views into
 ``build/compact/views/``, and ``make compact-checks`` compares its timing views with flat timing by the
 rules above (every arc within 10 ps at ss, tt and ff in R21). The figures below come from R21.
 

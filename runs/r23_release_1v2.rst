@@ -103,6 +103,34 @@ R28 passed with 14 ps of insertion delay and 21 ps of skew to spare in shift mod
 92 ps in func mode. The route logs of R24, R26, R27 and R28 were read: each ended global route with
 every gcell edge holding free tracks and every trunk rule kept (the others were overwritten unread).
 
+Bench change
+------------
+
+The bench and the four-state bench take the expected METAL_REV from ``+metal_rev`` (default 0). This is
+the whole change to tb/ (commit ae0401d); the model and the bench patches in eco/ are unchanged, and the
+patches still apply:
+
+.. code-block:: text
+
+   tb/fordyce_ec_tb.sv
+   +  bit [7:0]    metal_rev = 0;  // expected METAL_REV, ID[15:8]
+   -    if (value[31:16] !== 16'hEC01 || value[15:8] !== 8'h00)
+   +    if (value[31:16] !== 16'hEC01 || value[15:8] !== metal_rev)
+   -    expect_register(ADDR_ID, SERVED_AON, 32'hEC01_0000 | fir_taps, '1, "ID");
+   +    expect_register(ADDR_ID, SERVED_AON, {16'hEC01, metal_rev, 8'(fir_taps)}, '1, "ID");
+   -    expect_register(ADDR_ID, SERVED_AON, 32'hEC01_0000 | fir_taps, '1, "ID after a refused write");
+   +    expect_register(ADDR_ID, SERVED_AON, {16'hEC01, metal_rev, 8'(fir_taps)}, '1, "ID after a refused write");
+   +    void'($value$plusargs("metal_rev=%d", metal_rev));
+   tb/x_check_tb.sv
+   +  bit [7:0] metal_rev = 0;  // expected METAL_REV, ID[15:8]
+   +    void'($value$plusargs("metal_rev=%d", metal_rev));
+   -    expect_register(ADDR_ID, 32'hEC01_0000, 32'hFFFF_FF00, "ID");
+   +    expect_register(ADDR_ID, {16'hEC01, metal_rev, 8'h00}, 32'hFFFF_FF00, "ID");
+
+Releases 1.0 and 1.1 and the derivative run the same benches at the default. On R28's routed netlist
+with bit 0 moved from LO to HI, the windows run fails at the default on the three ID reads alone
+(``ID reads ec01013c``) and passes with ``+metal_rev=1``.
+
 Sign-off of R28
 ---------------
 
