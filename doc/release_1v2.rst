@@ -273,11 +273,15 @@ On the final layout of release 1.2 the project's own checks run as for release 1
 - the exception check, the four-state check at the default field, latency, the root-gate check, and scan
   shift through all eight routed chains with the spare flops in them;
 - the timing views against flat timing;
-- the floorplan and scan check with utilization without spares, aspect, pin sides and bit order,
-  keep-outs, macro orientation, chain balance, layers, the spares' count, mix, ties and spread per domain,
-  and the revision cells fixed beside their read registers, and a bad case for release 1.2;
+- the floorplan and scan check with utilization without spares, aspect, pin sides and bit order, the
+  clock pins' free edge in um, keep-outs, macro orientation, chain balance, layers, the spares' count,
+  mix, ties and spread per domain, the spare flops near each pipeline of the fix on record, and the
+  revision cells fixed beside their read registers, and a bad case for release 1.2;
 - the revision field on the routed netlist and in the bench, each with its bad case;
 - the equivalence of the synthesized and the final netlist with release 1.1's RTL, since METAL_REV reads
   as the reserved byte did.
 
 ``signoff/fordyce_ec_1v2.toml`` runs the bench on 1.2's RTL and netlists with coverage and mutants.
+CI runs release 1.2's flow through global placement with its floorplan check and bad case, the early
+sign-off on its placement, its bench, coverage and mutants, and the proof of its placed netlist against
+release 1.1's RTL.
