@@ -21,12 +21,13 @@ may need is designed in here.
 Sources and build
 -----------------
 
-Every RTL file but one is release 1.1's. ``release_1v2/metal_rev.patch`` adds ``rtl/ec_metal_rev.sv``,
-changes the ID read in ``rtl/ec_regs.sv`` and lists the new file in ``rtl/files.f`` and ``design.json``.
-The build copies rtl/, tb/, model/ and design.json into ``build/v1.2/src``, applies release 1.1's patches
-from eco/ and then this one, and synthesizes the copy (``make v1.2-synth``). ``make release-1.2`` runs the
-layout stages of release 1.0 in ``build/v1.2`` with the netlist and the settings in
-``flow/release_1v2/settings.tcl``, and ``make views-1.2`` writes the hand-off views.
+Every RTL file but ``rtl/ec_regs.sv`` is release 1.1's. ``release_1v2/metal_rev.patch`` adds
+``rtl/ec_metal_rev.sv``, changes the ID read in ``rtl/ec_regs.sv`` and lists the new file in
+``rtl/files.f`` and ``design.json``. The build copies rtl/, tb/, model/ and design.json into
+``build/v1.2/src``, applies release 1.1's patches from eco/ and then this one, and synthesizes the copy
+(``make v1.2-synth``). ``make release-1.2`` runs the layout stages of release 1.0 in ``build/v1.2`` with
+the netlist and the settings in ``flow/release_1v2/settings.tcl``, and ``make views-1.2`` writes the
+hand-off views.
 
 The shared scripts take the new behaviour from settings whose defaults are release 1.0's, so releases
 1.0, 1.1 and the compact derivative build from the same checkout with byte-identical final DEFs.
