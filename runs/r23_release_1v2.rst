@@ -144,6 +144,49 @@ bench, the build guard, and the equivalence of the synthesized and the final net
 1.1's RTL. The worst hold figure is a removal check in shift mode at ff, rst_n to the smp power-on
 synchronizer, with 13 ps to spare.
 
+Build guard
+-----------
+
+``make check-build-guard`` copies release 1.2's record into an empty folder and makes its floorplan with
+release 1.0's netlist and no settings, as the derivative's trials once did by mistake. The call stops
+before any prerequisite is built:
+
+.. code-block:: text
+
+   BUILD GUARD STOP at names: build/guard_case was built from
+       netlist build/v1.2/synth/fordyce_ec.v
+       settings flow/release_1v2/settings.tcl
+       file flow/release_1v2/settings.tcl
+     and this call names
+       netlist build/synth/fordyce_ec.v
+       settings none
+     Give the same netlist and settings, or remove the folder to build it anew.
+
+The trial folders were built before the guard checked nested settings files, which their own
+settings files use, so they would stop now.
+
+Releases 1.0, 1.1 and the derivative
+-------------------------------------
+
+Release 1.2 changed shared scripts: new settings in ``flow/config.tcl`` whose defaults are release 1.0's
+behaviour, the spare and revision procedures sourced by the placement script, bus order and clock-pin
+clearance in ``flow/pins.tcl``, spare flops kept off chain ends in ``flow/scan.tcl``, hub reach, nearest
+padding and feed trims in the tree and repair scripts, and the build guard. Before the changes the final
+DEFs of release 1.0 (R14), release 1.1 (R17) and the derivative (R21) were kept. The clean checkout of R29
+(at 31c3d10, 8 threads) rebuilt all three with the final scripts, and each whole DEF was byte-identical to
+the one kept. Release 1.2's own DEF from R29 was byte-identical to R28's. The sections' SHA-256 sums, first
+16 hex digits:
+
+=============  ==================  ==================  ==================  ==================
+Section        Release 1.0         Release 1.1         Derivative          Release 1.2
+=============  ==================  ==================  ==================  ==================
+PINS           1e6c26278e819c4b    1e6c26278e819c4b    67cc8cdd54d2aac6    6de2d723a99d0d67
+COMPONENTS     d9fb809906585524    c20e82b89b8095cc    e56a31fa63308286    9e413d0dd997879d
+NETS           b1bd4bdcde7c4293    b315d97ef206b15b    7608e189eadd4025    1f02387148e83d64
+=============  ==================  ==================  ==================  ==================
+
+Release 1.0's sums equal those that the derivative's record gives for R14 and R22.
+
 Before and after
 ----------------
 
@@ -176,6 +219,4 @@ Release 1.1's layout is an ECO on R14's route, so its global route is R14's.
 Not run or left open
 --------------------
 
-- The trials' settings files sourced one another, which the build guard now stops; their folders were
-  built before that rule.
 - Scan capture and fault coverage are still not simulated, as in release 1.1.
