@@ -1,4 +1,4 @@
-R23 to R27: release 1.2
+R23 to R29: release 1.2
 =======================
 
 Release 1.2 lays release 1.1's function out again in the main outline with spare cells, the revision
@@ -143,6 +143,25 @@ eight routed chains of 750 and 751 flops with the spare flops in them, the revis
 bench, the build guard, and the equivalence of the synthesized and the final netlists with release
 1.1's RTL. The worst hold figure is a removal check in shift mode at ff, rst_n to the smp power-on
 synchronizer, with 13 ps to spare.
+
+R29: sign-off from a clean checkout
+-----------------------------------
+
+R29 is ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` in a fresh clone at 31c3d10 with an empty build
+folder. It rebuilt release 1.0, the ECO of release 1.1, the compact derivative and release 1.2 in 99
+minutes, signed each off with ``--release`` and ran each one's own checks:
+
+.. code-block:: text
+
+   SIGNOFF PASS fordyce_ec: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS fordyce_ec_1v1: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS fordyce_ec_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS fordyce_ec_1v2: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Release 1.2's sign-off noted that 904 of 17,708 compare points of its ``rtl`` check rest on 20,000 random
+cycles rather than a proof; the project's own proofs of the synthesized and the final netlist against
+release 1.1's RTL ended EQUIVALENT. Every project check passed on all four layouts, and each bad input
+failed as it should (``runs/signoff/r29_checks.txt``, ``r29_signoff_verdicts.txt``).
 
 Build guard
 -----------

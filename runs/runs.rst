@@ -40,6 +40,7 @@ R25  1.2: clk_scan west of X0              clock report pass   +0.99    0    -- 
 R26  1.2: review fixes, 316 spare flops    clock report FAIL   +1.26    0    +0.13        2,349     --          --
 R27  1.2: bb root searched over the core   clock report FAIL   +1.16    0    +0.11        2,688     --          --
 R28  1.2: feed trim on extracted wires     full sign-off       +1.259   0    +0.013       2,688     0 / 0       2,841,305
+R29  all four, clean checkout, release     full sign-off PASS  +1.259   0    +0.013       2,688     0 / 0       2,841,305
 ===  ====================================  ==================  =======  ===  ===========  ========  ==========  ==========
 
 A dash marks a figure that was not kept. Records: ``r02_first_route.rst``, ``r03_gate_clones.rst``,
@@ -71,6 +72,9 @@ derivative's figures.
 R23 to R28 are layouts of release 1.2 (``r23_release_1v2.rst``), built in ``build/v1.2`` on its own
 netlist. R23 to R27 were judged by the project's clock report, with 3.40 ns and 0.55 ns at ss, and the
 flow's own slack figures; R28's row is sign-off's, whose only failure was the missing record row
-before ``--record`` wrote it.
+before ``--record`` wrote it. R29 is ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` from a clean
+checkout at 31c3d10 (99 minutes). It rebuilt all four layouts, with final DEFs byte-identical to R14's,
+R17's, R21's and R28's, and gave ``SIGNOFF PASS`` on all four configurations; its row gives release
+1.2's figures.
 
 The hand-off views of R12 and their comparison with flat timing are recorded in ``views.rst``.
