@@ -60,7 +60,7 @@ export SYNTH_SDC := $(FLOW_SDC)
 include tools/tools.mk
 include tools/verif.mk
 
-PHONY_1V2 := layout-guard v1.2-sources v1.2-synth release-1.2 views-1.2 views-release-1.1 spare-list v1.2-checks check-build-guard \
+PHONY_1V2 := v1.2.1-sources v1.2.1-synth release-1.2.1 layout-guard v1.2-sources v1.2-synth release-1.2 views-1.2 views-release-1.1 spare-list v1.2-checks check-build-guard \
              doc-tables-1v2 check-floorplan-bad-1v2 check-metal-rev equiv-synth equiv-final v1.2-ci-flow
 .PHONY: $(PHONY_1V2) all ci compact compact-checks views-compact doc-tables-compact check-floorplan-compact-bad synth floorplan place cts route repair eco eco-synth eco-sources eco-checks frozen-table views-layout views-release-1.0 final gds picture views check-views check-views-bad doc-tables signoff clock-report ci-flow check-floorplan check-floorplan-bad check-power-sources check-exceptions check-exceptions-bad equiv kit clean FORCE
 all: views views-compact picture
@@ -432,6 +432,117 @@ check-build-guard: $(V12_DIR)/final/$(TOP).odb
 
 doc-tables-1v2: views-1.2
 	$(MAKE) --no-print-directory $(V12_VARS) doc/release_1v2_pins.rst doc/release_1v2_clocks.rst
+
+# RELEASE 1.2.1
+# The first metal-only revision of release 1.2 (doc/release_1v2_1.rst). Its sources are release 1.2's
+# copy with the patches in eco/release_1v2_1/ applied on top. Its layout is a script on release 1.2's
+# final DEF that only rewires spare cells, then rounds that give the nets breaking an antenna rule a
+# spare diode each, and the finishing stage without fill.
+V121_DIR := $(BUILD)/v1.2.1
+V121_SRC_DIR := $(V121_DIR)/src
+V121_SYNTH_DIR := $(V121_DIR)/synth
+V121_LAYOUT_DIR := $(V121_DIR)/layout
+V121_FINAL_DIR := $(V121_DIR)/final
+V121_PATCHES := $(sort $(wildcard eco/release_1v2_1/*.patch))
+V121_NETLIST := $(V121_SYNTH_DIR)/$(TOP).v
+V121_SETTINGS := flow/release_1v2_1/settings.tcl
+V121_START := $(V12_DIR)/final/$(TOP).def
+V121_LAYOUT_RUN ?= R30
+V121_RTL_FILES = $(patsubst rtl/%,$(V121_SRC_DIR)/rtl/%,$(sort $(RTL_FILES) $(V12_NEW_FILES)))
+V121_ANTENNA_ROUNDS := 3
+
+$(V121_SRC_DIR)/inputs.sha256: design.json $(FILE_LIST) $(SOURCE_FILES) $(ECO_PATCHES) $(V12_PATCHES) $(V121_PATCHES) FORCE
+	$(call stamp,$(V121_SRC_DIR))
+
+$(V121_SRC_DIR)/design.json: $(V121_SRC_DIR)/inputs.sha256
+	rm -rf $(V121_SRC_DIR)/rtl $(V121_SRC_DIR)/tb $(V121_SRC_DIR)/model
+	cp -r rtl tb model $(V121_SRC_DIR)/
+	cp design.json $@
+	for patch in $(ECO_PATCHES) $(V12_PATCHES) $(V121_PATCHES); do \
+	    patch -d $(V121_SRC_DIR) -p1 --no-backup-if-mismatch < $$patch || { rm -f $@; exit 1; }; \
+	done
+	sed 's#^rtl/#$(V121_SRC_DIR)/rtl/#' $(V121_SRC_DIR)/rtl/files.f > $(V121_SRC_DIR)/files.f
+	sed -i -E 's#"(rtl|tb|model)/#"$(V121_SRC_DIR)/\1/#' $@
+
+v1.2.1-sources: $(V121_SRC_DIR)/design.json
+
+$(V121_SRC_DIR)/files.f $(V121_RTL_FILES): $(V121_SRC_DIR)/design.json ;
+
+$(V121_SYNTH_DIR)/inputs.sha256: $(V121_SRC_DIR)/files.f $(V121_RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk \
+                                 $(MACRO_LIBS) $(MACRO_LEFS) FORCE
+	$(call stamp,$(DONT_USE_CELLS))
+
+$(V121_NETLIST): private SYNTH_DIR = $(V121_SYNTH_DIR)
+$(V121_NETLIST): private FILE_LIST = $(V121_SRC_DIR)/files.f
+$(V121_NETLIST): $(V121_SYNTH_DIR)/inputs.sha256
+	$(run_synthesis)
+
+v1.2.1-synth: $(V121_NETLIST)
+
+V121_SCRIPTS := flow/config.tcl $(V121_SETTINGS) flow/release_1v2_1/patch.tcl flow/metal_eco.tcl flow/metal_route.tcl \
+                flow/metal_diodes.tcl scripts/splice_def.py
+
+$(V121_LAYOUT_DIR)/inputs.sha256: $(V121_START) $(V121_SCRIPTS) $(MACRO_LEFS) FORCE
+	$(call stamp,)
+
+# Each round routes only the nets that it changes and splices them into the DEF of the round before.
+$(V121_LAYOUT_DIR)/$(TOP).def: $(V121_LAYOUT_DIR)/inputs.sha256
+	rm -rf $(V121_LAYOUT_DIR)/round_*
+	mkdir -p $(V121_LAYOUT_DIR)/round_0
+	LAYOUT_SETTINGS=$(V121_SETTINGS) DEF_IN=$(V121_START) STAGE_DIR=$(V121_LAYOUT_DIR)/round_0 \
+	    $(PNR) flow/metal_eco.tcl > $(V121_LAYOUT_DIR)/round_0/metal_eco.log 2>&1 \
+	    || { tail -20 $(V121_LAYOUT_DIR)/round_0/metal_eco.log; exit 1; }
+	grep -E "^(PATCH|HELD)" $(V121_LAYOUT_DIR)/round_0/metal_eco.log
+	python3 scripts/splice_def.py $(V121_START) $(V121_LAYOUT_DIR)/round_0/wiring.def \
+	    $(V121_LAYOUT_DIR)/round_0/changed_nets.txt $(V121_LAYOUT_DIR)/round_0/$(TOP).def
+	round=0; \
+	while grep -q VIOLATED $(V121_LAYOUT_DIR)/round_$$round/antenna.rpt && [ $$round -lt $(V121_ANTENNA_ROUNDS) ]; do \
+	    next=$$((round + 1)); mkdir -p $(V121_LAYOUT_DIR)/round_$$next; \
+	    LAYOUT_SETTINGS=$(V121_SETTINGS) DEF_IN=$(V121_LAYOUT_DIR)/round_$$round/$(TOP).def \
+	        ANTENNA_REPORT=$(V121_LAYOUT_DIR)/round_$$round/antenna.rpt STAGE_DIR=$(V121_LAYOUT_DIR)/round_$$next \
+	        $(PNR) flow/metal_diodes.tcl > $(V121_LAYOUT_DIR)/round_$$next/metal_diodes.log 2>&1 \
+	        || { tail -20 $(V121_LAYOUT_DIR)/round_$$next/metal_diodes.log; exit 1; }; \
+	    grep "^DIODES" $(V121_LAYOUT_DIR)/round_$$next/metal_diodes.log; \
+	    python3 scripts/splice_def.py $(V121_LAYOUT_DIR)/round_$$round/$(TOP).def $(V121_LAYOUT_DIR)/round_$$next/wiring.def \
+	        $(V121_LAYOUT_DIR)/round_$$next/changed_nets.txt $(V121_LAYOUT_DIR)/round_$$next/$(TOP).def || exit 1; \
+	    round=$$next; \
+	done; \
+	if grep -q VIOLATED $(V121_LAYOUT_DIR)/round_$$round/antenna.rpt; then \
+	    echo "antenna violations left after $$round rounds"; exit 1; fi; \
+	for file in route_drc.rpt; do test ! -s $(V121_LAYOUT_DIR)/round_$$round/$$file || { echo "routing violations"; exit 1; }; done; \
+	cat $(V121_LAYOUT_DIR)/round_*/changed_nets.txt | sort -u > $(V121_LAYOUT_DIR)/changed_nets.txt; \
+	cat $(V121_LAYOUT_DIR)/round_*/changes.txt | grep -v "^net" > $(V121_LAYOUT_DIR)/changes.txt; \
+	cp $(V121_LAYOUT_DIR)/round_$$round/$(TOP).def $@
+	wc -l < $(V121_LAYOUT_DIR)/changed_nets.txt | xargs printf "%s changed nets\n"
+
+$(V121_FINAL_DIR)/inputs.sha256: $(V121_LAYOUT_DIR)/$(TOP).def $(SDC_FILES) $(MACRO_LIBS) $(LAYOUT_SCRIPTS) flow/final.tcl \
+                                 flow/metal_db.tcl FORCE
+	$(call stamp,)
+
+# The finishing stage of every release. Its fill step finds no free site, since no cell moved.
+$(V121_FINAL_DIR)/$(TOP).odb: $(V121_FINAL_DIR)/inputs.sha256
+	DEF_IN=$(V121_LAYOUT_DIR)/$(TOP).def DB_OUT=$(V121_LAYOUT_DIR)/$(TOP).odb $(PNR) flow/metal_db.tcl \
+	    > $(V121_LAYOUT_DIR)/metal_db.log 2>&1 || { tail -10 $(V121_LAYOUT_DIR)/metal_db.log; exit 1; }
+	DB_IN=$(V121_LAYOUT_DIR)/$(TOP).odb STAGE_DIR=$(V121_FINAL_DIR) $(PNR) flow/final.tcl > $(V121_FINAL_DIR)/final.log 2>&1 \
+	    || { tail -30 $(V121_FINAL_DIR)/final.log; exit 1; }
+
+$(V121_FINAL_DIR)/$(TOP).gds: $(V121_FINAL_DIR)/$(TOP).odb scripts/def_to_gds.py
+	CELL_GDS="$(CELL_GDS)" MACRO_GDS="$(MACRO_GDS)" $(PYTHON_EXE) scripts/def_to_gds.py $(TOP) $(V121_FINAL_DIR)/$(TOP).def $@ \
+	    > $(V121_FINAL_DIR)/gds.log 2>&1 || { tail -5 $(V121_FINAL_DIR)/gds.log; exit 1; }
+
+release-1.2.1: release-1.2 v1.2.1-synth
+	$(MAKE) --no-print-directory $(V121_FINAL_DIR)/$(TOP).gds
+
+V121_VARS = LAYOUT_DIR=$(V121_FINAL_DIR) VIEWS_DIR=$(V121_DIR)/views VERIF_DIR=$(V121_DIR)/verif \
+            EXCEPTIONS_DIR=$(V121_DIR)/exceptions LAYOUT_RUN=$(V121_LAYOUT_RUN) X_RTL_FILES="$(V121_RTL_FILES)" \
+            SCAN_RECORD=$(V12_DIR)/place/scan_chains.txt SCAN_CHAINS=$(V12_DIR)/place/scan_chains.txt \
+            VERIF_NETLIST=$(V121_FINAL_DIR)/$(TOP).v EQUIV_RTL_FILES="$(V121_RTL_FILES)" EQUIV_HINTS=$(V121_SYNTH_DIR)/hints \
+            CLOCK_MAX_SKEW=0.55 CLOCK_MAX_LATENCY=3.40 BENCH_FILES="$(V121_BENCH_FILES)" X_PLUSARGS=+metal_rev=1 \
+            METAL_REV_PINS=0=HI
+V121_BENCH_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(V121_SRC_DIR)/design.json'))['bench']['files']))")
+
+v1.2.1-%: release-1.2.1
+	$(MAKE) --no-print-directory $(V121_VARS) $*
 
 # Release 1.1 is the hand-off. Its views, tables, picture and checks run the rules of release 1.0 on the
 # ECO layout, with these settings. None of them may reach a stage's inputs, or the stamps of the two
