@@ -12,7 +12,8 @@ SIM_THREADS ?= 4
 SIMULATE = poppy sim --timescale 1ns/1ps --threads $(SIM_THREADS) --seed 1
 
 .PHONY: check-verif check-x check-x-rtl-starts check-x-bad check-scan check-scan-bad check-latency check-latency-bad \
-        check-gate-enable check-gate-enable-bad check-scan-final check-scan-final-bad check-metal-rev-bench
+        check-gate-enable check-gate-enable-bad check-scan-final check-scan-final-bad check-metal-rev-bench \
+        check-slot-pairing-bad
 
 check-verif: check-x check-x-bad check-scan check-scan-bad check-latency check-latency-bad \
              check-gate-enable check-gate-enable-bad
@@ -31,6 +32,7 @@ X_LEVEL_RUNS = $(if $(filter rtl,$(1)),$(filter-out start-%,$(X_RUNS)),$(X_RUNS)
 
 X_LEVELS ?= rtl netlist
 X_RTL_FILES ?= $(RTL_FILES)
+X_PLUSARGS ?=
 
 check-x-rtl-starts:
 	$(MAKE) --no-print-directory check-x X_LEVELS=rtl X_RTL_STARTS=1
@@ -47,6 +49,7 @@ check-x: $(X_RTL_FILES) $(VERIF_NETLIST) $(VERIF_MODELS) tb/x_check_tb.sv
 	            start-*) options="--two-state=$${run#start-} --two-state-module $(TOP)" ;; \
 	            *) options="" ;; \
 	        esac; \
+	        options="$$options $(X_PLUSARGS)"; \
 	        log=$(VERIF_DIR)/x/$$level-$$(echo $$run | tr : -).log; \
 	        $(SIMULATE) --top x_check_tb $(GATE_CELL_FILES) $$design $(VERIF_MODELS) tb/x_check_tb.sv $$options \
 	            > $$log 2>&1; result=$$?; \
@@ -176,3 +179,19 @@ check-metal-rev-bench: $(VERIF_NETLIST) $(BENCH_FILES) tests/cases/metal_revisio
 	    grep -m 4 -E "^ERROR|ProcAssertFail|^BENCH" $(METAL_REV_DIR)/revision_1.log; \
 	    test $$status -eq 0 && grep -qx "BENCH PASS" $(METAL_REV_DIR)/revision_1.log
 	@echo "bench fails on ID with METAL_REV 1 at the default and passes with +metal_rev=1, as expected"
+
+# SLOT PAIRING ON RELEASE 1.2
+# Release 1.2.1's directed slot pairing run on release 1.2's routed netlist, at release 1.2's METAL_REV,
+# must fail on output bins, since release 1.2 leaves the overrun and the lag undefined.
+PAIRING_DIR = $(VERIF_DIR)/slot_pairing_1v2
+PAIRING_RUN := +test=slot_pairing +seed=13 +limit_us=6000
+
+check-slot-pairing-bad: $(PAIRING_NETLIST) $(BENCH_FILES)
+	@mkdir -p $(PAIRING_DIR)
+	$(SIMULATE) --top fordyce_ec_tb $(GATE_CELL_FILES) $(PAIRING_NETLIST) $(BENCH_FILES) $(PAIRING_RUN) +metal_rev=0 \
+	    > $(PAIRING_DIR)/run.log 2>&1; status=$$?; \
+	    grep -m 4 -E "^ERROR|^BENCH" $(PAIRING_DIR)/run.log; \
+	    test $$status -eq 0 && grep -qx "BENCH FAIL" $(PAIRING_DIR)/run.log
+	grep -q "^ERROR [^:]*: output bin of symbol" $(PAIRING_DIR)/run.log
+	! grep "^ERROR" $(PAIRING_DIR)/run.log | grep -E "^ERROR [^:]*: ID"
+	@echo "the slot pairing run fails on release 1.2's routed netlist, as expected"
