@@ -17,63 +17,18 @@
        if (tone_pending) begin
          if (transmit_tone == '0)
            slot_valid[transmit_symbol] <= 1'b0;
-@@ -236,6 +237,47 @@
-     end
-   end
- 
-+  // SLOT PAIRING
-+  // L counts transmit symbols started less receive symbols ended. A start (tone 0 written) falls in
-+  // slot B and an end (last bin issued) in slot A, so the two never meet on one edge. The count runs
-+  // from -3 to 12 and stays at either end until a bb domain reset.
-+  // lead_code holds L + 3 with its two low bits inverted, so that a clear gives L = 0; the spare flops
-+  // that a metal-only revision builds it from have a clear and no preset.
-+  logic [3:0] lead_code;
-+  logic [3:0] lead;                 // L + 3
-+  logic       transmit_start;
-+  logic       receive_end;
-+  logic       lead_held;
-+  logic [4:0] pair_sum;             // L + SYM_DELAY + 3
-+  logic       pair_overrun;         // L + SYM_DELAY >= 5
-+  logic       pair_lag;             // L + SYM_DELAY <= 0
-+  logic       start_overrun;        // L + SYM_DELAY >= 4
-+
-+  assign lead = lead_code ^ 4'b0011;
-+  assign transmit_start = tone_pending && transmit_tone == '0;
-+  assign receive_end = issue && bin_last;
-+  assign lead_held = lead == 4'd0 || lead == 4'd15;
-+  assign pair_sum = {1'b0, lead} + {3'b0, symbol_delay};
-+  assign pair_overrun = pair_sum >= 5'd8;
-+  assign pair_lag = pair_sum <= 5'd3;
-+  assign start_overrun = pair_sum >= 5'd7;
-+
-+  always_ff @(posedge clk or negedge rst_n) begin
-+    if (!rst_n)
-+      lead_code <= '0;
-+    else if (!lead_held && transmit_start)
-+      lead_code <= (lead + 4'd1) ^ 4'b0011;
-+    else if (!lead_held && receive_end)
-+      lead_code <= (lead - 4'd1) ^ 4'b0011;
-+  end
-+
-+  always_ff @(posedge clk or negedge rst_n) begin
-+    if (!rst_n)
-+      transmit_overrun <= 1'b0;
-+    else if (transmit_start)
-+      transmit_overrun <= start_overrun;
-+  end
-+
-   // RECEIVE SYMBOLS
-   // Region and slot are latched as the first bin of a symbol issues, and that bin uses them directly.
-   logic [8:0] receive_tone;
-@@ -247,6 +289,7 @@
+@@ -247,7 +248,10 @@
    logic [1:0] slot_first;
    logic [2:0] issue_region;
    logic [1:0] issue_slot;
 +  logic       slot_first_valid;
    logic       issue_slot_valid;
++  logic       pair_overrun;         // L + SYM_DELAY >= 5
++  logic       pair_lag;             // L + SYM_DELAY <= 0
    logic       receive_short;
    logic       receive_long;
-@@ -255,8 +298,10 @@
+ 
+@@ -255,8 +259,10 @@
    assign slot_first = receive_symbol - symbol_delay;
    assign issue_region = first_bin ? region_next : region_current;
    assign issue_slot = first_bin ? slot_first : slot_current;
@@ -86,7 +41,7 @@
    assign issue_adapt = issue_active && tone_adapt && clear_done;
  
    always_ff @(posedge clk or negedge rst_n) begin
-@@ -275,7 +320,7 @@
+@@ -275,7 +281,7 @@
          if (first_bin) begin
            region_current <= region_next;
            slot_current <= slot_first;
@@ -95,6 +50,56 @@
          end
          if (bin_last) begin
            receive_symbol <= receive_symbol + 2'd1;
+@@ -287,6 +293,49 @@
+     end
+   end
+ 
++  // SLOT PAIRING
++  // L counts transmit symbols started less receive symbols ended. A start (tone 0 written) falls in
++  // slot B and an end (last bin issued) in slot A, so the two never meet on one edge. The count runs
++  // from -4 to 11 and stays at either end until a bb domain reset. A receive symbol is judged with the
++  // SYM_DELAY that its slot was taken with, receive_symbol - issue_slot, which is SYM_DELAY itself
++  // until the first bin issues.
++  // lead_code holds L + 4 with bit 2 inverted, so that a clear gives L = 0; the spare flops that a
++  // metal-only revision builds it from have a clear and no preset.
++  logic [3:0] lead_code;
++  logic [3:0] lead;                 // L + 4
++  logic [1:0] pair_delay;
++  logic       transmit_start;
++  logic       receive_end;
++  logic       lead_held;
++  logic [4:0] pair_sum;             // L + SYM_DELAY + 4
++  logic       start_overrun;        // L + SYM_DELAY >= 4
++
++  assign lead = lead_code ^ 4'b0100;
++  assign transmit_start = tone_pending && transmit_tone == '0;
++  assign receive_end = issue && bin_last;
++  assign lead_held = lead == 4'd0 || lead == 4'd15;
++  assign pair_delay = receive_symbol - issue_slot;
++  assign pair_sum = {1'b0, lead} + {3'b0, pair_delay};
++  assign pair_overrun = pair_sum >= 5'd9;
++  assign pair_lag = pair_sum <= 5'd4;
++  assign start_overrun = pair_sum >= 5'd8;
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n)
++      lead_code <= '0;
++    else if (!lead_held && transmit_start)
++      lead_code <= (lead + 4'd1) ^ 4'b0100;
++    else if (!lead_held && receive_end)
++      lead_code <= (lead - 4'd1) ^ 4'b0100;
++  end
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n)
++      transmit_overrun <= 1'b0;
++    else if (transmit_start)
++      transmit_overrun <= start_overrun;
++  end
++
+   // CANCELLER
+   logic [5:0][31:0] weight_read_data;
+   logic [1:0][7:0]  tone_read_data;
 --- a/rtl/ec_metal_rev.sv
 +++ b/rtl/ec_metal_rev.sv
 @@ -6,8 +6,8 @@
