@@ -60,7 +60,8 @@ export SYNTH_SDC := $(FLOW_SDC)
 include tools/tools.mk
 include tools/verif.mk
 
-PHONY_1V2 := v1.2.1-sources v1.2.1-synth release-1.2.1 layout-guard v1.2-sources v1.2-synth release-1.2 views-1.2 views-release-1.1 spare-list v1.2-checks check-build-guard \
+PHONY_1V2 := v1.2.1-sources v1.2.1-synth release-1.2.1 equiv-1.2.1-synth equiv-1.2.1-final views-1.2.1 v1.2.1-checks \
+             check-masks-bad check-clock-nets check-changed-nets check-floorplan-1v2-1 check-patch-logic layout-guard v1.2-sources v1.2-synth release-1.2 views-1.2 views-release-1.1 spare-list v1.2-checks check-build-guard \
              doc-tables-1v2 check-floorplan-bad-1v2 check-metal-rev equiv-synth equiv-final v1.2-ci-flow
 .PHONY: $(PHONY_1V2) all ci compact compact-checks views-compact doc-tables-compact check-floorplan-compact-bad synth floorplan place cts route repair eco eco-synth eco-sources eco-checks frozen-table views-layout views-release-1.0 final gds picture views check-views check-views-bad doc-tables signoff clock-report ci-flow check-floorplan check-floorplan-bad check-power-sources check-exceptions check-exceptions-bad equiv kit clean FORCE
 all: views views-compact picture
@@ -480,17 +481,19 @@ $(V121_NETLIST): $(V121_SYNTH_DIR)/inputs.sha256
 v1.2.1-synth: $(V121_NETLIST)
 
 V121_SCRIPTS := flow/config.tcl $(V121_SETTINGS) flow/release_1v2_1/patch.tcl flow/metal_eco.tcl flow/metal_route.tcl \
-                flow/metal_diodes.tcl scripts/splice_def.py
+                flow/metal_diodes.tcl scripts/splice_def.py scripts/assign_spares.py scripts/netlist.py
 
-$(V121_LAYOUT_DIR)/inputs.sha256: $(V121_START) $(V121_SCRIPTS) $(MACRO_LEFS) FORCE
+$(V121_LAYOUT_DIR)/inputs.sha256: $(V121_START) $(V121_SCRIPTS) $(MACRO_LEFS) $(SLOW_LIB) FORCE
 	$(call stamp,)
 
 # Each round routes only the nets that it changes and splices them into the DEF of the round before.
 $(V121_LAYOUT_DIR)/$(TOP).def: $(V121_LAYOUT_DIR)/inputs.sha256
 	rm -rf $(V121_LAYOUT_DIR)/round_*
 	mkdir -p $(V121_LAYOUT_DIR)/round_0
+	python3 scripts/assign_spares.py --def $(V121_START) --patch flow/release_1v2_1/patch.tcl --settings $(V121_SETTINGS) \
+	    --liberty $(SLOW_LIB) --threads $(THREADS) -o $(V121_LAYOUT_DIR)/assignment.tcl --record $(V121_LAYOUT_DIR)/assignment.txt
 	LAYOUT_SETTINGS=$(V121_SETTINGS) DEF_IN=$(V121_START) STAGE_DIR=$(V121_LAYOUT_DIR)/round_0 \
-	    $(PNR) flow/metal_eco.tcl > $(V121_LAYOUT_DIR)/round_0/metal_eco.log 2>&1 \
+	    PATCH_ASSIGNMENT=$(V121_LAYOUT_DIR)/assignment.tcl $(PNR) flow/metal_eco.tcl > $(V121_LAYOUT_DIR)/round_0/metal_eco.log 2>&1 \
 	    || { tail -20 $(V121_LAYOUT_DIR)/round_0/metal_eco.log; exit 1; }
 	grep -E "^(PATCH|HELD)" $(V121_LAYOUT_DIR)/round_0/metal_eco.log
 	python3 scripts/splice_def.py $(V121_START) $(V121_LAYOUT_DIR)/round_0/wiring.def \
@@ -533,6 +536,19 @@ $(V121_FINAL_DIR)/$(TOP).gds: $(V121_FINAL_DIR)/$(TOP).odb scripts/def_to_gds.py
 release-1.2.1: release-1.2 v1.2.1-synth
 	$(MAKE) --no-print-directory $(V121_FINAL_DIR)/$(TOP).gds
 
+# The synthesized and the final netlist against 1.2.1's RTL, each in a folder of its own. The spare flops
+# that hold the lead count keep their names, so the proof pairs them with the RTL's registers itself.
+equiv-1.2.1-synth equiv-1.2.1-final: private EQUIV_RTL_FILES = $(V121_RTL_FILES)
+equiv-1.2.1-synth equiv-1.2.1-final: private EQUIV_HINTS = $(V121_SYNTH_DIR)/hints
+equiv-1.2.1-synth: private EQUIV_DIR = $(V121_DIR)/equiv_synth
+equiv-1.2.1-synth: private LAYOUT_NETLIST = $(V121_NETLIST)
+equiv-1.2.1-synth: $(V121_NETLIST)
+	$(call run_equivalence,)
+
+equiv-1.2.1-final: private EQUIV_DIR = $(V121_DIR)/equiv_final
+equiv-1.2.1-final: $(V121_FINAL_DIR)/$(TOP).odb $(V121_NETLIST)
+	$(call run_equivalence,$(V121_FINAL_DIR)/$(TOP).odb)
+
 V121_VARS = LAYOUT_DIR=$(V121_FINAL_DIR) VIEWS_DIR=$(V121_DIR)/views VERIF_DIR=$(V121_DIR)/verif \
             EXCEPTIONS_DIR=$(V121_DIR)/exceptions LAYOUT_RUN=$(V121_LAYOUT_RUN) X_RTL_FILES="$(V121_RTL_FILES)" \
             SCAN_RECORD=$(V12_DIR)/place/scan_chains.txt SCAN_CHAINS=$(V12_DIR)/place/scan_chains.txt \
@@ -540,6 +556,111 @@ V121_VARS = LAYOUT_DIR=$(V121_FINAL_DIR) VIEWS_DIR=$(V121_DIR)/views VERIF_DIR=$
             CLOCK_MAX_SKEW=0.55 CLOCK_MAX_LATENCY=3.40 BENCH_FILES="$(V121_BENCH_FILES)" X_PLUSARGS=+metal_rev=1 \
             METAL_REV_PINS=0=HI
 V121_BENCH_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(V121_SRC_DIR)/design.json'))['bench']['files']))")
+
+views-1.2.1: release-1.2.1
+	$(MAKE) --no-print-directory $(V121_VARS) views-layout spare-list $(V121_DIR)/views/$(TOP)_masks.rst
+
+# The changed masks for the hand-off, from a layer-by-layer comparison of release 1.2's and 1.2.1's GDS.
+# Every base layer and li1, via3, met4, via4 and met5 must keep every shape of release 1.2.
+V121_FROZEN_LAYERS := li1,via3,met4,via4,met5
+V121_CHECK_DIR := $(V121_DIR)/checks
+
+$(V121_DIR)/views/$(TOP)_masks.rst: $(V12_DIR)/final/$(TOP).gds $(V121_FINAL_DIR)/$(TOP).gds scripts/mask_diff.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/mask_diff.py --frozen $(V121_FROZEN_LAYERS) $(V12_DIR)/final/$(TOP).gds $(V121_FINAL_DIR)/$(TOP).gds $@
+
+# A copy of release 1.2's GDS with one flop moved by a site must fail on base layers, and one with a met1
+# shape added must list met1 alone.
+check-masks-bad: $(V12_DIR)/final/$(TOP).gds scripts/mask_diff.py tests/cases/gds_cell_moved.py
+	@mkdir -p $(V121_CHECK_DIR)
+	$(PYTHON_EXE) tests/cases/gds_cell_moved.py $(V12_DIR)/final/$(TOP).gds $(V121_CHECK_DIR)/cell_moved.gds
+	! $(PYTHON_EXE) scripts/mask_diff.py $(V12_DIR)/final/$(TOP).gds $(V121_CHECK_DIR)/cell_moved.gds \
+	    $(V121_CHECK_DIR)/masks_cell_moved.rst > $(V121_CHECK_DIR)/masks_cell_moved.log
+	grep -E "^MASK DIFF FAIL: base .* (diff|poly) " $(V121_CHECK_DIR)/masks_cell_moved.log
+	$(PYTHON_EXE) tests/cases/gds_cell_moved.py --met1 $(V12_DIR)/final/$(TOP).gds $(V121_CHECK_DIR)/met1_added.gds
+	$(PYTHON_EXE) scripts/mask_diff.py $(V12_DIR)/final/$(TOP).gds $(V121_CHECK_DIR)/met1_added.gds \
+	    $(V121_CHECK_DIR)/masks_met1_added.rst > $(V121_CHECK_DIR)/masks_met1_added.log
+	grep -x "changed masks: met1" $(V121_CHECK_DIR)/masks_met1_added.log
+	rm -f $(V121_CHECK_DIR)/cell_moved.gds $(V121_CHECK_DIR)/met1_added.gds
+	@echo "mask comparison fails on the moved cell and lists met1 alone for the added shape, as expected"
+
+# No clock or reset net of release 1.2 may change its wiring or connections, except the bb reset leaf that
+# the spare flops join. A copy of release 1.2's DEF with one clock wire moved by a track must fail on it.
+V121_RESET_LEAF = $(shell sed -n 's/^set metal_reset_net //p' $(V121_SETTINGS))
+
+check-clock-nets: $(V12_DIR)/final/$(TOP).def $(V121_FINAL_DIR)/$(TOP).odb $(MACRO_LIBS) scripts/compare_clock_nets.py \
+                  scripts/netlist.py tests/cases/def_clock_moved.py
+	@mkdir -p $(V121_CHECK_DIR)
+	python3 scripts/compare_clock_nets.py $(V12_DIR)/final/$(TOP).def $(V121_FINAL_DIR)/$(TOP).def \
+	    $(V121_FINAL_DIR)/$(TOP).v $(VERIF_LIBS) --allow $(V121_RESET_LEAF)
+	python3 tests/cases/def_clock_moved.py $(V12_DIR)/final/$(TOP).def $(V121_CHECK_DIR)/clock_moved.def \
+	    > $(V121_CHECK_DIR)/clock_moved.txt
+	! python3 scripts/compare_clock_nets.py $(V12_DIR)/final/$(TOP).def $(V121_CHECK_DIR)/clock_moved.def \
+	    $(V12_DIR)/final/$(TOP).v $(VERIF_LIBS) > $(V121_CHECK_DIR)/clock_moved.log
+	grep "^DIFFERS clock $$(sed -n 's/^def-clock-moved: net \([^,]*\),.*/\1/p' $(V121_CHECK_DIR)/clock_moved.txt):" \
+	    $(V121_CHECK_DIR)/clock_moved.log
+	rm -f $(V121_CHECK_DIR)/clock_moved.def
+
+# The nets whose wiring or connections differ from release 1.2's must be exactly those that the layout
+# stage changed.
+check-changed-nets: $(V12_DIR)/final/$(TOP).def $(V121_FINAL_DIR)/$(TOP).odb scripts/changed_nets.py
+	@mkdir -p $(V121_CHECK_DIR)
+	python3 scripts/changed_nets.py $(V12_DIR)/final/$(TOP).def $(V121_FINAL_DIR)/$(TOP).def $(V121_LAYOUT_DIR)/changed_nets.txt
+	head -n -1 $(V121_LAYOUT_DIR)/changed_nets.txt > $(V121_CHECK_DIR)/changed_nets_short.txt
+	! python3 scripts/changed_nets.py $(V12_DIR)/final/$(TOP).def $(V121_FINAL_DIR)/$(TOP).def \
+	    $(V121_CHECK_DIR)/changed_nets_short.txt > $(V121_CHECK_DIR)/changed_nets_short.log
+	grep -q "differs but is not listed" $(V121_CHECK_DIR)/changed_nets_short.log
+	@echo "changed-net check fails on a list that leaves one net out, as expected"
+
+# The patch against the RTL's slot pairing over every count, flag and input, and a copy with the inputs
+# of one next-state mux swapped, which must fail.
+check-patch-logic: flow/release_1v2_1/patch.tcl scripts/check_patch_logic.py
+	@mkdir -p $(V121_CHECK_DIR)
+	python3 scripts/check_patch_logic.py flow/release_1v2_1/patch.tcl
+	sed 's/\(next_1 .*\) A0 lead_1_n A1 lead_1}/\1 A0 lead_1 A1 lead_1_n}/' flow/release_1v2_1/patch.tcl \
+	    > $(V121_CHECK_DIR)/patch_bad.tcl
+	! cmp -s flow/release_1v2_1/patch.tcl $(V121_CHECK_DIR)/patch_bad.tcl
+	! python3 scripts/check_patch_logic.py $(V121_CHECK_DIR)/patch_bad.tcl > $(V121_CHECK_DIR)/patch_bad.log
+	tail -1 $(V121_CHECK_DIR)/patch_bad.log
+	@echo "patch logic check fails on the swapped mux, as expected"
+
+# Release 1.2's placement checks on the final layouts of both releases, under release 1.2's settings. No
+# cell moved, so they must fail exactly the same items; in 1.2.1 the spares listed by the layout stage must
+# be in use and every other spare idle, and METAL_REV bit 0 must drive its read path from HI. Without the
+# list and the HI bit, 1.2.1 must fail on the bb spares and on tie 0.
+check-floorplan-1v2-1: $(V12_DIR)/final/$(TOP).def $(V121_FINAL_DIR)/$(TOP).odb scripts/check_floorplan.tcl
+	@mkdir -p $(V121_CHECK_DIR)
+	LAYOUT_SETTINGS=$(V12_SETTINGS) DEF_FILE=$(V12_DIR)/final/$(TOP).def UTILIZATION_DEF=$(V12_DIR)/place/global.def \
+	    $(PNR) scripts/check_floorplan.tcl > $(V121_CHECK_DIR)/floorplan_1v2.log 2>&1 || true
+	LAYOUT_SETTINGS=$(V12_SETTINGS) DEF_FILE=$(V121_FINAL_DIR)/$(TOP).def UTILIZATION_DEF=$(V12_DIR)/place/global.def \
+	    SPARES_IN_USE=$(V121_LAYOUT_DIR)/changes.txt METAL_REV_HIGH=0 $(PNR) scripts/check_floorplan.tcl \
+	    > $(V121_CHECK_DIR)/floorplan.log 2>&1 || true
+	grep -E "^(FAIL|FLOORPLAN)|^PASS (spares|metal_rev)" $(V121_CHECK_DIR)/floorplan.log
+	grep -q "^FLOORPLAN CHECK" $(V121_CHECK_DIR)/floorplan_1v2.log
+	$(call floorplan_failures,$(V121_CHECK_DIR)/floorplan_1v2.log) > $(V121_CHECK_DIR)/floorplan_1v2.failures
+	$(call floorplan_failures,$(V121_CHECK_DIR)/floorplan.log) | diff $(V121_CHECK_DIR)/floorplan_1v2.failures -
+	grep -q "^PASS spares *bb .* $$(grep -c '^\(cell\|diode\) ' $(V121_LAYOUT_DIR)/changes.txt) in use, 0 faults" \
+	    $(V121_CHECK_DIR)/floorplan.log
+	grep -q "^PASS metal_rev *u_regs.u_metal_rev.u_tie_0 .* HI drives [1-9]" $(V121_CHECK_DIR)/floorplan.log
+	! LAYOUT_SETTINGS=$(V12_SETTINGS) DEF_FILE=$(V121_FINAL_DIR)/$(TOP).def UTILIZATION_DEF=$(V12_DIR)/place/global.def \
+	    $(PNR) scripts/check_floorplan.tcl > $(V121_CHECK_DIR)/floorplan_bad.log 2>&1
+	grep -q "^FAIL spares *bb" $(V121_CHECK_DIR)/floorplan_bad.log
+	grep -q "^FAIL metal_rev *u_regs.u_metal_rev.u_tie_0" $(V121_CHECK_DIR)/floorplan_bad.log
+	@echo "release 1.2.1 fails only what release 1.2's final layout fails, and its bad case fails, as expected"
+
+# The four-state check at +metal_rev=1, the scan shift through the eight routed chains with the spare flops
+# in them, and the rest of release 1.2's own checks on the new layout.
+V121_CHECKS := clock-report check-views check-views-bad check-exceptions check-exceptions-bad check-x check-latency \
+               check-scan-final check-scan-final-bad check-metal-rev
+v1.2.1-checks: views-1.2.1
+	status=0; \
+	for check in $(V121_CHECKS); do $(MAKE) --no-print-directory $(V121_VARS) $$check || status=1; done; \
+	$(MAKE) --no-print-directory $(V121_VARS) VERIF_NETLIST=$(V121_NETLIST) check-gate-enable || status=1; \
+	for check in check-masks-bad check-clock-nets check-changed-nets check-floorplan-1v2-1 equiv-1.2.1-synth \
+	    equiv-1.2.1-final check-patch-logic; do \
+	    $(MAKE) --no-print-directory $$check || status=1; done; \
+	$(MAKE) --no-print-directory $(V121_VARS) PAIRING_NETLIST=$(V12_DIR)/final/$(TOP).v check-slot-pairing-bad || status=1; \
+	exit $$status
 
 v1.2.1-%: release-1.2.1
 	$(MAKE) --no-print-directory $(V121_VARS) $*
@@ -552,7 +673,7 @@ ECO_VARS = LAYOUT_DIR=$(ECO_FINAL_DIR) VIEWS_DIR=$(ECO_DIR)/views SCAN_RECORD=$(
            SCAN_CHAINS=$(ECO_LAYOUT_DIR)/scan_chains.txt VERIF_DIR=$(ECO_DIR)/verif EXCEPTIONS_DIR=$(ECO_DIR)/exceptions \
            LAYOUT_RUN=$(ECO_LAYOUT_RUN) X_RTL_FILES="$(ECO_RTL_FILES)" VERIF_NETLIST=$(ECO_FINAL_DIR)/$(TOP).v
 
-views: views-1.2
+views: views-1.2.1
 
 views-release-1.1: eco
 	$(MAKE) --no-print-directory $(ECO_VARS) views-layout
@@ -935,16 +1056,24 @@ equiv-final: $(FINAL_DIR)/$(TOP).odb
 	$(call run_equivalence,$(FINAL_DIR)/$(TOP).odb)
 
 # METAL REVISION FIELD
-# Each revision tie's LO net must reach the read register of its ID bit in the routed netlist, and a
-# copy with every load of those nets tied low, as if the field had been folded, must fail on all eight.
+# Each revision tie's net must reach the read register of its ID bit in the routed netlist, on the pin
+# that METAL_REV_PINS names (LO for a bit it leaves out). A copy with every load of those nets tied to the
+# constant, as if the field had been folded, must fail on all eight, and a copy with bit 0 on the other
+# pin on bit 0 alone.
+METAL_REV_PIN_OPTION = $(if $(METAL_REV_PINS),--pins $(METAL_REV_PINS))
 check-metal-rev: $(VERIF_NETLIST) $(MACRO_LIBS) scripts/check_metal_rev.py scripts/netlist.py tests/cases/netlist_bad.py
-	python3 scripts/check_metal_rev.py $(VERIF_NETLIST) $(VERIF_LIBS)
+	python3 scripts/check_metal_rev.py $(VERIF_NETLIST) $(VERIF_LIBS) $(METAL_REV_PIN_OPTION)
 	@mkdir -p $(VERIF_DIR)/metal_rev
-	python3 tests/cases/netlist_bad.py metal-rev-fold $(VERIF_NETLIST) $(VERIF_DIR)/metal_rev/folded.v
-	! python3 scripts/check_metal_rev.py $(VERIF_DIR)/metal_rev/folded.v $(VERIF_LIBS) > $(VERIF_DIR)/metal_rev/folded.log
+	python3 tests/cases/netlist_bad.py metal-rev-fold $(VERIF_NETLIST) $(VERIF_DIR)/metal_rev/folded.v $(METAL_REV_PINS)
+	! python3 scripts/check_metal_rev.py $(VERIF_DIR)/metal_rev/folded.v $(VERIF_LIBS) $(METAL_REV_PIN_OPTION) \
+	    > $(VERIF_DIR)/metal_rev/folded.log
 	tail -1 $(VERIF_DIR)/metal_rev/folded.log
 	test "$$(grep -c '^METAL REV FAIL bit' $(VERIF_DIR)/metal_rev/folded.log)" -eq 8
-	@echo "revision check fails on the folded field, as expected"
+	python3 tests/cases/netlist_bad.py metal-rev-swap $(VERIF_NETLIST) $(VERIF_DIR)/metal_rev/swapped.v 0
+	! python3 scripts/check_metal_rev.py $(VERIF_DIR)/metal_rev/swapped.v $(VERIF_LIBS) $(METAL_REV_PIN_OPTION) \
+	    > $(VERIF_DIR)/metal_rev/swapped.log
+	test "$$(grep '^METAL REV FAIL bit' $(VERIF_DIR)/metal_rev/swapped.log | cut -d: -f1)" = "METAL REV FAIL bit 0"
+	@echo "revision check fails on the folded field and on bit 0 on the other pin, as expected"
 
 clean:
 	rm -rf $(BUILD)/kit $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(EQUIV_DIR) $(CTS_DIR) $(ROUTE_DIR) $(REPAIR_DIR) \

@@ -21,172 +21,21 @@ proc net_named {name} {
 }
 
 proc output_pin {type} {
-    return [dict get {flop Q nor2 Y nand2 Y and2 X or2 X inv Y xor2 X mux2 X} $type]
+    return [dict get {flop Q nor2 Y nand2 Y and2 X or2 X inv Y xor2 X mux2 X buf X} $type]
 }
 
-# SPARE CELLS OF THE CHOSEN GROUPS
-set spare_pattern {flop {flop[0-9]} nor2 nor2_* nand2 nand2_* and2 and2_* or2 or2_* inv inv_* xor2 xor2_* mux2 mux2_*}
-set free [dict create]
-foreach group $metal_spare_groups {
-    dict for {type pattern} $spare_pattern {
-        foreach inst [$block getInsts] {
-            if {[string match ${group}_$pattern [$inst getName]]} { dict lappend free $type $inst }
-        }
-    }
-}
-
-# PLACE THE PATCH ON PAPER
-# Each cell starts at the centre of the release 1.2 pins it reads or drives and settles at the mean of its
-# neighbours, then takes the nearest free spare of its type, in table order.
-set fixed_points [dict create]
-set links [dict create]
-foreach {name type pins} $patch_cells {
-    dict for {pin source} $pins {
-        if {[string match net:* $source]} {
-            set net [net_named [string range $source 4 end]]
-            foreach iterm [$net getITerms] { dict lappend fixed_points $name [location [$iterm getInst]] }
-        } else {
-            dict lappend links $name $source
-            dict lappend links $source $name
-        }
-    }
-}
-foreach {net cell} $patch_cuts {
-    foreach iterm [[net_named $net] getITerms] { dict lappend fixed_points $cell [location [$iterm getInst]] }
-}
-set all_x 0.0
-set all_y 0.0
-set count 0
-dict for {name points} $fixed_points {
-    foreach point $points { set all_x [expr {$all_x + [lindex $point 0]}]; set all_y [expr {$all_y + [lindex $point 1]}]; incr count }
-}
-set centre [list [expr {$all_x / $count}] [expr {$all_y / $count}]]
-set position [dict create]
-foreach {name type pins} $patch_cells { dict set position $name $centre }
-for {set round 0} {$round < 50} {incr round} {
-    foreach {name type pins} $patch_cells {
-        set points {}
-        if {[dict exists $fixed_points $name]} { set points [dict get $fixed_points $name] }
-        if {[dict exists $links $name]} {
-            foreach other [dict get $links $name] { lappend points [dict get $position $other] }
-        }
-        set x 0.0
-        set y 0.0
-        foreach point $points { set x [expr {$x + [lindex $point 0]}]; set y [expr {$y + [lindex $point 1]}] }
-        dict set position $name [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
-    }
-}
-
+# ASSIGNMENT
+# Each patch cell takes the spare that the assignment script chose for it (PATCH_ASSIGNMENT).
+source $::env(PATCH_ASSIGNMENT)
 set assigned [dict create]
+foreach {name spare} $patch_assignment {
+    set inst [$block findInst $spare]
+    if {$inst eq "NULL"} { error "no spare $spare for $name" }
+    dict set assigned $name $inst
+}
 foreach {name type pins} $patch_cells {
-    lassign [dict get $position $name] x y
-    set best ""
-    set best_distance 1e30
-    foreach inst [dict get $free $type] {
-        lassign [location $inst] ix iy
-        set distance [expr {abs($ix - $x) + abs($iy - $y)}]
-        if {$distance < $best_distance} { set best $inst; set best_distance $distance }
-    }
-    if {$best eq ""} { error "no free spare $type for $name" }
-    dict set assigned $name $best
-    dict set free $type [lsearch -all -inline -not -exact [dict get $free $type] $best]
+    if {![dict exists $assigned $name]} { error "no spare assigned to $name" }
 }
-
-# IMPROVE THE ASSIGNMENT
-# Annealing over swaps of cells of one type and moves to free spares. A net is charged its half-perimeter,
-# and four times the length by which it passes the reach, since a long met3 run to a spare gate breaks
-# the antenna rule beyond what its group's diodes cure. The cut nets count three times, since they carry
-# existing paths.
-proc patch_nets {} {
-    upvar patch_cells patch_cells patch_cuts patch_cuts
-    set nets {}
-    foreach {name type pins} $patch_cells {
-        set members [list $name]
-        foreach {other other_type other_pins} $patch_cells {
-            dict for {pin source} $other_pins { if {$source eq $name} { lappend members $other } }
-        }
-        lappend nets [list 1 $members {}]
-        dict for {pin source} $pins {
-            if {[string match net:* $source]} {
-                set points {}
-                foreach iterm [[net_named [string range $source 4 end]] getITerms] {
-                    lappend points [location [$iterm getInst]]
-                }
-                lappend nets [list 1 [list $name] $points]
-            }
-        }
-    }
-    foreach {net cell} $patch_cuts {
-        set points {}
-        foreach iterm [[net_named $net] getITerms] { lappend points [location [$iterm getInst]] }
-        lappend nets [list 3 [list $cell] $points]
-    }
-    return $nets
-}
-
-proc net_length {net places} {
-    lassign $net weight members points
-    foreach member $members { lappend points [dict get $places $member] }
-    set xs [lsort -real [lmap point $points {lindex $point 0}]]
-    set ys [lsort -real [lmap point $points {lindex $point 1}]]
-    return [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
-}
-
-proc patch_cost {nets places reach} {
-    set total 0.0
-    foreach net $nets {
-        set length [net_length $net $places]
-        set total [expr {$total + [lindex $net 0] * ($length + 4.0 * max(0.0, $length - $reach))}]
-    }
-    return $total
-}
-
-set nets [patch_nets]
-set places [dict create]
-dict for {name inst} $assigned { dict set places $name [location $inst] }
-set cost [patch_cost $nets $places $metal_net_reach]
-puts [format "PATCH cost before annealing %.0f" $cost]
-set names {}
-set types [dict create]
-foreach {name type pins} $patch_cells { lappend names $name; dict set types $name $type }
-expr {srand(1)}
-set temperature 200.0
-for {set step 0} {$step < $metal_anneal_steps} {incr step} {
-    set name [lindex $names [expr {int(rand() * [llength $names])}]]
-    set type [dict get $types $name]
-    set candidates [dict get $free $type]
-    foreach other $names {
-        if {[dict get $types $other] eq $type && $other ne $name} { lappend candidates $other }
-    }
-    if {[llength $candidates] == 0} { continue }
-    set candidate [lindex $candidates [expr {int(rand() * [llength $candidates])}]]
-    set trial $places
-    if {[dict exists $assigned $candidate]} {
-        dict set trial $name [dict get $places $candidate]
-        dict set trial $candidate [dict get $places $name]
-    } else {
-        dict set trial $name [location $candidate]
-    }
-    set trial_cost [patch_cost $nets $trial $metal_net_reach]
-    set delta [expr {$trial_cost - $cost}]
-    if {$delta < 0 || rand() < exp(-$delta / $temperature)} {
-        set mine [dict get $assigned $name]
-        if {[dict exists $assigned $candidate]} {
-            dict set assigned $name [dict get $assigned $candidate]
-            dict set assigned $candidate $mine
-        } else {
-            dict set assigned $name $candidate
-            dict set free $type [concat [lsearch -all -inline -not -exact [dict get $free $type] $candidate] \
-                [list $mine]]
-        }
-        set places $trial
-        set cost $trial_cost
-    }
-    set temperature [expr {$temperature * 0.9995}]
-}
-set longest 0.0
-foreach net $nets { set longest [expr {max($longest, [net_length $net $places])}] }
-puts [format "PATCH cost after annealing %.0f, longest net %.0f um" $cost $longest]
 
 # CHANGED NETS
 # Every net that gains or loses a pin is rerouted, and only those. Each must be free of via3 and met4
@@ -218,6 +67,9 @@ foreach {name type pins} $patch_cells {
     dict for {pin source} $pins {
         if {[string match net:* $source]} {
             set net [net_named [string range $source 4 end]]
+        } elseif {$source eq "tie:low"} {
+            regexp {^(spare_[a-z]+_[0-9]+)_} [$inst getName] -> group
+            set net [net_named ${group}_logic_low]
         } else {
             set net [dict get $output_net $source]
         }
@@ -230,10 +82,17 @@ foreach {name type pins} $patch_cells {
 }
 
 # CUTS
-foreach {net_name cell} $patch_cuts {
-    set net [net_named $net_name]
+foreach {target cell} $patch_cuts {
     set patch_inst [dict get $assigned $cell]
     set new_net [dict get $output_net $cell]
+    if {[regexp {^(.*)/([^/]+)$} $target -> inst_name pin_name]} {
+        set iterm [[$block findInst $inst_name] findITerm $pin_name]
+        mark [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $new_net
+        continue
+    }
+    set net [net_named $target]
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal] || [$iterm getInst] eq $patch_inst} { continue }
         $iterm disconnect

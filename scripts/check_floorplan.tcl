@@ -230,8 +230,12 @@ foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-        foreach layer [lmap shape [$wire getShapes] { $shape getTechLayer }] {
-            if {[$layer getRoutingLevel] > $top_level} { incr high; break }
+        set shapes [odb::dbWireShapeItr]
+        set shape [odb::dbShape]
+        $shapes begin $wire
+        while {[$shapes next $shape]} {
+            if {[$shape isVia]} continue
+            if {[[$shape getTechLayer] getRoutingLevel] > $top_level} { incr high; break }
         }
     }
     foreach port [$net getBTerms] {
@@ -266,7 +270,7 @@ proc chain_loads {net} {
     foreach term [$net getITerms] {
         if {[$term isOutputSignal]} continue
         set inst [$term getInst]
-        if {[regexp {__(buf|bufbuf|clkbuf|dlygate|dlymetal|inv|clkinv)_} [[$inst getMaster] getName]]} {
+        if {[regexp {__(buf|bufbuf|clkbuf|clkdlybuf4s[0-9]+|dlygate4sd[0-9]|dlymetal6s[0-9]s|inv|clkinv)_} [[$inst getMaster] getName]]} {
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { set loads [concat $loads [chain_loads [$output getNet]]] }
             }
@@ -367,6 +371,20 @@ if {$with_spares} {
     set want_mix [lsort -stride 2 $spare_logic]
     set centres [dict create]
 
+    # A metal-only revision lists the spares that it uses. Those must be in use, and every other spare
+    # must still be idle.
+    set in_use [dict create]
+    if {[info exists ::env(SPARES_IN_USE)]} {
+        set record [open $::env(SPARES_IN_USE)]
+        foreach line [split [read $record] \n] {
+            if {[regexp {^cell\s+\S+\s+\S+\s+(spare_\S+)} $line -> name] || [regexp {^diode\s+\S+\s+(spare_\S+)} $line -> name]} {
+                dict set in_use $name 1
+            }
+        }
+        close $record
+        if {[dict size $in_use] == 0} { error "no spare cell in $::env(SPARES_IN_USE)" }
+    }
+
     dict for {domain least} $spare_flops {
         set members [expr {[dict exists $groups $domain] ? [dict get $groups $domain] : {}}]
         set faults {}
@@ -374,6 +392,7 @@ if {$with_spares} {
         set resized 0
         set cells 0
         set by_group [dict create]
+        set used 0
         foreach {group inst} $members { dict lappend by_group $group $inst }
         dict for {group insts} $by_group {
             set name [format "spare_%s_%s" $domain $group]
@@ -383,14 +402,20 @@ if {$with_spares} {
                 set master [[$inst getMaster] getName]
                 set role [string range [$inst getName] [string length $name] end]
                 incr cells
+                set using [dict exists $in_use [$inst getName]]
+                if {$using} { incr used }
                 if {[regexp {^_flop[0-9]+$} $role]} {
                     incr flops
                     lappend places [$inst getLocation]
                     if {$master ne $spare_flop_cell} { incr resized }
                     if {[regsub {_[0-9]+$} $master ""] ne [regsub {_[0-9]+$} $spare_flop_cell ""]} { lappend faults "[$inst getName]:$master" }
                     if {[flow::domain_of_root [clock_source $inst]] ne $domain} { lappend faults "[$inst getName]:clock" }
-                    if {[tie_output [[$inst findITerm D] getNet]] ne "LO"} { lappend faults "[$inst getName]:D" }
-                    if {[tie_output [[$inst findITerm RESET_B] getNet]] ne "HI"} { lappend faults "[$inst getName]:RESET_B" }
+                    set idle [expr {[tie_output [[$inst findITerm D] getNet]] eq "LO" && [tie_output [[$inst findITerm RESET_B] getNet]] eq "HI"}]
+                    if {$using && ($idle || [tie_output [[$inst findITerm RESET_B] getNet]] ne "")} {
+                        lappend faults "[$inst getName]:not in use"
+                    }
+                    if {!$using && [tie_output [[$inst findITerm D] getNet]] ne "LO"} { lappend faults "[$inst getName]:D" }
+                    if {!$using && [tie_output [[$inst findITerm RESET_B] getNet]] ne "HI"} { lappend faults "[$inst getName]:RESET_B" }
                     if {$enable eq "NULL" || [unbuffered [[$inst findITerm SCE] getNet]] ne $enable} { lappend faults "[$inst getName]:SCE" }
                 } elseif {[regexp {^_(flop|logic)_tie$} $role]} {
                     if {$master ne "sky130_fd_sc_hd__conb_1"} { lappend faults "[$inst getName]:$master" }
@@ -401,11 +426,13 @@ if {$with_spares} {
                         set net [$iterm getNet]
                         set pin [[$iterm getMTerm] getName]
                         if {[string match "*__diode_*" $master]} {
-                            if {$net ne "NULL"} { lappend faults "[$inst getName]/$pin:connected" }
+                            if {$using != ($net ne "NULL")} { lappend faults "[$inst getName]/$pin:[expr {$using ? {open} : {connected}}]" }
                         } elseif {[$iterm isOutputSignal]} {
-                            if {[load_count $net]} { lappend faults "[$inst getName]/$pin:loaded" }
+                            if {$using != ([load_count $net] > 0)} { lappend faults "[$inst getName]/$pin:[expr {$using ? {unloaded} : {loaded}}]" }
                         } elseif {[$iterm isInputSignal] && ($net eq "NULL" || [tie_output $net] ne "LO")} {
-                            lappend faults "[$inst getName]/$pin:untied"
+                            if {!$using} { lappend faults "[$inst getName]/$pin:untied" }
+                        } elseif {[$iterm isInputSignal] && $using} {
+                            lappend faults "[$inst getName]/$pin:tied"
                         }
                     }
                 }
@@ -419,8 +446,8 @@ if {$with_spares} {
             }
         }
         verdict [expr {$flops >= $least && [llength $faults] == 0}] spares \
-            [format "%s %d groups, %d flops (at least %d, %d resized), %d cells, %d faults %s" \
-                $domain [dict size $by_group] $flops $least $resized $cells [llength $faults] [lrange $faults 0 3]]
+            [format "%s %d groups, %d flops (at least %d, %d resized), %d cells, %d in use, %d faults %s" \
+                $domain [dict size $by_group] $flops $least $resized $cells $used [llength $faults] [lrange $faults 0 3]]
     }
 
     # SPARE REACH
@@ -493,11 +520,16 @@ if {$metal_rev_pattern ne ""} {
             lassign [$register getLocation] register_x register_y
             set gap [um [expr {abs($x - $register_x) + abs($y - $register_y)}]]
         }
-        set lo [$inst findITerm LO]
-        set loads [expr {$lo eq "NULL" ? 0 : [load_count [$lo getNet]]}]
-        verdict [expr {$master eq "sky130_fd_sc_hd__conb_1" && [$inst isFixed] && $gap <= 50.0 && $loads > 0}] metal_rev \
-            [format "%s %s %s, %.1f um from %s, LO drives %d pins" $name [string map {sky130_fd_sc_hd__ ""} $master] $status $gap \
-                [expr {$register eq "NULL" ? "no rdata_q\[[expr {$bit + 8}]\]" : [$register getName]}] $loads]
+        # A metal-only revision moves the bits of its number to HI, and the other pin must then drive nothing.
+        set pin [expr {[info exists ::env(METAL_REV_HIGH)] && $bit in $::env(METAL_REV_HIGH) ? "HI" : "LO"}]
+        set other [expr {$pin eq "HI" ? "LO" : "HI"}]
+        set driving [$inst findITerm $pin]
+        set loads [expr {$driving eq "NULL" ? 0 : [load_count [$driving getNet]]}]
+        set idle [$inst findITerm $other]
+        set stray [expr {$idle eq "NULL" ? 0 : [load_count [$idle getNet]]}]
+        verdict [expr {$master eq "sky130_fd_sc_hd__conb_1" && [$inst isFixed] && $gap <= 50.0 && $loads > 0 && $stray == 0}] metal_rev \
+            [format "%s %s %s, %.1f um from %s, %s drives %d pins, %s %d" $name [string map {sky130_fd_sc_hd__ ""} $master] $status \
+                $gap [expr {$register eq "NULL" ? "no rdata_q\[[expr {$bit + 8}]\]" : [$register getName]}] $pin $loads $other $stray]
     }
 }
 

@@ -62,25 +62,46 @@ def scan_cut(text, chains_path):
     return text[:start] + block + text[end:]
 
 
-def metal_rev_fold(text):
-    # Every load of each revision tie's LO net reads a constant low instead, as if synthesis had folded
-    # the field, and the tie drives nothing.
+def metal_rev_fold(text, pins):
+    # Every load of each revision tie's net reads the constant instead, as if synthesis had folded the
+    # field, and the tie drives nothing.
     folded = 0
     for bit in range(8):
+        pin = pins.get(bit, "LO")
         start, end = instance_span(text, f"u_regs.u_metal_rev.u_tie_{bit}")
-        match = re.search(r"\.LO\(\s*(\\\S+ |[\w\[\]]+)\s*\)", text[start:end])
+        match = re.search(r"\." + pin + r"\(\s*(\\\S+ |[\w\[\]]+)\s*\)", text[start:end])
         if not match:
-            raise SystemExit(f"metal-rev-fold: tie {bit} has no LO connection")
+            raise SystemExit(f"metal-rev-fold: tie {bit} has no {pin} connection")
         net = match.group(1).strip()
+        constant = "1'b1" if pin == "HI" else "1'b0"
         pattern = re.compile(r"(\.\w+\(\s*)" + re.escape(net) + r"(\s*\))")
-        head, head_count = pattern.subn(r"\g<1>1'b0\g<2>", text[:start])
-        tail, tail_count = pattern.subn(r"\g<1>1'b0\g<2>", text[end:])
+        head, head_count = pattern.subn(r"\g<1>" + constant + r"\g<2>", text[:start])
+        tail, tail_count = pattern.subn(r"\g<1>" + constant + r"\g<2>", text[end:])
         if head_count + tail_count == 0:
-            raise SystemExit(f"metal-rev-fold: the LO net of tie {bit} has no load")
+            raise SystemExit(f"metal-rev-fold: the {pin} net of tie {bit} has no load")
         text = head + text[start:end] + tail
         folded += head_count + tail_count
-    print(f"metal-rev-fold: {folded} loads of the 8 LO nets tied low")
+    print(f"metal-rev-fold: {folded} loads of the 8 revision nets tied to constants")
     return text
+
+
+def metal_rev_swap(text, bit):
+    # The tie's LO and HI pins trade nets, which puts the bit on the other pin
+    start, end = instance_span(text, f"u_regs.u_metal_rev.u_tie_{bit}")
+    block = re.sub(r"\.(LO|HI)\(", lambda found: ".HI(" if found.group(1) == "LO" else ".LO(", text[start:end])
+    if block == text[start:end]:
+        raise SystemExit(f"metal-rev-swap: tie {bit} has no LO or HI connection")
+    print(f"metal-rev-swap: bit {bit} moved to the other pin of u_regs.u_metal_rev.u_tie_{bit}")
+    return text[:start] + block + text[end:]
+
+
+def tie_pins(text):
+    """Bits that are not on LO, from a list such as 0=HI."""
+    pins = {}
+    for item in filter(None, text.split(",")):
+        bit, _, pin = item.partition("=")
+        pins[int(bit)] = pin
+    return pins
 
 
 def main():
@@ -91,7 +112,9 @@ def main():
     elif fault == "adc-delay":
         text = adc_delay(text)
     elif fault == "metal-rev-fold":
-        text = metal_rev_fold(text)
+        text = metal_rev_fold(text, tie_pins(sys.argv[4] if len(sys.argv) > 4 else ""))
+    elif fault == "metal-rev-swap":
+        text = metal_rev_swap(text, int(sys.argv[4]) if len(sys.argv) > 4 else 0)
     elif fault == "scan-cut":
         text = scan_cut(text, sys.argv[4])
     else:
