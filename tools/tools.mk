@@ -8,6 +8,10 @@ endef
 # PLACE AND ROUTE
 PNR = laypnr -exit -no_splash -threads $(THREADS)
 
+# laypnr's detailed router cures antenna violations with new diodes or buffers in place of fill, which a
+# metal-only revision cannot take, unless told to leave them to the caller.
+export METAL_ROUTE_OPTIONS := -skip_antennas
+
 # EQUIVALENCE
 comma := ,
 space := $(subst ,, )
