@@ -407,7 +407,8 @@ spare-list: $(VIEWS_DIR)/$(TOP)_spares.csv
 
 $(VIEWS_DIR)/$(TOP)_spares.csv: $(LAYOUT_DIR)/$(TOP).odb scripts/spare_list.py
 	@mkdir -p $(@D)
-	python3 scripts/spare_list.py $(LAYOUT_DIR)/$(TOP).def -o $@
+	python3 scripts/spare_list.py $(LAYOUT_DIR)/$(TOP).def -o $@ \
+	    $(if $(SPARES_IN_USE),--in-use $(SPARES_IN_USE) --metal-rev-high $(METAL_REV_HIGH))
 
 # The root-gate check traces the clocks of the placed scan netlist, before the tree.
 V12_CHECKS := clock-report check-floorplan check-floorplan-bad check-floorplan-bad-1v2 check-views check-views-bad \
@@ -481,7 +482,7 @@ $(V121_NETLIST): $(V121_SYNTH_DIR)/inputs.sha256
 v1.2.1-synth: $(V121_NETLIST)
 
 V121_SCRIPTS := flow/config.tcl $(V121_SETTINGS) flow/release_1v2_1/patch.tcl flow/metal_eco.tcl flow/metal_route.tcl \
-                flow/metal_diodes.tcl scripts/splice_def.py scripts/assign_spares.py scripts/netlist.py
+                flow/metal_diodes.tcl scripts/splice_def.py scripts/assign_spares.py scripts/netlist.py tools/tools.mk
 
 $(V121_LAYOUT_DIR)/inputs.sha256: $(V121_START) $(V121_SCRIPTS) $(MACRO_LEFS) $(SLOW_LIB) FORCE
 	$(call stamp,)
@@ -554,7 +555,7 @@ V121_VARS = LAYOUT_DIR=$(V121_FINAL_DIR) VIEWS_DIR=$(V121_DIR)/views VERIF_DIR=$
             SCAN_RECORD=$(V12_DIR)/place/scan_chains.txt SCAN_CHAINS=$(V12_DIR)/place/scan_chains.txt \
             VERIF_NETLIST=$(V121_FINAL_DIR)/$(TOP).v EQUIV_RTL_FILES="$(V121_RTL_FILES)" EQUIV_HINTS=$(V121_SYNTH_DIR)/hints \
             CLOCK_MAX_SKEW=0.55 CLOCK_MAX_LATENCY=3.40 BENCH_FILES="$(V121_BENCH_FILES)" X_PLUSARGS=+metal_rev=1 \
-            METAL_REV_PINS=0=HI
+            METAL_REV_PINS=0=HI METAL_REV_HIGH=0 SPARES_IN_USE=$(V121_LAYOUT_DIR)/changes.txt
 V121_BENCH_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(V121_SRC_DIR)/design.json'))['bench']['files']))")
 
 views-1.2.1: release-1.2.1
@@ -889,7 +890,14 @@ runs/release_1v2_placement.png: $(V12_DIR)/route/route.odb scripts/placement_pic
 	QT_QPA_PLATFORM=offscreen klayout -zz -rd def_file=$(V12_DIR)/cts/cts.def -rd lefs="$(CELL_LEF) $(MACRO_LEFS)" \
 	    -rd congestion=$(V12_DIR)/route/congestion_repair.rpt -rd image=$@ -rd width=1000 -r scripts/placement_picture.py
 
-picture: eco runs/eco_1v1.png compact views-1.2
+# Release 1.2.1's spare cells in use and the wiring of its changed nets
+runs/release_1v2_1.png: $(V121_FINAL_DIR)/$(TOP).gds scripts/revision_picture.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd gds=$< -rd def_file=$(V121_FINAL_DIR)/$(TOP).def \
+	    -rd changes=$(V121_LAYOUT_DIR)/changes.txt -rd changed_nets=$(V121_LAYOUT_DIR)/changed_nets.txt -rd image=$@ \
+	    -rd width=1000 -r scripts/revision_picture.py
+	test -s $@
+
+picture: eco runs/eco_1v1.png compact views-1.2.1 runs/release_1v2_1.png
 	$(MAKE) --no-print-directory runs/compact.png runs/compact_placement.png runs/release_1v2.png runs/release_1v2_placement.png
 	$(MAKE) --no-print-directory $(V12_VARS) runs/layout.png
 
@@ -908,16 +916,17 @@ clock-report: $(LAYOUT_DIR)/$(TOP).odb scripts/clock_report.tcl
 	done; exit $$status
 
 # SIGN-OFF
-# Both releases are built and signed off from the same checkout: release 1.0 with signoff/$(TOP).toml
-# and its own checks, then the ECO layout of release 1.1 with signoff/$(TOP)_1v1.toml and the same
-# checks on it, its hand-off views included. Any failure fails the target. SIGNOFF_FLAGS=--record renews
+# Every release is built and signed off from the same checkout: release 1.0 with signoff/$(TOP).toml and
+# its own checks, the ECO layout of release 1.1, the compact derivative, release 1.2 and its metal-only
+# revision 1.2.1, each with its own configuration and checks, hand-off views included. Any failure fails
+# the target. SIGNOFF_FLAGS=--record renews
 # runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_FLAGS ?=
 RELEASE_1V0_CHECKS := clock-report check-exceptions check-exceptions-bad check-verif check-scan-final check-scan-final-bad
 RELEASE_1V1_CHECKS := clock-report check-views check-views-bad check-exceptions check-exceptions-bad check-x check-latency \
                       check-scan-final check-scan-final-bad
 
-signoff: gds eco compact release-1.2
+signoff: gds eco compact release-1.2 release-1.2.1
 	status=0; \
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \
 	for check in $(RELEASE_1V0_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
@@ -927,6 +936,8 @@ signoff: gds eco compact release-1.2
 	$(MAKE) --no-print-directory compact-checks || status=1; \
 	signoff run signoff/$(TOP)_1v2.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/v1.2 || status=1; \
 	$(MAKE) --no-print-directory v1.2-checks || status=1; \
+	signoff run signoff/$(TOP)_1v2_1.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/v1.2.1 || status=1; \
+	$(MAKE) --no-print-directory v1.2.1-checks || status=1; \
 	exit $$status
 
 # The root-gate check traces clocks before the tree is built, so it reads the ECO's synthesized netlist.
@@ -937,7 +948,7 @@ eco-checks: views-release-1.1
 	exit $$status
 
 # CONTINUOUS INTEGRATION
-# Bench, coverage and mutants of both releases, the flow through global placement with its checks, the
+# Bench, coverage and mutants of every release, the flow through global placement with its checks, the
 # proof of that netlist against the RTL, the early sign-off on the placed design and the project's own
 # checks.
 ci: ci-flow eco-sources
@@ -951,6 +962,8 @@ ci: ci-flow eco-sources
 	$(MAKE) --no-print-directory v1.2-ci-flow
 	signoff run signoff/$(TOP)_1v2.toml --only design,bench,coverage,mutants --out $(BUILD)/signoff/ci-1v2
 	signoff run signoff/$(TOP)_1v2.toml --early $(V12_DIR)/place/global.def --out $(BUILD)/signoff/early-1v2
+	$(MAKE) --no-print-directory v1.2.1-sources check-patch-logic
+	signoff run signoff/$(TOP)_1v2_1.toml --only design,bench,coverage,mutants --out $(BUILD)/signoff/ci-1v2-1
 
 # Release 1.2 through global placement with its floorplan checks and bad cases, and the proof of its
 # placed netlist against release 1.1's RTL.

@@ -11,7 +11,9 @@ requirements alone, after R19. Its findings are D1 to D9, and the layout
 runs that cover them are in runs/r18_compact.rst. The plan of release 1.2
 (doc/release_1v2.rst) was reviewed before its layout, P1 to P4, and then by
 one more reviewer against the requirements, P5 on. Their runs are in
-runs/r23_release_1v2.rst.
+runs/r23_release_1v2.rst. The plan of release 1.2.1 (doc/release_1v2_1.rst), a metal-only revision of
+release 1.2, had M1 to M7 settled before it was written, and one fresh reviewer who had no part in it
+then read it against the requirements, M8 on. Their runs are in runs/r30_release_1v2_1.rst.
 
 .. list-table::
    :header-rows: 1
@@ -496,3 +498,133 @@ the documents around the patch.
        that sources a file not among the stage inputs stops the call, and the
        names are checked before any prerequisite is built.
      - check-build-guard (R27)
+   * - M1
+     - Release 1.2.1: two-bit symbol counters cannot tell a slot's pair
+       from the symbol four later. With the transmit side steadily five
+       ahead, a valid flag per slot is cleared by the receive symbol that
+       reads the slot while it already holds the next transmit symbol, and a
+       SYM_DELAY write from 0 to 3 between symbols fires no transmit event.
+     - serious
+     - A lead count L of transmit starts less receive ends, held at either
+       end until a bb domain reset. A bin passes at L + SYM_DELAY >= 5, a
+       receive symbol at L + SYM_DELAY <= 0 at its first bin.
+     - slot_pairing run, phases S held at 5 and 8, S at 0 and below,
+       SYM_DELAY over a standing lead
+   * - M2
+     - Release 1.2.1: a rule built on slots read in full acts on legal
+       traffic. A short receive symbol, TONE_EN clear, CLEAR, an invalid
+       slot or a lowered SYM_DELAY leaves a slot part read, and the next
+       transmit symbol counts as an overrun.
+     - serious
+     - The rule depends only on symbol starts and ends. The model counts how
+       often it acts, and every other run fails if it acts.
+     - every existing run on 1.2.1's RTL and netlists, with the count line
+   * - M3
+     - Release 1.2.1: a patch that judges the start one slot early, at the
+       tone transfer, passes runs held at four and five ahead, since only a
+       start in the slot pair of a receive symbol's last bin tells the two
+       apart.
+     - serious
+     - The directed run steps a start across 4/5 and 1/0 at -2, 0 and +2
+       edges from the last bin's issue for each SYM_DELAY, and three faults
+       must fail the bench.
+     - sign-off's faults check (rule removed, early start, no hold)
+   * - M4
+     - Release 1.2.1: an ECO round reroutes neighbours and clock trunks
+       whatever FIXED or dont_touch say, and stops at old guides when the
+       top layer is lowered, so via3, met4 and the thin clock and removal
+       margins are not kept.
+     - serious
+     - Every unchanged net is held as special wiring, only the changed nets
+       are routed, up to met3, and spliced into R28's DEF. Only nets free of
+       via3 and met4 are cut or tapped.
+     - [frozen] layers, goals, check-changed-nets, check-clock-nets, mask
+       comparison (R30)
+   * - M5
+     - Release 1.2.1: keeping the failing directed run as a listed miss of
+       release 1.2 would leave release 1.2 open for good.
+     - serious
+     - No pending row for release 1.2. The run on its routed netlist is a
+       bad case that must fail, and release 1.2's known limits state the
+       collision.
+     - check-slot-pairing-bad
+   * - M6
+     - Release 1.2.1: the four-state bench expects METAL_REV 0 by default,
+       and the LO trace fails on bit 0, which is on HI.
+     - minor
+     - The four-state check runs at +metal_rev=1, and the trace takes each
+       bit's expected pin, with a bad case of bit 0 on the other pin.
+     - check-x and check-metal-rev in v1.2.1-checks
+   * - M7
+     - Release 1.2.1: a sticky status bit cannot be cleared and is lost at
+       every clk_bb stop, and a one-tone transmit symbol that also overruns
+       would count twice.
+     - minor
+     - BB_TX_BAD counts each transmit symbol that has other than 411 tones
+       or starts at S >= 4, once where both hold.
+     - slot_pairing run, BB_TX_BAD reads after each phase
+   * - M8
+     - Release 1.2.1: with the low end at -3, legal traffic at SYM_DELAY 3
+       locks the count. Receive symbols 0 to 2 end before transmit symbol 0
+       starts (L = -3, held), and receive symbol 3, whose pair is complete,
+       and every symbol after it pass until a clk_bb stop. The tightest legal
+       timing, a receive end before the next start at S = 1, does the same.
+     - serious
+     - The count runs from -4 to 11, as L + 4 with bit 2 inverted. Legal
+       traffic reaches -3 at most.
+     - slot_pairing run, legal start and steady run at SYM_DELAY 3; fault
+       low_end
+   * - M9
+     - Release 1.2.1: the overrun took the written SYM_DELAY on every bin,
+       while the interface switches SYM_DELAY per receive symbol at its
+       first bin. A write from 3 to 0 in mid-symbol at S = 5 lets the rest
+       of the symbol adapt W on a clobbered slot.
+     - serious
+     - Every test takes the SYM_DELAY that the symbol's slot was taken
+       with, receive_symbol - issue_slot, which needs no new register.
+     - slot_pairing run, writes inside a symbol; fault live_delay
+   * - M10
+     - Release 1.2.1: the [frozen] li1 target cannot hold. Every pin that
+       the revision connects or disconnects adds or removes an L1M1_PR via,
+       which sign-off files under li1, although its li1 pad lies inside the
+       cell's li1 pin and the li1 mask does not change.
+     - serious
+     - li1 stays in the [frozen] layers as specified. The item is open in
+       signoff/pending with a 'tool:' reason, and the GDS comparison, which
+       holds li1 with via3, met4, via4 and met5, stands in.
+     - sign-off's frozen check (fails on li1 only), mask comparison (R30)
+   * - M11
+     - Release 1.2.1: the specification and the interface kept the
+       overrun undefined and BB_TX_BAD as a length count, and the plan
+       claimed release 1.2's outputs for S from 1 to 4, which a lagging
+       symbol whose S later rises breaks.
+     - minor
+     - The specification, the interface and the integration notes state the
+       rule, and the bit-for-bit claim holds for runs in which the rule never
+       acts.
+     - doc/specification.rst, doc/interface.rst, doc/integration.rst
+   * - M12
+     - Release 1.2.1: taking each cell from the nearest group with a free
+       one ignores the drivers. The cut net _00792_ comes from an o22ai_1,
+       and a spare gate beyond its reach breaks the slew limit; the timing
+       claim ignored the side inputs' path through several groups.
+     - minor
+     - The assignment charges every net against its driver's reach at the
+       slew limit, taps of weak drivers included, and the record gives the
+       slack of the cut nets' paths before and after.
+     - sign-off's electrical and slack checks (R30)
+   * - M13
+     - Release 1.2.1: a goal of nets_rerouted = 70 did not follow from the
+       plan's allocation, and a count cannot show that the rerouted set is
+       the changed set.
+     - minor
+     - The goal takes the count of the final allocation (90), and a check
+       compares the set of differing nets with the layout record.
+     - check-changed-nets
+   * - M14
+     - Release 1.2.1: the exhaustive comparison of the cells with the RTL
+       left out the cases where a start and an end meet, which the phase flop
+       rules out but a proof from free states does not.
+     - minor
+     - The comparison covers every case, those included.
+     - check-patch-logic (524,288 cases)

@@ -189,7 +189,9 @@ What the chip team sees change against release 1.1:
 * Every bus leaves the block in the order of its bit numbers, so the pins of a bus move within their
   span, and no bit name sits out of sequence as [10] and [11] did. The edges and spans are release 1.1's.
 * clk_scan enters the south edge at x = 1,248.7 um instead of 1,764.3 um, with 20 um of free edge on
-  each side. The other clock pins are where they were.
+  each side, where release 1.1 kept 504 um. The chip should shield its route to the pin, or keep nets
+  that switch in shift mode away from it, since its shift-mode margins are thin (3.386 ns against
+  3.40 ns, 0.529 ns against 0.55 ns at ss). The other clock pins are where they were.
 * ID[15:8] is METAL_REV (*Fordyce-EC interface*, ID register). It reads 0x00 in this release and counts
   1, 2, 3 in the metal-only revisions that follow, so software and the chip's tests must read the
   revision from it rather than expect 0.

@@ -373,7 +373,9 @@ read-only registers are refused. Reset values apply at power-on.
      - BB_TX_BAD
      - R
      - bb
-     - transmit symbols of other than 411 tones
+     - transmit symbols of other than 411 tones, and in release 1.2.1 also
+       those that start four or more symbols ahead of their receive symbol
+       (slot pairing in the specification)
    * - 0x1B
      - BB_STATE
      - R
@@ -403,7 +405,8 @@ revision section of the specification). ID[31:16] and FIR_TAPS do not change
 with the revision.
 
 Releases 1.0 and 1.1 read ID[15:8] as a reserved 0, the same value as a
-full-layer release.
+full-layer release. Release 1.2.1, revision 1 of release 1.2, reads ID
+0xEC01_013C.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -617,6 +620,20 @@ Requests that meet
        adapt nothing; both counted
    * - short or long transmit symbol
      - its slot stays not valid; bins that read it pass unchanged
+   * - a transmit symbol written into the slot of a receive symbol that has
+       not ended (overrun)
+     - release 1.2.1: every bin that issues with L + SYM_DELAY >= 5 passes
+       unchanged and adapts nothing, and BB_TX_BAD counts a transmit symbol
+       that starts with L + SYM_DELAY >= 4 (slot pairing in the
+       specification); releases 1.0 to 1.2: the receive symbol's bins and
+       weights are undefined
+   * - a receive symbol whose transmit symbol has not started (lag)
+     - release 1.2.1: if L + SYM_DELAY <= 0 at its first bin, all its bins
+       pass unchanged and adapt nothing; releases 1.0 to 1.2: it is
+       cancelled with the slot's previous contents
+   * - SYM_DELAY written inside a receive symbol
+     - the symbol keeps the SYM_DELAY that its first bin took, for its slot
+       and, in release 1.2.1, for the slot pairing tests
    * - cancelled samples while bb is stopped
      - FIFO holds 16, the rest dropped and counted in SMP_DROPS
    * - two register accesses

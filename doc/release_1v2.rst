@@ -106,6 +106,13 @@ to run. Spreading the logic at 0.45 cleared every short edge with the feeds' spa
 (R24, R26, R27 and R28) ended global route with every edge holding free tracks and every trunk rule
 kept.
 
+The logic still leaves the south-east empty at 0.45. The placer pulls each cell towards the pins that it
+connects. The smp logic serves T and the AFE pins on the west edge, and the tone canceller serves the
+weight SRAMs, whose data pins face the weight channel and the band under the lower row, the tone SRAMs and
+the baseband pins on the east edge. The south-east, under the transmit pair, holds only the transmit
+SRAMs' own pins, so no cell is drawn there. A region that pushed the tone canceller into it would lengthen
+its paths to W, and the outline is frozen, so release 1.2 leaves the area to its halos and fill.
+
 Spare cells
 -----------
 
@@ -138,7 +145,8 @@ Cell                            Count  Use
 ``conb_1``                      2      ties for the flops and for the gates
 ==============================  =====  ==================================================
 
-A group takes 278 um2. The spare flops sit on their domain's clock before the tree (the root gate's
+A group takes 278 um2. It has no delay cell, so a hold repair in a metal-only revision has only the
+``buf_4`` and the muxes to pad a path with; a later full-layer release should add some. The spare flops sit on their domain's clock before the tree (the root gate's
 output for smp and bb, the root mux output for aon) and on scan enable, with D tied low and the reset
 tied high. Every gate input is tied low, every output is open, and the diodes' pins stay open for the
 net a revision gives them.

@@ -18,9 +18,10 @@ set for each of six mains regions. The block is one flat level,
 ``fordyce_ec``, in sky130hd with nine SRAMs and three mutually asynchronous
 clocks. Ports, registers and protocols are given in :doc:`interface`.
 Floorplan and power grid are derived in :doc:`floorplan`, the compact
-derivative, release 1.1 in a 65% outline, in :doc:`compact`, and release 1.2,
+derivative, release 1.1 in a 65% outline, in :doc:`compact`, release 1.2,
 the production layout with spare cells and the revision field, in
-:doc:`release_1v2`.
+:doc:`release_1v2`, and its first metal-only revision, release 1.2.1, in
+:doc:`release_1v2_1`.
 
 Units and domains
 -----------------
@@ -88,6 +89,11 @@ Release 1.2 keeps release 1.1's function and adds METAL_REV (Metal revision sect
 the patch ``release_1v2/metal_rev.patch``, applied after those of ``eco/``. It adds ``rtl/ec_metal_rev.sv``
 and changes only the ID read of ``ec_regs``. The patched copy synthesizes to 33,816 cells, macros and ties
 included, 70 more than release 1.1's copy on the same count, with the same 5,706 registers.
+
+Release 1.2.1 adds the slot pairing of the tone canceller (Tone canceller section) and sets METAL_REV to 1,
+as the patch ``eco/release_1v2_1/1_slot_pairing.patch``, applied after release 1.2's. It changes
+``ec_bb`` and moves bit 0 of ``ec_metal_rev`` to the HI pin. Its layout rewires spare cells of release
+1.2's final database and adds no cell (:doc:`release_1v2_1`).
 
 Sizing parameter
 ----------------
@@ -321,10 +327,43 @@ of tone k always sees the write-back of the previous symbol's tone k, even
 after a symbol of a few transfers. The canceller lowers bb_bin_in_ready
 while such a write-back is in flight.
 
-The transmit side must stay less than four symbols ahead of the receive
-symbol that reads its slot. A tone written into the slot that the current
-receive symbol reads gives undefined output bins and weights for that
-symbol; the weights of other regions and symbols are not affected.
+Slot pairing (release 1.2.1). Receive symbol s reads the slot of transmit
+symbol s - SYM_DELAY, and with two-bit counters a transmit side four symbols
+past that pair (an overrun), or one that has not yet started it (a lag),
+would give it another symbol's points. The canceller therefore keeps a lead
+count L, transmit symbols started less receive symbols ended:
+
+* A transmit symbol starts on the clk_bb edge that writes its tone 0 into X,
+  at the end of the slot B cycle after the tone's transfer. A receive symbol
+  ends on the edge at the end of the slot A cycle in which its last bin
+  issues. The two never fall on one edge.
+* L runs from -4 to 11, starts at 0 after a bb domain reset, and once at
+  either end stays there, whatever comes next, until a bb domain reset.
+* Each test takes S = L + D in the cycle of its event, where D is the
+  SYM_DELAY that the current receive symbol's slot was taken with: the field
+  as written until its first bin issues, and the value latched with the slot
+  after that.
+* A bin that issues with S >= 5 passes unchanged and adapts nothing.
+* If S <= 0 when the first bin of a receive symbol issues, every bin of that
+  symbol passes unchanged and adapts nothing.
+* BB_TX_BAD counts, on the edge after its last tone is written, each transmit
+  symbol that has other than 411 tones or that started with S >= 4, once
+  where both hold.
+
+No port stalls for the rule. In legal traffic S lies from 1 to 4 at every
+first bin and at most 3 at a start, so the rule never acts and the outputs
+are release 1.2's, bit for bit. The rule depends only on symbol starts and
+ends, so short and long symbols, TONE_EN, CLEAR and invalid slots do not
+move it. After a period in which only one side runs, L sits at an end and
+the pairing stays lost until a bb domain reset, which a clk_bb stop and
+restart gives.
+
+Releases 1.0 to 1.2 have no such rule. There the transmit side must stay
+less than four symbols ahead of the receive symbol that reads its slot: a
+tone written into the slot that the current receive symbol reads gives
+undefined output bins and weights for that symbol (the weights of other
+regions and symbols are not affected), and a receive symbol whose transmit
+symbol has not started is cancelled with the slot's previous contents.
 
 Slots. Each macro uses port 0 only, in a two-cycle rhythm. Slot A reads W
 and X for bin k. Slot B writes W back for an earlier bin and writes one
@@ -511,7 +550,8 @@ Metal revision
 ID[15:8] is METAL_REV, the number of the metal-only revision of a release.
 It reads 0x00 in every full-layer release and 1, 2 and 3 in the metal-only
 revisions that follow it. Firmware can then tell a metal fix from the
-release it was made on.
+release it was made on. Release 1.2.1 is revision 1 of release 1.2, with
+bit 0 on the HI pin, and reads ID 0xEC01_013C.
 
 ``ec_metal_rev`` holds one sky130_fd_sc_hd__conb_1 tie cell for each bit,
 ``u_tie_0`` to ``u_tie_7``, and the LO output of each cell drives its bit
@@ -745,10 +785,13 @@ design's pipeline, because this specification does not state them:
 * multiplier m selects taps m, m + M and m + 2M at edges e+2, e+3 and e+4
   of a sweep.
 
-SYM_DELAY is not written during traffic. The bench pairs receive and
-transmit symbols by SYM_DELAY as it generates them, and a change in the
-stream can leave the transmit side four symbols ahead of the slot being
-read, where the output bins are undefined.
+SYM_DELAY is not written during traffic in the runs of releases 1.0 to
+1.2. The bench pairs receive and transmit symbols by SYM_DELAY as it
+generates them, and a change in the stream can leave the transmit side four
+symbols ahead of the slot being read, where the output bins are undefined
+in those releases. Release 1.2.1's model states the slot pairing rule and
+counts how often it acts, and its ``slot_pairing`` run drives overruns and
+lags on purpose, SYM_DELAY writes inside a symbol included.
 
 Configuration switch points. Release 1.0 takes each field at its own
 pipeline stage: FIR_EN when the sweep's estimate is written (edge e+9),

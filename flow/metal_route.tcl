@@ -37,10 +37,12 @@ dict for {name flag} $changed {
 # ROUTE THE CHANGED NETS
 set_routing_layers -signal met1-$metal_top_layer -clock met1-$metal_top_layer
 global_route -verbose
-# The router would cure antennas with new diodes or buffers in place of fill; a metal-only revision
-# takes the spare diodes instead, in a round of its own.
+# The router's own antenna cure would put new cells in place of fill. A metal-only revision takes the
+# spare diodes instead, in a round of its own, and the make include names the router's option that
+# leaves the cure out (METAL_ROUTE_OPTIONS).
+set route_options [expr {[info exists ::env(METAL_ROUTE_OPTIONS)] ? $::env(METAL_ROUTE_OPTIONS) : ""}]
 detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer met1 -top_routing_layer $metal_top_layer \
-    -skip_antennas -verbose 1
+    -verbose 1 {*}$route_options
 check_antennas -report_file $out/antenna.rpt
 
 # Only the changed nets' wiring is written; the held nets go back to plain nets without wires, since the

@@ -421,6 +421,7 @@ if {$with_spares} {
                     if {$master ne "sky130_fd_sc_hd__conb_1"} { lappend faults "[$inst getName]:$master" }
                 } else {
                     dict incr mix $master
+                    set live_inputs 0
                     foreach iterm [$inst getITerms] {
                         if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
                         set net [$iterm getNet]
@@ -430,10 +431,13 @@ if {$with_spares} {
                         } elseif {[$iterm isOutputSignal]} {
                             if {$using != ([load_count $net] > 0)} { lappend faults "[$inst getName]/$pin:[expr {$using ? {unloaded} : {loaded}}]" }
                         } elseif {[$iterm isInputSignal] && ($net eq "NULL" || [tie_output $net] ne "LO")} {
+                            incr live_inputs
                             if {!$using} { lappend faults "[$inst getName]/$pin:untied" }
-                        } elseif {[$iterm isInputSignal] && $using} {
-                            lappend faults "[$inst getName]/$pin:tied"
                         }
+                    }
+                    # A gate in use may take a tied input as a constant, but not only tied ones.
+                    if {$using && ![string match "*__diode_*" $master] && $live_inputs == 0} {
+                        lappend faults "[$inst getName]:inputs tied"
                     }
                 }
             }

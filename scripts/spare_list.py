@@ -12,7 +12,20 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("-o", "--output", required=True)
+    parser.add_argument("--in-use", help="a metal-only revision's layout record, whose spares are in use")
+    parser.add_argument("--metal-rev-high", default="", help="METAL_REV bits that the revision moved to HI, such as 0")
     args = parser.parse_args()
+
+    uses = {}
+    if args.in_use:
+        for line in open(args.in_use):
+            fields = line.split()
+            if fields and fields[0] == "cell":
+                uses[fields[3]] = fields[1]
+            elif fields and fields[0] == "diode":
+                uses[fields[2]] = f"diode on {fields[1]}"
+        if not uses:
+            sys.exit(f"spare list: no spare cell in use in {args.in_use}")
 
     units = None
     rows = []
@@ -38,7 +51,10 @@ def main():
                 kind, group = "metal revision", f"bit {revision.group(1)}"
             else:
                 continue
-            rows.append((kind, group, name, cell, int(x) / units, int(y) / units, orient, status))
+            use = uses.pop(name, "METAL_REV bit" if revision and revision.group(1) in args.metal_rev_high else "")
+            rows.append((kind, group, name, cell, int(x) / units, int(y) / units, orient, status, use))
+    if uses:
+        sys.exit(f"spare list: {len(uses)} cells in use are not spares, such as {sorted(uses)[0]}")
     if units is None or not rows:
         sys.exit(f"spare list: no units or no spare cells in {args.def_file}")
     revisions = sum(1 for row in rows if row[0] == "metal revision")
@@ -46,11 +62,12 @@ def main():
         sys.exit(f"spare list: {revisions} revision ties, 8 expected")
 
     with open(args.output, "w") as out:
-        out.write("kind,group,instance,cell,x_um,y_um,orientation,status\n")
+        out.write("kind,group,instance,cell,x_um,y_um,orientation,status,use\n")
         for row in sorted(rows):
-            out.write("{},{},{},{},{:.3f},{:.3f},{},{}\n".format(*row))
+            out.write("{},{},{},{},{:.3f},{:.3f},{},{},{}\n".format(*row))
     spares = len(rows) - revisions
-    print(f"SPARE LIST {spares} spare cells and {revisions} revision ties in {args.output}")
+    in_use = sum(1 for row in rows if row[8] and row[0] != "metal revision")
+    print(f"SPARE LIST {spares} spare cells ({in_use} in use) and {revisions} revision ties in {args.output}")
 
 
 if __name__ == "__main__":
