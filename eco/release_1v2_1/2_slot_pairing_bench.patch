@@ -1,6 +1,6 @@
 --- a/design.json
 +++ b/design.json
-@@ -65,18 +65,19 @@
+@@ -65,18 +65,18 @@
      "seconds": 4,
      "timescale": "1ns/1ps",
      "plusargs": [
@@ -27,8 +27,7 @@
 +      "+test=clear_smp_stops +seed=9 +limit_us=5000 +metal_rev=1",
 +      "+test=swap_stops +seed=10 +metal_rev=1",
 +      "+test=clear_bb_stops +seed=11 +limit_us=5000 +metal_rev=1",
-+      "+test=short_symbols +seed=12 +metal_rev=1",
-+      "+test=slot_pairing +seed=13 +limit_us=6000 +metal_rev=1"
++      "+test=short_symbols_pairing +seed=12 +limit_us=6500 +metal_rev=1"
      ]
    },
    "spec": "doc/specification.rst",
@@ -386,7 +385,7 @@
      bb_change_region = region;
      bb_change_value = value;
    endfunction
-@@ -3688,6 +3759,344 @@
+@@ -3688,6 +3759,350 @@
               longest, follow_gap_max, bins_checked, tones.size());
    endtask
  
@@ -397,6 +396,7 @@
 +  localparam bit [31:0] BB_PAIRING = 32'h1 | 32'h2 | (32'd4 << 2);
 +  localparam int DELAY_SWEEP[7] = '{0, 1, 2, 3, 2, 1, 0};
 +
++  bit pairing_directed = 0;  // the rule is driven on purpose from here on
 +  int pairing_delay = 0;
 +  int weight_tones[$] = '{0, 1, 2, 204, 408, 409, 410};
 +  longint mark_overruns = 0;
@@ -544,7 +544,12 @@
 +  task automatic run_slot_pairing();
 +    string what;
 +    int issued;
++    longint first_bin_count;
++    longint first_tone_count;
 +    start_up(1);
++    pairing_directed = 1;
++    first_bin_count = bins_checked;
++    first_tone_count = tones_sent;
 +    reg_write_word(ADDR_MAINS, forced_region(0), SERVED_AON);
 +    make_echo();
 +    set_pairing_delay(1);
@@ -725,25 +730,52 @@
 +
 +    bb_traffic = 0;
 +    $display("CHECKED slot_pairing: S held at 5 and 8 for 8 receive symbols each, L held at 11 and -4, S held at 0 and below, legal start at SYM_DELAY 3 with 8 symbols at S = 1, SYM_DELAY 0 to 3 and back over L = 2 and -1, 4 writes of SYM_DELAY inside a symbol, 2 of them with a start, %0d starts placed against the last bin at S = 4 and 1, %0d bins, %0d tones, BB_TX_BAD %0d",
-+             pairing_cases, bins_checked, tones_sent, bb_model.bad_tx_symbols);
++             pairing_cases, bins_checked - first_bin_count, tones_sent - first_tone_count, bb_model.bad_tx_symbols);
 +  endtask
 +
    // Every sample and bin of the last power-on epoch has left the block by the end of a run.
    task automatic final_delivery_check();
      pause_smp();
-@@ -3774,6 +4183,7 @@
+@@ -3699,6 +4114,21 @@
+     if (replica_queue.size() > 0) fail($sformatf("%0d replica words not delivered by the end of the run", replica_queue.size()));
+   endtask
+ 
++  // END OF A PART
++  // A part that another follows in the same run is checked here, because the power-on reset at the
++  // start of the next part clears the queues, the unknown read count, L and BB_TX_BAD. That reset
++  // leaves the symbol plans, so a part must end with none.
++  task automatic finish_part(input string part);
++    final_delivery_check();
++    if (tx_plan.size() > 0 || rx_plan.size() > 0)
++      fail($sformatf("bench: %0d transmit and %0d receive symbols of the %s part never sent", tx_plan.size(), rx_plan.size(), part));
++    if (bb_model.unknown_reads > 0) fail($sformatf("bench: %0d weights used before they were known in the %s part", bb_model.unknown_reads, part));
++    if (bb_model.pairing_acted())
++      fail($sformatf("slot pairing rule acted in the %s part, a part of legal pairing: %s", part, bb_model.pairing_counts()));
++    $display("SLOT PAIRING %s part of %s seed %0d: %s, ending at L = %0d and BB_TX_BAD %0d", part, test_name, seed,
++             bb_model.pairing_counts(), bb_model.lead, bb_model.bad_tx_symbols);
++  endtask
++
+   // MAIN
+   initial begin : main
+     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+@@ -3774,6 +4204,12 @@
        "clear_bb_stops":  run_clear_bb_stops();
        "swap_stops":      run_swap_stops();
        "short_symbols":   run_short_symbols();
 +      "slot_pairing":    run_slot_pairing();
++      "short_symbols_pairing": begin
++        run_short_symbols();
++        finish_part("short_symbols");
++        run_slot_pairing();
++      end
        default:           fail($sformatf("unknown test %s", test_name));
      endcase
  
-@@ -3782,6 +4192,9 @@
+@@ -3782,6 +4218,9 @@
      if (sram_activity_pkg::idle_edges > 0)
        fail($sformatf("%0d macro clock edges without an access, the first at %0t in %s", sram_activity_pkg::idle_edges,
                       sram_activity_pkg::first_idle_time, sram_activity_pkg::first_idle_macro));
-+    if (test_name != "slot_pairing" && bb_model.pairing_acted())
++    if (!pairing_directed && bb_model.pairing_acted())
 +      fail($sformatf("slot pairing rule acted in a run of legal pairing: %s", bb_model.pairing_counts()));
 +    $display("SLOT PAIRING %s seed %0d: %s", test_name, seed, bb_model.pairing_counts());
      $display("RESULT %s seed %0d: %0d errors at %0t", test_name, seed, error_count, $time);
