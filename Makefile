@@ -618,7 +618,7 @@ check-changed-nets: $(V12_DIR)/final/$(TOP).def $(V121_FINAL_DIR)/$(TOP).odb scr
 check-patch-logic: flow/release_1v2_1/patch.tcl scripts/check_patch_logic.py
 	@mkdir -p $(V121_CHECK_DIR)
 	python3 scripts/check_patch_logic.py flow/release_1v2_1/patch.tcl
-	sed 's/\(next_1 .*\) A0 lead_1_n A1 lead_1}/\1 A0 lead_1 A1 lead_1_n}/' flow/release_1v2_1/patch.tcl \
+	sed 's/\(next_1 .*\) A0 lead_code_1_n A1 lead_code_1_b}/\1 A0 lead_code_1_b A1 lead_code_1_n}/' flow/release_1v2_1/patch.tcl \
 	    > $(V121_CHECK_DIR)/patch_bad.tcl
 	! cmp -s flow/release_1v2_1/patch.tcl $(V121_CHECK_DIR)/patch_bad.tcl
 	! python3 scripts/check_patch_logic.py $(V121_CHECK_DIR)/patch_bad.tcl > $(V121_CHECK_DIR)/patch_bad.log
