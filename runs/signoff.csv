@@ -44,6 +44,21 @@ fordyce_ec_1v2,setup_slack_ns,1.25883
 fordyce_ec_1v2,synth_cells,33807
 fordyce_ec_1v2,timed_endpoints,32569
 fordyce_ec_1v2,wire_length_um,2.86768e+06
+fordyce_ec_1v2_1,bench_bin_cycles,2
+fordyce_ec_1v2_1,bench_sample_cycles,3
+fordyce_ec_1v2_1,cell_area_um2,483265
+fordyce_ec_1v2_1,core_area_um2,5.7173e+06
+fordyce_ec_1v2_1,die_area_um2,5.8202e+06
+fordyce_ec_1v2_1,excepted_endpoints,1170
+fordyce_ec_1v2_1,exceptions,24
+fordyce_ec_1v2_1,hold_slack_ns,0.013374
+fordyce_ec_1v2_1,max_delays_ns,13.333
+fordyce_ec_1v2_1,period_ns,13.333
+fordyce_ec_1v2_1,power_mw,88.1083
+fordyce_ec_1v2_1,setup_slack_ns,1.25056
+fordyce_ec_1v2_1,synth_cells,33787
+fordyce_ec_1v2_1,timed_endpoints,32589
+fordyce_ec_1v2_1,wire_length_um,2.87939e+06
 fordyce_ec_compact,bench_bin_cycles,2
 fordyce_ec_compact,bench_sample_cycles,3
 fordyce_ec_compact,cell_area_um2,450573
