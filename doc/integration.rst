@@ -228,6 +228,43 @@ Worst static drop, VSS              5.46 mV (0.30%)
 Share of the 3% (54 mV) budget      10.4%
 ==================================  =================================
 
+Release 1.2.1
+-------------
+
+Release 1.2.1 is the first metal-only revision of release 1.2 (``doc/release_1v2_1.rst``). It has release
+1.2's die, pins, abstract, clock trees, scan chains and base layers, and ``make views-1.2.1`` writes the
+same set of views into ``build/v1.2.1/views/``, with the spare list marking the cells now in use and
+``fordyce_ec_masks.rst``, the list of changed masks. The figures below come from R30.
+
+What firmware and the chip team see change against release 1.2:
+
+* ID reads 0xEC01_013C: METAL_REV is 1.
+* The tone canceller keeps a lead count L of transmit symbols started less receive symbols ended, from
+  -4 to 11, cleared by a bb domain reset (which a clk_bb stop and restart gives) and held at either end
+  until one. With S = L + the SYM_DELAY that the current receive symbol's slot was taken with, a bin
+  that issues with S >= 5 passes unchanged and adapts nothing, and a receive symbol with S <= 0 at its
+  first bin passes whole. BB_TX_BAD also counts a transmit symbol that starts with S >= 4, once if it
+  is also of the wrong length. Firmware that sees BB_TX_BAD rise without a length fault has let the
+  transmit side run four or more symbols ahead; after a period in which only one side ran, the pairing
+  stays lost until it stops and restarts clk_bb.
+* In legal traffic (S from 1 to 4 at every first bin) every output is release 1.2's. Releases 1.0 to
+  1.2 give undefined bins and weights for an overrun and cancel a lagging symbol with the slot's old
+  contents.
+* Only the masks mcon, met1, via, met2, via2 and met3 change. Every base layer and li1, via3, met4, via4
+  and met5 are unchanged, by a layer-by-layer comparison of the two GDS files.
+
+==================================  ==========================  ==========================
+Figure                              Release 1.2.1 (R30)         Release 1.2 (R28)
+==================================  ==========================  ==========================
+ID                                  0xEC01_013C                 0xEC01_003C
+Spare cells in use                  60 and one diode of 1,975   none
+Worst setup, ss                     +1.251 ns                   +1.259 ns
+Worst hold or removal               +0.013 ns (shift, ff)       +0.013 ns (shift, ff)
+clk_scan insertion, shift, ss       3.387 ns, skew 0.530 ns     3.386 ns, skew 0.529 ns
+Power (estimate)                    88.1 mW                     88.1 mW
+Worst static drop (estimate)        5.59 mV (0.31%)             5.59 mV (0.31%)
+==================================  ==========================  ==========================
+
 Compact derivative
 ------------------
 

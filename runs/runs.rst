@@ -41,6 +41,7 @@ R26  1.2: review fixes, 316 spare flops    clock report FAIL   +1.26    0    +0.
 R27  1.2: bb root searched over the core   clock report FAIL   +1.16    0    +0.11        2,688     --          --
 R28  1.2: feed trim on extracted wires     full sign-off       +1.259   0    +0.013       2,688     0 / 0       2,841,305
 R29  all four, clean checkout, release     full sign-off PASS  +1.259   0    +0.013       2,688     0 / 0       2,841,305
+R30  1.2.1: metal-only rewiring of R28     full sign-off OPEN  +1.251   0    +0.013       --        0 / 0       2,841,305
 ===  ====================================  ==================  =======  ===  ===========  ========  ==========  ==========
 
 A dash marks a figure that was not kept. Records: ``r02_first_route.rst``, ``r03_gate_clones.rst``,
@@ -76,5 +77,11 @@ before ``--record`` wrote it. R29 is ``make signoff THREADS=8 SIGNOFF_FLAGS=--re
 checkout at 31c3d10 (99 minutes). It rebuilt all four layouts, with final DEFs byte-identical to R14's,
 R17's, R21's and R28's, and gave ``SIGNOFF PASS`` on all four configurations; its row gives release
 1.2's figures.
+
+R30 is release 1.2.1, the metal-only revision of R28 (``r30_release_1v2_1.rst``): 60 spare cells and a
+spare diode rewired, 90 nets routed again below via3, and no cell added, moved or resized. Its sign-off
+is open on one item, the frozen check's li1 layer, which files the new pins' mcon vias under li1
+(signoff/pending); the global route of the changed nets alone has no overflow column, since every other
+net is held. Trials A to E before it are in its record.
 
 The hand-off views of R12 and their comparison with flat timing are recorded in ``views.rst``.
