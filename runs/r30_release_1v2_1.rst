@@ -125,7 +125,8 @@ Trial E's sign-off also failed the design check, with 13 bench runs against the 
 symbols run now goes on to the slot pairing test in the same simulation, after checking that the rule
 never acted in its own traffic, and the runs are 12 again.
 
-R30 is ``signoff run signoff/fordyce_ec_1v2_1.toml --record`` on the final layout. Its only failing item is
+R30 is ``signoff run signoff/fordyce_ec_1v2_1.toml --record`` on the final layout (commit a3969fd, whose
+message calls it R34, a number given up when the trials were named A to E). Its only failing item is
 the frozen check's li1 layer, which stays open in signoff/pending: sign-off files each L1M1_PR via under
 li1, so the 83 pins that the revision connects or disconnects count as li1 changes, although the mask
 comparison finds the li1 mask unchanged:
