@@ -139,6 +139,30 @@ Changed masks (``build/v1.2.1/views/fordyce_ec_masks.rst``):
 .. include:: signoff/r30_v1.2.1_masks.txt
    :literal:
 
+Other mutant draws
+------------------
+
+Sign-off's own draw on 1.2.1's RTL holds no mutant in the slot pairing logic, and its survivors are the
+five of release 1.1 and 1.2. As a probe, three more draws were run (``signoff run
+signoff/fordyce_ec_1v2_1.toml --only mutants --seed N``, N = 2, 3, 4, on R30's sources). Their three
+mutants in the slot pairing logic (``transmit_tone == '0`` stuck at 1, ``lead_code`` never reset, and the
+increment's condition inverted) were all caught. They left 21 survivors in older logic, and draw 4
+catches 25 of its 30 general mutants, under the bar:
+
+* draw 2: ``ec_seq.sv:110`` constant bit in the stop request, ``ec_sync.sv:14`` the mains crossing's
+  second stage inverted, ``ec_tone.sv:363`` and ``:364`` the hazard's region compares stuck at 1,
+  ``ec_bb.sv:181`` bit 7 of the tone counter's increment inverted, ``ec_regs.sv:300`` the forward target
+  compare stuck at 1, ``ec_regs.sv:318`` a bit of ``kind_q``;
+* draw 3: ``ec_seq.sv:98`` ``ready_q`` stuck at 1, ``ec_replica.sv:47`` an old sign bit stuck at 1,
+  ``ec_reset_sync.sv:20`` ``test_mode`` inverted, ``ec_seq.sv:52`` ``clk_good_q`` stuck at 1,
+  ``ec_tap_bank.sv:29`` the load stuck at 1, ``ec_smp.sv:350`` ``!clear_active_q`` stuck at 1;
+* draw 4: ``ec_mains.sv:63`` a high bit of a length, ``ec_reset_sync.sv:20`` ``test_mode`` inverted,
+  ``ec_sram_taps.sv:31`` the clock gate's enable, ``ec_clock_mux.sv:9`` the aon test clock,
+  ``ec_bb.sv:555`` the tone macro's enable, ``ec_tone.sv:380`` the region mask, ``ec_regs.sv:222`` the
+  target's ready flag, ``ec_smp.sv:403`` ``t_enable_q`` never reset.
+
+They are listed as weaknesses of the bench; none was given a better test in this revision.
+
 Before and after
 ----------------
 
