@@ -140,7 +140,7 @@ seeds and keeps the best. A net is charged its half-perimeter and twenty times t
 passes what its driver reaches at ss within the 1.0 ns slew limit: the load from the slow Liberty at a
 0.3 ns input edge, with 15% kept back, 3 fF a pin and 0.27 fF for each um of half-perimeter (measured on
 the first layouts). A net of release 1.2 that the patch taps is charged against its own driver in the
-same way. A nor2 or xor2 then reaches about 120 um with one load, a mux2 about 350 um, and a buf_4 about
+same way. A nor2 or xor2 then reaches about 150 um with one load, a mux2 about 370 um, and a buf_4 about
 700 um, and the groups lie 150 to 200 um apart. The spare flops take ``net6615`` as RESET_B and keep
 their clock and scan connections. No spare clock gate is used.
 

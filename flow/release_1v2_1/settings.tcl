@@ -11,8 +11,8 @@ set metal_held_layers {via3 met4 via4 met5}
 # The assignment (scripts/assign_spares.py) charges a patch net for every um beyond what its driver
 # reaches at ss within the slew limit, reading the drive from the slow Liberty and keeping 15% of it
 # back. A pin takes 3 fF and each um of half-perimeter 0.27 fF of routed wire, as measured on the first
-# trial layouts (runs/r30_release_1v2_1.rst). A single-stage nor2 or xor2 then reaches about 120 um
-# with one load, a mux2 about 350 um.
+# trial layouts (runs/r30_release_1v2_1.rst). A single-stage nor2 or xor2 then reaches about 150 um
+# with one load, a mux2 about 370 um.
 set metal_max_slew 1.0
 set metal_slew_share 0.85
 set metal_pin_load 3.0
