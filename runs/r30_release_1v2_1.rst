@@ -139,6 +139,30 @@ Changed masks (``build/v1.2.1/views/fordyce_ec_masks.rst``):
 .. include:: signoff/r30_v1.2.1_masks.txt
    :literal:
 
+R31: all five releases from a clean checkout
+--------------------------------------------
+
+R31 is ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` in a clean checkout at a3969fd with an empty
+build folder (135 minutes). It rebuilt releases 1.0, 1.1, 1.2, the compact derivative and 1.2.1, and
+every final DEF was byte-identical to its reference: R14's, R17's, R21's, R28's and R30's. Sign-off gave
+``SIGNOFF PASS`` on the first four configurations. On release 1.2.1 it passed 31 checks, and
+``--release`` turned the pending li1 row into a failure, so its verdict is ``SIGNOFF FAIL``, with frozen
+the only failed check:
+
+.. include:: signoff/r31_signoff_verdicts.txt
+   :literal:
+
+Every project check of the five layouts passed, and each bad case failed as it should. The proofs of
+1.2.1's synthesized and final netlists against its RTL ended with no difference found. The floorplan
+check of 1.2.1 fails the bb spread on one gate, as release 1.2's final layout does (README, known limits),
+and the check that compares the two lists of failures passed. Release 1.2.1's own checks:
+
+.. include:: signoff/r31_v1.2.1_checks.txt
+   :literal:
+
+The frozen check alone was run again on R31's layout with the same sign-off version (``--only frozen``)
+and found the same 83 li1 changes; the pending row stays.
+
 Other mutant draws
 ------------------
 

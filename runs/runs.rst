@@ -42,6 +42,7 @@ R27  1.2: bb root searched over the core   clock report FAIL   +1.16    0    +0.
 R28  1.2: feed trim on extracted wires     full sign-off       +1.259   0    +0.013       2,688     0 / 0       2,841,305
 R29  all four, clean checkout, release     full sign-off PASS  +1.259   0    +0.013       2,688     0 / 0       2,841,305
 R30  1.2.1: metal-only rewiring of R28     full sign-off OPEN  +1.251   0    +0.013       --        0 / 0       2,841,305
+R31  all five, clean checkout, release     full sign-off FAIL  +1.251   0    +0.013       --        0 / 0       2,841,305
 ===  ====================================  ==================  =======  ===  ===========  ========  ==========  ==========
 
 A dash marks a figure that was not kept. Records: ``r02_first_route.rst``, ``r03_gate_clones.rst``,
@@ -83,5 +84,11 @@ spare diode rewired, 90 nets routed again below via3, and no cell added, moved o
 is open on one item, the frozen check's li1 layer, which files the new pins' mcon vias under li1
 (signoff/pending); the global route of the changed nets alone has no overflow column, since every other
 net is held. Trials A to E before it are in its record.
+
+R31 is ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` from a clean checkout at a3969fd (135
+minutes). It rebuilt all five layouts, with final DEFs byte-identical to R14's, R17's, R21's, R28's and
+R30's, and gave ``SIGNOFF PASS`` on releases 1.0, 1.1, 1.2 and the derivative. On release 1.2.1,
+``--release`` fails the frozen check's pending li1 row, the only failure; its row gives release 1.2.1's
+figures.
 
 The hand-off views of R12 and their comparison with flat timing are recorded in ``views.rst``.
