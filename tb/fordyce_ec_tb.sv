@@ -3604,6 +3604,97 @@ module fordyce_ec_tb;
              expected_swaps, stops_swept, stops_clock_off);
   endtask
 
+  // MAINS TIMER FROM POWER-ON
+  // Until the first zero crossing the timer counts from the edge at which the aon logic leaves reset,
+  // three edges after the release edge, so a read sampled at edge P finds n = P - release - 3.
+  longint timer_release_edge = 0;  // first clk_aon edge that sees rst_n high
+
+  always @(posedge clk_aon) if (rst_n !== 1'b1) timer_release_edge = aon_edge + 1;
+
+  // The next access is sampled at the edge where the timer count reaches count.
+  task automatic wait_timer_count(input longint count);
+    while (aon_edge < timer_release_edge + count + 2) @(negedge clk_aon);
+    if (aon_edge != timer_release_edge + count + 2) fail($sformatf("bench: timer count %0d already passed", count));
+    access_now = 1;
+  endtask
+
+  task automatic expect_region_at(input longint count, input int length, input string what);
+    bit [31:0] value;
+    longint expected;
+    wait_timer_count(count);
+    reg_read(ADDR_REGION, SERVED_AON, value);
+    expected = (count / length > 5) ? 5 : count / length;
+    if (value[2:0] != expected)
+      fail($sformatf("REGION %s: reads %0d at count %0d with REGION_LEN %0d, expected %0d", what, value[2:0], count,
+                     length, expected));
+  endtask
+
+  // Region boundaries at their exact count, and smp reads sampled two and three edges after a region
+  // change, which find the smp mailbox busy with the region load while bb is stopped. REGION_LEN 6554
+  // puts the fifth threshold at 32770, past bit 15.
+  task automatic timer_from_power_on();
+    longint count;
+    int length;
+    request_stop(1);
+    count = aon_edge - timer_release_edge;
+    length = (count + 16) / 2;
+    if (length < 24) length = 24;
+    reg_write_word(ADDR_MAINS, length, SERVED_AON);
+    wait_timer_count(2 * length + 2);
+    expect_register(ADDR_SMP_SAMPLES, SERVED_DOMAIN, smp_model.samples, '1, "SMP_SAMPLES behind a region load");
+    expect_region_at(3 * length, length, "at boundary 3");
+    expect_region_at(4 * length - 1, length, "before boundary 4");
+    wait_timer_count(5 * length + 3);
+    expect_register(ADDR_SMP_SAMPLES, SERVED_DOMAIN, smp_model.samples, '1, "SMP_SAMPLES behind a region load");
+    expect_region_at(6 * length, length, "past boundary 5");
+
+    reg_write_word(ADDR_MAINS, 6554, SERVED_AON);
+    expect_region_at(aon_edge - timer_release_edge, 6554, "with REGION_LEN 6554");
+    restart(1);
+  endtask
+
+  // PENDING CLEAR AT A RESTART
+  // A CLEAR written while bb is stopped must survive a BB_CFG load that goes ahead of it at the restart.
+  // The first restart is timed, and the write then lands 2 or 3 cycles before the restart completes,
+  // after the restart load has left.
+  task automatic clear_behind_restart_load();
+    bit [31:0] config_value;
+    longint released;
+    int restart_cycles;
+    reg_read(ADDR_BB_CFG, SERVED_AON, config_value);
+    request_stop(1);
+    fork
+      restart(1);
+      begin
+        wait (pwr_bb_stop_req === 1'b0);
+        released = aon_edge;
+        wait (pwr_bb_stopped === 1'b0);
+        restart_cycles = int'(aon_edge - released);
+      end
+    join
+
+    for (int lead = 2; lead <= 3; lead++) begin
+      for (int macro = 0; macro < REGIONS; macro++) fill_words(macro, W_SPANS[1][0], 2);
+      request_stop(1);
+      reg_write_word(ADDR_CMD, 32'h1, SERVED_AON);
+      smp_model.clear();
+      bb_model.clear();
+      fork
+        restart(1);
+        begin
+          wait (pwr_bb_stop_req === 1'b0);
+          released = aon_edge;
+          while (aon_edge < released + restart_cycles - lead - 1) @(negedge clk_aon);
+          access_now = 1;
+          reg_write_word(ADDR_BB_CFG, config_value, SERVED_AON);
+        end
+      join
+      wait_clear_done();
+      for (int macro = 0; macro < REGIONS; macro++)
+        verify_words(macro, W_SPANS[1][0], 2, $sformatf("W after a CLEAR behind a BB_CFG load, %0d cycles ahead", lead));
+    end
+  endtask
+
   // W CLEAR RUN
   task automatic stopped_w_clear(input int step);
     smp_model.clear();
@@ -3628,6 +3719,7 @@ module fordyce_ec_tb;
     int steps;
     if (!$value$plusargs("steps=%d", steps)) steps = 4;
     start_up(0);
+    timer_from_power_on();
     reg_write_word(ADDR_MAINS, forced_region(0), SERVED_AON);
     for (int macro = 0; macro < REGIONS; macro++)
       foreach (W_SPANS[span]) learn_words(macro, W_SPANS[span][0], W_SPANS[span][1]);
@@ -3640,6 +3732,7 @@ module fordyce_ec_tb;
     sweep_clock_off = 1;
     refilled_w_clear(0);
     sweep_clock_off = 0;
+    clear_behind_restart_load();
 
     $display("CHECKED clear_bb_stops: %0d bb stops (%0d with the clock off) over %0d CLEARs, all of W and T read back after the first, the refilled W spans after the others",
              stops_swept, stops_clock_off, steps + 1);
