@@ -152,6 +152,7 @@ module fordyce_ec_tb;
   bit          in_power_on = 1;  // rst_n low: ports are not judged by the monitors
   bit          por_event = 0;  // aborts a register access that a power-on reset cut off
   bit          access_now = 0;  // the next register access starts at the current negedge
+  bit          stop_now = 0;  // the next stop request is raised at the current negedge
   longint      acknowledge_edge = 0;  // clk_aon edge that raised reg_ack for the last access
   string       window_label;
   bit          multi_field_writes = 0;  // writes in traffic that change several fields at once
@@ -802,6 +803,36 @@ module fordyce_ec_tb;
 
   always @(negedge clk_aon) if (clocks_go) aon_step();
 
+  // RESTART CONDITIONS
+  // pwr_*_stopped may fall only after an edge that sampled pwr_*_stop_req low and pwr_*_clk_good high
+  // while the domain was stopped. Inputs are taken at the rising edge, outputs at the falling one.
+  bit [1:0] restart_sampled = 0;
+  bit [1:0] restart_allowed = 0;
+  bit [1:0] stopped_before = '1;
+
+  always @(posedge clk_aon)
+    restart_sampled = {pwr_bb_stop_req === 1'b0 && pwr_bb_clk_good === 1'b1,
+                       pwr_smp_stop_req === 1'b0 && pwr_smp_clk_good === 1'b1};
+
+  always @(negedge clk_aon) begin
+    if (in_power_on) begin
+      restart_allowed = 0;
+      stopped_before = '1;
+    end else if (clocks_go) begin
+      for (int domain = 0; domain < 2; domain++) begin
+        if (stopped_output(domain) === 1'b0) begin
+          if (stopped_before[domain] && !restart_allowed[domain])
+            fail($sformatf("pwr_%s_stopped fell with no edge that sampled stop_req low and clk_good high",
+                           domain ? "bb" : "smp"));
+          restart_allowed[domain] = 0;
+        end else begin
+          restart_allowed[domain] |= restart_sampled[domain];
+        end
+        stopped_before[domain] = stopped_output(domain) !== 1'b0;
+      end
+    end
+  end
+
   // REGISTER PORT
   // One agent process drives the port, so the access sequence exists once in the compiled bench.
   bit           agent_pending = 0;
@@ -1052,7 +1083,10 @@ module fordyce_ec_tb;
     longint request_edge;
     int cycles;
     int guard;
-    @(negedge clk_aon);
+    bit was_running;
+    if (stop_now) stop_now = 0;
+    else @(negedge clk_aon);
+    was_running = stopped_output(domain) === 1'b0;
     if (domain == 0) begin
       pwr_smp_stop_req = 1;
       smp_ready = 0;
@@ -1071,6 +1105,11 @@ module fordyce_ec_tb;
     if (cycles > max_stop_cycles) max_stop_cycles = cycles;
     if (cycles > 16)
       fail($sformatf("%s stop took %0d clk_aon cycles from the request, limit 16", domain ? "bb" : "smp", cycles));
+    // Idle is trusted only when sampled from the third edge after stop_pending rises, and the sample
+    // crosses two flops before the gate enable clears. With two cycles for the gate, a stop takes 7 or more.
+    if (was_running && cycles < 7)
+      fail($sformatf("%s stop took %0d clk_aon cycles from the request, at least 7 needed to trust idle",
+                     domain ? "bb" : "smp", cycles));
     note($sformatf("%s stopped after %0d cycles", domain ? "bb" : "smp", cycles));
     domain_entered_reset(domain);
   endtask
@@ -1811,6 +1850,65 @@ module fordyce_ec_tb;
     if (last_word_offsets != '1) fail($sformatf("bench: stop requests reached only offsets %b around the last ADC word", last_word_offsets));
   endtask
 
+  // BB STOP AND RESTART CORNERS
+  // The request is raised at the falling edge that first sees pwr_bb_stopped low, while the idle flag
+  // in the sequencer's synchronizer still dates from before the ports opened.
+  task automatic bb_stop_when_ready();
+    request_stop(1);
+    aon_cycles(2 + $urandom_range(8));
+    restart(1);
+    stop_now = 1;
+    request_stop(1);
+    aon_cycles(2 + $urandom_range(8));
+    restart(1);
+  endtask
+
+  // The request returns two cycles into the restart, before the configuration load ends. bb_held stays
+  // set, so no port may open, and pwr_bb_stopped must be high from the stop budget on.
+  task automatic bb_stop_during_load();
+    request_stop(1);
+    aon_cycles(2 + $urandom_range(8));
+    pwr_bb_stop_req = 0;
+    aon_cycles(2);
+    pwr_bb_stop_req = 1;
+    aon_cycles(16);
+    repeat (32) begin
+      @(negedge clk_aon);
+      if (pwr_bb_stopped !== 1'b1) fail("pwr_bb_stopped low 16 cycles after a stop request taken during the load");
+    end
+    restart(1);
+  endtask
+
+  // The request falls while the restarted clock settles, and pwr_bb_clk_good rises 40 cycles later.
+  task automatic bb_late_clock_good();
+    request_stop(1);
+    switch_clock_off(1);
+    aon_cycles(2 + $urandom_range(8));
+    bb_clock_on = 1;
+    aon_cycles(2);
+    pwr_bb_stop_req = 0;
+    aon_cycles(40);
+    pwr_bb_clk_good = 1;
+    restart(1);
+  endtask
+
+  // bb_smp_ready stays low, so that the drops of both stops form one gap.
+  task automatic bb_restart_corners();
+    for (int corner = 0; corner < 6; corner++) begin
+      aon_cycles(10 + $urandom_range(50));
+      pause_bb();
+      smp_ready_forced_low = 1;
+      case (corner % 3)
+        0: bb_stop_when_ready();
+        1: bb_stop_during_load();
+        default: bb_late_clock_good();
+      endcase
+      smp_ready_forced_low = 0;
+      if (smp_ready) resolve_drops();
+      bb_traffic = 1;
+    end
+  endtask
+
   task automatic run_restart();
     int stops;
     int smp_done;
@@ -1844,6 +1942,7 @@ module fordyce_ec_tb;
     end
     if (stops_in_swap == 0) fail("no smp stop met a running swap");
     if (stops_in_smp_clear == 0 || stops_in_bb_clear == 0) fail("no stop met a running CLEAR in each domain");
+    bb_restart_corners();
     stops_around_last_word();
     aon_cycles(100);
     pause_smp();
