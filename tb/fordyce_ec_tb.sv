@@ -440,6 +440,21 @@ module fordyce_ec_tb;
     end
   endfunction
 
+  // SWAP PHASE
+  // A swap starts on a fixed phase of an even stream of three-cycle pairs, so its sweeps select taps
+  // at one phase against the bank loads. One idle cycle every smp_stretch pairs moves the sweeps after
+  // it by an edge against the swap, so that a select edge also meets the edge after a load.
+  int smp_stretch = 0;  // pairs between added idle cycles, 0 for none
+  int stretch_count = 0;
+
+  function automatic int stretch_cycle();
+    if (smp_stretch == 0) return 0;
+    stretch_count++;
+    if (stretch_count < smp_stretch) return 0;
+    stretch_count = 0;
+    return 1;
+  endfunction
+
   // With a last ADC edge planned, a pair starts only on the 3-cycle grid that ends there.
   function automatic bit pair_may_start(longint at_edge);
     longint remaining;
@@ -456,7 +471,7 @@ module fordyce_ec_tb;
     afe_adc_strobe = 0;
     if (pair_cycle < 0 && smp_traffic && (smp_ready || last_adc_due >= 0) && !in_power_on && pair_may_start(at_edge)) begin
       pair_cycle = 0;
-      pair_length = 3 + smp_shift + ((smp_gap_max > 0 && $urandom_range(3) == 0) ? int'($urandom_range(smp_gap_max)) : 0);
+      pair_length = 3 + smp_shift + stretch_cycle() + ((smp_gap_max > 0 && $urandom_range(3) == 0) ? int'($urandom_range(smp_gap_max)) : 0);
       smp_shift = 0;
       if (measuring_samples) measured_pairs++;
       if (at_edge + smp_phase == last_adc_due) begin
@@ -3127,6 +3142,7 @@ module fordyce_ec_tb;
     // regions, every other one written as a receive symbol nears its end, then T of the regions
     // swapped out, read during traffic
     region = smp_model.bank_region;
+    smp_stretch = 19;
     for (int i = 0; i < 4; i++) begin
       if (i % 2 == 0) while (rx_bin_index < TONES - 16 + $urandom_range(8)) @(negedge clk_bb);
       swapped.push_back(region);
@@ -3137,6 +3153,7 @@ module fordyce_ec_tb;
       wait_swap(region);
       aon_cycles(40);
     end
+    smp_stretch = 0;
     foreach (swapped[i]) if (swapped[i] != region) check_t_region(swapped[i], "T written by a swap in traffic");
 
     // one field at a time: FIR_MU, REP_MU, REP_DELAY, REP_EN, FIR_EN and FIR_ADAPT, then TONE_MU,
@@ -3148,6 +3165,12 @@ module fordyce_ec_tb;
       change_in_traffic(ADDR_SMP_CFG, smp_writes[i]);
       settle_alternatives(0);
     end
+
+    // REP_DELAY 15, which takes the oldest signs of the history
+    change_in_traffic(ADDR_SMP_CFG, value | (32'hF << 6));
+    settle_alternatives(0);
+    change_in_traffic(ADDR_SMP_CFG, value);
+    settle_alternatives(0);
     value = BB_ADAPTING;
     bb_writes = '{value ^ (32'h3 << 2), value, value & ~32'h2, value, value & ~32'h1, value};
     foreach (bb_writes[i]) begin
