@@ -2327,7 +2327,9 @@ module fordyce_ec_tb;
     bb_continuous = 0;
     out_ready_percent = 80;
     // receive symbol s reads transmit symbol s - 1
-    tx_plan = '{411, 411, 411, 411, 411, 411, 411, 200, 1, 420, 411, 411};
+    // The long transmit symbol of 540 tones ends where a tone count that wrapped back by 128 at
+    // tone 411 would show tone 410.
+    tx_plan = '{411, 411, 411, 411, 411, 411, 411, 200, 1, 540, 411, 411};
     rx_plan = '{5, 300, 410, 412, 600, 1, 2, 5, 411, 411, 411, 411};
     start_traffic($urandom_range(2));
     guard = 0;
@@ -2391,7 +2393,7 @@ module fordyce_ec_tb;
 
     drain_smp();
     check_smp_counters();
-    $display("CHECKED symbols: receive symbols of 5, 300, 410, 412, 600, 1, 2, 5 and 411 transfers, transmit symbols of 200, 1 and 420 tones, a bb stop mid-symbol, SYM_DELAY 1, 0 and 3, %0d weights read back, %0d bins, %0d tones, BB_SHORT %0d, BB_LONG %0d, BB_TX_BAD %0d",
+    $display("CHECKED symbols: receive symbols of 5, 300, 410, 412, 600, 1, 2, 5 and 411 transfers, transmit symbols of 200, 1 and 540 tones, a bb stop mid-symbol, SYM_DELAY 1, 0 and 3, %0d weights read back, %0d bins, %0d tones, BB_SHORT %0d, BB_LONG %0d, BB_TX_BAD %0d",
              tones.size(), bins_checked, tones_sent, bb_model.short_symbols, bb_model.long_symbols, bb_model.bad_tx_symbols);
   endtask
 
@@ -2450,6 +2452,103 @@ module fordyce_ec_tb;
     if (!known) fail($sformatf("bench: macro %0d word %0d has no known value", region, word));
     else if (value !== expected)
       fail($sformatf("window read behind the write-back: macro %0d word %0d reads %h, model %h", region, word, value, expected));
+  endtask
+
+  // A region change as a symbol nears its end, with a read of the old region's W behind its last
+  // write-backs
+  task automatic change_behind_writeback(input int region);
+    int old_region;
+    old_region = smp_model.bank_region;
+    bb_traffic = 1;
+    while (rx_bin_index < 380) @(negedge clk_bb);
+    bins_paused = 1;
+    while (bin_offered) @(negedge clk_bb);
+    pause_smp();
+    reg_write_word(ADDR_MAINS, forced_region(region), SERVED_AON);
+    aon_cycles(26);
+    bb_model.set_region(region);
+    settle_swap(region);
+    resume_smp();
+    bins_paused = 0;
+    window_behind_writeback(old_region);
+  endtask
+
+  // A short symbol and the next one that read different W macros issue back to back, whatever
+  // write-back is in flight. The region change has to reach bb between their first bins, so the short
+  // symbol is held and then let go a set number of clk_bb edges after the MAINS request. A change that
+  // lands elsewhere moves that offset by one bin for the next attempt.
+  int short_release_offset = 9;
+
+  task automatic short_symbol_across_regions(input int length, input int region, output bit landed);
+    longint release_edge;
+    int guard;
+    landed = 0;
+    bb_traffic = 1;
+    while (rx_bin_index < 16 || rx_bin_index > TONES - 40) @(negedge clk_bb);
+    rx_plan.push_back(length);
+    hold_traffic();
+    guard = 0;
+    while (!(bin_queue.size() > 0 && bin_queue[0].first && bin_queue[0].length == length && !bin_offered
+             && output_queue.size() == 0 && tx_accepted_symbols >= bin_queue[0].symbol - bb_model.sym_delay + 2)
+           && guard < 4000) begin
+      @(negedge clk_bb);
+      guard++;
+    end
+    if (guard >= 4000) fail("bench: the short symbol did not come to the head of the bin stream");
+
+    // region request, then the short symbol
+    open_bb_change(1, region);
+    fork
+      reg_write_word(ADDR_MAINS, forced_region(region), SERVED_AON);
+    join_none
+    wait (reg_req === 1'b1);
+    @(posedge clk_aon);
+    repeat (2) @(negedge clk_bb);
+    release_edge = request_bb_edge + short_release_offset;
+    while (bb_edge < release_edge - 2) @(negedge clk_bb);
+    window_bins.delete();
+    recording_bins = 1;
+
+    // The hold is cleared between edges, so that the bin is offered at the falling edge before
+    // release_edge and never one cycle early.
+    @(posedge clk_bb);
+    hold_first_bin = 0;
+    while (window_bins.size() < length + 4) @(negedge clk_bb);
+    recording_bins = 0;
+    wait (!agent_pending);
+    while (aon_edge < acknowledge_edge + 24) @(negedge clk_aon);
+    close_bb_change();
+    settle_swap(region);
+    resume_smp();
+    bb_landing_known = 0;
+    settle_alternatives(0);
+
+    // bb_landing_high is the transfer edge of the first bin that took the new region
+    if (!bb_landing_known) begin
+      note($sformatf("region %0d change around a %0d-bin symbol left its landing open", region, length));
+    end else if (bb_landing_low == window_bins[length - 1] && bb_landing_high == window_bins[length]) begin
+      landed = 1;
+      for (int i = 1; i < window_bins.size(); i++)
+        if (window_bins[i] - window_bins[i - 1] != 2)
+          fail($sformatf("bin %0d after a %0d-bin symbol of another region transferred %0d clk_bb edges after the one before",
+                         i, length, window_bins[i] - window_bins[i - 1]));
+    end else begin
+      short_release_offset += (bb_landing_high <= window_bins[0]) ? -2 : 2;
+      note($sformatf("region %0d change missed the %0d-bin symbol, release offset now %0d", region, length,
+                     short_release_offset));
+    end
+  endtask
+
+  task automatic short_symbols_across_regions();
+    bit landed;
+    for (int length = 1; length <= 2; length++) begin
+      landed = 0;
+      for (int attempt = 0; attempt < 4 && !landed; attempt++)
+        short_symbol_across_regions(length, smp_model.bank_region == 4 ? 2 : 4, landed);
+      if (!landed) fail($sformatf("bench: no region change reached bb between a %0d-bin symbol and the next", length));
+    end
+    $display("CHECKED regions: symbols of 1 and 2 bins followed at full rate by a symbol of another region, released %0d clk_bb edges after the region request",
+             short_release_offset);
   endtask
 
   task automatic run_regions();
@@ -2572,6 +2671,8 @@ module fordyce_ec_tb;
     expect_register(ADDR_SMP_STATE, SERVED_DOMAIN, (expected_swaps << 16) | 32'h22, 32'hFFFF_003F, "SMP_STATE at the end");
     $display("CHECKED regions: CLEAR in the first cycle after ready with region 3 forced, %0d swaps, REGION_LEN %0d timer, write-back across a region change, %0d windows, %0d samples, %0d bins, %0d replica words",
              expected_swaps, region_length, windows_checked, samples_checked, bins_checked, replicas_checked);
+    change_behind_writeback(5);
+    short_symbols_across_regions();
     run_changes_in_traffic();
   endtask
 
