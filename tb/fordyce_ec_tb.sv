@@ -198,6 +198,7 @@ module fordyce_ec_tb;
   longint accesses_checked = 0;
   longint refusals_checked = 0;
   longint windows_checked = 0;
+  int          writeback_reads_served = 0;  // window reads behind a write-back that returned data
   int     smp_stops = 0;
   int     bb_stops = 0;
   int     power_on_resets = 0;
@@ -2562,6 +2563,7 @@ module fordyce_ec_tb;
       note("window read behind the write-back was refused");
       return;
     end
+    writeback_reads_served++;
     expected = model_word(region, word, known);
     if (!known) fail($sformatf("bench: macro %0d word %0d has no known value", region, word));
     else if (value !== expected)
@@ -2786,6 +2788,8 @@ module fordyce_ec_tb;
     $display("CHECKED regions: CLEAR in the first cycle after ready with region 3 forced, %0d swaps, REGION_LEN %0d timer, write-back across a region change, %0d windows, %0d samples, %0d bins, %0d replica words",
              expected_swaps, region_length, windows_checked, samples_checked, bins_checked, replicas_checked);
     change_behind_writeback(5);
+    if (writeback_reads_served < 3)
+      fail($sformatf("bench: %0d of 3 window reads behind a write-back were served", writeback_reads_served));
     short_symbols_across_regions();
     run_changes_in_traffic();
   endtask
