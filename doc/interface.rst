@@ -454,7 +454,10 @@ Mains region
 
 mains_zc is the output of a mains comparator, so each of its edges starts a
 half-cycle. The region is min(5, floor(n / REGION_LEN)), n being the clk_aon
-cycles since the last synchronized edge of mains_zc. With FORCE set the
+cycles since the last synchronized edge of mains_zc. Until the first such
+edge after power-on, n is 0 at the third clk_aon edge after the first edge
+that samples rst_n high, and a REGION read returns the region of n at the
+edge that samples the read. With FORCE set the
 region is FORCE_REGION (values 6 and 7 read as 5). The smp domain swaps
 its taps at its next sweep boundary after the region arrives. The bb domain
 uses the new region from the first bin of the next receive symbol; whether
@@ -534,8 +537,11 @@ Stop:
    pipelines; bb lowers bb_smp_valid, bb_bin_in_ready and bb_tone_ready.
    The word in the bb_smp_data register stays in the FIFO.
 #. pwr_*_stopped rises at most 16 clk_aon cycles after the edge that
-   samples pwr_*_stop_req high. The domain's clock is then gated at its
-   root and its domain reset is asserted.
+   samples pwr_*_stop_req high, and at least 7 for a domain that was
+   running, because idle is trusted only from the third edge after the
+   request and crosses two flops before the gate takes two cycles to
+   close. The domain's clock is then gated at its root and its domain
+   reset is asserted.
 
 The peer may then switch its clock off. If it does, it lowers
 pwr_*_clk_good before it lowers pwr_*_stop_req.
@@ -554,7 +560,10 @@ Restart:
    configuration load on, which precedes the fall of pwr_smp_stopped.
 
 A peer that cancels a stop before pwr_*_stopped rises has it completed
-first and then restarted. A ready domain ignores pwr_*_clk_good.
+first and then restarted. A stop requested again during a restart, before
+pwr_*_stopped falls, is served as any other: no port opens while
+pwr_*_stopped is high, and it is high at most 16 clk_aon cycles after the
+edge that samples the request. A ready domain ignores pwr_*_clk_good.
 
 While bb is stopped the smp side keeps producing cancelled samples. The
 FIFO fills with 16 words and the rest are dropped and counted in
