@@ -752,6 +752,37 @@ a bad input that must fail.
      - ``+test=short_symbols +seed=12``
      - symbols of 1 to 8 bins, each followed at full rate by 411 bins in
        the same region, outputs bit-exact and weights read back
+   * - Stop and restart corners
+     - ``+test=restart +seed=2``, ``+test=restart +seed=7``
+     - every stop of a running domain takes at least 7 clk_aon cycles;
+       every fall of pwr_*_stopped follows an edge that sampled stop_req
+       low and clk_good high; bb stops requested at the edge that first
+       sees pwr_bb_stopped low and again during the configuration load,
+       and clk_good raised 40 cycles after stop_req falls
+   * - Mains timer from power-on
+     - ``+test=clear_bb_stops +seed=11``
+     - REGION read at exact counts from power-on at and beside region
+       boundaries, and with REGION_LEN 6554, whose fifth threshold passes
+       bit 15; smp reads served while a region load is in flight and bb
+       is stopped
+   * - CLEAR pending across a restart load
+     - ``+test=clear_bb_stops +seed=11``
+     - a CLEAR written while bb is stopped, then a BB_CFG write that lands
+       2 and 3 cycles before the restart ends, W read back as zeros
+   * - Bins of two regions back to back
+     - ``+test=regions +seed=5``
+     - a symbol of 1 and one of 2 bins, then a symbol of another region at
+       full rate, each bin 2 clk_bb edges after the one before; W2 read
+       behind its last write-backs at a region change
+   * - Oldest replica signs and swap phases
+     - ``+test=regions +seed=5``
+     - REP_DELAY 15 written in traffic; one idle cycle every 19 pairs
+       around the swaps in traffic, so the sweeps meet each swap at
+       another phase
+   * - Transmit symbol longer than 411 tones
+     - ``+test=symbols +seed=4``
+     - a 540-tone transmit symbol, counted in BB_TX_BAD, whose slot stays
+       invalid
 
 The start-state runs of check-x fail on the RTL. The domain reset
 synchronizers, and the flops that they reset, take their asynchronous reset
@@ -812,7 +843,11 @@ request and the switch point, which it checks against every swept write,
 because it cannot see inside the design.
 
 The mutants below survive every run. No test can catch them within the
-stated clocks and run time.
+stated clocks and run time, or they show only in test mode or in power.
+The first four come from sign-off's own draw. The others come from three
+further draws (``--seed 2`` to ``4``) on release 1.2.1's RTL, whose other
+13 survivors are caught by the checks added for them (listed under
+Verification).
 
 .. list-table::
    :header-rows: 1
@@ -840,3 +875,36 @@ stated clocks and run time.
    * - bit 25 of SMP_DROPS stuck at 0 (``ec_smp``)
      - The counter reaches bit 25 after 2^25 drops, which at one sample
        every three clk_smp cycles is 1.34 s of simulated time.
+   * - smp forward target taken as always true (``ec_regs``, seed 2)
+     - Every access forwarded to bb also sends a copy to the smp mailbox,
+       which smp refuses without a change because it decodes only its own
+       addresses. An smp configuration load, region load or CLEAR due in
+       that cycle then leaves up to one mailbox round trip (about 3 clk_aon
+       cycles) later, which the 24-cycle delivery window allows.
+   * - test_mode inverted in the bb domain reset synchronizer
+       (``ec_reset_sync``, seeds 3 and 4)
+     - The bb domain reset then ends at the clk_aon edge that opens the gate
+       instead of three clk_bb cycles later. The ports stay closed until the
+       configuration load ends, so only the restart time changes, from 11 to
+       9 clk_aon cycles in the runs, within the bound of 32. The length of a
+       domain reset is not visible at the ports.
+   * - the aon test clock stuck at 0 (``ec_clock_mux``, seed 4)
+     - With test_mode low the cell passes clk_aon. clk_scan clocks the aon
+       flops only in shift mode, whose chains exist in the netlist alone,
+       where the scan shift simulation of the routed netlist covers them.
+   * - the CLEAR start not masked by a running CLEAR (``ec_smp``, seed 3)
+     - The extra start pulses zero again a tap bank and coefficients that
+       are already zero. No swap or update can start while a CLEAR runs,
+       and a CLEAR written during one merges with it either way.
+   * - the T macro enable held low (``ec_sram_taps``, seed 4)
+     - As csb0 of T above: the clock gate passes an edge only with the
+       access enable.
+   * - the T read enable never reset (``ec_smp``, seed 4)
+     - The enable is reset by power-on only. A stale 1 gives one extra read
+       of T word 0 at the first clk_smp edge, and every user of the read
+       data issues its own read first, so only power differs.
+   * - the tone macro enable held high (``ec_bb``, seed 4)
+     - The X macro of the issue slot is then clocked in every cycle. The
+       extra accesses are reads, or coincide with the tone write, which
+       wins, and the cancel stage and the window take the read data only
+       in the cycle after their own read, so only power differs.

@@ -185,7 +185,39 @@ catches 25 of its 30 general mutants, under the bar:
   ``ec_bb.sv:555`` the tone macro's enable, ``ec_tone.sv:380`` the region mask, ``ec_regs.sv:222`` the
   target's ready flag, ``ec_smp.sv:403`` ``t_enable_q`` never reset.
 
-They are listed as weaknesses of the bench; none was given a better test in this revision.
+The bench then gained checks for them (commits cc24f7c to b284945, in tb/fordyce_ec_tb.sv alone, for
+every release). Thirteen of the 20 different survivors are now caught, and the seven others are listed
+with the reason no run catches them in doc/specification.rst (Verification notes): an access forwarded
+to bb that delays an smp load within the delivery window, the bb reset synchronizer's test_mode, the aon
+test clock, a CLEAR start pulse during a running CLEAR, two macro enables and a read enable that change
+only power, with the T enable's the same as an earlier listed survivor. The same three draws on the new
+bench (1.2.1's RTL unchanged):
+
+=====  ==================  ==================  ========================================
+Draw   General, before     General, after      Control, before and after
+=====  ==================  ==================  ========================================
+2      28 of 30            30 of 30            15 to 19 of 20 (1 proved equivalent)
+3      27 of 30            29 of 30            17 to 19 of 20
+4      25 of 30 (83.3%)    26 of 30 (86.7%)    17 to 19 of 20 (1 proved equivalent)
+=====  ==================  ==================  ========================================
+
+The checks that catch them:
+
+* restart runs: every stop of a running domain takes at least 7 clk_aon cycles, and every fall of
+  pwr_*_stopped follows an edge that sampled stop_req low and clk_good high; bb stops requested at the
+  edge that first sees pwr_bb_stopped low and again during the configuration load, and clk_good raised
+  40 cycles after stop_req falls (the sequencer's count, ready and clk_good mutants);
+* clear_bb_stops: REGION at exact counts from power-on and with REGION_LEN 6554, smp reads during a
+  region load with bb stopped, and a CLEAR pending across a restart load (the mains crossing, a region
+  threshold bit, the forward refusal and the update taken as a CLEAR);
+* regions: bins of two regions back to back with the bin spacing checked, W2 read behind its write-backs,
+  REP_DELAY 15 in traffic, and the swaps met at another sweep phase (the two hazard compares, the W busy
+  mask, the oldest replica signs, a tap pair's load);
+* symbols: a 540-tone transmit symbol, whose count wraps to 411 at the mutated bit (the tone counter).
+
+In simulated time the regions run grows from 705 to 795 us on release 1.2.1 (release 1.0's from 523 to
+629 us), the restart runs from 572 to 600 and 609 us, and the clear_bb_stops run from 2582 to 2642 us (measured before the branches were merged). The regions run also fails unless its three
+window reads behind a write-back return data, since such a read may be refused and was then only noted.
 
 Before and after
 ----------------
