@@ -1293,6 +1293,10 @@ module fordyce_ec_tb;
     smp_change_open = 0;
     bb_change_open = 0;
     smp_model.power_on();
+
+    // The model clears its count of weights used before they were known, so the epoch is judged here.
+    if (bb_model.unknown_reads > 0)
+      fail($sformatf("bench: %0d weights used before they were known, before a power-on reset", bb_model.unknown_reads));
     bb_model.power_on();
     reg_req = 0;
   endfunction
