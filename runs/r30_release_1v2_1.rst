@@ -219,6 +219,22 @@ In simulated time the regions run grows from 705 to 795 us on release 1.2.1 (rel
 629 us), the restart runs from 572 to 600 and 609 us, and the clear_bb_stops run from 2582 to 2642 us (measured before the branches were merged). The regions run also fails unless its three
 window reads behind a write-back return data, since such a read may be refused and was then only noted.
 
+R32: the new bench checks on all five releases
+----------------------------------------------
+
+R32 is ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` in a clean checkout at 92c42c3, with the
+bench checks above and a bench that judges the count of weights used before they were known at every
+power-on reset (135 minutes). Every final DEF was again byte-identical to its reference, the verdicts
+were those of R31, and every project check passed:
+
+.. include:: signoff/r32_signoff_verdicts.txt
+   :literal:
+
+On every configuration the bench passed 18 of 18 items and its gate simulations 24 of 24. Sign-off's
+own mutant draw is unchanged (26 of 30 general and 19 of 20 control mutants caught, the same five
+survivors), and line and branch coverage of release 1.2.1's RTL rose from 97.7% and 95.6% in R30 to
+98.1% and 96.0% (1,039 of 1,059 lines, 434 of 452 branches).
+
 Before and after
 ----------------
 

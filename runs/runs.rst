@@ -43,6 +43,7 @@ R28  1.2: feed trim on extracted wires     full sign-off       +1.259   0    +0.
 R29  all four, clean checkout, release     full sign-off PASS  +1.259   0    +0.013       2,688     0 / 0       2,841,305
 R30  1.2.1: metal-only rewiring of R28     full sign-off OPEN  +1.251   0    +0.013       --        0 / 0       2,841,305
 R31  all five, clean checkout, release     full sign-off FAIL  +1.251   0    +0.013       --        0 / 0       2,841,305
+R32  all five, new bench checks, release   full sign-off FAIL  +1.251   0    +0.013       --        0 / 0       2,841,305
 ===  ====================================  ==================  =======  ===  ===========  ========  ==========  ==========
 
 A dash marks a figure that was not kept. Records: ``r02_first_route.rst``, ``r03_gate_clones.rst``,
@@ -90,5 +91,10 @@ minutes). It rebuilt all five layouts, with final DEFs byte-identical to R14's, 
 R30's, and gave ``SIGNOFF PASS`` on releases 1.0, 1.1, 1.2 and the derivative. On release 1.2.1,
 ``--release`` fails the frozen check's pending li1 row, the only failure; its row gives release 1.2.1's
 figures.
+
+R32 repeats R31 from a clean checkout at 92c42c3, whose bench has the checks added for the survivors
+of three further mutant draws (``r30_release_1v2_1.rst``). It took 135 minutes and gave the same
+verdicts and byte-identical final DEFs; the bench, its gate simulations, coverage and mutants passed
+on all five configurations.
 
 The hand-off views of R12 and their comparison with flat timing are recorded in ``views.rst``.
