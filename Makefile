@@ -60,7 +60,7 @@ export SYNTH_SDC := $(FLOW_SDC)
 include tools/tools.mk
 include tools/verif.mk
 
-PHONY_1V2 := v1.2.1-sources v1.2.1-synth release-1.2.1 equiv-1.2.1-synth equiv-1.2.1-final views-1.2.1 v1.2.1-checks \
+PHONY_1V2 := v1.3-sources v1.3-synth v1.2.1-sources v1.2.1-synth release-1.2.1 equiv-1.2.1-synth equiv-1.2.1-final views-1.2.1 v1.2.1-checks \
              check-masks-bad check-clock-nets check-changed-nets check-floorplan-1v2-1 check-patch-logic layout-guard v1.2-sources v1.2-synth release-1.2 views-1.2 views-release-1.1 spare-list v1.2-checks check-build-guard \
              doc-tables-1v2 check-floorplan-bad-1v2 check-metal-rev equiv-synth equiv-final v1.2-ci-flow
 .PHONY: $(PHONY_1V2) all ci compact compact-checks views-compact doc-tables-compact check-floorplan-compact-bad synth floorplan place cts route repair eco eco-synth eco-sources eco-checks frozen-table views-layout views-release-1.0 final gds picture views check-views check-views-bad doc-tables signoff clock-report ci-flow check-floorplan check-floorplan-bad check-power-sources check-exceptions check-exceptions-bad equiv kit clean FORCE
@@ -665,6 +665,47 @@ v1.2.1-checks: views-1.2.1
 
 v1.2.1-%: release-1.2.1
 	$(MAKE) --no-print-directory $(V121_VARS) $*
+
+# RELEASE 1.3
+# Release 1.2.1's function, laid out again in release 1.2's outline with its pins, with the register banks
+# gated at their load condition and the spare flops off the functional clock (doc/release_1v3.rst). Its
+# sources are release 1.2.1's copy with the patches in release_1v3/ applied on top.
+V13_DIR := $(BUILD)/v1.3
+V13_SRC_DIR := $(V13_DIR)/src
+V13_SYNTH_DIR := $(V13_DIR)/synth
+V13_PATCHES := $(sort $(wildcard release_1v3/*.patch))
+V13_NETLIST := $(V13_SYNTH_DIR)/$(TOP).v
+V13_NEW_FILES = $(shell sed -n 's|^+++ b/\(rtl/[a-z_0-9]*\.sv\).*|\1|p' $(V12_PATCHES) $(V13_PATCHES))
+V13_RTL_FILES = $(patsubst rtl/%,$(V13_SRC_DIR)/rtl/%,$(sort $(RTL_FILES) $(V13_NEW_FILES)))
+
+$(V13_SRC_DIR)/inputs.sha256: design.json $(FILE_LIST) $(SOURCE_FILES) $(ECO_PATCHES) $(V12_PATCHES) $(V121_PATCHES) \
+                              $(V13_PATCHES) FORCE
+	$(call stamp,$(V13_SRC_DIR))
+
+$(V13_SRC_DIR)/design.json: $(V13_SRC_DIR)/inputs.sha256
+	rm -rf $(V13_SRC_DIR)/rtl $(V13_SRC_DIR)/tb $(V13_SRC_DIR)/model
+	cp -r rtl tb model $(V13_SRC_DIR)/
+	cp design.json $@
+	for patch in $(ECO_PATCHES) $(V12_PATCHES) $(V121_PATCHES) $(V13_PATCHES); do \
+	    patch -d $(V13_SRC_DIR) -p1 --no-backup-if-mismatch < $$patch || { rm -f $@; exit 1; }; \
+	done
+	sed 's#^rtl/#$(V13_SRC_DIR)/rtl/#' $(V13_SRC_DIR)/rtl/files.f > $(V13_SRC_DIR)/files.f
+	sed -i -E 's#"(rtl|tb|model)/#"$(V13_SRC_DIR)/\1/#' $@
+
+v1.3-sources: $(V13_SRC_DIR)/design.json
+
+$(V13_SRC_DIR)/files.f $(V13_RTL_FILES): $(V13_SRC_DIR)/design.json ;
+
+$(V13_SYNTH_DIR)/inputs.sha256: $(V13_SRC_DIR)/files.f $(V13_RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk \
+                                $(MACRO_LIBS) $(MACRO_LEFS) FORCE
+	$(call stamp,$(DONT_USE_CELLS))
+
+$(V13_NETLIST): private SYNTH_DIR = $(V13_SYNTH_DIR)
+$(V13_NETLIST): private FILE_LIST = $(V13_SRC_DIR)/files.f
+$(V13_NETLIST): $(V13_SYNTH_DIR)/inputs.sha256
+	$(run_synthesis)
+
+v1.3-synth: $(V13_NETLIST)
 
 # Release 1.1 is the hand-off. Its views, tables, picture and checks run the rules of release 1.0 on the
 # ECO layout, with these settings. None of them may reach a stage's inputs, or the stamps of the two
