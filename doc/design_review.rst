@@ -306,10 +306,10 @@ the documents around the patch.
        whether a multi-field write is taken whole.
      - minor
      - doc/interface.rst states the switch points of the design as built
-       and names no release; README and runs/release.rst keep what 1.0
-       does. ID is not changed, to keep the ECO to the configuration
-       path, and an integrator tells the releases apart by the netlist
-       delivered.
+       and names no release; doc/release_history.rst (Release 1.0) and
+       runs/release.rst keep what 1.0 does. ID is not changed, to keep
+       the ECO to the configuration path, and an integrator tells the
+       releases apart by the netlist delivered.
      - windows (ID check, unchanged)
    * - E3
      - The section opened with the mains region among the fields, but the
