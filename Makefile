@@ -60,7 +60,7 @@ export SYNTH_SDC := $(FLOW_SDC)
 include tools/tools.mk
 include tools/verif.mk
 
-PHONY_1V2 := v1.3-sources v1.3-synth v1.2.1-sources v1.2.1-synth release-1.2.1 equiv-1.2.1-synth equiv-1.2.1-final views-1.2.1 v1.2.1-checks \
+PHONY_1V2 := v1.3-sources v1.3-synth release-1.3 views-1.3 v1.3-checks check-floorplan-final v1.2.1-sources v1.2.1-synth release-1.2.1 equiv-1.2.1-synth equiv-1.2.1-final views-1.2.1 v1.2.1-checks \
              check-masks-bad check-clock-nets check-changed-nets check-floorplan-1v2-1 check-patch-logic layout-guard v1.2-sources v1.2-synth release-1.2 views-1.2 views-release-1.1 spare-list v1.2-checks check-build-guard \
              doc-tables-1v2 check-floorplan-bad-1v2 check-metal-rev equiv-synth equiv-final v1.2-ci-flow
 .PHONY: $(PHONY_1V2) all ci compact compact-checks views-compact doc-tables-compact check-floorplan-compact-bad synth floorplan place cts route repair eco eco-synth eco-sources eco-checks frozen-table views-layout views-release-1.0 final gds picture views check-views check-views-bad doc-tables signoff clock-report ci-flow check-floorplan check-floorplan-bad check-power-sources check-exceptions check-exceptions-bad equiv kit clean FORCE
@@ -706,6 +706,43 @@ $(V13_NETLIST): $(V13_SYNTH_DIR)/inputs.sha256
 	$(run_synthesis)
 
 v1.3-synth: $(V13_NETLIST)
+
+V13_SETTINGS := flow/release_1v3/settings.tcl
+V13_LAYOUT_RUN ?= R33
+V13_VARS = LAYOUT_BUILD=$(V13_DIR) LAYOUT_NETLIST=$(V13_NETLIST) LAYOUT_SETTINGS=$(V13_SETTINGS) \
+           SETTINGS_FILES="$(V13_SETTINGS)" VIEWS_DIR=$(V13_DIR)/views VERIF_DIR=$(V13_DIR)/verif \
+           EXCEPTIONS_DIR=$(V13_DIR)/exceptions LAYOUT_RUN=$(V13_LAYOUT_RUN) X_RTL_FILES="$(V13_RTL_FILES)" \
+           VERIF_NETLIST=$(V13_DIR)/final/$(TOP).v EQUIV_RTL_FILES="$(V13_RTL_FILES)" EQUIV_HINTS=$(V13_SYNTH_DIR)/hints \
+           CLOCK_MAX_SKEW=0.50 CLOCK_MAX_LATENCY=3.35 BENCH_FILES="$(V13_BENCH_FILES)" X_PLUSARGS=+metal_rev=1 \
+           METAL_REV_PINS=0=HI METAL_REV_HIGH=0 PIN_TABLE=doc/release_1v3_pins.rst CLOCK_TABLE=doc/release_1v3_clocks.rst
+V13_BENCH_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(V13_SRC_DIR)/design.json'))['bench']['files']))")
+
+release-1.3: v1.3-synth
+	$(MAKE) --no-print-directory $(V13_VARS) gds
+
+v1.3-%: v1.3-synth
+	$(MAKE) --no-print-directory $(V13_VARS) $*
+
+views-1.3: release-1.3
+	$(MAKE) --no-print-directory $(V13_VARS) views-layout spare-list
+
+# The floorplan and scan check on the final layout: spare groups with their delay cells, their reach
+# from every logic cell after repair and legalization, the chains and the revision ties.
+check-floorplan-final: $(FINAL_DIR)/$(TOP).odb scripts/check_floorplan.tcl
+	DEF_FILE=$(FINAL_DIR)/$(TOP).def UTILIZATION_DEF=$(PLACE_DIR)/global.def $(PNR) scripts/check_floorplan.tcl \
+	    > $(FINAL_DIR)/check_floorplan.log 2>&1; \
+	    status=$$?; grep -E "^(FAIL|FLOORPLAN)|^PASS (spares|spread|anchors|chains|metal_rev)" $(FINAL_DIR)/check_floorplan.log; exit $$status
+
+# Release 1.2's own checks on the new layout, with the clock bounds 50 ps inside 3.40 ns and 0.55 ns,
+# and the floorplan check on the final layout.
+V13_CHECKS := clock-report check-floorplan check-floorplan-bad check-floorplan-bad-1v2 check-floorplan-final check-views \
+              check-views-bad check-exceptions check-exceptions-bad check-x check-latency check-scan-final check-scan-final-bad \
+              check-metal-rev check-metal-rev-bench equiv-synth equiv-final
+v1.3-checks: views-1.3
+	status=0; \
+	for check in $(V13_CHECKS); do $(MAKE) --no-print-directory $(V13_VARS) $$check || status=1; done; \
+	$(MAKE) --no-print-directory $(V13_VARS) VERIF_NETLIST=$(V13_NETLIST) check-gate-enable || status=1; \
+	exit $$status
 
 # Release 1.1 is the hand-off. Its views, tables, picture and checks run the rules of release 1.0 on the
 # ECO layout, with these settings. None of them may reach a stage's inputs, or the stamps of the two

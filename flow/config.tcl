@@ -54,6 +54,7 @@ set spare_reach {}                  ;# um, Manhattan, from a logic cell to its d
 set spare_margin 25.0               ;# um kept below the reach for legalization and repair
 set spare_anchors {}                ;# per domain, register patterns and the spare flops each must have
 set spare_flop_cell sky130_fd_sc_hd__sdfrtp_1
+set spare_legalized_points 0        ;# 1 places the groups against legalized cells
 set spare_logic {}
 set metal_rev_pattern ""
 
@@ -125,6 +126,8 @@ set eco_hold_margin 0.05
 set slew_margin 30
 set cap_margin 20
 set eco_rounds 4
+set eco_hold_target 0.0            ;# ns, hold and removal below it start a repair round
+set recover_power_margin ""        ;# ns of setup slack above which cells may be sized down for power
 
 # ROUTING STAGE
 set route_layer_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}

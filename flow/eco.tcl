@@ -44,7 +44,7 @@ proc report_modes {label} {
         set hold [worst_slack min]
         set misses [electrical_misses]
         puts "ECO $label [file rootname [file tail $sdc]] setup $setup ns, hold $hold ns, electrical misses $misses"
-        if {$misses || $setup < 0 || $hold < 0} { incr faults }
+        if {$misses || $setup < 0 || $hold < $::eco_hold_target} { incr faults }
     }
     return $faults
 }

@@ -12,6 +12,10 @@ global_placement -timing_driven {*}[expr {$place_routability ? "-routability_dri
 # Spares go in before the stitch and the clock tree, so that their flops are chain members and clock
 # sinks from the start and a metal-only revision changes no chain and no clock net.
 source flow/spares.tcl
+if {$spare_legalized_points} {
+    set_placement_padding -masters $padded_cells -left 1 -right 1
+    detailed_placement
+}
 if {[llength $spare_flops]} { insert_spares $out/spares.txt }
 place_metal_rev
 

@@ -29,6 +29,10 @@ unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+if {$recover_power_margin ne ""} {
+    repair_timing -recover_power 100 -setup_margin $recover_power_margin
+    report_worst_slack -max
+}
 repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal
 detailed_placement
 check_placement -verbose

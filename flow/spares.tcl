@@ -313,9 +313,14 @@ proc place_metal_rev {} {
         $inst setLocation $x [expr {$y + [um 5.44]}]
         $inst setPlacementStatus PLACED
         $inst setDoNotTouch 1
-        set lo [[$inst findITerm LO] getNet]
-        if {$lo eq "NULL" || [llength [$lo getITerms]] < 2} { error "metal revision: $name drives nothing" }
-        $lo setDoNotTouch 1
+        set driven 0
+        foreach pin {LO HI} {
+            set net [[$inst findITerm $pin] getNet]
+            if {$net eq "NULL" || [llength [$net getITerms]] < 2} continue
+            $net setDoNotTouch 1
+            incr driven
+        }
+        if {$driven != 1} { error "metal revision: $name drives $driven nets, 1 expected" }
         puts [format "METAL REV %s at %.1f %.1f um beside %s" $name [to_um $x] [to_um [expr {$y + [um 5.44]}]] $register]
     }
 }

@@ -1,0 +1,61 @@
+# PINS
+# Release 1.2's pins, edges and order, which the chip takes unchanged.
+set pin_bit_order number
+set scan_pin_place west
+set clock_pin_clearance 20.0
+
+# PLACEMENT
+set place_density 0.45
+
+# SPARE CELLS
+# Release 1.2's groups, with a delay cell added to each for a later metal-only hold fix. The flops stay
+# on their domain's clock: behind the group's gate with its enable tied low, they have no clock in
+# functional mode, and sign-off then finds the scan inputs that they drive unconstrained (trial A).
+set spare_flops {smp 24 bb 24 aon 8}
+set spare_reach {smp 200.0 bb 200.0 aon 200.0}
+set spare_anchors {
+    smp {u_smp.u_fir.* 12 u_smp.u_replica.* 8}
+    bb {u_bb.u_tone.* 20}
+}
+set spare_logic {
+    sky130_fd_sc_hd__mux2_2 4
+    sky130_fd_sc_hd__nand2_2 2
+    sky130_fd_sc_hd__nor2_2 2
+    sky130_fd_sc_hd__and2_2 1
+    sky130_fd_sc_hd__or2_2 1
+    sky130_fd_sc_hd__xor2_2 1
+    sky130_fd_sc_hd__inv_2 2
+    sky130_fd_sc_hd__buf_4 1
+    sky130_fd_sc_hd__sdlclkp_2 1
+    sky130_fd_sc_hd__dlygate4sd3_1 1
+    sky130_fd_sc_hd__diode_2 4
+}
+set metal_rev_pattern u_regs.u_metal_rev.u_tie_*
+set spare_margin 50.0
+
+# Groups are placed against legalized cells. Release 1.2 placed them against global placement, from
+# which legalization moved a bb gate 122 um, and it ended 241 um from its nearest group.
+set spare_legalized_points 1
+
+# CLOCK TREE
+set bank_leaf_at_gate 1
+set bank_leaf_diameter 1000.0
+set large_gate_hub_reach 1800.0
+set latency_nearest 1
+set bb_root_region core
+set feed_padding 1
+
+# Leaves start at the size that their load needs at the slew limit. A clkbuf_16 leaf draws twice the
+# internal power of a clkbuf_8 for an edge that the 20 sinks of a leaf do not need.
+set leaf_buffer sky130_fd_sc_hd__clkbuf_8
+set leaf_sizes {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2}
+
+# REPAIR
+# Hold and removal under 80 ps in either mode start a repair round on extracted wires, which release
+# 1.2 did not have, so that rst_n to the smp power-on synchronizer kept 13 ps in shift mode at ff.
+set eco_hold_target 0.08
+set eco_hold_margin 0.1
+
+# Cells are sized down for power only on paths with more than this setup slack at ss, which a later
+# metal-only revision needs for its detours to the spares.
+set recover_power_margin 0.9
