@@ -11,7 +11,7 @@ proc domain_of_root {root} {
 }
 
 proc is_sequential {master} {
-    regexp {__(s?df|s?dl|edf|sedf|dlx|dlclkp|sdlclkp)} [$master getName]
+    regexp {__(s?df|dl[xr]|edf|sedf|s?dlclkp)} [$master getName]
 }
 
 proc is_logic {master} {

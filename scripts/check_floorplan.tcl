@@ -270,7 +270,7 @@ proc chain_loads {net} {
     foreach term [$net getITerms] {
         if {[$term isOutputSignal]} continue
         set inst [$term getInst]
-        if {[regexp {__(buf|bufbuf|clkbuf|clkdlybuf4s[0-9]+|dlygate4sd[0-9]|dlymetal6s[0-9]s|inv|clkinv)_} [[$inst getMaster] getName]]} {
+        if {[regexp {__(buf|bufbuf|bufinv|clkbuf|clkdlybuf4s[0-9]+|dlygate4sd[0-9]|dlymetal6s[0-9]s|inv|clkinv)_} [[$inst getMaster] getName]]} {
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { set loads [concat $loads [chain_loads [$output getNet]]] }
             }
@@ -332,14 +332,24 @@ verdict [expr {[llength $chain_faults] == 0}] order "[llength $chain_faults] fau
 
 # SPARE CELLS
 # The net ahead of any buffers that repair put on the way, such as those behind tie cells.
+# Buffers and pairs of inverters that repair put on a net are passed through.
 proc unbuffered {net} {
+    set found $net
+    set inverted 0
     for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
         set driver ""
         foreach term [$net getITerms] { if {[$term isOutputSignal]} { set driver $term } }
-        if {$driver eq "" || ![regexp {__(buf|clkbuf)_} [[[$driver getInst] getMaster] getName]]} break
+        if {$driver eq ""} break
+        set master [[[$driver getInst] getMaster] getName]
+        if {[regexp {__(bufinv|inv|clkinv)_} $master]} {
+            set inverted [expr {!$inverted}]
+        } elseif {![regexp {__(buf|bufbuf|clkbuf)_} $master]} {
+            break
+        }
         set net [[[$driver getInst] findITerm A] getNet]
+        if {!$inverted} { set found $net }
     }
-    return $net
+    return $found
 }
 
 proc tie_output {net} {

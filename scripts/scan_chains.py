@@ -10,7 +10,7 @@ SCAN_FLOP = re.compile(r"^sky130_fd_sc_hd__sdf")
 LOCKUP = re.compile(r"^sky130_fd_sc_hd__dlxtn_")
 # Hold repair and the ECO put delay cells as well as buffers into the chains.
 BUFFER = re.compile(r"^sky130_fd_sc_hd__(buf|bufbuf|clkbuf|clkdlybuf\w*|dlygate\w*|dlymetal\w*|dlybuf\w*)_\d+$")
-INVERTER = re.compile(r"^sky130_fd_sc_hd__(inv|clkinv|clkinvlp)_\d+$")
+INVERTER = re.compile(r"^sky130_fd_sc_hd__(inv|bufinv|clkinv|clkinvlp)_\d+$")
 
 
 def trace(netlist, chain):

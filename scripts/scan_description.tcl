@@ -11,7 +11,7 @@ set generator scripts/scan_description.tcl
 proc master_of {inst} { [$inst getMaster] getName }
 proc plain {name} { string map {\\ {}} $name }
 proc is_buffer {inst} { regexp {__(buf|bufbuf|clkbuf|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\d+s)_} [master_of $inst] }
-proc is_inverter {inst} { regexp {__(inv|clkinv)_} [master_of $inst] }
+proc is_inverter {inst} { regexp {__(inv|bufinv|clkinv)_} [master_of $inst] }
 
 # Antenna repair leaves buffers with an open output on some nets, and these end there.
 proc output_net {inst pin} {
