@@ -60,7 +60,7 @@ export SYNTH_SDC := $(FLOW_SDC)
 include tools/tools.mk
 include tools/verif.mk
 
-PHONY_1V2 := v1.3-sources v1.3-synth v1.2.1-sources v1.2.1-synth release-1.2.1 equiv-1.2.1-synth equiv-1.2.1-final views-1.2.1 v1.2.1-checks \
+PHONY_1V2 := v1.3-sources v1.3-synth equiv-1.3-rtl equiv-1.3-rtl-bad equiv-1.3-rtl-bad-proof v1.2.1-sources v1.2.1-synth release-1.2.1 equiv-1.2.1-synth equiv-1.2.1-final views-1.2.1 v1.2.1-checks \
              check-masks-bad check-clock-nets check-changed-nets check-floorplan-1v2-1 check-patch-logic layout-guard v1.2-sources v1.2-synth release-1.2 views-1.2 views-release-1.1 spare-list v1.2-checks check-build-guard \
              doc-tables-1v2 check-floorplan-bad-1v2 check-metal-rev equiv-synth equiv-final v1.2-ci-flow
 .PHONY: $(PHONY_1V2) all ci compact compact-checks views-compact doc-tables-compact check-floorplan-compact-bad synth floorplan place cts route repair eco eco-synth eco-sources eco-checks frozen-table views-layout views-release-1.0 final gds picture views check-views check-views-bad doc-tables signoff clock-report ci-flow check-floorplan check-floorplan-bad check-power-sources check-exceptions check-exceptions-bad equiv kit clean FORCE
@@ -706,6 +706,62 @@ $(V13_NETLIST): $(V13_SYNTH_DIR)/inputs.sha256
 	$(run_synthesis)
 
 v1.3-synth: $(V13_NETLIST)
+
+# RTL PROOF OF THE BANK GATES
+# Release 1.3's RTL against release 1.2.1's, register by register. A register behind clock gates is
+# taken on the clock above them, loading when every gate's enable or test enable is high, and each
+# register's next state, clock and asynchronous load and every output must then be equal.
+EQUIV13_DIR := $(V13_DIR)/equiv_rtl
+EQUIV13_TIMEOUT ?= 900
+EQUIV13_BAD_DIR := $(EQUIV13_DIR)/bad
+
+define equiv13_read
+	grep -v ec_clock_gate $(1) > $(2).f
+	yosys -q -l $(2)_read.log -p "read_slang --ignore-assertions --no-implicit-memories --empty-blackboxes \
+	    scripts/equiv_cells.sv $(EQUIV13_DIR)/macros.v -f $(2).f --top $(TOP); hierarchy -top $(TOP); proc; \
+	    flatten; opt_clean; write_json $(2).json"
+endef
+
+define equiv13_prove
+	python3 scripts/gate_enables.py $(1).json $(2).json $(1)_cut.json $(2)_cut.json > $(3).log; status=$$?; \
+	    cat $(3).log; exit $$status
+	timeout $(EQUIV13_TIMEOUT) yosys -q -l $(3)_sat.log -p "read_json $(1)_cut.json; rename $(TOP) reference; \
+	    read_json $(2)_cut.json; rename $(TOP) revised; \
+	    miter -equiv -flatten -make_outputs -make_assert reference revised miter; hierarchy -top miter; \
+	    opt -fast; sat -verify -prove-asserts -show-ports"
+	grep -q "SAT proof finished - no model found: SUCCESS" $(3)_sat.log
+endef
+
+$(EQUIV13_DIR)/macros.v: $(wildcard tb/models/sky130_sram_*.v)
+	@mkdir -p $(EQUIV13_DIR)
+	for model in $^; do awk '/^module/ { p = 1 } p { print } p && /\);/ { print "endmodule"; exit }' $$model; done > $@
+
+equiv-1.3-rtl: $(V121_SRC_DIR)/design.json $(V13_SRC_DIR)/design.json $(EQUIV13_DIR)/macros.v scripts/gate_enables.py \
+               scripts/equiv_cells.sv
+	$(call equiv13_read,$(V121_SRC_DIR)/files.f,$(EQUIV13_DIR)/reference)
+	$(call equiv13_read,$(V13_SRC_DIR)/files.f,$(EQUIV13_DIR)/revised)
+	$(call equiv13_prove,$(EQUIV13_DIR)/reference,$(EQUIV13_DIR)/revised,$(EQUIV13_DIR)/proof)
+	@echo "release 1.3 RTL proved equal to release 1.2.1 RTL, register by register"
+
+# The CLEAR gate of the sample domain loses the command that starts a CLEAR, so the running flag
+# misses its load and the proof must fail on that flag's next state.
+equiv-1.3-rtl-bad: equiv-1.3-rtl tests/cases/gate_enable_missed.sed
+	rm -rf $(EQUIV13_BAD_DIR) && mkdir -p $(EQUIV13_BAD_DIR)
+	cp -r $(V13_SRC_DIR)/rtl $(EQUIV13_BAD_DIR)/
+	sed -i -f tests/cases/gate_enable_missed.sed $(EQUIV13_BAD_DIR)/rtl/ec_smp.sv
+	grep -q "(clear_issue)," $(EQUIV13_BAD_DIR)/rtl/ec_smp.sv
+	sed 's#^rtl/#$(EQUIV13_BAD_DIR)/rtl/#' $(EQUIV13_BAD_DIR)/rtl/files.f > $(EQUIV13_BAD_DIR)/files.f
+	$(call equiv13_read,$(EQUIV13_BAD_DIR)/files.f,$(EQUIV13_BAD_DIR)/revised)
+	! $(MAKE) --no-print-directory equiv-1.3-rtl-bad-proof
+	grep -q "SAT proof finished - model found: FAIL" $(EQUIV13_BAD_DIR)/proof_sat.log
+	awk '$$1 ~ /^\\(gold|gate)_n:u_smp\.clear_running_q\[0\]$$/ { sub(/^\\(gold|gate)_/, "", $$1); value[$$1] = value[$$1] " " $$NF } \
+	    END { for (name in value) print name ":" value[name] }' $(EQUIV13_BAD_DIR)/proof_sat.log | tee $(EQUIV13_BAD_DIR)/reason.txt
+	awk -F'[: ]+' '{ if ($$(NF - 1) != $$NF) found = 1 } END { exit !found }' $(EQUIV13_BAD_DIR)/reason.txt
+	@echo "proof fails on the CLEAR gate that misses a load, as expected"
+
+equiv-1.3-rtl-bad-proof:
+	$(call equiv13_prove,$(EQUIV13_DIR)/reference,$(EQUIV13_BAD_DIR)/revised,$(EQUIV13_BAD_DIR)/proof)
+
 
 # Release 1.1 is the hand-off. Its views, tables, picture and checks run the rules of release 1.0 on the
 # ECO layout, with these settings. None of them may reach a stage's inputs, or the stamps of the two

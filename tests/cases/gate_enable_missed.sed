@@ -1,0 +1,1 @@
+s/\.enable      (clear_command || clear_issue),/.enable      (clear_issue),/
