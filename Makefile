@@ -60,7 +60,7 @@ export SYNTH_SDC := $(FLOW_SDC)
 include tools/tools.mk
 include tools/verif.mk
 
-PHONY_1V2 := v1.3-sources v1.3-synth release-1.3 views-1.3 v1.3-checks check-floorplan-final equiv-1.3-rtl equiv-1.3-rtl-bad \
+PHONY_1V2 := v1.3-sources v1.3-synth v1.3-ci-flow release-1.3 views-1.3 v1.3-checks check-floorplan-final equiv-1.3-rtl equiv-1.3-rtl-bad \
              equiv-1.3-rtl-bad-proof v1.2.1-sources v1.2.1-synth release-1.2.1 equiv-1.2.1-synth equiv-1.2.1-final views-1.2.1 v1.2.1-checks \
              check-masks-bad check-clock-nets check-changed-nets check-floorplan-1v2-1 check-patch-logic layout-guard v1.2-sources v1.2-synth release-1.2 views-1.2 views-release-1.1 spare-list v1.2-checks check-build-guard \
              doc-tables-1v2 check-floorplan-bad-1v2 check-metal-rev equiv-synth equiv-final v1.2-ci-flow
@@ -1100,6 +1100,14 @@ ci: ci-flow eco-sources
 	signoff run signoff/$(TOP)_1v2.toml --early $(V12_DIR)/place/global.def --out $(BUILD)/signoff/early-1v2
 	$(MAKE) --no-print-directory v1.2.1-sources check-patch-logic
 	signoff run signoff/$(TOP)_1v2_1.toml --only design,bench,coverage,mutants --out $(BUILD)/signoff/ci-1v2-1
+	$(MAKE) --no-print-directory v1.3-ci-flow equiv-1.3-rtl
+	signoff run signoff/$(TOP)_1v3.toml --only design,bench,coverage,mutants --out $(BUILD)/signoff/ci-1v3
+	signoff run signoff/$(TOP)_1v3.toml --early $(V13_DIR)/place/global.def --out $(BUILD)/signoff/early-1v3
+
+# Release 1.3 through global placement with release 1.2's floorplan checks and bad cases, and the proof
+# of its placed netlist against its RTL.
+v1.3-ci-flow: v1.3-synth
+	$(MAKE) --no-print-directory $(V13_VARS) ci-flow check-floorplan-bad-1v2 equiv
 
 # Release 1.2 through global placement with its floorplan checks and bad cases, and the proof of its
 # placed netlist against release 1.1's RTL.

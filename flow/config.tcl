@@ -101,6 +101,7 @@ set large_gate_levels 1              ;# buffer levels between a large gate's hub
 set large_gate_hub_fanout $hub_fanout ;# taps on one hub of a large gate
 set large_gate_hub_reach $hub_reach   ;# um of wire from one hub of a large gate to its taps, summed
 set bank_gate_level tap            ;# or hub, where the root buffers drive the tap-bank gates
+set bank_gate_clones 0             ;# 1 copies a bank gate for each leaf group of its registers
 
 # CLOCK TREE
 set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}

@@ -54,6 +54,12 @@ foreach domain {smp bb aon} {
 
     if {$domain eq "aon"} {
         lappend tree_nets [$mux_net getName]
+        # A gate on the aon root (a mailbox's request bank) gets a tree of its own below it.
+        foreach iterm [$mux_net getITerms] {
+            if {[$iterm isInputSignal] && [is_clock_gate [$iterm getInst]]} {
+                lappend tree_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
+            }
+        }
         continue
     }
 
@@ -79,6 +85,33 @@ foreach domain {smp bb aon} {
 
     # Loads of the gate: registers, SRAM gates, tap-bank gates and the history gate.
     set gate_net [[$gate findITerm GCLK] getNet]
+
+    # Where the settings ask for it, a bank gate whose registers fill more than one leaf is copied for
+    # each leaf group, and every copy drives its group as a leaf buffer would. A bank gate with its
+    # leaf buffers beside it is a stage deeper than a leaf, and with them at their groups the gate drives
+    # the wires between them.
+    if {$bank_gate_clones} {
+        foreach iterm [$gate_net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![is_clock_gate $inst] || [gate_fanout $inst] <= 2 || [gate_fanout $inst] > $large_gate_fanout} continue
+            set gated [lmap pin [[[$inst findITerm GCLK] getNet] getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }]
+            set groups [split_groups $gated $leaf_sinks $leaf_diameter]
+            set index 0
+            foreach group [lrange $groups 1 end] {
+                set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_copy$index]
+                set copy_net [odb::dbNet_create $block [$inst getName]_clock$index]
+                foreach pin {CLK GATE SCE} { [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet] }
+                [$copy findITerm GCLK] connect $copy_net
+                foreach pin $group {
+                    $pin disconnect
+                    $pin connect $copy_net
+                }
+                incr index
+            }
+            puts [format "GATE COPIES %s: %d registers in %d leaf groups" [$inst getName] [llength $gated] [llength $groups]]
+        }
+    }
     set registers {}
     set sram_gates {}
     set bank_gates {}
@@ -90,12 +123,12 @@ foreach domain {smp bb aon} {
             lappend registers $iterm
         } elseif {[gate_fanout $inst] > $large_gate_fanout} {
             lappend large_gates $inst
-        } elseif {[gate_fanout $inst] > 2} {
+        } elseif {[gate_fanout $inst] > 2 && !$bank_gate_clones} {
             lappend bank_gates $iterm
         } else {
             lappend sram_gates $iterm
-            set clock_pin [lindex [lmap pin [[[$inst findITerm GCLK] getNet] getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }] 0]
-            lassign [pin_location $clock_pin] pin_x pin_y
+            set loads [lmap pin [[[$inst findITerm GCLK] getNet] getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }]
+            lassign [expr {[llength $loads] > 2 ? [centre_of $loads] : [pin_location [lindex $loads 0]]}] pin_x pin_y
             $inst setLocation [um $pin_x] [um $pin_y]
             $inst setPlacementStatus PLACED
         }
@@ -183,7 +216,7 @@ foreach name [lsort -unique $trunk_nets] {
 set_net_routing -layers $clock_layers [get_nets [lsort -unique $trunk_nets]]
 
 # AON TREE
-# The aon tree is small and has no gates, so the tree builder builds it below the root mux.
+# The aon tree is small, so the tree builder builds it below the root mux and below any gate on it.
 set_cts_config -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter
 clock_tree_synthesis -clk_nets [lsort -unique $tree_nets] -max_skew $cts_max_skew -max_sink_slew $cts_max_sink_slew \

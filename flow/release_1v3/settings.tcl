@@ -38,8 +38,12 @@ set spare_margin 50.0
 set spare_legalized_points 1
 
 # CLOCK TREE
-set bank_leaf_at_gate 1
-set bank_leaf_diameter 1000.0
+# Every bank gate below the FIR history's is copied for each leaf group of its registers, and each copy
+# stands in for the group's leaf buffer. A gate above its own leaf buffers made the gated registers the
+# latest, 3.53 ns in smp and 3.89 ns in bb on estimates (trial B), and leaf buffers at their groups left
+# the gate driving the wires between them, 4.2 to 4.8 ns (trials B1 and B2).
+set bank_gate_clones 1
+set large_gate_fanout 500
 set large_gate_hub_reach 1800.0
 set latency_nearest 1
 set bb_root_region core
