@@ -628,3 +628,81 @@ the documents around the patch.
      - minor
      - The comparison covers every case, those included.
      - check-patch-logic (524,288 cases)
+
+Release 1.3 power recovery
+--------------------------
+
+The plan of release 1.3 (:doc:`release_1v3`) was reviewed twice. The first review worked the power goal,
+the spare reach and the proof against the plan; its three findings (V1 to V3) were fixed before the
+power figures were measured. The second, by a reviewer with no part in the plan, read the requirements,
+the plan and the measured breakdown, and recomputed the power and clock budgets from the cells' Liberty
+figures (V4 to V8).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - A goal of 8.1 mW below release 1.2 rested on measures that save nothing in the sign-off figure:
+       the SRAM selects are driven only on an access already, the FIR select registers load useful
+       operands in every cycle, and the spare clock gates draw nothing, so gating the spare flops adds
+       79 gate clock pins. The remaining measures come to about 5 to 6 mW.
+     - serious
+     - SRAM selects and operand holding are off the list, each measure is sized from release 1.2's
+       per-instance power before any RTL change, and the goal is 82.0 mW.
+     - ``runs/power_breakdown_r28.rst``; sign-off's power_mw goal in ``signoff/fordyce_ec_1v3.toml``
+   * - V2
+     - Sizing down to a small setup slack removes what the 200 um spare reach assumes: two wires to a
+       group cost about 0.78 ns at ss, and a metal-only fix of release 1.1's size would miss by 0.48 ns
+       on a path left at +0.3 ns.
+     - serious
+     - A goal of 0.8 ns of setup slack at ss with OCV, and cells sized down only above 0.9 ns.
+     - sign-off's setup_slack_ns goal
+   * - V3
+     - Holding the FIR operands outside their stages frees registers that a register-by-register proof
+       against release 1.2.1 needs, so the proof fails or proves nothing on the FIR path.
+     - serious
+     - Operand holding is dropped, and every gated register keeps its next-state function with the gate
+       taken as an enable.
+     - ``make equiv-1.3-rtl`` and its bad case
+   * - V4
+     - The settings as first written built the gates as release 1.2 builds its tap-bank gates, one level
+       above their own leaf buffers, which puts the gated registers 3.5 ns and 3.9 ns late on placement
+       estimates, and four new gates above 100 registers would get subtrees of their own.
+     - serious
+     - Every gate but the FIR history's is copied for each leaf group and each copy stands in for the
+       group's leaf buffer; only the history keeps a subtree.
+     - the project's clock report on the final layout (``make v1.3-checks``)
+   * - V5
+     - A gate copy that drives a full leaf of 20 registers (74 fF) gives them about 0.58 ns of delay and
+       a 0.36 ns edge at ss, against 0.40 ns for a clkbuf_8 leaf, which breaks the 150 ps clock slew at tt
+       and the skew bound.
+     - serious
+     - A copy drives 10 registers at most (about 35 fF).
+     - sign-off's clocks check; the project's clock report
+   * - V6
+     - The tightened clock bounds already fail on release 1.2's tree (3.386 ns and 0.529 ns), and the
+       fallback power measure, smaller hubs and tree buffers, makes the tree later.
+     - serious
+     - The fallback is dropped. Early leaves that stay early at their smallest size are padded up to
+       the balance window, and the history subtree keeps clkbuf_16 leaves.
+     - the project's clock report
+   * - V7
+     - The patch kept the hold of every gated register, so all 2,238 registers behind the new gates kept
+       their hold multiplexers, and the hold branches were unreachable with scan_en low.
+     - moderate
+     - A register whose gate's enable is exactly its own load loads on every gated edge; the hold stays
+       only behind a wider enable.
+     - sign-off's coverage check (branches 95.65%); ``make equiv-1.3-rtl``
+   * - V8
+     - The estimate counted 1,201 and 996 flops where the patch gates 1,153 and 973, and left out the
+       gates' own power, about 4.5 uW each.
+     - moderate
+     - The estimate uses the gated counts and subtracts the gates and their copies; the record sets each
+       measure against the layout's figure.
+     - ``runs/r33_release_1v3.rst``

@@ -396,17 +396,21 @@ cleared by a bb domain reset.
 Metal revision
 ~~~~~~~~~~~~~~
 
-METAL_REV reads 0x00 in every full-layer release and 1, 2 and 3 in the
-metal-only revisions of that release. Each bit comes from its own tie cell,
+METAL_REV is the function revision of the 0xEC01 register map. A full-layer
+release starts at the value of the function that it carries, and a metal-only
+revision takes the next unused value. Release 1.2 reads 0x00, release 1.2.1
+reads 1, and release 1.3, a full-layer release with release 1.2.1's function,
+reads 1 as well, so that firmware never takes release 1.3 for release 1.2,
+which has no overrun rule and counts no overrun in BB_TX_BAD. A metal-only
+revision of release 1.3 will read 2. Each bit comes from its own tie cell,
 placed fixed beside the register port's read path. A revision changes a bit
 by moving the bit's net from the LO pin of its cell to the HI pin, or back,
 so it changes one connection for each bit that differs (see the Metal
 revision section of the specification). ID[31:16] and FIR_TAPS do not change
 with the revision.
 
-Releases 1.0 and 1.1 read ID[15:8] as a reserved 0, the same value as a
-full-layer release. Release 1.2.1, revision 1 of release 1.2, reads ID
-0xEC01_013C.
+Releases 1.0 and 1.1 read ID[15:8] as a reserved 0, the same value as
+release 1.2. Releases 1.2.1 and 1.3 read ID 0xEC01_013C.
 
 Configuration
 ~~~~~~~~~~~~~

@@ -20,8 +20,9 @@ clocks. Ports, registers and protocols are given in :doc:`interface`.
 Floorplan and power grid are derived in :doc:`floorplan`, the compact
 derivative, release 1.1 in a 65% outline, in :doc:`compact`, release 1.2,
 the production layout with spare cells and the revision field, in
-:doc:`release_1v2`, and its first metal-only revision, release 1.2.1, in
-:doc:`release_1v2_1`.
+:doc:`release_1v2`, its first metal-only revision, release 1.2.1, in
+:doc:`release_1v2_1`, and release 1.3, the power-recovery release with
+release 1.2.1's function, in :doc:`release_1v3`.
 
 Units and domains
 -----------------
@@ -94,6 +95,10 @@ Release 1.2.1 adds the slot pairing of the tone canceller (Tone canceller sectio
 as the patch ``eco/release_1v2_1/1_slot_pairing.patch``, applied after release 1.2's. It changes
 ``ec_bb`` and moves bit 0 of ``ec_metal_rev`` to the HI pin. Its layout rewires spare cells of release
 1.2's final database and adds no cell (:doc:`release_1v2_1`).
+
+Release 1.3 keeps release 1.2.1's function and ID, and gates register banks at their existing load
+condition (:doc:`release_1v3`). Its patches in ``release_1v3/`` are applied after release 1.2.1's and
+change only ``rtl/``: the clock gates at the banks and bit 0 of ``ec_metal_rev`` on the HI pin.
 
 Sizing parameter
 ----------------
@@ -547,11 +552,16 @@ sequencer's requests are masked, so the resets follow rst_n alone.
 Metal revision
 --------------
 
-ID[15:8] is METAL_REV, the number of the metal-only revision of a release.
-It reads 0x00 in every full-layer release and 1, 2 and 3 in the metal-only
-revisions that follow it. Firmware can then tell a metal fix from the
-release it was made on. Release 1.2.1 is revision 1 of release 1.2, with
-bit 0 on the HI pin, and reads ID 0xEC01_013C.
+ID[15:8] is METAL_REV, the function revision of the 0xEC01 register map. A
+full-layer release starts at the value of the function that it carries, and
+a metal-only revision takes the next unused value. Firmware can then tell
+what the register map and the canceller do from ID alone. Release 1.2 reads
+0x00. Release 1.2.1, the metal-only revision of release 1.2 that adds the
+slot pairing rule, moves bit 0 to the HI pin and reads ID 0xEC01_013C.
+Release 1.3 is a full-layer release with release 1.2.1's function, so it
+reads 1 as well, with bit 0 on the HI pin from its RTL on. At 0x00 firmware
+would take it for release 1.2, which has no overrun rule and counts no
+overrun in BB_TX_BAD. A metal-only revision of release 1.3 takes 2.
 
 ``ec_metal_rev`` holds one sky130_fd_sc_hd__conb_1 tie cell for each bit,
 ``u_tie_0`` to ``u_tie_7``, and the LO output of each cell drives its bit
@@ -568,7 +578,7 @@ still reach its read register through logic, because a LO that synthesis
 folds to a constant leaves no net for a revision to move.
 
 Releases 1.0 and 1.1 have no such cells and read ID[15:8] as a reserved 0,
-which is the value of a full-layer release.
+the value of release 1.2.
 
 Verification
 ------------

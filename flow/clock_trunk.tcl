@@ -159,11 +159,12 @@ proc buffer_loads {cell iterms location name {kind trunk}} {
 # of its group. Gates enter at the level whose delay they take: SRAM gates beside the leaf buffers,
 # tap-bank gates beside the first level, a large gate at the level its own subtree reaches.
 # Building stops when a level is small enough to hang on hubs at the root.
-proc leaf_level {registers name} {
+proc leaf_level {registers name {cell ""}} {
+    if {$cell eq ""} { set cell $::leaf_buffer }
     set inputs {}
     set index 0
     foreach group [split_groups $registers $::leaf_sinks $::leaf_diameter] {
-        set leaf [buffer_loads $::leaf_buffer $group [centre_of $group] ${name}_leaf$index leaf]
+        set leaf [buffer_loads $cell $group [centre_of $group] ${name}_leaf$index leaf]
         lappend inputs [$leaf findITerm A]
         incr index
     }

@@ -92,16 +92,19 @@ set tree_diameter 500.0            ;# um, half-perimeter of a group above the le
 set gate_hubs 4                    ;# hubs that a root gate drives without a root buffer
 set root_fanout 12                 ;# hubs on one root buffer
 set leaf_balance_window 0.25       ;# ns below the latest register that a leaf may arrive
+set leaf_padding 0                 ;# 1 pads a leaf that stays early at its smallest size
 set leaf_sizes {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4}
 set hub_fanout 4                   ;# taps on one hub
 set hub_reach 900.0                ;# um of wire from one hub to its taps, summed
 set large_gate_fanout 100          ;# a gate with more registers gets a subtree of its own
 set large_gate_hub_buffer sky130_fd_sc_hd__clkbuf_16
 set large_gate_levels 1              ;# buffer levels between a large gate's hubs and its leaves
+set large_gate_leaf_buffer $leaf_buffer ;# leaf buffer below a large gate
 set large_gate_hub_fanout $hub_fanout ;# taps on one hub of a large gate
 set large_gate_hub_reach $hub_reach   ;# um of wire from one hub of a large gate to its taps, summed
 set bank_gate_level tap            ;# or hub, where the root buffers drive the tap-bank gates
 set bank_gate_clones 0             ;# 1 copies a bank gate for each leaf group of its registers
+set gate_copy_sinks $leaf_sinks    ;# registers on one copy of a bank gate
 
 # CLOCK TREE
 set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
@@ -128,6 +131,7 @@ set slew_margin 30
 set cap_margin 20
 set eco_rounds 4
 set eco_hold_target 0.0            ;# ns, hold and removal below it start a repair round
+set detour_buffer ""                ;# buffer for the nets that still break the slew limit after the rounds
 set recover_power_margin ""        ;# ns of setup slack above which cells may be sized down for power
 
 # ROUTING STAGE

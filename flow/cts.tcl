@@ -11,6 +11,7 @@ set hub_nets {}
 set root_nets {}
 set root_sinks {}
 set tree_nets {}
+set gate_leaves {}
 set core [$block getCoreArea]
 
 # Buffer position just inside the core next to a port.
@@ -96,7 +97,7 @@ foreach domain {smp bb aon} {
             set inst [$iterm getInst]
             if {![is_clock_gate $inst] || [gate_fanout $inst] <= 2 || [gate_fanout $inst] > $large_gate_fanout} continue
             set gated [lmap pin [[[$inst findITerm GCLK] getNet] getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }]
-            set groups [split_groups $gated $leaf_sinks $leaf_diameter]
+            set groups [split_groups $gated $gate_copy_sinks $leaf_diameter]
             set index 0
             foreach group [lrange $groups 1 end] {
                 set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_copy$index]
@@ -128,6 +129,7 @@ foreach domain {smp bb aon} {
         } else {
             lappend sram_gates $iterm
             set loads [lmap pin [[[$inst findITerm GCLK] getNet] getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }]
+            if {[llength $loads] > 2} { dict lappend gate_leaves $domain [$inst getName] }
             lassign [expr {[llength $loads] > 2 ? [centre_of $loads] : [pin_location [lindex $loads 0]]}] pin_x pin_y
             $inst setLocation [um $pin_x] [um $pin_y]
             $inst setPlacementStatus PLACED
@@ -164,7 +166,7 @@ foreach domain {smp bb aon} {
         set gated_net [[$inst findITerm GCLK] getNet]
         set gated [lmap iterm [$gated_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
         set name [lindex [split [$inst getName] .] end-1]
-        set top [build_levels [leaf_level $gated $name] {} $name $large_gate_levels]
+        set top [build_levels [leaf_level $gated $name $large_gate_leaf_buffer] {} $name $large_gate_levels]
         $inst setLocation [um [expr {$root_x + 12.0}]] [um [expr {$root_y - 12.0}]]
         $inst setPlacementStatus PLACED
         lappend trunk_insts $inst
@@ -241,6 +243,27 @@ foreach domain {smp bb} {
     balance_leaves [dict get $hub_nets $domain] [dict get $domain_registers $domain] $leaf_balance_window $level_max_slew
     balance_leaves [dict get $level_nets $domain] [dict get $domain_registers $domain] $leaf_balance_window $level_max_slew
     balance_leaves $leaves [dict get $domain_registers $domain] $leaf_balance_window $leaf_max_slew
+
+    # Where the settings ask for it, a leaf that stays early at its smallest size is padded at its input
+    # up to the balance window.
+    if {$leaf_padding} {
+        estimate_parasitics -placement
+        set target [expr {[latest_arrival [dict get $domain_registers $domain]] - $leaf_balance_window}]
+        foreach name $leaves {
+            set loads [lmap iterm [leaf_pins [$block findNet $name]] { get_pins [pin_names [list $iterm]] }]
+            if {[latest_arrival $loads] >= $target - $latency_tolerance} continue
+            set leaf [get_cells -of_objects [get_pins -of_objects [get_nets $name] -filter "direction == output"]]
+            pad_branch $name [list [get_full_name $leaf]/A] [get_full_name $leaf] $loads $target latest_arrival
+        }
+
+        # Bank gates and their copies stand in for leaves, so an early one is padded at its clock input.
+        foreach name [expr {[dict exists $gate_leaves $domain] ? [dict get $gate_leaves $domain] : {}}] {
+            set gate [$block findInst $name]
+            set loads [lmap iterm [leaf_pins [[$gate findITerm GCLK] getNet]] { get_pins [pin_names [list $iterm]] }]
+            if {[latest_arrival $loads] >= $target - $latency_tolerance} continue
+            pad_branch [regsub -all {[^A-Za-z0-9_]+} $name _] [list $name/CLK] $name $loads $target latest_arrival
+        }
+    }
 }
 
 # ROOT SINKS

@@ -183,6 +183,44 @@ if {[balance_feeds]} {
     global_route -end_incremental
 }
 
+# SPLIT DETOURS
+# A net that still breaks the slew limit after the rounds is one that the router takes round a macro
+# row, whose buffers repair puts next to the driver. Each such input gets a buffer halfway between its
+# driver and itself, which legalization puts in the gap between the macros that the net should pass.
+proc slew_misses {} {
+    free_mode_ports
+    with_output_to_variable report { report_check_types -max_slew -violators }
+    set pins {}
+    foreach line [split $report \n] {
+        if {[regexp {^(\S+)\s.*VIOLATED} $line -> pin]} { lappend pins $pin }
+    }
+    return [lsort -unique $pins]
+}
+
+proc split_detours {} {
+    set pins [lmap pin [slew_misses] { expr {[get_property [get_pins $pin] direction] eq "input" ? $pin : [continue]} }]
+    if {![llength $pins]} { return 0 }
+    global_route -start_incremental
+    set index 0
+    foreach pin $pins {
+        set driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
+        lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] driver_x driver_y
+        lassign [[sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]] getLocation] load_x load_y
+        set location [list [expr {($driver_x + $load_x) / 2000.0}] [expr {($driver_y + $load_y) / 2000.0}]]
+        insert_buffer -buffer_cell $::detour_buffer -load_pins [list $pin] -location $location \
+            -buffer_name detour_split$index -net_name detour_split$index
+        puts [format "DETOUR %s split at %.1f %.1f um" $pin {*}$location]
+        incr index
+    }
+    set_placement_padding -masters $::padded_cells -left 1 -right 1
+    detailed_placement
+    check_placement -verbose
+    global_connect
+    global_route -end_incremental -congestion_report_file $::out/congestion_detours.rpt
+    detailed_route -output_drc $::out/route_drc_detours.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+    return [llength $pins]
+}
+
 # ROUNDS
 read_parasitics
 set round 0
@@ -190,6 +228,10 @@ while {[report_modes round$round] && $round < $eco_rounds} {
     incr round
     eco_round $round
     read_parasitics
+}
+if {$detour_buffer ne "" && [split_detours]} {
+    read_parasitics
+    report_modes detours
 }
 check_antennas -report_file $out/antenna.rpt
 

@@ -43,6 +43,11 @@ set spare_legalized_points 1
 # latest, 3.53 ns in smp and 3.89 ns in bb on estimates (trial B), and leaf buffers at their groups left
 # the gate driving the wires between them, 4.2 to 4.8 ns (trials B1 and B2).
 set bank_gate_clones 1
+
+# A copy with a full leaf of 20 registers gave its registers 0.6 ns of skew against the ungated leaves
+# at ss (R33 trial C): sdlclkp_4 takes about 0.58 ns into 74 fF against 0.40 ns for a clkbuf_8 leaf.
+# At 10 registers its load is about 35 fF.
+set gate_copy_sinks 10
 set large_gate_fanout 500
 set large_gate_hub_reach 1800.0
 set latency_nearest 1
@@ -54,11 +59,26 @@ set feed_padding 1
 set leaf_buffer sky130_fd_sc_hd__clkbuf_8
 set leaf_sizes {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2}
 
+# The history gate's own subtree carried the latest smp registers with clkbuf_8 leaves (3.41 ns on
+# extracted wires in trial D), so its leaves stay clkbuf_16. Leaves near the root stayed early at
+# clkbuf_2 (2.77 ns), so they are padded at their inputs up to the balance window, and so are the
+# bank gates and their copies that stand in for leaves.
+set large_gate_leaf_buffer sky130_fd_sc_hd__clkbuf_16
+set leaf_padding 1
+
 # REPAIR
 # Hold and removal under 80 ps in either mode start a repair round on extracted wires, which release
 # 1.2 did not have, so that rst_n to the smp power-on synchronizer kept 13 ps in shift mode at ff.
 set eco_hold_target 0.08
 set eco_hold_margin 0.1
+
+# The gate copies' enable and scan enable nets cross the weight rows, and the rounds took 64 slew
+# misses down to 2 or 3 in four rounds (trials E and G), so they may run longer.
+set eco_rounds 6
+
+# Two nets stayed over the slew limit after six rounds (trial I), each routed 2.4 to 3.5 mm round the
+# lower weight row between a driver and a load 160 to 260 um apart across the 60 um gap.
+set detour_buffer sky130_fd_sc_hd__buf_4
 
 # Cells are sized down for power only on paths with more than this setup slack at ss, which a later
 # metal-only revision needs for its detours to the spares.
