@@ -60,7 +60,7 @@ export SYNTH_SDC := $(FLOW_SDC)
 include tools/tools.mk
 include tools/verif.mk
 
-PHONY_1V2 := v1.3-sources v1.3-synth v1.3-ci-flow release-1.3 views-1.3 v1.3-checks check-floorplan-final equiv-1.3-rtl equiv-1.3-rtl-bad \
+PHONY_1V2 := pins-1.3 v1.3-sources v1.3-synth v1.3-ci-flow release-1.3 views-1.3 v1.3-checks check-floorplan-final equiv-1.3-rtl equiv-1.3-rtl-bad \
              equiv-1.3-rtl-bad-proof v1.2.1-sources v1.2.1-synth release-1.2.1 equiv-1.2.1-synth equiv-1.2.1-final views-1.2.1 v1.2.1-checks \
              check-masks-bad check-clock-nets check-changed-nets check-floorplan-1v2-1 check-patch-logic layout-guard v1.2-sources v1.2-synth release-1.2 views-1.2 views-release-1.1 spare-list v1.2-checks check-build-guard \
              doc-tables-1v2 check-floorplan-bad-1v2 check-metal-rev equiv-synth equiv-final v1.2-ci-flow
@@ -712,7 +712,7 @@ v1.3-synth: $(V13_NETLIST)
 V13_SETTINGS := flow/release_1v3/settings.tcl
 V13_LAYOUT_RUN ?= R33
 V13_VARS = LAYOUT_BUILD=$(V13_DIR) LAYOUT_NETLIST=$(V13_NETLIST) LAYOUT_SETTINGS=$(V13_SETTINGS) \
-           SETTINGS_FILES="$(V13_SETTINGS)" VIEWS_DIR=$(V13_DIR)/views VERIF_DIR=$(V13_DIR)/verif \
+           SETTINGS_FILES="$(V13_SETTINGS) flow/release_1v3/pins.tcl" VIEWS_DIR=$(V13_DIR)/views VERIF_DIR=$(V13_DIR)/verif \
            EXCEPTIONS_DIR=$(V13_DIR)/exceptions LAYOUT_RUN=$(V13_LAYOUT_RUN) X_RTL_FILES="$(V13_RTL_FILES)" \
            VERIF_NETLIST=$(V13_DIR)/final/$(TOP).v EQUIV_RTL_FILES="$(V13_RTL_FILES)" EQUIV_HINTS=$(V13_SYNTH_DIR)/hints \
            CLOCK_MAX_SKEW=0.50 CLOCK_MAX_LATENCY=3.35 BENCH_FILES="$(V13_BENCH_FILES)" X_PLUSARGS=+metal_rev=1 \
@@ -725,6 +725,11 @@ release-1.3: v1.3-synth
 v1.3-%: v1.3-synth
 	$(MAKE) --no-print-directory $(V13_VARS) $*
 
+# Release 1.2.1's pins as place_pin commands for release 1.3's floorplan, written again only by hand,
+# since release 1.3 must not wait for release 1.2.1's layout.
+pins-1.3: $(V121_FINAL_DIR)/$(TOP).odb scripts/pin_commands.py
+	python3 scripts/pin_commands.py $(V121_FINAL_DIR)/$(TOP).def -o flow/release_1v3/pins.tcl
+
 views-1.3: release-1.3
 	$(MAKE) --no-print-directory $(V13_VARS) views-layout spare-list
 
@@ -736,10 +741,12 @@ check-floorplan-final: $(FINAL_DIR)/$(TOP).odb scripts/check_floorplan.tcl
 	    status=$$?; grep -E "^(FAIL|FLOORPLAN)|^PASS (spares|spread|anchors|chains|metal_rev)" $(FINAL_DIR)/check_floorplan.log; exit $$status
 
 # Release 1.2's own checks on the new layout, with the clock bounds 50 ps inside 3.40 ns and 0.55 ns,
-# and the floorplan check on the final layout.
+# and the floorplan check on the final layout. Bit 0 of METAL_REV is on HI from the RTL on, so the trace
+# expects it there, and the bench runs at +metal_rev=1 on the final netlist in sign-off; release 1.2's
+# check that rewires the bit in a copy of the netlist has nothing to rewire here.
 V13_CHECKS := clock-report check-floorplan check-floorplan-bad check-floorplan-bad-1v2 check-floorplan-final check-views \
               check-views-bad check-exceptions check-exceptions-bad check-x check-latency check-scan-final check-scan-final-bad \
-              check-metal-rev check-metal-rev-bench equiv-synth equiv-final
+              check-metal-rev equiv-synth equiv-final
 v1.3-checks: views-1.3
 	status=0; \
 	for check in $(V13_CHECKS); do $(MAKE) --no-print-directory $(V13_VARS) $$check || status=1; done; \
@@ -813,7 +820,7 @@ ECO_VARS = LAYOUT_DIR=$(ECO_FINAL_DIR) VIEWS_DIR=$(ECO_DIR)/views SCAN_RECORD=$(
            SCAN_CHAINS=$(ECO_LAYOUT_DIR)/scan_chains.txt VERIF_DIR=$(ECO_DIR)/verif EXCEPTIONS_DIR=$(ECO_DIR)/exceptions \
            LAYOUT_RUN=$(ECO_LAYOUT_RUN) X_RTL_FILES="$(ECO_RTL_FILES)" VERIF_NETLIST=$(ECO_FINAL_DIR)/$(TOP).v
 
-views: views-1.2.1
+views: views-1.3
 
 views-release-1.1: eco
 	$(MAKE) --no-print-directory $(ECO_VARS) views-layout
@@ -1025,6 +1032,11 @@ runs/release_1v2.png: $(V12_DIR)/final/$(TOP).gds $(V12_DIR)/views/$(TOP)_spares
 	QT_QPA_PLATFORM=offscreen klayout -zz -rd gds=$< -rd marks=$(V12_DIR)/views/$(TOP)_spares.csv -rd image=$@ \
 	    -rd width=1000 -r scripts/layout_picture.py
 
+# Release 1.3's layout with its spare groups framed
+runs/release_1v3.png: $(V13_DIR)/final/$(TOP).gds $(V13_DIR)/views/$(TOP)_spares.csv scripts/layout_picture.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd gds=$< -rd marks=$(V13_DIR)/views/$(TOP)_spares.csv -rd image=$@ \
+	    -rd width=1000 -r scripts/layout_picture.py
+
 runs/release_1v2_placement.png: $(V12_DIR)/route/route.odb scripts/placement_picture.py
 	QT_QPA_PLATFORM=offscreen klayout -zz -rd def_file=$(V12_DIR)/cts/cts.def -rd lefs="$(CELL_LEF) $(MACRO_LEFS)" \
 	    -rd congestion=$(V12_DIR)/route/congestion_repair.rpt -rd image=$@ -rd width=1000 -r scripts/placement_picture.py
@@ -1036,8 +1048,9 @@ runs/release_1v2_1.png: $(V121_FINAL_DIR)/$(TOP).gds scripts/revision_picture.py
 	    -rd width=1000 -r scripts/revision_picture.py
 	test -s $@
 
-picture: eco runs/eco_1v1.png compact views-1.2.1 runs/release_1v2_1.png
-	$(MAKE) --no-print-directory runs/compact.png runs/compact_placement.png runs/release_1v2.png runs/release_1v2_placement.png
+picture: eco runs/eco_1v1.png compact views-1.2.1 runs/release_1v2_1.png views-1.3
+	$(MAKE) --no-print-directory runs/compact.png runs/compact_placement.png runs/release_1v2.png runs/release_1v2_placement.png \
+	    runs/release_1v3.png
 	$(MAKE) --no-print-directory $(V12_VARS) runs/layout.png
 
 # CLOCK TREE REPORT
@@ -1065,8 +1078,10 @@ RELEASE_1V0_CHECKS := clock-report check-exceptions check-exceptions-bad check-v
 RELEASE_1V1_CHECKS := clock-report check-views check-views-bad check-exceptions check-exceptions-bad check-x check-latency \
                       check-scan-final check-scan-final-bad
 
-signoff: gds eco compact release-1.2 release-1.2.1
+signoff: gds eco compact release-1.2 release-1.2.1 release-1.3
 	status=0; \
+	signoff run signoff/$(TOP)_1v3.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/v1.3 || status=1; \
+	$(MAKE) --no-print-directory v1.3-checks || status=1; \
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \
 	for check in $(RELEASE_1V0_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	signoff run signoff/$(TOP)_1v1.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/v1.1 || status=1; \

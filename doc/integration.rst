@@ -192,9 +192,9 @@ What the chip team sees change against release 1.1:
   each side, where release 1.1 kept 504 um. The chip should shield its route to the pin, or keep nets
   that switch in shift mode away from it, since its shift-mode margins are thin (3.386 ns against
   3.40 ns, 0.529 ns against 0.55 ns at ss). The other clock pins are where they were.
-* ID[15:8] is METAL_REV (*Fordyce-EC interface*, ID register). It reads 0x00 in this release and counts
-  1, 2, 3 in the metal-only revisions that follow, so software and the chip's tests must read the
-  revision from it rather than expect 0.
+* ID[15:8] is METAL_REV (*Fordyce-EC interface*, ID register). It reads 0x00 in this release and 1 in
+  release 1.2.1, so software and the chip's tests must read the revision from it rather than expect 0.
+  The rule that later releases follow is given under Release 1.3.
 * The block has spare cells. ``fordyce_ec_spares.csv`` lists each spare and revision tie with its group,
   cell and place. A metal-only revision of the block changes only metal and via masks, from met1 up, and
   leaves the block's abstract and pins as they are.

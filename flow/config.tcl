@@ -27,6 +27,7 @@ set pin_layer_vertical met2
 set pin_bit_order name              ;# or number, bus pins in the order of their bit numbers
 set scan_pin_place gap              ;# or west, clk_scan beside the transmit pair when they cover its point
 set clock_pin_clearance 0.0         ;# um kept free of signal pins each side of clk_smp, clk_bb and clk_scan
+set pin_commands ""                 ;# place_pin commands of an earlier layout's pins, in place of the pin placer
 
 # POWER GRID
 set rail_width 0.48
@@ -55,6 +56,7 @@ set spare_margin 25.0               ;# um kept below the reach for legalization 
 set spare_anchors {}                ;# per domain, register patterns and the spare flops each must have
 set spare_flop_cell sky130_fd_sc_hd__sdfrtp_1
 set spare_legalized_points 0        ;# 1 places the groups against legalized cells
+set spare_lonely_sites 0            ;# 1 lets a cell far from every register of its domain be a group site
 set spare_logic {}
 set metal_rev_pattern ""
 

@@ -82,7 +82,12 @@ puts [format "OUTLINE core %.2f x %.2f um, utilization %.2f%% with scan flops an
 macro_blockages
 
 # PINS
-place_ports
+# A release that keeps an earlier layout's pins places each one where that layout has it.
+if {$pin_commands ne ""} {
+    source $pin_commands
+} else {
+    place_ports
+}
 
 # POWER GRID
 source flow/pdn.tcl

@@ -238,6 +238,13 @@ proc insert_spares {report_file} {
         set points [domain_points $domains $domain]
         set sites [domain_points $domains $domain registers]
         set reach [dict get $::spare_reach $domain]
+        # Where the settings allow it, a logic cell with no register of its domain within twice the reach
+        # is a site of its own, so that a group can stand beside it.
+        if {$::spare_lonely_sites} {
+            foreach point $points distance [nearest_distances $points $sites] {
+                if {$distance > 2 * $reach} { lappend sites $point }
+            }
+        }
         lassign [group_centres $points $sites $groups [expr {$reach - $::spare_margin}] [anchor_centres $domain]] centres beyond
         set clock [domain_clock_net $domain]
         set far_points [lmap point $points { expr {$point in $beyond ? [continue] : $point} }]

@@ -1,8 +1,11 @@
 # PINS
-# Release 1.2's pins, edges and order, which the chip takes unchanged.
+# Release 1.2's pins, edges and order, which the chip takes unchanged. The pin placer puts them where the
+# new netlist's wiring pulls them, 4 um off for 35 AFE pins (R33 trial J), so each pin is placed where
+# release 1.2.1's final layout has it (make pins-1.3 writes the commands).
 set pin_bit_order number
 set scan_pin_place west
 set clock_pin_clearance 20.0
+set pin_commands flow/release_1v3/pins.tcl
 
 # PLACEMENT
 set place_density 0.45
@@ -36,6 +39,11 @@ set spare_margin 50.0
 # Groups are placed against legalized cells. Release 1.2 placed them against global placement, from
 # which legalization moved a bb gate 122 um, and it ended 241 um from its nearest group.
 set spare_legalized_points 1
+
+# The inverter of bb mailbox response bit 29 on the register port's read path is an aon cell that
+# placement puts beside its bb driver, 633 um from the nearest aon group and 626 um from the nearest aon
+# register (R33 trial J), so such a cell may have a group beside it.
+set spare_lonely_sites 1
 
 # CLOCK TREE
 # Every bank gate below the FIR history's is copied for each leaf group of its registers, and each copy
