@@ -725,7 +725,7 @@ release-1.3: v1.3-synth
 v1.3-%: v1.3-synth
 	$(MAKE) --no-print-directory $(V13_VARS) $*
 
-# Release 1.2.1's pins as place_pin commands for release 1.3's floorplan, written again only by hand,
+# Release 1.2.1's pin shapes for release 1.3's floorplan, written again only by hand,
 # since release 1.3 must not wait for release 1.2.1's layout.
 pins-1.3: $(V121_FINAL_DIR)/$(TOP).odb scripts/pin_commands.py
 	python3 scripts/pin_commands.py $(V121_FINAL_DIR)/$(TOP).def -o flow/release_1v3/pins.tcl

@@ -27,7 +27,7 @@ set pin_layer_vertical met2
 set pin_bit_order name              ;# or number, bus pins in the order of their bit numbers
 set scan_pin_place gap              ;# or west, clk_scan beside the transmit pair when they cover its point
 set clock_pin_clearance 0.0         ;# um kept free of signal pins each side of clk_smp, clk_bb and clk_scan
-set pin_commands ""                 ;# place_pin commands of an earlier layout's pins, in place of the pin placer
+set pin_shapes_file ""              ;# an earlier layout's pin shapes, in place of the pin placer
 
 # POWER GRID
 set rail_width 0.48

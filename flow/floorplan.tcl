@@ -83,8 +83,9 @@ macro_blockages
 
 # PINS
 # A release that keeps an earlier layout's pins places each one where that layout has it.
-if {$pin_commands ne ""} {
-    source $pin_commands
+if {$pin_shapes_file ne ""} {
+    source $pin_shapes_file
+    place_pin_shapes $pin_shapes
 } else {
     place_ports
 }

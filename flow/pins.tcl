@@ -104,3 +104,21 @@ proc place_ports {} {
     place_pins -hor_layers $::pin_layer_horizontal -ver_layers $::pin_layer_vertical -corner_avoidance 20 -min_distance 2 -min_distance_in_tracks \
         {*}$exclude
 }
+
+# A release that keeps an earlier layout's pins gets each pin's shape back from that layout.
+proc place_pin_shapes {shapes} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    foreach shape $shapes {
+        lassign $shape name layer x1 y1 x2 y2 status
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} { error "pins: no port $name" }
+        foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [$tech findLayer $layer] $x1 $y1 $x2 $y2
+        $bpin setPlacementStatus [string map {FIXED FIRM} $status]
+    }
+    set signals [lmap bterm [$block getBTerms] { expr {[$bterm getSigType] in {POWER GROUND} ? [continue] : $bterm}}]
+    if {[llength $signals] != [llength $shapes]} { error "pins: [llength $shapes] shapes for [llength $signals] ports" }
+    puts "PINS [llength $shapes] placed from the earlier layout"
+}

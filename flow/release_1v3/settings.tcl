@@ -1,11 +1,11 @@
 # PINS
 # Release 1.2's pins, edges and order, which the chip takes unchanged. The pin placer puts them where the
-# new netlist's wiring pulls them, 4 um off for 35 AFE pins (R33 trial J), so each pin is placed where
-# release 1.2.1's final layout has it (make pins-1.3 writes the commands).
+# new netlist's wiring pulls them, 4 um off for 35 AFE pins (R33 trial J), so each pin gets the shape
+# that release 1.2.1's final layout gives it (make pins-1.3 writes them).
 set pin_bit_order number
 set scan_pin_place west
 set clock_pin_clearance 20.0
-set pin_commands flow/release_1v3/pins.tcl
+set pin_shapes_file flow/release_1v3/pins.tcl
 
 # PLACEMENT
 set place_density 0.45
