@@ -84,6 +84,7 @@ set tree_buffer sky130_fd_sc_hd__clkbuf_16
 set leaf_buffer sky130_fd_sc_hd__clkbuf_16
 set leaf_sinks 20                  ;# registers on one leaf buffer
 set bank_leaf_sinks $leaf_sinks     ;# registers on one leaf buffer below a tap-bank gate
+set bank_leaf_buffer $leaf_buffer  ;# leaf buffer below a tap-bank gate
 set leaf_max_slew 0.2              ;# ns at ss on placement estimates, for 150 ps at the typical corner
 set level_max_slew 0.4             ;# ns at ss at the leaf buffer inputs
 set leaf_diameter 100.0             ;# um, half-perimeter of a leaf group
@@ -107,6 +108,8 @@ set large_gate_hub_reach $hub_reach   ;# um of wire from one hub of a large gate
 set bank_gate_level tap            ;# or hub, where the root buffers drive the tap-bank gates
 set bank_gate_clones 0             ;# 1 copies a bank gate for each leaf group of its registers
 set gate_copy_sinks $leaf_sinks    ;# registers on one copy of a bank gate
+set gate_copy_diameter $leaf_diameter ;# um, half-perimeter of the registers on one copy
+set gate_copy_skip ""               ;# gates, by name pattern, that keep their own leaf buffers
 
 # CLOCK TREE
 set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
@@ -134,6 +137,7 @@ set cap_margin 20
 set eco_rounds 4
 set eco_hold_target 0.0            ;# ns, hold and removal below it start a repair round
 set detour_buffer ""                ;# buffer for the nets that still break the slew limit after the rounds
+set eco_slew_target ""              ;# ns, slew above which a pin starts a repair round
 set recover_power_margin ""        ;# ns of setup slack above which cells may be sized down for power
 
 # ROUTING STAGE

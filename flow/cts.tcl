@@ -96,8 +96,9 @@ foreach domain {smp bb aon} {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
             if {![is_clock_gate $inst] || [gate_fanout $inst] <= 2 || [gate_fanout $inst] > $large_gate_fanout} continue
+            if {[string match $gate_copy_skip [$inst getName]]} continue
             set gated [lmap pin [[[$inst findITerm GCLK] getNet] getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }]
-            set groups [split_groups $gated $gate_copy_sinks $leaf_diameter]
+            set groups [split_groups $gated $gate_copy_sinks $gate_copy_diameter]
             set index 0
             foreach group [lrange $groups 1 end] {
                 set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_copy$index]
@@ -124,7 +125,7 @@ foreach domain {smp bb aon} {
             lappend registers $iterm
         } elseif {[gate_fanout $inst] > $large_gate_fanout} {
             lappend large_gates $inst
-        } elseif {[gate_fanout $inst] > 2 && !$bank_gate_clones} {
+        } elseif {[gate_fanout $inst] > 2 && (!$bank_gate_clones || [string match $gate_copy_skip [$inst getName]])} {
             lappend bank_gates $iterm
         } else {
             lappend sram_gates $iterm
@@ -147,7 +148,7 @@ foreach domain {smp bb aon} {
         $inst setPlacementStatus PLACED
         foreach group [split_groups $gated $bank_leaf_sinks $bank_leaf_diameter] {
             set location [expr {$bank_leaf_at_gate ? [list $gate_x $gate_y] : [centre_of $group]}]
-            buffer_loads $leaf_buffer $group $location ${domain}_bank_leaf leaf
+            buffer_loads $bank_leaf_buffer $group $location ${domain}_bank_leaf leaf
         }
         lappend top $iterm
     }

@@ -40,6 +40,9 @@ proc report_modes {label} {
     set faults 0
     foreach sdc [list constraints/shift.sdc $::env(FLOW_SDC)] {
         load_mode $sdc
+        # Where the settings give a slew target, a pin above it counts as a miss, so that a round
+        # repairs the nets that sign-off's own extraction may find over the limit.
+        if {$::eco_slew_target ne ""} { set_max_transition $::eco_slew_target [current_design] }
         set setup [worst_slack max]
         set hold [worst_slack min]
         set misses [electrical_misses]

@@ -50,5 +50,19 @@ G      as E, gates and copies padded like leaves                   81.56 mW, sig
 H      as G, copies within 50 um, window 0.15 ns, eight rounds     latest 3.57 ns on estimates; the third round's
                                                                    routing left 432 shorts and extraction stopped
 I      as G, six rounds                                            the same 2 slew misses after six rounds, both
-                                                                   routed 2.4 to 3.5 mm round the lower weight row
+                                                                   routed 2.4 to 3.5 mm round the lower weight row;
+                                                                   a buffer halfway along each cleared both
+J      as I with that split as a scripted step                     setup +1.095 ns, hold +0.149 ns, no slew miss;
+                                                                   sign-off: frozen pins failed, 35 AFE pins 4 um off
+                                                                   (the pin placer follows the new netlist), and the
+                                                                   floorplan check found an aon cell 633 um from any
+                                                                   aon group
+K      pins given release 1.2.1's shapes, a group beside a cell    81.59 mW, setup +1.366 ns, hold +0.148 ns, frozen,
+       with no register of its domain within twice the reach       electrical and floorplan checks pass; clock slew
+                                                                   165 ps at tt on tap-bank registers behind copies
+L      copies of 8 registers within 60 um                          trees 0.2 ns later: smp 3.417 ns, clk_scan 3.585
+                                                                   ns in shift mode
+M      copies of 10, tap-bank gates with their clkbuf_16 leaves    80.45 mW; own report smp skew 0.440 ns, bb 3.363
+       beside them as in release 1.2                               ns, shift skew 0.507 ns; clock slew 150.24 ps at
+                                                                   tt on FIFO entries behind copies
 =====  ==========================================================  =====================================================

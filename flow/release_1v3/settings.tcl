@@ -54,8 +54,16 @@ set bank_gate_clones 1
 
 # A copy with a full leaf of 20 registers gave its registers 0.6 ns of skew against the ungated leaves
 # at ss (R33 trial C): sdlclkp_4 takes about 0.58 ns into 74 fF against 0.40 ns for a clkbuf_8 leaf.
-# At 10 registers its load is about 35 fF.
+# At 10 registers its load is about 35 fF. Within a leaf's 100 um, copies on the FIFO entries gave
+# 150.2 ps of clock slew at tt (trial M), against 150 ps, and within 60 um the copies were so many that
+# the trees came 0.2 ns later (trials L and N), so a copy's registers lie within 85 um. The tap-bank
+# gates keep release 1.2's clkbuf_16 leaves beside them: their copies gave up to 165 ps (trial K).
 set gate_copy_sinks 10
+set gate_copy_diameter 85.0
+set gate_copy_skip u_smp.u_tap_bank.*
+set bank_leaf_at_gate 1
+set bank_leaf_diameter 1000.0
+set bank_leaf_buffer sky130_fd_sc_hd__clkbuf_16
 set large_gate_fanout 500
 set large_gate_hub_reach 1800.0
 set latency_nearest 1
@@ -83,6 +91,10 @@ set eco_hold_margin 0.1
 # The gate copies' enable and scan enable nets cross the weight rows, and the rounds took 64 slew
 # misses down to 2 or 3 in four rounds (trials E and G), so they may run longer.
 set eco_rounds 6
+
+# Sign-off found five pins of one input net at 1.006 ns against 1.0 ns where the flow's own timing gives
+# 0.913 ns (trials O and P), so the rounds repair every pin above 0.88 ns.
+set eco_slew_target 0.88
 
 # Two nets stayed over the slew limit after six rounds (trial I), each routed 2.4 to 3.5 mm round the
 # lower weight row between a driver and a load 160 to 260 um apart across the 60 um gap.
