@@ -683,15 +683,17 @@ figures (V4 to V8).
        a 0.36 ns edge at ss, against 0.40 ns for a clkbuf_8 leaf, which breaks the 150 ps clock slew at tt
        and the skew bound.
      - serious
-     - A copy drives 10 registers at most (about 35 fF).
+     - A copy drives 10 registers within 85 um at most (about 35 fF), and the tap-bank gates keep
+       release 1.2's clkbuf_16 leaves beside them.
      - sign-off's clocks check; the project's clock report
    * - V6
      - The tightened clock bounds already fail on release 1.2's tree (3.386 ns and 0.529 ns), and the
        fallback power measure, smaller hubs and tree buffers, makes the tree later.
      - serious
-     - The fallback is dropped. Early leaves that stay early at their smallest size are padded up to
-       the balance window, and the history subtree keeps clkbuf_16 leaves.
-     - the project's clock report
+     - The fallback is dropped. Early leaves and gate copies are padded up to the balance window, and
+       the history subtree keeps clkbuf_16 leaves. clk_bb's insertion delay still takes 28 ps of the
+       50 ps room, and stands in ``signoff/pending``.
+     - the project's clock report (R33)
    * - V7
      - The patch kept the hold of every gated register, so all 2,238 registers behind the new gates kept
        their hold multiplexers, and the hold branches were unreachable with scan_en low.

@@ -265,6 +265,42 @@ Power (estimate)                    88.1 mW                     88.1 mW
 Worst static drop (estimate)        5.59 mV (0.31%)             5.59 mV (0.31%)
 ==================================  ==========================  ==========================
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2.1's function laid out again for lower power (``doc/release_1v3.rst``). It
+takes release 1.2.1's place in the chip unchanged: the die, core, every pin's layer, shape, edge and
+order, the ports, registers, constraints, modes and bring-up are the same, and ``make views-1.3``
+writes the same set of views into ``build/v1.3/views/`` (also ``make views``). The figures below come
+from R33; power and IR drop are estimates, since the SRAMs have typical-only views.
+
+* ID reads 0xEC01_013C, as in release 1.2.1. METAL_REV is the function revision of the 0xEC01 register
+  map: a full-layer release starts at the value of the function that it carries, and a metal-only
+  revision takes the next unused value. Release 1.3 carries release 1.2.1's function and reads 1; a
+  metal-only revision of it will read 2. Software that reads 1 can rely on the slot pairing rule and
+  BB_TX_BAD's overrun count, whichever layout it runs on.
+* Every output and register read is release 1.2.1's, cycle for cycle. The register banks that load once
+  a sample or less in clk_smp, and at most every other cycle in clk_bb, sit behind clock gates at their
+  load condition, with scan_en as the test enable, so scan shift is unchanged.
+* The block draws 80.8 mW on the sustained workload, 7.3 mW less than releases 1.2 and 1.2.1; of that,
+  36 mW is the 4 mW counted for each SRAM. The average current from the 1.8 V supply is therefore about
+  45 mA.
+* The spare groups have a delay cell each (sky130_fd_sc_hd__dlygate4sd3_1) for a later metal-only hold
+  fix, and ``fordyce_ec_spares.csv`` lists them with their places.
+
+==================================  ==========================  ==========================
+Figure                              Release 1.3 (R33)           Release 1.2.1 (R30)
+==================================  ==========================  ==========================
+ID                                  0xEC01_013C                 0xEC01_013C
+Power (estimate)                    80.8 mW                     88.1 mW
+Worst setup, ss                     +1.498 ns                   +1.251 ns
+Worst hold or removal               +0.129 ns (func, ff)        +0.013 ns (shift, ff)
+clk_smp insertion, func, ss         3.210 ns, skew 0.452 ns     --
+clk_bb insertion, func, ss          3.378 ns, skew 0.449 ns     --
+clk_scan insertion, shift, ss       3.276 ns, skew 0.452 ns     3.387 ns, skew 0.530 ns
+Spare flops (smp, bb, aon)          192, 92, 20                 184, 108, 24
+==================================  ==========================  ==========================
+
 Compact derivative
 ------------------
 

@@ -85,13 +85,13 @@ Total                                               4.7 to 6.8     goal 6.1 mW b
   root clock. The root gates, the root clock muxes, the stop
   and restart sequence and the synchronizers do not change. The MAC array loads useful operands in every
   cycle and is left alone, and the tap bank and the history are gated already.
-- Clock trees for the gates. A bank gate whose registers fill more than one leaf is copied once for
-  each leaf group, and each copy stands in for the group's leaf buffer, beside its registers. The
-  release 1.2 way, a gate one level above its own leaf buffers, made the gated registers the latest in
-  both trees, 3.5 ns and 3.9 ns on placement estimates, and with the leaf buffers at their groups the
-  gate drove the wires between them and the latest register came at 4.2 to 4.8 ns. Only the FIR
-  history gate, with 595 registers, keeps a subtree of its own at the root. The two mailbox request
-  gates on clk_aon get trees below them from the tree builder.
+- Clock trees for the gates. A bank gate is copied once for each group of up to 10 of its registers
+  within 85 um, and each copy stands in for the group's leaf buffer beside its registers; early leaves
+  and copies are padded at their inputs up to the balance window. The tap-bank gates keep release 1.2's
+  clkbuf_16 leaves beside them, and the FIR history gate, with 595 registers, keeps its subtree at the
+  root, with clkbuf_16 leaves. A gate one level above its own leaf buffers, as release 1.2 builds the
+  tap bank, made the gated registers the latest in both trees, and larger copies were slower than a
+  leaf or broke the clock slew limit at tt (``runs/r33_release_1v3.rst``).
 - Leaf sizes. The leaves start at clkbuf_8 and are made smaller where they arrive early, as before.
   Hubs, tree buffers and the root buffers stay clkbuf_16, because they set the insertion delay that the
   clock bounds below hold.
@@ -139,8 +139,9 @@ Checks
   netlists, in ``signoff/fordyce_ec_1v3.toml``, with goals power_mw at most 82.0, setup_slack_ns at
   least 0.8 and hold_slack_ns at least 0.05.
 - A proof of release 1.3's RTL against release 1.2.1's in which every register corresponds by name and
-  each clock gate is taken as an enable (review V3), with a bad case whose gate misses a load; the proofs
-  of the synthesized and final netlists against release 1.3's RTL.
+  each clock gate is taken as an enable (review V3), with scan_en held low, since a register without
+  its hold takes its scan input at every edge that scan_en lets through, and with a bad case whose gate
+  misses a load; the proofs of the synthesized and final netlists against release 1.3's RTL.
 - ``make v1.3-checks``: the clock report at ss and ff in both modes against 3.35 ns and 0.50 ns, the
   four-state check at +metal_rev=1 with the new gates, latency, the root-gate check, scan shift through
   the eight routed chains, exceptions, views against flat timing, the METAL_REV trace with bit 0 on HI,

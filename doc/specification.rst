@@ -98,7 +98,8 @@ as the patch ``eco/release_1v2_1/1_slot_pairing.patch``, applied after release 1
 
 Release 1.3 keeps release 1.2.1's function and ID, and gates register banks at their existing load
 condition (:doc:`release_1v3`). Its patches in ``release_1v3/`` are applied after release 1.2.1's and
-change only ``rtl/``: the clock gates at the banks and bit 0 of ``ec_metal_rev`` on the HI pin.
+change only ``rtl/``: the clock gates at the banks, and the holds of the registers whose gate opens on
+exactly their own load. Bit 0 of ``ec_metal_rev`` is on the HI pin already in release 1.2.1's sources.
 
 Sizing parameter
 ----------------

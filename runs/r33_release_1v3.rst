@@ -65,4 +65,93 @@ L      copies of 8 registers within 60 um                          trees 0.2 ns 
 M      copies of 10, tap-bank gates with their clkbuf_16 leaves    80.45 mW; own report smp skew 0.440 ns, bb 3.363
        beside them as in release 1.2                               ns, shift skew 0.507 ns; clock slew 150.24 ps at
                                                                    tt on FIFO entries behind copies
+N      copies within 60 um                                         trees later again: clk_scan 3.616 ns, skew 0.643 ns
+O      copies of 10 within 85 um                                   sign-off's clocks pass; own report: every skew
+                                                                   within 0.456 ns, clk_bb 3.370 ns; sign-off found one
+                                                                   input net at 1.006 ns of slew where the flow has
+                                                                   0.913 ns (a hold delay cell on reg_addr[5] with
+                                                                   three antenna diodes)
+P      rounds repair every slew above 0.95 ns                      the flow saw no pin above 0.95 ns; no round ran
+Q      rounds repair every slew above 0.88 ns (R33)                one round; sign-off's frozen, electrical, slack and
+                                                                   clocks pass; 80.77 mW
 =====  ==========================================================  =====================================================
+
+The gated banks needed a clock tree of their own kind. With each gate one level above its own leaf
+buffers, as release 1.2 builds its tap-bank gates, the gated registers came last in both trees (trial
+B), and with the leaf buffers moved to their groups the gate drove long wires (B1, B2). A copy of the
+gate for each group of registers, standing in for that group's leaf buffer, gave trees as early as the
+ungated ones (B3, B4), but then the copies set the window: at 20 registers a copy is slower than a
+clkbuf_8 leaf (C), leaves near the root stayed early at their smallest size (D), and the copies' wires
+decided the clock slew at tt (K, M). The final tree pads early leaves and copies up to the balance
+window, keeps release 1.2's clkbuf_16 leaves below the tap-bank gates and the FIR history gate, and
+copies every other gate for each 10 registers within 85 um; smaller copies made the trees later (L, N).
+
+Two kinds of slew miss survived the repair rounds. Nets between a driver in the weight channel and a
+load across the lower weight row were routed 2.4 to 3.5 mm round the row; a scripted step puts a
+buffer halfway along each, which legalization places in the 60 um gap between the SRAMs (I, J). One
+input net, a hold delay cell on reg_addr[5] with three antenna diodes, read 0.913 ns in the flow and
+1.006 ns in sign-off; the rounds now repair every pin above 0.88 ns (O to Q).
+
+Release 1.2's removal margin came from its repair stage running no round once the first measurement
+met hold. The stage now runs a round whenever hold or removal in either mode is under 80 ps; in R33
+the first measurement gave +0.093 ns in shift and +0.095 ns in functional mode on the flow's own
+figures, one round took them to +0.135 and +0.142 ns, and sign-off's worst removal in shift mode at ff
+is +0.142 ns, against +0.013 ns in R28.
+
+Each measure against the layout
+-------------------------------
+
+From ``runs/power_breakdown_r28.rst`` and ``runs/power_breakdown_r33.rst``. The SRAM figures rest on
+typical-only views, so every figure here is an estimate.
+
+================================================  =============  ================================================
+Measure                                           Estimate (mW)  R33 (mW)
+================================================  =============  ================================================
+smp banks gated                                   2.4 to 2.9     3.33: smp registers with an enable or behind a
+                                                                 gate 6.61 to 3.28 (2,761 flops, 1.14 uW each
+                                                                 behind a gate)
+bb banks gated                                    1.0 to 1.3     1.60: bb registers with an enable 2.69 to 1.09
+                                                                 (973 of them at 1.04 uW)
+Hold multiplexers out                             0.3 to 0.6     1.97: other combinational logic 8.26 to 6.75,
+                                                                 MAC array logic 9.58 to 9.12
+Leaf buffers clkbuf_8, gate copies as leaves      1.0 to 1.5     0.54: clock buffers 12.85 to 10.84, bank gates
+                                                                 and their 394 copies 0.18 to 1.65
+Cells sized down above 0.9 ns                     0 to 0.5       0: the recovery pass changed no cell
+Total                                             4.7 to 6.8     7.32 (88.09 to 80.77 mW)
+================================================  =============  ================================================
+
+The gate copies took most of what the smaller leaves saved, since each copy's clock pin toggles in
+every cycle. The hold multiplexers and the enable logic behind them saved more than estimated, because
+their select nets fanned out to every bit of a bank.
+
+Before and after
+----------------
+
+Release 1.2's figures are R28's as sign-off measured them in R32; release 1.3's are R33's.
+
+==================================  ========================  ========================
+Figure                              Release 1.2 (R28)         Release 1.3 (R33)
+==================================  ========================  ========================
+Power, sustained workload           88.09 mW                  80.77 mW
+Clock, sequential, combinational    13.05, 18.46, 18.09 mW    12.52, 13.63, 16.13 mW
+Synthesized cells, registers        33,807, 5,706             32,398, 5,711
+Clock gates, synthesis and final    42 and 42                 99 and 396 (297 copies)
+Setup at ss, func and shift         +1.259, +6.902 ns         +1.498, +7.816 ns
+Hold or removal, func ss, ff        +0.469, +0.133 ns         +0.508, +0.129 ns
+Hold or removal, shift ss, ff       +0.061, +0.013 ns         +0.597, +0.142 ns
+clk_smp at ss (own report)          --                        2.759 to 3.210 ns, 0.452 ns
+clk_bb at ss (own report)           --                        2.929 to 3.378 ns, 0.449 ns
+clk_scan in shift at ss             3.386 ns, skew 0.529 ns   3.276 ns, skew 0.452 ns
+Clock slew at tt (sign-off)         129 ps                    148 ps
+Spare flops (smp, bb, aon)          184, 108, 24              192, 92, 20
+Spare reach on the final layout     bb cell at 241 um, fault  no fault, farthest 179 um
+Delay cells among the spares        none                      one in each of 76 groups
+==================================  ========================  ========================
+
+Open
+----
+
+- clk_bb's insertion delay, 3.378 ns at ss, is 28 ps into the 50 ps room below 3.40 ns that the
+  release asks of the project's clock report (row ``v1.3-clock-report`` of ``signoff/pending``).
+- The clock slew at tt, 148 ps against 150 ps, and the power margin, 1.2 mW under 82.0 mW, are thin.
+- The spare flops stay on the functional clock (trial A), so they draw 0.92 mW.

@@ -44,6 +44,7 @@ R29  all four, clean checkout, release     full sign-off PASS  +1.259   0    +0.
 R30  1.2.1: metal-only rewiring of R28     full sign-off OPEN  +1.251   0    +0.013       --        0 / 0       2,841,305
 R31  all five, clean checkout, release     full sign-off FAIL  +1.251   0    +0.013       --        0 / 0       2,841,305
 R32  all five, new bench checks, release   full sign-off FAIL  +1.251   0    +0.013       --        0 / 0       2,841,305
+R33  1.3: gated banks, gate copies         sign-off, part      +1.498   0    +0.129       3,322     0 / --      --    
 ===  ====================================  ==================  =======  ===  ===========  ========  ==========  ==========
 
 A dash marks a figure that was not kept. Records: ``r02_first_route.rst``, ``r03_gate_clones.rst``,
@@ -96,5 +97,10 @@ R32 repeats R31 from a clean checkout at 92c42c3, whose bench has the checks add
 of three further mutant draws (``r30_release_1v2_1.rst``). It took 135 minutes and gave the same
 verdicts and byte-identical final DEFs; the bench, its gate simulations, coverage and mutants passed
 on all five configurations.
+
+R33 is release 1.3 (``r33_release_1v3.rst``): release 1.2.1's function with the register banks gated,
+laid out again in release 1.2's outline with release 1.2.1's pins. Trials A to Q before it are in its
+record. Its row gives sign-off's frozen, slack, electrical, clocks and power checks on the final layout
+(80.77 mW); global route left 5 gcell edges short of real tracks, which detailed routing closed.
 
 The hand-off views of R12 and their comparison with flat timing are recorded in ``views.rst``.
