@@ -127,26 +127,49 @@ their select nets fanned out to every bit of a bank.
 Before and after
 ----------------
 
-Release 1.2's figures are R28's as sign-off measured them in R32; release 1.3's are R33's.
+Release 1.2's figures are R28's as sign-off measured them in R32, and release 1.3's are R33's layout as
+sign-off measured it in R35 and R36 (the same final DEF, rebuilt from a clean checkout). The clock
+report rows are ``make v1.2-clock-report`` and ``make v1.3-clock-report`` on R35's rebuilt layouts, the
+unit rows ``runs/power_breakdown_r28.rst`` and ``runs/power_breakdown_r33.rst``. Power and IR drop rest
+on the SRAMs' typical-only views and are estimates.
 
 ==================================  ========================  ========================
 Figure                              Release 1.2 (R28)         Release 1.3 (R33)
 ==================================  ========================  ========================
 Power, sustained workload           88.09 mW                  80.77 mW
 Clock, sequential, combinational    13.05, 18.46, 18.09 mW    12.52, 13.63, 16.13 mW
+MAC array, FIR other                15.83, 3.85 mW            15.49, 2.27 mW
+Tap bank, replica, smp other        3.29, 4.04, 1.11 mW       3.27, 3.15, 0.37 mW
+FIFO, tone, bb other, control       1.32, 3.19, 2.26, 0.73    0.43, 1.69, 1.62, 0.56
+                                    mW                        mW
+Clock tree, spares, SRAMs           13.06, 0.93, 2.49 mW      12.52, 0.92, 2.49 mW
+                                    (+36 mW fixed)            (+36 mW fixed)
 Synthesized cells, registers        33,807, 5,706             32,398, 5,711
 Clock gates, synthesis and final    42 and 42                 99 and 396 (297 copies)
+Cell area, wire length              483,265 um2, 2.868 m      477,424 um2, 2.924 m
 Setup at ss, func and shift         +1.259, +6.902 ns         +1.498, +7.816 ns
 Hold or removal, func ss, ff        +0.469, +0.133 ns         +0.508, +0.129 ns
 Hold or removal, shift ss, ff       +0.061, +0.013 ns         +0.597, +0.142 ns
-clk_smp at ss (own report)          --                        2.759 to 3.210 ns, 0.452 ns
-clk_bb at ss (own report)           --                        2.929 to 3.378 ns, 0.449 ns
+clk_smp at ss (own report)          2.698 to 3.155 ns,        2.759 to 3.210 ns,
+                                    0.458 ns                  0.452 ns
+clk_bb at ss (own report)           2.845 to 3.194 ns,        2.929 to 3.378 ns,
+                                    0.349 ns                  0.449 ns
+clk_aon at ss (own report)          2.042 to 2.072 ns,        2.308 to 2.422 ns,
+                                    0.030 ns                  0.114 ns
 clk_scan in shift at ss             3.386 ns, skew 0.529 ns   3.276 ns, skew 0.452 ns
 Clock slew at tt (sign-off)         129 ps                    148 ps
+Static IR drop, VDD                 0.31% (5.6 mV)            0.28% (5.07 mV)
 Spare flops (smp, bb, aon)          184, 108, 24              192, 92, 20
 Spare reach on the final layout     bb cell at 241 um, fault  no fault, farthest 179 um
 Delay cells among the spares        none                      one in each of 76 groups
 ==================================  ========================  ========================
+
+The bb tree is later than release 1.2's by 184 ps at its latest register. On that path the trunk from
+the clk_bb pin reaches the root mux's output at 1.130 ns in both releases, the level-1 buffer switches
+86 ps later under more leaves, and the gate copy into 8 registers takes 0.453 ns where release 1.2's
+latest leaf, an SRAM gate, took 0.356 ns (``scripts/bb_trunk_probe.tcl`` on both of R35's layouts). A
+clkbuf_16 repeater on the 1.5 mm trunk, tried by the same probe at a third, half and two thirds of its
+length, made the latest register 0.24 to 0.33 ns later on placement estimates.
 
 Open
 ----

@@ -59,6 +59,21 @@ fordyce_ec_1v2_1,setup_slack_ns,1.25056
 fordyce_ec_1v2_1,synth_cells,33787
 fordyce_ec_1v2_1,timed_endpoints,32589
 fordyce_ec_1v2_1,wire_length_um,2.87939e+06
+fordyce_ec_1v3,bench_bin_cycles,2
+fordyce_ec_1v3,bench_sample_cycles,3
+fordyce_ec_1v3,cell_area_um2,477424
+fordyce_ec_1v3,core_area_um2,5.7173e+06
+fordyce_ec_1v3,die_area_um2,5.8202e+06
+fordyce_ec_1v3,excepted_endpoints,1220
+fordyce_ec_1v3,exceptions,24
+fordyce_ec_1v3,hold_slack_ns,0.129363
+fordyce_ec_1v3,max_delays_ns,13.333
+fordyce_ec_1v3,period_ns,13.333
+fordyce_ec_1v3,power_mw,80.7688
+fordyce_ec_1v3,setup_slack_ns,1.49829
+fordyce_ec_1v3,synth_cells,32389
+fordyce_ec_1v3,timed_endpoints,33282
+fordyce_ec_1v3,wire_length_um,2.92381e+06
 fordyce_ec_compact,bench_bin_cycles,2
 fordyce_ec_compact,bench_sample_cycles,3
 fordyce_ec_compact,cell_area_um2,450573
