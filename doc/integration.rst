@@ -271,8 +271,10 @@ Release 1.3
 Release 1.3 is release 1.2.1's function laid out again for lower power (``doc/release_1v3.rst``). It
 takes release 1.2.1's place in the chip unchanged: the die, core, every pin's layer, shape, edge and
 order, the ports, registers, constraints, modes and bring-up are the same, and ``make views-1.3``
-writes the same set of views into ``build/v1.3/views/`` (also ``make views``). The figures below come
-from R33; power and IR drop are estimates, since the SRAMs have typical-only views.
+writes the same set of views into ``build/v1.3/views/`` (also ``make views``). Release 1.3's figures
+below are R33's layout as sign-off and the project's clock report measured it in R35 and R36, and
+release 1.2.1's are R30's and R31's; power and IR drop are estimates, since the SRAMs have
+typical-only views.
 
 * ID reads 0xEC01_013C, as in release 1.2.1. METAL_REV is the function revision of the 0xEC01 register
   map: a full-layer release starts at the value of the function that it carries, and a metal-only
@@ -295,10 +297,13 @@ ID                                  0xEC01_013C                 0xEC01_013C
 Power (estimate)                    80.8 mW                     88.1 mW
 Worst setup, ss                     +1.498 ns                   +1.251 ns
 Worst hold or removal               +0.129 ns (func, ff)        +0.013 ns (shift, ff)
-clk_smp insertion, func, ss         3.210 ns, skew 0.452 ns     --
-clk_bb insertion, func, ss          3.378 ns, skew 0.449 ns     --
+clk_smp insertion, func, ss         3.210 ns, skew 0.452 ns     3.155 ns, skew 0.458 ns
+clk_bb insertion, func, ss          3.378 ns, skew 0.449 ns     3.194 ns, skew 0.337 ns
+clk_aon insertion, func, ss         2.422 ns, skew 0.114 ns     2.072 ns, skew 0.030 ns
 clk_scan insertion, shift, ss       3.276 ns, skew 0.452 ns     3.387 ns, skew 0.530 ns
 Spare flops (smp, bb, aon)          192, 92, 20                 184, 108, 24
+Static IR drop, VDD (estimate)      0.28% (5.07 mV)             0.31% (5.6 mV)
+Die, pins, pin order                unchanged                   --
 ==================================  ==========================  ==========================
 
 Compact derivative

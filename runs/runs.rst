@@ -44,7 +44,9 @@ R29  all four, clean checkout, release     full sign-off PASS  +1.259   0    +0.
 R30  1.2.1: metal-only rewiring of R28     full sign-off OPEN  +1.251   0    +0.013       --        0 / 0       2,841,305
 R31  all five, clean checkout, release     full sign-off FAIL  +1.251   0    +0.013       --        0 / 0       2,841,305
 R32  all five, new bench checks, release   full sign-off FAIL  +1.251   0    +0.013       --        0 / 0       2,841,305
-R33  1.3: gated banks, gate copies         sign-off, part      +1.498   0    +0.129       3,322     0 / --      --    
+R33  1.3: gated banks, gate copies         sign-off, part      +1.498   0    +0.129       3,322     0 / --      2,781,914
+R35  all six, clean checkout, release     1.3 sign-off FAIL   +1.498   0    +0.129       3,322     0 / 0       2,781,914
+R36  1.3: figures recorded                full sign-off PASS  +1.498   0    +0.129       3,322     0 / 0       2,781,914
 ===  ====================================  ==================  =======  ===  ===========  ========  ==========  ==========
 
 A dash marks a figure that was not kept. Records: ``r02_first_route.rst``, ``r03_gate_clones.rst``,
@@ -102,5 +104,17 @@ R33 is release 1.3 (``r33_release_1v3.rst``): release 1.2.1's function with the 
 laid out again in release 1.2's outline with release 1.2.1's pins. Trials A to Q before it are in its
 record. Its row gives sign-off's frozen, slack, electrical, clocks and power checks on the final layout
 (80.77 mW); global route left 5 gcell edges short of real tracks, which detailed routing closed.
+
+R35 is ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` from a clean checkout at 6d5c5c0, stopped
+during release 1.3's project checks once its sign-off had failed on the missing record. It rebuilt the
+five earlier layouts with final DEFs byte-identical to those that a clean checkout at fcd81e9, the last
+commit before release 1.3's work, built on the same machine at the same time. Release 1.3's sign-off
+passed 30 checks and failed only ``record``, since ``runs/signoff.csv`` had no row for it yet; of the
+project checks that ran, only the clock report failed, on the row ``v1.3-clock-report``
+(``signoff/r35_v1.3_signoff.txt``, ``signoff/r35_v1.3_checks.txt``). R36 is ``signoff run
+signoff/fordyce_ec_1v3.toml --record`` in the working checkout on a copy of R35's build: ``SIGNOFF
+PASS``, 30 checks passed and 15 figures written to ``runs/signoff.csv``
+(``signoff/r36_v1.3_signoff.txt``). Its wire length is 2.924 m, its IR drop 0.28% (5.07 mV, an estimate)
+and its DRC, LVS and antenna counts 0.
 
 The hand-off views of R12 and their comparison with flat timing are recorded in ``views.rst``.
