@@ -178,3 +178,15 @@ Open
   release asks of the project's clock report (row ``v1.3-clock-report`` of ``signoff/pending``).
 - The clock slew at tt, 148 ps against 150 ps, and the power margin, 1.2 mW under 82.0 mW, are thin.
 - The spare flops stay on the functional clock (trial A), so they draw 0.92 mW.
+- The project's proof of the final netlist against release 1.3's RTL is undecided: the equivalence
+  tool used up its budget at 2,320 s in R37 and at 2,599 s in a second run alone, where the same job
+  proves the globally placed netlist in 18 s; the 297 gate copies are the likely cause (row
+  ``v1.3-equiv-final``). Sign-off proves the final netlist against the synthesized one, and the
+  synthesized netlist is proved against the RTL.
+
+Sign-off
+--------
+
+R35 and R37 rebuilt this layout from clean checkouts with byte-identical final DEFs. R36 recorded its
+figures (``SIGNOFF PASS``, 30 checks), and R37 gave ``SIGNOFF PASS`` with ``--release`` (31 checks;
+``signoff/r37_v1.3_checks.txt`` holds its project checks).
