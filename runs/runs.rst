@@ -45,8 +45,9 @@ R30  1.2.1: metal-only rewiring of R28     full sign-off OPEN  +1.251   0    +0.
 R31  all five, clean checkout, release     full sign-off FAIL  +1.251   0    +0.013       --        0 / 0       2,841,305
 R32  all five, new bench checks, release   full sign-off FAIL  +1.251   0    +0.013       --        0 / 0       2,841,305
 R33  1.3: gated banks, gate copies         sign-off, part      +1.498   0    +0.129       3,322     0 / --      2,781,914
-R35  all six, clean checkout, release     1.3 sign-off FAIL   +1.498   0    +0.129       3,322     0 / 0       2,781,914
-R36  1.3: figures recorded                full sign-off PASS  +1.498   0    +0.129       3,322     0 / 0       2,781,914
+R35  all six, clean checkout, release      1.3 sign-off FAIL   +1.498   0    +0.129       3,322     0 / 0       2,781,914
+R36  1.3: figures recorded                 full sign-off PASS  +1.498   0    +0.129       3,322     0 / 0       2,781,914
+R37  all six, clean checkout, release      five PASS, stopped  +1.498   0    +0.129       3,322     0 / 0       2,781,914
 ===  ====================================  ==================  =======  ===  ===========  ========  ==========  ==========
 
 A dash marks a figure that was not kept. Records: ``r02_first_route.rst``, ``r03_gate_clones.rst``,
@@ -116,5 +117,16 @@ signoff/fordyce_ec_1v3.toml --record`` in the working checkout on a copy of R35'
 PASS``, 30 checks passed and 15 figures written to ``runs/signoff.csv``
 (``signoff/r36_v1.3_signoff.txt``). Its wire length is 2.924 m, its IR drop 0.28% (5.07 mV, an estimate)
 and its DRC, LVS and antenna counts 0.
+
+R37 is ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` from a clean checkout at 0482e27, which holds
+R36's figures. It rebuilt all six layouts, release 1.3's final DEF byte-identical to R35's and the five
+earlier ones to the build at fcd81e9, and gave ``SIGNOFF PASS`` on release 1.3 (31 checks, with
+``--release``) and on releases 1.0, 1.1, 1.2 and the derivative. It was stopped during release 1.2.1's
+sign-off, after about four hours, so that the records could land; the frozen check alone, run on the
+same build beside it, still files the revision's 83 pin vias under li1 (the 'tool:' row). The project
+checks of releases 1.0, 1.1, 1.2 and the derivative passed. Of release 1.3's, the clock report failed on
+the row ``v1.3-clock-report`` and the proof of the final netlist against the RTL ended undecided after
+2,320 s (row ``v1.3-equiv-final``), where the same job proved release 1.2's final netlist in 17 s; the
+others passed (``signoff/r37_signoff_verdicts.txt``, ``signoff/r37_v1.3_checks.txt``).
 
 The hand-off views of R12 and their comparison with flat timing are recorded in ``views.rst``.
