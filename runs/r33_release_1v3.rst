@@ -179,8 +179,8 @@ Open
 - The clock slew at tt, 148 ps against 150 ps, and the power margin, 1.2 mW under 82.0 mW, are thin.
 - The spare flops stay on the functional clock (trial A), so they draw 0.92 mW.
 - The project's proof of the final netlist against release 1.3's RTL is undecided: the equivalence
-  tool used up its budget at 2,320 s in R37 and at 2,599 s in a second run in the working checkout, where the same job
-  proves the globally placed netlist in 18 s; the 297 gate copies are the likely cause (row
+  tool used up its budget at 2,320 s in R37 and at 2,599 s in a second run in the working checkout,
+  where the same job proves the globally placed netlist in 18 s; the 297 gate copies are the likely cause (row
   ``v1.3-equiv-final``). Sign-off proves the final netlist against the synthesized one, and the
   synthesized netlist is proved against the RTL.
 
