@@ -60,7 +60,7 @@ export SYNTH_SDC := $(FLOW_SDC)
 include tools/tools.mk
 include tools/verif.mk
 
-PHONY_1V2 := pins-1.3 power-breakdown-1.3 v1.3-sources v1.3-synth v1.3-ci-flow release-1.3 views-1.3 v1.3-checks check-floorplan-final equiv-1.3-rtl equiv-1.3-rtl-bad \
+PHONY_1V2 := signoff-checks release-1.0-checks check-signoff-summary-bad pins-1.3 power-breakdown-1.3 v1.3-sources v1.3-synth v1.3-ci-flow release-1.3 views-1.3 v1.3-checks check-floorplan-final equiv-1.3-rtl equiv-1.3-rtl-bad \
              equiv-1.3-rtl-bad-proof v1.2.1-sources v1.2.1-synth release-1.2.1 equiv-1.2.1-synth equiv-1.2.1-final views-1.2.1 v1.2.1-checks \
              check-masks-bad check-clock-nets check-changed-nets check-floorplan-1v2-1 check-patch-logic layout-guard v1.2-sources v1.2-synth release-1.2 views-1.2 views-release-1.1 spare-list v1.2-checks check-build-guard \
              doc-tables-1v2 check-floorplan-bad-1v2 check-metal-rev equiv-synth equiv-final v1.2-ci-flow
@@ -1069,30 +1069,75 @@ clock-report: $(LAYOUT_DIR)/$(TOP).odb scripts/clock_report.tcl
 
 # SIGN-OFF
 # Every release is built and signed off from the same checkout: release 1.0 with signoff/$(TOP).toml and
-# its own checks, the ECO layout of release 1.1, the compact derivative, release 1.2 and its metal-only
-# revision 1.2.1, each with its own configuration and checks, hand-off views included. Any failure fails
-# the target. SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv after a change that moves the main figures.
+# its own checks, the ECO layout of release 1.1, the compact derivative, release 1.2, its metal-only
+# revision 1.2.1 and release 1.3, each with its own configuration and checks, hand-off views included.
+# The layouts are built one after another at THREADS, since a layout repeats exactly only at a fixed
+# thread count. Then the sign-off runs go side by side with one chain of the project checks, which
+# keeps a single make at a time on the shared stamps. Any failure fails the target.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 7
+SIGNOFF_STATUS := $(BUILD)/signoff/status
+SIGNOFF_CONFIG_full := $(TOP)
+SIGNOFF_CONFIG_v1.1 := $(TOP)_1v1
+SIGNOFF_CONFIG_v1.2.1 := $(TOP)_1v2_1
+SIGNOFF_CONFIG_v1.3 := $(TOP)_1v3
+SIGNOFF_CONFIG_v1.2 := $(TOP)_1v2
+SIGNOFF_CONFIG_compact := $(TOP)_compact
+SIGNOFF_RUNS := full v1.1 v1.2.1 v1.3 v1.2 compact
+SIGNOFF_CHECKS := v1.3-checks release-1.0-checks eco-checks compact-checks v1.2-checks v1.2.1-checks
 RELEASE_1V0_CHECKS := clock-report check-exceptions check-exceptions-bad check-verif check-scan-final check-scan-final-bad
 RELEASE_1V1_CHECKS := clock-report check-views check-views-bad check-exceptions check-exceptions-bad check-x check-latency \
                       check-scan-final check-scan-final-bad
 
 signoff: gds eco compact release-1.2 release-1.2.1 release-1.3
+	rm -rf $(SIGNOFF_STATUS) && mkdir -p $(SIGNOFF_STATUS)
+	date +%s > $(SIGNOFF_STATUS)/start
+	-$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) signoff-checks $(addprefix signoff-run-,$(SIGNOFF_RUNS))
+	python3 scripts/signoff_summary.py $(SIGNOFF_STATUS) --runs $(SIGNOFF_RUNS) --checks $(SIGNOFF_CHECKS)
+
+# Each run writes its log beside its folder, since a run empties its folder first.
+signoff-run-%:
+	@echo "sign-off $* started"
+	@start=$$(date +%s); \
+	signoff run signoff/$(SIGNOFF_CONFIG_$*).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$* > $(BUILD)/signoff/$*.log 2>&1; \
+	    echo "$$? $$start $$(date +%s) $(BUILD)/signoff/$*.log" > $(SIGNOFF_STATUS)/run-$*
+	@echo "sign-off $*: $$(tail -1 $(BUILD)/signoff/$*.log)"
+
+signoff-checks:
+	@for target in $(SIGNOFF_CHECKS); do \
+	    echo "checks $$target started"; start=$$(date +%s); \
+	    $(MAKE) -j1 --no-print-directory $$target > $(BUILD)/signoff/$$target.log 2>&1; \
+	    echo "$$? $$start $$(date +%s) $(BUILD)/signoff/$$target.log" > $(SIGNOFF_STATUS)/checks-$$target; \
+	    echo "checks $$target: exit $$(cut -d' ' -f1 $(SIGNOFF_STATUS)/checks-$$target)"; \
+	done
+
+release-1.0-checks: gds
 	status=0; \
-	signoff run signoff/$(TOP)_1v3.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/v1.3 || status=1; \
-	$(MAKE) --no-print-directory v1.3-checks || status=1; \
-	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \
 	for check in $(RELEASE_1V0_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
-	signoff run signoff/$(TOP)_1v1.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/v1.1 || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
-	signoff run signoff/$(TOP)_compact.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/compact || status=1; \
-	$(MAKE) --no-print-directory compact-checks || status=1; \
-	signoff run signoff/$(TOP)_1v2.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/v1.2 || status=1; \
-	$(MAKE) --no-print-directory v1.2-checks || status=1; \
-	signoff run signoff/$(TOP)_1v2_1.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/v1.2.1 || status=1; \
-	$(MAKE) --no-print-directory v1.2.1-checks || status=1; \
 	exit $$status
+
+# A failed run, a run that left no status, a run whose log ends without a verdict and a check chain
+# that left no status must each fail the summary, and a complete folder must pass.
+check-signoff-summary-bad: scripts/signoff_summary.py
+	rm -rf $(BUILD)/summary_bad && mkdir -p $(BUILD)/summary_bad
+	echo "SIGNOFF PASS x: 1 passed" > $(BUILD)/summary_bad/a.log
+	echo "SIGNOFF FAIL y: 1 failed" > $(BUILD)/summary_bad/b.log
+	echo "Traceback (most recent call last):" > $(BUILD)/summary_bad/d.log
+	echo 0 > $(BUILD)/summary_bad/start
+	echo "0 0 10 $(BUILD)/summary_bad/a.log" > $(BUILD)/summary_bad/run-a
+	echo "1 0 10 $(BUILD)/summary_bad/b.log" > $(BUILD)/summary_bad/run-b
+	echo "0 0 10 $(BUILD)/summary_bad/d.log" > $(BUILD)/summary_bad/run-d
+	echo "0 0 10 $(BUILD)/summary_bad/a.log" > $(BUILD)/summary_bad/checks-x
+	! python3 scripts/signoff_summary.py $(BUILD)/summary_bad --runs a b c d --checks x > $(BUILD)/summary_bad/summary.log
+	cat $(BUILD)/summary_bad/summary.log
+	grep -q "^run  *b .*exit 1" $(BUILD)/summary_bad/summary.log
+	grep -q "^run  *c .*no status" $(BUILD)/summary_bad/summary.log
+	grep -q "^run  *d .*no verdict" $(BUILD)/summary_bad/summary.log
+	! python3 scripts/signoff_summary.py $(BUILD)/summary_bad --runs a --checks x y > $(BUILD)/summary_bad/chain.log
+	grep -q "^checks  *y .*no status" $(BUILD)/summary_bad/chain.log
+	python3 scripts/signoff_summary.py $(BUILD)/summary_bad --runs a --checks x
+	@echo "the sign-off summary fails on each bad folder and passes on the complete one, as expected"
 
 # The root-gate check traces clocks before the tree is built, so it reads the ECO's synthesized netlist.
 eco-checks: views-release-1.1
