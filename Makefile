@@ -1298,3 +1298,48 @@ channel-demand: $(PLACE_DIR)/detailed.odb scripts/channel_demand.tcl
 	DEF_FILE=$(PLACE_DIR)/detailed.def $(PNR) scripts/channel_demand.tcl > $(PLACE_DIR)/channel_demand.log 2>&1 \
 	    || { tail -5 $(PLACE_DIR)/channel_demand.log; exit 1; }
 	grep "^DEMAND" $(PLACE_DIR)/channel_demand.log
+
+# RELEASE 1.3 AT 90 MHZ
+# Release 1.3's final layout timed at ss with its slow parasitics and the derates of the constraints,
+# with clk_smp at 11.111 ns and every crossing bound that reaches clk_smp at most that, in both modes,
+# and in functional mode at 13.333 ns beside it. The worst endpoints are sorted into units and kinds.
+# SPEED_GRADE_SPEF names other parasitics of the same layout, such as sign-off's own extraction.
+SPEED_GRADE_LAYOUT ?= $(V13_DIR)/final
+SPEED_GRADE_SPEF ?= $(SPEED_GRADE_LAYOUT)/$(TOP)_slow.spef
+SPEED_GRADE_DIR ?= $(V13_DIR)/timing_90mhz
+SPEED_GRADE_PATHS := 500
+speed_grade_timing = MODE=$(1) SMP_PERIOD=$(2) OUT_DIR=$(SPEED_GRADE_DIR)/$(3) DB_IN=$(SPEED_GRADE_LAYOUT)/$(TOP).odb \
+	SPEF=$(SPEED_GRADE_SPEF) PATH_COUNT=$(SPEED_GRADE_PATHS) $(PNR) scripts/speed_grade_timing.tcl \
+	> $(SPEED_GRADE_DIR)/$(3).log 2>&1 || { tail -20 $(SPEED_GRADE_DIR)/$(3).log; exit 1; }
+path_kinds = python3 scripts/path_kinds.py --report $(1) --wires $(2)/path_wires.tsv --endpoints $(2)/endpoints.tsv \
+	--count $(SPEED_GRADE_PATHS) -o $(3).txt --paths $(3).tsv
+
+.PHONY: timing-1.3-90mhz timing-1.3-90mhz-bad
+timing-1.3-90mhz: $(MACRO_LEFS) $(MACRO_LIBS) scripts/speed_grade_timing.tcl scripts/path_kinds.py $(SDC_FILES)
+	@test -s $(SPEED_GRADE_LAYOUT)/$(TOP).odb || { echo "no layout in $(SPEED_GRADE_LAYOUT)"; exit 1; }
+	@test -s $(SPEED_GRADE_SPEF) || { echo "no parasitics at $(SPEED_GRADE_SPEF)"; exit 1; }
+	@mkdir -p $(SPEED_GRADE_DIR)
+	$(call speed_grade_timing,func,11.111,func)
+	$(call speed_grade_timing,shift,11.111,shift)
+	$(call speed_grade_timing,func,13.333,func_13333)
+	$(call path_kinds,$(SPEED_GRADE_DIR)/func/worst.rpt,$(SPEED_GRADE_DIR)/func,$(SPEED_GRADE_DIR)/func/kinds)
+	$(call path_kinds,$(SPEED_GRADE_DIR)/func_13333/worst.rpt,$(SPEED_GRADE_DIR)/func_13333,$(SPEED_GRADE_DIR)/func_13333/kinds)
+	cat $(SPEED_GRADE_DIR)/func/constraints.txt
+	for run in func shift func_13333; do cat $(SPEED_GRADE_DIR)/$$run/summary.txt; done
+	sed -n '/^Every timed endpoint/,/^Worst [0-9]* paths/p' $(SPEED_GRADE_DIR)/func/kinds.txt
+
+# Copies of the worst paths with one cell delay grown, an endpoint in no unit and a line cut in half
+# must each fail the sorting, for that reason.
+timing-1.3-90mhz-bad: timing-1.3-90mhz tests/cases/timing_report_bad.py
+	@mkdir -p $(SPEED_GRADE_DIR)/bad
+	for fault in delay unit cut; do \
+	    python3 tests/cases/timing_report_bad.py $$fault $(SPEED_GRADE_DIR)/func/worst.rpt $(SPEED_GRADE_DIR)/bad/$$fault.rpt \
+	        || exit 1; \
+	    ! $(call path_kinds,$(SPEED_GRADE_DIR)/bad/$$fault.rpt,$(SPEED_GRADE_DIR)/func,$(SPEED_GRADE_DIR)/bad/$$fault) \
+	        > $(SPEED_GRADE_DIR)/bad/$$fault.log || exit 1; \
+	    cat $(SPEED_GRADE_DIR)/bad/$$fault.log; \
+	done
+	grep -q "^PATH KINDS FAIL .*: does not add up" $(SPEED_GRADE_DIR)/bad/delay.log
+	grep -q "^PATH KINDS FAIL no unit for u_unknown" $(SPEED_GRADE_DIR)/bad/unit.log
+	grep -q "^PATH KINDS FAIL .*: cannot parse" $(SPEED_GRADE_DIR)/bad/cut.log
+	@echo "path sorting fails on the grown delay, the unknown unit and the cut line, as expected"
