@@ -48,6 +48,7 @@ R33  1.3: gated banks, gate copies         sign-off, part      +1.498   0    +0.
 R35  all six, clean checkout, release      1.3 sign-off FAIL   +1.498   0    +0.129       3,322     0 / 0       2,781,914
 R36  1.3: figures recorded                 full sign-off PASS  +1.498   0    +0.129       3,322     0 / 0       2,781,914
 R37  all six, clean checkout, release      five PASS, stopped  +1.498   0    +0.129       3,322     0 / 0       2,781,914
+R39  1.3 timed at 11.111 ns, no change     timing at ss only   -0.786   <0   +0.596       --        --          2,781,914
 ===  ====================================  ==================  =======  ===  ===========  ========  ==========  ==========
 
 A dash marks a figure that was not kept. Records: ``r02_first_route.rst``, ``r03_gate_clones.rst``,
@@ -128,5 +129,11 @@ checks of releases 1.0, 1.1, 1.2 and the derivative passed. Of release 1.3's, th
 the row ``v1.3-clock-report`` and the proof of the final netlist against the RTL ended undecided after
 2,320 s (row ``v1.3-equiv-final``), where the same job proved release 1.2's final netlist in 17 s; the
 others passed (``signoff/r37_signoff_verdicts.txt``, ``signoff/r37_v1.3_checks.txt``).
+
+R39 times R33's final layout with clk_smp at 11.111 ns, release 1.4's period, before any change for
+that release (``r39_release_1v3_at_90mhz.rst``, ``make timing-1.3-90mhz``). Its figures are the flow's
+timing at ss alone on the flow's extraction: 1,120 endpoints miss, with a TNS of -312.2 ns, and hold
+is that of both modes at ss. On sign-off's own extraction of the same layout the worst setup is
+-0.724 ns.
 
 The hand-off views of R12 and their comparison with flat timing are recorded in ``views.rst``.
