@@ -21,8 +21,9 @@ Floorplan and power grid are derived in :doc:`floorplan`, the compact
 derivative, release 1.1 in a 65% outline, in :doc:`compact`, release 1.2,
 the production layout with spare cells and the revision field, in
 :doc:`release_1v2`, its first metal-only revision, release 1.2.1, in
-:doc:`release_1v2_1`, and release 1.3, the power-recovery release with
-release 1.2.1's function, in :doc:`release_1v3`.
+:doc:`release_1v2_1`, release 1.3, the power-recovery release with
+release 1.2.1's function, in :doc:`release_1v3`, and the plan of release 1.4,
+release 1.3's function at 90 MHz, in :doc:`release_1v4`.
 
 Units and domains
 -----------------
