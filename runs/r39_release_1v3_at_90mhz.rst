@@ -10,12 +10,12 @@ What was run
 ------------
 
 ``make timing-1.3-90mhz THREADS=4`` runs ``scripts/speed_grade_timing.tcl`` three times on R33's final
-layout in ``build/v1.3/final`` (database, routed netlist and slow SPEF, as rebuilt in R35 and R37 with
-the same final DEF, sha256 fa41a14f...): functional mode with clk_smp at 11.111 ns, shift mode, and
+layout in ``build/v1.3/final`` (database and slow SPEF, as rebuilt in R35 and R37 with the same final
+DEF, sha256 fa41a14f...): functional mode with clk_smp at 11.111 ns, shift mode, and
 functional mode at 13.333 ns for comparison. Each session reads the ss_100C_1v60 Liberty, the SRAMs'
 typical views, the slow SPEF and the release's ``constraints/func.sdc`` or ``constraints/shift.sdc``
 as they stand, so the derates are those of the flow and sign-off: 5% early and late on cells and nets,
-10% on the SRAMs. Clocks are propagated at ss only.
+10% on the SRAMs. Only the ss corner is timed, with propagated clocks.
 
 The script sets clk_smp's period as the SDC creates the clock and holds every set_max_delay back until
 the SDC is read. It then splits each bound into what clk_smp clocks and the rest, and every pair with
