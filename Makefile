@@ -1073,10 +1073,12 @@ clock-report: $(LAYOUT_DIR)/$(TOP).odb scripts/clock_report.tcl
 # revision 1.2.1 and release 1.3, each with its own configuration and checks, hand-off views included.
 # The layouts are built one after another at THREADS, since a layout repeats exactly only at a fixed
 # thread count. Then the sign-off runs go side by side with one chain of the project checks, which
-# keeps a single make at a time on the shared stamps. Any failure fails the target.
+# keeps a single make at a time on the shared stamps. Release 1.3's run alone took 33 minutes, five
+# cores on average and up to 10.6 GB, so two runs and the chain fill the machine without crowding its
+# cores or memory. Any failure fails the target.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_FLAGS ?=
-SIGNOFF_JOBS ?= 7
+SIGNOFF_JOBS ?= 3
 SIGNOFF_STATUS := $(BUILD)/signoff/status
 SIGNOFF_CONFIG_full := $(TOP)
 SIGNOFF_CONFIG_v1.1 := $(TOP)_1v1
