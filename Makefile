@@ -741,12 +741,13 @@ check-floorplan-final: $(FINAL_DIR)/$(TOP).odb scripts/check_floorplan.tcl
 	    status=$$?; grep -E "^(FAIL|FLOORPLAN)|^PASS (spares|spread|anchors|chains|metal_rev)" $(FINAL_DIR)/check_floorplan.log; exit $$status
 
 # Release 1.2's own checks on the new layout, with the clock bounds 50 ps inside 3.40 ns and 0.55 ns,
-# and the floorplan check on the final layout. Bit 0 of METAL_REV is on HI from the RTL on, so the trace
-# expects it there, and the bench runs at +metal_rev=1 on the final netlist in sign-off; release 1.2's
-# check that rewires the bit in a copy of the netlist has nothing to rewire here.
+# the floorplan check on the final layout and the bad case of the final netlist's proof. Bit 0 of
+# METAL_REV is on HI from the RTL on, so the trace expects it there, and the bench runs at +metal_rev=1
+# on the final netlist in sign-off; release 1.2's check that rewires the bit in a copy of the netlist
+# has nothing to rewire here.
 V13_CHECKS := clock-report check-floorplan check-floorplan-bad check-floorplan-bad-1v2 check-floorplan-final check-views \
               check-views-bad check-exceptions check-exceptions-bad check-x check-latency check-scan-final check-scan-final-bad \
-              check-metal-rev equiv-synth equiv-final
+              check-metal-rev equiv-synth equiv-final equiv-final-bad
 v1.3-checks: views-1.3
 	status=0; \
 	for check in $(V13_CHECKS); do $(MAKE) --no-print-directory $(V13_VARS) $$check || status=1; done; \
@@ -1267,6 +1268,23 @@ equiv-synth: $(LAYOUT_NETLIST)
 equiv-final: private EQUIV_DIR = $(LAYOUT_BUILD)/equiv_final
 equiv-final: $(FINAL_DIR)/$(TOP).odb
 	$(call run_equivalence,$(FINAL_DIR)/$(TOP).odb)
+
+# A copy of the final netlist in which the first clock gate copy takes its enable from another bank's
+# gate must stop the proof where the copies are merged, on that copy's GATE alone.
+.PHONY: equiv-final-bad equiv-final-bad-proof
+EQUIV_BAD_NETLIST = $(LAYOUT_BUILD)/equiv_final_bad.v
+equiv-final-bad: $(FINAL_DIR)/$(TOP).v scripts/merge_gate_copies.py scripts/netlist.py tests/cases/netlist_bad.py
+	python3 tests/cases/netlist_bad.py gate-copy-enable $(FINAL_DIR)/$(TOP).v $(EQUIV_BAD_NETLIST) > $(EQUIV_BAD_NETLIST:.v=.txt)
+	cat $(EQUIV_BAD_NETLIST:.v=.txt)
+	! $(MAKE) --no-print-directory equiv-final-bad-proof LAYOUT_NETLIST=$(EQUIV_BAD_NETLIST)
+	copy=$$(sed -n 's/^gate-copy-enable: \([^ ]*\) .*/\1/p' $(EQUIV_BAD_NETLIST:.v=.txt)); \
+	    grep "^GATE COPIES FAIL $$copy: GATE from" $(LAYOUT_BUILD)/equiv_final_bad/gate_copies.log \
+	    && test "$$(grep -c '^GATE COPIES FAIL [^:]*:' $(LAYOUT_BUILD)/equiv_final_bad/gate_copies.log)" -eq 1
+	@echo "proof stops on the gate copy with another bank's enable, as expected"
+
+equiv-final-bad-proof: private EQUIV_DIR = $(LAYOUT_BUILD)/equiv_final_bad
+equiv-final-bad-proof:
+	$(call run_equivalence,)
 
 # METAL REVISION FIELD
 # Each revision tie's net must reach the read register of its ID bit in the routed netlist, on the pin

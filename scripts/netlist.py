@@ -8,22 +8,32 @@ SCAN_PINS = {"SCD", "SCE"}
 
 
 def read_liberty(paths):
-    """Return {cell: {"inputs": set, "outputs": set, "kind": "ff" | "latch" | "gate" | "comb"}}."""
+    """Return {cell: {"inputs": set, "outputs": set, "kind": "ff" | "latch" | "gate" | "comb",
+    "functions": {output: expression}, "gating": clock gate type, "footprint": name}}."""
     cells = {}
     for path in paths:
         cell = None
         pin = None
+        group_pin = None
         depth = 0
         cell_depth = 0
         with open(path) as handle:
             for line in handle:
                 match = re.match(r"\s*cell\s*\(\s*\"?([\w$]+)\"?\s*\)", line)
                 if match:
-                    cell = cells.setdefault(match.group(1), {"inputs": set(), "outputs": set(), "kind": "comb"})
+                    cell = cells.setdefault(match.group(1), {"inputs": set(), "outputs": set(), "kind": "comb",
+                                                             "functions": {}, "gating": None, "footprint": None})
                     cell_depth = depth
                 match = re.match(r"\s*pin\s*\(\s*\"?([\w\[\]]+)\"?\s*\)", line)
                 if match and cell is not None:
                     pin = match.group(1)
+                    group_pin = pin
+                match = re.match(r"\s*function\s*:\s*\"([^\"]*)\"", line)
+                if match and cell is not None and group_pin is not None:
+                    cell["functions"][group_pin] = match.group(1).replace(" ", "")
+                match = re.match(r"\s*(clock_gating_integrated_cell|cell_footprint)\s*:\s*\"?(\w+)\"?", line)
+                if match and cell is not None:
+                    cell["gating" if match.group(1) == "clock_gating_integrated_cell" else "footprint"] = match.group(2)
                 match = re.match(r"\s*bus\s*\(\s*\"?(\w+)\"?\s*\)", line)
                 if match and cell is not None:
                     pin = match.group(1)
@@ -48,6 +58,7 @@ def read_liberty(paths):
                 if cell is not None and depth <= cell_depth:
                     cell = None
                     pin = None
+                    group_pin = None
     return cells
 
 

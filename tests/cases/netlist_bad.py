@@ -95,6 +95,24 @@ def metal_rev_swap(text, bit):
     return text[:start] + block + text[end:]
 
 
+def gate_copy_enable(text):
+    # The first copy of a bank gate takes its enable from the gate of another bank in the same domain
+    gates = re.findall(r"\n\s*sky130_fd_sc_hd__sdlclkp_\w+\s+\\(\S+) \s*\(([^;]*?)\);", text)
+    enables = {name: re.search(r"\.GATE\(\s*(\\\S+ |[\w\[\]]+)\s*\)", pins).group(1).strip() for name, pins in gates}
+    copies = [name for name in enables if re.search(r"_copy\d+$", name)]
+    if not copies:
+        raise SystemExit("gate-copy-enable: the netlist has no clock gate copy")
+    copied = {re.sub(r"_copy\d+$", "", name) for name in copies}
+    copy = copies[0]
+    original = re.sub(r"_copy\d+$", "", copy)
+    other = next(name for name in sorted(copied) if name.split(".")[0] == original.split(".")[0]
+                 and enables[name] != enables[original])
+    start, end = instance_span(text, copy)
+    block = re.sub(r"\.GATE\([^)]*\)", lambda found: f".GATE({enables[other]} )", text[start:end])
+    print(f"gate-copy-enable: {copy} takes the enable of {other}")
+    return text[:start] + block + text[end:]
+
+
 def tie_pins(text):
     """Bits that are not on LO, from a list such as 0=HI."""
     pins = {}
@@ -115,6 +133,8 @@ def main():
         text = metal_rev_fold(text, tie_pins(sys.argv[4] if len(sys.argv) > 4 else ""))
     elif fault == "metal-rev-swap":
         text = metal_rev_swap(text, int(sys.argv[4]) if len(sys.argv) > 4 else 0)
+    elif fault == "gate-copy-enable":
+        text = gate_copy_enable(text)
     elif fault == "scan-cut":
         text = scan_cut(text, sys.argv[4])
     else:
