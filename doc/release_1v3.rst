@@ -141,7 +141,17 @@ Checks
 - A proof of release 1.3's RTL against release 1.2.1's in which every register corresponds by name and
   each clock gate is taken as an enable (review V3), with scan_en held low, since a register without
   its hold takes its scan input at every edge that scan_en lets through, and with a bad case whose gate
-  misses a load; the proofs of the synthesized and final netlists against release 1.3's RTL.
+  misses a load.
+- The proofs of the synthesized and final netlists against release 1.3's RTL. The clock tree copies
+  bank gates, so the final netlist has 297 gates that the RTL lacks, and the proof merges each copy
+  back into its original first. The merge checks that the copy has the original's clock gate function
+  and that its clock, enable and test enable come from the original's nets through buffers and an even
+  number of inverters. It then moves the copy's registers to the original's output, and it stops the
+  proof on any copy that differs. A copy and its original take the same latch input whenever their
+  clock is low, so they can disagree only in the first high phase of the clock after power-up, which
+  leaves the registers in a state that a power-up could also give. In the bad case
+  (``make v1.3-equiv-final-bad``) one copy takes its enable from another bank's gate, and the proof
+  must stop at that copy alone.
 - ``make v1.3-checks``: the clock report at ss and ff in both modes against 3.35 ns and 0.50 ns, the
   four-state check at +metal_rev=1 with the new gates, latency, the root-gate check, scan shift through
   the eight routed chains, exceptions, views against flat timing, the METAL_REV trace with bit 0 on HI,

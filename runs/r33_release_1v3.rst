@@ -171,6 +171,75 @@ latest leaf, an SRAM gate, took 0.356 ns (``scripts/bb_trunk_probe.tcl`` on both
 clkbuf_16 repeater on the 1.5 mm trunk, tried by the same probe at a third, half and two thirds of its
 length, made the latest register 0.24 to 0.33 ns later on placement estimates.
 
+Proof of the final netlist
+--------------------------
+
+The project's proof of the final netlist against release 1.3's RTL (``make v1.3-equiv-final``) was
+undecided in R37. The equivalence checker used up its budget at 2,320 s there and at 2,599 s in a second
+run, and found neither a relation between the registers nor a difference. The same job proved the
+globally placed netlist in 18 s and release 1.2's final netlist in 17 s, so the cause lay in what the
+clock tree adds. That is the 297 bank-gate copies, behind which the registers no longer sit behind the
+gate that the RTL names. Two trials by hand failed. With the clock gates read as enables the checker was
+still undecided at 660 s, and with registers paired one to one and copied gates accepted it stopped on
+698 registers without a partner (spare flops and lockup latches).
+
+The recipe now merges every copy back into its original before the proof (``scripts/merge_gate_copies.py``).
+A copy is found by its name (``<gate>_copy<n>``, as the clock tree stage writes it). The step checks that
+it has the original's clock gate function in the Liberty and that its CLK, GATE and SCE pins come from
+the original's nets through buffers and an even number of inverters. It then moves the copy's loads to
+the original's output, drops the copy and writes the netlist for the proof. Any copy that differs, or
+that has no original, stops the proof. The step assumes only what the Liberty functions of the buffers,
+inverters and gates state. A copy and its original take the same latch input whenever their clock is
+low, so they can disagree only in the first high phase after power-up, which leaves the registers in a
+state that a power-up could also give. A copy that the tree stage named otherwise would stay in the
+netlist and leave the proof undecided, not passed.
+
+::
+
+    GATE COPIES u_bb.u_bin_count_gate.u_cell: 5 copies, 24 loads moved
+    GATE COPIES PASS: 297 copies of 53 gates merged into their originals
+
+The bad case (``make v1.3-equiv-final-bad``) gives the first copy the enable of another bank's gate in a
+copy of the final netlist, and the proof must stop on that copy's GATE and nothing else::
+
+    gate-copy-enable: u_bb.u_bin_count_gate.u_cell_copy0 takes the enable of u_bb.u_bin_gate.u_cell
+    GATE COPIES FAIL u_bb.u_bin_count_gate.u_cell_copy0: GATE from !_02299_, original's from u_bb.bin_delivered
+    GATE COPIES FAIL: 1 of 297 copies differ from their original, no netlist written
+
+A copy on the other domain's clock and a copy renamed away from its original, tried by hand, stopped the
+step in the same way. As a cross-check by another route, the checker proved the final netlist with its
+copies in place equal to the globally placed netlist in 2 s, with registers paired and copied gates
+accepted, and the placed netlist is proved against the RTL by ``make v1.3-equiv``.
+
+Every proof below ran alone, one after the other, with 8 threads and the budget now set to 1,200 s, and
+with the layouts marked old (make's ``-o``) so that none was rebuilt. The machine was shared with other
+work, at a load average of 4 to 5. The times are the whole make rule, and in brackets the checker's own
+part. The job now stands in a make include of its own, so that later changes to it leave the synthesis
+stamp alone, but the move itself changes that stamp once, and the next build of each release runs
+synthesis again.
+
+==============================  ============================  =========================
+Proof                           Before                        After
+==============================  ============================  =========================
+``v1.3-equiv-final``            undecided at 2,320 s (R37)    pass, 29 s (15 s)
+``v1.3-equiv-final-bad``        none                          stops on the copy, 14 s
+``v1.3-equiv-synth``            pass, 17 s (R37)              pass, 22 s (16 s)
+``v1.3-equiv`` (placed)         pass, 18 s (CI)               pass, 25 s (16 s)
+``v1.2-equiv-final``            pass, 17 s (R37)              pass, 35 s (18 s)
+``v1.2-equiv-synth``            pass (R37)                    pass, 25 s (17 s)
+``v1.2-equiv`` (placed)         pass (CI)                     pass, 23 s (16 s)
+``equiv-1.2.1-final``           pass (R30)                    pass, 51 s (36 s)
+``equiv-1.2.1-synth``           pass (R30)                    pass, 24 s (16 s)
+``equiv-final`` (1.0)           not recorded                  pass, 30 s (17 s)
+``equiv-synth`` (1.0)           not recorded                  pass, 24 s (17 s)
+``equiv`` (1.0, placed)         pass (CI)                     pass, 24 s (16 s)
+``compact-equiv`` (placed)      pass (CI)                     pass, 23 s (17 s)
+==============================  ============================  =========================
+
+In every proof but release 1.3's final one, the netlist came out of the merge step byte for byte as it
+went in. The Makefile has no proof of release 1.1's or the derivative's final netlist, so none was run.
+``make v1.3-checks`` and ``make signoff`` were not run, so the bad case has not yet run inside them.
+
 Open
 ----
 
@@ -178,11 +247,6 @@ Open
   release asks of the project's clock report (row ``v1.3-clock-report`` of ``signoff/pending``).
 - The clock slew at tt, 148 ps against 150 ps, and the power margin, 1.2 mW under 82.0 mW, are thin.
 - The spare flops stay on the functional clock (trial A), so they draw 0.92 mW.
-- The project's proof of the final netlist against release 1.3's RTL is undecided: the equivalence
-  tool used up its budget at 2,320 s in R37 and at 2,599 s in a second run in the working checkout,
-  where the same job proves the globally placed netlist in 18 s; the 297 gate copies are the likely cause (row
-  ``v1.3-equiv-final``). Sign-off proves the final netlist against the synthesized one, and the
-  synthesized netlist is proved against the RTL.
 
 Sign-off
 --------
