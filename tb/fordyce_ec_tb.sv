@@ -219,43 +219,63 @@ module fordyce_ec_tb;
   longint smp_edge = 0;
   longint bb_edge = 0;
   longint aon_edge = 0;
-  realtime smp_rise = 0;  // times of the last two clk_smp edges
-  realtime smp_rise_before = 0;
+  realtime smp_rise = 0;  // time of the last clk_smp rising edge
+  realtime bb_rise = 0;
+  realtime smp_interval = 0;  // last period measured between rising edges with no slip or stop between
+  realtime bb_interval = 0;
 
+  // A measured period can differ from smp_period or bb_period by the rounding of each half period to
+  // the time precision (13.334 ns for 13.333 ns).
   initial begin
+    bit steady;
     clk_smp = 0;
+    steady = 0;
     wait (clocks_go);
     #(smp_offset);
     forever begin
-      if (!smp_clock_on) wait (smp_clock_on);
+      if (!smp_clock_on) begin
+        steady = 0;
+        wait (smp_clock_on);
+      end
       #(smp_period / 2.0);
       clk_smp = 1;
       smp_edge++;
-      smp_rise_before = smp_rise;
+      if (steady) smp_interval = $realtime - smp_rise;
       smp_rise = $realtime;
+      steady = 1;
       #(smp_period / 2.0);
       clk_smp = 0;
       if (smp_slip > 0) begin
         #(smp_period * smp_slip);
         smp_slip = 0;
+        steady = 0;
       end
     end
   end
 
   initial begin
+    bit steady;
     clk_bb = 0;
+    steady = 0;
     wait (clocks_go);
     #(bb_offset);
     forever begin
-      if (!bb_clock_on) wait (bb_clock_on);
+      if (!bb_clock_on) begin
+        steady = 0;
+        wait (bb_clock_on);
+      end
       #(bb_period / 2.0);
       clk_bb = 1;
       bb_edge++;
+      if (steady) bb_interval = $realtime - bb_rise;
+      bb_rise = $realtime;
+      steady = 1;
       #(bb_period / 2.0);
       clk_bb = 0;
       if (bb_slip > 0) begin
         #(bb_period * bb_slip);
         bb_slip = 0;
+        steady = 0;
       end
     end
   end
@@ -443,9 +463,10 @@ module fordyce_ec_tb;
   endfunction
 
   // SWAP PHASE
-  // A swap starts on a fixed phase of an even stream of three-cycle pairs, so its sweeps select taps
-  // at one phase against the bank loads. One idle cycle every smp_stretch pairs moves the sweeps after
-  // it by an edge against the swap, so that a select edge also meets the edge after a load.
+  // Where clk_aon is a whole number of three-cycle pairs, a swap starts on a fixed phase of an even
+  // stream of pairs, so its sweeps select taps at one phase against the bank loads. One idle cycle
+  // every smp_stretch pairs moves the sweeps after it by an edge against the swap, so that a select
+  // edge also meets the edge after a load.
   int smp_stretch = 0;  // pairs between added idle cycles, 0 for none
   int stretch_count = 0;
 
@@ -981,24 +1002,49 @@ module fordyce_ec_tb;
 
   // EDGES AT THE REQUESTS
   // Counts of clk_smp and clk_bb edges at each clk_aon edge, and at the clk_aon edge that first samples
-  // reg_req or pwr_smp_stop_req. The next domain edge is the first that can follow the request.
-  longint aon_smp_edge = 0;
+  // reg_req, pwr_smp_stop_req or pwr_bb_stop_req. The next domain edge is the first that can follow the
+  // request.
+  longint smp_at_aon[64];  // clk_smp edges at the last 64 clk_aon edges, by aon_edge % 64
   longint request_smp_edge = 0;
   longint request_bb_edge = 0;
+  longint request_aon_edge = 0;
   longint stop_smp_edge = 0;
+  longint stop_bb_edge = 0;
   logic   request_level = 0;
   logic   stop_level = 0;
+  logic   bb_stop_level = 0;
 
   always @(posedge clk_aon) begin
-    aon_smp_edge = smp_edge;
+    smp_at_aon[aon_edge % 64] = smp_edge;
     if (reg_req === 1'b1 && request_level !== 1'b1) begin
       request_smp_edge = smp_edge;
       request_bb_edge = bb_edge;
+      request_aon_edge = aon_edge;
     end
     if (pwr_smp_stop_req === 1'b1 && stop_level !== 1'b1) stop_smp_edge = smp_edge;
+    if (pwr_bb_stop_req === 1'b1 && bb_stop_level !== 1'b1) stop_bb_edge = bb_edge;
     request_level = reg_req;
     stop_level = pwr_smp_stop_req;
+    bb_stop_level = pwr_bb_stop_req;
   end
+
+  // Edges of clk_smp (domain 0) or clk_bb that a clk_aon edge at the given time will have counted, from
+  // the last edge and period measured, while the clock runs on with no slip or stop
+  function automatic longint edges_by(int domain, realtime at);
+    realtime interval;
+    realtime last;
+    longint count;
+    interval = domain ? bb_interval : smp_interval;
+    last = domain ? bb_rise : smp_rise;
+    count = domain ? bb_edge : smp_edge;
+    if (interval <= 0 || at < last) return count;
+    return count + longint'($floor((at - last) / interval));
+  endfunction
+
+  // Time of the clk_aon edge that samples a request raised at the given count of falling edges from now
+  function automatic realtime sampling_time(int falling_edges);
+    return $realtime + (falling_edges + 0.5) * aon_period;
+  endfunction
 
   // The value written is in effect in the domain within 24 clk_aon cycles of the acknowledge.
   task automatic configure(input bit [7:0] address, input bit [31:0] value);
@@ -1768,7 +1814,8 @@ module fordyce_ec_tb;
   // STOPS AROUND THE LAST ADC WORD
   // A clk_smp stop requested at each clk_smp offset from 12 edges before to 12 after the last ADC word.
   // The word is planned against the first clk_smp edge after the clk_aon edge that will sample the
-  // request, predicted from the edge counts; the offset reached is measured and the next plan corrected.
+  // request, predicted from the last clk_smp edge and period measured; the offset reached is measured
+  // and the next plan corrected.
   localparam int LAST_WORD_SPAN = 12;
   localparam int LAST_WORD_LEAD = 6;  // clk_aon cycles from the plan to the request
 
@@ -1834,7 +1881,7 @@ module fordyce_ec_tb;
     repeat (3) @(negedge clk_smp);
     smp_phase = (offset + LAST_WORD_SPAN) % 3;
     @(negedge clk_aon);
-    request_edge = aon_smp_edge + 3 * (LAST_WORD_LEAD + 1) + 1;
+    request_edge = edges_by(0, sampling_time(LAST_WORD_LEAD)) + 1;
     last_edge = request_edge + offset + correction;
     last_adc_due = last_edge;
     watching_late_words = 1;
@@ -3158,76 +3205,135 @@ module fordyce_ec_tb;
   // Writes of several fields made at each phase of the word or bin stream against the request. The
   // phase is counted from the first domain edge after the clk_aon edge that samples reg_req, and the
   // switch points that the surviving copies leave must fit one delay from that edge for every write.
+  // SMP_CFG crosses into smp from a later clk_aon edge, which keeps its place against clk_smp only where
+  // clk_smp runs at a whole multiple of clk_aon. Phases and delays of SMP_CFG are therefore counted from
+  // each of the first clk_aon edges after the request too, and taken from the first of them at which
+  // one delay explains every write (the request's own edge at 13.333 ns).
   localparam real EDGE_GUARD_NS = 0.3;
   localparam int  FIR_GROUP = 0;
   localparam int  REP_GROUP = 1;
   localparam int  TONE_GROUP = 2;
+  localparam int  LAUNCH_CYCLES = 24;  // clk_aon cycles after the request that may launch SMP_CFG
+  localparam int  AIM_CYCLES = 12;     // clk_aon edges searched for a write's phase before a shift
 
-  bit [8:0] adc_phases_seen[2][2];  // smp group, change or restore: bit 3 * smp_phase + ADC word phase
-  bit [2:0] tx_phases_seen[2][2];
+  // by launch edge, smp group, change or restore: bit 3 * smp_phase + ADC word phase
+  bit [8:0] adc_phases_seen[LAUNCH_CYCLES + 1][2][2];
+  bit [2:0] tx_phases_seen[LAUNCH_CYCLES + 1][2][2];
   bit [1:0] bin_phases_seen[2];
   int       swept_writes[3];
   int       bins_apart = 0;         // BB_CFG writes whose window had a gap in the bins
-  longint   smp_delay_low = -LANDING_LATE;  // the change takes effect a delay after the request,
-  longint   smp_delay_high = LANDING_LATE;  // with low < delay <= high
+  // SMP_CFG takes effect a delay after the first clk_smp edge past clk_aon edge n of the request, with
+  // low[n] < delay <= high[n], and BB_CFG a delay after the first clk_bb edge past the request
+  longint   smp_delay_low[LAUNCH_CYCLES + 1] = '{default: -LANDING_LATE};
+  longint   smp_delay_high[LAUNCH_CYCLES + 1] = '{default: LANDING_LATE};
   longint   bb_delay_low = -LANDING_LATE;
   longint   bb_delay_high = LANDING_LATE;
 
-  // clk_smp drifts against clk_aon by a few picoseconds a cycle, so a clk_aon edge that nearly meets a
-  // clk_smp edge can pass the request on one clk_smp edge early or late. The write waits until the
-  // clk_aon edge that will sample it is clear of clk_smp edges.
-  task automatic clear_of_smp_edge();
-    real period;
+  // The first clk_aon edge of the request from which one delay explains every SMP_CFG write so far
+  function automatic int smp_launch();
+    for (int n = 0; n <= LAUNCH_CYCLES; n++) if (smp_delay_low[n] < smp_delay_high[n]) return n;
+    return 0;
+  endfunction
+
+  // No clk_smp edge within EDGE_GUARD_NS of a clk_aon edge at the given time
+  function automatic bit clear_at(realtime at);
     real since;
+    if (smp_interval <= 0) return 1;
+    since = at - smp_rise;
+    while (since >= smp_interval) since -= smp_interval;
+    return since > EDGE_GUARD_NS && since < smp_interval - EDGE_GUARD_NS;
+  endfunction
+
+  // Phase of the ADC words against the first clk_smp edge after a clk_aon edge at the given time, while
+  // full-rate pairs go on from the last ADC word
+  function automatic int adc_phase_at(realtime at);
+    return int'(((last_adc_edge - (edges_by(0, at) + 1)) % 3 + 3) % 3);
+  endfunction
+
+  // clk_smp drifts against clk_aon by a few picoseconds a cycle at 13.333 ns, so a clk_aon edge that
+  // nearly meets a clk_smp edge can pass the request on one clk_smp edge early or late. The write waits
+  // until the clk_aon edge that will sample it is clear of clk_smp edges.
+  task automatic clear_of_smp_edge();
     @(negedge clk_aon);
-    for (int guard = 0; guard < 2000; guard++) begin
-      period = smp_rise - smp_rise_before;
-      if (period <= 0) break;
-      since = $realtime + 1.5 * aon_period - smp_rise;
-      while (since >= period) since -= period;
-      if (since > EDGE_GUARD_NS && since < period - EDGE_GUARD_NS) break;
-      @(negedge clk_aon);
-    end
+    for (int guard = 0; guard < 2000 && !clear_at(sampling_time(1)); guard++) @(negedge clk_aon);
   endtask
 
-  // One idle cycle after the next pair moves both AFE streams one clk_smp edge later.
-  task automatic shift_smp_stream();
+  // Idle cycles after the next pair move both AFE streams as many clk_smp edges later.
+  task automatic shift_smp_stream(input int edges);
     int guard;
-    smp_shift = 1;
+    smp_shift = edges;
     for (guard = 0; smp_shift != 0 && guard < 20; guard++) @(negedge clk_smp);
     if (guard >= 20) fail("bench: the AFE streams did not take their shift");
     repeat (6) @(negedge clk_smp);
   endtask
 
+  // The write leaves from a clk_aon edge whose request and launch edges are clear of clk_smp edges and
+  // which puts the ADC words at a phase that its group and direction have not met yet in this strobe
+  // phase. Where none of the next AIM_CYCLES clk_aon edges does, the clocks hold the phase, and a shift
+  // of the streams moves it.
+  task automatic aim_smp_write(input int group, input int direction);
+    bit [2:0] wanted;
+    int launch;
+    int ahead;
+    int shift;
+    realtime at;
+    launch = smp_launch();
+    wanted = ~adc_phases_seen[launch][group][direction][3 * smp_phase +: 3];
+    clear_of_smp_edge();
+    for (int guard = 0; guard < 4 && wanted != 0; guard++) begin
+      for (ahead = 0; ahead < AIM_CYCLES; ahead++) begin
+        at = sampling_time(ahead + 1);
+        if (clear_at(at) && clear_at(at + launch * aon_period) && wanted[adc_phase_at(at + launch * aon_period)]) break;
+      end
+      if (ahead < AIM_CYCLES) begin
+        aon_cycles(ahead);
+        return;
+      end
+      shift = 1;
+      while (!wanted[(adc_phase_at(sampling_time(1) + launch * aon_period) + shift) % 3]) shift++;
+      shift_smp_stream(shift);
+      clear_of_smp_edge();
+    end
+  endtask
+
   task automatic swept_smp_write(input int group, input int direction, input bit [31:0] value);
     longint first;
+    longint first_by_launch[LAUNCH_CYCLES + 1];
     int adc_phase;
     int tx_phase;
-    clear_of_smp_edge();
+    aim_smp_write(group, direction);
     smp_landing_known = 0;
     change_in_traffic(ADDR_SMP_CFG, value);
-    first = request_smp_edge + 1;
-    adc_phase = int'(((last_adc_edge - first) % 3 + 3) % 3);
-    tx_phase = int'(((last_tx_edge - first) % 3 + 3) % 3);
-    adc_phases_seen[group][direction][3 * smp_phase + adc_phase] = 1;
-    tx_phases_seen[group][direction][tx_phase] = 1;
+    for (int launch = 0; launch <= LAUNCH_CYCLES; launch++) begin
+      first = smp_at_aon[(request_aon_edge + launch) % 64] + 1;
+      adc_phase = int'(((last_adc_edge - first) % 3 + 3) % 3);
+      tx_phase = int'(((last_tx_edge - first) % 3 + 3) % 3);
+      adc_phases_seen[launch][group][direction][3 * smp_phase + adc_phase] = 1;
+      tx_phases_seen[launch][group][direction][tx_phase] = 1;
+      first_by_launch[launch] = first;
+    end
     swept_writes[group]++;
     settle_alternatives(0);
     if (smp_landing_known) begin
-      if (smp_landing_low - first > smp_delay_low) smp_delay_low = smp_landing_low - first;
-      if (smp_landing_high - first < smp_delay_high) smp_delay_high = smp_landing_high - first;
+      foreach (first_by_launch[n]) begin
+        if (smp_landing_low - first_by_launch[n] > smp_delay_low[n]) smp_delay_low[n] = smp_landing_low - first_by_launch[n];
+        if (smp_landing_high - first_by_launch[n] < smp_delay_high[n]) smp_delay_high[n] = smp_landing_high - first_by_launch[n];
+      end
     end
   endtask
 
   function automatic bit smp_phases_complete(int phase);
+    int launch;
+    launch = smp_launch();
     for (int group = 0; group < 2; group++)
       for (int direction = 0; direction < 2; direction++)
-        if (adc_phases_seen[group][direction][3 * phase +: 3] != 3'b111) return 0;
+        if (adc_phases_seen[launch][group][direction][3 * phase +: 3] != 3'b111) return 0;
     return 1;
   endfunction
 
   // Each ADC strobe phase, then one shift of the streams per step until the writes have met the ADC
-  // words at all three phases.
+  // words at all three phases. Each write is also aimed at a phase not yet met, which the shift alone
+  // gives only where clk_smp runs at three times clk_aon.
   task automatic sweep_smp_writes();
     bit [31:0] writes[2][2];
     writes = '{'{SMP_ADAPTING & ~32'hC00, SMP_ADAPTING}, '{(SMP_ADAPTING & ~32'h3F) | (32'd9 << 2), SMP_ADAPTING}};
@@ -3237,7 +3343,7 @@ module fordyce_ec_tb;
       smp_phase = phase;
       smp_traffic = 1;
       for (int step = 0; step < 6 && (step < 3 || !smp_phases_complete(phase)); step++) begin
-        shift_smp_stream();
+        shift_smp_stream(1);
         for (int group = 0; group < 2; group++)
           for (int direction = 0; direction < 2; direction++) swept_smp_write(group, direction, writes[group][direction]);
       end
@@ -3307,14 +3413,17 @@ module fordyce_ec_tb;
     int tx_offsets;
     int pair_count;
     int bin_offsets;
+    int launch;
+    string smp_reference;
+    launch = smp_launch();
     for (int group = 0; group < 2; group++) begin
       adc[group] = '1;
       for (int direction = 0; direction < 2; direction++)
-        adc[group] &= adc_phases_seen[group][direction][2:0] | adc_phases_seen[group][direction][5:3]
-                      | adc_phases_seen[group][direction][8:6];
+        adc[group] &= adc_phases_seen[launch][group][direction][2:0] | adc_phases_seen[launch][group][direction][5:3]
+                      | adc_phases_seen[launch][group][direction][8:6];
     end
-    pairs = adc_phases_seen[REP_GROUP][0] & adc_phases_seen[REP_GROUP][1];
-    tx = tx_phases_seen[REP_GROUP][0] & tx_phases_seen[REP_GROUP][1];
+    pairs = adc_phases_seen[launch][REP_GROUP][0] & adc_phases_seen[launch][REP_GROUP][1];
+    tx = tx_phases_seen[launch][REP_GROUP][0] & tx_phases_seen[launch][REP_GROUP][1];
     bin_phases = bin_phases_seen[0] & bin_phases_seen[1];
     fir_offsets = offsets_reached(adc[FIR_GROUP], 3, -1, 10);
     rep_offsets = offsets_reached(adc[REP_GROUP], 3, -1, 10);
@@ -3323,14 +3432,15 @@ module fordyce_ec_tb;
     bin_offsets = offsets_reached({1'b0, bin_phases}, 2, -1, 6);
     if (fir_offsets < 12 || rep_offsets < 12 || tx_offsets < 12 || pair_count < 9 || bin_offsets < 8)
       fail("bench: the swept writes did not reach every offset");
-    if (smp_delay_low >= smp_delay_high || bb_delay_low >= bb_delay_high)
-      fail($sformatf("bench: no one delay after the request explains every swept write (SMP_CFG %0d..%0d, BB_CFG %0d..%0d)",
-                     smp_delay_low + 1, smp_delay_high, bb_delay_low + 1, bb_delay_high));
+    if (smp_delay_low[launch] >= smp_delay_high[launch] || bb_delay_low >= bb_delay_high)
+      fail($sformatf("bench: no one delay after the request or after any of its next %0d clk_aon edges explains every swept write (SMP_CFG %0d..%0d from the request, BB_CFG %0d..%0d)",
+                     LAUNCH_CYCLES, smp_delay_low[0] + 1, smp_delay_high[0], bb_delay_low + 1, bb_delay_high));
+    smp_reference = (launch == 0) ? "" : $sformatf(" after the first edge past the clk_aon edge %0d cycles after the request", launch);
     $display("CHECKED regions: swept writes of FIR_EN with FIR_ADAPT %0d (ADC word offsets e-1..e+10: %0d of 12), REP_EN with REP_ADAPT and REP_MU %0d (e-1..e+10: %0d of 12, transmit word offsets t-1..t+10: %0d of 12, %0d of 9 phase pairs), TONE_ADAPT with TONE_MU %0d (bin offsets issue-1..issue+6: %0d of 8)",
              swept_writes[FIR_GROUP], fir_offsets, swept_writes[REP_GROUP], rep_offsets, tx_offsets, pair_count,
              swept_writes[TONE_GROUP], bin_offsets);
-    $display("CHECKED regions: one switch point per word and bin, SMP_CFG in effect %0d..%0d clk_smp edges and BB_CFG %0d..%0d clk_bb edges after the first edge past the request (%0d BB_CFG windows with a gap in the bin stream)",
-             smp_delay_low + 1, smp_delay_high, bb_delay_low + 1, bb_delay_high, bins_apart);
+    $display("CHECKED regions: one switch point per word and bin, SMP_CFG in effect %0d..%0d clk_smp edges%s and BB_CFG %0d..%0d clk_bb edges after the first edge past the request (%0d BB_CFG windows with a gap in the bin stream)",
+             smp_delay_low[launch] + 1, smp_delay_high[launch], smp_reference, bb_delay_low + 1, bb_delay_high, bins_apart);
   endtask
 
   // Region, SMP_CFG and BB_CFG writes while both domains run at full rate. The first writes change
@@ -3702,22 +3812,36 @@ module fordyce_ec_tb;
     stops_swept++;
   endtask
 
-  // clk_smp and clk_bb run at exactly three and two times clk_aon, so moving the request alone moves
-  // the stop by three or two domain cycles. For sweep step k the request comes ceil(k/R) clk_aon
-  // cycles later and the domain clock slips (R - k mod R) whole cycles before the stop, R being the
-  // ratio, so the clock stops exactly k domain cycles later than at step 0.
+  // Moving the request by one clk_aon cycle moves the stop by several domain cycles. For sweep step k
+  // the request comes the fewest clk_aon cycles later that give at least k more domain edges from the
+  // command's request to the stop's, as predicted from the last edge and period measured, and the
+  // domain clock slips the edges beyond k before the stop. The clock then stops exactly k domain edges
+  // later than at step 0, counted at the clk_aon edges that sample the two requests.
+  longint sweep_base[2];  // domain edges from the command's request to the stop's at step 0
+
   task automatic swept_stop(input int domain, input int delay, input int step);
-    int ratio;
-    int slip;
-    ratio = (domain == 0) ? 3 : 2;
-    slip = (ratio - step % ratio) % ratio;
-    aon_cycles(delay + (step + ratio - 1) / ratio);
+    longint command_edge;
+    longint target;
+    longint reached;
+    int later;
+    aon_cycles(delay);
+    command_edge = (domain == 0) ? request_smp_edge : request_bb_edge;
+    target = sweep_base[domain] + step;
+    later = 0;
+    if (step > 0)
+      while (later < 64 && edges_by(domain, sampling_time(later + 1)) - command_edge < target) later++;
+    aon_cycles(later);
     fork
       request_stop(domain);
       begin
         aon_cycles(2);
-        if (domain == 0) smp_slip = slip;
-        else bb_slip = slip;
+        reached = ((domain == 0) ? stop_smp_edge : stop_bb_edge) - command_edge;
+        if (step == 0) sweep_base[domain] = reached;
+        else if (reached < target)
+          fail($sformatf("bench: stop of sweep step %0d requested %0d %s edges after the command, aimed at %0d", step,
+                         reached, domain ? "clk_bb" : "clk_smp", target));
+        else if (domain == 0) smp_slip = int'(reached - target);
+        else bb_slip = int'(reached - target);
       end
     join
     resume_after_stop(domain);
@@ -4036,7 +4160,7 @@ module fordyce_ec_tb;
     $timeformat(-9, 1, " ns", 12);
     bb_period = 20.0;
     aon_period = 40.0;
-    smp_offset = $urandom_range(1333) / 100.0;
+    smp_offset = $urandom_range(int'(smp_period * 100.0)) / 100.0;
     bb_offset = $urandom_range(2000) / 100.0;
     aon_offset = $urandom_range(4000) / 100.0;
 
