@@ -1,6 +1,6 @@
 --- a/tb/fordyce_ec_tb.sv
 +++ b/tb/fordyce_ec_tb.sv
-@@ -3706,7 +3706,9 @@
+@@ -4156,7 +4156,9 @@
      void'($urandom(seed));
      void'($value$plusargs("max_errors=%d", max_errors));
      verbose = $test$plusargs("verbose");
