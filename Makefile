@@ -1101,10 +1101,39 @@ eco-checks: views-release-1.1
 	$(MAKE) --no-print-directory VERIF_NETLIST=$(ECO_NETLIST) SCAN_NETLIST=$(ECO_DIR)/unplaced check-gate-enable || status=1; \
 	exit $$status
 
+# BENCH AT ANOTHER CLK_SMP PERIOD
+# Sign-off's bench check of one release with clk_smp at PERIOD_NS, e.g. make bench-period RELEASE=1.3
+# PERIOD_NS=11.111. A copy of the release's design.json with clk_smp's period and target changed goes to
+# build/period/RELEASE-PERIOD_NS, beside a copy of the release's configuration that names it. The target
+# fails when a run fails.
+RELEASE ?= 1.3
+PERIOD_NS ?= 11.111
+PERIOD_CONFIG_1.0 := $(TOP)
+PERIOD_CONFIG_1.1 := $(TOP)_1v1
+PERIOD_CONFIG_compact := $(TOP)_compact
+PERIOD_CONFIG_1.2 := $(TOP)_1v2
+PERIOD_CONFIG_1.2.1 := $(TOP)_1v2_1
+PERIOD_CONFIG_1.3 := $(TOP)_1v3
+PERIOD_SOURCES_1.1 := eco-sources
+PERIOD_SOURCES_compact := eco-sources
+PERIOD_SOURCES_1.2 := v1.2-sources
+PERIOD_SOURCES_1.2.1 := v1.2.1-sources
+PERIOD_SOURCES_1.3 := v1.3-sources
+PERIOD_DIR = $(BUILD)/period/$(RELEASE)-$(PERIOD_NS)
+PERIOD_CONFIG = $(PERIOD_DIR)/$(PERIOD_CONFIG_$(RELEASE)).toml
+
+.PHONY: bench-period
+bench-period: $(PERIOD_SOURCES_$(RELEASE)) scripts/bench_period.py
+	@test -n "$(PERIOD_CONFIG_$(RELEASE))" || { echo "RELEASE is one of 1.0, 1.1, compact, 1.2, 1.2.1 and 1.3"; exit 1; }
+	python3 scripts/bench_period.py signoff/$(PERIOD_CONFIG_$(RELEASE)).toml $(PERIOD_NS) $(PERIOD_DIR)
+	signoff validate $(PERIOD_CONFIG)
+	signoff run $(PERIOD_CONFIG) --only bench --out $(PERIOD_DIR)/signoff
+
 # CONTINUOUS INTEGRATION
 # Bench, coverage and mutants of every release, the flow through global placement with its checks, the
 # proof of that netlist against the RTL, the early sign-off on the placed design and the project's own
 # checks.
+# Release 1.3's bench runs once more with clk_smp at 11.111 ns, the period of its 90 MHz speed grade.
 ci: ci-flow eco-sources
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 	signoff run signoff/$(TOP)_1v1.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-1v1
@@ -1120,6 +1149,7 @@ ci: ci-flow eco-sources
 	signoff run signoff/$(TOP)_1v2_1.toml --only design,bench,coverage,mutants --out $(BUILD)/signoff/ci-1v2-1
 	$(MAKE) --no-print-directory v1.3-ci-flow equiv-1.3-rtl
 	signoff run signoff/$(TOP)_1v3.toml --only design,bench,coverage,mutants --out $(BUILD)/signoff/ci-1v3
+	$(MAKE) --no-print-directory bench-period RELEASE=1.3 PERIOD_NS=11.111
 	signoff run signoff/$(TOP)_1v3.toml --early $(V13_DIR)/place/global.def --out $(BUILD)/signoff/early-1v3
 
 # Release 1.3 through global placement with release 1.2's floorplan checks and bad cases, and the proof
