@@ -277,6 +277,10 @@ mailbox.
        W)
      - at most 24, with clk_smp and clk_bb at their nominal frequency
 
+The testbench runs at any clk_smp period and holds every access to these
+bounds at the period it runs at: 13.333 ns in sign-off, and 11.111 ns for
+the 90 MHz speed grade of release 1.3.
+
 An access to an smp or bb register or window is refused at once while that
 domain is not ready (STATUS), including from the edge that samples its
 pwr_*_stop_req. An access already passed to the domain completes normally.

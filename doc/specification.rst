@@ -603,6 +603,17 @@ and final netlists. Whatever else it does, every run checks the following:
   order and bit-exact by its index, with dropped samples matched against
   SMP_DROPS.
 
+The bench runs at any clk_smp period. It drives clk_bb at 20 ns, clk_aon
+at 40 ns and clk_smp at the period given by ``+period_ns``, which sign-off
+sets from the first clock of ``design.json`` (13.333 ns without it). Where
+a directed test aims at a clk_smp edge against clk_aon, as the stops around
+the last ADC word, the swept configuration writes and the stops swept over
+CLEAR and swap do, it predicts the edge from the clk_smp edges and period
+that it measures, never from a ratio of the clock periods, and checks that
+the aim was met. ``make bench-period RELEASE=1.3 PERIOD_NS=11.111`` runs
+a release's bench in sign-off at another clk_smp period, and CI runs
+release 1.3's at 11.111 ns, the period of its 90 MHz speed grade.
+
 The bench holds rst_n low for exactly its minimum of 8 clk_aon cycles in
 every power-on reset. The sign-off takes twelve runs at most, so the reset
 length and reset crossing tests run as the second part of the resets and
@@ -851,7 +862,12 @@ t-1 to t+10 of a transmit word, and at every clk_bb offset from one edge
 before a bin's issue to six after. The bench derives these offsets from the
 stream phases that it drives and from one delay between the register
 request and the switch point, which it checks against every swept write,
-because it cannot see inside the design.
+because it cannot see inside the design. SMP_CFG reaches smp from a
+clk_aon edge a few cycles after the request, which keeps its place against
+clk_smp only where clk_smp runs at a whole multiple of clk_aon, so its
+delay and offsets are counted from the first clk_aon edge of the request
+from which one delay explains every write (the request's own edge at
+13.333 ns, two cycles later at 11.111 ns).
 
 The mutants below survive every run. No test can catch them within the
 stated clocks and run time, or they show only in test mode or in power.
