@@ -60,7 +60,7 @@ export SYNTH_SDC := $(FLOW_SDC)
 include tools/tools.mk
 include tools/verif.mk
 
-PHONY_1V2 := signoff-checks release-1.0-checks check-signoff-summary-bad pins-1.3 power-breakdown-1.3 v1.3-sources v1.3-synth v1.3-ci-flow release-1.3 views-1.3 v1.3-checks check-floorplan-final equiv-1.3-rtl equiv-1.3-rtl-bad \
+PHONY_1V2 := signoff-checks signoff-runs release-1.0-checks check-signoff-summary-bad pins-1.3 power-breakdown-1.3 v1.3-sources v1.3-synth v1.3-ci-flow release-1.3 views-1.3 v1.3-checks check-floorplan-final equiv-1.3-rtl equiv-1.3-rtl-bad \
              equiv-1.3-rtl-bad-proof v1.2.1-sources v1.2.1-synth release-1.2.1 equiv-1.2.1-synth equiv-1.2.1-final views-1.2.1 v1.2.1-checks \
              check-masks-bad check-clock-nets check-changed-nets check-floorplan-1v2-1 check-patch-logic layout-guard v1.2-sources v1.2-synth release-1.2 views-1.2 views-release-1.1 spare-list v1.2-checks check-build-guard \
              doc-tables-1v2 check-floorplan-bad-1v2 check-metal-rev equiv-synth equiv-final v1.2-ci-flow
@@ -1075,11 +1075,11 @@ clock-report: $(LAYOUT_DIR)/$(TOP).odb scripts/clock_report.tcl
 # The layouts are built one after another at THREADS, since a layout repeats exactly only at a fixed
 # thread count. Then the sign-off runs go side by side with one chain of the project checks, which
 # keeps a single make at a time on the shared stamps. Release 1.3's run alone took 33 minutes, five
-# cores on average and up to 10.6 GB, so two runs and the chain fill the machine without crowding its
-# cores or memory. Any failure fails the target.
+# cores on average and up to 10.6 GB, and each run starts many short jobs at once, so at most two runs
+# go at a time, in a make of their own, whether the chain still runs or not. Any failure fails the target.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_FLAGS ?=
-SIGNOFF_JOBS ?= 3
+SIGNOFF_JOBS ?= 2
 SIGNOFF_STATUS := $(BUILD)/signoff/status
 SIGNOFF_CONFIG_full := $(TOP)
 SIGNOFF_CONFIG_v1.1 := $(TOP)_1v1
@@ -1096,8 +1096,11 @@ RELEASE_1V1_CHECKS := clock-report check-views check-views-bad check-exceptions 
 signoff: gds eco compact release-1.2 release-1.2.1 release-1.3
 	rm -rf $(SIGNOFF_STATUS) && mkdir -p $(SIGNOFF_STATUS)
 	date +%s > $(SIGNOFF_STATUS)/start
-	-$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) signoff-checks $(addprefix signoff-run-,$(SIGNOFF_RUNS))
+	-$(MAKE) --no-print-directory -j 2 signoff-checks signoff-runs
 	python3 scripts/signoff_summary.py $(SIGNOFF_STATUS) --runs $(SIGNOFF_RUNS) --checks $(SIGNOFF_CHECKS)
+
+signoff-runs:
+	-$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) $(addprefix signoff-run-,$(SIGNOFF_RUNS))
 
 # Each run writes its log beside its folder, since a run empties its folder first.
 signoff-run-%:
