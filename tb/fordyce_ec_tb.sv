@@ -221,61 +221,66 @@ module fordyce_ec_tb;
   longint aon_edge = 0;
   realtime smp_rise = 0;  // time of the last clk_smp rising edge
   realtime bb_rise = 0;
+  realtime aon_rise = 0;
   realtime smp_interval = 0;  // last period measured between rising edges with no slip or stop between
   realtime bb_interval = 0;
+  bit      smp_steady = 0;  // no slip or stop since the last rising edge
+  bit      bb_steady = 0;
+  realtime smp_margin_at_aon[64];  // nearest clk_smp rising edge to each of the last 64 clk_aon edges
+  realtime bb_margin_at_aon[64];
 
   // A measured period can differ from smp_period or bb_period by the rounding of each half period to
-  // the time precision (13.334 ns for 13.333 ns).
+  // the time precision (13.334 ns for 13.333 ns, 11.112 ns for 11.111 ns).
   initial begin
-    bit steady;
     clk_smp = 0;
-    steady = 0;
+    smp_steady = 0;
     wait (clocks_go);
     #(smp_offset);
     forever begin
       if (!smp_clock_on) begin
-        steady = 0;
+        smp_steady = 0;
         wait (smp_clock_on);
       end
       #(smp_period / 2.0);
       clk_smp = 1;
       smp_edge++;
-      if (steady) smp_interval = $realtime - smp_rise;
+      if (smp_steady) smp_interval = $realtime - smp_rise;
       smp_rise = $realtime;
-      steady = 1;
+      smp_steady = 1;
+      if ($realtime - aon_rise < smp_margin_at_aon[aon_edge % 64]) smp_margin_at_aon[aon_edge % 64] = $realtime - aon_rise;
       #(smp_period / 2.0);
       clk_smp = 0;
       if (smp_slip > 0) begin
         #(smp_period * smp_slip);
         smp_slip = 0;
-        steady = 0;
+        smp_steady = 0;
       end
     end
   end
 
   initial begin
-    bit steady;
     clk_bb = 0;
-    steady = 0;
+    bb_steady = 0;
     wait (clocks_go);
     #(bb_offset);
     forever begin
       if (!bb_clock_on) begin
-        steady = 0;
+        bb_steady = 0;
         wait (bb_clock_on);
       end
       #(bb_period / 2.0);
       clk_bb = 1;
       bb_edge++;
-      if (steady) bb_interval = $realtime - bb_rise;
+      if (bb_steady) bb_interval = $realtime - bb_rise;
       bb_rise = $realtime;
-      steady = 1;
+      bb_steady = 1;
+      if ($realtime - aon_rise < bb_margin_at_aon[aon_edge % 64]) bb_margin_at_aon[aon_edge % 64] = $realtime - aon_rise;
       #(bb_period / 2.0);
       clk_bb = 0;
       if (bb_slip > 0) begin
         #(bb_period * bb_slip);
         bb_slip = 0;
-        steady = 0;
+        bb_steady = 0;
       end
     end
   end
@@ -288,6 +293,7 @@ module fordyce_ec_tb;
       #(aon_period / 2.0);
       clk_aon = 1;
       aon_edge++;
+      aon_rise = $realtime;
       #(aon_period / 2.0);
       clk_aon = 0;
     end
@@ -1005,6 +1011,7 @@ module fordyce_ec_tb;
   // reg_req, pwr_smp_stop_req or pwr_bb_stop_req. The next domain edge is the first that can follow the
   // request.
   longint smp_at_aon[64];  // clk_smp edges at the last 64 clk_aon edges, by aon_edge % 64
+  longint bb_at_aon[64];
   longint request_smp_edge = 0;
   longint request_bb_edge = 0;
   longint request_aon_edge = 0;
@@ -1016,6 +1023,9 @@ module fordyce_ec_tb;
 
   always @(posedge clk_aon) begin
     smp_at_aon[aon_edge % 64] = smp_edge;
+    bb_at_aon[aon_edge % 64] = bb_edge;
+    smp_margin_at_aon[aon_edge % 64] = $realtime - smp_rise;
+    bb_margin_at_aon[aon_edge % 64] = $realtime - bb_rise;
     if (reg_req === 1'b1 && request_level !== 1'b1) begin
       request_smp_edge = smp_edge;
       request_bb_edge = bb_edge;
@@ -1028,12 +1038,32 @@ module fordyce_ec_tb;
     bb_stop_level = pwr_bb_stop_req;
   end
 
+  // Domain edges counted at a recent clk_aon edge, and the distance from it to the nearest domain edge.
+  // A distance of zero is a clk_aon edge in the same time step as a domain edge, whose order against
+  // the design's flops is the simulator's choice.
+  function automatic longint edges_at(int domain, longint aon_index);
+    if (aon_index > aon_edge || aon_index <= aon_edge - 64) fail($sformatf("bench: clk_aon edge %0d is not among the last 64", aon_index));
+    return domain ? bb_at_aon[aon_index % 64] : smp_at_aon[aon_index % 64];
+  endfunction
+
+  function automatic realtime margin_at(int domain, longint aon_index);
+    if (aon_index > aon_edge || aon_index <= aon_edge - 64) fail($sformatf("bench: clk_aon edge %0d is not among the last 64", aon_index));
+    return domain ? bb_margin_at_aon[aon_index % 64] : smp_margin_at_aon[aon_index % 64];
+  endfunction
+
+  // A prediction holds only while the clock runs on from its last edge with no slip or stop.
+  function automatic void check_steady(int domain, string what);
+    if (domain ? (!bb_clock_on || bb_slip > 0 || !bb_steady) : (!smp_clock_on || smp_slip > 0 || !smp_steady))
+      fail($sformatf("bench: %s predicted while %s is off, slipping or not yet steady", what, domain ? "clk_bb" : "clk_smp"));
+  endfunction
+
   // Edges of clk_smp (domain 0) or clk_bb that a clk_aon edge at the given time will have counted, from
   // the last edge and period measured, while the clock runs on with no slip or stop
   function automatic longint edges_by(int domain, realtime at);
     realtime interval;
     realtime last;
     longint count;
+    check_steady(domain, "domain edges");
     interval = domain ? bb_interval : smp_interval;
     last = domain ? bb_rise : smp_rise;
     count = domain ? bb_edge : smp_edge;
@@ -3202,42 +3232,40 @@ module fordyce_ec_tb;
   endtask
 
   // SWEPT MULTI-FIELD WRITES
-  // Writes of several fields made at each phase of the word or bin stream against the request. The
-  // phase is counted from the first domain edge after the clk_aon edge that samples reg_req, and the
-  // switch points that the surviving copies leave must fit one delay from that edge for every write.
-  // SMP_CFG crosses into smp from a later clk_aon edge, which keeps its place against clk_smp only where
-  // clk_smp runs at a whole multiple of clk_aon. Phases and delays of SMP_CFG are therefore counted from
-  // each of the first clk_aon edges after the request too, and taken from the first of them at which
-  // one delay explains every write (the request's own edge at 13.333 ns).
+  // Writes of several fields made at each phase of the word or bin stream against the write's arrival
+  // in the domain, and the switch points that the surviving copies leave must fit one delay for every
+  // write. With its mailbox idle, a configuration write leaves aon at the clk_aon edge CONFIG_LAUNCH
+  // cycles after the one that samples reg_req, and the domain takes it from its first edge after that
+  // launch edge. SMP_CFG's phases and delay are counted from that clk_smp edge. clk_bb runs at exactly
+  // twice clk_aon at every clk_smp period, so BB_CFG is counted from the first clk_bb edge after the
+  // request, which keeps one distance to the launch edge.
   localparam real EDGE_GUARD_NS = 0.3;
+  localparam real TIME_STEP_NS = 0.001;  // tolerance of a measured margin against the predicted one
   localparam int  FIR_GROUP = 0;
   localparam int  REP_GROUP = 1;
   localparam int  TONE_GROUP = 2;
-  localparam int  LAUNCH_CYCLES = 24;  // clk_aon cycles after the request that may launch SMP_CFG
-  localparam int  AIM_CYCLES = 12;     // clk_aon edges searched for a write's phase before a shift
+  localparam int  CONFIG_LAUNCH = 2;  // clk_aon cycles from the request to the launch of a configuration
+  localparam int  AIM_CYCLES = 12;    // clk_aon edges searched for a write's phase before a shift
+  localparam int  AIM_ATTEMPTS = 4;
 
-  // by launch edge, smp group, change or restore: bit 3 * smp_phase + ADC word phase
-  bit [8:0] adc_phases_seen[LAUNCH_CYCLES + 1][2][2];
-  bit [2:0] tx_phases_seen[LAUNCH_CYCLES + 1][2][2];
+  // smp group, change or restore: bit 3 * smp_phase + ADC word phase
+  bit [8:0] adc_phases_seen[2][2];
+  bit [2:0] tx_phases_seen[2][2];
   bit [1:0] bin_phases_seen[2];
   int       swept_writes[3];
   int       bins_apart = 0;         // BB_CFG writes whose window had a gap in the bins
-  // SMP_CFG takes effect a delay after the first clk_smp edge past clk_aon edge n of the request, with
-  // low[n] < delay <= high[n], and BB_CFG a delay after the first clk_bb edge past the request
-  longint   smp_delay_low[LAUNCH_CYCLES + 1] = '{default: -LANDING_LATE};
-  longint   smp_delay_high[LAUNCH_CYCLES + 1] = '{default: LANDING_LATE};
+  // SMP_CFG takes effect a delay after the first clk_smp edge past its launch edge, and BB_CFG a delay
+  // after the first clk_bb edge past the request, with low < delay <= high
+  longint   smp_delay_low = -LANDING_LATE;
+  longint   smp_delay_high = LANDING_LATE;
   longint   bb_delay_low = -LANDING_LATE;
   longint   bb_delay_high = LANDING_LATE;
-
-  // The first clk_aon edge of the request from which one delay explains every SMP_CFG write so far
-  function automatic int smp_launch();
-    for (int n = 0; n <= LAUNCH_CYCLES; n++) if (smp_delay_low[n] < smp_delay_high[n]) return n;
-    return 0;
-  endfunction
+  longint   smp_launch_lead = -1;   // clk_smp edges from the request to the launch edge, -2 once they differ
 
   // No clk_smp edge within EDGE_GUARD_NS of a clk_aon edge at the given time
   function automatic bit clear_at(realtime at);
     real since;
+    check_steady(0, "clk_smp edges near a clk_aon edge");
     if (smp_interval <= 0) return 1;
     since = at - smp_rise;
     while (since >= smp_interval) since -= smp_interval;
@@ -3267,67 +3295,78 @@ module fordyce_ec_tb;
     repeat (6) @(negedge clk_smp);
   endtask
 
-  // The write leaves from a clk_aon edge whose request and launch edges are clear of clk_smp edges and
-  // which puts the ADC words at a phase that its group and direction have not met yet in this strobe
-  // phase. Where none of the next AIM_CYCLES clk_aon edges does, the clocks hold the phase, and a shift
-  // of the streams moves it.
-  task automatic aim_smp_write(input int group, input int direction);
-    bit [2:0] wanted;
-    int launch;
+  // The write is requested at a clk_aon edge that is clear of clk_smp edges, and whose launch edge is
+  // clear too and puts the ADC words at a phase that its group and direction have not met yet in this
+  // strobe phase. Where none of the next AIM_CYCLES clk_aon edges does, the clocks hold the phase, and a
+  // shift of the streams moves it. An aim that no attempt meets is an error.
+  task automatic aim_smp_write(input int group, input int direction, output bit [2:0] wanted);
     int ahead;
     int shift;
     realtime at;
-    launch = smp_launch();
-    wanted = ~adc_phases_seen[launch][group][direction][3 * smp_phase +: 3];
+    realtime launch;
+    wanted = ~adc_phases_seen[group][direction][3 * smp_phase +: 3];
     clear_of_smp_edge();
-    for (int guard = 0; guard < 4 && wanted != 0; guard++) begin
+    for (int attempt = 0; attempt < AIM_ATTEMPTS; attempt++) begin
       for (ahead = 0; ahead < AIM_CYCLES; ahead++) begin
         at = sampling_time(ahead + 1);
-        if (clear_at(at) && clear_at(at + launch * aon_period) && wanted[adc_phase_at(at + launch * aon_period)]) break;
+        launch = at + CONFIG_LAUNCH * aon_period;
+        if (clear_at(at) && clear_at(launch) && (wanted == 0 || wanted[adc_phase_at(launch)])) break;
       end
       if (ahead < AIM_CYCLES) begin
         aon_cycles(ahead);
         return;
       end
       shift = 1;
-      while (!wanted[(adc_phase_at(sampling_time(1) + launch * aon_period) + shift) % 3]) shift++;
+      while (wanted != 0 && !wanted[(adc_phase_at(sampling_time(1) + CONFIG_LAUNCH * aon_period) + shift) % 3]) shift++;
       shift_smp_stream(shift);
       clear_of_smp_edge();
     end
+    fail($sformatf("bench: no clk_aon edge in %0d attempts launches a swept SMP_CFG write of group %0d at ADC phases %b clear of clk_smp edges",
+                   AIM_ATTEMPTS, group, wanted));
   endtask
 
   task automatic swept_smp_write(input int group, input int direction, input bit [31:0] value);
+    bit [2:0] wanted;
+    longint launch_edge;
     longint first;
-    longint first_by_launch[LAUNCH_CYCLES + 1];
+    longint lead;
     int adc_phase;
     int tx_phase;
-    aim_smp_write(group, direction);
+    aim_smp_write(group, direction, wanted);
     smp_landing_known = 0;
     change_in_traffic(ADDR_SMP_CFG, value);
-    for (int launch = 0; launch <= LAUNCH_CYCLES; launch++) begin
-      first = smp_at_aon[(request_aon_edge + launch) % 64] + 1;
-      adc_phase = int'(((last_adc_edge - first) % 3 + 3) % 3);
-      tx_phase = int'(((last_tx_edge - first) % 3 + 3) % 3);
-      adc_phases_seen[launch][group][direction][3 * smp_phase + adc_phase] = 1;
-      tx_phases_seen[launch][group][direction][tx_phase] = 1;
-      first_by_launch[launch] = first;
+
+    // judged from the launch edge
+    launch_edge = request_aon_edge + CONFIG_LAUNCH;
+    first = edges_at(0, launch_edge) + 1;
+    adc_phase = int'(((last_adc_edge - first) % 3 + 3) % 3);
+    tx_phase = int'(((last_tx_edge - first) % 3 + 3) % 3);
+    if (margin_at(0, request_aon_edge) < EDGE_GUARD_NS - TIME_STEP_NS || margin_at(0, launch_edge) < EDGE_GUARD_NS - TIME_STEP_NS) begin
+      fail($sformatf("bench: swept SMP_CFG write of group %0d requested or launched within %.1f ns of a clk_smp edge (%.3f and %.3f ns)",
+                     group, EDGE_GUARD_NS, margin_at(0, request_aon_edge), margin_at(0, launch_edge)));
+    end else begin
+      if (wanted != 0 && !wanted[adc_phase])
+        fail($sformatf("bench: swept SMP_CFG write of group %0d aimed at ADC phases %b from its launch edge, reached phase %0d",
+                       group, wanted, adc_phase));
+      adc_phases_seen[group][direction][3 * smp_phase + adc_phase] = 1;
+      tx_phases_seen[group][direction][tx_phase] = 1;
     end
+    lead = first - (request_smp_edge + 1);
+    if (smp_launch_lead == -1) smp_launch_lead = lead;
+    else if (smp_launch_lead != lead) smp_launch_lead = -2;
+
     swept_writes[group]++;
     settle_alternatives(0);
     if (smp_landing_known) begin
-      foreach (first_by_launch[n]) begin
-        if (smp_landing_low - first_by_launch[n] > smp_delay_low[n]) smp_delay_low[n] = smp_landing_low - first_by_launch[n];
-        if (smp_landing_high - first_by_launch[n] < smp_delay_high[n]) smp_delay_high[n] = smp_landing_high - first_by_launch[n];
-      end
+      if (smp_landing_low - first > smp_delay_low) smp_delay_low = smp_landing_low - first;
+      if (smp_landing_high - first < smp_delay_high) smp_delay_high = smp_landing_high - first;
     end
   endtask
 
   function automatic bit smp_phases_complete(int phase);
-    int launch;
-    launch = smp_launch();
     for (int group = 0; group < 2; group++)
       for (int direction = 0; direction < 2; direction++)
-        if (adc_phases_seen[launch][group][direction][3 * phase +: 3] != 3'b111) return 0;
+        if (adc_phases_seen[group][direction][3 * phase +: 3] != 3'b111) return 0;
     return 1;
   endfunction
 
@@ -3403,6 +3442,8 @@ module fordyce_ec_tb;
     return least;
   endfunction
 
+  // Where every swept write had one clk_smp distance from its request to its launch edge, as at a
+  // whole ratio of clk_smp to clk_aon, the delay is also given from the request.
   task automatic report_swept_writes();
     bit [2:0] adc[2];
     bit [8:0] pairs;
@@ -3413,17 +3454,15 @@ module fordyce_ec_tb;
     int tx_offsets;
     int pair_count;
     int bin_offsets;
-    int launch;
-    string smp_reference;
-    launch = smp_launch();
+    string smp_delay;
     for (int group = 0; group < 2; group++) begin
       adc[group] = '1;
       for (int direction = 0; direction < 2; direction++)
-        adc[group] &= adc_phases_seen[launch][group][direction][2:0] | adc_phases_seen[launch][group][direction][5:3]
-                      | adc_phases_seen[launch][group][direction][8:6];
+        adc[group] &= adc_phases_seen[group][direction][2:0] | adc_phases_seen[group][direction][5:3]
+                      | adc_phases_seen[group][direction][8:6];
     end
-    pairs = adc_phases_seen[launch][REP_GROUP][0] & adc_phases_seen[launch][REP_GROUP][1];
-    tx = tx_phases_seen[launch][REP_GROUP][0] & tx_phases_seen[launch][REP_GROUP][1];
+    pairs = adc_phases_seen[REP_GROUP][0] & adc_phases_seen[REP_GROUP][1];
+    tx = tx_phases_seen[REP_GROUP][0] & tx_phases_seen[REP_GROUP][1];
     bin_phases = bin_phases_seen[0] & bin_phases_seen[1];
     fir_offsets = offsets_reached(adc[FIR_GROUP], 3, -1, 10);
     rep_offsets = offsets_reached(adc[REP_GROUP], 3, -1, 10);
@@ -3431,16 +3470,21 @@ module fordyce_ec_tb;
     pair_count = $countones(pairs);
     bin_offsets = offsets_reached({1'b0, bin_phases}, 2, -1, 6);
     if (fir_offsets < 12 || rep_offsets < 12 || tx_offsets < 12 || pair_count < 9 || bin_offsets < 8)
-      fail("bench: the swept writes did not reach every offset");
-    if (smp_delay_low[launch] >= smp_delay_high[launch] || bb_delay_low >= bb_delay_high)
-      fail($sformatf("bench: no one delay after the request or after any of its next %0d clk_aon edges explains every swept write (SMP_CFG %0d..%0d from the request, BB_CFG %0d..%0d)",
-                     LAUNCH_CYCLES, smp_delay_low[0] + 1, smp_delay_high[0], bb_delay_low + 1, bb_delay_high));
-    smp_reference = (launch == 0) ? "" : $sformatf(" after the first edge past the clk_aon edge %0d cycles after the request", launch);
+      fail($sformatf("bench: the swept writes did not reach every offset (%0d, %0d and %0d of 12, %0d of 9 phase pairs, %0d of 8 bin offsets)",
+                     fir_offsets, rep_offsets, tx_offsets, pair_count, bin_offsets));
+    if (smp_delay_low >= smp_delay_high || bb_delay_low >= bb_delay_high)
+      fail($sformatf("bench: no one delay explains every swept write (SMP_CFG %0d..%0d clk_smp edges after the first edge past its launch edge, BB_CFG %0d..%0d clk_bb edges after the first edge past the request)",
+                     smp_delay_low + 1, smp_delay_high, bb_delay_low + 1, bb_delay_high));
+    if (smp_launch_lead >= 0)
+      smp_delay = $sformatf("%0d..%0d clk_smp edges", smp_launch_lead + smp_delay_low + 1, smp_launch_lead + smp_delay_high);
+    else
+      smp_delay = $sformatf("%0d..%0d clk_smp edges after the first edge past its launch, %0d clk_aon cycles after the request,",
+                            smp_delay_low + 1, smp_delay_high, CONFIG_LAUNCH);
     $display("CHECKED regions: swept writes of FIR_EN with FIR_ADAPT %0d (ADC word offsets e-1..e+10: %0d of 12), REP_EN with REP_ADAPT and REP_MU %0d (e-1..e+10: %0d of 12, transmit word offsets t-1..t+10: %0d of 12, %0d of 9 phase pairs), TONE_ADAPT with TONE_MU %0d (bin offsets issue-1..issue+6: %0d of 8)",
              swept_writes[FIR_GROUP], fir_offsets, swept_writes[REP_GROUP], rep_offsets, tx_offsets, pair_count,
              swept_writes[TONE_GROUP], bin_offsets);
-    $display("CHECKED regions: one switch point per word and bin, SMP_CFG in effect %0d..%0d clk_smp edges%s and BB_CFG %0d..%0d clk_bb edges after the first edge past the request (%0d BB_CFG windows with a gap in the bin stream)",
-             smp_delay_low[launch] + 1, smp_delay_high[launch], smp_reference, bb_delay_low + 1, bb_delay_high, bins_apart);
+    $display("CHECKED regions: one switch point per word and bin, SMP_CFG in effect %s and BB_CFG %0d..%0d clk_bb edges after the first edge past the request (%0d BB_CFG windows with a gap in the bin stream)",
+             smp_delay, bb_delay_low + 1, bb_delay_high, bins_apart);
   endtask
 
   // Region, SMP_CFG and BB_CFG writes while both domains run at full rate. The first writes change
