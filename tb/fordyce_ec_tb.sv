@@ -1017,6 +1017,7 @@ module fordyce_ec_tb;
   longint request_aon_edge = 0;
   longint stop_smp_edge = 0;
   longint stop_bb_edge = 0;
+  longint stop_aon_edge = 0;
   logic   request_level = 0;
   logic   stop_level = 0;
   logic   bb_stop_level = 0;
@@ -1031,8 +1032,14 @@ module fordyce_ec_tb;
       request_bb_edge = bb_edge;
       request_aon_edge = aon_edge;
     end
-    if (pwr_smp_stop_req === 1'b1 && stop_level !== 1'b1) stop_smp_edge = smp_edge;
-    if (pwr_bb_stop_req === 1'b1 && bb_stop_level !== 1'b1) stop_bb_edge = bb_edge;
+    if (pwr_smp_stop_req === 1'b1 && stop_level !== 1'b1) begin
+      stop_smp_edge = smp_edge;
+      stop_aon_edge = aon_edge;
+    end
+    if (pwr_bb_stop_req === 1'b1 && bb_stop_level !== 1'b1) begin
+      stop_bb_edge = bb_edge;
+      stop_aon_edge = aon_edge;
+    end
     request_level = reg_req;
     stop_level = pwr_smp_stop_req;
     bb_stop_level = pwr_bb_stop_req;
@@ -1074,6 +1081,11 @@ module fordyce_ec_tb;
   // Time of the clk_aon edge that samples a request raised at the given count of falling edges from now
   function automatic realtime sampling_time(int falling_edges);
     return $realtime + (falling_edges + 0.5) * aon_period;
+  endfunction
+
+  // Time of a later clk_aon edge, from a falling edge of clk_aon
+  function automatic realtime aon_edge_time(longint aon_index);
+    return $realtime + (aon_index - aon_edge - 0.5) * aon_period;
   endfunction
 
   // The value written is in effect in the domain within 24 clk_aon cycles of the acknowledge.
@@ -1171,6 +1183,8 @@ module fordyce_ec_tb;
     end
   endfunction
 
+  longint stopped_aon_edge = 0;  // clk_aon edge that raised pwr_*_stopped at the last stop
+
   task automatic perform_stop(input int domain);
     longint request_edge;
     int cycles;
@@ -1193,6 +1207,7 @@ module fordyce_ec_tb;
       guard++;
     end while (stopped_output(domain) !== 1'b1 && guard < 200 && !por_event);
     if (por_event) return;
+    stopped_aon_edge = aon_edge;
     cycles = int'(aon_edge - request_edge);
     if (cycles > max_stop_cycles) max_stop_cycles = cycles;
     if (cycles > 16)
@@ -3856,38 +3871,97 @@ module fordyce_ec_tb;
     stops_swept++;
   endtask
 
-  // Moving the request by one clk_aon cycle moves the stop by several domain cycles. For sweep step k
-  // the request comes the fewest clk_aon cycles later that give at least k more domain edges from the
-  // command's request to the stop's, as predicted from the last edge and period measured, and the
-  // domain clock slips the edges beyond k before the stop. The clock then stops exactly k domain edges
-  // later than at step 0, counted at the clk_aon edges that sample the two requests.
-  longint sweep_base[2];  // domain edges from the command's request to the stop's at step 0
+  // Moving the request by one clk_aon cycle moves the stop by several domain cycles. A sweep counts
+  // the domain edges from the clk_aon edge that launches its command into the domain (the origin) to
+  // the one that clears the root gate enable, GATE_LEAD cycles before pwr_*_stopped rises. Both cross
+  // into the domain through two-flop synchronizers on its root clock, so the count differs by a fixed
+  // number from the domain cycles that run between the command's arrival and the gate's closing. Step
+  // 0 sets the base. Each later step aims at the first offset from the base that no step has reached:
+  // the request comes the fewest clk_aon cycles later that give at least that many domain edges by the
+  // gate edge, predicted from the last edge and period measured, and the domain clock slips the edges
+  // beyond it once the request is sampled. The offset reached is measured, and its error corrects the
+  // next aim.
+  localparam int REGION_LAUNCH = 4;  // clk_aon cycles from the request to the launch of a forced region
+  localparam int GATE_LEAD = 3;      // clk_aon cycles from the gate enable clearing to pwr_*_stopped
+  localparam int SWEEP_SPAN = 32;    // offsets from the base that a sweep records
 
-  task automatic swept_stop(input int domain, input int delay, input int step);
-    longint command_edge;
+  longint              sweep_origin = -1;  // launch edge of an earlier command that the next step counts from
+  longint              sweep_base[2];      // domain edges from the origin to the gate edge at step 0
+  int                  sweep_gate_cycles[2];  // clk_aon cycles from the stop's sampling edge to the gate edge at step 0
+  longint              sweep_correction[2];
+  bit [SWEEP_SPAN-1:0] sweep_reached[2];
+
+  function automatic longint domain_edges_at(int domain, longint aon_index);
+    if (aon_index <= aon_edge) return edges_at(domain, aon_index);
+    return edges_by(domain, aon_edge_time(aon_index));
+  endfunction
+
+  function automatic bit sweep_complete(int domain, int steps);
+    for (int offset = 0; offset < steps; offset++) if (!sweep_reached[domain][offset]) return 0;
+    return 1;
+  endfunction
+
+  function automatic void check_sweep(int domain, int steps, string what);
+    if (!sweep_complete(domain, steps))
+      fail($sformatf("bench: stops of the %s reached only domain offsets %b from its base of %0d edges", what,
+                     sweep_reached[domain], sweep_base[domain]));
+    note($sformatf("%s: domain offsets %b from %0d edges", what, sweep_reached[domain], sweep_base[domain]));
+  endfunction
+
+  task automatic swept_stop(input int domain, input int delay, input int launch, input int step);
+    longint origin;
     longint target;
+    longint planned;
     longint reached;
+    longint gate_edge;
+    int offset;
     int later;
     aon_cycles(delay);
-    command_edge = (domain == 0) ? request_smp_edge : request_bb_edge;
-    target = sweep_base[domain] + step;
+    origin = (sweep_origin >= 0) ? sweep_origin : request_aon_edge + launch;
+    offset = 0;
     later = 0;
-    if (step > 0)
-      while (later < 64 && edges_by(domain, sampling_time(later + 1)) - command_edge < target) later++;
+    if (step == 0) begin
+      sweep_reached[domain] = 0;
+      sweep_correction[domain] = 0;
+    end else begin
+      while (offset < SWEEP_SPAN - 1 && sweep_reached[domain][offset]) offset++;
+      target = sweep_base[domain] + offset + sweep_correction[domain];
+      while (later < 64 && edges_by(domain, sampling_time(later + 1) + sweep_gate_cycles[domain] * aon_period)
+                           - domain_edges_at(domain, origin) < target) later++;
+    end
     aon_cycles(later);
     fork
       request_stop(domain);
       begin
         aon_cycles(2);
-        reached = ((domain == 0) ? stop_smp_edge : stop_bb_edge) - command_edge;
-        if (step == 0) sweep_base[domain] = reached;
-        else if (reached < target)
-          fail($sformatf("bench: stop of sweep step %0d requested %0d %s edges after the command, aimed at %0d", step,
-                         reached, domain ? "clk_bb" : "clk_smp", target));
-        else if (domain == 0) smp_slip = int'(reached - target);
-        else bb_slip = int'(reached - target);
+        if (step > 0) begin
+          planned = edges_by(domain, aon_edge_time(stop_aon_edge + sweep_gate_cycles[domain])) - domain_edges_at(domain, origin);
+          if (planned < target)
+            fail($sformatf("bench: stop of sweep step %0d requested %0d %s edges before its gate edge, aimed at %0d", step,
+                           planned, domain ? "clk_bb" : "clk_smp", target));
+          else if (domain == 0) smp_slip = int'(planned - target);
+          else bb_slip = int'(planned - target);
+        end
       end
     join
+
+    // offset reached
+    gate_edge = stopped_aon_edge - GATE_LEAD;
+    reached = edges_at(domain, gate_edge) - edges_at(domain, origin);
+    if (step == 0) begin
+      sweep_base[domain] = reached;
+      sweep_gate_cycles[domain] = int'(gate_edge - stop_aon_edge);
+    end
+    if (margin_at(domain, origin) == 0 || margin_at(domain, gate_edge) == 0) begin
+      note($sformatf("sweep step %0d: a %s edge in the time step of the origin or the gate edge, offset not counted", step,
+                     domain ? "clk_bb" : "clk_smp"));
+    end else begin
+      if (reached >= sweep_base[domain] && reached < sweep_base[domain] + SWEEP_SPAN)
+        sweep_reached[domain][reached - sweep_base[domain]] = 1;
+      if (step > 0) sweep_correction[domain] += sweep_base[domain] + offset - reached;
+      note($sformatf("sweep step %0d: %0d %s edges from the origin to the gate edge, offset %0d aimed at %0d", step, reached,
+                     domain ? "clk_bb" : "clk_smp", reached - sweep_base[domain], offset));
+    end
     resume_after_stop(domain);
   endtask
 
@@ -3896,7 +3970,7 @@ module fordyce_ec_tb;
                                   input int delay, input int step);
     fork
       reg_write_word(address, value, SERVED_AON);
-      swept_stop(domain, delay, step);
+      swept_stop(domain, delay, (address == ADDR_MAINS) ? REGION_LAUNCH : CONFIG_LAUNCH, step);
     join
   endtask
 
@@ -3912,12 +3986,15 @@ module fordyce_ec_tb;
   endfunction
 
   // T CLEAR RUN
-  // The CLEAR is written while a swap runs, so the first stop lands where the swap ends and the CLEAR starts.
+  // The CLEAR is written while a swap runs, so the first stop lands where the swap ends and the CLEAR
+  // starts. Its offset is counted from the swap's launch.
   task automatic clear_behind_swap(input int step, inout int region);
     region = (region + 1) % REGIONS;
     fill_words(MACRO_T, 0, 256);
     reg_write_word(ADDR_MAINS, forced_region(region), SERVED_AON);
+    sweep_origin = request_aon_edge + REGION_LAUNCH;
     command_and_stop(0, ADDR_CMD, 32'h1, T_CLEAR_BEHIND_SWAP, step);
+    sweep_origin = -1;
     later_stop(0, T_CLEAR_MIDDLE_GAP);
     later_stop(0, T_CLEAR_END_GAP);
     bb_model.set_region(region);
@@ -3933,6 +4010,7 @@ module fordyce_ec_tb;
 
   task automatic run_clear_smp_stops();
     int steps;
+    int behind;
     int region;
     if (!$value$plusargs("steps=%d", steps)) steps = 9;
     start_up(0);
@@ -3949,7 +4027,12 @@ module fordyce_ec_tb;
     verify_words(MACRO_T, 0, 256, "T after a CLEAR stopped three times");
 
     region = 0;
-    for (int step = 0; step < steps; step++) clear_behind_swap(step, region);
+    behind = 0;
+    for (int step = 0; step < steps || (!sweep_complete(0, steps) && step < 2 * steps); step++) begin
+      clear_behind_swap(step, region);
+      behind++;
+    end
+    check_sweep(0, steps, "T CLEAR sweep behind a swap");
     sweep_clock_off = 1;
     clear_behind_swap(0, region);
     sweep_clock_off = 0;
@@ -3957,7 +4040,7 @@ module fordyce_ec_tb;
     expect_register(ADDR_SMP_STATE, SERVED_DOMAIN, (expected_swaps << 16) | 32'h20 | region, 32'hFFFF_003F,
                     "SMP_STATE at the end");
     $display("CHECKED clear_smp_stops: %0d smp stops (%0d with the clock off) over %0d CLEARs, one over the power-up contents and %0d held behind a swap, T read back whole after each",
-             stops_swept, stops_clock_off, steps + 2, steps + 1);
+             stops_swept, stops_clock_off, behind + 2, behind + 1);
   endtask
 
   // SWAP RUN
@@ -3987,9 +4070,13 @@ module fordyce_ec_tb;
     start_up(1);
     reg_write_word(ADDR_MAINS, forced_region(0), SERVED_AON);
     region = 0;
-    for (int step = 0; step < steps; step++) stopped_swap(SWAP_EARLY, step, region);
-    for (int step = 0; step < steps; step++) stopped_swap(SWAP_MIDDLE, step, region);
-    for (int step = 0; step < steps + 3; step++) stopped_swap(SWAP_LATE, step, region);
+    for (int step = 0; step < steps || (!sweep_complete(0, steps) && step < 2 * steps); step++) stopped_swap(SWAP_EARLY, step, region);
+    check_sweep(0, steps, $sformatf("swap sweep at delay %0d", SWAP_EARLY));
+    for (int step = 0; step < steps || (!sweep_complete(0, steps) && step < 2 * steps); step++) stopped_swap(SWAP_MIDDLE, step, region);
+    check_sweep(0, steps, $sformatf("swap sweep at delay %0d", SWAP_MIDDLE));
+    for (int step = 0; step < steps + 3 || (!sweep_complete(0, steps + 3) && step < 2 * steps + 6); step++)
+      stopped_swap(SWAP_LATE, step, region);
+    check_sweep(0, steps + 3, $sformatf("swap sweep at delay %0d", SWAP_LATE));
     sweep_clock_off = 1;
     stopped_swap(SWAP_MIDDLE, 0, region);
     sweep_clock_off = 0;
@@ -4116,6 +4203,7 @@ module fordyce_ec_tb;
 
   task automatic run_clear_bb_stops();
     int steps;
+    int clears;
     if (!$value$plusargs("steps=%d", steps)) steps = 4;
     start_up(0);
     timer_from_power_on();
@@ -4127,14 +4215,19 @@ module fordyce_ec_tb;
     stopped_w_clear(0);
     for (int macro = 0; macro < REGIONS; macro++) verify_words(macro, 0, 512, "W after a CLEAR over the power-up contents");
     verify_words(MACRO_T, 0, 256, "T after a CLEAR over the power-up contents");
-    for (int step = 1; step < steps; step++) refilled_w_clear(step);
+    clears = 1;
+    for (int step = 1; step < steps || (!sweep_complete(1, steps) && step < 2 * steps); step++) begin
+      refilled_w_clear(step);
+      clears++;
+    end
+    check_sweep(1, steps, "W CLEAR sweep");
     sweep_clock_off = 1;
     refilled_w_clear(0);
     sweep_clock_off = 0;
     clear_behind_restart_load();
 
     $display("CHECKED clear_bb_stops: %0d bb stops (%0d with the clock off) over %0d CLEARs, all of W and T read back after the first, the refilled W spans after the others",
-             stops_swept, stops_clock_off, steps + 1);
+             stops_swept, stops_clock_off, clears + 1);
   endtask
 
   // SHORT SYMBOLS RUN
