@@ -136,6 +136,12 @@ module fordyce_ec_tb;
   );
 
   // RUN STATE
+  // The bench accepts the clk_smp periods that it was run at. At 7 ns the workload's measurement
+  // window, a count of sample pairs, ends before enough receive symbols, and at 35 ns the stops exceed
+  // their budget of 16 clk_aon cycles.
+  localparam real SMP_PERIOD_MIN_NS = 8.0;
+  localparam real SMP_PERIOD_MAX_NS = 30.0;
+
   string       test_name;
   int unsigned seed = 1;
   real         smp_period = 13.333;
@@ -603,6 +609,15 @@ module fordyce_ec_tb;
   longint       symbol_power[$];
   longint       symbol_power_now = 0;
   int           symbol_cancelled_now = 0;
+
+  // bb must take the samples at least 10% faster than smp makes them, one every three clk_smp cycles,
+  // or the FIFO fills and drops outside a bb stop. The percentage of cycles with bb_smp_ready high is
+  // raised above the one asked for where clk_smp is too fast for it (below about 10.5 ns for 70%).
+  function automatic int sample_back_pressure(int percent);
+    int least;
+    least = int'($ceil(110.0 * bb_period / (3.0 * smp_period)));
+    return (least > percent) ? least : percent;
+  endfunction
 
   function automatic bit [7:0] random_point();
     bit [3:0] levels[4] = '{4'hA, 4'hE, 4'h2, 4'h6};
@@ -1860,9 +1875,14 @@ module fordyce_ec_tb;
   // A clk_smp stop requested at each clk_smp offset from 12 edges before to 12 after the last ADC word.
   // The word is planned against the first clk_smp edge after the clk_aon edge that will sample the
   // request, predicted from the last clk_smp edge and period measured; the offset reached is measured
-  // and the next plan corrected.
+  // and the next plan corrected. The lead from the plan to the request must hold LAST_WORD_EDGES clk_smp
+  // edges, so that a word planned 12 edges before the request still lies ahead of the plan. It grows
+  // beyond LAST_WORD_LEAD clk_aon cycles for a clk_smp period above about 13.7 ns.
+  // A clk_smp edge in the time step of the sampling edge leaves the offset to the simulator's order of
+  // events. Such a stop is not counted and leaves the correction as it is.
   localparam int LAST_WORD_SPAN = 12;
-  localparam int LAST_WORD_LEAD = 6;  // clk_aon cycles from the plan to the request
+  localparam int LAST_WORD_LEAD = 6;  // clk_aon cycles from the plan to the request, at least
+  localparam int LAST_WORD_EDGES = LAST_WORD_SPAN + 7;
 
   bit [2*LAST_WORD_SPAN:0] last_word_offsets = 0;
   int late_taken = 0;
@@ -1922,23 +1942,30 @@ module fordyce_ec_tb;
     longint request_edge;
     longint last_edge;
     int reached;
+    int lead;
     pause_smp();
     repeat (3) @(negedge clk_smp);
     smp_phase = (offset + LAST_WORD_SPAN) % 3;
     @(negedge clk_aon);
-    request_edge = edges_by(0, sampling_time(LAST_WORD_LEAD)) + 1;
+    lead = int'($ceil(LAST_WORD_EDGES * smp_interval / aon_period - 0.5));
+    if (lead < LAST_WORD_LEAD) lead = LAST_WORD_LEAD;
+    request_edge = edges_by(0, sampling_time(lead)) + 1;
     last_edge = request_edge + offset + correction;
     last_adc_due = last_edge;
     watching_late_words = 1;
     smp_traffic = 1;
-    aon_cycles(LAST_WORD_LEAD - 1);
+    aon_cycles(lead - 1);
     request_stop(0);
     smp_traffic = 0;
     last_adc_due = -1;
     if (last_adc_edge != last_edge) fail($sformatf("bench: last ADC word at clk_smp edge %0d, planned %0d", last_adc_edge, last_edge));
     reached = int'(last_adc_edge - (stop_smp_edge + 1));
-    correction += offset - reached;
-    if (reached >= -LAST_WORD_SPAN && reached <= LAST_WORD_SPAN) last_word_offsets[reached + LAST_WORD_SPAN] = 1;
+    if (margin_at(0, stop_aon_edge) == 0) begin
+      note($sformatf("stop at offset %0d: a clk_smp edge in the time step of the sampling edge, not counted", reached));
+    end else begin
+      correction += offset - reached;
+      if (reached >= -LAST_WORD_SPAN && reached <= LAST_WORD_SPAN) last_word_offsets[reached + LAST_WORD_SPAN] = 1;
+    end
     aon_cycles($urandom_range(4));
     restart(0);
     settle_late_words();
@@ -3742,7 +3769,7 @@ module fordyce_ec_tb;
       fail("slot B window reads lowered the bin rate");
     configure(ADDR_BB_CFG, BB_ADAPTING);
     out_ready_percent = 70;
-    smp_ready_percent = 70;
+    smp_ready_percent = sample_back_pressure(70);
     for (int i = 0; i < 6; i++) begin
       window_check(0, $urandom_range(511), REFUSED_IN_DOMAIN, "active W with adaptation on");
       window_check(2 + $urandom_range(3), $urandom_range(511), SERVED_DOMAIN, "inactive W with adaptation on");
@@ -4289,6 +4316,12 @@ module fordyce_ec_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", smp_period)) smp_period = 13.333;
+    if (smp_period < SMP_PERIOD_MIN_NS || smp_period > SMP_PERIOD_MAX_NS) begin
+      fail($sformatf("bench: clk_smp period %.3f ns outside the %.1f to %.1f ns that the bench accepts", smp_period,
+                     SMP_PERIOD_MIN_NS, SMP_PERIOD_MAX_NS));
+      $display("BENCH FAIL");
+      $finish;
+    end
     void'($value$plusargs("metal_rev=%d", metal_rev));
     void'($urandom(seed));
     void'($value$plusargs("max_errors=%d", max_errors));
