@@ -1,6 +1,6 @@
 --- a/tb/fordyce_ec_tb.sv
 +++ b/tb/fordyce_ec_tb.sv
-@@ -4156,7 +4156,9 @@
+@@ -4326,7 +4326,9 @@
      void'($urandom(seed));
      void'($value$plusargs("max_errors=%d", max_errors));
      verbose = $test$plusargs("verbose");

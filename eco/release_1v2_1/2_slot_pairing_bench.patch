@@ -182,7 +182,7 @@
      // BB_STATE fields that the model predicts: flags and counters
 --- a/tb/fordyce_ec_tb.sv
 +++ b/tb/fordyce_ec_tb.sv
-@@ -177,6 +177,7 @@
+@@ -183,6 +183,7 @@
    bit             bb_change_open = 0;
    bit             bb_change_region = 0;
    bit [31:0]      bb_change_value = 0;
@@ -190,7 +190,7 @@
    longint         bb_base_bin = 0;
    int             bb_least_misses = 0;
    int             most_alternatives = 0;
-@@ -588,6 +589,26 @@
+@@ -600,6 +601,26 @@
    longint       echo_re[TONES] = '{default: 0};
    longint       echo_im[TONES] = '{default: 0};
  
@@ -217,7 +217,7 @@
    bit           recording_bins = 0;
    longint       window_bins[$];  // transfer edges of the bins while recording
    bit           measuring_bins = 0;
-@@ -634,7 +655,7 @@
+@@ -655,7 +676,7 @@
      length = next_length(rx_plan);
      if (length == 0) return;
      source = rx_generated - bb_model.sym_delay;
@@ -226,7 +226,7 @@
      for (int k = 0; k < length; k++) begin
        if (source >= 0 && source < tx_generated && k < TONES && k < tx_length[source]) begin
          x_i = signed_field(tx_store[source * 1024 + k], 4, 4);
-@@ -656,8 +677,10 @@
+@@ -677,8 +698,10 @@
      rx_generated++;
    endfunction
  
@@ -238,7 +238,7 @@
      if (item.first && item.symbol - 4 + bb_model.sym_delay >= 0 &&
          rx_output_symbols < item.symbol - 3 + bb_model.sym_delay) return 0;
      return 1;
-@@ -666,6 +689,7 @@
+@@ -687,6 +710,7 @@
    function automatic bit bin_allowed(bin_item_t item);
      if (!bb_traffic || bins_paused || !bb_ready || in_power_on) return 0;
      if (item.first && hold_first_bin) return 0;
@@ -246,7 +246,7 @@
      if (item.first && item.symbol - bb_model.sym_delay >= 0 &&
          tx_accepted_symbols < item.symbol - bb_model.sym_delay + 1) return 0;
      // a short symbol also waits for the transmit symbol of the next one, so that the two run back to back
-@@ -674,26 +698,58 @@
+@@ -695,26 +719,58 @@
      return 1;
    endfunction
  
@@ -312,7 +312,7 @@
    endfunction
  
    function automatic void check_output_bin(longint at_edge);
-@@ -732,9 +788,12 @@
+@@ -753,9 +809,12 @@
      end
    endfunction
  
@@ -325,7 +325,7 @@
      if (in_power_on) begin
        bb_tone_valid = 0;
        bb_bin_in_valid = 0;
-@@ -746,6 +805,13 @@
+@@ -767,6 +826,13 @@
      if (pwr_bb_stopped === 1'b1 && (bb_bin_in_ready === 1'b1 || bb_tone_ready === 1'b1))
        fail($sformatf("bb_bin_in_ready %b, bb_tone_ready %b while pwr_bb_stopped is high", bb_bin_in_ready, bb_tone_ready));
  
@@ -339,7 +339,7 @@
      // readies for the coming edge, then the output transfers
      bb_bin_out_ready = bb_ready && ($urandom_range(99) < out_ready_percent || !bb_traffic);
      if (!bb_ready) bb_bin_out_ready = 1;
-@@ -758,7 +824,7 @@
+@@ -779,7 +845,7 @@
      while (bin_queue.size() < 2 && (bb_continuous || rx_plan.size() > 0)) generate_rx_symbol();
      if (!tone_offered) begin
        bb_tone_valid = 0;
@@ -348,7 +348,7 @@
          bb_tone_data = tone_queue[0].data;
          bb_tone_last = tone_queue[0].last;
          bb_tone_valid = 1;
-@@ -784,7 +850,7 @@
+@@ -805,7 +871,7 @@
  
      // input transfers at the coming edge
      if (tone_offered && bb_tone_ready === 1'b1) begin
@@ -357,7 +357,7 @@
        tone_offered = 0;
      end
      if (bin_offered && bb_bin_in_ready === 1'b1) begin
-@@ -819,6 +885,10 @@
+@@ -840,6 +906,10 @@
      short_end_edge = -1;
      after_short = 0;
      follow_edge = -1;
@@ -368,7 +368,7 @@
    endfunction
  
    // PORTS WHILE STOPPED
-@@ -3046,7 +3116,7 @@
+@@ -3118,7 +3188,7 @@
        value = bb_model.receive(re, im, last);
      end else begin
        index = bb_alternatives[0].model.bin_count;
@@ -377,7 +377,7 @@
        foreach (bb_alternatives[i]) bb_alternatives[i].bin[index] = bb_alternatives[i].model.receive(re, im, last);
        bb_model = bb_alternatives[0].model;
        value = bb_alternatives[0].bin[index];
-@@ -3116,6 +3186,7 @@
+@@ -3188,6 +3258,7 @@
      end
      foreach (bb_alternatives[i]) bb_alternatives[i].waiting = 1;
      bb_change_open = 1;
@@ -385,7 +385,7 @@
      bb_change_region = region;
      bb_change_value = value;
    endfunction
-@@ -4136,6 +4207,350 @@
+@@ -4300,6 +4371,350 @@
               longest, follow_gap_max, bins_checked, tones.size());
    endtask
  
@@ -736,7 +736,7 @@
    // Every sample and bin of the last power-on epoch has left the block by the end of a run.
    task automatic final_delivery_check();
      pause_smp();
-@@ -4147,6 +4562,21 @@
+@@ -4311,6 +4726,21 @@
      if (replica_queue.size() > 0) fail($sformatf("%0d replica words not delivered by the end of the run", replica_queue.size()));
    endtask
  
@@ -758,7 +758,7 @@
    // MAIN
    initial begin : main
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-@@ -4222,6 +4652,12 @@
+@@ -4392,6 +4822,12 @@
        "clear_bb_stops":  run_clear_bb_stops();
        "swap_stops":      run_swap_stops();
        "short_symbols":   run_short_symbols();
@@ -771,7 +771,7 @@
        default:           fail($sformatf("unknown test %s", test_name));
      endcase
  
-@@ -4230,6 +4666,9 @@
+@@ -4400,6 +4836,9 @@
      if (sram_activity_pkg::idle_edges > 0)
        fail($sformatf("%0d macro clock edges without an access, the first at %0t in %s", sram_activity_pkg::idle_edges,
                       sram_activity_pkg::first_idle_time, sram_activity_pkg::first_idle_macro));
