@@ -4,8 +4,12 @@ import re
 import sys
 from pathlib import Path
 
-# Lines that report the simulator's own run time
+# Lines that report the simulator's own run time, and its note of the bench line that called $finish,
+# which moves with every edit of the bench
 RUN_TIME = re.compile(r"walltime|^- Verilator: cpu ")
+FINISH = re.compile(r": Verilog \$finish$")
+# A mutant's place starts with the path of its source, which differs from one checkout to the next
+SOURCE_PATH = re.compile(r"^\S*?/(rtl/)")
 
 parser = argparse.ArgumentParser()
 parser.add_argument("before", help="sign-off output folder of the reference")
@@ -16,7 +20,11 @@ after = Path(arguments.after)
 
 
 def run_lines(path):
-    return [line.rstrip("\n") for line in path.open() if not RUN_TIME.search(line)]
+    return [line.rstrip("\n") for line in path.open() if not RUN_TIME.search(line) and not FINISH.search(line)]
+
+
+def place(row):
+    return SOURCE_PATH.sub(r"\1", row["change"])
 
 
 def verdicts(folder):
@@ -60,11 +68,11 @@ else:
     for number in sorted(set(old_verdicts) | set(new_verdicts), key=int):
         old_row = old_verdicts.get(number)
         new_row = new_verdicts.get(number)
-        if old_row is None or new_row is None or (old_row["change"], old_row["verdict"]) != (new_row["change"], new_row["verdict"]):
+        if old_row is None or new_row is None or (place(old_row), old_row["verdict"]) != (place(new_row), new_row["verdict"]):
             changed += 1
             status = 1
             print(f"DIFFERS mutant {number}: {old_row and old_row['verdict']} -> {new_row and new_row['verdict']}, "
-                  f"{(new_row or old_row)['change']}")
+                  f"{place(new_row or old_row)}")
         elif old_row["run"] != new_row["run"]:
             print(f"NOTE mutant {number} {new_row['verdict']} by another run: {old_row['run']} -> {new_row['run']}")
     counts = {}
