@@ -277,9 +277,11 @@ mailbox.
        W)
      - at most 24, with clk_smp and clk_bb at their nominal frequency
 
-The testbench runs at any clk_smp period and holds every access to these
-bounds at the period it runs at: 13.333 ns in sign-off, and 11.111 ns for
-the 90 MHz speed grade of release 1.3.
+The testbench holds every access to these bounds at the clk_smp period it
+runs at: 13.333 ns in sign-off, and 11.111 ns for the 90 MHz speed grade of
+release 1.3. It accepts clk_smp periods from 8 to 30 ns, and rounds each
+half period to 1 ps, so that 13.333 ns runs at 13.334 ns and 11.111 ns at
+11.112 ns.
 
 An access to an smp or bb register or window is refused at once while that
 domain is not ready (STATUS), including from the edge that samples its

@@ -492,7 +492,8 @@ The sequencer handles clk_smp and clk_bb alike; the protocol and cycle
 budgets are in :doc:`interface`. A stop waits for the domain to go idle
 (pipelines and bin and replica port registers empty), clears the root gate
 enable, waits two clk_aon cycles for the gate to close, asserts the domain
-reset with the clock stopped and raises pwr_*_stopped. The domain reset
+reset with the clock stopped and raises pwr_*_stopped one edge later,
+three clk_aon edges after the enable cleared. The domain reset
 never reaches the gate-enable path, so it cannot cause a runt pulse. A
 restart opens the gate, holds the domain in reset for three domain cycles
 and releases it, then loads the configuration and lowers pwr_*_stopped.
@@ -536,6 +537,15 @@ at its input, counting them. A word that entered the FIFO leaves it exactly
 once: the read pointer moves only on bb_smp_valid and bb_smp_ready together
 and is reset by power-on only, and a bb domain reset clears only the valid
 bit, which is rebuilt from the pointers after the release.
+
+A request that finds its mailbox idle leaves aon at a fixed clk_aon edge,
+counted from the edge that samples reg_req high. A write of SMP_CFG or
+BB_CFG and a CLEAR leave at the second edge, after the port register and
+the aon register or pending flag. A region forced through MAINS leaves at
+the fourth, after the two registers of the mains block. The domain samples
+the request toggle at its first root edge after that launch edge. A request
+that finds the mailbox busy leaves once the response of the one ahead has
+come back.
 
 Modes
 -----
@@ -604,16 +614,30 @@ and final netlists. Whatever else it does, every run checks the following:
   order and bit-exact by its index, with dropped samples matched against
   SMP_DROPS.
 
-The bench runs at any clk_smp period. It drives clk_bb at 20 ns, clk_aon
-at 40 ns and clk_smp at the period given by ``+period_ns``, which sign-off
-sets from the first clock of ``design.json`` (13.333 ns without it). Where
-a directed test aims at a clk_smp edge against clk_aon, as the stops around
-the last ADC word, the swept configuration writes and the stops swept over
-CLEAR and swap do, it predicts the edge from the clk_smp edges and period
-that it measures, never from a ratio of the clock periods, and checks that
-the aim was met. ``make bench-period RELEASE=1.3 PERIOD_NS=11.111`` runs
-a release's bench in sign-off at another clk_smp period, and CI runs
-release 1.3's at 11.111 ns, the period of its 90 MHz speed grade.
+The bench drives clk_bb at 20 ns, clk_aon at 40 ns and clk_smp at the
+period given by ``+period_ns``, which sign-off sets from the first clock of
+``design.json`` (13.333 ns without it). It accepts clk_smp periods from 8 to
+30 ns and fails at once outside them. Each half period is rounded to the
+1 ps time precision, so 13.333 ns runs at 13.334 ns and 11.111 ns at
+11.112 ns. Where a directed test aims at a domain edge against clk_aon, the
+bench predicts the edge from the domain edges and period that it measures,
+never from a ratio of the clock periods, and measures what it reached:
+
+* each stop around the last ADC word is measured from the clk_smp count at
+  the edge that samples the request, its error corrects the next plan, and
+  the run fails unless all 25 offsets are reached;
+* each swept configuration write is aimed at its launch edge (Crossings),
+  its request and launch edges must lie at least 0.3 ns from every clk_smp
+  edge, and the run fails if a write reaches another ADC phase than the one
+  aimed at;
+* each stop swept over CLEAR or a swap is measured in domain edges from the
+  launch edge of its command to the edge that clears the root gate enable,
+  its error corrects the next aim, and the run fails unless the sweep
+  reaches every offset.
+
+``make bench-period RELEASE=1.3 PERIOD_NS=11.111`` runs a release's bench
+in sign-off at another clk_smp period, and CI runs release 1.3's at
+11.111 ns, the period of its 90 MHz speed grade.
 
 The bench holds rst_n low for exactly its minimum of 8 clk_aon cycles in
 every power-on reset. The sign-off takes twelve runs at most, so the reset
@@ -863,12 +887,11 @@ t-1 to t+10 of a transmit word, and at every clk_bb offset from one edge
 before a bin's issue to six after. The bench derives these offsets from the
 stream phases that it drives and from one delay between the register
 request and the switch point, which it checks against every swept write,
-because it cannot see inside the design. SMP_CFG reaches smp from a
-clk_aon edge a few cycles after the request, which keeps its place against
-clk_smp only where clk_smp runs at a whole multiple of clk_aon, so its
-delay and offsets are counted from the first clk_aon edge of the request
-from which one delay explains every write (the request's own edge at
-13.333 ns, two cycles later at 11.111 ns).
+because it cannot see inside the design. SMP_CFG is counted from the first
+clk_smp edge after its launch edge, the second clk_aon edge after the
+request (Crossings). BB_CFG is counted from the first clk_bb edge after the
+request, which keeps one distance to the launch edge because clk_bb runs at
+twice clk_aon.
 
 The mutants below survive every run. No test can catch them within the
 stated clocks and run time, or they show only in test mode or in power.
@@ -888,10 +911,12 @@ Verification).
        the third clk_aon edge after stop_pending rises, at least 6 clk_smp
        cycles after the last word that can still be accepted, so the stop
        waits for the pipeline all the same. Only a clk_smp of about 33 MHz
-       or less would show it. The restart run requests a stop at each of
-       25 clk_smp offsets from 12 edges before to 12 after the last ADC
-       word and checks that every word taken comes out whole; it passes
-       with the mutant, which confirms the order of the handshake.
+       or less could show it. The bench accepts clk_smp down to 33 MHz
+       (30 ns), and there the restart runs pass with the mutant too. The
+       restart run requests a stop at each of 25 clk_smp offsets from 12
+       edges before to 12 after the last ADC word and checks that every
+       word taken comes out whole; it passes with the mutant, which
+       confirms the order of the handshake.
    * - csb0 of T or X1 held low (``ec_sram_taps``, ``ec_sram_tones``)
      - The clock gate still passes an edge only with the access enable, so
        every macro edge is an access either way. In test_mode the gate is
