@@ -197,3 +197,215 @@ Open points
   same at every period and was left as it is.
 - Only release 1.3 was run at 11.111, 12.0 and 10.0 ns. Coverage and gate-level runs were not made at these
   periods, and no netlist or layout was built.
+
+Review fixes
+------------
+
+An independent review of the change above found that three of its aims did not reach what the bench
+reported at 11.111 ns, and that the bench did not run at every period. The fixes below replace the
+account above of how SMP_CFG's launch edge is taken, its open point on the swept stops and its claim of
+any period.
+
+Launch edge of the swept writes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench took SMP_CFG's launch edge from the data, as the first of 25 clk_aon edges at which one delay
+explained every write. A write narrows the delay only to a window about three clk_smp edges wide, so the
+request's own edge stayed consistent at 11.111 ns although the design sends SMP_CFG two clk_aon edges
+later. The delay check passed if any of the 25 edges worked, and its message printed the values of the
+request's edge. A copy of the bench with a probe on the mailbox's request toggle (not committed, because
+sign-off's bench may not reach inside the design) saw the toggle at the second clk_aon edge after the
+request on all 36 swept writes of seed 5, at 11.111 and at 13.333 ns. Judged from that edge, the old
+bench had not reached every phase pair:
+
+=====  ======================================  ===========================  ==========================
+Seed   Old bench as committed                  Old bench judged from the    Bench now
+                                                launch edge
+=====  ======================================  ===========================  ==========================
+5      request's edge, 9 of 9, pass            8 of 9                       9 of 9, pass
+3      request's edge, 9 of 9, pass            7 of 9                       9 of 9, pass
+7      edge +2, 8 of 9, fail                   8 of 9                       9 of 9, pass
+=====  ======================================  ===========================  ==========================
+
+These runs are release 1.3's regions run at 11.111 ns in the four-state simulator. The launch edge is
+now the design's own: with its mailbox idle, a configuration write or a CLEAR leaves aon at the second
+clk_aon edge after the edge that samples reg_req, and a forced region at the fourth (specification,
+section Crossings). Each swept write is aimed at its launch edge, its request and launch edges must lie
+0.3 ns or more from every clk_smp edge, and a write that reaches another ADC phase than the one aimed at
+is an error, as is an aim that four attempts do not meet. Phases and delay are judged from the first
+clk_smp edge after the launch edge, and the delay message prints that range. Where every write had the
+same number of clk_smp edges from its request to its launch edge, as at 13.333 ns (six), the delay is
+printed from the request as before, so the 13.333 ns logs keep their text. The delay is 3 edges after
+the first edge past the launch edge at every period run, from 7.5 to 30 ns.
+
+Stops swept over CLEAR and swap
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The aim made the count of domain edges between the clk_aon edges that sample the command and the stop
+equal to the base plus the step, and checked only that count. Both cross into the domain at later clk_aon
+edges, and at a ratio that is not whole the fixed stretches of clk_aon between them hold one clk_smp edge
+more or less from step to step. The bench now counts each step from the clk_aon edge that launches the
+sweep's command (the swap's region load, also for the CLEAR behind a swap) to the edge that clears the
+root gate enable, three clk_aon edges before pwr_*_stopped rises (specification, section Stop and
+restart). The aim predicts the count at that gate edge, from the gate's distance to the stop request
+measured at step 0, and the clock slips the edges beyond the aim. The count reached is measured, its
+error corrects the next aim, and each later step aims at the first offset not yet reached. A sweep may
+take up to twice its steps, and the run fails unless every offset was reached. A step whose launch or gate
+edge has a domain edge in the same time step is not counted.
+
+The probe copy counted the edges of the gated root clock from the command's arrival in the domain to the
+last gated edge. Before, in release 1.3's runs at 11.111 ns:
+
+=======================  ==============================  =======  =====================
+Sweep                    Gated edges, old bench          Missed   Gated edges, now
+=======================  ==============================  =======  =====================
+swap, delay 4            20, 23, 23, 24, 24, 26          21, 22,  20 to 25
+                                                         25
+swap, delay 10           42, 44, 43, 45, 47, 47          46       43 to 48
+swap, delay 20           78, 80, 81, 80, 82, 84, 84,     79, 83   78 to 86
+                         85, 86
+T CLEAR behind a swap    82, 83, 84, 85, 86, 87, 87,     88, 90   82 to 90
+                         89, 89
+W CLEAR (clk_bb)         11 to 14                        none     11 to 14
+=======================  ==============================  =======  =====================
+
+At 13.333 ns the sweeps now give 17 to 22, 35 to 40, 65 to 73, 68 to 76 and 11 to 14, one edge a step as
+before. At both periods the bench's own count was the gated count plus one at every step, which
+confirms the launch and gate edges that it takes from the specification. No run at any period needed a
+step beyond its count.
+
+Range of periods
+~~~~~~~~~~~~~~~~
+
+At 25 ns the restart run failed, because the lead of 6 clk_aon cycles from the plan to the request held
+too few clk_smp edges for the offsets before the last ADC word. The regions run failed there on the
+coverage of its swept writes, which the launch edge above mends. The lead is now the smallest number of
+clk_aon cycles that holds 19 clk_smp edges of the measured period, and at least 6, so it stays 6 up to
+about 13.7 ns. In the four-state simulator the windows run failed at 8 and 9 ns (the old bench at 8 ns
+too), because its 70 % of cycles with bb_smp_ready high takes samples more slowly than smp makes them.
+That share is now raised where needed so that bb takes samples at least 10 % faster, which changes
+nothing from 10.5 ns up. At 7 ns the workload's measurement window, a count of sample pairs, ends before
+enough receive symbols, and at 35 ns the restart runs' stops take 17 clk_aon cycles against their budget
+of 16. The bench accepts clk_smp periods from 8 to 30 ns and fails at once outside them.
+
+Release 1.3's twelve runs in the four-state simulator, with a copy of the bench whose range check was
+widened for the points outside it:
+
+==========================================================  ==========================================
+Period (ns)                                                 Result
+==========================================================  ==========================================
+8, 9, 10, 11.111, 12, 13.333, 15, 20, 22.5, 25, 27.5, 30    12 pass, with 9 of 9 phase pairs in the
+                                                            regions run and every sweep complete
+17.5                                                        11 pass, regions fails (known miss below)
+7.5 (outside the range)                                     12 pass
+==========================================================  ==========================================
+
+The specification's note on the ``adc_valid`` mutant says that only a clk_smp of about 33 MHz or less
+could show it. With that mutant put into release 1.3's ``ec_fir``, both restart runs pass at 13.333, 25,
+30 and 33.333 ns in the four-state simulator, and the note now says that the bench accepts clk_smp down
+to 33 MHz.
+
+Predictions and sampling edges
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``edges_by`` and ``clear_at`` extrapolate from the last domain edge and period. Both are now a bench error
+when the clock is off, a slip is pending or no edge has come since the last slip or restart. The stops
+around the last ADC word had no guard at the sampling edge. A guard would change the 13.333 ns stimulus,
+where clk_smp drifts 2 ps a clk_aon cycle and keeps its phase for hundreds of cycles, so the measured
+offset is made robust instead: a stop whose sampling edge has a clk_smp edge in the same time step, where
+the simulator's order of events decides the offset, is not counted and leaves the correction as it is.
+None of the runs above had one. The documents now say that the bench rounds each half period to 1 ps
+(11.112 ns for 11.111 ns) and which aims it checks, and no longer give the launch edge as chosen from the
+data.
+
+The six configurations at 13.333 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After ``make eco-sources v1.2-sources v1.2.1-sources v1.3-sources``, each configuration ran as
+``signoff run signoff/CONFIG.toml --only design,bench,mutants --out build/signoff/fix-CONFIG``, one at a
+time, and ``scripts/compare_bench_runs.py`` compared it with the reference of 5e4860f. The script now
+leaves out the simulator's note of the bench line that called ``$finish`` and the checkout's path in
+each mutant's place, which differ between worktrees. On the references of releases 1.0 and 1.1 it still
+fails, with 13 lines and 12 mutants differing.
+
+=========  ===========================  ====  =====  ======  ===============================  ============
+Release    Configuration                Runs  Lines  Differ  Mutants (53 drawn, none          Bench and
+                                                             changed)                         mutants (s)
+=========  ===========================  ====  =====  ======  ===============================  ============
+1.0        ``fordyce_ec``               12    211    0       26 of 30, control 19 of 20       81, 288
+1.1        ``fordyce_ec_1v1``           12    213    0       26 of 30, control 19 of 20       82, 311
+compact    ``fordyce_ec_compact``       12    213    0       26 of 30, control 19 of 20       74, 295
+1.2        ``fordyce_ec_1v2``           12    213    0       26 of 30, control 19 of 20       75, 292
+1.2.1      ``fordyce_ec_1v2_1``         12    227    0       26 of 30, control 19 of 20       356, 584
+1.3        ``fordyce_ec_1v3``           12    227    0       27 of 30, control 19 of 20       118, 338
+=========  ===========================  ====  =====  ======  ===============================  ============
+
+Each release also has one equivalent mutant and one set aside, as before. Sign-off named another run as
+the catcher of 32 mutants in release 1.0 (workload, now windows) and of one each in releases 1.1, 1.2 and
+1.3, as in the comparison above. The two bench patches were rebased and apply in the Makefile's chain with
+no offset, and the patched benches are byte for byte those applied with offsets before the rebase.
+
+Other periods in sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make bench-period RELEASE=1.3 PERIOD_NS=P``:
+
+========  ========  ==========  ============================================================
+Period    Measured  Runs        SMP_CFG delay in the regions run
+(ns)      (ns)
+========  ========  ==========  ============================================================
+11.111    11.112    12 pass     3..3 clk_smp edges after the first edge past its launch
+12.0      12.000    12 pass     10..10 after the first edge past the request (7 to the launch)
+10.0      10.000    12 pass     11..11 after the first edge past the request (8 to the launch)
+7.5       7.500     12 fail     ``bench: clk_smp period 7.500 ns outside the 8.0 to 30.0 ns
+                                that the bench accepts``, make exit status 2
+31        31.000    12 fail     the same for 31.000 ns
+========  ========  ==========  ============================================================
+
+Release 1.3's regions and swap_stops runs at seeds 1 to 8 and 11.111 ns, in the four-state simulator
+(``poppy sim -f FILES --top fordyce_ec_tb --seed 1 --threads 4 +test=T +seed=S +metal_rev=1
++period_ns=11.111 +verbose``, with the file list that ``tools/sim.mk`` writes, made from
+``build/v1.3/src/design.json``), all pass. Every regions run reaches 9 of 9 phase pairs with SMP_CFG in
+effect 3..3 edges after the first edge past its launch, and every swap sweep reaches all its offsets (6,
+6 and 9).
+
+Bad cases of the fixes
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each is a copy of release 1.3's patched bench, in the four-state simulator:
+
+- Writes aimed from the request's edge (regions, seed 5, 11.111 ns): ``bench: swept SMP_CFG write of
+  group 0 aimed at ADC phases 001 from its launch edge, reached phase 2``, and more.
+- SMP_CFG's delay judged from the request's edge (same run): ``bench: no one delay explains every swept
+  write (SMP_CFG 11..10 clk_smp edges after the first edge past its launch edge, BB_CFG 6..6 ...)``.
+- Swept stops aimed by a ratio of three from the sampling edge (swap_stops, seed 10, 11.111 ns):
+  ``bench: stops of the swap sweep at delay 4 reached only domain offsets ...100101 from its base of 21
+  edges``.
+- Swept stops that never wait (swap_stops, 13.333 ns): ``bench: stop of sweep step 1 requested 18
+  clk_smp edges before its gate edge, aimed at 19``, and the same for later steps.
+- ``edges_by`` called after clk_smp is switched off (swap_stops, 13.333 ns): ``bench: domain edges
+  predicted while clk_smp is off, slipping or not yet steady``.
+- Every sampling edge of the stops around the last ADC word read as a tie (restart, seed 2, 13.333 ns):
+  ``bench: stop requests reached only offsets 0000000000000000000000000 around the last ADC word``.
+- clk_smp started so that its edges meet every clk_aon edge at 10.0 ns (regions, seed 5): ``bench: no
+  clk_aon edge in 4 attempts launches a swept SMP_CFG write of group 0 at ADC phases 111 clear of clk_smp
+  edges`` and ``... requested or launched within 0.3 ns of a clk_smp edge (0.000 and 0.000 ns)``.
+- ``make -f tools/sim.mk check-config-windows`` still fails, as listed.
+
+Known misses
+~~~~~~~~~~~~
+
+- Release 1.3's regions run at seed 5 fails at 17.5 and 18.0 ns: ``bench: 0 sample and 2 baseband models
+  of the changes still differ``. The two models take the last swept BB_CFG write before bin 18978 or
+  18979, and no output tells them apart within the settle. This is a weakness of the change models, not
+  of the aims (the run reaches every offset), and it was left as it is. Seeds 1 to 4 and 6 to 8 pass at
+  17.5 ns, and seed 5 passes at 16, 17 and 19 ns.
+- Where clk_smp is a whole multiple of clk_aon and every clk_aon edge lies within 0.3 ns of a clk_smp
+  edge, the swept writes cannot be aimed. The run now fails with the error above instead of waiting
+  toward its watchdog. The record above puts this at one draw of the clock start offsets in about 17
+  at 10.0 ns.
+- The launch and gate edges are the design's, taken from the specification. The one-delay check fails
+  if the launch edge is wrong at a ratio that is not whole, but nothing in the bench checks the gate
+  edge. Only the probe copy confirmed it, at 11.111 and 13.333 ns.
+- The open point on ``right_after_adc`` above stands. Only release 1.3 was run at other periods, the
+  period grid only in the four-state simulator, and coverage and gate-level runs were not made at them.
