@@ -136,6 +136,12 @@ module fordyce_ec_tb;
   );
 
   // RUN STATE
+  // The bench accepts the clk_smp periods that it was run at. At 7 ns the workload's measurement
+  // window, a count of sample pairs, ends before enough receive symbols, and at 35 ns the stops exceed
+  // their budget of 16 clk_aon cycles.
+  localparam real SMP_PERIOD_MIN_NS = 8.0;
+  localparam real SMP_PERIOD_MAX_NS = 30.0;
+
   string       test_name;
   int unsigned seed = 1;
   real         smp_period = 13.333;
@@ -221,61 +227,66 @@ module fordyce_ec_tb;
   longint aon_edge = 0;
   realtime smp_rise = 0;  // time of the last clk_smp rising edge
   realtime bb_rise = 0;
+  realtime aon_rise = 0;
   realtime smp_interval = 0;  // last period measured between rising edges with no slip or stop between
   realtime bb_interval = 0;
+  bit      smp_steady = 0;  // no slip or stop since the last rising edge
+  bit      bb_steady = 0;
+  realtime smp_margin_at_aon[64];  // nearest clk_smp rising edge to each of the last 64 clk_aon edges
+  realtime bb_margin_at_aon[64];
 
   // A measured period can differ from smp_period or bb_period by the rounding of each half period to
-  // the time precision (13.334 ns for 13.333 ns).
+  // the time precision (13.334 ns for 13.333 ns, 11.112 ns for 11.111 ns).
   initial begin
-    bit steady;
     clk_smp = 0;
-    steady = 0;
+    smp_steady = 0;
     wait (clocks_go);
     #(smp_offset);
     forever begin
       if (!smp_clock_on) begin
-        steady = 0;
+        smp_steady = 0;
         wait (smp_clock_on);
       end
       #(smp_period / 2.0);
       clk_smp = 1;
       smp_edge++;
-      if (steady) smp_interval = $realtime - smp_rise;
+      if (smp_steady) smp_interval = $realtime - smp_rise;
       smp_rise = $realtime;
-      steady = 1;
+      smp_steady = 1;
+      if ($realtime - aon_rise < smp_margin_at_aon[aon_edge % 64]) smp_margin_at_aon[aon_edge % 64] = $realtime - aon_rise;
       #(smp_period / 2.0);
       clk_smp = 0;
       if (smp_slip > 0) begin
         #(smp_period * smp_slip);
         smp_slip = 0;
-        steady = 0;
+        smp_steady = 0;
       end
     end
   end
 
   initial begin
-    bit steady;
     clk_bb = 0;
-    steady = 0;
+    bb_steady = 0;
     wait (clocks_go);
     #(bb_offset);
     forever begin
       if (!bb_clock_on) begin
-        steady = 0;
+        bb_steady = 0;
         wait (bb_clock_on);
       end
       #(bb_period / 2.0);
       clk_bb = 1;
       bb_edge++;
-      if (steady) bb_interval = $realtime - bb_rise;
+      if (bb_steady) bb_interval = $realtime - bb_rise;
       bb_rise = $realtime;
-      steady = 1;
+      bb_steady = 1;
+      if ($realtime - aon_rise < bb_margin_at_aon[aon_edge % 64]) bb_margin_at_aon[aon_edge % 64] = $realtime - aon_rise;
       #(bb_period / 2.0);
       clk_bb = 0;
       if (bb_slip > 0) begin
         #(bb_period * bb_slip);
         bb_slip = 0;
-        steady = 0;
+        bb_steady = 0;
       end
     end
   end
@@ -288,6 +299,7 @@ module fordyce_ec_tb;
       #(aon_period / 2.0);
       clk_aon = 1;
       aon_edge++;
+      aon_rise = $realtime;
       #(aon_period / 2.0);
       clk_aon = 0;
     end
@@ -597,6 +609,15 @@ module fordyce_ec_tb;
   longint       symbol_power[$];
   longint       symbol_power_now = 0;
   int           symbol_cancelled_now = 0;
+
+  // bb must take the samples at least 10% faster than smp makes them, one every three clk_smp cycles,
+  // or the FIFO fills and drops outside a bb stop. The percentage of cycles with bb_smp_ready high is
+  // raised above the one asked for where clk_smp is too fast for it (below about 10.5 ns for 70%).
+  function automatic int sample_back_pressure(int percent);
+    int least;
+    least = int'($ceil(110.0 * bb_period / (3.0 * smp_period)));
+    return (least > percent) ? least : percent;
+  endfunction
 
   function automatic bit [7:0] random_point();
     bit [3:0] levels[4] = '{4'hA, 4'hE, 4'h2, 4'h6};
@@ -1005,28 +1026,58 @@ module fordyce_ec_tb;
   // reg_req, pwr_smp_stop_req or pwr_bb_stop_req. The next domain edge is the first that can follow the
   // request.
   longint smp_at_aon[64];  // clk_smp edges at the last 64 clk_aon edges, by aon_edge % 64
+  longint bb_at_aon[64];
   longint request_smp_edge = 0;
   longint request_bb_edge = 0;
   longint request_aon_edge = 0;
   longint stop_smp_edge = 0;
   longint stop_bb_edge = 0;
+  longint stop_aon_edge = 0;
   logic   request_level = 0;
   logic   stop_level = 0;
   logic   bb_stop_level = 0;
 
   always @(posedge clk_aon) begin
     smp_at_aon[aon_edge % 64] = smp_edge;
+    bb_at_aon[aon_edge % 64] = bb_edge;
+    smp_margin_at_aon[aon_edge % 64] = $realtime - smp_rise;
+    bb_margin_at_aon[aon_edge % 64] = $realtime - bb_rise;
     if (reg_req === 1'b1 && request_level !== 1'b1) begin
       request_smp_edge = smp_edge;
       request_bb_edge = bb_edge;
       request_aon_edge = aon_edge;
     end
-    if (pwr_smp_stop_req === 1'b1 && stop_level !== 1'b1) stop_smp_edge = smp_edge;
-    if (pwr_bb_stop_req === 1'b1 && bb_stop_level !== 1'b1) stop_bb_edge = bb_edge;
+    if (pwr_smp_stop_req === 1'b1 && stop_level !== 1'b1) begin
+      stop_smp_edge = smp_edge;
+      stop_aon_edge = aon_edge;
+    end
+    if (pwr_bb_stop_req === 1'b1 && bb_stop_level !== 1'b1) begin
+      stop_bb_edge = bb_edge;
+      stop_aon_edge = aon_edge;
+    end
     request_level = reg_req;
     stop_level = pwr_smp_stop_req;
     bb_stop_level = pwr_bb_stop_req;
   end
+
+  // Domain edges counted at a recent clk_aon edge, and the distance from it to the nearest domain edge.
+  // A distance of zero is a clk_aon edge in the same time step as a domain edge, whose order against
+  // the design's flops is the simulator's choice.
+  function automatic longint edges_at(int domain, longint aon_index);
+    if (aon_index > aon_edge || aon_index <= aon_edge - 64) fail($sformatf("bench: clk_aon edge %0d is not among the last 64", aon_index));
+    return domain ? bb_at_aon[aon_index % 64] : smp_at_aon[aon_index % 64];
+  endfunction
+
+  function automatic realtime margin_at(int domain, longint aon_index);
+    if (aon_index > aon_edge || aon_index <= aon_edge - 64) fail($sformatf("bench: clk_aon edge %0d is not among the last 64", aon_index));
+    return domain ? bb_margin_at_aon[aon_index % 64] : smp_margin_at_aon[aon_index % 64];
+  endfunction
+
+  // A prediction holds only while the clock runs on from its last edge with no slip or stop.
+  function automatic void check_steady(int domain, string what);
+    if (domain ? (!bb_clock_on || bb_slip > 0 || !bb_steady) : (!smp_clock_on || smp_slip > 0 || !smp_steady))
+      fail($sformatf("bench: %s predicted while %s is off, slipping or not yet steady", what, domain ? "clk_bb" : "clk_smp"));
+  endfunction
 
   // Edges of clk_smp (domain 0) or clk_bb that a clk_aon edge at the given time will have counted, from
   // the last edge and period measured, while the clock runs on with no slip or stop
@@ -1034,6 +1085,7 @@ module fordyce_ec_tb;
     realtime interval;
     realtime last;
     longint count;
+    check_steady(domain, "domain edges");
     interval = domain ? bb_interval : smp_interval;
     last = domain ? bb_rise : smp_rise;
     count = domain ? bb_edge : smp_edge;
@@ -1044,6 +1096,11 @@ module fordyce_ec_tb;
   // Time of the clk_aon edge that samples a request raised at the given count of falling edges from now
   function automatic realtime sampling_time(int falling_edges);
     return $realtime + (falling_edges + 0.5) * aon_period;
+  endfunction
+
+  // Time of a later clk_aon edge, from a falling edge of clk_aon
+  function automatic realtime aon_edge_time(longint aon_index);
+    return $realtime + (aon_index - aon_edge - 0.5) * aon_period;
   endfunction
 
   // The value written is in effect in the domain within 24 clk_aon cycles of the acknowledge.
@@ -1141,6 +1198,8 @@ module fordyce_ec_tb;
     end
   endfunction
 
+  longint stopped_aon_edge = 0;  // clk_aon edge that raised pwr_*_stopped at the last stop
+
   task automatic perform_stop(input int domain);
     longint request_edge;
     int cycles;
@@ -1163,6 +1222,7 @@ module fordyce_ec_tb;
       guard++;
     end while (stopped_output(domain) !== 1'b1 && guard < 200 && !por_event);
     if (por_event) return;
+    stopped_aon_edge = aon_edge;
     cycles = int'(aon_edge - request_edge);
     if (cycles > max_stop_cycles) max_stop_cycles = cycles;
     if (cycles > 16)
@@ -1815,9 +1875,14 @@ module fordyce_ec_tb;
   // A clk_smp stop requested at each clk_smp offset from 12 edges before to 12 after the last ADC word.
   // The word is planned against the first clk_smp edge after the clk_aon edge that will sample the
   // request, predicted from the last clk_smp edge and period measured; the offset reached is measured
-  // and the next plan corrected.
+  // and the next plan corrected. The lead from the plan to the request must hold LAST_WORD_EDGES clk_smp
+  // edges, so that a word planned 12 edges before the request still lies ahead of the plan. It grows
+  // beyond LAST_WORD_LEAD clk_aon cycles for a clk_smp period above about 13.7 ns.
+  // A clk_smp edge in the time step of the sampling edge leaves the offset to the simulator's order of
+  // events. Such a stop is not counted and leaves the correction as it is.
   localparam int LAST_WORD_SPAN = 12;
-  localparam int LAST_WORD_LEAD = 6;  // clk_aon cycles from the plan to the request
+  localparam int LAST_WORD_LEAD = 6;  // clk_aon cycles from the plan to the request, at least
+  localparam int LAST_WORD_EDGES = LAST_WORD_SPAN + 7;
 
   bit [2*LAST_WORD_SPAN:0] last_word_offsets = 0;
   int late_taken = 0;
@@ -1877,23 +1942,30 @@ module fordyce_ec_tb;
     longint request_edge;
     longint last_edge;
     int reached;
+    int lead;
     pause_smp();
     repeat (3) @(negedge clk_smp);
     smp_phase = (offset + LAST_WORD_SPAN) % 3;
     @(negedge clk_aon);
-    request_edge = edges_by(0, sampling_time(LAST_WORD_LEAD)) + 1;
+    lead = int'($ceil(LAST_WORD_EDGES * smp_interval / aon_period - 0.5));
+    if (lead < LAST_WORD_LEAD) lead = LAST_WORD_LEAD;
+    request_edge = edges_by(0, sampling_time(lead)) + 1;
     last_edge = request_edge + offset + correction;
     last_adc_due = last_edge;
     watching_late_words = 1;
     smp_traffic = 1;
-    aon_cycles(LAST_WORD_LEAD - 1);
+    aon_cycles(lead - 1);
     request_stop(0);
     smp_traffic = 0;
     last_adc_due = -1;
     if (last_adc_edge != last_edge) fail($sformatf("bench: last ADC word at clk_smp edge %0d, planned %0d", last_adc_edge, last_edge));
     reached = int'(last_adc_edge - (stop_smp_edge + 1));
-    correction += offset - reached;
-    if (reached >= -LAST_WORD_SPAN && reached <= LAST_WORD_SPAN) last_word_offsets[reached + LAST_WORD_SPAN] = 1;
+    if (margin_at(0, stop_aon_edge) == 0) begin
+      note($sformatf("stop at offset %0d: a clk_smp edge in the time step of the sampling edge, not counted", reached));
+    end else begin
+      correction += offset - reached;
+      if (reached >= -LAST_WORD_SPAN && reached <= LAST_WORD_SPAN) last_word_offsets[reached + LAST_WORD_SPAN] = 1;
+    end
     aon_cycles($urandom_range(4));
     restart(0);
     settle_late_words();
@@ -3202,42 +3274,40 @@ module fordyce_ec_tb;
   endtask
 
   // SWEPT MULTI-FIELD WRITES
-  // Writes of several fields made at each phase of the word or bin stream against the request. The
-  // phase is counted from the first domain edge after the clk_aon edge that samples reg_req, and the
-  // switch points that the surviving copies leave must fit one delay from that edge for every write.
-  // SMP_CFG crosses into smp from a later clk_aon edge, which keeps its place against clk_smp only where
-  // clk_smp runs at a whole multiple of clk_aon. Phases and delays of SMP_CFG are therefore counted from
-  // each of the first clk_aon edges after the request too, and taken from the first of them at which
-  // one delay explains every write (the request's own edge at 13.333 ns).
+  // Writes of several fields made at each phase of the word or bin stream against the write's arrival
+  // in the domain, and the switch points that the surviving copies leave must fit one delay for every
+  // write. With its mailbox idle, a configuration write leaves aon at the clk_aon edge CONFIG_LAUNCH
+  // cycles after the one that samples reg_req, and the domain takes it from its first edge after that
+  // launch edge. SMP_CFG's phases and delay are counted from that clk_smp edge. clk_bb runs at exactly
+  // twice clk_aon at every clk_smp period, so BB_CFG is counted from the first clk_bb edge after the
+  // request, which keeps one distance to the launch edge.
   localparam real EDGE_GUARD_NS = 0.3;
+  localparam real TIME_STEP_NS = 0.001;  // tolerance of a measured margin against the predicted one
   localparam int  FIR_GROUP = 0;
   localparam int  REP_GROUP = 1;
   localparam int  TONE_GROUP = 2;
-  localparam int  LAUNCH_CYCLES = 24;  // clk_aon cycles after the request that may launch SMP_CFG
-  localparam int  AIM_CYCLES = 12;     // clk_aon edges searched for a write's phase before a shift
+  localparam int  CONFIG_LAUNCH = 2;  // clk_aon cycles from the request to the launch of a configuration
+  localparam int  AIM_CYCLES = 12;    // clk_aon edges searched for a write's phase before a shift
+  localparam int  AIM_ATTEMPTS = 4;
 
-  // by launch edge, smp group, change or restore: bit 3 * smp_phase + ADC word phase
-  bit [8:0] adc_phases_seen[LAUNCH_CYCLES + 1][2][2];
-  bit [2:0] tx_phases_seen[LAUNCH_CYCLES + 1][2][2];
+  // smp group, change or restore: bit 3 * smp_phase + ADC word phase
+  bit [8:0] adc_phases_seen[2][2];
+  bit [2:0] tx_phases_seen[2][2];
   bit [1:0] bin_phases_seen[2];
   int       swept_writes[3];
   int       bins_apart = 0;         // BB_CFG writes whose window had a gap in the bins
-  // SMP_CFG takes effect a delay after the first clk_smp edge past clk_aon edge n of the request, with
-  // low[n] < delay <= high[n], and BB_CFG a delay after the first clk_bb edge past the request
-  longint   smp_delay_low[LAUNCH_CYCLES + 1] = '{default: -LANDING_LATE};
-  longint   smp_delay_high[LAUNCH_CYCLES + 1] = '{default: LANDING_LATE};
+  // SMP_CFG takes effect a delay after the first clk_smp edge past its launch edge, and BB_CFG a delay
+  // after the first clk_bb edge past the request, with low < delay <= high
+  longint   smp_delay_low = -LANDING_LATE;
+  longint   smp_delay_high = LANDING_LATE;
   longint   bb_delay_low = -LANDING_LATE;
   longint   bb_delay_high = LANDING_LATE;
-
-  // The first clk_aon edge of the request from which one delay explains every SMP_CFG write so far
-  function automatic int smp_launch();
-    for (int n = 0; n <= LAUNCH_CYCLES; n++) if (smp_delay_low[n] < smp_delay_high[n]) return n;
-    return 0;
-  endfunction
+  longint   smp_launch_lead = -1;   // clk_smp edges from the request to the launch edge, -2 once they differ
 
   // No clk_smp edge within EDGE_GUARD_NS of a clk_aon edge at the given time
   function automatic bit clear_at(realtime at);
     real since;
+    check_steady(0, "clk_smp edges near a clk_aon edge");
     if (smp_interval <= 0) return 1;
     since = at - smp_rise;
     while (since >= smp_interval) since -= smp_interval;
@@ -3267,67 +3337,78 @@ module fordyce_ec_tb;
     repeat (6) @(negedge clk_smp);
   endtask
 
-  // The write leaves from a clk_aon edge whose request and launch edges are clear of clk_smp edges and
-  // which puts the ADC words at a phase that its group and direction have not met yet in this strobe
-  // phase. Where none of the next AIM_CYCLES clk_aon edges does, the clocks hold the phase, and a shift
-  // of the streams moves it.
-  task automatic aim_smp_write(input int group, input int direction);
-    bit [2:0] wanted;
-    int launch;
+  // The write is requested at a clk_aon edge that is clear of clk_smp edges, and whose launch edge is
+  // clear too and puts the ADC words at a phase that its group and direction have not met yet in this
+  // strobe phase. Where none of the next AIM_CYCLES clk_aon edges does, the clocks hold the phase, and a
+  // shift of the streams moves it. An aim that no attempt meets is an error.
+  task automatic aim_smp_write(input int group, input int direction, output bit [2:0] wanted);
     int ahead;
     int shift;
     realtime at;
-    launch = smp_launch();
-    wanted = ~adc_phases_seen[launch][group][direction][3 * smp_phase +: 3];
+    realtime launch;
+    wanted = ~adc_phases_seen[group][direction][3 * smp_phase +: 3];
     clear_of_smp_edge();
-    for (int guard = 0; guard < 4 && wanted != 0; guard++) begin
+    for (int attempt = 0; attempt < AIM_ATTEMPTS; attempt++) begin
       for (ahead = 0; ahead < AIM_CYCLES; ahead++) begin
         at = sampling_time(ahead + 1);
-        if (clear_at(at) && clear_at(at + launch * aon_period) && wanted[adc_phase_at(at + launch * aon_period)]) break;
+        launch = at + CONFIG_LAUNCH * aon_period;
+        if (clear_at(at) && clear_at(launch) && (wanted == 0 || wanted[adc_phase_at(launch)])) break;
       end
       if (ahead < AIM_CYCLES) begin
         aon_cycles(ahead);
         return;
       end
       shift = 1;
-      while (!wanted[(adc_phase_at(sampling_time(1) + launch * aon_period) + shift) % 3]) shift++;
+      while (wanted != 0 && !wanted[(adc_phase_at(sampling_time(1) + CONFIG_LAUNCH * aon_period) + shift) % 3]) shift++;
       shift_smp_stream(shift);
       clear_of_smp_edge();
     end
+    fail($sformatf("bench: no clk_aon edge in %0d attempts launches a swept SMP_CFG write of group %0d at ADC phases %b clear of clk_smp edges",
+                   AIM_ATTEMPTS, group, wanted));
   endtask
 
   task automatic swept_smp_write(input int group, input int direction, input bit [31:0] value);
+    bit [2:0] wanted;
+    longint launch_edge;
     longint first;
-    longint first_by_launch[LAUNCH_CYCLES + 1];
+    longint lead;
     int adc_phase;
     int tx_phase;
-    aim_smp_write(group, direction);
+    aim_smp_write(group, direction, wanted);
     smp_landing_known = 0;
     change_in_traffic(ADDR_SMP_CFG, value);
-    for (int launch = 0; launch <= LAUNCH_CYCLES; launch++) begin
-      first = smp_at_aon[(request_aon_edge + launch) % 64] + 1;
-      adc_phase = int'(((last_adc_edge - first) % 3 + 3) % 3);
-      tx_phase = int'(((last_tx_edge - first) % 3 + 3) % 3);
-      adc_phases_seen[launch][group][direction][3 * smp_phase + adc_phase] = 1;
-      tx_phases_seen[launch][group][direction][tx_phase] = 1;
-      first_by_launch[launch] = first;
+
+    // judged from the launch edge
+    launch_edge = request_aon_edge + CONFIG_LAUNCH;
+    first = edges_at(0, launch_edge) + 1;
+    adc_phase = int'(((last_adc_edge - first) % 3 + 3) % 3);
+    tx_phase = int'(((last_tx_edge - first) % 3 + 3) % 3);
+    if (margin_at(0, request_aon_edge) < EDGE_GUARD_NS - TIME_STEP_NS || margin_at(0, launch_edge) < EDGE_GUARD_NS - TIME_STEP_NS) begin
+      fail($sformatf("bench: swept SMP_CFG write of group %0d requested or launched within %.1f ns of a clk_smp edge (%.3f and %.3f ns)",
+                     group, EDGE_GUARD_NS, margin_at(0, request_aon_edge), margin_at(0, launch_edge)));
+    end else begin
+      if (wanted != 0 && !wanted[adc_phase])
+        fail($sformatf("bench: swept SMP_CFG write of group %0d aimed at ADC phases %b from its launch edge, reached phase %0d",
+                       group, wanted, adc_phase));
+      adc_phases_seen[group][direction][3 * smp_phase + adc_phase] = 1;
+      tx_phases_seen[group][direction][tx_phase] = 1;
     end
+    lead = first - (request_smp_edge + 1);
+    if (smp_launch_lead == -1) smp_launch_lead = lead;
+    else if (smp_launch_lead != lead) smp_launch_lead = -2;
+
     swept_writes[group]++;
     settle_alternatives(0);
     if (smp_landing_known) begin
-      foreach (first_by_launch[n]) begin
-        if (smp_landing_low - first_by_launch[n] > smp_delay_low[n]) smp_delay_low[n] = smp_landing_low - first_by_launch[n];
-        if (smp_landing_high - first_by_launch[n] < smp_delay_high[n]) smp_delay_high[n] = smp_landing_high - first_by_launch[n];
-      end
+      if (smp_landing_low - first > smp_delay_low) smp_delay_low = smp_landing_low - first;
+      if (smp_landing_high - first < smp_delay_high) smp_delay_high = smp_landing_high - first;
     end
   endtask
 
   function automatic bit smp_phases_complete(int phase);
-    int launch;
-    launch = smp_launch();
     for (int group = 0; group < 2; group++)
       for (int direction = 0; direction < 2; direction++)
-        if (adc_phases_seen[launch][group][direction][3 * phase +: 3] != 3'b111) return 0;
+        if (adc_phases_seen[group][direction][3 * phase +: 3] != 3'b111) return 0;
     return 1;
   endfunction
 
@@ -3403,6 +3484,8 @@ module fordyce_ec_tb;
     return least;
   endfunction
 
+  // Where every swept write had one clk_smp distance from its request to its launch edge, as at a
+  // whole ratio of clk_smp to clk_aon, the delay is also given from the request.
   task automatic report_swept_writes();
     bit [2:0] adc[2];
     bit [8:0] pairs;
@@ -3413,17 +3496,15 @@ module fordyce_ec_tb;
     int tx_offsets;
     int pair_count;
     int bin_offsets;
-    int launch;
-    string smp_reference;
-    launch = smp_launch();
+    string smp_delay;
     for (int group = 0; group < 2; group++) begin
       adc[group] = '1;
       for (int direction = 0; direction < 2; direction++)
-        adc[group] &= adc_phases_seen[launch][group][direction][2:0] | adc_phases_seen[launch][group][direction][5:3]
-                      | adc_phases_seen[launch][group][direction][8:6];
+        adc[group] &= adc_phases_seen[group][direction][2:0] | adc_phases_seen[group][direction][5:3]
+                      | adc_phases_seen[group][direction][8:6];
     end
-    pairs = adc_phases_seen[launch][REP_GROUP][0] & adc_phases_seen[launch][REP_GROUP][1];
-    tx = tx_phases_seen[launch][REP_GROUP][0] & tx_phases_seen[launch][REP_GROUP][1];
+    pairs = adc_phases_seen[REP_GROUP][0] & adc_phases_seen[REP_GROUP][1];
+    tx = tx_phases_seen[REP_GROUP][0] & tx_phases_seen[REP_GROUP][1];
     bin_phases = bin_phases_seen[0] & bin_phases_seen[1];
     fir_offsets = offsets_reached(adc[FIR_GROUP], 3, -1, 10);
     rep_offsets = offsets_reached(adc[REP_GROUP], 3, -1, 10);
@@ -3431,16 +3512,21 @@ module fordyce_ec_tb;
     pair_count = $countones(pairs);
     bin_offsets = offsets_reached({1'b0, bin_phases}, 2, -1, 6);
     if (fir_offsets < 12 || rep_offsets < 12 || tx_offsets < 12 || pair_count < 9 || bin_offsets < 8)
-      fail("bench: the swept writes did not reach every offset");
-    if (smp_delay_low[launch] >= smp_delay_high[launch] || bb_delay_low >= bb_delay_high)
-      fail($sformatf("bench: no one delay after the request or after any of its next %0d clk_aon edges explains every swept write (SMP_CFG %0d..%0d from the request, BB_CFG %0d..%0d)",
-                     LAUNCH_CYCLES, smp_delay_low[0] + 1, smp_delay_high[0], bb_delay_low + 1, bb_delay_high));
-    smp_reference = (launch == 0) ? "" : $sformatf(" after the first edge past the clk_aon edge %0d cycles after the request", launch);
+      fail($sformatf("bench: the swept writes did not reach every offset (%0d, %0d and %0d of 12, %0d of 9 phase pairs, %0d of 8 bin offsets)",
+                     fir_offsets, rep_offsets, tx_offsets, pair_count, bin_offsets));
+    if (smp_delay_low >= smp_delay_high || bb_delay_low >= bb_delay_high)
+      fail($sformatf("bench: no one delay explains every swept write (SMP_CFG %0d..%0d clk_smp edges after the first edge past its launch edge, BB_CFG %0d..%0d clk_bb edges after the first edge past the request)",
+                     smp_delay_low + 1, smp_delay_high, bb_delay_low + 1, bb_delay_high));
+    if (smp_launch_lead >= 0)
+      smp_delay = $sformatf("%0d..%0d clk_smp edges", smp_launch_lead + smp_delay_low + 1, smp_launch_lead + smp_delay_high);
+    else
+      smp_delay = $sformatf("%0d..%0d clk_smp edges after the first edge past its launch, %0d clk_aon cycles after the request,",
+                            smp_delay_low + 1, smp_delay_high, CONFIG_LAUNCH);
     $display("CHECKED regions: swept writes of FIR_EN with FIR_ADAPT %0d (ADC word offsets e-1..e+10: %0d of 12), REP_EN with REP_ADAPT and REP_MU %0d (e-1..e+10: %0d of 12, transmit word offsets t-1..t+10: %0d of 12, %0d of 9 phase pairs), TONE_ADAPT with TONE_MU %0d (bin offsets issue-1..issue+6: %0d of 8)",
              swept_writes[FIR_GROUP], fir_offsets, swept_writes[REP_GROUP], rep_offsets, tx_offsets, pair_count,
              swept_writes[TONE_GROUP], bin_offsets);
-    $display("CHECKED regions: one switch point per word and bin, SMP_CFG in effect %0d..%0d clk_smp edges%s and BB_CFG %0d..%0d clk_bb edges after the first edge past the request (%0d BB_CFG windows with a gap in the bin stream)",
-             smp_delay_low[launch] + 1, smp_delay_high[launch], smp_reference, bb_delay_low + 1, bb_delay_high, bins_apart);
+    $display("CHECKED regions: one switch point per word and bin, SMP_CFG in effect %s and BB_CFG %0d..%0d clk_bb edges after the first edge past the request (%0d BB_CFG windows with a gap in the bin stream)",
+             smp_delay, bb_delay_low + 1, bb_delay_high, bins_apart);
   endtask
 
   // Region, SMP_CFG and BB_CFG writes while both domains run at full rate. The first writes change
@@ -3683,7 +3769,7 @@ module fordyce_ec_tb;
       fail("slot B window reads lowered the bin rate");
     configure(ADDR_BB_CFG, BB_ADAPTING);
     out_ready_percent = 70;
-    smp_ready_percent = 70;
+    smp_ready_percent = sample_back_pressure(70);
     for (int i = 0; i < 6; i++) begin
       window_check(0, $urandom_range(511), REFUSED_IN_DOMAIN, "active W with adaptation on");
       window_check(2 + $urandom_range(3), $urandom_range(511), SERVED_DOMAIN, "inactive W with adaptation on");
@@ -3812,38 +3898,97 @@ module fordyce_ec_tb;
     stops_swept++;
   endtask
 
-  // Moving the request by one clk_aon cycle moves the stop by several domain cycles. For sweep step k
-  // the request comes the fewest clk_aon cycles later that give at least k more domain edges from the
-  // command's request to the stop's, as predicted from the last edge and period measured, and the
-  // domain clock slips the edges beyond k before the stop. The clock then stops exactly k domain edges
-  // later than at step 0, counted at the clk_aon edges that sample the two requests.
-  longint sweep_base[2];  // domain edges from the command's request to the stop's at step 0
+  // Moving the request by one clk_aon cycle moves the stop by several domain cycles. A sweep counts
+  // the domain edges from the clk_aon edge that launches its command into the domain (the origin) to
+  // the one that clears the root gate enable, GATE_LEAD cycles before pwr_*_stopped rises. Both cross
+  // into the domain through two-flop synchronizers on its root clock, so the count differs by a fixed
+  // number from the domain cycles that run between the command's arrival and the gate's closing. Step
+  // 0 sets the base. Each later step aims at the first offset from the base that no step has reached:
+  // the request comes the fewest clk_aon cycles later that give at least that many domain edges by the
+  // gate edge, predicted from the last edge and period measured, and the domain clock slips the edges
+  // beyond it once the request is sampled. The offset reached is measured, and its error corrects the
+  // next aim.
+  localparam int REGION_LAUNCH = 4;  // clk_aon cycles from the request to the launch of a forced region
+  localparam int GATE_LEAD = 3;      // clk_aon cycles from the gate enable clearing to pwr_*_stopped
+  localparam int SWEEP_SPAN = 32;    // offsets from the base that a sweep records
 
-  task automatic swept_stop(input int domain, input int delay, input int step);
-    longint command_edge;
+  longint              sweep_origin = -1;  // launch edge of an earlier command that the next step counts from
+  longint              sweep_base[2];      // domain edges from the origin to the gate edge at step 0
+  int                  sweep_gate_cycles[2];  // clk_aon cycles from the stop's sampling edge to the gate edge at step 0
+  longint              sweep_correction[2];
+  bit [SWEEP_SPAN-1:0] sweep_reached[2];
+
+  function automatic longint domain_edges_at(int domain, longint aon_index);
+    if (aon_index <= aon_edge) return edges_at(domain, aon_index);
+    return edges_by(domain, aon_edge_time(aon_index));
+  endfunction
+
+  function automatic bit sweep_complete(int domain, int steps);
+    for (int offset = 0; offset < steps; offset++) if (!sweep_reached[domain][offset]) return 0;
+    return 1;
+  endfunction
+
+  function automatic void check_sweep(int domain, int steps, string what);
+    if (!sweep_complete(domain, steps))
+      fail($sformatf("bench: stops of the %s reached only domain offsets %b from its base of %0d edges", what,
+                     sweep_reached[domain], sweep_base[domain]));
+    note($sformatf("%s: domain offsets %b from %0d edges", what, sweep_reached[domain], sweep_base[domain]));
+  endfunction
+
+  task automatic swept_stop(input int domain, input int delay, input int launch, input int step);
+    longint origin;
     longint target;
+    longint planned;
     longint reached;
+    longint gate_edge;
+    int offset;
     int later;
     aon_cycles(delay);
-    command_edge = (domain == 0) ? request_smp_edge : request_bb_edge;
-    target = sweep_base[domain] + step;
+    origin = (sweep_origin >= 0) ? sweep_origin : request_aon_edge + launch;
+    offset = 0;
     later = 0;
-    if (step > 0)
-      while (later < 64 && edges_by(domain, sampling_time(later + 1)) - command_edge < target) later++;
+    if (step == 0) begin
+      sweep_reached[domain] = 0;
+      sweep_correction[domain] = 0;
+    end else begin
+      while (offset < SWEEP_SPAN - 1 && sweep_reached[domain][offset]) offset++;
+      target = sweep_base[domain] + offset + sweep_correction[domain];
+      while (later < 64 && edges_by(domain, sampling_time(later + 1) + sweep_gate_cycles[domain] * aon_period)
+                           - domain_edges_at(domain, origin) < target) later++;
+    end
     aon_cycles(later);
     fork
       request_stop(domain);
       begin
         aon_cycles(2);
-        reached = ((domain == 0) ? stop_smp_edge : stop_bb_edge) - command_edge;
-        if (step == 0) sweep_base[domain] = reached;
-        else if (reached < target)
-          fail($sformatf("bench: stop of sweep step %0d requested %0d %s edges after the command, aimed at %0d", step,
-                         reached, domain ? "clk_bb" : "clk_smp", target));
-        else if (domain == 0) smp_slip = int'(reached - target);
-        else bb_slip = int'(reached - target);
+        if (step > 0) begin
+          planned = edges_by(domain, aon_edge_time(stop_aon_edge + sweep_gate_cycles[domain])) - domain_edges_at(domain, origin);
+          if (planned < target)
+            fail($sformatf("bench: stop of sweep step %0d requested %0d %s edges before its gate edge, aimed at %0d", step,
+                           planned, domain ? "clk_bb" : "clk_smp", target));
+          else if (domain == 0) smp_slip = int'(planned - target);
+          else bb_slip = int'(planned - target);
+        end
       end
     join
+
+    // offset reached
+    gate_edge = stopped_aon_edge - GATE_LEAD;
+    reached = edges_at(domain, gate_edge) - edges_at(domain, origin);
+    if (step == 0) begin
+      sweep_base[domain] = reached;
+      sweep_gate_cycles[domain] = int'(gate_edge - stop_aon_edge);
+    end
+    if (margin_at(domain, origin) == 0 || margin_at(domain, gate_edge) == 0) begin
+      note($sformatf("sweep step %0d: a %s edge in the time step of the origin or the gate edge, offset not counted", step,
+                     domain ? "clk_bb" : "clk_smp"));
+    end else begin
+      if (reached >= sweep_base[domain] && reached < sweep_base[domain] + SWEEP_SPAN)
+        sweep_reached[domain][reached - sweep_base[domain]] = 1;
+      if (step > 0) sweep_correction[domain] += sweep_base[domain] + offset - reached;
+      note($sformatf("sweep step %0d: %0d %s edges from the origin to the gate edge, offset %0d aimed at %0d", step, reached,
+                     domain ? "clk_bb" : "clk_smp", reached - sweep_base[domain], offset));
+    end
     resume_after_stop(domain);
   endtask
 
@@ -3852,7 +3997,7 @@ module fordyce_ec_tb;
                                   input int delay, input int step);
     fork
       reg_write_word(address, value, SERVED_AON);
-      swept_stop(domain, delay, step);
+      swept_stop(domain, delay, (address == ADDR_MAINS) ? REGION_LAUNCH : CONFIG_LAUNCH, step);
     join
   endtask
 
@@ -3868,12 +4013,15 @@ module fordyce_ec_tb;
   endfunction
 
   // T CLEAR RUN
-  // The CLEAR is written while a swap runs, so the first stop lands where the swap ends and the CLEAR starts.
+  // The CLEAR is written while a swap runs, so the first stop lands where the swap ends and the CLEAR
+  // starts. Its offset is counted from the swap's launch.
   task automatic clear_behind_swap(input int step, inout int region);
     region = (region + 1) % REGIONS;
     fill_words(MACRO_T, 0, 256);
     reg_write_word(ADDR_MAINS, forced_region(region), SERVED_AON);
+    sweep_origin = request_aon_edge + REGION_LAUNCH;
     command_and_stop(0, ADDR_CMD, 32'h1, T_CLEAR_BEHIND_SWAP, step);
+    sweep_origin = -1;
     later_stop(0, T_CLEAR_MIDDLE_GAP);
     later_stop(0, T_CLEAR_END_GAP);
     bb_model.set_region(region);
@@ -3889,6 +4037,7 @@ module fordyce_ec_tb;
 
   task automatic run_clear_smp_stops();
     int steps;
+    int behind;
     int region;
     if (!$value$plusargs("steps=%d", steps)) steps = 9;
     start_up(0);
@@ -3905,7 +4054,12 @@ module fordyce_ec_tb;
     verify_words(MACRO_T, 0, 256, "T after a CLEAR stopped three times");
 
     region = 0;
-    for (int step = 0; step < steps; step++) clear_behind_swap(step, region);
+    behind = 0;
+    for (int step = 0; step < steps || (!sweep_complete(0, steps) && step < 2 * steps); step++) begin
+      clear_behind_swap(step, region);
+      behind++;
+    end
+    check_sweep(0, steps, "T CLEAR sweep behind a swap");
     sweep_clock_off = 1;
     clear_behind_swap(0, region);
     sweep_clock_off = 0;
@@ -3913,7 +4067,7 @@ module fordyce_ec_tb;
     expect_register(ADDR_SMP_STATE, SERVED_DOMAIN, (expected_swaps << 16) | 32'h20 | region, 32'hFFFF_003F,
                     "SMP_STATE at the end");
     $display("CHECKED clear_smp_stops: %0d smp stops (%0d with the clock off) over %0d CLEARs, one over the power-up contents and %0d held behind a swap, T read back whole after each",
-             stops_swept, stops_clock_off, steps + 2, steps + 1);
+             stops_swept, stops_clock_off, behind + 2, behind + 1);
   endtask
 
   // SWAP RUN
@@ -3943,9 +4097,13 @@ module fordyce_ec_tb;
     start_up(1);
     reg_write_word(ADDR_MAINS, forced_region(0), SERVED_AON);
     region = 0;
-    for (int step = 0; step < steps; step++) stopped_swap(SWAP_EARLY, step, region);
-    for (int step = 0; step < steps; step++) stopped_swap(SWAP_MIDDLE, step, region);
-    for (int step = 0; step < steps + 3; step++) stopped_swap(SWAP_LATE, step, region);
+    for (int step = 0; step < steps || (!sweep_complete(0, steps) && step < 2 * steps); step++) stopped_swap(SWAP_EARLY, step, region);
+    check_sweep(0, steps, $sformatf("swap sweep at delay %0d", SWAP_EARLY));
+    for (int step = 0; step < steps || (!sweep_complete(0, steps) && step < 2 * steps); step++) stopped_swap(SWAP_MIDDLE, step, region);
+    check_sweep(0, steps, $sformatf("swap sweep at delay %0d", SWAP_MIDDLE));
+    for (int step = 0; step < steps + 3 || (!sweep_complete(0, steps + 3) && step < 2 * steps + 6); step++)
+      stopped_swap(SWAP_LATE, step, region);
+    check_sweep(0, steps + 3, $sformatf("swap sweep at delay %0d", SWAP_LATE));
     sweep_clock_off = 1;
     stopped_swap(SWAP_MIDDLE, 0, region);
     sweep_clock_off = 0;
@@ -4072,6 +4230,7 @@ module fordyce_ec_tb;
 
   task automatic run_clear_bb_stops();
     int steps;
+    int clears;
     if (!$value$plusargs("steps=%d", steps)) steps = 4;
     start_up(0);
     timer_from_power_on();
@@ -4083,14 +4242,19 @@ module fordyce_ec_tb;
     stopped_w_clear(0);
     for (int macro = 0; macro < REGIONS; macro++) verify_words(macro, 0, 512, "W after a CLEAR over the power-up contents");
     verify_words(MACRO_T, 0, 256, "T after a CLEAR over the power-up contents");
-    for (int step = 1; step < steps; step++) refilled_w_clear(step);
+    clears = 1;
+    for (int step = 1; step < steps || (!sweep_complete(1, steps) && step < 2 * steps); step++) begin
+      refilled_w_clear(step);
+      clears++;
+    end
+    check_sweep(1, steps, "W CLEAR sweep");
     sweep_clock_off = 1;
     refilled_w_clear(0);
     sweep_clock_off = 0;
     clear_behind_restart_load();
 
     $display("CHECKED clear_bb_stops: %0d bb stops (%0d with the clock off) over %0d CLEARs, all of W and T read back after the first, the refilled W spans after the others",
-             stops_swept, stops_clock_off, steps + 1);
+             stops_swept, stops_clock_off, clears + 1);
   endtask
 
   // SHORT SYMBOLS RUN
@@ -4152,6 +4316,12 @@ module fordyce_ec_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", smp_period)) smp_period = 13.333;
+    if (smp_period < SMP_PERIOD_MIN_NS || smp_period > SMP_PERIOD_MAX_NS) begin
+      fail($sformatf("bench: clk_smp period %.3f ns outside the %.1f to %.1f ns that the bench accepts", smp_period,
+                     SMP_PERIOD_MIN_NS, SMP_PERIOD_MAX_NS));
+      $display("BENCH FAIL");
+      $finish;
+    end
     void'($value$plusargs("metal_rev=%d", metal_rev));
     void'($urandom(seed));
     void'($value$plusargs("max_errors=%d", max_errors));
