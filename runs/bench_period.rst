@@ -363,9 +363,8 @@ Period    Measured  Runs        SMP_CFG delay in the regions run
 ========  ========  ==========  ============================================================
 
 Release 1.3's regions and swap_stops runs at seeds 1 to 8 and 11.111 ns, in the four-state simulator
-(``poppy sim -f FILES --top fordyce_ec_tb --seed 1 --threads 4 +test=T +seed=S +metal_rev=1
-+period_ns=11.111 +verbose``, with the file list that ``tools/sim.mk`` writes, made from
-``build/v1.3/src/design.json``), all pass. Every regions run reaches 9 of 9 phase pairs with SMP_CFG in
+(each run as ``tools/sim.mk`` runs it, with ``+test=T +seed=S +metal_rev=1 +period_ns=11.111
++verbose``, on the file list that it writes from ``build/v1.3/src/design.json``), all pass. Every regions run reaches 9 of 9 phase pairs with SMP_CFG in
 effect 3..3 edges after the first edge past its launch, and every swap sweep reaches all its offsets (6,
 6 and 9).
 
