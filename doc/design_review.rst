@@ -708,3 +708,86 @@ figures (V4 to V8).
      - The estimate uses the gated counts and subtracts the gates and their copies; the record sets each
        measure against the layout's figure.
      - ``runs/r33_release_1v3.rst``
+
+Bench at any clk_smp period
+---------------------------
+
+The bench was changed to take clk_smp's period from ``+period_ns`` and to aim its sweeps from measured
+clock edges, for the 90 MHz speed grade (``runs/bench_period.rst``). One reviewer with no part in the
+change read the bench diff, the specification and the interface notes, and ran the bench at 13.333,
+11.111, 25, 20 and 8 ns with a probe copy that watched the gated clocks and the mailbox toggles. At
+13.333 ns it found every run unchanged. Its findings at other periods are T1 to T8, each fixed in the
+bench and the documents. Two misses stay listed in the record: the regions run fails at 17.5 and 18.0 ns
+on two baseband change models that no output tells apart, and no bench check sees the gate edge of a
+swept stop, which only the probe copy confirmed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The swept SMP_CFG writes were judged from the first clk_aon edge at which one delay explained
+       every write. SMP_CFG leaves through the mailbox two clk_aon edges after the request, and at
+       11.111 ns the earlier edge could still explain every write, so seeds 5 and 3 reported 9 of 9
+       phase pairs where 8 and 7 were reached, and seed 7 failed.
+     - serious
+     - Each write is aimed, guarded and judged at its launch edge, which the specification now gives
+       (Crossings). A write that reaches another phase, or that four attempts cannot aim, fails the
+       run.
+     - regions runs at 11.111, 12.0 and 10.0 ns (``make bench-period``); seeds 1 to 8 at 11.111 ns;
+       a bench copy aimed from the request edge fails
+   * - T2
+     - The one-delay check passed if any of 25 reference edges worked, so its meaning depended on the
+       period, and its message printed another edge's values.
+     - moderate
+     - One reference edge, the launch edge, and the message prints what was judged. At 13.333 ns the
+       delay is still printed from the request, since every write has six edges between the two.
+     - regions run; a bench copy with a wrong delay fails with the message
+   * - T3
+     - The swept stops over a swap and over T CLEAR counted clk_smp edges between two clk_aon sampling
+       edges. At 11.111 ns the domain offsets skipped and repeated (20, 23, 23, 24, 24, 26 at delay 4),
+       and no check saw it.
+     - serious
+     - Each step is counted in domain edges from the command's launch edge to the gate-enable edge,
+       the next aim is corrected by the measured error, and the run fails unless every offset is
+       reached.
+     - swap_stops (seed 10 and seeds 1 to 8 at 11.111 ns), clear_smp_stops, clear_bb_stops; a bench
+       copy aimed by a ratio of three fails
+   * - T4
+     - The specification named the wrong reference edge at 11.111 ns and said that the bench checks
+       every aim, which it did not for the swept writes and stops.
+     - moderate
+     - The specification and interface notes describe the launch and gate edges and what each aim
+       checks.
+     - reading against T1 and T3
+   * - T5
+     - "Any period" was not true: at 25 ns the restart and regions runs failed, since the seven-cycle
+       lead of the last-word stops holds too few clk_smp edges.
+     - moderate
+     - The bench accepts 8 to 30 ns and stops with an error outside. The lead of the last-word stops
+       and the windows run's back-pressure follow the period.
+     - twelve runs at 8 to 30 ns in the four-state simulator, except regions at 17.5 and 18.0 ns (a
+       listed miss); ``make bench-period`` at 7.5 and 31 ns fails
+   * - T6
+     - 11.111 ns runs as 11.112 ns, since each half period is rounded to 1 ps.
+     - minor
+     - The specification and interface notes say so. The clock generator is unchanged, so that the
+       13.333 ns logs stay as they were.
+     - reading
+   * - T7
+     - The edge prediction extrapolated with the clock off or a slip pending.
+     - minor
+     - Such a call is a bench error.
+     - a bench copy that predicts with clk_smp off fails
+   * - T8
+     - The last-word stop's sampling edge had no guard, so an exact coincidence of clk_smp and clk_aon
+       made the prediction a race.
+     - minor
+     - A stop whose sampling edge shares a time step with a clk_smp edge is not counted and leaves the
+       correction alone. A guard in time would have changed the 13.333 ns stimulus.
+     - restart runs; a bench copy that drops every stop fails
