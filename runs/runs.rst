@@ -48,6 +48,7 @@ R33  1.3: gated banks, gate copies         sign-off, part      +1.498   0    +0.
 R35  all six, clean checkout, release      1.3 sign-off FAIL   +1.498   0    +0.129       3,322     0 / 0       2,781,914
 R36  1.3: figures recorded                 full sign-off PASS  +1.498   0    +0.129       3,322     0 / 0       2,781,914
 R37  all six, clean checkout, release      five PASS, stopped  +1.498   0    +0.129       3,322     0 / 0       2,781,914
+R38  all six side by side, clean, release  5 PASS, 1.2.1 OPEN  +1.498   0    +0.129       3,322     0 / 0       2,781,914
 R39  1.3 timed at 11.111 ns, no change     timing at ss only   -0.786   <0   +0.596       --        --          2,781,914
 ===  ====================================  ==================  =======  ===  ===========  ========  ==========  ==========
 
@@ -129,6 +130,15 @@ checks of releases 1.0, 1.1, 1.2 and the derivative passed. Of release 1.3's, th
 the row ``v1.3-clock-report`` and the proof of the final netlist against the RTL ended undecided after
 2,320 s (row ``v1.3-equiv-final``), where the same job proved release 1.2's final netlist in 17 s; the
 others passed (``signoff/r37_signoff_verdicts.txt``, ``signoff/r37_v1.3_checks.txt``).
+
+R38 is ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` from a clean checkout at 722d5f9, the first
+with the sign-off runs side by side (``r38_signoff.rst``). Its six final DEFs are byte-identical to a clean
+build at 5e4860f. Releases 1.0, 1.1, 1.3 and the derivative passed in the make. A third run started when
+the check chain ended, memory ran out, the kernel ended release 1.2.1's run and release 1.2's was
+stopped; both were repeated in the same checkout: release 1.2 passed, and release 1.2.1 failed with
+``--release`` on its frozen li1 'tool:' row alone, OPEN without it. The project checks passed but for
+release 1.3's clock report (row ``v1.3-clock-report``); its final-netlist proof now passes. The figures
+in the row are release 1.3's.
 
 R39 times R33's final layout with clk_smp at 11.111 ns, release 1.4's period, before any change for
 that release (``r39_release_1v3_at_90mhz.rst``, ``make timing-1.3-90mhz``). Its figures are the flow's
