@@ -260,10 +260,10 @@ reg_error set means that the access had no effect; its reg_rdata is 0.
 reg_rdata and reg_error return to 0 when reg_ack falls.
 
 The aon side refuses an access itself when the domain is not ready, the
-address is unlisted, a read-only register is written, MACRO or WORD is out
-of range, or X is accessed with TONE_EN set. Refusals that depend on the
-state of a domain are decided in that domain and come back through its
-mailbox.
+address is unlisted, a read-only register is written, a WIN_DATA access has
+MACRO or WORD out of range, or X is accessed with TONE_EN set. Refusals that
+depend on the state of a domain are decided in that domain and come back
+through its mailbox.
 
 .. list-table:: Access time, clk_aon cycles from the first edge that samples reg_req high to the first that samples reg_ack high
    :header-rows: 1
@@ -364,7 +364,8 @@ read-only registers are refused. Reset values apply at power-on.
      - R
      - smp
      - [2:0] region in the tap bank, [3] swap running, [4] CLEAR running,
-       [5] CLEAR done, [31:16] swaps completed
+       from the edge at which smp takes the CLEAR, also while a swap
+       completes before it, [5] CLEAR done, [31:16] swaps completed
    * - 0x18
      - BB_SHORT
      - R
@@ -386,7 +387,8 @@ read-only registers are refused. Reset values apply at power-on.
      - BB_STATE
      - R
      - bb
-     - [2:0] region of the current receive symbol, [3] CLEAR running, [4]
+     - [2:0] region of the current receive symbol, or of the last one
+       between symbols, [3] CLEAR running, [4]
        CLEAR done, [11:8] slot valid flags, [13:12] receive symbol counter,
        [15:14] transmit symbol counter
    * - 0x1C
@@ -396,8 +398,8 @@ read-only registers are refused. Reset values apply at power-on.
      - output bins delivered, wraps at 2^32
 
 The smp registers (0x10 to 0x12) are reset by power-on only; the bb
-counters (0x18 to 0x1A, 0x1C) too. BB_STATE's counters and valid flags are
-cleared by a bb domain reset.
+counters (0x18 to 0x1A, 0x1C) too. BB_STATE's region, counters and valid
+flags are cleared by a bb domain reset.
 
 Metal revision
 ~~~~~~~~~~~~~~
@@ -431,8 +433,10 @@ Each word or bin takes every field that acts on it at one edge, its switch
 point, and keeps those values until it has left the pipeline. A write that
 reaches the domain before the switch point applies to the word or bin in
 full, and one that reaches it later does not apply at all. Whether a word
-or bin arriving within the 24-cycle window is before or after the write is
-free. The switch points are:
+or bin whose switch point falls within the 24-cycle window is before or
+after the write is free. A bin issues once the output has room, so a bin
+held by a low bb_bin_out_ready can take a write made after its transfer.
+The switch points are:
 
 .. list-table::
    :header-rows: 1
@@ -464,15 +468,16 @@ Mains region
 
 mains_zc is the output of a mains comparator, so each of its edges starts a
 half-cycle. The region is min(5, floor(n / REGION_LEN)), n being the clk_aon
-cycles since the last synchronized edge of mains_zc. Until the first such
-edge after power-on, n is 0 at the third clk_aon edge after the first edge
-that samples rst_n high, and a REGION read returns the region of n at the
-edge that samples the read. With FORCE set the
-region is FORCE_REGION (values 6 and 7 read as 5). The smp domain swaps
-its taps at its next sweep boundary after the region arrives. The bb domain
-uses the new region from the first bin of the next receive symbol; whether
-a bin accepted within the 24-cycle delivery window belongs to the old or
-the new region is free.
+cycles since the last synchronized edge of mains_zc. REGION_LEN 0 gives
+region 5. Until the first such edge after power-on, n is 0 at the third
+clk_aon edge after the first edge that samples rst_n high, and a REGION read
+returns the region of n at the edge that samples the read. With FORCE set
+the region is FORCE_REGION (values 6 and 7 read as 5). The smp domain swaps
+its taps at its next sweep boundary after the region arrives, or at once
+when no sweep is under way. The bb domain uses the new region from the first
+bin of the next receive symbol; whether a symbol whose first bin issues
+within the 24-cycle delivery window belongs to the old or the new region is
+free.
 
 CLEAR
 ~~~~~
@@ -486,7 +491,8 @@ running in a domain is merged with it.
 * In smp, the tap bank and the replica coefficients are zeroed when the
   CLEAR starts, and T is zeroed one word a cycle (256 cycles). A running
   swap completes first. Estimates and replicas after the start use zero
-  coefficients.
+  coefficients. A sweep under way at the start may use old taps and zeros
+  in part, as during a swap.
 * In bb, W0 to W5 are zeroed in parallel one word a cycle (512 cycles).
   Bins during the CLEAR pass unchanged and adapt nothing.
 * SMP_STATE and BB_STATE show CLEAR running and CLEAR done. CLEAR done stays
@@ -511,8 +517,8 @@ refused reads or writes that word and then adds 1 to WORD (modulo 1024).
      - 0 to 511
      - {re[15:0], im[15:0]}
      - bb not ready; bb CLEAR running; TONE_EN, TONE_ADAPT and bb CLEAR done
-       all set and the macro is the region of the current or the next
-       receive symbol
+       all set and the macro is BB_STATE's region or the region delivered
+       for the next receive symbol
    * - 6, 7
      - X0, X1
      - 0 to 1023
@@ -524,11 +530,11 @@ refused reads or writes that word and then adds 1 to WORD (modulo 1024).
      - 32 bits
      - smp not ready; swap or CLEAR running
 
-A WORD beyond the macro's depth and MACRO values 9 to 15 are refused. An
-access to the current region's W with TONE_ADAPT clear uses slot B and
-keeps the bin rate. A window read of a word that the canceller writes back
-in the same period returns either the old or the new value; the order is
-free.
+WIN_ADDR takes any value. A WIN_DATA access with MACRO 9 to 15 or a WORD
+beyond the macro's depth is refused. An access to the current region's W
+with TONE_ADAPT clear uses slot B and keeps the bin rate. A window read of a
+word that the canceller writes back in the same period returns either the
+old or the new value; the order is free.
 
 Stop and restart
 ----------------
@@ -624,7 +630,7 @@ Requests that meet
      - delivered with the configuration after the restart, then swapped
    * - region change and a symbol boundary
      - the new region applies from the first bin of the next symbol; a
-       change delivered during the first bin's acceptance may apply to that
+       change delivered during the first bin's issue may apply to that
        symbol or to the next one (free)
    * - CLEAR and traffic
      - traffic continues as in CLEAR; adaptation waits for CLEAR done

@@ -225,7 +225,8 @@ The estimate of sweep j is used by ADC word j+3. For ADC word n:
    ``g = o >>> FIR_MU`` and ``w[k] = sat(w[k] + sgn(h(n-3)[k]) * g, 16)``,
    where h(n-3) is the history that sweep n-3 used.
 #. The taps are written at edge e_n+4, which is the last edge of sweep n, so
-   every sweep uses one tap set. ADC word to every tap updated is 5 cycles
+   every sweep uses one tap set, except during a swap or across a CLEAR
+   start. ADC word to every tap updated is 5 cycles
    (limit 6).
 
 So the estimate for sample n uses taps updated through the error of sample
@@ -280,10 +281,11 @@ coefficient is in bits 31:16.
 The tap bank and the replica coefficients hold the active region in
 flip-flops. When the region delivered to smp differs from the region in the
 bank, CLEAR has completed and no CLEAR runs, a swap starts at the next
-sweep boundary: adaptation pauses, and for j = 0 .. 3 + N/2 word j of the old
-region is written and word j of the new one is read, one T access a cycle,
-2 (4 + N/2) cycles in all (56 at N = 48). Estimates and replicas during the
-swap use the bank as it stands, partly old and partly new.
+sweep boundary, or at once when no sweep is under way: adaptation pauses,
+and for j = 0 .. 3 + N/2 word j of the old region is written and word j of
+the new one is read, one T access a cycle, 2 (4 + N/2) cycles in all (56 at
+N = 48). Estimates and replicas during the swap use the bank as it stands,
+partly old and partly new.
 
 The bank, the replica coefficients, the bank's region and the swap and CLEAR
 sequencers are reset by power-on only. A stop of clk_smp holds them, and a
