@@ -11,7 +11,7 @@ are marked as estimates.
 Hand-off views
 --------------
 
-``make views`` writes the views of the newest release, 1.2, into ``build/v1.2/views/``, and ``make
+``make views`` writes the views of the newest release, 1.3, into ``build/v1.3/views/``, and ``make
 views-release-1.1`` writes release 1.1's below into ``build/v1.1/views/``. Release 1.2 adds a list of its
 spare cells and revision ties (section Release 1.2). The record of how the views were built and checked
 is ``runs/views.rst``.
@@ -348,9 +348,10 @@ Known limits
 * Density rules and metal fill were not run. The flow places filler cells but has no metal fill step,
   and the density rules, which hold only after fill, are left out of the sign-off configuration. How the
   block's area is filled, since its abstract obstructs every metal, is open with the chip team.
-* ``signoff/pending`` is empty. The margins of the clock targets are small: 0.574 ns of skew against
-  0.6 ns on clk_smp and on clk_scan in shift mode, and 3.487 ns of insertion delay against 3.5 ns on
-  clk_scan in shift mode (R16).
+* ``signoff/pending`` holds four rows: release 1.2.1's li1 'tool:' row, the bb spread item of
+  releases 1.2 and 1.2.1, and release 1.3's clock report. The margins of the clock targets are small:
+  0.574 ns of skew against 0.6 ns on clk_smp and on clk_scan in shift mode, and 3.487 ns of insertion
+  delay against 3.5 ns on clk_scan in shift mode (R16).
 * Release 1.0 takes the configuration fields at different pipeline stages (see Bring-up). Its layout
   differs from release 1.1's only inside the ECO's edit.
 * The timing views cover func mode only. Shift-mode timing at the chip needs ``fordyce_ec_shift.sdc``

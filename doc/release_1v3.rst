@@ -70,12 +70,14 @@ Total                                               4.7 to 6.8     goal 6.1 mW b
 ==================================================  =============  ===========================================
 
 - Bank gating. The gates are instances of ``ec_clock_gate`` in the unit that holds the bank, with
-  ``scan_en`` as the test enable, so the banks shift in scan mode. There are 59: 34 in the smp domain
+  ``scan_en`` as the test enable, so the banks shift in scan mode. There are 57: 34 in the smp domain
   (the FIR's sample, sweep and estimate banks, the replica's history, coefficients, sample and replica
-  word, the configuration, counter, swap, CLEAR, T access and response banks, the FIFO's write pointer
-  and each of its 16 entries), 23 in the bb domain (ten stages of the tone canceller past the read
-  stage, the output queue, the four counters, the configuration, CLEAR, tone, transmit, bin, receive
-  and response banks) and the two mailbox request banks on clk_aon. Each gate's enable is the existing
+  word, the transmit and ADC port registers, the configuration, the two counters, the swap, CLEAR, T
+  access and response banks, the FIFO's write pointer and each of its 16 entries, and the mailbox's
+  response bank) and 23 in the bb domain (ten stages of the tone canceller from the read stage to the
+  write-back, the output queue, the four counters, the configuration, CLEAR, tone, transmit, bin,
+  receive and response banks, and the mailbox's response bank). clk_aon has no bank gate, and the
+  mailbox request banks are on its root clock. Each gate's enable is the existing
   load condition of its registers, or the OR of the conditions of the registers that share it, and
   every register keeps its next-state function with the gate taken as an enable. A register whose
   gate's enable is exactly its own load loads on every edge of the gated clock, so its hold
